@@ -1,0 +1,382 @@
+Interface of drongo_awg
+=======================
+
+drongo_awg is one flat block with two asynchronous clocks. Converter and timing
+ports run on clk_dsp (120 MHz), the register port on clk_cfg (30 MHz). This note
+states what is seen at the ports and registers, cycle by cycle where the bench
+needs it. The specification gives the arithmetic and the pipelines behind it.
+
+Cycles are numbered at the pins. "Cycle c" of a clock is the period that ends
+with its rising edge c, and an input "in cycle c" is the value sampled at that
+edge. An output "in cycle c" is the value that a receiver samples at edge c.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk_dsp
+     - in
+     - 1
+     -
+     - DSP clock, 120 MHz, DAC sample rate
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - register port clock, 30 MHz, asynchronous to clk_dsp
+   * - rst_dsp_n
+     - in
+     - 1
+     - clk_dsp
+     - DSP reset, active low, synchronized on assertion and release
+   * - rst_cfg_n
+     - in
+     - 1
+     - clk_cfg
+     - register port reset, active low, synchronized on assertion and release
+   * - adc_data
+     - in
+     - 14
+     - clk_dsp
+     - gap-voltage sample, two's complement
+   * - adc_valid
+     - in
+     - 1
+     - clk_dsp
+     - adc_data holds a sample
+   * - dac_data
+     - out
+     - 16
+     - clk_dsp
+     - drive sample, two's complement, 0 while dac_valid is low
+   * - dac_valid
+     - out
+     - 1
+     - clk_dsp
+     - high in every cycle outside reset once the pipeline has filled
+   * - tmr_freq
+     - in
+     - 32
+     - clk_dsp
+     - phase step per cycle, in units of 2^-32 turn
+   * - tmr_marker
+     - in
+     - 1
+     - clk_dsp
+     - one-cycle pulse at the start of each turn
+   * - cfg_req
+     - in
+     - 1
+     - clk_cfg
+     - transfer request, held until cfg_ack
+   * - cfg_write
+     - in
+     - 1
+     - clk_cfg
+     - 1 for a write, 0 for a read, stable while cfg_req is high
+   * - cfg_addr
+     - in
+     - 12
+     - clk_cfg
+     - word address, stable while cfg_req is high
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     - write data, stable while cfg_req is high
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - one-cycle pulse that ends a transfer
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - read data, loaded in the cycle of cfg_ack and held until the next one
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     -
+     - scan chain inputs, chains 0 to 6 on clk_dsp, chain 7 on clk_cfg
+   * - scan_out
+     - out
+     - 8
+     -
+     - scan chain outputs, tied low in the RTL
+
+Converter and timing ports
+--------------------------
+
+Phase
+~~~~~
+
+The turn phase is a 32-bit fraction of a turn. For each clk_dsp cycle c::
+
+    phase(c) = 0                               if tmr_marker(c) = 1
+    phase(c) = phase(c-1) + tmr_freq(c)        otherwise, modulo 2^32
+
+phase is 0 after reset. tmr_freq is sampled in every cycle, the marker cycle
+included, but does not step the phase in that cycle.
+
+DAC
+~~~
+
+The sample derived from phase(c) appears on dac_data in cycle c + 7. This
+latency of 7 cycles (marker to DAC) is fixed: there is no stall anywhere in the
+playback pipeline. The specification gives the sample as a function of the
+phase, the pulse settings and the active table of cycle c.
+
+dac_valid is low while the DSP side is in reset and goes high in the first cycle
+whose sample was computed after the reset ended, 7 cycles after the DSP side
+leaves reset. It then stays high until the next reset. dac_data is 0 whenever
+dac_valid is low.
+
+ADC
+~~~
+
+The ADC sample of cycle a is x(a) = adc_data(a), sign-extended, when
+adc_valid(a) = 1. When adc_valid(a) = 0, x(a) is the last valid sample (0 if
+there has been none since reset). The sample is paired with the DAC sample of
+cycle a - D, where D is the active loop delay. See the specification for the
+bin-crossing rule.
+
+Register port
+-------------
+
+Protocol
+~~~~~~~~
+
+The master raises cfg_req with cfg_write, cfg_addr and cfg_wdata and holds them
+all stable until the block answers with a one-cycle cfg_ack. For a read,
+cfg_rdata carries the data in the cycle of cfg_ack. For a write, cfg_rdata
+becomes 0 in that cycle. cfg_rdata holds its value until the next cfg_ack, and
+is 0 after rst_cfg_n.
+
+The master lowers cfg_req in the cycle after cfg_ack. The block starts a new
+transfer only after it has sampled cfg_req low for at least one cycle, so a
+request held high past its acknowledge is not executed twice.
+
+Internally the request crosses to clk_dsp by a four-phase handshake with
+two-flop synchronizers. The address, write flag and write data are held in
+registers without reset from the start of a transfer until the DSP side has
+released it, and the read data is held on the DSP side without reset from the
+execution until the clk_cfg side has taken it. A transfer takes about 3 clk_cfg
+cycles plus 3 clk_dsp cycles when it does not wait for the corrector.
+
+Register map
+~~~~~~~~~~~~
+
+Word addresses, 12 bits. Unmapped addresses read 0 and ignore writes. Setting
+registers are shadows: a write changes what the register reads back, and the
+value reaches the datapath only when its group is committed (see Commit groups).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ID
+     - R
+     - [31:16] 0xDA57, [15:8] version 1, [7:0] TAPS
+   * - 0x001
+     - CONTROL
+     - RW
+     - [0] loop_enable: capture and correction
+   * - 0x002
+     - COMMAND
+     - W, reads 0
+     - [0] commit pulses, [1] commit filter, [2] commit capture, [3] swap, [4] publish
+   * - 0x003
+     - STATUS
+     - R, W1C on [1:0]
+     - [0] overrun (sticky), [1] adc_gap (sticky), [2] update_busy, [3] swap_pending,
+       [4] pulse commit pending, [5] filter commit pending, [6] capture commit pending,
+       [7] active_table, [8] clear_busy, [9] interval_running
+   * - 0x004
+     - UPDATE_CYCLES
+     - R
+     - [15:0] length of the last update or publish pass in clk_dsp cycles
+   * - 0x005
+     - INTERVAL
+     - RW, capture group
+     - [3:0] k, averaging over 2^k turns; a write above 8 stores 8
+   * - 0x006
+     - LOOP_DELAY
+     - RW, capture group
+     - [4:0] D, 0 to 31 cycles
+   * - 0x007
+     - GAIN
+     - RW, filter group
+     - [11:0] unsigned Q0.12
+   * - 0x008
+     - CENTRE
+     - RW, filter group
+     - [8:0] filter centre c
+   * - 0x010 + 8p
+     - POSITION p
+     - RW, pulse group
+     - [31:0] turn-phase position of pulse p (p = 0 to 3)
+   * - 0x011 + 8p
+     - INCREMENT p
+     - RW, pulse group
+     - [31:0] signed step of the position at every marker
+   * - 0x012 + 8p
+     - WINDOW p
+     - RW, pulse group
+     - [8:0] start entry, [25:16] length in entries, 0 to 512; a length above 512 stores 512
+   * - 0x013 + 8p
+     - AMPLITUDE p
+     - RW, pulse group
+     - [15:0] unsigned Q1.15
+   * - 0x014 + 8p
+     - PULSE_CONTROL p
+     - RW, pulse group
+     - [0] enable, [1] capture
+   * - 0x040 + j
+     - TAP j
+     - RW, filter group
+     - [13:0] signed Q1.13, j = 0 to TAPS - 1; higher j read 0 and ignore writes
+   * - 0x200 to 0x3FF
+     - TABLE
+     - RW
+     - the idle playback table, entry = address - 0x200
+   * - 0x400 to 0x5FF
+     - DRIVE
+     - RW
+     - drive entry, [23:0] stored, read sign-extended to 32 bits
+   * - 0x600 to 0x7FF
+     - TARGET
+     - RW
+     - target entry, [15:0] stored, read sign-extended to 32 bits
+
+Unused bits of a register read 0. Reads of the setting registers return the
+shadow value. STATUS bits [1:0] are cleared by writing 1; a set event in the
+same cycle wins.
+
+Commit groups
+~~~~~~~~~~~~~
+
+A COMMAND write with a commit bit set marks that group pending. The group's
+shadows are copied to the datapath at the group's next latch point, and the
+pending bit then clears:
+
+- pulse group (POSITION, INCREMENT, WINDOW, AMPLITUDE, PULSE_CONTROL): at the
+  next tmr_marker;
+- filter group (TAP, GAIN, CENTRE): at the start of the next update or publish
+  pass;
+- capture group (INTERVAL, LOOP_DELAY): at the start of the next interval.
+
+A POSITION is loaded only if it was written since the last pulse commit took
+effect. Pulses whose POSITION was not written keep stepping from where they
+are. A shadow written between a commit and its latch point is taken with that
+commit. CONTROL and COMMAND act when they are written.
+
+Memories
+~~~~~~~~
+
+TABLE, DRIVE and TARGET are reached through the register port only while no
+update or publish pass runs. A transfer to one of them, and a COMMAND write with
+the swap or publish bit, waits on the DSP side until the pass ends, and then
+executes. cfg_ack is delayed by that wait, which is at most one pass (about 600
+clk_dsp cycles). SRAM contents survive both resets and are random at power-up.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - port access to TABLE, DRIVE or TARGET during an update or publish pass
+     - waits until the pass ends, then executes on the memory as the pass left it
+   * - port write to TABLE in the cycle of a swap
+     - the write lands in the table that is idle when it executes; the order is free
+   * - port read of TABLE after a swap
+     - reads the table that is now idle
+   * - setting written while in use
+     - the datapath keeps the committed value until the group's next latch point
+   * - commit written twice before its latch point
+     - one commit, with the shadows as they are at the latch point
+   * - swap command while a swap is pending
+     - one swap at the next marker
+   * - swap or publish command during a pass
+     - waits until the pass ends (as a memory access)
+   * - publish while an interval runs
+     - the pass runs; an interval that ends during it is an overrun
+   * - marker while a swap is pending and no pass runs
+     - the tables exchange at that marker; its sample uses the new table
+   * - marker while a swap is pending and a pass runs
+     - no exchange; the swap waits for the first marker after the pass ends
+   * - two crossings of one bin in flight in the capture pipeline
+     - both samples are added; the read takes the newest sum in flight
+   * - STATUS W1C in the cycle that sets the bit
+     - the bit stays set
+   * - transfer cut by rst_cfg_n
+     - dropped: executed once or not at all, never replayed; no cfg_ack for it
+   * - transfer that meets rst_dsp_n before it executed
+     - executes after rst_dsp_n ends, on the reset state, then cfg_ack
+   * - transfer that executed before rst_dsp_n, whose acknowledge was not yet seen
+     - may execute once more after the reset, on the reset state; every register
+       write gives the same result when repeated on the reset state
+   * - acknowledge already in the clk_cfg synchronizer when rst_dsp_n asserts
+     - cfg_ack appears and reports the transfer completed before that reset
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - rst_dsp_n
+     - 4 clk_dsp cycles
+     - every clk_dsp register: settings, shadows, pending and sticky bits,
+       phase, positions, pipelines, the DSP half of the handshake; table 0
+       becomes active and bank 0 the first accumulating bank
+     - SRAM contents, the clk_cfg side and a transfer waiting there
+   * - rst_cfg_n
+     - 4 clk_cfg cycles
+     - the clk_cfg half of the handshake, cfg_ack, cfg_rdata
+     - every clk_dsp register; the DSP keeps playing, capturing and correcting
+
+Both resets are synchronized in their own domain on assertion and on release,
+so every register in a domain, and every SRAM pin, changes only at a clock edge
+of that domain. The DSP side enters reset at the third clk_dsp edge after
+rst_dsp_n is sampled low and leaves it at the third edge after it is sampled
+high. The clk_cfg side does the same with clk_cfg. With test_mode = 1 the
+synchronizers are bypassed and the pins drive the resets directly.
+
+While the DSP side is in reset, ADC samples are ignored, dac_valid is low, and
+no transfer executes. After rst_dsp_n the capture unit clears both capture banks
+(512 cycles, STATUS.clear_busy high), loop_enable is 0 and every pulse is
+disabled, so dac_data stays 0 until a table has been loaded, a pulse enabled and
+committed.
+
+After rst_cfg_n the port accepts a new request only once the DSP side has
+released any transfer that was in flight, which it does within a few clk_dsp
+cycles of seeing the request fall.
