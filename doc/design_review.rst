@@ -1,0 +1,244 @@
+Design review
+=============
+
+The architecture plan was read against the requirements by engineers who had
+no part in it. They were given only the requirements and the plan, and their
+job was to break it. They worked concrete cases through the plan step by step,
+recomputed its budgets, and reported only the faults that they could show with
+a failing case. A second reading of the same plan added five cases, DR-14 to
+DR-18. Each fix below is now in the specification or the interface note.
+
+None of the tests and runs in the last column has been made yet, so each is
+marked planned. The bench runs are listed in the specification, section
+Verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - After power-up the drive memory and the active table hold random words.
+       Only the corrector wrote the drive, and only the end of an update caused
+       a swap. A waveform loaded into the idle table was overwritten by random
+       drive plus correction at the first update, and did not play with the
+       loop off.
+     - serious
+     - The port reads and writes DRIVE and TARGET between passes and the idle
+       table outside a pass. A publish command builds the idle table from the
+       drive with all errors at 0, and a swap command hands a loaded table to
+       playback at the next marker. Pulses stay disabled after rst_dsp_n until
+       enabled and committed.
+     - planned: bench run +test=bringup
+   * - DR-02
+     - k = 0, and a marker arrives 100 cycles after the one that ended the
+       interval, while the update still holds the completed bank. Capture could
+       neither take that bank nor reuse its own, whose crossed bins had not been
+       cleared, so their mean doubled in the next interval.
+     - serious
+     - Overrun: STATUS.overrun is set, capture stops and no update is made for
+       the interval that ended. Its bank is cleared in a separate pass after
+       the running pass, and the next interval starts at the first marker after
+       both banks are clear.
+     - planned: bench run +test=overrun
+   * - DR-03
+     - A POSITION write executed on the DSP side, then rst_cfg_n cut the
+       transfer before cfg_ack. A marker stepped the position, and the request
+       that the master still held executed again. The barrier moved back one
+       increment, and a repeated STATUS clear lost an event.
+     - serious
+     - A transfer cut by rst_cfg_n is dropped. It has executed once or not at
+       all, and the block does not replay it. A transfer that meets rst_dsp_n
+       before it executes runs after that reset, on the reset state.
+     - planned: bench runs +test=resets and +test=reset_length
+   * - DR-04
+     - Either reset stopped both sides, so a 1 us configuration reset removed
+       the barriers for 120 samples and left the bins of that turn short.
+     - serious
+     - rst_cfg_n resets only the register port. The DSP side keeps playing,
+       capturing and correcting on its committed settings.
+     - planned: bench run +test=resets (DAC stream compared sample by sample
+       across rst_cfg_n)
+   * - DR-05
+     - At 200 kHz, with a window across the turn start and a marker two cycles
+       after the wrap, bin 5 is read again two cycles after its first crossing,
+       in the cycle of its own write on port B. The 2P macro has no collision
+       logic, and forwarding between neighbouring accesses only misses it. A
+       compare on the bin alone also forwards across a bank switch.
+     - serious
+     - Each capture read is compared on bank and address with all writes in
+       flight, the write cycle included, and takes the newest sum.
+     - planned: bench run +test=capture
+   * - DR-06
+     - Two captured pulses sharing the window [0, 64) at k = 0 put two samples
+       into each bin per turn, so the loop settled at half the target. An
+       invalid ADC sample at a crossing added 0 and gave a full-size drive
+       step.
+     - serious
+     - Each pulse has a capture flag, and captured windows must be disjoint. A
+       bin that gets more than 2^k samples fails the count test of DR-14 and
+       is not corrected. A crossing with adc_valid low adds the last valid
+       sample and sets STATUS.adc_gap.
+     - planned: bench runs +test=adc_gap and +test=partial_bins
+   * - DR-07
+     - A DAC-to-ADC loop delay of 12 cycles is 10 bins at 200 kHz. The bins at
+       a window's start captured the voltage from before the pulse, their error
+       did not fall, and the drive ramped to saturation. At 20 kHz the same delay
+       is one bin, so no fixed filter centre absorbs it.
+     - serious
+     - LOOP_DELAY (0 to 31 cycles) delays the tag stream that capture pairs
+       with the ADC. The update starts D + 16 cycles after the interval ends
+       and still fits 600 cycles at D = 31 and TAPS = 16.
+     - planned: bench runs +test=capture and +test=workload (FIGURE
+       update_cycles at most 600)
+   * - DR-08
+     - The first playback cut had a round-and-saturate stage of 2.3 to 3.5 ns
+       and front-end stages of 2.4 and 3.5 ns beside multiplier stages of about
+       6.2 ns at the slow corner. That is a spread of 3.9 ns against the
+       1.667 ns allowed.
+     - serious
+     - The front end is one stage. Interpolation and amplitude are cut into
+       three stages at carry-save boundaries, with the rounding constant as an
+       array row and saturation beside the final adder. Each counted stage is
+       designed for 4.8 to 6.3 ns.
+     - planned: stage-balance check on the placed and on the routed design
+   * - DR-09
+     - Halos of 40 um on both faces of a face-to-face macro pair filled a
+       channel of 60 to 80 um. The nearest legal site for A_DOUT[16] of a 2P
+       macro was 324 um from its pin, against 0.7 ns left after the 6.7 ns
+       read.
+     - serious
+     - Macros stand in a north and a south row with their pins toward the
+       logic band. Pin-edge halos are 10 to 15 um with a band of rows under
+       each pin edge. Each SRAM output bit goes straight to a register of
+       its bit there, and the ping-pong mux moves to the next stage.
+     - planned: floorplan check in CI, sign-off setup at the slow corner on
+       the read registers
+   * - DR-10
+     - The SRAM read budget took 0.15 ns of flop setup. The scan flop needs
+       0.32 to 0.36 ns at the slow corner, which leaves 0.71 ns, or 0.45 ns
+       with a 2:1 mux in front.
+     - minor
+     - Budget restated with the Liberty setup (specification, section
+       Clocking). No mux stands in front of a read register.
+     - planned: sign-off timing, setup at the slow corner
+   * - DR-11
+     - A die of 1960 x 1225 um, read as the core, gives 50.3% utilization, not
+       53%.
+     - minor
+     - The die and its 20 um core margin are both given (specification,
+       section Floorplan).
+     - planned: floorplan check in CI (utilization at the first placement)
+   * - DR-12
+     - Taps, gain and k written through the port landed in the middle of an
+       update or an interval, one cycle uncertain after the synchronizer.
+       Changing k mid-interval made the interval length and the divisor
+       disagree.
+     - minor
+     - Settings are shadows, applied in commit groups at fixed latch points:
+       the pulse group at a marker, the filter group at the start of a pass,
+       the capture group at the start of an interval.
+     - planned: bench run +test=commit
+   * - DR-13
+     - A cfg_ack already in the clk_cfg synchronizer can still appear after
+       rst_dsp_n asserts, and the plan did not say what it means.
+     - minor
+     - The interface note states that such an acknowledge reports a transfer
+       completed before that reset. Its read data is intact (DR-18).
+     - planned: bench run +test=reset_length
+   * - DR-14
+     - Pulse 0 uses entries 0 to 63 and pulse 1 entries 64 to 127, both
+       captured and disjoint. Stacking moves pulse 0 over the first 16 bins of
+       pulse 1, and the lower pulse wins, so bins 64 to 79 get no sample. Their
+       mean is 0 and their error equals the target. With a target of 8000,
+       gain 0.25 and a unity filter, the drive rises 2000 LSB per interval and
+       reaches full scale in under 17 intervals (85 us at 200 kHz, k = 0).
+       When pulse 0 moves on, pulse 1 plays those bins at full scale. A
+       disabled pulse or a cleared capture flag does the same.
+     - serious
+     - The capture word holds a 9-bit sample count beside the 22-bit sum, and
+       k is limited to 0 to 8. The error is forced to 0 wherever the count is
+       not 2^k, so a bin without a full set of samples is not corrected.
+     - planned: bench run +test=partial_bins
+   * - DR-15
+     - A turn of 600.4 cycles (199.87 kHz) gives three turns of 600 cycles in
+       five. A captured 64-bin pulse at position 448/512 ends at the marker. In
+       a 600-cycle turn the last phase is 599/600.4 x 512 = 510.8, pulse bin
+       62, and the marker then resets the phase, so bin 63 is not crossed. With
+       the plan's divisor its mean was 0.4 of the true voltage, and the loop
+       settled at 2.5 times the target. A pulse that spans the marker also
+       skips or repeats bins when its position steps there. Tests with 600
+       cycles in each turn pass.
+     - serious
+     - The count of DR-14 settles it. A bin skipped at a marker realignment
+       gets fewer than 2^k samples and is left uncorrected for that interval
+       instead of being under-read. An extra sample at the marker was not
+       added, because it needs a second write into the capture pipeline in the
+       marker cycle, and the count already stops the wrong correction. The
+       consequence is that such a bin's drive is frozen for as long as the
+       skip repeats, and its voltage is not regulated. With k >= 1 at 600.4
+       cycles per turn that is each interval, so captured windows should end
+       clear of the turn start.
+     - planned: bench run +test=realign (600.4-cycle turns, end bin checked
+       against the model)
+   * - DR-16
+     - An update writes drive entry 195 when rst_dsp_n falls just before a
+       clk_dsp edge. Address and control flops clear at once, so the address
+       pins move from 195 toward 0 at the edge while the write enable may be
+       high, and the write can land in another entry. A moving address during
+       a read is also outside the macro's specification. SRAM contents are
+       promised to survive, so software reloads nothing. Zero-delay simulation
+       shows a clean reset, and static timing does not time an asynchronous
+       assertion at the SRAM pins.
+     - serious
+     - Both resets are synchronized on assertion as well as on release, so SRAM
+       pins change only at clock edges and all paths into them are timed.
+       Flops that feed SRAM pins carry no reset where an enable that the reset
+       clears qualifies them.
+     - planned: sign-off timing (setup and hold at the SRAM pins, recovery
+       and removal at the reset pins), sign-off crossings (reset scheme),
+       bench run +test=resets (rst_dsp_n during a pass, DRIVE read back)
+   * - DR-17
+     - Pulses 0 and 1 bound a bucket and both move by the same increment each
+       turn. Software stops them with two INCREMENT writes, and a marker
+       between the writes stops pulse 0 one turn before pulse 1. The bucket
+       width then stays wrong for good. Rewriting the positions races in the
+       same way, and a tap set can be split across an update. The plan also
+       left open whether latching the pulse settings reloads the position.
+     - serious
+     - Pulse settings and taps are staged as shadows and applied as complete
+       groups at their latch point after a COMMAND commit write. POSITION p is
+       loaded only if it was written since the last pulse commit, and otherwise
+       goes on stepping.
+     - planned: bench run +test=commit (marker between the two writes,
+       increment-only commit, tap set written across the start of a pass)
+   * - DR-18
+     - The DSP side completes a read, holds the read data and raises its
+       acknowledge. The first clk_cfg synchronizer stage has taken the
+       acknowledge when rst_dsp_n clears the held data, so cfg_ack appears as
+       specified but cfg_rdata is 0, or a mixture if the clear meets the
+       sampling edge. In the other direction rst_cfg_n clears the held address
+       and write data while the synchronized request is still high on the DSP
+       side, which then writes a wrong value or register. Zero-delay
+       simulation does not show the mixed words.
+     - serious
+     - Address, write data and read data are held in registers without reset.
+       They are loaded only when a transfer starts (address, write data) or
+       completes (read data), and held until the other side's handshake has
+       cleared.
+     - planned: bench run +test=reset_length (each reset in each cycle of a
+       read and a write), sign-off crossings (held words as qualified data)
+
+The reviewers also recomputed and found sound: at most one crossing per cycle
+below 234 kHz (tmr_freq < 2^23), the update length of about 560 cycles at
+TAPS = 16, the filter's feed order giving y[0] to y[511] in sequence, the DAC
+budget of 3.88 ns against an estimated path of 3.4 ns, the hold padding at the
+ADC inputs at both corners, the pin counts per edge, the row area left after the
+macros, and a fanout-8 clock tree of four levels for about 4,000 sinks.
+
+A later change to the architecture gets the same review before it is built,
+and its cases are added to this table.
