@@ -1,0 +1,1 @@
+from .drongo_model import *  # noqa: F401,F403
