@@ -179,7 +179,9 @@ two-flop synchronizers. The address, write flag and write data are held in
 registers without reset from the start of a transfer until the DSP side has
 released it, and the read data is held on the DSP side without reset from the
 execution until the clk_cfg side has taken it. A transfer takes about 3 clk_cfg
-cycles plus 3 clk_dsp cycles when it does not wait for the corrector.
+cycles plus 4 clk_dsp cycles when it does not wait for the corrector (cfg_ack
+at the fourth clk_cfg edge after cfg_req is first sampled high, the fifth for a
+memory read, at the 4:1 clock ratio).
 
 Register map
 ~~~~~~~~~~~~
@@ -368,8 +370,18 @@ Both resets are synchronized in their own domain on assertion and on release,
 so every register in a domain, and every SRAM pin, changes only at a clock edge
 of that domain. The DSP side enters reset at the third clk_dsp edge after
 rst_dsp_n is sampled low and leaves it at the third edge after it is sampled
-high. The clk_cfg side does the same with clk_cfg. With test_mode = 1 the
-synchronizers are bypassed and the pins drive the resets directly.
+high, counting the sampling edge as the first. The clk_cfg side does the same
+with clk_cfg. With test_mode = 1 the synchronizers are bypassed and the pins
+drive the resets directly.
+
+After the DSP side leaves reset it takes no transfer for 8 clk_dsp cycles. This
+lets an acknowledge or read data that the clk_cfg side is still taking settle
+before a replayed transfer can replace them, and it assumes clk_dsp runs at
+least about 4 times as fast as clk_cfg, as it does in every mode but shift.
+
+The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req
+high through that reset must still lower it for one cycle before its next
+transfer is taken.
 
 While the DSP side is in reset, ADC samples are ignored, dac_valid is low, and
 no transfer executes. After rst_dsp_n the capture unit clears both capture banks
