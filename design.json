@@ -1,0 +1,42 @@
+{
+  "top": "drongo_awg",
+  "files": [
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_single_512x32.sv",
+    "rtl/sram_dual_512x32.sv",
+    "rtl/sram_single_512x16.sv",
+    "rtl/register_port.sv",
+    "rtl/register_bank.sv",
+    "rtl/phase_accumulator.sv",
+    "rtl/stacking_scheduler.sv",
+    "rtl/playback.sv",
+    "rtl/capture.sv",
+    "rtl/inverse_filter.sv",
+    "rtl/corrector.sv",
+    "rtl/drongo_awg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dsp", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk_cfg", "period_ns": 33.333, "target_ns": 33.333}
+  ],
+  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "drongo_awg_tb",
+    "files": ["tb/drongo_awg_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/drongo_model.py",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/drongo_awg.sdc"]},
+  "goal": {"figure": "bench_max_update_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
