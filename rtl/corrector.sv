@@ -1,6 +1,6 @@
 // Averaging intervals and the update and publish passes that rebuild the idle playback table.
 module corrector #(
-  parameter int TAPS = 12
+  parameter int TAPS = 13
 ) (
   input  logic               clk,
   input  logic               rst_n,

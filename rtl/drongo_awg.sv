@@ -1,6 +1,6 @@
 // Barrier-bucket waveform synthesizer with capture and waveform correction.
 module drongo_awg #(
-  parameter int TAPS = 12
+  parameter int TAPS = 13
 ) (
   input  logic        clk_dsp,
   input  logic        clk_cfg,

@@ -1,6 +1,6 @@
 // Transposed FIR of the inverse cavity response, made circular by feeding its first errors again.
 module inverse_filter #(
-  parameter int TAPS = 12,
+  parameter int TAPS = 13,
   parameter int SUM_WIDTH = 29 + $clog2(TAPS + 1)
 ) (
   input  logic                  clk,

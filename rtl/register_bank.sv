@@ -1,6 +1,6 @@
 // Register map, setting shadows and status on clk_dsp, with the DSP half of the handshake.
 module register_bank #(
-  parameter int TAPS = 12
+  parameter int TAPS = 13
 ) (
   input  logic               clk,
   input  logic               rst_n,
