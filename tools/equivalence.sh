@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+set -euo pipefail
+if [[ $# -ne 3 ]]; then
+    echo "usage: $0 WORK_DIR NETLIST STAGES_DIR (with TOP, TAPS, RTL_FILES, SLOW_LIBS, EQUIVALENCE_BUDGET set)"
+    exit 2
+fi
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder.
+work=$(realpath -m "$1")
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# The scan outputs are taken off both sides, and the scan controls are held at 0 below.
+python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+lib_args=()
+lib_list=()
+for lib in $SLOW_LIBS; do
+    lib_args+=(--lib "$lib")
+    lib_list+=("'$lib'")
+done
+gatesyn ref --top "$TOP" -G "TAPS=$TAPS" "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
+
+# Two clocks: the control rule is off, so glitches and crossings are not judged here.
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
+liberty_files: [$(IFS=,; echo "${lib_list[*]}")]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk_dsp, clk_cfg]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: $EQUIVALENCE_BUDGET
+EOF
+
+# Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget, 3 to 5 a refusal.
+status=0
+(cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+verdict=$(grep -h -o 'Verdict: .*' "$work/run.log" | tail -1 || true)
+if [[ $status -ne 0 ]]; then
+    echo "FAIL equivalence (exit $status): ${verdict:-no verdict}, see $work/run.log"
+    exit 1
+fi
+echo "PASS equivalence: $verdict"
