@@ -1,0 +1,109 @@
+import os
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / os.environ.get("BUILD", "build/drongo_awg")
+CASE_REPORTS = BUILD / "checks" / "cases"
+
+
+def make(*words):
+    result = subprocess.run(["make", "-s", *words], cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def run_case(target, case, *words):
+    status, output = make(target, f"CHECK_CASE=tests/cases/{case}", *words)
+    assert status != 0, f"{target} passed on the bad input {case}:\n{output}"
+    return output
+
+
+def report(case, name):
+    return (CASE_REPORTS / Path(case).stem / name).read_text()
+
+
+# FLOORPLAN AND SCAN
+
+FLOORPLAN_CASES = {
+    "floorplan_macros.tcl": ["FAIL macro row north", "u_playback.u_playback_table1.u_macro is R180",
+                             "FAIL macro legality", "off the 0.005 um grid", "FAIL macro pin faces"],
+    "floorplan_halo.tcl": ["FAIL halos", "5.000 um from the pin face of u_corrector.u_drive_memory.u_macro",
+                           "20.000 um from u_capture.u_capture_bank0.u_macro"],
+    "floorplan_pins.tcl": ["FAIL pin sides", "clk_dsp on the north edge", "FAIL pin layers", "dac_valid on Metal2"],
+    "floorplan_layers.tcl": ["FAIL routing layers", "tmr_marker is routed on TopMetal1",
+                             "the supply grid has shapes on TopMetal2"],
+    "floorplan_outline.tcl": ["FAIL die aspect", "FAIL core margin", "FAIL utilization", "setting 0.60"],
+    "floorplan_chains.tcl": ["FAIL scan chains", "ends on the synchronizer first stage", "chain 6 is missing",
+                             "is in 2 chain places", "in chain 7 is clocked from port clk_dsp"],
+    "floorplan_chain_line.tcl": ["FAIL scan chains", "could not be checked", "cannot be read"],
+}
+
+
+@pytest.mark.parametrize("case", sorted(FLOORPLAN_CASES))
+def test_floorplan_case(case):
+    run_case("check-floorplan-case", case)
+    text = report(case, "floorplan.txt")
+    for expected in FLOORPLAN_CASES[case]:
+        assert expected in text
+
+
+def test_floorplan_missing_chain_list(tmp_path):
+    status, output = make("check-floorplan", f"CHECK_CHAINS={tmp_path}/missing.tsv", f"CHECK_REPORTS={tmp_path}")
+    assert status != 0
+    assert "FAIL scan chains            could not be checked" in (tmp_path / "floorplan.txt").read_text()
+
+
+# EQUIVALENCE
+# A wrong netlist ends with no proof within the budget (exit 2) rather than with a
+# difference, so the budget is cut to keep the run short.
+
+def test_equivalence_swapped_outputs():
+    output = run_case("check-equivalence-case", "equivalence_swapped_outputs.tcl", "EQUIVALENCE_BUDGET=60")
+    assert "FAIL equivalence (exit" in output
+    assert "EQUIVALENT (exit 0)" not in output
+
+
+def test_equivalence_out_of_time(tmp_path):
+    status, output = make("check-equivalence", "EQUIVALENCE_BUDGET=1", f"CHECK_REPORTS={tmp_path}")
+    assert status != 0
+    assert "FAIL equivalence (exit 2)" in output
+
+
+# STAGE BALANCE
+
+def test_stages_far_dac():
+    run_case("check-stages-case", "stages_far_dac.tcl")
+    assert "FAIL stage balance: spread" in report("stages_far_dac.tcl", "stage_balance.txt")
+
+
+def test_stages_renamed():
+    run_case("check-stages-case", "stages_renamed.tcl")
+    assert "FAIL no register of playback stage5 was found" in report("stages_renamed.tcl", "stage_balance.txt")
+
+
+def test_stages_missing_parasitics(tmp_path):
+    status, output = make("check-stages", f"STAGE_SPEF={tmp_path}/missing.spef", f"CHECK_REPORTS={tmp_path}")
+    assert status != 0
+    assert not (tmp_path / "stage_balance.txt").exists()
+
+
+# SIMULATIONS
+
+def test_latency_slow_table():
+    output = run_case("check-latency-case", "latency_slow_table.sv")
+    figure = [line for line in output.splitlines() if line.startswith("FIGURE capture_to_table_cycles")]
+    assert len(figure) == 1 and int(figure[0].split()[-1]) > 14
+
+
+def test_reset_state_no_reset():
+    run_case("check-reset-case", "reset_state_no_reset.sv")
+    assert "unknown DSP output" in report("reset_state_no_reset.sv", "reset_state.log")
+
+
+@pytest.mark.parametrize("target", ["check-latency-case", "check-reset-case"])
+def test_simulation_missing_source(target):
+    output = run_case(target, "missing.sv")
+    assert "FAIL" in output
