@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_cfg", "period_ns": 33.333, "target_ns": 33.333}
+    {
+      "port": "clk_dsp",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 33.333,
+      "target_ns": 33.333
+    }
   ],
-  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "drongo_awg_tb",
-    "files": ["tb/drongo_awg_tb.sv"],
+    "files": [
+      "tb/drongo_awg_reference.sv",
+      "tb/drongo_awg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=bringup +seed=1",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=arith +seed=1",
+      "+test=arith +seed=2",
+      "+test=marker +seed=1",
+      "+test=marker +seed=2",
+      "+test=overrun +seed=1",
+      "+test=adcgap +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/drongo_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/drongo_awg.sdc"]},
-  "goal": {"figure": "bench_max_update_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/drongo_awg.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
