@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from pathlib import Path
+from statistics import mean
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_arrivals(path):
+    text = Path(path).read_text().splitlines()
+    if len(text) < 2 or not text[0].startswith("# corner ") or text[1] != "pin\tkind\tarrival_ns":
+        raise CheckError(f"{path}: missing title or header")
+    sinks = []
+    for number, line in enumerate(text[2:], start=3):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("flop", "macro"):
+            raise CheckError(f"{path}:{number}: unparsed line: {line}")
+        pin, kind, arrival = fields
+        if arrival == "none":
+            raise CheckError(f"{path}:{number}: {pin} has no clock arrival")
+        if not re.fullmatch(r"-?\d+(\.\d+)?([eE][-+]?\d+)?", arrival):
+            raise CheckError(f"{path}:{number}: unparsed arrival: {line}")
+        sinks.append((pin, kind, float(arrival)))
+    return sinks
+
+
+def figures(sinks):
+    flops = [arrival for _, kind, arrival in sinks if kind == "flop"]
+    macros = [(pin, arrival) for pin, kind, arrival in sinks if kind == "macro"]
+    if not flops or not macros:
+        raise CheckError(f"{len(flops)} register and {len(macros)} SRAM clock pins: both kinds are needed")
+    arrivals = flops + [arrival for _, arrival in macros]
+    register_mean = mean(flops)
+    leads = [(pin, register_mean - arrival) for pin, arrival in macros]
+    return {
+        "flops": len(flops),
+        "macros": len(macros),
+        "insertion": max(arrivals),
+        "earliest": min(arrivals),
+        "skew": max(arrivals) - min(arrivals),
+        "register_mean": register_mean,
+        "leads": leads,
+        "latest_sink": max(sinks, key=lambda sink: sink[2])[0],
+        "earliest_sink": min(sinks, key=lambda sink: sink[2])[0],
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", metavar="CORNER:MODE=FILE")
+    parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--max-insertion", type=float, default=2.7, help="ns")
+    parser.add_argument("--max-skew", type=float, default=0.6, help="ns")
+    parser.add_argument("--lead", type=float, nargs=2, default=(0.2, 0.4), metavar=("LOW", "HIGH"),
+                        help="ns that each SRAM clock pin leads the register mean")
+    parser.add_argument("--lead-corner", default="slow", help="corner at which the lead is a limit")
+    args = parser.parse_args()
+
+    lines = [f"clock insertion and skew: limits {args.max_insertion} ns and {args.max_skew} ns at every corner "
+             f"and mode, SRAM lead {args.lead[0]} to {args.lead[1]} ns at the {args.lead_corner} corner",
+             "arrivals without derate; lead is the register mean minus the SRAM clock pin's arrival", ""]
+    faults = []
+    results = []
+    sink_counts = set()
+    for run in args.runs:
+        match = re.fullmatch(r"(\w+):(\w+)=(.+)", run)
+        if not match:
+            faults.append(f"unparsed run argument {run}")
+            continue
+        corner, mode, path = match.groups()
+        try:
+            result = figures(read_arrivals(path))
+        except (CheckError, OSError) as error:
+            faults.append(f"{corner} {mode}: {error}")
+            continue
+        result.update(corner=corner, mode=mode)
+        results.append(result)
+        sink_counts.add((result["flops"], result["macros"]))
+
+        if result["insertion"] > args.max_insertion:
+            faults.append(f"{corner} {mode}: insertion {result['insertion']:.3f} ns over {args.max_insertion} ns "
+                          f"at {result['latest_sink']}")
+        if result["skew"] > args.max_skew:
+            faults.append(f"{corner} {mode}: skew {result['skew']:.3f} ns over {args.max_skew} ns "
+                          f"({result['earliest_sink']} to {result['latest_sink']})")
+        if corner == args.lead_corner:
+            for pin, lead in result["leads"]:
+                if not args.lead[0] <= lead <= args.lead[1]:
+                    faults.append(f"{corner} {mode}: {pin} leads the register mean by {lead:.3f} ns, "
+                                  f"outside {args.lead[0]} to {args.lead[1]} ns")
+    if len(sink_counts) > 1:
+        faults.append(f"the runs see different sink counts: {sorted(sink_counts)}")
+    if not results:
+        faults.append("no run could be read")
+
+    if results:
+        lines.append(f"{'corner':<7}{'mode':<7}{'flops':>6}{'SRAM':>5}{'earliest':>10}{'insertion':>10}"
+                     f"{'skew':>7}{'mean':>8}{'lead min':>10}{'lead max':>10}")
+        for result in results:
+            leads = [lead for _, lead in result["leads"]]
+            lines.append(f"{result['corner']:<7}{result['mode']:<7}{result['flops']:>6}{result['macros']:>5}"
+                         f"{result['earliest']:>10.3f}{result['insertion']:>10.3f}{result['skew']:>7.3f}"
+                         f"{result['register_mean']:>8.3f}{min(leads):>10.3f}{max(leads):>10.3f}")
+        lines.append("")
+        lines.append("SRAM clock pins, lead over the register mean (ns)")
+        pins = [pin for pin, _ in results[0]["leads"]]
+        lines.append(f"{'pin':<48}" + "".join(f"{r['corner'] + ' ' + r['mode']:>12}" for r in results))
+        for pin in pins:
+            row = f"{pin:<48}"
+            for result in results:
+                lead = dict(result["leads"]).get(pin)
+                row += f"{lead:>12.3f}" if lead is not None else f"{'missing':>12}"
+                if lead is None:
+                    faults.append(f"{result['corner']} {result['mode']}: no arrival at {pin}")
+            lines.append(row)
+        lines.append("")
+    lines.extend(f"fault: {fault}" for fault in faults)
+    lines.append("clock insertion and skew: FAIL" if faults else "clock insertion and skew: PASS")
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

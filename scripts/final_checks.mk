@@ -1,0 +1,78 @@
+# FINAL CHECKS
+# The targets of the specification that sign-off does not measure, on the routed block:
+# clock insertion and skew, TopMetal2 spacing, a scan shift through every chain and the
+# clone list. Each writes its report to build/drongo_awg/final_checks/ and a .passed stamp,
+# so that a failed check leaves its report behind. make -k final-checks runs them all.
+CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
+FINAL_CHAINS ?= $(SCAN_CHAINS)
+FINAL_CHECK_DIR ?= $(BUILD)/final_checks
+
+.PHONY: final-checks final-checks-test
+
+final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
+    $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed
+
+# The checks' own negative cases.
+final-checks-test:
+	python3 -m pytest -q tests/test_final_checks.py
+
+# CLOCK INSERTION AND SKEW
+# clk_dsp at every corner and in both modes, from the routed DEF and the SPEF of each corner.
+# CLOCK_PARASITICS=placement estimates the wires of a placed DEF instead, which serves only
+# to try the check before the block is routed.
+CLOCK_PARASITICS ?= spef
+CLOCK_MODES := func shift
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_typ := $(TYP_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS)
+CLOCK_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)_$(mode)))
+TIMING := openroad -no_init -threads $(THREADS) -exit
+
+run_corner = $(word 1,$(subst _, ,$(1)))
+run_mode = $(word 2,$(subst _, ,$(1)))
+corner_parasitics = $(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(FINAL_DIR)/$(1).spef)
+
+$(FINAL_CHECK_DIR)/clock_%.tsv: $(FINAL_DEF) scripts/clock_arrival.tcl $(SDC) \
+        $(filter-out placement,$(foreach corner,$(CORNERS),$(call corner_parasitics,$(corner))))
+	$(call stage,CHECK_DEF=$(FINAL_DEF) CORNER_LIBS="$(CORNER_LIBS_$(call run_corner,$*))" \
+	    PARASITICS=$(call corner_parasitics,$(call run_corner,$*)) CLOCK=clk_dsp CORNER=$(call run_corner,$*) \
+	    MODE=$(call run_mode,$*) OUTPUT=$@ $(TIMING) scripts/clock_arrival.tcl,$(FINAL_CHECK_DIR)/clock_$*.log)
+
+$(FINAL_CHECK_DIR)/clock.passed: $(foreach run,$(CLOCK_RUNS),$(FINAL_CHECK_DIR)/clock_$(run).tsv) scripts/clock_check.py
+	$(call stage,python3 scripts/clock_check.py --report $(FINAL_CHECK_DIR)/clock.rpt \
+	    $(foreach run,$(CLOCK_RUNS),$(call run_corner,$(run)):$(call run_mode,$(run))=$(FINAL_CHECK_DIR)/clock_$(run).tsv),$(FINAL_CHECK_DIR)/clock.log)
+	@touch $@
+
+# TOPMETAL2 SPACING
+# The block draws no TopMetal2, so any shape there fails as well.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FINAL_CHECK_DIR)/topmetal2.passed: $(FINAL_GDS) scripts/topmetal_spacing.py
+	$(call stage,$(LAYOUT_PYTHON) scripts/topmetal_spacing.py $(FINAL_GDS) --no-shapes \
+	    --report $(FINAL_CHECK_DIR)/topmetal2.rpt,$(FINAL_CHECK_DIR)/topmetal2.log)
+	@touch $@
+
+# SCAN SHIFT
+# Both clocks at 20 MHz, scan_en and test_mode at 1 and the resets released, through the
+# final netlist with the kit's cell and SRAM models.
+SCAN_SIMULATOR := tools/simulate_netlist.sh
+STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(STDCELL_MODELS)/sg13g2_stdcell.v $(STDCELL_MODELS)/sg13g2_udp.v \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(FINAL_CHECK_DIR)/scan_shift.passed: $(FINAL_NETLIST) $(FINAL_CHAINS) scripts/scan_shift_check.py $(SCAN_SIMULATOR)
+	$(call stage,python3 scripts/scan_shift_check.py --chains $(FINAL_CHAINS) --netlist $(FINAL_NETLIST) \
+	    --top $(DESIGN) --models $(CELL_MODELS) --simulator $(SCAN_SIMULATOR) \
+	    --hold scan_en=1 --hold test_mode=1 --hold rst_dsp_n=1 --hold rst_cfg_n=1 --period 50 \
+	    --work $(FINAL_CHECK_DIR)/scan_shift --report $(FINAL_CHECK_DIR)/scan_shift.rpt,$(FINAL_CHECK_DIR)/scan_shift.log)
+	@touch $@
+
+# CLONE LIST
+# The table for the run record, from the list written at placement, with every register
+# still in the final netlist.
+$(FINAL_CHECK_DIR)/clones.passed: $(CLONE_LIST) $(FINAL_NETLIST) scripts/clone_report.py
+	$(call stage,python3 scripts/clone_report.py $(CLONE_LIST) --netlist $(FINAL_NETLIST) \
+	    --report $(FINAL_CHECK_DIR)/clones.rst,$(FINAL_CHECK_DIR)/clones.log)
+	@touch $@

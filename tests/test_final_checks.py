@@ -1,0 +1,210 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+SCRIPTS = ROOT / "scripts"
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+CELL_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, args)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+# CLONE LIST
+
+def test_clone_list_passes(tmp_path):
+    status, output = run("clone_report.py", CASES / "clone_list_good.tsv", "--report", tmp_path / "clones.rst")
+    assert status == 0, output
+    table = (tmp_path / "clones.rst").read_text()
+    assert "``u_corrector.u_filter.stage1_error_clone3[15]$_DFF_PP0_``" in table
+    assert "4 clones of 2 registers" in output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("clone_list_bad_name.tsv", "does not start with its source's name"),
+    ("clone_list_missing_count.tsv", "load count missing"),
+    ("clone_list_lost_loads.tsv", "313 loads before, 310 after"),
+])
+def test_clone_list_fails(tmp_path, case, message):
+    status, output = run("clone_report.py", CASES / case, "--report", tmp_path / "clones.rst")
+    assert status == 1
+    assert message in output
+
+
+def test_clone_list_fails_on_a_register_missing_from_the_netlist(tmp_path):
+    netlist = tmp_path / "final.v"
+    netlist.write_text("module drongo_awg (clk_dsp);\n input clk_dsp;\n"
+                       " sg13g2_sdfrbpq_1 \\u_corrector.u_filter.stage1_error[15]$_DFF_PP0_  (.CLK(clk_dsp));\n"
+                       "endmodule\n")
+    status, output = run("clone_report.py", CASES / "clone_list_good.tsv", "--report", tmp_path / "clones.rst",
+                         "--netlist", netlist)
+    assert status == 1
+    assert "stage1_error_clone1[15]$_DFF_PP0_ is not in" in output
+
+
+def test_clone_list_fails_without_its_file(tmp_path):
+    status, output = run("clone_report.py", tmp_path / "absent.tsv", "--report", tmp_path / "clones.rst")
+    assert status == 1
+    assert "No such file" in output
+
+
+# CLOCK INSERTION AND SKEW
+
+def test_clock_passes():
+    good = CASES / "clock_good.tsv"
+    status, output = run("clock_check.py", f"slow:func={good}", f"slow:shift={good}", f"fast:func={good}",
+                         "--report", "/dev/null")
+    assert status == 0, output
+    assert "clock insertion and skew: PASS" in output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("clock_late_sink.tsv", "insertion 2.840 ns over 2.7 ns"),
+    ("clock_wide_skew.tsv", "skew 0.800 ns over 0.6 ns"),
+    ("clock_late_sram.tsv", "u_playback.u_playback_table0.u_macro/A_CLK leads the register mean by -0.070 ns"),
+    ("clock_unclocked_sram.tsv", "u_capture.u_capture_bank0.u_macro/A_CLK has no clock arrival"),
+    ("clock_unparsed.tsv", "unparsed line"),
+])
+def test_clock_fails(tmp_path, case, message):
+    good = CASES / "clock_good.tsv"
+    status, output = run("clock_check.py", f"slow:func={good}", f"slow:shift={CASES / case}",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert message in output
+    assert (tmp_path / "clock.rpt").read_text().rstrip().endswith("FAIL")
+
+
+def test_clock_fails_on_a_missing_run(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={tmp_path / 'absent.tsv'}", "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "no run could be read" in output
+
+
+def test_clock_lead_is_a_limit_only_at_the_slow_corner(tmp_path):
+    late_sram = CASES / "clock_late_sram.tsv"
+    status, output = run("clock_check.py", f"fast:func={late_sram}", "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+
+
+# TOPMETAL2 SPACING
+
+def write_layout(description, path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("drongo_awg")
+    for line in description.read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        layer, datatype, *box = line.split()
+        top.shapes(layout.layer(int(layer), int(datatype))).insert(db.DBox(*map(float, box)))
+    layout.write(str(path))
+    return path
+
+
+def test_topmetal2_passes_clear_lines(tmp_path):
+    layout = write_layout(CASES / "topmetal2_clear.txt", tmp_path / "clear.gds")
+    status, output = run("topmetal_spacing.py", layout, "--report", tmp_path / "topmetal2.rpt")
+    assert status == 0, output
+    assert "TopMetal2 shapes in all: 6" in output
+
+
+@pytest.mark.parametrize("case", ["topmetal2_close.txt", "topmetal2_wide_beside_narrow.txt", "topmetal2_notch.txt"])
+def test_topmetal2_fails_on_close_wide_lines(tmp_path, case):
+    layout = write_layout(CASES / case, tmp_path / "layout.gds")
+    status, output = run("topmetal_spacing.py", layout, "--report", tmp_path / "topmetal2.rpt")
+    assert status == 1
+    assert "space 3.000 um between wide and neighbouring TopMetal2" in output
+    assert "violations 1" in output
+
+
+def test_topmetal2_fails_on_any_shape_where_none_is_drawn(tmp_path):
+    layout = write_layout(CASES / "topmetal2_clear.txt", tmp_path / "clear.gds")
+    status, output = run("topmetal_spacing.py", layout, "--no-shapes", "--report", tmp_path / "topmetal2.rpt")
+    assert status == 1
+    assert "6 TopMetal2 shapes, and the block must draw none" in output
+
+
+def test_topmetal2_fails_on_an_unreadable_layout(tmp_path):
+    status, output = run("topmetal_spacing.py", CASES / "topmetal2_close.txt", "--report", tmp_path / "topmetal2.rpt")
+    assert status == 1
+    assert "could not measure" in output
+    status, output = run("topmetal_spacing.py", tmp_path / "absent.gds", "--report", tmp_path / "topmetal2.rpt")
+    assert status == 1
+    assert "no such file" in output
+
+
+# SCAN SHIFT SIMULATION
+# A toy netlist of kit cells stands in for the design. The last flop of chain 1 is clocked
+# through ten inverters, as behind a clock tree, so that it samples after its neighbour.
+
+def write_toy(description, path):
+    rows = [line.split("\t") for line in description.read_text().splitlines()[1:] if line]
+    lines = ["module toy (clk_dsp, clk_cfg, scan_en, test_mode, rst_dsp_n, data, scan_in, scan_out);",
+             " input clk_dsp;", " input clk_cfg;", " input scan_en;", " input test_mode;", " input rst_dsp_n;",
+             " input data;", " input [1:0] scan_in;", " output [1:0] scan_out;"]
+    lines += [f" wire tree_{index};" for index in range(11)]
+    lines.append(" assign tree_0 = clk_cfg;")
+    lines += [f" sg13g2_inv_1 tree_inverter_{index} (.A(tree_{index}), .Y(tree_{index + 1}));" for index in range(10)]
+
+    def net(name):
+        return name if name.startswith("scan_in") else f"\\{name} "
+
+    for cell, scan_input, clock_net in rows:
+        if cell.startswith("scan_out"):
+            lines.append(f" sg13g2_buf_1 \\{cell}_driver  (.A({net(scan_input)}), .X({cell}));")
+            continue
+        lines.append(f" wire \\{cell} ;")
+        clock_net = "tree_10" if clock_net == "tree" else clock_net
+        scan_pin = "" if scan_input == "open" else net(scan_input)
+        lines.append(f" sg13g2_sdfrbpq_1 \\{cell}  (.Q(\\{cell} ), .CLK({clock_net}), .D(data), .RESET_B(rst_dsp_n), "
+                     f".SCD({scan_pin}), .SCE(scan_en));")
+    lines.append("endmodule")
+    # Wires are declared before use, as a netlist writer does.
+    declarations = [line for line in lines if line.startswith(" wire \\")]
+    body = [line for line in lines if not line.startswith(" wire \\")]
+    path.write_text("\n".join(body[:9] + declarations + body[9:]) + "\n")
+    return path
+
+
+def shift(tmp_path, toy, chains):
+    netlist = write_toy(CASES / toy, tmp_path / "toy.v")
+    return run("scan_shift_check.py", "--chains", CASES / chains, "--netlist", netlist, "--top", "toy",
+               "--models", CELL_MODELS / "sg13g2_stdcell.v", CELL_MODELS / "sg13g2_udp.v",
+               "--simulator", ROOT / "tools" / "simulate_netlist.sh", "--work", tmp_path / "work",
+               "--report", tmp_path / "scan_shift.rpt", "--hold", "scan_en=1", "--hold", "test_mode=1",
+               "--hold", "rst_dsp_n=1")
+
+
+def test_scan_shift_passes_through_a_clock_tree(tmp_path):
+    status, output = shift(tmp_path, "scan_shift_toy.tsv", "scan_shift_chains.tsv")
+    assert status == 0, output
+    assert "scan shift: PASS" in output
+
+
+def test_scan_shift_fails_on_a_chain_longer_than_built(tmp_path):
+    status, output = shift(tmp_path, "scan_shift_toy.tsv", "scan_shift_chains_long.tsv")
+    assert status == 1
+    assert "chain 0: " in output and " mismatches" in output
+
+
+def test_scan_shift_fails_on_an_unknown_bit(tmp_path):
+    status, output = shift(tmp_path, "scan_shift_toy_open.tsv", "scan_shift_chains.tsv")
+    assert status == 1
+    assert "chain 1: 0 mismatches and" in output
+    assert "scan_out x" in output or "scan_out z" in output
+
+
+def test_scan_shift_fails_on_a_chain_missing_from_the_netlist(tmp_path):
+    status, output = shift(tmp_path, "scan_shift_toy.tsv", "scan_shift_chains_missing.tsv")
+    assert status == 1
+    assert "chain 1: 1 of 2 flops missing from the netlist" in output
