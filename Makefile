@@ -4,7 +4,7 @@ SHELL := bash
 
 # DESIGN
 DESIGN := drongo_awg
-TAPS ?= 12
+TAPS ?= 13
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/$(DESIGN).sdc
 BUILD ?= build/$(DESIGN)
@@ -22,11 +22,19 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 SIGNOFF_DIR := /opt/signoff
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCRIPT) $(RCX_RULES)
 
 export TOP := $(DESIGN)
-export TAPS SDC THREADS TECH_LEF CELL_LEFS SLOW_LIBS RC_SCRIPT SIGNOFF_DIR RTL_FILES
+export TAPS SDC THREADS TECH_LEF CELL_LEFS SLOW_LIBS TYP_LIBS FAST_LIBS RC_SCRIPT RCX_RULES SIGNOFF_DIR RTL_FILES
 
 # STAGE FILES
 SYNTH_DIR := $(BUILD)/synth
@@ -39,12 +47,32 @@ PLACED_DEF := $(PLACE_DIR)/placed.def
 PLACED_IMAGE := $(PLACE_DIR)/placed.png
 SCAN_CHAINS := $(PLACE_DIR)/scan_chains.tsv
 CHECK_DIR := $(BUILD)/checks
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/cts.odb
+POST_CTS_DIR := $(BUILD)/post_cts
+POST_CTS_DB := $(POST_CTS_DIR)/post_cts.odb
+GLOBAL_ROUTE_DIR := $(BUILD)/global_route
+GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/global_route.odb
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+FINAL_DIR := $(BUILD)/final
+FINAL_DB := $(FINAL_DIR)/final.odb
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_NETLIST := $(FINAL_DIR)/final.v
+CORNERS := slow typ fast
+FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(corner).spef)
+FINAL_GDS := $(FINAL_DIR)/final.gds
+FINAL_IMAGE := $(FINAL_DIR)/final.png
+HANDOFF_DIR := $(BUILD)/handoff
+VIEWS_DIR := $(BUILD)/views
+STAMP_DIR := $(BUILD)/stamps
 RUN_TIMES := $(BUILD)/run_times.txt
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
     flow/check_macros.tcl flow/check_supply.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/check_macros.tcl flow/check_supply.tcl
+TIMING_SCRIPTS := flow/scenes.tcl flow/reports.tcl
 
 # Runs a stage into its log, shows the log's end where it fails, and adds its wall time to
 # the run record.
@@ -56,12 +84,36 @@ define stage
 	echo "$(notdir $(basename $(2))): $$(( $$(date +%s) - start )) s" | tee -a $(RUN_TIMES)
 endef
 
+# STAMPS
+# A stage runs again when the contents of its inputs or its settings change, not their
+# dates. Each stage waits on a stamp that holds a hash of both. The stamp is checked on
+# every call and rewritten only when the hash differs, so an input that was rebuilt to the
+# same bytes, or only touched, leaves the stages after it alone.
+STAMP_SETTINGS := $(THREADS) $(KIT_VIEWS)
+SETTINGS_synth := $(TAPS) $(SYNTHESIS)
+SETTINGS_layout := $(LAYOUT) $(TREE_OPTIONS) $(LAYOUT_PRESETS)
+SETTINGS_picture := $(PICTURE)
+SETTINGS_gds := $(STREAM) $(GDS_FILES) $(KLAYOUT_TECH)
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sum="$$( { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS) $(SETTINGS_$(STAMP_KIND))'; } | sha256sum )"; \
+	[[ -f $@ && "$$(cat $@)" == "$$sum" ]] || echo "$$sum" > $@
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(STAMP_DIR)/%.sum $(STAMP_DIR)/model_%.sum
+
 .PHONY: synth floorplan place image checks early flow-ci clean-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk design.json
+$(STAMP_DIR)/synth.sum: STAMP_KIND := synth
+$(STAMP_DIR)/synth.sum: $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk design.json
+
+$(NETLIST): $(STAMP_DIR)/synth.sum
 	$(call stage,NETLIST=$@ STAGES_DIR=$(SYNTH_DIR)/stages REPORT_DIR=$(SYNTH_DIR) MODE=func \
 	    $(SYNTHESIS),$(SYNTH_DIR)/synth.log)
 	@echo "cell count (TAPS=$(TAPS), no buffers, ties or macros): $$(cat $(SYNTH_DIR)/synth_count.txt)"
@@ -70,20 +122,29 @@ $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk design.json
 # Outline, macros, pins, scan flops and the power grid.
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/floorplan.sum: STAMP_KIND := layout
+$(STAMP_DIR)/floorplan.sum: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)
+
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
 	$(call stage,NETLIST=$(NETLIST) OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
 # PLACEMENT
 # Global placement, scan stitching by location, repair and detailed placement.
 place: $(PLACE_DB) $(PLACED_IMAGE)
 
-$(PLACE_DB) $(PLACED_DEF) $(SCAN_CHAINS) &: $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/place.sum: STAMP_KIND := layout
+$(STAMP_DIR)/place.sum: $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(FLOW_COMMON)
+
+$(PLACE_DB) $(PLACED_DEF) $(SCAN_CHAINS) &: $(STAMP_DIR)/place.sum
 	$(call stage,INPUT_DB=$(FLOORPLAN_DB) OUTPUT_DB=$(PLACE_DB) OUTPUT_DEF=$(PLACED_DEF) \
 	    SCAN_CHAINS=$(SCAN_CHAINS) REPORT_DIR=$(PLACE_DIR) MODE=func $(LAYOUT) flow/place.tcl,$(PLACE_DIR)/place.log)
 
 image: $(PLACED_IMAGE)
 
-$(PLACED_IMAGE): $(PLACED_DEF) flow/image.tcl
+$(STAMP_DIR)/image.sum: STAMP_KIND := picture
+$(STAMP_DIR)/image.sum: $(PLACED_DEF) flow/image.tcl
+
+$(PLACED_IMAGE): $(STAMP_DIR)/image.sum
 	$(call stage,IMAGE_DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(PLACE_DIR)/image.log)
 
 # CHECKS
@@ -92,7 +153,10 @@ $(PLACED_IMAGE): $(PLACED_DEF) flow/image.tcl
 checks: $(CHECK_DIR)/func.passed $(CHECK_DIR)/shift.passed
 	$(CHECK_LOG) $(SYNTH_DIR)/synth.log $(PLACE_DIR)/place.log $(CHECK_DIR)/func.log $(CHECK_DIR)/shift.log
 
-$(CHECK_DIR)/%.passed: $(PLACE_DB) flow/check_timing.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/checks.sum: STAMP_KIND := layout
+$(STAMP_DIR)/checks.sum: $(PLACE_DB) flow/check_timing.tcl $(FLOW_COMMON)
+
+$(CHECK_DIR)/%.passed: $(STAMP_DIR)/checks.sum
 	$(call stage,INPUT_DB=$(PLACE_DB) REPORT_DIR=$(CHECK_DIR) MODE=$* $(LAYOUT) flow/check_timing.tcl,$(CHECK_DIR)/$*.log)
 	@touch $@
 
@@ -104,4 +168,138 @@ early: $(PLACED_DEF)
 flow-ci: synth floorplan place checks early
 
 clean-flow:
-	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks
+	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks $(CTS_DIR) $(POST_CTS_DIR) $(GLOBAL_ROUTE_DIR) \
+	    $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(VIEWS_DIR) $(STAMP_DIR)
+
+.PHONY: cts post_cts global_route route final gds final-image layout handoff signoff
+
+# CLOCK TREE
+# The scan enable tree, both clock trees and the early SRAM clocks.
+cts: $(CTS_DB)
+
+$(STAMP_DIR)/cts.sum: STAMP_KIND := layout
+$(STAMP_DIR)/cts.sum: $(PLACE_DB) flow/cts.tcl flow/scan_enable.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(CTS_DB): $(STAMP_DIR)/cts.sum
+	$(call stage,INPUT_DB=$(PLACE_DB) OUTPUT_DB=$@ REPORT_DIR=$(CTS_DIR) MODE=func $(LAYOUT) flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# REPAIR AFTER THE TREE
+# Setup, limits and hold in both modes at the slow and fast corners.
+post_cts: $(POST_CTS_DB)
+
+$(STAMP_DIR)/post_cts.sum: STAMP_KIND := layout
+$(STAMP_DIR)/post_cts.sum: $(CTS_DB) flow/post_cts.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(POST_CTS_DB): $(STAMP_DIR)/post_cts.sum
+	$(call stage,INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ REPORT_DIR=$(POST_CTS_DIR) $(LAYOUT) flow/post_cts.tcl,$(POST_CTS_DIR)/post_cts.log)
+
+# GLOBAL ROUTING
+# Global routes without overflow, repair on their wires, and antenna diodes.
+global_route: $(GLOBAL_ROUTE_DB)
+
+$(STAMP_DIR)/global_route.sum: STAMP_KIND := layout
+$(STAMP_DIR)/global_route.sum: $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(GLOBAL_ROUTE_DB): $(STAMP_DIR)/global_route.sum
+	$(call stage,INPUT_DB=$(POST_CTS_DB) OUTPUT_DB=$@ REPORT_DIR=$(GLOBAL_ROUTE_DIR) $(LAYOUT) flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log)
+
+# DETAILED ROUTING
+# Fill cells, then the detailed route.
+route: $(ROUTE_DB)
+
+$(STAMP_DIR)/route.sum: STAMP_KIND := layout
+$(STAMP_DIR)/route.sum: $(GLOBAL_ROUTE_DB) flow/route.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(ROUTE_DB): $(STAMP_DIR)/route.sum
+	$(call stage,INPUT_DB=$(GLOBAL_ROUTE_DB) OUTPUT_DB=$@ REPORT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# FINAL DATABASE
+# Checks, the final database, DEF and netlist, the parasitics of each corner and the
+# timing on them.
+final: $(FINAL_DB)
+
+$(STAMP_DIR)/final.sum: STAMP_KIND := layout
+$(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(STAMP_DIR)/final.sum
+	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# GDS
+# The final DEF streamed with the kit's cell and SRAM layouts.
+gds: $(FINAL_GDS)
+
+$(STAMP_DIR)/gds.sum: STAMP_KIND := gds
+$(STAMP_DIR)/gds.sum: $(FINAL_DEF) flow/gds.py
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sum
+	$(call stage,$(STREAM) flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd layout_files="$(GDS_FILES)",$(FINAL_DIR)/gds.log)
+
+final-image: $(FINAL_IMAGE)
+
+$(STAMP_DIR)/final_image.sum: STAMP_KIND := picture
+$(STAMP_DIR)/final_image.sum: $(FINAL_DEF) flow/image.tcl
+
+$(FINAL_IMAGE): $(STAMP_DIR)/final_image.sum
+	$(call stage,IMAGE_DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(FINAL_DIR)/image.log)
+
+layout: $(FINAL_DB) $(FINAL_GDS) $(FINAL_IMAGE)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a timing model of each corner (each in a session of its own), the gate
+# netlist, the parasitics of each corner and the constraints of each mode.
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+    $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+    $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(STAMP_DIR)/views.sum: STAMP_KIND := layout
+$(STAMP_DIR)/views.sum: $(FINAL_DB) flow/views.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(STAMP_DIR)/views.sum
+	$(call stage,INPUT_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+# The corner is the pattern's stem, so this stamp needs a pattern rule of its own.
+$(STAMP_DIR)/model_%.sum: $(FINAL_DB) $(FINAL_DIR)/%.spef flow/timing_model.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sum="$$( { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS) $(SETTINGS_layout)'; } | sha256sum )"; \
+	[[ -f $@ && "$$(cat $@)" == "$$sum" ]] || echo "$$sum" > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
+	$(call stage,CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$*.spef LIBERTY=$@ REPORT_DIR=$(VIEWS_DIR) \
+	    $(LAYOUT) flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
+
+# SIGN-OFF
+signoff: synth layout
+	signoff run signoff/$(DESIGN).toml
+
+# FUNCTION
+# The reference model's own tests, then the sign-off command's source-only checks.
+.PHONY: model-test function ci
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/function
+
+# PROJECT CHECKS
+-include scripts/ci_checks.mk
+-include scripts/final_checks.mk
+
+# CONTINUOUS INTEGRATION
+# The README's test command.
+ci: model-test function flow-ci

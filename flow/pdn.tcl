@@ -11,15 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 straps are the block's supply pins, where the chip's TopMetal2 straps land.
 # TopMetal2 belongs to the chip and gets no shape here. The Metal1 rails join TopMetal1
-# where they cross it. Each Metal5 strap lies on a rail of its own net (VSS on even rows,
-# VDD on odd ones, hence the 9-row spacing in a 20-row pitch) and is joined to it along
-# its length, because the grid builder leaves rails near a parallel strap unjoined
-# otherwise.
+# where they cross it, and the Metal5 straps tie the TopMetal1 straps together. Each Metal5
+# strap lies midway between two rails (a 9-row spacing in a 20-row pitch), so that no rail
+# below it loses its via stack to TopMetal1. The straps are not joined to the rails along
+# their length: such a via row would wall off Metal2 to Metal4 across the whole core.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -spacing 32.02 -offset 22.68
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -spacing 32.02 -offset 24.57
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 78.72 -offset 19.68
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

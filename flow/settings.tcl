@@ -28,3 +28,33 @@ set density_margin 0.10                    ;# target density over the cells' sha
 set dsp_chain_count 7
 set scan_band_rows 10                      ;# rows in one band of the serpentine order
 set first_stage_pattern {*.metastable*}    ;# synchronizer first stages, never at a chain end
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
+set sram_clock_lead {0.2 0.4}              ;# ns before the register mean, at the slow corner
+
+# SCAN ENABLE TREE
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_8        ;# levels above the leaves
+
+# REPAIR
+set repair_corners {slow fast}
+set repair_modes {func shift}
+set setup_margin 0.05                      ;# ns
+set hold_margin 0.05                       ;# ns
+set sram_hold_uncertainty 0.15             ;# ns, the clk_dsp hold uncertainty and 0.1 ns of margin at SRAM inputs
+
+# ROUTING
+set signal_layers Metal2-Metal5            ;# Metal1 carries the rails and the cell pins
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                      ;# percent below the antenna ratio limits
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# FINISH
+set final_modes {func shift}
+set final_corners {slow typ fast}
+set spef_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -6,7 +6,11 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
+set setup_corner slow
+if {[info exists ::env(CORNER)]} {
+    set setup_corner $::env(CORNER)
+}
+foreach lib $::env([string toupper $setup_corner]_LIBS) {
     read_liberty $lib
 }
 

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+eval $::env(LAYOUT_PRESETS)
+define_scenes $repair_modes $repair_corners
+
+# GLOBAL ROUTING
+# The global routes leave most room on Metal2 and Metal3, where pin access crowds the
+# detailed router, which then finishes in a fraction of the time. The route must end
+# without overflow, or the stage stops here.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+timing_summary global_route_first
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $sram_hold_uncertainty
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go in on the global routes. The detailed router mends what is left with bridges.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+write_db $::env(OUTPUT_DB)
+
+# REPORTS
+estimate_parasitics -global_routing
+clock_summary global_route {clk_dsp clk_cfg}
+timing_summary global_route
+report_design_area
