@@ -46,6 +46,7 @@ PLACE_DB := $(PLACE_DIR)/place.odb
 PLACED_DEF := $(PLACE_DIR)/placed.def
 PLACED_IMAGE := $(PLACE_DIR)/placed.png
 SCAN_CHAINS := $(PLACE_DIR)/scan_chains.tsv
+CLONE_LIST := $(PLACE_DIR)/clones.tsv
 CHECK_DIR := $(BUILD)/checks
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/cts.odb
@@ -71,7 +72,7 @@ RUN_TIMES := $(BUILD)/run_times.txt
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
     flow/check_macros.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/check_macros.tcl flow/check_supply.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/check_macros.tcl flow/check_supply.tcl
 TIMING_SCRIPTS := flow/scenes.tcl flow/reports.tcl
 
 # Runs a stage into its log, shows the log's end where it fails, and adds its wall time to
@@ -135,9 +136,9 @@ place: $(PLACE_DB) $(PLACED_IMAGE)
 $(STAMP_DIR)/place.sum: STAMP_KIND := layout
 $(STAMP_DIR)/place.sum: $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(FLOW_COMMON)
 
-$(PLACE_DB) $(PLACED_DEF) $(SCAN_CHAINS) &: $(STAMP_DIR)/place.sum
+$(PLACE_DB) $(PLACED_DEF) $(SCAN_CHAINS) $(CLONE_LIST) &: $(STAMP_DIR)/place.sum
 	$(call stage,INPUT_DB=$(FLOORPLAN_DB) OUTPUT_DB=$(PLACE_DB) OUTPUT_DEF=$(PLACED_DEF) \
-	    SCAN_CHAINS=$(SCAN_CHAINS) REPORT_DIR=$(PLACE_DIR) MODE=func $(LAYOUT) flow/place.tcl,$(PLACE_DIR)/place.log)
+	    SCAN_CHAINS=$(SCAN_CHAINS) CLONE_LIST=$(CLONE_LIST) REPORT_DIR=$(PLACE_DIR) MODE=func $(LAYOUT) flow/place.tcl,$(PLACE_DIR)/place.log)
 
 image: $(PLACED_IMAGE)
 
@@ -283,8 +284,15 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
 	    $(LAYOUT) flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
 # SIGN-OFF
-signoff: synth layout
+# The whole sign-off on the final layout, then the project's own checks of what the
+# command does not measure: stage balance on the routed design, clock insertion and
+# skew, the clone list, TopMetal2 spacing, the scan shift and the reset state of the
+# final netlist.
+signoff: synth layout handoff
 	signoff run signoff/$(DESIGN).toml
+	$(MAKE) final-checks
+	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
+	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
 
 # FUNCTION
 # The reference model's own tests, then the sign-off command's source-only checks.
@@ -294,7 +302,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
 
 # PROJECT CHECKS
 -include scripts/ci_checks.mk
@@ -302,4 +310,4 @@ function:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: model-test function flow-ci
+ci: model-test function flow-ci ci-checks check-cases final-checks-test

@@ -18,7 +18,9 @@ set clone_min_fanout 16                    ;# loads that a register must exceed
 set clone_radius 100.0                     ;# um, RMS distance of a group's loads from its centroid
 set clone_max_groups 4                     ;# source and up to three clones
 set clone_min_group 6                      ;# loads of the smallest group
-set clone_slack_limit 2.0                  ;# ns, output-side slack below which a register may be cloned
+# A clone is taken only where placed timing needs it. Cloning a register with room left
+# bought nothing at the final layout and left the CI equivalence proof undecided.
+set clone_slack_limit 0.5                  ;# ns, output-side slack below which a register may be cloned
 set clone_slack_gain 0.3                   ;# ns, by which the output side must trail the input side
 set clone_inverter sg13g2_inv_2
 

@@ -34,6 +34,9 @@ puts [format "placement: cells fill %.1f%% of the free rows, target density %.2f
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 global_placement -timing_driven -density $density
 
+# CLONES
+source [file join [file dirname [info script]] clone_registers.tcl]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 write_db [file join [file dirname $::env(OUTPUT_DB)] global_place.odb]
