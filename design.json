@@ -64,7 +64,8 @@
       "+test=marker +seed=1",
       "+test=marker +seed=2",
       "+test=overrun +seed=1",
-      "+test=adcgap +seed=1"
+      "+test=adcgap +seed=1",
+      "+test=groups +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,6 +81,7 @@ module drongo_awg_tb;
   localparam int GAP_ALWAYS = 4;
   localparam int LOOP_LATENCY = 31;
   // A reset pin sampled low at edge c holds its side from edge c + 2: the third edge counting the sampling one.
+  // With test_mode high the pin acts at once, so the side is held from edge c.
   localparam int RESET_EDGES = 2;
 
   bit        script_active = 0;
@@ -238,7 +239,7 @@ module drongo_awg_tb;
     bit [15:0] dac_value;
     dsp_reset_samples = {dsp_reset_samples[2:0], rst_dsp_n === 1'b1};
     dsp_samples++;
-    dsp_in_reset = dsp_samples <= RESET_EDGES || !dsp_reset_samples[RESET_EDGES];
+    dsp_in_reset = dsp_samples <= RESET_EDGES || !dsp_reset_samples[test_mode === 1'b1 ? 0 : RESET_EDGES];
     model.dsp_edge(dsp_in_reset, tmr_marker === 1'b1, tmr_freq, adc_data, adc_valid === 1'b1);
     if (dsp_in_reset && dsp_samples > RESET_EDGES) model.checking = 1;
     if (dsp_in_reset && transfer_open) transfer_saw_dsp_reset = 1;
@@ -298,7 +299,7 @@ module drongo_awg_tb;
     cfg_cycle++;
     cfg_reset_samples = {cfg_reset_samples[2:0], rst_cfg_n === 1'b1};
     cfg_samples++;
-    cfg_in_reset = cfg_samples <= RESET_EDGES || !cfg_reset_samples[RESET_EDGES];
+    cfg_in_reset = cfg_samples <= RESET_EDGES || !cfg_reset_samples[test_mode === 1'b1 ? 0 : RESET_EDGES];
     if (cfg_in_reset && cfg_samples > RESET_EDGES) cfg_checking = 1;
     if (cfg_checking) begin
       if (cfg_in_reset) begin
@@ -1124,6 +1125,42 @@ module drongo_awg_tb;
     resets_registers();
     wait_markers(3);
 
+    // test mode: each pin resets its side directly, alone and then both together
+    for (int round = 0; round < 2; round++) begin
+      port_check(ADDRESS_ID);
+      port_sync();
+      @(negedge clk_dsp);
+      test_mode = 1;
+      wait_dsp(random_between(20, 300));
+      if (round == 0) begin
+        pulse_dsp_reset(4);
+        port_check(ADDRESS_STATUS);
+        port_check(ADDRESS_GAIN);
+        wait_cfg(random_below(4));
+        pulse_cfg_reset(4);
+      end else begin
+        fork
+          begin
+            wait_dsp(random_below(12));
+            pulse_dsp_reset(4);
+          end
+          begin
+            wait_cfg(random_below(3));
+            pulse_cfg_reset(4);
+          end
+        join
+      end
+      port_check(ADDRESS_ID);
+      port_check(ADDRESS_STATUS);
+      wait_out_of_reset();
+      wait_clear();
+      reload_if_cut();
+      resets_registers();
+      wait_markers(2);
+      @(negedge clk_dsp);
+      test_mode = 0;
+    end
+
     // both at their minimum length, from random points of each clock
     for (int round = 0; round < 3; round++) begin
       wait_dsp(random_between(50, 500));
@@ -1480,6 +1517,116 @@ module drongo_awg_tb;
     read_memories(0, 257, 5);
   endtask
 
+  // COMMIT GROUPS, ABANDONED INTERVALS AND TAP BITS
+  task automatic test_groups();
+    int centre;
+    int first;
+    int x0;
+    int updates;
+    bit [13:0] pattern [16];
+    power_up(10, 6);
+    wait_clear();
+    standard_setup(4, 600, 0, 6);
+    start_markers(600, 0);
+    wait_swap();
+    wait_markers(2);
+
+    // INCREMENT without a pulse commit leaves the stepping alone
+    for (int p = 0; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 1), p[0] ? 32'h0300_0000 : 32'hFD00_0000);
+    wait_markers(4);
+    check_status_bit(STATUS_PULSE_PENDING, 0);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(3);
+
+    // LOOP_DELAY and INTERVAL without a capture commit leave the running intervals alone
+    port_write(ADDRESS_CONTROL, 1);
+    wait_markers(3);
+    port_write(ADDRESS_LOOP_DELAY, 27);
+    port_write(ADDRESS_INTERVAL, 1);
+    wait_markers(5);
+    check_status_bit(STATUS_CAPTURE_PENDING, 0);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
+    wait_clear();
+    read_memories(0, 129, 4);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_CAPTURE);
+    port_write(ADDRESS_CONTROL, 1);
+    wait_markers(5);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
+    wait_clear();
+
+    // An interval abandoned while its last crossings are in flight. Pulse 0 plays bins
+    // 0 to 15 in the last 20 cycles of each turn at D = 31, so those writes land after the
+    // marker, and the clear of that bank must not start before them.
+    frequency = 32'((64'd1 << 32) / 64'd650);
+    set_pulse(0, 32'hF800_0000, 32'h0000_0000, 0, 16, 32'h8000, 1, 1);
+    set_pulse(1, 32'h4000_0000, 32'h0000_0000, 64, 64, 32'h7000, 1, 1);
+    port_write(ADDRESS_PULSE + 8 * 2 + 4, 0);
+    port_write(ADDRESS_PULSE + 8 * 3 + 4, 0);
+    port_write(ADDRESS_INTERVAL, 0);
+    port_write(ADDRESS_LOOP_DELAY, 31);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_CAPTURE);
+    start_markers(650, 0);
+    wait_markers(2);
+    for (int round = 0; round < 2; round++) begin
+      port_write(ADDRESS_CONTROL, 1);
+      wait_markers(3 + round);
+      port_write(ADDRESS_CONTROL, 0);
+      wait_markers(1);
+      wait_clear();
+    end
+    port_write(ADDRESS_CONTROL, 1);
+    wait_markers(5);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
+    wait_clear();
+    read_memories(0, 24, 1);
+    read_memories(64, 64, 3);
+
+    // Tap impulse responses. Only bin 100 is captured, once per turn, with an error of
+    // +-8192, so y over the TAPS bins behind it is exactly +-h[j]. Each random pattern is
+    // followed by its complement, so every bit of every tap is seen both set and clear.
+    frequency = 32'((64'd1 << 32) / 64'd600);
+    adc_mode = ADC_CONSTANT;
+    x0 = random_between(-4000, 4000);
+    adc_constant = x0;
+    start_markers(600, 0);
+    for (int round = 0; round < 4; round++) begin
+      centre = random_below(512);
+      first = (100 - centre - 1) & 511;
+      for (int j = 0; j < model.taps; j++) begin
+        pattern[j] = round[0] ? ~pattern[j] : 14'(random32());
+        port_write(ADDRESS_TAP + 12'(j), 32'(pattern[j]));
+      end
+      port_write(ADDRESS_GAIN, round < 2 ? 32'd16 : 32'd4095);
+      port_write(ADDRESS_CENTRE, 32'(centre));
+      port_write(ADDRESS_COMMAND, COMMAND_COMMIT_FILTER);
+      port_write(ADDRESS_TARGET + 12'd100, 32'(x0 + (round[1] ? -8192 : 8192)));
+      for (int i = 0; i < model.taps + 3; i++) port_write(ADDRESS_DRIVE + 12'((first + i) & 511), 0);
+      set_pulse(0, 32'h4000_0000, 32'h0000_0000, 100, 1, 32'h8000, 1, 1);
+      set_pulse(1, 32'h8000_0000, 32'h0000_0000, first, model.taps + 2, 32'h7FFF, 1, 0);
+      port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+      port_write(ADDRESS_CONTROL, 1);
+      port_sync();
+      updates = model.updates;
+      wait_markers(2);
+      port_write(ADDRESS_CONTROL, 0);
+      wait_markers(2);
+      wait_pass();
+      wait_clear();
+      if (model.updates == updates) fail($sformatf("tap round %0d made no update", round));
+      for (int i = 0; i < model.taps + 3; i++) port_check(ADDRESS_DRIVE + 12'((first + i) & 511));
+      wait_swap();
+      wait_markers(2);
+    end
+    marker_enable = 0;
+    port_check(ADDRESS_STATUS);
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1510,7 +1657,8 @@ module drongo_awg_tb;
     join_none
 
     if (test_name != "workload" && test_name != "bringup" && test_name != "registers" && test_name != "resets" &&
-        test_name != "arith" && test_name != "marker" && test_name != "overrun" && test_name != "adcgap") begin
+        test_name != "arith" && test_name != "marker" && test_name != "overrun" && test_name != "adcgap" &&
+        test_name != "groups") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1577,6 +1725,14 @@ module drongo_awg_tb;
     wait (clocks_running);
     if (test_name == "adcgap") begin
       test_adcgap();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    if (test_name == "groups") begin
+      test_groups();
       end_run();
     end
   end
