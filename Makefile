@@ -15,6 +15,7 @@ include tools/tools.mk
 # Technology and cell views are the open flow's platform copies, which sign-off reads too,
 # and the SRAM views come from the PDK.
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -244,7 +245,7 @@ $(STAMP_DIR)/final_image.sum: $(FINAL_DEF) flow/image.tcl
 $(FINAL_IMAGE): $(STAMP_DIR)/final_image.sum
 	$(call stage,IMAGE_DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(FINAL_DIR)/image.log)
 
-layout: $(FINAL_DB) $(FINAL_GDS) $(FINAL_IMAGE)
+layout: $(FINAL_DB) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a timing model of each corner (each in a session of its own), the gate
@@ -282,6 +283,15 @@ $(STAMP_DIR)/model_%.sum: $(FINAL_DB) $(FINAL_DIR)/%.spef flow/timing_model.tcl 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
 	$(call stage,CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$*.spef LIBERTY=$@ REPORT_DIR=$(VIEWS_DIR) \
 	    $(LAYOUT) flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
+
+# SUPPLY FEED POINTS
+# The IR-drop check feeds the grid where the chip's TopMetal2 straps cross the block's
+# TopMetal1 pins. signoff/drongo_awg.power.toml is the committed copy, which sign-off
+# holds equal to this one.
+POWER_SOURCES := $(FINAL_DIR)/power_sources.toml
+
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of what the
