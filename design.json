@@ -3,7 +3,6 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
-    "rtl/clock_gate.sv",
     "rtl/sram_single_512x32.sv",
     "rtl/sram_dual_512x32.sv",
     "rtl/sram_single_512x16.sv",

@@ -8,9 +8,13 @@ recomputed its budgets, and reported only the faults that they could show with
 a failing case. A second reading of the same plan added five cases, DR-14 to
 DR-18. Each fix below is now in the specification or the interface note.
 
-None of the tests and runs in the last column has been made yet, so each is
-marked planned. The bench runs are listed in the specification, section
-Verification plan.
+The last column names what covers each case: a run of the top-level testbench
+(specification, section Verification plan), one of our own checks by its make
+target, or a check of the sign-off command. The twelve bench runs pass in
+Verilator and in the four-state simulator, and the CI checks and the final
+checks pass on the layout of run r04_first_final. Rows that only the whole
+sign-off covers name its check, and its verdict stands in the run records.
+Where part of a case is not run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +37,7 @@ Verification plan.
        drive with all errors at 0, and a swap command hands a loaded table to
        playback at the next marker. Pulses stay disabled after rst_dsp_n until
        enabled and committed.
-     - planned: bench run +test=bringup
+     - bench run bringup
    * - DR-02
      - k = 0, and a marker arrives 100 cycles after the one that ended the
        interval, while the update still holds the completed bank. Capture could
@@ -44,7 +48,8 @@ Verification plan.
        the interval that ended. Its bank is cleared in a separate pass after
        the running pass, and the next interval starts at the first marker after
        both banks are clear.
-     - planned: bench run +test=overrun
+     - bench runs overrun, registers (an overrun against a publish) and
+       groups (loop_enable cleared while crossings are in flight)
    * - DR-03
      - A POSITION write executed on the DSP side, then rst_cfg_n cut the
        transfer before cfg_ack. A marker stepped the position, and the request
@@ -54,15 +59,17 @@ Verification plan.
      - A transfer cut by rst_cfg_n is dropped. It has executed once or not at
        all, and the block does not replay it. A transfer that meets rst_dsp_n
        before it executes runs after that reset, on the reset state.
-     - planned: bench runs +test=resets and +test=reset_length
+     - bench run resets (rst_cfg_n in each cycle of a read and of a
+       write, rst_dsp_n in each cycle of a write, and a write raised during
+       rst_dsp_n)
    * - DR-04
      - Either reset stopped both sides, so a 1 us configuration reset removed
        the barriers for 120 samples and left the bins of that turn short.
      - serious
      - rst_cfg_n resets only the register port. The DSP side keeps playing,
        capturing and correcting on its committed settings.
-     - planned: bench run +test=resets (DAC stream compared sample by sample
-       across rst_cfg_n)
+     - bench run resets (every DAC sample compared with the model across
+       each rst_cfg_n)
    * - DR-05
      - At 200 kHz, with a window across the turn start and a marker two cycles
        after the wrap, bin 5 is read again two cycles after its first crossing,
@@ -72,7 +79,8 @@ Verification plan.
      - serious
      - Each capture read is compared on bank and address with all writes in
        flight, the write cycle included, and takes the newest sum.
-     - planned: bench run +test=capture
+     - bench run marker (bins read again 2 to 12 cycles after their
+       crossing, in one bank and across a bank switch)
    * - DR-06
      - Two captured pulses sharing the window [0, 64) at k = 0 put two samples
        into each bin per turn, so the loop settled at half the target. An
@@ -83,7 +91,9 @@ Verification plan.
        bin that gets more than 2^k samples fails the count test of DR-14 and
        is not corrected. A crossing with adc_valid low adds the last valid
        sample and sets STATUS.adc_gap.
-     - planned: bench runs +test=adc_gap and +test=partial_bins
+     - bench runs adcgap (gaps at crossings, away from them and at
+       random) and marker (bins crossed more than 2^k times). Two captured
+       pulses on one window are not run as such.
    * - DR-07
      - A DAC-to-ADC loop delay of 12 cycles is 10 bins at 200 kHz. The bins at
        a window's start captured the voltage from before the pulse, their error
@@ -93,8 +103,9 @@ Verification plan.
      - LOOP_DELAY (0 to 31 cycles) delays the tag stream that capture pairs
        with the ADC. The update starts D + 16 cycles after the interval ends
        and still fits 600 cycles at D = 31 and TAPS = 16.
-     - planned: bench runs +test=capture and +test=workload (FIGURE
-       update_cycles at most 600)
+     - bench run workload (D = 31, 532 update cycles at TAPS = 13), and
+       arith, marker and adcgap with D drawn from 0 to 31. TAPS = 16 is not
+       run.
    * - DR-08
      - The first playback cut had a round-and-saturate stage of 2.3 to 3.5 ns
        and front-end stages of 2.4 and 3.5 ns beside multiplier stages of about
@@ -105,7 +116,8 @@ Verification plan.
        three stages at carry-save boundaries, with the rounding constant as an
        array row and saturation beside the final adder. Each counted stage is
        designed for 4.8 to 6.3 ns.
-     - planned: stage-balance check on the placed and on the routed design
+     - check-stages on the placed design (CI) and on the routed design
+       (make signoff)
    * - DR-09
      - Halos of 40 um on both faces of a face-to-face macro pair filled a
        channel of 60 to 80 um. The nearest legal site for A_DOUT[16] of a 2P
@@ -116,8 +128,8 @@ Verification plan.
        logic band. Pin-edge halos are 10 to 15 um with a band of rows under
        each pin edge. Each SRAM output bit goes straight to a register of
        its bit there, and the ping-pong mux moves to the next stage.
-     - planned: floorplan check in CI, sign-off setup at the slow corner on
-       the read registers
+     - check-floorplan (macro rows, pin faces, halos) in CI; slack
+       (whole sign-off, see runs/)
    * - DR-10
      - The SRAM read budget took 0.15 ns of flop setup. The scan flop needs
        0.32 to 0.36 ns at the slow corner, which leaves 0.71 ns, or 0.45 ns
@@ -125,14 +137,14 @@ Verification plan.
      - minor
      - Budget restated with the Liberty setup (specification, section
        Clocking). No mux stands in front of a read register.
-     - planned: sign-off timing, setup at the slow corner
+     - slack (whole sign-off, see runs/)
    * - DR-11
      - A die of 1960 x 1225 um, read as the core, gives 50.3% utilization, not
        53%.
      - minor
      - The die and its 20 um core margin are both given (specification,
        section Floorplan).
-     - planned: floorplan check in CI (utilization at the first placement)
+     - check-floorplan (die aspect, core margin, utilization) in CI
    * - DR-12
      - Taps, gain and k written through the port landed in the middle of an
        update or an interval, one cycle uncertain after the synchronizer.
@@ -142,14 +154,17 @@ Verification plan.
      - Settings are shadows, applied in commit groups at fixed latch points:
        the pulse group at a marker, the filter group at the start of a pass,
        the capture group at the start of an interval.
-     - planned: bench run +test=commit
+     - bench runs registers (filter group pending until a pass, capture
+       group until an interval) and groups (INTERVAL and LOOP_DELAY written
+       mid-interval without a commit)
    * - DR-13
      - A cfg_ack already in the clk_cfg synchronizer can still appear after
        rst_dsp_n asserts, and the plan did not say what it means.
      - minor
      - The interface note states that such an acknowledge reports a transfer
        completed before that reset. Its read data is intact (DR-18).
-     - planned: bench run +test=reset_length
+     - bench run resets (rst_dsp_n meeting a write in each cycle,
+       acknowledge already on its way included)
    * - DR-14
      - Pulse 0 uses entries 0 to 63 and pulse 1 entries 64 to 127, both
        captured and disjoint. Stacking moves pulse 0 over the first 16 bins of
@@ -163,7 +178,9 @@ Verification plan.
      - The capture word holds a 9-bit sample count beside the 22-bit sum, and
        k is limited to 0 to 8. The error is forced to 0 wherever the count is
        not 2^k, so a bin without a full set of samples is not corrected.
-     - planned: bench run +test=partial_bins
+     - bench run arith (captured windows moving over bins at k = 2,
+       drive and table checked against the model). A disabled pulse or a
+       cleared capture flag over captured bins is not run as such.
    * - DR-15
      - A turn of 600.4 cycles (199.87 kHz) gives three turns of 600 cycles in
        five. A captured 64-bin pulse at position 448/512 ends at the marker. In
@@ -183,8 +200,9 @@ Verification plan.
        skip repeats, and its voltage is not regulated. With k >= 1 at 600.4
        cycles per turn that is each interval, so captured windows should end
        clear of the turn start.
-     - planned: bench run +test=realign (600.4-cycle turns, end bin checked
-       against the model)
+     - bench run marker (turns of 301 to 314 cycles with a captured
+       pulse stepped at each marker, drive checked against the model). The
+       600.4-cycle turn itself is not run.
    * - DR-16
      - An update writes drive entry 195 when rst_dsp_n falls just before a
        clk_dsp edge. Address and control flops clear at once, so the address
@@ -199,9 +217,9 @@ Verification plan.
        pins change only at clock edges and all paths into them are timed.
        Flops that feed SRAM pins carry no reset where an enable that the reset
        clears qualifies them.
-     - planned: sign-off timing (setup and hold at the SRAM pins, recovery
-       and removal at the reset pins), sign-off crossings (reset scheme),
-       bench run +test=resets (rst_dsp_n during a pass, DRIVE read back)
+     - bench run resets (rst_dsp_n in the middle of an update pass; the
+       drive is reloaded after it, so a write into a wrong entry is not looked
+       for); slack and crossings (whole sign-off, see runs/)
    * - DR-17
      - Pulses 0 and 1 bound a bucket and both move by the same increment each
        turn. Software stops them with two INCREMENT writes, and a marker
@@ -214,8 +232,10 @@ Verification plan.
        groups at their latch point after a COMMAND commit write. POSITION p is
        loaded only if it was written since the last pulse commit, and otherwise
        goes on stepping.
-     - planned: bench run +test=commit (marker between the two writes,
-       increment-only commit, tap set written across the start of a pass)
+     - bench runs groups (INCREMENT written over several markers and
+       committed alone, positions stepping on) and registers (POSITION
+       written without a commit, a commit written twice). A tap set written
+       across the start of a pass is not run as such.
    * - DR-18
      - The DSP side completes a read, holds the read data and raises its
        acknowledge. The first clk_cfg synchronizer stage has taken the
@@ -230,8 +250,9 @@ Verification plan.
        They are loaded only when a transfer starts (address, write data) or
        completes (read data), and held until the other side's handshake has
        cleared.
-     - planned: bench run +test=reset_length (each reset in each cycle of a
-       read and a write), sign-off crossings (held words as qualified data)
+     - bench run resets (rst_cfg_n in each cycle of a read and of a
+       write, rst_dsp_n in each cycle of a write); crossings (whole sign-off,
+       see runs/). A read cut by rst_dsp_n is not run.
 
 The reviewers also recomputed and found sound: at most one crossing per cycle
 below 234 kHz (tmr_freq < 2^23), the update length of about 560 cycles at

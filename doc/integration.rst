@@ -2,41 +2,57 @@ Integration notes
 =================
 
 drongo_awg is a flat hard block of IHP SG13G2 with six SRAM macros inside. It
-uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and
-leaves TopMetal2 to the chip. The chip places one copy beside the converters of
-its cavity, with the block's south-west corner next to the chip's clock pad.
+uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its supply grid,
+and leaves TopMetal2 to the chip. The chip places one copy beside the
+converters of its cavity, with the block's south-west corner next to the chip's
+clock pad.
 
-No layout has been built yet. Each size, pitch and delay below that is not a
-requirement is marked as an estimate or a planned value, and is replaced by the
-measured figure once the block is routed.
+The sizes, pitches and delays below are those of the routed layout of run
+r04_first_final, unless they are marked as an estimate or an assumption. The
+verdict of the whole sign-off on that layout stands in the run records, and
+the block is not signed off until it passes.
 
 Views
 -----
 
 All views are rebuilt by make from a clean checkout, with the kit and the
-installed tools only. The Makefile's hand-off target writes them into the build
-folder, and its sign-off target rebuilds them before judging them.
+installed tools only. make layout builds the routed block and its GDS, make
+handoff writes the views below into build/drongo_awg/handoff/, and make signoff
+rebuilds them before judging them.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
    * - GDS
-     - the routed block, with the kit's SRAM layouts merged in
+     - drongo_awg.gds
+     - the routed block, with the kit's cell and SRAM layouts merged in
    * - LEF
+     - drongo_awg.lef
      - outline, signal pins on Metal2 and Metal3, VDD and VSS pins on
-       TopMetal1, obstructions on Metal1 to TopMetal1 over the whole block
+       TopMetal1, and one obstruction over the whole die on each of Metal1 to
+       TopMetal1
    * - Liberty
+     - drongo_awg_slow.lib, drongo_awg_typ.lib, drongo_awg_fast.lib
      - one timing model for each corner: slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, written with no driving cell on the ports
    * - gate netlist
-     - the final Verilog netlist, with scan stitched
+     - drongo_awg.v
+     - the final Verilog netlist, with scan stitched and without fill cells
    * - SPEF
-     - one for each corner, from the final layout: maximum RC with slow,
-       nominal with typical, minimum with fast
+     - drongo_awg_slow.spef, drongo_awg_typ.spef, drongo_awg_fast.spef
+     - one for each corner, from one extraction of the final layout with the
+       kit's nominal rules, with every capacitance scaled by 1.12 for slow and
+       0.88 for fast
    * - SDC
-     - one for each mode, func and shift, naming ports only
+     - drongo_awg_func.sdc, drongo_awg_shift.sdc
+     - one for each mode, written from the routed block. The budgets of the
+       timing receiver, register port and scan ports refer to the clock pin of
+       a register at the mean clock arrival of the block's tree, and the
+       crossing bounds name the block's own cells, so both hold for this
+       netlist only.
 
 The kit's SRAM views have no fast corner at -40 C, so the fast views pair the
 cells at 1.32 V and -40 C with the SRAMs at 1.32 V and -55 C.
@@ -44,9 +60,15 @@ cells at 1.32 V and -40 C with the SRAMs at 1.32 V and -55 C.
 Outline and pins
 ----------------
 
-The die is about 1961 x 1226 um (estimate), a 1.6:1 rectangle. Its size is
-recomputed from the synthesized area and fixed at RTL freeze. The chip routes
-nothing over the block below TopMetal2.
+The die is 1941.41 x 1213.38 um, a 1.6:1 rectangle, with the core of
+1900.80 x 1168.02 um at (20.16, 22.68). The specification, section Floorplan,
+derives it from the synthesized area, and it is fixed at RTL freeze.
+
+The chip routes nothing over the block below TopMetal2. The LEF closes the
+whole die on Metal1 to TopMetal1 with one obstruction on each layer. On
+TopMetal1 the supply pins lie inside that obstruction, and they are the only
+shapes that the chip reaches there: its TopMetal2 grid drops vias onto them.
+The signal pins sit on the die edge and are reached from outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -54,44 +76,56 @@ nothing over the block below TopMetal2.
    * - edge
      - layer
      - ports
+     - span, um
    * - south, at the west corner
      - Metal2
      - clk_dsp, clk_cfg, rst_dsp_n, rst_cfg_n
+     - x = 56.6 to 59.5
    * - south, west end
      - Metal2
      - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - x = 60.5 to 192.0
    * - west
      - Metal3
      - register port: cfg_req, cfg_write, cfg_addr[11:0], cfg_wdata[31:0],
        cfg_ack, cfg_rdata[31:0]
+     - y = 726.6 to 912.2
    * - north, near the middle
      - Metal2
      - timing receiver: tmr_freq[31:0], tmr_marker
+     - x = 918.7 to 1047.4
    * - east
      - Metal3
      - converters: adc_data[13:0], adc_valid, dac_data[15:0], dac_valid
+     - y = 294.0 to 730.0
 
-The pin coordinates come from the flow's pin script and stand in the LEF. The
-planned pin pitch is 5 um. Timing takes each input to be driven by a cell as
-strong as sg13g2_buf_4 and each output to see at most 20 fF.
+The pin coordinates come from the flow's pin script and stand in the LEF. Pins
+are two routing tracks apart or more, 0.96 um on Metal2 and 0.84 um on Metal3,
+so the chip's wires to a pin group must fan out from that pitch. Timing takes
+each input to be driven by a cell as strong as sg13g2_buf_4 and each output to
+see at most 20 fF.
 
 Power
 -----
 
-VDD and VSS are TopMetal1 straps that run over the full height of the block,
-10 um wide, with a VDD and VSS pair every 150 um (planned). They are the
-block's supply pins, and the block has no ring. The SRAMs' array supply is tied
-to VDD inside the block.
+VDD and VSS are vertical TopMetal1 straps over the core height (y = 22.46 to
+1190.92 um), 4 um wide. VDD and VSS alternate 39.36 um apart, a pair every
+78.72 um, with 24 straps of each net, the first VSS strap centred at
+x = 39.84 um and the first VDD strap at x = 79.2 um. They are the block's
+supply pins, and the block has no ring. Below them the block has Metal5 straps
+and the Metal1 rails of its rows (specification, section Power grid). The
+SRAMs' array supply is tied to VDD inside the block.
 
 The chip feeds the block through its TopMetal2 straps, which run east to
 west across the block, with vias down to each TopMetal1 strap of the same net
-that they cross. We assume a VDD and VSS pair of chip straps every 200 um
-(planned, to be confirmed by the block's grid run), so that each TopMetal1 strap
-is fed at six points or more. The block's static IR drop of at most 3% per rail
-is measured from those crossings down, so the drop in the chip's grid up to the
-crossings comes on top of it, from the chip's share of the supply budget.
-We estimate the block at about 80 mW at the typical corner and its drop well
-under 1%. A strap fed at one end only would add about 0.5% (estimate).
+that they cross. We assume a VDD and VSS pair of chip straps every 200 um, so
+that each TopMetal1 strap is fed at five points or more. That pitch is an
+assumption of ours, not a figure of the chip. The block's static IR drop of at
+most 3% per rail is measured from those crossings down, so the drop in the
+chip's grid up to the crossings comes on top of it, from the chip's share of
+the supply budget. We estimate the block at about 80 mW at the typical corner
+and its drop well under 1% (estimate, the sign-off ir check measures it). A
+strap fed at one end only would add about 0.7% (estimate).
 
 The block draws no TopMetal2 shape, so it needs no keep-out on that layer. The
 chip's TopMetal2 over the block, straps and rings included, must keep 5 um
@@ -120,7 +154,8 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets.
+spent inside these budgets. In the final layout it is 1.24 ns at most at the
+slow corner, 1.21 ns on average over the registers.
 
 The timing receiver's inputs (tmr_*) get 3.3 ns of input delay, and the
 register port 13 ns on its inputs and outputs, both against the mean clock
@@ -169,18 +204,20 @@ holds flops of one clock.
    * - port
      - function
    * - scan_en
-     - 1 shifts all chains and opens the clock gates
+     - 1 shifts all chains
    * - test_mode
      - 1 bypasses the reset synchronizers
    * - scan_in[6:0], scan_out[6:0]
-     - chains 0 to 6, on clk_dsp, about 570 flops each (estimate)
+     - chains 0 to 6, on clk_dsp, 525 flops in chain 0 and 526 in each other
    * - scan_in[7], scan_out[7]
-     - chain 7, on clk_cfg, about 90 flops (estimate)
+     - chain 7, on clk_cfg, 85 flops
 
 The shift mode holds scan_en and test_mode at 1 and runs both clocks at
 20 MHz, with 10 ns of input and output delay on the scan ports. The tester holds
-both resets high while it shifts. Capture is run at the shift clock. The chain
-lengths and order come with the gate netlist.
+both resets high while it shifts. Capture is run at the shift clock. The order
+of each chain can be traced in the gate netlist. The flow also lists it at
+placement (build/drongo_awg/place/scan_chains.tsv), but that list is not one of
+the hand-off views.
 
 Register port
 -------------
