@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner in func mode, hold is the worst of the slow and fast corners (ideal
+clocks before the tree). Overflow is global-route tracks, DRC the router's
+own count. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01_trial_placement
+     - c30195f
+     - placement
+     - +0.534
+     - 0
+     - -0.548 (ideal)
+     -
+     -
+     - 502,941 (TAPS 12)
+   * - r02_grid_walls
+     - 2499d03 (before the grid fix)
+     - global route
+     -
+     -
+     -
+     - about 22,000
+     -
+     -
+   * - r03_port_buffers
+     - 2499d03 (before the port fix)
+     - final
+     - +1.051
+     - 0
+     - +0.041
+     - 0
+     - 0
+     -
+   * - r04_first_final
+     - 4b149c8
+     - whole sign-off: PASS
+     - +1.051
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 575,651
+
+Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
+r04_first_final.rst. The filter length was chosen from the counts in
+size.rst.

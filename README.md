@@ -1,0 +1,80 @@
+# drongo-awg
+
+drongo-awg is the barrier-bucket waveform synthesizer of an LLRF controller ASIC.
+It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
+120 MHz, captures the cavity gap voltage in the same bins, and once per
+averaging interval corrects the waveform through a 13-tap inverse
+cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
+SRAM macros: 31,478 synthesized cells, a die of 1941.41 x 1213.38 um.
+
+![final layout, run r04](runs/images/r04_final.png)
+
+**Status: not signed off.** See Sign-off below for the verdict of the last
+whole run and what stays open.
+
+## Targets and results
+
+Each figure names the run record in runs/ that produced it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.051 ns, hold slack +0.041 ns (fast) | r04 |
+| clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | r04 |
+| marker to DAC | constant, at most 13 cycles | 7, spread 0 | r04 (bench) |
+| update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | r04 (bench) |
+| DAC gap after fill | 0 cycles | 0 | r04 (bench) |
+| capture read to table write | at most 14 cycles | 7 | r04 (check-latency) |
+| clk_dsp insertion delay | at most 2.7 ns | 1.24 ns slow, 0.78 typ, 0.52 fast | r04 (clock check) |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.36 ns slow | r04 (clock check) |
+| outline | 1.6:1, 53% at first placement | 1.600:1, 53.0% at the floorplan | r04 |
+| stage balance | spread at most 1.667 ns | 0.512 ns routed (0.497 at placement) | r04 |
+| static IR drop | at most 3% per rail | 0.05% (0.57 mV), fed at the chip strap crossings | r04 |
+| DRC and LVS | clean | 0 markers, LVS clean | r04 |
+| TopMetal2 | none drawn, TM2.bR | 0 shapes | r04 |
+| size | about 32,000 cells | 31,478 at TAPS = 13 | size |
+
+## Repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification, interface note, design review, integration notes |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | self-checking top-level testbench with its own reference model |
+| model/ | bit-exact Python reference model |
+| constraints/ | one SDC for the func and shift modes |
+| flow/ | floorplan, power grid, scan, placement, cloning, clock tree, routing and view scripts |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
+| scripts/ | the project's own checks, case and feed-point generators |
+| tests/ | model tests, the checks' bad-input tests, probe benches, cases |
+| signoff/ | sign-off configuration, locked limits, feed points, open items |
+| runs/ | run table, run records and layout pictures |
+
+## Tools
+
+The sign-off command `signoff` is a tool the project needs, and only its
+SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+equivalence run on the tools listed in tools/README.rst. OpenROAD, OpenSTA,
+Yosys, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT` and the
+ihp-sg13g2 platform of OpenROAD-flow-scripts in `$FLOW_HOME` must be
+installed.
+
+## Build and test
+
+Test command, which CI runs:
+
+    make ci
+
+It runs the model tests, the sign-off command's lock, design, bench and mutant
+checks, the flow from synthesis through placement with the early sign-off run,
+and the project's CI checks (floorplan and scan targets, equivalence of the
+placed netlist, stage balance, latency probe, reset state, and each check's
+bad-input tests).
+
+`make layout` builds the design to GDS in build/drongo_awg/final/,
+`make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
+integration into build/drongo_awg/handoff/, and `make signoff` runs both, the
+whole sign-off and the project's checks of the final layout.
+
+## Sign-off
+
+The last whole run is recorded in runs/r04_first_final.rst.
