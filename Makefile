@@ -312,7 +312,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # PROJECT CHECKS
 -include scripts/ci_checks.mk

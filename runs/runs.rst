@@ -58,3 +58,11 @@ own count. Area is standard-cell area without fill.
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst. The filter length was chosen from the counts in
 size.rst.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 73548aa, after run r04 passed the whole sign-off.
+From there on an RTL change needs a reason from a report, a review finding or
+a failing test, and coverage (99.7% of lines, 99.4% of branches at the
+freeze) runs in CI beside the bench and the mutants.

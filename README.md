@@ -75,6 +75,11 @@ bad-input tests).
 integration into build/drongo_awg/handoff/, and `make signoff` runs both, the
 whole sign-off and the project's checks of the final layout.
 
+## RTL freeze
+
+The RTL is frozen at commit 73548aa (runs/runs.rst). A later RTL change needs
+a reason from a report, a review finding or a failing test.
+
 ## Sign-off
 
 The last whole run is recorded in runs/r04_first_final.rst.
