@@ -178,9 +178,11 @@ Where part of a case is not run, the row says so.
      - The capture word holds a 9-bit sample count beside the 22-bit sum, and
        k is limited to 0 to 8. The error is forced to 0 wherever the count is
        not 2^k, so a bin without a full set of samples is not corrected.
-     - bench run arith (captured windows moving over bins at k = 2,
-       drive and table checked against the model). A disabled pulse or a
-       cleared capture flag over captured bins is not run as such.
+     - bench run arith (pulse 0 stepped over the first 16 bins of pulse 1
+       at k = 0, then pulse 1 disabled and the capture flag of pulse 0
+       cleared while the loop runs. Bins 64 to 79 keep their loaded drive,
+       and every other entry matches the model. Also captured windows moving
+       over bins at k = 2)
    * - DR-15
      - A turn of 600.4 cycles (199.87 kHz) gives three turns of 600 cycles in
        five. A captured 64-bin pulse at position 448/512 ends at the marker. In
@@ -200,9 +202,12 @@ Where part of a case is not run, the row says so.
        skip repeats, and its voltage is not regulated. With k >= 1 at 600.4
        cycles per turn that is each interval, so captured windows should end
        clear of the turn start.
-     - bench run marker (turns of 301 to 314 cycles with a captured
-       pulse stepped at each marker, drive checked against the model). The
-       600.4-cycle turn itself is not run.
+     - bench run marker (turns of 600.4 cycles on average, with markers 600
+       and 601 cycles apart and a captured pulse at 448/512 ending at the
+       marker. Its last bin is corrected after the 601-cycle turns alone at
+       k = 0 and never at k = 1, each bin checked against the model. Also
+       turns of 301 to 314 cycles with a captured pulse stepped at each
+       marker)
    * - DR-16
      - An update writes drive entry 195 when rst_dsp_n falls just before a
        clk_dsp edge. Address and control flops clear at once, so the address
@@ -217,9 +222,13 @@ Where part of a case is not run, the row says so.
        pins change only at clock edges and all paths into them are timed.
        Flops that feed SRAM pins carry no reset where an enable that the reset
        clears qualifies them.
-     - bench run resets (rst_dsp_n in the middle of an update pass; the
-       drive is reloaded after it, so a write into a wrong entry is not looked
-       for); slack and crossings (whole sign-off, see runs/)
+     - bench run resets (rst_dsp_n at its minimum length at five points of
+       an update pass, from the start delay to the last table write, with
+       each table being written in turn. Every drive entry and every entry of
+       that table is read back with no reload and must hold its value from
+       before the pass or from the pass); slack and crossings (whole
+       sign-off, see runs/). The simulation is zero-delay, so a reset edge
+       that reaches the SRAM pins late is covered by timing alone.
    * - DR-17
      - Pulses 0 and 1 bound a bucket and both move by the same increment each
        turn. Software stops them with two INCREMENT writes, and a marker
@@ -232,10 +241,12 @@ Where part of a case is not run, the row says so.
        groups at their latch point after a COMMAND commit write. POSITION p is
        loaded only if it was written since the last pulse commit, and otherwise
        goes on stepping.
-     - bench runs groups (INCREMENT written over several markers and
-       committed alone, positions stepping on) and registers (POSITION
-       written without a commit, a commit written twice). A tap set written
-       across the start of a pass is not run as such.
+     - bench runs groups (INCREMENT 0 and INCREMENT 1 written with a marker
+       between them and committed once, so both pulses stop at the same
+       marker. POSITION 0 loaded alone while pulse 1 steps on. Half a tap set
+       written before an interval-ending marker and half after its pass has
+       started, without a commit) and registers (POSITION written without a
+       commit, a commit written twice)
    * - DR-18
      - The DSP side completes a read, holds the read data and raises its
        acknowledge. The first clk_cfg synchronizer stage has taken the
@@ -250,9 +261,13 @@ Where part of a case is not run, the row says so.
        They are loaded only when a transfer starts (address, write data) or
        completes (read data), and held until the other side's handshake has
        cleared.
-     - bench run resets (rst_cfg_n in each cycle of a read and of a
-       write, rst_dsp_n in each cycle of a write); crossings (whole sign-off,
-       see runs/). A read cut by rst_dsp_n is not run.
+     - bench run resets (rst_dsp_n at its minimum length in each clk_dsp
+       cycle of a GAIN read and of a DRIVE read. An acknowledge already on its
+       way carries the data read before the reset, and a replay the reset
+       state. rst_cfg_n in each cycle of a GAIN and a POSITION write, with
+       every setting register read back after each); crossings (whole
+       sign-off, see runs/). Mixed words from a clear that meets a sampling
+       edge cannot show in zero-delay simulation.
 
 The reviewers also recomputed and found sound: at most one crossing per cycle
 below 234 kHz (tmr_freq < 2^23), the update length of about 560 cycles at

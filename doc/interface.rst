@@ -384,7 +384,10 @@ high through that reset must still lower it for one cycle before its next
 transfer is taken.
 
 While the DSP side is in reset, ADC samples are ignored, dac_valid is low, and
-no transfer executes. After rst_dsp_n the capture unit clears both capture banks
+no transfer executes. A pass cut by rst_dsp_n leaves the drive memory and the
+idle table partly written: each entry holds either its old value or the one
+from the pass, so the two can disagree, and software publishes again after such
+a reset. After rst_dsp_n the capture unit clears both capture banks
 (512 cycles, STATUS.clear_busy high), loop_enable is 0 and every pulse is
 disabled, so dac_data stays 0 until a table has been loaded, a pulse enabled and
 committed.

@@ -165,6 +165,20 @@ package drongo_awg_reference;
     bit [21:0] bank_sum [2][512] = '{default: '{default: 0}};
     bit [8:0]  bank_count [2][512] = '{default: '{default: 0}};
 
+    // ENTRIES OF A CUT PASS
+    // The words before the last pass, and for entries that a reset cut it at, the word that
+    // the pass did not leave in the model (either one may be in the memory).
+    bit [23:0] drive_prior [512] = '{default: 0};
+    bit        drive_prior_known [512] = '{default: 0};
+    bit [31:0] table_prior [512] = '{default: 0};
+    bit        table_prior_known [512] = '{default: 0};
+    bit        prior_table = 0;
+    bit        drive_either [512] = '{default: 0};
+    bit [23:0] drive_other [512] = '{default: 0};
+    bit        table_either [2][512] = '{default: '{default: 0}};
+    bit [31:0] table_other [2][512] = '{default: '{default: 0}};
+    int        cut_passes = 0;
+
     // CAPTURE AND INTERVALS
     bit [13:0] last_valid_sample = 0;
     bit        interval_running = 0;
@@ -299,15 +313,75 @@ package drongo_awg_reference;
       end
     endfunction
 
+    // A pass cut by the reset leaves each entry of the idle table, and of the drive for an
+    // update, either as it was before the pass or as the pass writes it. An update that has not
+    // read its first bin yet has written nothing.
     function void enter_reset();
-      // A pass cut by the reset leaves the idle table and the drive partly written.
-      if (pass_kind != PASS_NONE) begin
+      if (pass_kind != PASS_NONE) cut_passes++;
+      if (pass_kind != PASS_NONE && pass_computed) begin
         for (int i = 0; i < 512; i++) begin
-          table_known[!active_table][i] = 0;
-          if (pass_kind == PASS_UPDATE) drive_known[i] = 0;
+          cut_entry(table_word[prior_table][i], table_known[prior_table][i], table_prior[i], table_prior_known[i],
+                    table_either[prior_table][i], table_other[prior_table][i]);
+          if (pass_kind == PASS_UPDATE) begin
+            bit [31:0] word;
+            bit [31:0] other;
+            word = 32'(drive_word[i]);
+            cut_entry(word, drive_known[i], 32'(drive_prior[i]), drive_prior_known[i], drive_either[i], other);
+            drive_other[i] = other[23:0];
+          end
         end
       end
       reset_state();
+    endfunction
+
+    function void cut_entry(bit [31:0] word, inout bit known, input bit [31:0] prior, input bit prior_known,
+                            output bit either, output bit [31:0] other);
+      either = known && prior_known && word != prior;
+      other = prior;
+      if (!prior_known) known = 0;
+      if (either) known = 0;
+    endfunction
+
+    // PORT READS OF CUT ENTRIES
+    function bit memory_either(bit [11:0] address, output bit [31:0] other);
+      other = 0;
+      if (address >= ADDRESS_TABLE && address < ADDRESS_DRIVE) begin
+        other = table_other[!active_table][address[8:0]];
+        return table_either[!active_table][address[8:0]];
+      end
+      if (address >= ADDRESS_DRIVE && address < ADDRESS_TARGET) begin
+        other = 32'(signed_field(drive_other[address[8:0]], 24));
+        return drive_either[address[8:0]];
+      end
+      return 0;
+    endfunction
+
+    // Entries that neither the model knows nor a cut pass left with two candidates.
+    function int unknown_entries(bit table_number);
+      int count;
+      count = 0;
+      for (int i = 0; i < 512; i++) begin
+        if (!drive_known[i] && !drive_either[i]) count++;
+        if (!table_known[table_number][i] && !table_either[table_number][i]) count++;
+      end
+      return count;
+    endfunction
+
+    function bit [31:0] memory_candidate(bit [11:0] address);
+      if (address >= ADDRESS_TABLE && address < ADDRESS_DRIVE) return table_word[!active_table][address[8:0]];
+      return 32'(signed_field(drive_word[address[8:0]], 24));
+    endfunction
+
+    function void settle_memory(bit [11:0] address, bit [31:0] value);
+      if (address >= ADDRESS_TABLE && address < ADDRESS_DRIVE) begin
+        table_word[!active_table][address[8:0]] = value;
+        table_known[!active_table][address[8:0]] = 1;
+        table_either[!active_table][address[8:0]] = 0;
+      end else begin
+        drive_word[address[8:0]] = value[23:0];
+        drive_known[address[8:0]] = 1;
+        drive_either[address[8:0]] = 0;
+      end
     endfunction
 
     // STATUS
@@ -645,6 +719,13 @@ package drongo_awg_reference;
       longint energy;
       pass_computed = 1;
       idle = !active_table;
+      prior_table = idle;
+      for (int i = 0; i < 512; i++) begin
+        drive_prior[i] = drive_word[i];
+        drive_prior_known[i] = drive_known[i];
+        table_prior[i] = table_word[idle][i];
+        table_prior_known[i] = table_known[idle][i];
+      end
       if (filter_pending) begin
         for (int j = 0; j < 16; j++) tap[j] = tap_shadow[j];
         gain = gain_shadow;
@@ -685,6 +766,7 @@ package drongo_awg_reference;
           filtered = saturate(round_shift(accumulator, 13), 16);
           drive_word[i] = 24'(saturate(signed_field(drive_word[i], 24) + round_shift(longint'(gain) * filtered, 4), 24));
           drive_known[i] = known;
+          drive_either[i] = 0;
         end
       end else begin
         publishes++;
@@ -694,6 +776,7 @@ package drongo_awg_reference;
         next = (i + 1) & 511;
         table_word[idle][i] = {drive_sample(drive_word[next]), drive_sample(drive_word[i])};
         table_known[idle][i] = drive_known[i] && drive_known[next];
+        table_either[idle][i] = 0;
       end
     endfunction
 
@@ -778,9 +861,11 @@ package drongo_awg_reference;
       if (address >= ADDRESS_TABLE && address < ADDRESS_DRIVE) begin
         table_word[!active_table][address[8:0]] = data;
         table_known[!active_table][address[8:0]] = 1;
+        table_either[!active_table][address[8:0]] = 0;
       end else if (address >= ADDRESS_DRIVE && address < ADDRESS_TARGET) begin
         drive_word[address[8:0]] = data[23:0];
         drive_known[address[8:0]] = 1;
+        drive_either[address[8:0]] = 0;
       end else if (address >= ADDRESS_TARGET && address < 12'h800) begin
         target_word[address[8:0]] = data[15:0];
         target_known[address[8:0]] = 1;

@@ -112,6 +112,8 @@ module drongo_awg_tb;
   int        dac_compared = 0;
   int        dac_nonzero = 0;
   int        waited_transfers = 0;
+  int        cut_entries_written = 0;
+  int        cut_entries_kept = 0;
 
   // REGISTER PORT STATE
   bit        transfer_open = 0;
@@ -129,6 +131,8 @@ module drongo_awg_tb;
   bit [3:0]  dsp_reset_samples = 0;
   int        dsp_samples = 0;
   bit        dsp_in_reset = 0;
+  longint    dsp_reset_first = 0;
+  longint    dsp_reset_last = 0;
   bit [3:0]  cfg_reset_samples = 0;
   int        cfg_samples = 0;
   bit        cfg_in_reset = 0;
@@ -242,6 +246,8 @@ module drongo_awg_tb;
     dsp_in_reset = dsp_samples <= RESET_EDGES || !dsp_reset_samples[test_mode === 1'b1 ? 0 : RESET_EDGES];
     model.dsp_edge(dsp_in_reset, tmr_marker === 1'b1, tmr_freq, adc_data, adc_valid === 1'b1);
     if (dsp_in_reset && dsp_samples > RESET_EDGES) model.checking = 1;
+    if (dsp_in_reset && model.cycle != dsp_reset_last + 1) dsp_reset_first = model.cycle;
+    if (dsp_in_reset) dsp_reset_last = model.cycle;
     if (dsp_in_reset && transfer_open) transfer_saw_dsp_reset = 1;
 
     dac_value = $isunknown(dac_data) ? 16'd0 : dac_data;
@@ -367,6 +373,7 @@ module drongo_awg_tb;
     bit pre_known;
     bit strict_after_reset;
     bit [31:0] expected;
+    bit [31:0] alternative;
     bit [31:0] pre_value;
     longint request_cycle;
     longint acknowledge_cycle;
@@ -433,6 +440,14 @@ module drongo_awg_tb;
       if ($isunknown(rdata) || rdata[31:16] != 0 || (rdata != 0 && (rdata < 32'(511 + model.taps) || rdata > PASS_LONGEST)))
         fail($sformatf("UPDATE_CYCLES is %0d, outside %0d..%0d", rdata, 511 + model.taps, PASS_LONGEST));
       else if (rdata != 0) last_update_cycles = int'(rdata);
+    end else if (model.memory_either(address, alternative)) begin
+      expected = model.memory_candidate(address);
+      if (rdata === expected) cut_entries_written++;
+      else if (rdata === alternative) cut_entries_kept++;
+      else
+        fail($sformatf("read of %03h after a cut pass gives %h, expected %h from the pass or %h from before it",
+                       address, rdata, expected, alternative));
+      model.settle_memory(address, rdata);
     end else begin
       expected = model.read_register(address, known);
       if (transfer_saw_dsp_reset && !strict_after_reset) begin
@@ -1057,9 +1072,133 @@ module drongo_awg_tb;
     marker_hold--;
   endtask
 
+  // Every register that reads back a setting, against the model.
+  function automatic void check_registers();
+    for (int a = 1; a < 9; a++) if (a != 3 && a != 4) port_check(12'(a));
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 5; r++) port_check(ADDRESS_PULSE + 12'(8 * p + r));
+    for (int j = 0; j < model.taps; j++) port_check(ADDRESS_TAP + 12'(j));
+  endfunction
+
+  // A read met by rst_dsp_n, at its minimum length, from clk_dsp cycle `cut` after its request
+  // on. The DSP side can replay the read only after it has left reset and waited
+  // 8 cycles, so an earlier cfg_ack is the one of the read before the reset and must carry its
+  // data. A later one is the replay on the reset state.
+  task automatic read_meets_dsp_reset(input bit [11:0] address, input int cut, inout int in_flight,
+                                      inout int replayed);
+    logic [31:0] rdata;
+    bit [31:0] pre_reset;
+    bit [31:0] post_reset;
+    bit known;
+    longint acknowledge_cycle;
+    int waited;
+    port_sync();
+    marker_hold++;
+    wait_dsp(2);
+    while (model.cycle - last_marker_cycle < 64 || model.pass_kind != PASS_NONE) @(posedge clk_dsp);
+    pre_reset = model.read_register(address, known);
+    if (!known) fail($sformatf("bench: %03h is not known before the reset", address));
+    @(negedge clk_cfg);
+    cfg_write = 0;
+    cfg_addr = address;
+    cfg_wdata = random32();
+    cfg_req = 1;
+    acknowledge_allowed = 1;
+    transfer_open = 1;
+    fork
+      begin
+        repeat (cut) @(negedge clk_dsp);
+        rst_dsp_n = 0;
+        repeat (4) @(negedge clk_dsp);
+        rst_dsp_n = 1;
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("no cfg_ack for the read of %03h met by rst_dsp_n", address));
+            finish_run();
+          end
+        end while (cfg_ack !== 1'b1);
+        rdata = cfg_rdata;
+        acknowledge_cycle = model.cycle;
+        @(negedge clk_cfg);
+        cfg_req = 0;
+        transfer_open = 0;
+      end
+    join
+    wait_out_of_reset();
+    post_reset = model.read_register(address, known);
+
+    if (acknowledge_cycle < dsp_reset_last + 8) begin
+      if (acknowledge_cycle > dsp_reset_first) in_flight++;
+      if (rdata !== pre_reset)
+        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request: cfg_ack in cycle %0d, %0d cycles before a replay is possible, carries %h, expected %h read before the reset",
+                       address, cut, acknowledge_cycle, dsp_reset_last + 8 - acknowledge_cycle, rdata, pre_reset));
+    end else begin
+      replayed++;
+      if (rdata !== post_reset)
+        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request, replayed: cfg_ack in cycle %0d carries %h, expected %h of the reset state",
+                       address, cut, acknowledge_cycle, rdata, post_reset));
+    end
+    marker_hold--;
+  endtask
+
+  // A running update cut by rst_dsp_n `offset` cycles after its first bank read, with the pass
+  // writing table `table_written`. Every drive entry and every entry of that table is then read
+  // back, with no load in between, and must be as before the pass or as the pass writes it.
+  task automatic cut_update(input int offset, input bit table_written, input int length);
+    int written;
+    int kept;
+    int first;
+    port_sync();
+    first = model.updates;
+    while (!(model.pass_kind == PASS_UPDATE && model.active_table != table_written && model.updates >= first + 3 &&
+             model.cycle >= model.pass_start + offset - 1 - RESET_EDGES))
+      @(posedge clk_dsp);
+    model.cut_passes = 0;
+    pulse_dsp_reset(length);
+    port_check(ADDRESS_STATUS);
+    wait_out_of_reset();
+    if (model.cut_passes != 1) fail("bench: the reset did not meet a pass");
+    if (model.unknown_entries(table_written) != 0)
+      fail($sformatf("bench: %0d entries were unknown before the cut", model.unknown_entries(table_written)));
+
+    // after rst_dsp_n table 0 is active, so table 0 is read once a swap has made it idle
+    if (table_written == 0) begin
+      port_write(ADDRESS_COMMAND, COMMAND_SWAP);
+      wait_swap();
+    end
+    written = cut_entries_written;
+    kept = cut_entries_kept;
+    for (int i = 0; i < 512; i++) port_check(ADDRESS_DRIVE + 12'(i));
+    for (int i = 0; i < 512; i++) port_check(ADDRESS_TABLE + 12'(i));
+    port_sync();
+    $display("rst_dsp_n %0d cycles into an update writing table %0d: %0d entries as written by it, %0d as before it",
+             offset, table_written, cut_entries_written - written, cut_entries_kept - kept);
+    if (offset > 40 && offset < 500 && (cut_entries_written == written || cut_entries_kept == kept))
+      fail($sformatf("rst_dsp_n %0d cycles into the update left no entry of one of the two kinds", offset));
+  endtask
+
+  // One captured pulse over the whole table, so every bin is crossed and corrected each turn.
+  task automatic cut_setup();
+    wait_clear();
+    set_filter(model.taps / 2, 1500, 6000, -900, 2500);
+    set_pulse(0, 32'h0000_0000, 32'h0000_0000, 0, 512, 32'h7000, 1, 1);
+    for (int p = 1; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 4), 0);
+    port_write(ADDRESS_INTERVAL, 0);
+    port_write(ADDRESS_LOOP_DELAY, random_between(0, 31));
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_CAPTURE);
+    port_write(ADDRESS_CONTROL, 1);
+  endtask
+
   task automatic test_resets();
     int length;
     logic [31:0] rdata;
+    int cut_offsets [5] = '{-8, 21, 180, 377, 527};
+    bit [11:0] read_addresses [2] = '{ADDRESS_GAIN, ADDRESS_DRIVE + 12'd77};
     power_up(4, 4);
     wait_clear();
     frequency = 32'((64'd1 << 32) / 64'd600);
@@ -1077,7 +1216,10 @@ module drongo_awg_tb;
     // rst_cfg_n alone, cutting a transfer in each of its cycles
     for (int cut = 0; cut <= length + 1; cut++) begin
       cut_by_cfg_reset(1, ADDRESS_GAIN, 32'(100 + cut), cut, cut[0]);
+      check_registers();
       cut_by_cfg_reset(0, ADDRESS_LOOP_DELAY, 0, cut, !cut[0]);
+      cut_by_cfg_reset(1, ADDRESS_PULSE + 12'd8, 32'h0123_4567 * 32'(cut + 1), cut, !cut[0]);
+      check_registers();
     end
     wait_markers(3);
 
@@ -1113,15 +1255,46 @@ module drongo_awg_tb;
       wait_markers(2);
     end
 
-    // rst_dsp_n in the middle of an update pass cuts the idle table and the drive
-    wait_markers(1);
-    wait_dsp(200);
-    pulse_dsp_reset(4);
-    port_check(ADDRESS_STATUS);
-    wait_out_of_reset();
-    port_check(ADDRESS_STATUS);
+    // rst_dsp_n at points of an update pass, from the start delay to the last table write
+    port_sync();
+    turn_jitter = 0;
+    for (int i = 0; i < 512; i++) begin
+      port_write(ADDRESS_DRIVE + 12'(i), 32'(signed_field(random32(), 21)));
+      port_write(ADDRESS_TARGET + 12'(i), 32'(signed_field(random32(), 13)));
+    end
+    cut_setup();
+    foreach (cut_offsets[n]) begin
+      cut_update(cut_offsets[n], n[0], n == 2 ? 9 : 4);
+      cut_setup();
+    end
+    for (int i = 0; i < 512; i += 3) port_check(ADDRESS_TARGET + 12'(i));
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
     wait_clear();
     load_drive_and_target(0, 129, 2);
+    resets_registers();
+    turn_jitter = 40;
+    wait_markers(3);
+
+    // rst_dsp_n meeting a read in each clk_dsp cycle of its transfer, a register and a memory word
+    port_write(ADDRESS_DRIVE + 12'd77, 32'h0055_AA33);
+    foreach (read_addresses[n]) begin
+      int in_flight;
+      int replayed;
+      in_flight = 0;
+      replayed = 0;
+      for (int cut = 0; cut <= 28; cut++) begin
+        port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut));
+        read_meets_dsp_reset(read_addresses[n], cut, in_flight, replayed);
+      end
+      $display("reads of %03h met by rst_dsp_n: %0d acknowledged on their way into the reset, %0d replayed",
+               read_addresses[n], in_flight, replayed);
+      if (in_flight == 0 || replayed == 0)
+        fail($sformatf("reads of %03h: %0d with the acknowledge on its way, %0d replayed", read_addresses[n],
+                       in_flight, replayed));
+    end
+    wait_clear();
     resets_registers();
     wait_markers(3);
 
@@ -1352,6 +1525,93 @@ module drongo_awg_tb;
     end
     marker_enable = 0;
     port_check(ADDRESS_STATUS);
+    uncovered_bins();
+  endtask
+
+  // Pulse 0 (entries 0 to 63) is stepped over the first 16 bins of pulse 1 (entries 64 to 127),
+  // so bins 64 to 79 get no sample. With a target of 8000, an ADC at 1000, a unity filter and a
+  // gain of 0.25, a bin corrected from no samples would gain about 2000 LSB per interval. A
+  // disabled pulse and a cleared capture flag follow while the loop runs.
+  task automatic uncovered_bins();
+    bit [31:0] bin;
+    bit [31:0] edge_position;
+    int uncovered;
+    int updates;
+    bit [23:0] drive_kept [128];
+    logic [31:0] rdata;
+    wait_pass();
+    wait_clear();
+    frequency = 32'((64'd1 << 32) / 64'd650);
+    bin = 32'h0080_0000;
+    for (int i = 0; i < 129; i++) begin
+      port_write(ADDRESS_TARGET + 12'(i), 32'd8000);
+      port_write(ADDRESS_DRIVE + 12'(i), 32'd0);
+    end
+    set_filter(model.taps / 2, 0, 8191, 0, 1024);
+    publish();
+    edge_position = 32'h4000_0000;
+    set_pulse(0, edge_position - 96 * bin, 16 * bin, 0, 64, 32'h8000, 1, 1);
+    set_pulse(1, edge_position, 32'd0, 64, 64, 32'h8000, 1, 1);
+    for (int p = 2; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 4), 0);
+    port_write(ADDRESS_INTERVAL, 0);
+    port_write(ADDRESS_LOOP_DELAY, random_between(0, 31));
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_CAPTURE | COMMAND_SWAP);
+    start_markers(650, 0);
+    wait_markers(4);
+
+    // stop pulse 0 after three steps, 16 bins into pulse 1
+    port_write(ADDRESS_PULSE + 12'd1, 32'd0);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(1);
+    if (model.position[0] != edge_position - 48 * bin || model.position[1] != edge_position)
+      fail($sformatf("bench: pulse positions %h and %h", model.position[0], model.position[1]));
+    adc_mode = ADC_CONSTANT;
+    adc_constant = 1000;
+    port_write(ADDRESS_CONTROL, 1);
+    port_sync();
+    updates = model.updates;
+    wait_markers(7);
+
+    // pulse 1 disabled while the loop runs: from the next interval on, its bins stay
+    port_write(ADDRESS_PULSE + 12'(8 + 4), 32'd0);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(1);
+    wait_pass();
+    for (int i = 0; i < 128; i++) drive_kept[i] = model.drive_word[i];
+    wait_markers(4);
+
+    // pulse 1 back, pulse 0 still over its first 16 bins but not captured
+    port_write(ADDRESS_PULSE + 12'(8 + 4), 32'd3);
+    port_write(ADDRESS_PULSE + 12'd4, 32'd1);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(1);
+    wait_pass();
+    for (int i = 64; i < 128; i++)
+      if (model.drive_word[i] != drive_kept[i])
+        fail($sformatf("bench: drive %0d moved while its pulse was disabled", i));
+    for (int i = 0; i < 128; i++) drive_kept[i] = model.drive_word[i];
+    wait_markers(4);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    marker_enable = 0;
+    wait_pass();
+    wait_clear();
+    for (int i = 0; i < 64; i++)
+      if (model.drive_word[i] != drive_kept[i])
+        fail($sformatf("bench: drive %0d moved while its capture flag was clear", i));
+
+    // bins 64 to 79 never got a sample, so their drive is still 0, and the others are not
+    read_memories(0, 129, 1);
+    uncovered = 0;
+    for (int i = 0; i < 128; i++) begin
+      port_read(ADDRESS_DRIVE + 12'(i), rdata);
+      if (i >= 64 && i < 80 && rdata === 32'd0) uncovered++;
+      if ((i >= 64 && i < 80) != (rdata === 32'd0))
+        fail($sformatf("drive %0d reads %h after the intervals, expected %s", i, rdata,
+                       i >= 64 && i < 80 ? "0 (no sample)" : "a correction"));
+    end
+    $display("bins 64 to 79: %0d of 16 still at drive 0 after %0d updates, drive 80 at %0d", uncovered,
+             model.updates - updates, int'(signed_field(model.drive_word[80], 24)));
   endtask
 
   // MARKERS
@@ -1412,6 +1672,75 @@ module drongo_awg_tb;
     for (int d = 2; d <= 12; d++)
       if (model.same_bank_repeats[d] == 0 || model.other_bank_repeats[d] == 0)
         fail($sformatf("no repeat of a bin at distance %0d in one bank and across banks", d));
+    short_turns();
+  endtask
+
+  // Turns of 600.4 cycles on average, with markers 600, 601, 600, 601 and 600 cycles apart. A
+  // captured 64-bin pulse at 448/512 ends at the marker, and its last bin is crossed only in the
+  // 601-cycle turns. At k = 0 that bin is corrected after those turns alone, and at k = 1 never.
+  // With a target of 2000, the ADC at 500, a unity filter and a gain of 1/256, each correction
+  // adds exactly 1500 to the drive.
+  task automatic short_turns();
+    int first;
+    int updates;
+    int long_turns;
+    bit [31:0] start_words [2];
+    bit [31:0] end_words [2];
+    first = 256;
+    wait_pass();
+    wait_clear();
+    frequency = 32'((64'd5 << 32) / 64'd3002);
+    for (int i = first; i < first + 65; i++) begin
+      port_write(ADDRESS_TARGET + 12'(i), 32'd2000);
+      port_write(ADDRESS_DRIVE + 12'(i), 32'd256000);
+    end
+    set_filter(model.taps / 2, 0, 8191, 0, 16);
+    publish();
+    set_pulse(0, 32'hE000_0000, 32'd0, first, 64, 32'h8000, 1, 1);
+    for (int p = 1; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 4), 0);
+    port_write(ADDRESS_LOOP_DELAY, random_between(0, 31));
+    adc_mode = ADC_CONSTANT;
+    adc_constant = 500;
+    for (int k = 0; k < 2; k++) begin
+      port_write(ADDRESS_INTERVAL, k);
+      port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_CAPTURE | (k == 0 ? COMMAND_SWAP : 0));
+      port_read(ADDRESS_DRIVE + 12'(first + 62), start_words[0]);
+      port_read(ADDRESS_DRIVE + 12'(first + 63), start_words[1]);
+      port_write(ADDRESS_CONTROL, 1);
+      port_sync();
+      updates = model.updates;
+
+      // no port access while the turns run, so every marker comes exactly on time
+      long_turns = 0;
+      for (int t = 0; t < 30; t++) begin
+        turn_queue.push_back(t % 5 == 1 || t % 5 == 3 ? 601 : 600);
+        if (t < 29 && (t % 5 == 1 || t % 5 == 3)) long_turns++;
+      end
+      marker_strict = 1;
+      start_markers(600, 0);
+      while (turn_queue.size() > 0) @(posedge clk_dsp);
+      marker_strict = 0;
+
+      // the interval of the last turn ends without an update
+      port_write(ADDRESS_CONTROL, 0);
+      wait_markers(2);
+      marker_enable = 0;
+      wait_pass();
+      wait_clear();
+      updates = model.updates - updates;
+      if (updates != (k == 0 ? 29 : 14)) fail($sformatf("bench: %0d updates at k = %0d", updates, k));
+      read_memories(first, 65, 1);
+      port_read(ADDRESS_DRIVE + 12'(first + 62), end_words[0]);
+      port_read(ADDRESS_DRIVE + 12'(first + 63), end_words[1]);
+      if (end_words[0] - start_words[0] != 32'(1500 * updates))
+        fail($sformatf("k = %0d: drive of pulse bin 62 moved by %0d in %0d updates, expected %0d", k,
+                       int'(end_words[0] - start_words[0]), updates, 1500 * updates));
+      if (end_words[1] - start_words[1] != 32'(k == 0 ? 1500 * long_turns : 0))
+        fail($sformatf("k = %0d: drive of pulse bin 63 moved by %0d, expected %0d (%0d turns of 601 cycles)", k,
+                       int'(end_words[1] - start_words[1]), k == 0 ? 1500 * long_turns : 0, long_turns));
+      $display("turns of 600.4 cycles at k = %0d: pulse bin 62 corrected %0d times, bin 63 %0d times in %0d updates",
+               k, int'(end_words[0] - start_words[0]) / 1500, int'(end_words[1] - start_words[1]) / 1500, updates);
+    end
   endtask
 
   // OVERRUN
@@ -1523,6 +1852,9 @@ module drongo_awg_tb;
     int first;
     int x0;
     int updates;
+    bit [31:0] step;
+    bit [31:0] width;
+    bit [31:0] held [2];
     bit [13:0] pattern [16];
     power_up(10, 6);
     wait_clear();
@@ -1538,9 +1870,56 @@ module drongo_awg_tb;
     port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
     wait_markers(3);
 
+    // Pulses 0 and 1 bound a bucket and move together. INCREMENT 0 and INCREMENT 1 are written
+    // with a marker between them and committed once, so both stop at the same marker.
+    step = 32'h0100_0000;
+    port_write(ADDRESS_PULSE + 12'd1, step);
+    port_write(ADDRESS_PULSE + 12'd9, step);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(3);
+    width = model.position[1] - model.position[0];
+    port_write(ADDRESS_PULSE + 12'd1, 32'd0);
+    port_sync();
+    held[0] = model.position[0];
+    wait_markers(1);
+    if (model.position[0] != held[0] + step) fail("bench: an INCREMENT without a commit stopped pulse 0");
+    port_write(ADDRESS_PULSE + 12'd9, 32'd0);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    port_sync();
+    held[0] = model.position[0];
+    held[1] = model.position[1];
+    wait_markers(3);
+    if (model.position[0] != held[0] || model.position[1] != held[1] || held[1] - held[0] != width)
+      fail("bench: the bucket did not stop whole at the commit");
+
+    // POSITION 0 alone is loaded at the commit, while pulse 1 steps on from where it is
+    port_write(ADDRESS_PULSE + 12'd1, step);
+    port_write(ADDRESS_PULSE + 12'd9, step);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    wait_markers(2);
+    port_write(ADDRESS_PULSE, 32'h1800_0000);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    port_sync();
+    held[1] = model.position[1];
+    wait_markers(1);
+    if (model.position[0] != 32'h1800_0000 || model.position[1] != held[1] + step)
+      fail("bench: POSITION 0 was not loaded alone");
+    wait_markers(3);
+
     // LOOP_DELAY and INTERVAL without a capture commit leave the running intervals alone
     port_write(ADDRESS_CONTROL, 1);
     wait_markers(3);
+
+    // half the taps before an interval-ending marker and half after the pass has started, with
+    // no filter commit: every pass keeps the taps it had
+    for (int j = 0; j < model.taps / 2; j++) port_write(ADDRESS_TAP + 12'(j), random32());
+    port_sync();
+    updates = model.updates;
+    wait_markers(1);
+    while (model.updates == updates) @(posedge clk_dsp);
+    for (int j = model.taps / 2; j < model.taps; j++) port_write(ADDRESS_TAP + 12'(j), random32());
+    check_status_bit(STATUS_FILTER_PENDING, 0);
+    wait_markers(2);
     port_write(ADDRESS_LOOP_DELAY, 27);
     port_write(ADDRESS_INTERVAL, 1);
     wait_markers(5);
@@ -1550,13 +1929,16 @@ module drongo_awg_tb;
     wait_pass();
     wait_clear();
     read_memories(0, 129, 4);
-    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_CAPTURE);
+
+    // the whole new tap set at the pass after its commit
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_CAPTURE | COMMAND_COMMIT_FILTER);
     port_write(ADDRESS_CONTROL, 1);
     wait_markers(5);
     port_write(ADDRESS_CONTROL, 0);
     wait_markers(2);
     wait_pass();
     wait_clear();
+    read_memories(0, 129, 4);
 
     // An interval abandoned while its last crossings are in flight. Pulse 0 plays bins
     // 0 to 15 in the last 20 cycles of each turn at D = 31, so those writes land after the
@@ -1647,7 +2029,7 @@ module drongo_awg_tb;
              dsp_period, cfg_period, cfg_offset);
     clocks_running = 1;
 
-    watchdog_us = 3000;
+    watchdog_us = 4000;
     fork
       begin
         #(real'(watchdog_us) * 1000.0);
