@@ -199,7 +199,7 @@ if {![llength $candidates]} {
     error "no register matches the clone patterns"
 }
 
-# A clone moves drive towards the loads and lengthens the shared input net, so a register
+# A clone moves drive towards the loads and lengthens the common input net, so a register
 # is cloned only where its output side is the tighter one. Slack comes from the placement
 # before any register is cloned.
 estimate_parasitics -placement

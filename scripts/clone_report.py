@@ -84,9 +84,9 @@ def check_group(source, rows):
             faults.append(f"line {number}: clone {instance} drives no load")
     if sorted(numbers) != list(range(1, len(numbers) + 1)):
         faults.append(f"{source}: clones are numbered {sorted(numbers)}, not from 1 up")
-    shared = after + sum(row[3] for row in clones)
-    if shared != before:
-        faults.append(f"{source}: {before} loads before, {shared} after over the source and its clones")
+    total = after + sum(row[3] for row in clones)
+    if total != before:
+        faults.append(f"{source}: {before} loads before, {total} after over the source and its clones")
     return faults
 
 

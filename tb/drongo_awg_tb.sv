@@ -581,7 +581,7 @@ module drongo_awg_tb;
     else model.taps = id[7:0];
   endtask
 
-  // SETUP HELPERS
+  // SETUP TASKS
   function automatic void set_pulse(input int p, input bit [31:0] position, input bit [31:0] increment, input int start,
                            input int length, input int amplitude, input bit enable, input bit capture_flag);
     bit [11:0] base;
