@@ -80,6 +80,27 @@ whole sign-off and the project's checks of the final layout.
 The RTL is frozen at commit 73548aa (runs/runs.rst). A later RTL change needs
 a reason from a report, a review finding or a failing test.
 
+## Known limits
+
+These were found by the runs or by reading the results, and are left as they
+are:
+
+- One mutant survives in control logic (19 of 20 caught): it only adds reads
+  of the idle table that no output uses.
+- The kit's fast SRAM views are at -55 C, and sign-off pairs them with the
+  cells at -40 C.
+- The strict antenna deck of the closing notes and the DRC density rules were
+  not run; sign-off's antenna check passed with no diode.
+- The LEF abstract closes TopMetal1 over the whole die apart from the supply
+  pins, and the Liberty views leave out exceptions given with -through or -to.
+- The floorplan check reads the routing-layer settings of the placement
+  scripts only.
+- After rst_dsp_n the register port waits 8 clk_dsp cycles, which assumes that
+  clk_dsp runs at least about 4 times as fast as clk_cfg.
+- The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
+  or a clear that meets a sampling edge (DR-18) rests on timing and the
+  crossings check, not on simulation.
+
 ## Sign-off
 
 The last whole run is recorded in runs/r04_first_final.rst.
