@@ -61,6 +61,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/final.odb
 FINAL_DEF := $(FINAL_DIR)/final.def
 FINAL_NETLIST := $(FINAL_DIR)/final.v
+POWER_SOURCES := $(FINAL_DIR)/power_sources.toml
 CORNERS := slow typ fast
 FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(corner).spef)
 FINAL_GDS := $(FINAL_DIR)/final.gds
@@ -288,8 +289,6 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
 # The IR-drop check feeds the grid where the chip's TopMetal2 straps cross the block's
 # TopMetal1 pins. signoff/drongo_awg.power.toml is the committed copy, which sign-off
 # holds equal to this one.
-POWER_SOURCES := $(FINAL_DIR)/power_sources.toml
-
 $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
