@@ -54,9 +54,18 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 575,651
+   * - r05_clean_signoff
+     - 0903127
+     - make signoff from a clean checkout: PASS
+     - +1.051
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 575,651
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
-r04_first_final.rst. The filter length was chosen from the counts in
+r04_first_final.rst, r05_clean_signoff.rst. The filter length was chosen from the counts in
 size.rst.
 
 RTL freeze

@@ -9,8 +9,8 @@ SRAM macros: 31,478 synthesized cells, a die of 1941.41 x 1213.38 um.
 
 ![final layout, run r04](runs/images/r04_final.png)
 
-**Status: not signed off.** See Sign-off below for the verdict of the last
-whole run and what stays open.
+**Status: signed off.** `make signoff` from a clean checkout gave SIGNOFF
+PASS and every project check passed (run r05). Nothing is pending.
 
 ## Targets and results
 
@@ -103,4 +103,11 @@ are:
 
 ## Sign-off
 
-The last whole run is recorded in runs/r04_first_final.rst.
+`make signoff` from a clean checkout (run r05, commit 0903127, 24 minutes)
+gave `SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels,
+faults`, and the project's checks of the final layout passed: clock insertion
+and skew at every corner and mode, stage balance on the routed design, the
+clone list (no register cloned), TopMetal2 spacing, the scan shift through all
+eight chains, and the reset state of the final netlist. signoff/pending is
+empty, so there is no file. The figures are in runs/r04_first_final.rst, and
+runs/signoff.csv holds the recorded ones.
