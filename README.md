@@ -26,12 +26,14 @@ Each figure names the run record in runs/ that produced it.
 | capture read to table write | at most 14 cycles | 7 | r04 (check-latency) |
 | clk_dsp insertion delay | at most 2.7 ns | 1.24 ns slow, 0.78 typ, 0.52 fast | r04 (clock check) |
 | clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.36 ns slow | r04 (clock check) |
-| outline | 1.6:1, 53% at first placement | 1.600:1, 53.0% at the floorplan | r04 |
+| outline | 1.6:1, 53% at first placement | 1.600:1, 53.0% at the floorplan, 54.0% placed with repair buffers | r04 |
 | stage balance | spread at most 1.667 ns | 0.512 ns routed (0.497 at placement) | r04 |
 | static IR drop | at most 3% per rail | 0.05% (0.57 mV), fed at the chip strap crossings | r04 |
 | DRC and LVS | clean | 0 markers, LVS clean | r04 |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | r04 |
 | size | about 32,000 cells | 31,478 at TAPS = 13 | size |
+| clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | r04 |
+| power on the workload | (figure only) | 50.1 mW at the typical corner | r04 |
 
 ## Repository
 
