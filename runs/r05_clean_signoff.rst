@@ -31,3 +31,9 @@ The second attempt::
 
 The clock, TopMetal2, scan shift, clone list, stage balance and reset-state
 checks all passed, with the figures of r04.
+
+The same clean tree then ran `signoff run signoff/drongo_awg.toml --release`,
+whose bars allow nothing open and leave the kit's extra DRC rules out above
+10,000 cells::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults

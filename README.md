@@ -110,6 +110,6 @@ gave `SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels,
 faults`, and the project's checks of the final layout passed: clock insertion
 and skew at every corner and mode, stage balance on the routed design, the
 clone list (no register cloned), TopMetal2 spacing, the scan shift through all
-eight chains, and the reset state of the final netlist. signoff/pending is
-empty, so there is no file. The figures are in runs/r04_first_final.rst, and
+eight chains, and the reset state of the final netlist. `signoff run --release` on the
+same tree passed too. signoff/pending is empty, so there is no file. The figures are in runs/r04_first_final.rst, and
 runs/signoff.csv holds the recorded ones.
