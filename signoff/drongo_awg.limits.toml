@@ -86,3 +86,9 @@ max = 0
 [[goal]]
 figure = "bench_max_dac_gap_cycles"
 max = 0
+
+# OUTLINE
+# 1.6:1 at 53% utilization of the first placement, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 2356000
