@@ -16,6 +16,26 @@ repair_timing -setup -setup_margin $setup_margin
 # too.
 repair_hold $hold_margin $sram_hold_uncertainty
 
+# INPUT DIODES
+# The chip's wires into the inputs are long and the abstract carries no antenna rule for
+# them, so every input gets a diode at the core edge beside its pin.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master input_diode_[string map {[ _ ] {}} [$bterm getName]]]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
