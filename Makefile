@@ -68,6 +68,7 @@ FINAL_GDS := $(FINAL_DIR)/final.gds
 FINAL_IMAGE := $(FINAL_DIR)/final.png
 HANDOFF_DIR := $(BUILD)/handoff
 VIEWS_DIR := $(BUILD)/views
+ABSTRACT_LEF := $(VIEWS_DIR)/abstract.lef
 STAMP_DIR := $(BUILD)/stamps
 RUN_TIMES := $(BUILD)/run_times.txt
 
@@ -272,8 +273,17 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/%.spef
 $(STAMP_DIR)/views.sum: STAMP_KIND := layout
 $(STAMP_DIR)/views.sum: $(FINAL_DB) flow/views.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(STAMP_DIR)/views.sum
-	$(call stage,INPUT_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/views.log)
+$(ABSTRACT_LEF) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(STAMP_DIR)/views.sum
+	$(call stage,INPUT_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) ABSTRACT_LEF=$(ABSTRACT_LEF) $(LAYOUT) \
+	    flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+# The abstract's signal pins get the gate and diffusion areas that each reaches inside the
+# block, summed from the final DEF and the cell LEFs, so that the chip can judge the nets
+# that cross the edge. The script fails on a pin that it cannot account for.
+$(HANDOFF_DIR)/$(DESIGN).lef: $(ABSTRACT_LEF) $(FINAL_DEF) scripts/lef_antenna.py
+	$(call stage,python3 scripts/lef_antenna.py --def $(FINAL_DEF) --abstract $(ABSTRACT_LEF) \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $@ --report $(VIEWS_DIR)/lef_antenna.rpt, \
+	    $(VIEWS_DIR)/lef_antenna.log)
 
 # The corner is the pattern's stem, so this stamp needs a pattern rule of its own.
 $(STAMP_DIR)/model_%.sum: $(FINAL_DB) $(FINAL_DIR)/%.spef flow/timing_model.tcl $(FLOW_COMMON) FORCE
@@ -284,6 +294,11 @@ $(STAMP_DIR)/model_%.sum: $(FINAL_DB) $(FINAL_DIR)/%.spef flow/timing_model.tcl 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
 	$(call stage,CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$*.spef LIBERTY=$@ REPORT_DIR=$(VIEWS_DIR) \
 	    $(LAYOUT) flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
+
+# The antenna figure script's own cases.
+.PHONY: handoff-test
+handoff-test:
+	python3 -m pytest -q tests/test_lef_antenna.py
 
 # SUPPLY FEED POINTS
 # The IR-drop check feeds the grid where the chip's TopMetal2 straps cross the block's
@@ -319,4 +334,4 @@ function:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: model-test function flow-ci ci-checks check-cases final-checks-test
+ci: model-test function flow-ci ci-checks check-cases final-checks-test handoff-test

@@ -6,7 +6,7 @@ file mkdir $handoff
 # ABSTRACT
 # Every layer that the block routes on is closed over the whole die, so that the chip routes
 # over it on TopMetal2 alone and reaches the supply pins on TopMetal1.
-write_abstract_lef -bloat_occupied_layers $handoff/$::env(TOP).lef
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 
 # CONSTRAINTS
 # The constraints of each mode as the routed block reads them, with the port budgets taken
