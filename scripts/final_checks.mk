@@ -1,16 +1,18 @@
 # FINAL CHECKS
 # The targets of the specification that sign-off does not measure, on the routed block:
-# clock insertion and skew, TopMetal2 spacing, a scan shift through every chain and the
-# clone list. Each writes its report to build/drongo_awg/final_checks/ and a .passed stamp,
-# so that a failed check leaves its report behind. make -k final-checks runs them all.
+# clock insertion and skew, TopMetal2 spacing, a scan shift through every chain, the
+# clone list and the strict antenna run. Each writes its report to
+# build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
+# report behind. make -k final-checks runs them all.
 CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
-.PHONY: final-checks final-checks-test
+.PHONY: final-checks final-checks-test final-antenna final-antenna-survey
 
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
-    $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed
+    $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
+    $(FINAL_CHECK_DIR)/strict_antenna.passed
 
 # The checks' own negative cases.
 final-checks-test:
@@ -76,3 +78,23 @@ $(FINAL_CHECK_DIR)/clones.passed: $(CLONE_LIST) $(FINAL_NETLIST) scripts/clone_r
 	$(call stage,python3 scripts/clone_report.py $(CLONE_LIST) --netlist $(FINAL_NETLIST) \
 	    --report $(FINAL_CHECK_DIR)/clones.rst,$(FINAL_CHECK_DIR)/clones.log)
 	@touch $@
+
+# STRICT ANTENNA RUN
+# The kit's antenna deck with no credit for a diode, on the final GDS. Sign-off's antenna
+# check and the kit's own deck both count a diode that only a higher metal joins, which
+# can hide a miss on nets into the macros and at the block's ports. The run takes about ten
+# minutes, and a second run at half the limits lists the nets that come near them.
+STRICT_ANTENNA_THREADS ?= 4
+STRICT_ANTENNA_GDS ?= $(FINAL_GDS)
+STRICT_ANTENNA_DIR ?= $(FINAL_CHECK_DIR)/strict_antenna
+
+final-antenna: $(FINAL_CHECK_DIR)/strict_antenna.passed
+
+$(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh
+	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(STRICT_ANTENNA_DIR) \
+	    $(STRICT_ANTENNA_THREADS),$(FINAL_CHECK_DIR)/strict_antenna.log)
+	@touch $@
+
+final-antenna-survey: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh
+	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(STRICT_ANTENNA_DIR)_half \
+	    $(STRICT_ANTENNA_THREADS) 0.5,$(FINAL_CHECK_DIR)/strict_antenna_half.log)

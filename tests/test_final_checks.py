@@ -208,3 +208,24 @@ def test_scan_shift_fails_on_a_chain_missing_from_the_netlist(tmp_path):
     status, output = shift(tmp_path, "scan_shift_toy.tsv", "scan_shift_chains_missing.tsv")
     assert status == 1
     assert "chain 1: 1 of 2 flops missing from the netlist" in output
+
+
+# STRICT ANTENNA RUN
+
+def test_strict_antenna_fails_on_a_long_plate(tmp_path):
+    python = os.environ.get("PYTHON_EXE", sys.executable)
+    gds = tmp_path / "plate.gds"
+    subprocess.run([python, str(CASES / "antenna_long_plate.py"), str(gds), "plate"], check=True, cwd=ROOT)
+    result = subprocess.run([str(SCRIPTS / "strict_antenna.sh"), str(gds), "plate", str(tmp_path / "run"), "1"],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    output = result.stdout + result.stderr
+    assert result.returncode == 1, output
+    assert "FAIL strict antenna" in output
+    assert "Ant.b_Metal1" in output
+
+
+def test_strict_antenna_fails_without_a_gds(tmp_path):
+    result = subprocess.run([str(SCRIPTS / "strict_antenna.sh"), str(tmp_path / "missing.gds"), "plate",
+                             str(tmp_path / "run"), "1"], capture_output=True, text=True, cwd=ROOT, timeout=60)
+    assert result.returncode == 1
+    assert "FAIL strict antenna: no GDS" in result.stdout
