@@ -8,7 +8,7 @@ CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
-.PHONY: final-checks final-checks-test final-antenna final-antenna-survey
+.PHONY: final-checks final-checks-test final-antenna
 
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
     $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
@@ -80,21 +80,17 @@ $(FINAL_CHECK_DIR)/clones.passed: $(CLONE_LIST) $(FINAL_NETLIST) scripts/clone_r
 	@touch $@
 
 # STRICT ANTENNA RUN
-# The kit's antenna deck with no credit for a diode, on the final GDS. Sign-off's antenna
-# check and the kit's own deck both count a diode that only a higher metal joins, which
-# can hide a miss on nets into the macros and at the block's ports. The run takes about ten
-# minutes, and a second run at half the limits lists the nets that come near them.
+# The kit's antenna deck with a diode credited only from the layer that joins it, on the
+# final GDS. Sign-off's antenna check and the kit's own deck credit a diode that only a
+# higher metal joins, which can hide a miss on nets into the macros and at the block's
+# ports. The deck lists every gate from half the limits up, so that the report gives the
+# worst ratios too. The run takes about ten minutes, most of it on one thread.
 STRICT_ANTENNA_THREADS ?= 4
 STRICT_ANTENNA_GDS ?= $(FINAL_GDS)
-STRICT_ANTENNA_DIR ?= $(FINAL_CHECK_DIR)/strict_antenna
 
 final-antenna: $(FINAL_CHECK_DIR)/strict_antenna.passed
 
-$(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh
-	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(STRICT_ANTENNA_DIR) \
+$(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh scripts/strict_antenna_judge.py
+	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(FINAL_CHECK_DIR)/strict_antenna \
 	    $(STRICT_ANTENNA_THREADS),$(FINAL_CHECK_DIR)/strict_antenna.log)
 	@touch $@
-
-final-antenna-survey: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh
-	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(STRICT_ANTENNA_DIR)_half \
-	    $(STRICT_ANTENNA_THREADS) 0.5,$(FINAL_CHECK_DIR)/strict_antenna_half.log)

@@ -6,17 +6,20 @@ gds=$1
 top=$2
 output=$3
 threads=$4
-fraction=${5:-1}
+fraction=${5:-0.5}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$output"
 test -f "$gds" || { echo "FAIL strict antenna: no GDS '$gds'"; exit 1; }
 test -f "$decks/antenna.drc" || { echo "FAIL strict antenna: no antenna deck in $decks"; exit 1; }
 
 # STRICT DECK
-# The kit's deck counts a diode on any net that reaches one, even where only a higher metal
-# joins it, so the copy credits no diode at all. FRACTION below 1 scales the metal and via
-# ratio limits down, which lists the nets that come near the limits.
+# The kit's deck credits a diode to a gate on every layer once any layer joins them, so a
+# diode that only a higher metal reaches hides the lower layers' ratios. The copy credits
+# a diode only on the layers at and above the one that joins it. FRACTION scales the
+# metal and via ratio limits down, so that the report also lists the nets that come near
+# them. Each listed gate carries its ratios, which are judged here against the full limits.
 deck=$output/strict_antenna.drc
+rules=$decks/sg13g2_tech_default.json
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -34,27 +37,5 @@ klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" -
     > "$output/strict_antenna.log" 2>&1 || { tail -20 "$output/strict_antenna.log"; echo "FAIL strict antenna: the deck stopped"; exit 1; }
 test -f "$report" || { echo "FAIL strict antenna: the deck wrote no report"; exit 1; }
 
-# COUNT
-"${PYTHON_EXE:-python3}" - "$report" "$fraction" <<'PYTHON'
-import sys
-import xml.etree.ElementTree as ElementTree
-
-report, fraction = sys.argv[1], float(sys.argv[2])
-root = ElementTree.parse(report).getroot()
-categories = [category.findtext("name") for category in root.findall("./categories/category")]
-if not categories:
-    print("FAIL strict antenna: the report lists no rule")
-    sys.exit(1)
-counts = {name: 0 for name in categories}
-for item in root.iter("item"):
-    name = item.findtext("category").strip("'")
-    counts[name] = counts.get(name, 0) + 1
-for name in categories:
-    print(f"{name:20s} {counts[name]}")
-total = sum(counts.values())
-if fraction != 1:
-    print(f"FIGURE strict_antenna_markers_at_{fraction:g}_of_the_limits {total}")
-    sys.exit(0)
-print(f"{'PASS' if total == 0 else 'FAIL'} strict antenna: {total} markers")
-sys.exit(1 if total else 0)
-PYTHON
+# JUDGE
+python3 "$(dirname "$0")/strict_antenna_judge.py" "$report" "$rules"

@@ -229,3 +229,14 @@ def test_strict_antenna_fails_without_a_gds(tmp_path):
                              str(tmp_path / "run"), "1"], capture_output=True, text=True, cwd=ROOT, timeout=60)
     assert result.returncode == 1
     assert "FAIL strict antenna: no GDS" in result.stdout
+
+
+@pytest.mark.parametrize("case, status, expected", [
+    ("strict_antenna_near.lyrdb", 0, "FIGURE strict_antenna_worst_metal_ratio 136.4 (limit 200)"),
+    ("strict_antenna_over.lyrdb", 1, "FAIL strict antenna: 1 markers over the limits"),
+])
+def test_strict_antenna_judges_the_listed_ratios(case, status, expected):
+    rules = PDK_ROOT / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
+    result, output = run("strict_antenna_judge.py", CASES / case, rules)
+    assert result == status, output
+    assert expected in output
