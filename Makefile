@@ -330,6 +330,7 @@ function:
 
 # PROJECT CHECKS
 -include scripts/ci_checks.mk
+-include scripts/bench_checks.mk
 -include scripts/final_checks.mk
 
 # CONTINUOUS INTEGRATION

@@ -236,6 +236,82 @@ u_playback_table0/1 in u_playback, u_capture_bank0/1 in u_capture, and
 u_drive_memory and u_target_memory in u_corrector. Flat netlist names are then
 u_playback/u_playback_table0 and so on.
 
+Memory enables
+~~~~~~~~~~~~~~
+
+Every SRAM access costs energy whether or not an output uses it, so each macro
+is enabled only in the cycles below, and any other enable is a fault even where
+no output shows it. A pass (an update or a publish) walks each memory that it
+uses in one run of 512 consecutive cycles at 512 consecutive addresses, modulo
+512. A register-port transfer to TABLE, DRIVE or TARGET enables its memory in
+one cycle, the execute cycle, which never falls inside a pass. Port A of each
+two-port macro only reads and port B only writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro and port
+     - enabled for
+     - never
+   * - u_playback_table0/1, the active table
+     - a read in every clk_dsp cycle, at the address of the sample entering the
+       SRAM rank, also when no pulse is live and while rst_dsp_n holds table 0
+       active
+     - a write
+   * - u_playback_table0/1, the idle table
+     - a write of entries 0 to 511 in the table-write run of a pass, and a read
+       or a write in the execute cycle of a TABLE transfer
+     - a read for playback or for a pass
+   * - u_capture_bank0/1, port A
+     - a read of the bin's word at each crossing tagged with that bank, and in
+       an update of that bank a read of every bin in the update's order
+     - a read in a publish
+   * - u_capture_bank0/1, port B
+     - a write of the word just read, three cycles after a crossing read (the
+       new sum) or one cycle after an update read (zero), and a write of words
+       0 to 511 in a clear (after rst_dsp_n, and after an interval that ended
+       without an update)
+     - any other write
+   * - u_drive_memory, port A
+     - a read of bins 0 to 511 in every pass, and a read in the execute cycle of
+       a DRIVE read
+     -
+   * - u_drive_memory, port B
+     - a write of bins 0 to 511 in an update, and a write in the execute cycle of
+       a DRIVE write
+     - a write in a publish
+   * - u_target_memory
+     - a read of every bin in the update's order in every pass, and a read or
+       a write in the execute cycle of a TARGET transfer
+     - a write by a pass
+
+In every cycle exactly one playback table is therefore read, and both are read
+only in the execute cycle of a TABLE read. Each word that a capture bank reads
+is written back, and a bank is never read during its clear. Within a pass the
+target run ends first, then the drive reads, the drive writes and the table
+writes, in that order. Two kinds of read have no use: the active table is read
+while no pulse is live, and a publish reads the target although its errors are
+forced to 0. The RTL keeps both.
+
+The testbench checks the enables at every clk_dsp edge of every run, from SRAM
+models that wrap the kit's behavioural models and report each macro's pins. It
+fails a run where:
+
+- no playback table is read, or both are read outside the execute cycle of a
+  TABLE read;
+- a run of enables of the idle table's writes, of a drive port or of the target
+  is neither 512 cycles at consecutive addresses nor one cycle inside a
+  register-port transfer to that memory in that direction;
+- a transfer to a memory enables it other than once (twice is allowed for one
+  that meets a reset), or the drive is written in a publish;
+- a capture bank word is not written back one or three cycles after its read,
+  or a bank write is neither such a write-back nor the next word of a clear;
+- the completed runs since the last rst_dsp_n break the order within a pass.
+
+Runs cut by rst_dsp_n are not judged. The addresses of the playback reads and
+the choice of the active table are left to the DAC comparison, and the bench
+does not tell a crossing read from an update read.
+
 Connections between units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,5 +1,66 @@
 `timescale 1ns / 1ps
 
+// The SRAM models in tb/sram_models.sv report here what each macro was asked to do at its
+// last clock edge. The testbench only reads these.
+package sram_watch;
+
+  localparam int MACROS = 6;
+  localparam int PLAYBACK_TABLE0 = 0;
+  localparam int PLAYBACK_TABLE1 = 1;
+  localparam int CAPTURE_BANK0 = 2;
+  localparam int CAPTURE_BANK1 = 3;
+  localparam int DRIVE_MEMORY = 4;
+  localparam int TARGET_MEMORY = 5;
+
+  string    names [MACROS] = '{"u_playback_table0", "u_playback_table1", "u_capture_bank0", "u_capture_bank1",
+                               "u_drive_memory", "u_target_memory"};
+  int       instances [MACROS] = '{default: 0};
+  longint   edges [MACROS] = '{default: 0};
+  bit       read [MACROS] = '{default: 0};           // the single port, or port A
+  bit       write [MACROS] = '{default: 0};          // the single port, or port B
+  bit       malformed [MACROS] = '{default: 0};
+  bit [8:0] read_address [MACROS] = '{default: 0};
+  bit [8:0] write_address [MACROS] = '{default: 0};
+
+  // The instance name differs between the RTL and the flat netlists, but always holds the wrapper's.
+  function automatic int place(string path);
+    for (int m = 0; m < MACROS; m++)
+      for (int c = 0; c + names[m].len() <= path.len(); c++)
+        if (path.substr(c, c + names[m].len() - 1) == names[m]) begin
+          instances[m]++;
+          return m;
+        end
+    return -1;
+  endfunction
+
+  function automatic void single_port(int index, logic enable, logic write_enable, logic read_enable,
+                                      logic [8:0] address);
+    if (index < 0) return;
+    edges[index]++;
+    malformed[index] = $isunknown(enable) ||
+                       (enable && ($isunknown({write_enable, read_enable, address}) || write_enable == read_enable));
+    read[index] = enable === 1'b1 && read_enable === 1'b1 && write_enable === 1'b0;
+    write[index] = enable === 1'b1 && write_enable === 1'b1 && read_enable === 1'b0;
+    read_address[index] = address;
+    write_address[index] = address;
+  endfunction
+
+  // Port A only reads and port B only writes, as the wrapper ties them.
+  function automatic void two_port(int index, logic a_enable, logic a_write, logic a_read, logic [8:0] a_address,
+                                   logic b_enable, logic b_write, logic b_read, logic [8:0] b_address);
+    if (index < 0) return;
+    edges[index]++;
+    malformed[index] = $isunknown({a_enable, b_enable}) ||
+                       (a_enable && ($isunknown(a_address) || a_write !== 1'b0 || a_read !== 1'b1)) ||
+                       (b_enable && ($isunknown(b_address) || b_write !== 1'b1 || b_read !== 1'b0));
+    read[index] = a_enable === 1'b1;
+    write[index] = b_enable === 1'b1;
+    read_address[index] = a_address;
+    write_address[index] = b_address;
+  endfunction
+
+endpackage
+
 module drongo_awg_tb;
   import drongo_awg_reference::*;
 
@@ -324,6 +385,269 @@ module drongo_awg_tb;
       end
     end
   end
+
+  // SRAM ENABLES
+  // Each port stream below is walked by a pass in one run of 512 edges at 512 addresses in a
+  // row, and enabled for exactly one edge by a register-port transfer to its memory. Both
+  // playback tables read at one edge is the port read of the idle one.
+  localparam int STREAM_TABLE0_WRITE = 0;
+  localparam int STREAM_TABLE1_WRITE = 1;
+  localparam int STREAM_TABLE_READ = 2;
+  localparam int STREAM_DRIVE_READ = 3;
+  localparam int STREAM_DRIVE_WRITE = 4;
+  localparam int STREAM_TARGET_READ = 5;
+  localparam int STREAM_TARGET_WRITE = 6;
+  localparam int STREAMS = 7;
+  localparam int MEMORY_NONE = 0;
+  localparam int MEMORY_TABLE = 1;
+  localparam int MEMORY_DRIVE = 2;
+  localparam int MEMORY_TARGET = 3;
+  // A transfer cut by rst_cfg_n can still execute once the DSP side has seen its request.
+  localparam int WINDOW_HOLD = 6;
+
+  string     stream_names [STREAMS] = '{"playback table 0 written", "playback table 1 written",
+                                        "both playback tables read", "drive memory read", "drive memory written",
+                                        "target memory read", "target memory written"};
+  int        stream_memory [STREAMS] = '{MEMORY_TABLE, MEMORY_TABLE, MEMORY_TABLE, MEMORY_DRIVE, MEMORY_DRIVE,
+                                         MEMORY_TARGET, MEMORY_TARGET};
+  bit        stream_writes [STREAMS] = '{1, 1, 0, 0, 1, 0, 1};
+  string     memory_names [4] = '{"", "TABLE", "DRIVE", "TARGET"};
+  bit        stream_passes [STREAMS] = '{1, 1, 0, 1, 1, 1, 0};
+  int        run_length [STREAMS] = '{default: 0};
+  bit [8:0]  run_next [STREAMS] = '{default: 0};
+  bit        run_cut [STREAMS] = '{default: 0};
+  int        run_window [STREAMS] = '{default: 0};
+  int        bursts [STREAMS] = '{default: 0};    // since the last DSP reset
+  int        bursts_total [STREAMS] = '{default: 0};
+
+  int        window_number = 0;
+  int        window_memory = MEMORY_NONE;
+  bit        window_write = 0;
+  int        window_hold = 0;
+  int        window_accesses = 0;
+  bit        window_reset = 0;
+  bit        window_request = 0;
+  int        port_accesses = 0;
+
+  bit        watch_armed = 0;
+  bit        watch_failed = 0;
+  longint    watch_edges = 0;
+  longint    watch_base [sram_watch::MACROS] = '{default: 0};
+  bit        bank_read [2][3] = '{default: '{default: 0}};   // edges n - 1, n - 2 and n - 3
+  bit [8:0]  bank_address [2][3] = '{default: '{default: 0}};
+  bit        bank_followed [2][3] = '{default: '{default: 0}};
+  int        sweep_next [2] = '{-1, -1};
+  int        sweeps = 0;
+
+  function automatic void watch_fail(string message);
+    if (!watch_failed) fail({"SRAM enables: ", message});
+    watch_failed = 1;
+  endfunction
+
+  function automatic string macro_name(int m);
+    return sram_watch::names[m];
+  endfunction
+
+  // Register-port transfers to a memory, seen at the pins
+  function automatic void close_window();
+    if (window_memory != MEMORY_NONE && !watch_failed) begin
+      if (!window_reset && window_accesses != 1)
+        watch_fail($sformatf("register-port transfer %0d to %s enabled its memory for %0d edges, not one",
+                             window_number, memory_names[window_memory], window_accesses));
+      else if (window_accesses > 2)
+        watch_fail($sformatf("register-port transfer %0d met by a reset enabled its memory for %0d edges",
+                             window_number, window_accesses));
+    end
+    window_memory = MEMORY_NONE;
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    bit request;
+    request = cfg_req === 1'b1;
+    if (request && !window_request) begin
+      close_window();
+      if (model.is_memory(cfg_addr)) begin
+        window_number++;
+        window_memory = int'(cfg_addr[10:9]);
+        window_write = cfg_write === 1'b1;
+        window_accesses = 0;
+        window_reset = 0;
+        window_hold = WINDOW_HOLD;
+      end
+    end else if (!request && window_memory != MEMORY_NONE) begin
+      if (window_hold == 0) close_window();
+      else window_hold--;
+    end
+    if (cfg_in_reset) window_reset = 1;
+    window_request = request;
+  end
+
+  function automatic void close_run(int s);
+    if (!run_cut[s]) begin
+      if (run_length[s] == 1) begin
+        if (run_window[s] == 0)
+          watch_fail($sformatf("%s at an edge outside a register-port %s of %s", stream_names[s],
+                               stream_writes[s] ? "write" : "read", memory_names[stream_memory[s]]));
+        else if (run_window[s] == window_number) begin
+          window_accesses++;
+          port_accesses++;
+        end
+      end else if (run_length[s] == 512 && stream_passes[s]) begin
+        bursts[s]++;
+        bursts_total[s]++;
+        if (s == STREAM_DRIVE_WRITE && model.pass_kind != PASS_UPDATE)
+          watch_fail("drive memory written by a pass that is not an update");
+      end else begin
+        watch_fail($sformatf("%s for %0d edges in a row, where a pass takes 512 and a register-port access one",
+                             stream_names[s], run_length[s]));
+      end
+    end
+    run_length[s] = 0;
+  endfunction
+
+  function automatic void stream_edge(int s, bit enabled, bit [8:0] address);
+    if (dsp_in_reset) run_cut[s] = 1;
+    if (enabled && run_length[s] > 0 && run_length[s] < 512 && address == run_next[s]) begin
+      run_length[s]++;
+      run_next[s] = address + 9'd1;
+      return;
+    end
+    if (run_length[s] > 0) close_run(s);
+    if (enabled) begin
+      run_length[s] = 1;
+      run_next[s] = address + 9'd1;
+      run_cut[s] = dsp_in_reset;
+      run_window[s] = window_memory == stream_memory[s] && window_write == stream_writes[s] ? window_number : 0;
+    end
+  endfunction
+
+  // A bank word is written back one edge after an update read and three edges after a crossing
+  // read, at the address read. Any other write belongs to a clear, which walks 0 to 511. A bin
+  // crossed twice within three edges has two reads of one word in flight, so the older one is
+  // matched first.
+  function automatic void bank_edge(int b);
+    int m;
+    bit read_now;
+    bit write_now;
+    bit [8:0] address;
+    m = sram_watch::CAPTURE_BANK0 + b;
+    read_now = sram_watch::read[m];
+    write_now = sram_watch::write[m];
+    address = sram_watch::write_address[m];
+
+    if (write_now) begin
+      if (sweep_next[b] >= 0 && int'(address) == sweep_next[b]) begin
+        sweep_next[b] = address == 9'd511 ? -1 : sweep_next[b] + 1;
+      end else if (bank_read[b][2] && !bank_followed[b][2] && bank_address[b][2] == address) begin
+        bank_followed[b][2] = 1;
+      end else if (bank_read[b][0] && bank_address[b][0] == address) begin
+        bank_followed[b][0] = 1;
+      end else if (sweep_next[b] < 0 && address == 9'd0) begin
+        sweep_next[b] = 1;
+        sweeps++;
+      end else begin
+        watch_fail($sformatf("%s written at %0d with no read of that word one or three edges before and no clear at it",
+                             macro_name(m), address));
+      end
+    end
+
+    if (dsp_in_reset) begin
+      bank_read[b] = '{default: 0};
+      bank_followed[b] = '{default: 0};
+      sweep_next[b] = -1;
+      return;
+    end
+    if (sweep_next[b] >= 0 && !write_now)
+      watch_fail($sformatf("clear of %s stopped before address %0d", macro_name(m), sweep_next[b]));
+    if (bank_read[b][2] && !bank_followed[b][2])
+      watch_fail($sformatf("%s read at %0d and the word not written back one or three edges later", macro_name(m),
+                           bank_address[b][2]));
+    bank_read[b][2] = bank_read[b][1];
+    bank_address[b][2] = bank_address[b][1];
+    bank_followed[b][2] = bank_followed[b][1];
+    bank_read[b][1] = bank_read[b][0];
+    bank_address[b][1] = bank_address[b][0];
+    bank_followed[b][1] = bank_followed[b][0];
+    bank_read[b][0] = read_now;
+    bank_address[b][0] = sram_watch::read_address[m];
+    bank_followed[b][0] = 0;
+  endfunction
+
+  // The edge of the last rising clock, judged at the falling one, once the first reset has acted.
+  always @(negedge clk_dsp) begin
+    bit read0;
+    bit read1;
+    bit write0;
+    bit write1;
+    if (model.checking && !watch_failed) begin
+      if (!watch_armed) begin
+        watch_armed = 1;
+        bank_read = '{default: '{default: 0}};
+        bank_followed = '{default: '{default: 0}};
+        sweep_next = '{-1, -1};
+        run_length = '{default: 0};
+        for (int m = 0; m < sram_watch::MACROS; m++) begin
+          watch_base[m] = sram_watch::edges[m];
+          if (sram_watch::instances[m] != 1)
+            watch_fail($sformatf("%0d SRAM models report as %s, where one must (the macros need the models of tb/sram_models.sv)",
+                                 sram_watch::instances[m], macro_name(m)));
+        end
+      end else begin
+        watch_edges++;
+        if (dsp_in_reset) begin
+          window_reset = 1;
+          bursts = '{default: 0};
+        end
+        for (int m = 0; m < sram_watch::MACROS; m++) begin
+          if (sram_watch::edges[m] - watch_base[m] != watch_edges)
+            watch_fail($sformatf("the model of %s saw %0d clock edges of %0d", macro_name(m),
+                                 sram_watch::edges[m] - watch_base[m], watch_edges));
+          else if (sram_watch::malformed[m])
+            watch_fail($sformatf("%s has an unknown enable, or a port asked to read and write at once", macro_name(m)));
+        end
+
+        // playback tables
+        read0 = sram_watch::read[sram_watch::PLAYBACK_TABLE0];
+        read1 = sram_watch::read[sram_watch::PLAYBACK_TABLE1];
+        write0 = sram_watch::write[sram_watch::PLAYBACK_TABLE0];
+        write1 = sram_watch::write[sram_watch::PLAYBACK_TABLE1];
+        if (!read0 && !read1) watch_fail("neither playback table is read");
+        stream_edge(STREAM_TABLE0_WRITE, write0, sram_watch::write_address[sram_watch::PLAYBACK_TABLE0]);
+        stream_edge(STREAM_TABLE1_WRITE, write1, sram_watch::write_address[sram_watch::PLAYBACK_TABLE1]);
+        stream_edge(STREAM_TABLE_READ, read0 && read1, sram_watch::read_address[sram_watch::PLAYBACK_TABLE0]);
+
+        // drive and target
+        stream_edge(STREAM_DRIVE_READ, sram_watch::read[sram_watch::DRIVE_MEMORY],
+                    sram_watch::read_address[sram_watch::DRIVE_MEMORY]);
+        stream_edge(STREAM_DRIVE_WRITE, sram_watch::write[sram_watch::DRIVE_MEMORY],
+                    sram_watch::write_address[sram_watch::DRIVE_MEMORY]);
+        stream_edge(STREAM_TARGET_READ, sram_watch::read[sram_watch::TARGET_MEMORY],
+                    sram_watch::read_address[sram_watch::TARGET_MEMORY]);
+        stream_edge(STREAM_TARGET_WRITE, sram_watch::write[sram_watch::TARGET_MEMORY],
+                    sram_watch::write_address[sram_watch::TARGET_MEMORY]);
+
+        // capture banks
+        bank_edge(0);
+        bank_edge(1);
+      end
+    end
+  end
+
+  // Every pass reads the target, then reads the drive, then writes the idle table, and only an
+  // update writes the drive, so the counts of whole runs keep this order at any time.
+  function automatic void check_memory_counts();
+    int tables;
+    close_window();
+    tables = bursts[STREAM_TABLE0_WRITE] + bursts[STREAM_TABLE1_WRITE];
+    if (!watch_armed && !watch_failed) watch_fail("no SRAM enable was checked");
+    else if (!watch_failed && !(tables <= bursts[STREAM_DRIVE_READ] && bursts[STREAM_DRIVE_READ] <= bursts[STREAM_TARGET_READ] &&
+                                bursts[STREAM_TARGET_READ] <= tables + 1 &&
+                                bursts[STREAM_DRIVE_WRITE] <= bursts[STREAM_DRIVE_READ]))
+      watch_fail($sformatf("passes since the last reset: %0d target reads, %0d drive reads, %0d drive writes, %0d table writes",
+                           bursts[STREAM_TARGET_READ], bursts[STREAM_DRIVE_READ], bursts[STREAM_DRIVE_WRITE], tables));
+    $display("SRAM enables over %0d edges: passes %0d, updates %0d, bank clears %0d, register-port accesses %0d",
+             watch_edges, bursts_total[STREAM_TARGET_READ], bursts_total[STREAM_DRIVE_WRITE], sweeps, port_accesses);
+  endfunction
 
   // REGISTER PORT
   task automatic take_guard();
@@ -662,6 +986,7 @@ module drongo_awg_tb;
 
   task automatic finish_run();
     if (model.errors == 0 && dac_compared == 0 && test_name != "registers") fail("no DAC sample was compared");
+    check_memory_counts();
     $display("run %s seed %0d: %0d clk_dsp cycles, %0d samples compared (%0d nonzero), %0d transfers (%0d waited on a pass), %0d updates, %0d publishes, %0d swaps, %0d overruns, %0d crossings",
              test_name, seed, model.cycle, dac_compared, dac_nonzero, transfers, waited_transfers, model.updates,
              model.publishes, model.swaps, model.overruns, model.crossings);

@@ -103,6 +103,19 @@ def test_reset_state_no_reset():
     assert "unknown DSP output" in report("reset_state_no_reset.sv", "reset_state.log")
 
 
+def test_bench_mutant_097():
+    (CASE_REPORTS / "mutant_097_playback" / "bench.log").unlink(missing_ok=True)
+    run_case("check-bench-case", "mutant_097_playback.sv")
+    assert "SRAM enables: both playback tables read at an edge outside a register-port read of TABLE" in \
+        report("mutant_097_playback.sv", "bench.log")
+
+
+def test_bench_on_rtl():
+    status, output = make("check-bench")
+    assert status == 0, output
+    assert "BENCH PASS" in (BUILD / "checks" / "bench.log").read_text()
+
+
 @pytest.mark.parametrize("target", ["check-latency-case", "check-reset-case"])
 def test_simulation_missing_source(target):
     output = run_case(target, "missing.sv")
