@@ -7,6 +7,11 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 STREAM = klayout -zz -r
 
+# The hand-off parasitics come from the open router's extraction, which equals sign-off's.
+# laypnr's extraction of the same DEF and rules gave 3% more capacitance, which moved the
+# slow corner's setup slack by 64 ps.
+EXTRACT = openroad -no_init -threads $(THREADS) -exit
+
 # A log fails on the messages that mean that a constraint matched nothing.
 CHECK_LOG = tools/check_log.sh
 
