@@ -98,6 +98,7 @@ SETTINGS_synth := $(TAPS) $(SYNTHESIS)
 SETTINGS_layout := $(LAYOUT) $(TREE_OPTIONS) $(LAYOUT_PRESETS)
 SETTINGS_picture := $(PICTURE)
 SETTINGS_gds := $(STREAM) $(GDS_FILES) $(KLAYOUT_TECH)
+SETTINGS_extract := $(EXTRACT)
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -225,8 +226,28 @@ final: $(FINAL_DB)
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
 $(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(STAMP_DIR)/final.sum
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sum
 	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# PARASITICS
+# One extraction of the final DEF with the kit's nominal rules, scaled to each corner, as
+# sign-off extracts it. tools/README.rst says why this step runs on the open tool.
+$(STAMP_DIR)/extract.sum: STAMP_KIND := extract
+$(STAMP_DIR)/extract.sum: $(FINAL_DEF) flow/extract.tcl flow/settings.tcl
+
+$(FINAL_SPEF) &: $(STAMP_DIR)/extract.sum
+	$(call stage,FINAL_DEF=$(FINAL_DEF) $(EXTRACT) flow/extract.tcl,$(FINAL_DIR)/extract.log)
+
+# FINAL TIMING
+# Every mode and corner on those parasitics.
+FINAL_TIMING := $(FINAL_DIR)/final_slack.rpt
+
+$(STAMP_DIR)/final_timing.sum: STAMP_KIND := layout
+$(STAMP_DIR)/final_timing.sum: $(FINAL_DB) $(FINAL_SPEF) flow/final_timing.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(FINAL_TIMING): $(STAMP_DIR)/final_timing.sum
+	$(call stage,INPUT_DB=$(FINAL_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/final_timing.tcl, \
+	    $(FINAL_DIR)/final_timing.log)
 
 # GDS
 # The final DEF streamed with the kit's cell and SRAM layouts.
@@ -247,7 +268,7 @@ $(STAMP_DIR)/final_image.sum: $(FINAL_DEF) flow/image.tcl
 $(FINAL_IMAGE): $(STAMP_DIR)/final_image.sum
 	$(call stage,IMAGE_DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(FINAL_DIR)/image.log)
 
-layout: $(FINAL_DB) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES)
+layout: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a timing model of each corner (each in a session of its own), the gate
@@ -271,10 +292,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/%.spef
 	cp $< $@
 
 $(STAMP_DIR)/views.sum: STAMP_KIND := layout
-$(STAMP_DIR)/views.sum: $(FINAL_DB) flow/views.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/views.sum: $(FINAL_DB) $(FINAL_DIR)/slow.spef flow/views.tcl $(FLOW_COMMON)
 
 $(ABSTRACT_LEF) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(STAMP_DIR)/views.sum
-	$(call stage,INPUT_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) ABSTRACT_LEF=$(ABSTRACT_LEF) $(LAYOUT) \
+	$(call stage,INPUT_DB=$(FINAL_DB) SLOW_SPEF=$(FINAL_DIR)/slow.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    ABSTRACT_LEF=$(ABSTRACT_LEF) $(LAYOUT) \
 	    flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 # The abstract's signal pins get the gate and diffusion areas that each reaches inside the
@@ -310,13 +332,15 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of what the
 # command does not measure: stage balance on the routed design, clock insertion and
-# skew, the clone list, TopMetal2 spacing, the scan shift and the reset state of the
-# final netlist.
+# skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run and the
+# reset state of the final netlist. Last, each hand-off view is read as the chip reads
+# it, against the figures of this sign-off run.
 signoff: synth layout handoff
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) final-checks
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
+	$(MAKE) read-views read-views-test
 
 # FUNCTION
 # The reference model's own tests, then the sign-off command's source-only checks.
@@ -331,6 +355,7 @@ function:
 # PROJECT CHECKS
 -include scripts/ci_checks.mk
 -include scripts/bench_checks.mk
+-include scripts/views_checks.mk
 -include scripts/final_checks.mk
 
 # CONTINUOUS INTEGRATION

@@ -14,9 +14,11 @@ set file [open $model_sdc w]
 puts $file $constraints
 close $file
 
+# The parasitics come ahead of the constraints, which place the port budgets at the
+# register of mean clock arrival on them.
 set ::clock_tree_built 1
 set ::env(MODE) func
-read_sdc $model_sdc
 read_spef $::env(SPEF)
+read_sdc $model_sdc
 file mkdir [file dirname $::env(LIBERTY)]
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(LIBERTY)
