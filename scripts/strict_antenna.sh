@@ -8,8 +8,12 @@ output=$3
 threads=$4
 fraction=${5:-0.5}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$output"
 test -f "$gds" || { echo "FAIL strict antenna: no GDS '$gds'"; exit 1; }
+
+# The deck takes a relative path from the GDS's folder, so every path is made absolute.
+mkdir -p "$output"
+output=$(cd "$output" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 test -f "$decks/antenna.drc" || { echo "FAIL strict antenna: no antenna deck in $decks"; exit 1; }
 
 # STRICT DECK

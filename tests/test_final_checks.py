@@ -240,3 +240,13 @@ def test_strict_antenna_judges_the_listed_ratios(case, status, expected):
     result, output = run("strict_antenna_judge.py", CASES / case, rules)
     assert result == status, output
     assert expected in output
+
+
+def test_strict_antenna_takes_relative_paths(tmp_path):
+    python = os.environ.get("PYTHON_EXE", sys.executable)
+    subprocess.run([python, str(CASES / "antenna_long_plate.py"), str(tmp_path / "plate.gds"), "plate"], check=True)
+    result = subprocess.run([str(SCRIPTS / "strict_antenna.sh"), "plate.gds", "plate", "run/strict", "1"],
+                            capture_output=True, text=True, cwd=tmp_path, timeout=600)
+    output = result.stdout + result.stderr
+    assert "the deck wrote no report" not in output, output
+    assert "FAIL strict antenna: 7 markers over the limits" in output, output
