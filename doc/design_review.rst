@@ -12,7 +12,7 @@ The last column names what covers each case: a run of the top-level testbench
 (specification, section Verification plan), one of our own checks by its make
 target, or a check of the sign-off command. The twelve bench runs pass in
 Verilator and in the four-state simulator, and the CI checks and the final
-checks pass on the layout of run r04_first_final. Rows that only the whole
+checks pass on the layout of run r06_release. Rows that only the whole
 sign-off covers name its check, and its verdict stands in the run records.
 Where part of a case is not run, the row says so.
 

@@ -3,71 +3,36 @@ Integration notes
 
 drongo_awg is a flat hard block of IHP SG13G2 with six SRAM macros inside. It
 uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its supply grid,
-and leaves TopMetal2 to the chip. The chip places one copy beside the
-converters of its cavity, with the block's south-west corner next to the chip's
-clock pad.
+and leaves TopMetal2 to the chip. These notes give the chip team what it needs
+to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r04_first_final, unless they are marked as an estimate or an assumption. The
-verdict of the whole sign-off on that layout stands in the run records, and
-the block is not signed off until it passes.
+r06_release, which passed the whole sign-off, unless they are marked as an
+estimate or an assumption.
 
-Views
------
-
-All views are rebuilt by make from a clean checkout, with the kit and the
-installed tools only. make layout builds the routed block and its GDS, make
-handoff writes the views below into build/drongo_awg/handoff/, and make signoff
-rebuilds them before judging them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - files
-     - contents
-   * - GDS
-     - drongo_awg.gds
-     - the routed block, with the kit's cell and SRAM layouts merged in
-   * - LEF
-     - drongo_awg.lef
-     - outline, signal pins on Metal2 and Metal3, VDD and VSS pins on
-       TopMetal1, and one obstruction over the whole die on each of Metal1 to
-       TopMetal1
-   * - Liberty
-     - drongo_awg_slow.lib, drongo_awg_typ.lib, drongo_awg_fast.lib
-     - one timing model for each corner: slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C, written with no driving cell on the ports
-   * - gate netlist
-     - drongo_awg.v
-     - the final Verilog netlist, with scan stitched and without fill cells
-   * - SPEF
-     - drongo_awg_slow.spef, drongo_awg_typ.spef, drongo_awg_fast.spef
-     - one for each corner, from one extraction of the final layout with the
-       kit's nominal rules, with every capacitance scaled by 1.12 for slow and
-       0.88 for fast
-   * - SDC
-     - drongo_awg_func.sdc, drongo_awg_shift.sdc
-     - one for each mode, written from the routed block. The budgets of the
-       timing receiver, register port and scan ports refer to the clock pin of
-       a register at the mean clock arrival of the block's tree, and the
-       crossing bounds name the block's own cells, so both hold for this
-       netlist only.
-
-The kit's SRAM views have no fast corner at -40 C, so the fast views pair the
-cells at 1.32 V and -40 C with the SRAMs at 1.32 V and -55 C.
-
-Outline and pins
-----------------
+Placement and orientation
+-------------------------
 
 The die is 1941.41 x 1213.38 um, a 1.6:1 rectangle, with the core of
 1900.80 x 1168.02 um at (20.16, 22.68). The specification, section Floorplan,
 derives it from the synthesized area, and it is fixed at RTL freeze.
 
+The chip places one copy beside the converters of its cavity, with the block's
+south-west corner next to the chip's clock pad, so that clk_dsp reaches its pin
+on a short direct route. The block is laid out for orientation N. A mirrored
+copy (FN, FS or S) keeps every pin on the routing direction of its layer and is
+electrically the same block, but moves the clock pins away from the pad side
+that the clock budgets assume. A rotation by 90 degrees puts the Metal2 pins
+across their preferred direction and is not supported.
+
 The chip routes nothing over the block below TopMetal2. The LEF closes the
 whole die on Metal1 to TopMetal1 with one obstruction on each layer. On
 TopMetal1 the supply pins lie inside that obstruction, and they are the only
-shapes that the chip reaches there: its TopMetal2 grid drops vias onto them.
+shapes that the chip reaches there.
+
+Pins
+----
+
 The signal pins sit on the die edge and are reached from outside the block.
 
 .. list-table::
@@ -105,6 +70,35 @@ so the chip's wires to a pin group must fan out from that pitch. Timing takes
 each input to be driven by a cell as strong as sg13g2_buf_4 and each output to
 see at most 20 fF.
 
+The chip's wires into the inputs can be long, and the chip's router and
+antenna deck see the block only through its abstract. Every input, the clocks
+and resets included, therefore has an sg13g2_antennanp diode inside the block
+at the core edge beside its pin, and the LEF gives each signal pin its antenna
+figures, summed from the final DEF and the kit's cell LEFs by the hand-off
+step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - ANTENNAGATEAREA, um2
+     - ANTENNADIFFAREA, um2
+     - what is on the net inside the block
+   * - inputs (108)
+     - 0.1807 on most pins, up to 1.4508 on clk_dsp and clk_cfg
+     - 2.0154 on every input
+     - the input buffer or clock root buffer (a few mux or flop pins on
+       test_mode, scan_en and three scan inputs), and the diode
+   * - outputs (58)
+     - none
+     - 0.7086 on every output
+     - the sg13g2_buf_1 that drives the pin, and nothing else
+
+The chip can rely on the diode of every input: a chip wire that lands on an
+input pin is joined to 2.0154 um2 of diffusion inside the block. An output is
+joined only to its driver's diffusion. The LEF also keeps the partial metal
+areas and ratios of the block's own wiring that the abstract writer gives.
+
 Power
 -----
 
@@ -118,19 +112,17 @@ SRAMs' array supply is tied to VDD inside the block.
 
 The chip feeds the block through its TopMetal2 straps, which run east to
 west across the block, with vias down to each TopMetal1 strap of the same net
-that they cross. We assume a VDD and VSS pair of chip straps every 200 um, so
-that each TopMetal1 strap is fed at five points or more. That pitch is an
-assumption of ours, not a figure of the chip. The block's static IR drop of at
-most 3% per rail is measured from those crossings down, so the drop in the
-chip's grid up to the crossings comes on top of it, from the chip's share of
-the supply budget. We estimate the block at about 80 mW at the typical corner
-and its drop well under 1% (estimate, the sign-off ir check measures it). A
-strap fed at one end only would add about 0.7% (estimate).
+that they cross. The block's IR figure assumes a VDD and VSS pair of chip
+straps every 200 um, so that each TopMetal1 strap is fed at five points or more
+(signoff/drongo_awg.power.toml lists the 264 feed points). That pitch is an
+assumption of ours, not a figure of the chip.
 
-The block draws no TopMetal2 shape, so it needs no keep-out on that layer. The
-chip's TopMetal2 over the block, straps and rings included, must keep 5 um
-between TopMetal2 lines where one of them is wider than 5 um and they run side
-by side for over 50 um (the kit's TM2.bR).
+The requirement allows 3% of static drop per rail from the chip's supply to
+the cells, shared between the chip's grid and the block. At the workload's
+50.1 mW (typical corner, run r06_release) the block's own drop below the
+crossings is 0.05% per rail, so the chip's grid may take up to 2.9% from its
+pads to the crossings. A strap fed at one end only would add about 0.7%
+(estimate), which still leaves the chip 2.2%.
 
 Clocks
 ------
@@ -154,8 +146,8 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout it is 1.24 ns at most at the
-slow corner, 1.21 ns on average over the registers.
+spent inside these budgets. In the final layout it is 1.31 ns at most at the
+slow corner, 1.27 ns on average over the registers.
 
 The timing receiver's inputs (tmr_*) get 3.3 ns of input delay, and the
 register port 13 ns on its inputs and outputs, both against the mean clock
@@ -186,17 +178,17 @@ Each side enters reset at the third edge of its clock after the pin is sampled
 low and leaves it at the third edge after the pin is sampled high. The resets
 can be asserted alone or together. After rst_dsp_n the block clears its capture
 banks (512 clk_dsp cycles) and plays zeros until software has loaded a table
-and enabled a pulse. The interface note, section Resets, gives the full
+and enabled a pulse. The register port waits 8 clk_dsp cycles after rst_dsp_n
+before it forwards a transfer, which assumes that clk_dsp runs at least about
+4 times as fast as clk_cfg. The interface note, section Resets, gives the full
 behaviour.
 
-In functional use, test_mode and scan_en must be tied to 0. With test_mode at 1
-the reset synchronizers are bypassed and the pins drive the resets directly.
+Scan and test mode
+------------------
 
-Scan
-----
-
-All flops are scan flops, in eight chains stitched by location. Each chain
-holds flops of one clock.
+In functional use, test_mode and scan_en must be tied to 0. All flops are scan
+flops, in eight chains stitched by location. Each chain holds flops of one
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +198,8 @@ holds flops of one clock.
    * - scan_en
      - 1 shifts all chains
    * - test_mode
-     - 1 bypasses the reset synchronizers
+     - 1 bypasses the reset synchronizers, so that the pins drive the resets
+       directly
    * - scan_in[6:0], scan_out[6:0]
      - chains 0 to 6, on clk_dsp, 525 flops in chain 0 and 526 in each other
    * - scan_in[7], scan_out[7]
@@ -229,3 +222,118 @@ next transfer. An access to a table, the drive or the target can wait up to one
 corrector pass (about 5 us) for its acknowledge. The interface note, section
 Register port, gives the protocol, the register map and the outcome of
 meeting requests.
+
+Views
+-----
+
+All views are rebuilt by make from a clean checkout, with the kit and the
+installed tools only. make layout builds the routed block and its GDS, make
+handoff writes the views below into build/drongo_awg/handoff/, and make signoff
+rebuilds them before judging the layout. The release record lists each view's
+size and checksum and what was read of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - GDS
+     - drongo_awg.gds
+     - the routed block, with the kit's cell and SRAM layouts merged in
+   * - LEF
+     - drongo_awg.lef
+     - outline, signal pins on Metal2 and Metal3 with their antenna figures,
+       VDD and VSS pins on TopMetal1, and one obstruction over the whole die
+       on each of Metal1 to TopMetal1
+   * - Liberty
+     - drongo_awg_slow.lib, drongo_awg_typ.lib, drongo_awg_fast.lib
+     - one timing model for each corner, each written in a session with that
+       corner alone and with no driving cell on the ports
+   * - gate netlist
+     - drongo_awg.v
+     - the final Verilog netlist, with scan stitched and the input diodes,
+       without fill cells
+   * - SPEF
+     - drongo_awg_slow.spef, drongo_awg_typ.spef, drongo_awg_fast.spef
+     - one for each corner, from one extraction of the final layout with the
+       kit's nominal rules, with every capacitance scaled by 1.12 for slow and
+       0.88 for fast
+   * - SDC
+     - drongo_awg_func.sdc, drongo_awg_shift.sdc
+     - one for each mode, written from the routed block. The budgets of the
+       timing receiver, register port and scan ports refer to the clock pin of
+       a register at the mean clock arrival of the block's tree, and the
+       crossing bounds name the block's own cells, so both hold for this
+       netlist only.
+
+Each corner pairs the cells with the SRAM views of the same supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM views
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+   * - typ
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C, since the kit has no fast SRAM view at -40 C
+
+The gate netlist with the SPEF and the SDC of the block is the reference for
+flat timing, and it reproduces sign-off's slack to within 5 ps in every mode
+and corner. The SDC gives the budgets of the timing receiver, the register port
+and the scan ports against a register clock pin inside the block, so it serves
+the netlist only. A top that times the block through its Liberty models must
+state those budgets against the port clocks instead, shifted by the clock
+arrival at that pin (about 1.27 ns at the slow corner).
+
+The Liberty models keep the ports' setup, hold and output delays. At the slow
+corner they agree with flat timing of the same ports within 5 ps on the
+converter ports, the timing receiver, the register port's inputs and the scan
+inputs. The register port's and the scan outputs read 37 to 72 ps pessimistic,
+since the flat block credits clock reconvergence that a model cannot hold. The models leave
+out exceptions that are given with -through or -to, so a top that times the
+block through them sees the crossing bounds as unconstrained paths. The reset
+inputs are asynchronous and synchronized inside, and the block bounds their
+wires with a delay that leaves the clock tree out. A model can only state a
+setup check against the clock at the synchronizer, which reads looser than that
+bound by the insertion delay, so the chip should not time the resets through
+the models.
+
+Metal fill and density
+----------------------
+
+The block holds no metal or active fill; its rows hold filler cells only, with
+no decap. The chip's fill may fill the block's area on every layer, Activ and
+GatPoly to TopMetal2, keeping the kit's spacing to the block's shapes. The
+block's SPEF has no fill, so fill adds some capacitance to its nets. At the
+slow corner the block has 1.075 ns of setup slack, and added capacitance slows
+the fast-corner paths, which helps hold. The kit's density rules are judged at
+the chip, after fill.
+
+TopMetal2
+---------
+
+The block draws no TopMetal2 shape, so it needs no keep-out on that layer. The
+chip's TopMetal2 over the block, straps and rings included, must keep 5 um
+between TopMetal2 lines where one of them is wider than 5 um and they run side
+by side for over 50 um (the kit's TM2.bR).
+
+What was not checked
+--------------------
+
+- The kit's density rules were not run on the block, because it holds no fill
+  and density is a property of the chip after fill.
+- The antenna figures in the LEF cover the block's side of each pin. The
+  strict antenna deck was run on the block's GDS alone (run r06_release), not
+  with any chip wiring.
+- Timing through the Liberty models leaves out -through and -to exceptions,
+  as above.
+- The fast corner pairs cells at -40 C with SRAMs at -55 C, the nearest view
+  that the kit has.

@@ -558,10 +558,10 @@ padding, which is about 1.2 ns (estimate, the kit's buffers are about 2.2 times
 faster at the fast corner than at the slow one). At the slow corner that padding
 grows to about 2.6 ns, well inside the 8.333 - 3.8 - 0.25 - 0.35 + 2.5 = 6.4 ns
 that the input delay, the uncertainty, the setup and an insertion of 2.5 ns
-(estimate) leave. A shorter insertion helps both converter ports. In run r04
-the insertion came out at 1.24 ns (slow) and 0.52 ns (fast), so the padding is
-smaller than this estimate, and every port path met setup and hold at both
-corners.
+(estimate) leave. A shorter insertion helps both converter ports. In run
+r06_release the insertion came out at 1.31 ns (slow) and 0.59 ns (fast), so the
+padding is smaller than this estimate, and every port path met setup and hold
+at both corners.
 
 SRAM read. The read register behind a 2P macro has 8.333 - 0.25 - 6.69 x 1.05 -
 0.35 = 0.71 ns at the slow corner, after the macro's clock to output (6.69 ns)
@@ -622,9 +622,9 @@ r04_first_final).
    * - utilization at the floorplan
      - 53.0%
 
-Clock and scan enable trees, port buffers and repair bring the standard cells
-to 0.576 mm2 in the final layout (without fill), which puts the utilization at
-55.5%.
+Clock and scan enable trees, port buffers, input diodes and repair bring the
+standard cells to 0.576 mm2 in the final layout of run r06_release (without
+fill), which puts the utilization at 55.5%.
 
 Macros
 ~~~~~~
@@ -749,16 +749,18 @@ placed.
 
 The static IR drop must be at most 3% per rail (36 mV at 1.2 V). The block is
 fed where the chip's TopMetal2 straps cross its TopMetal1 straps, and the
-integration notes state the crossings that we assume. We estimate about 80 mW
-at the typical corner: the SRAMs' Liberty energies of 36 to 48 pJ per port
+integration notes state the crossings that we assume. Before layout we
+estimated about 80 mW at the typical corner: the SRAMs' Liberty energies of 36 to 48 pJ per port
 access give up to about 40 mW at the workload, and the logic about as much
 again. That is about 67 mA per rail, or 2.8 mA for each of the 24 straps of a
 net. Along a 4 um TopMetal1 strap (0.0053 ohm/um) fed every 200 um the drop is
 below 0.1 mV. A Metal1 rail is at most 59 um from a strap of its net (at the
 west core edge, 39.4 um elsewhere), so it stays below 1 mV even where cells are
 dense. The via stacks and the SRAM straps take most of the rest, and we expect
-well under 1% per rail. These figures are estimates. The sign-off ir check
-measures the drop at the workload's power.
+well under 1% per rail. These figures were estimates. On the final layout of
+run r06_release sign-off's power check measured 50.1 mW on the workload (16.3
+mW of it in the SRAMs) and its ir check a drop of 0.57 mV (0.05%) on the worse
+rail.
 
 Clock tree
 ----------
@@ -777,16 +779,16 @@ and B_CLK of each capture bank and of the drive memory.
   buffer moves up the tree a level at a time, as long as the level above stays
   within the fanout limit and the pin no more than 0.4 ns before the mean.
 - The converter registers get no branch of their own. Every clk_dsp register
-  is clocked between 1.170 and 1.241 ns at the slow corner, so the DAC budget
-  (section Insertion delay and skew) keeps about 1.5 ns of its 2.835 ns
-  allowance for insertion.
+  is clocked between 1.234 and 1.308 ns at the slow corner (run r06_release),
+  so the DAC budget (section Insertion delay and skew) keeps about 1.5 ns of
+  its 2.835 ns allowance for insertion.
 - The design has no clock gate. Registers that hold their value, the
   corrector's and the settings registers among them, do so through their data
   input. At about 50 mW (sign-off's power check on the workload) the saving
   was not worth a gated branch in the tree.
 
 Measured on the final layout at the slow corner in func mode (final clock
-report, run r04_first_final):
+report, run r06_release):
 
 .. list-table::
    :header-rows: 1
@@ -796,18 +798,18 @@ report, run r04_first_final):
      - built
    * - clk_dsp insertion delay, register mean and largest
      - at most 2.7 ns
-     - 1.208 and 1.241 ns
+     - 1.267 and 1.308 ns
    * - clk_dsp skew, over the registers and over all sinks
      - at most 0.6 ns over all sinks
-     - 0.072 and 0.360 ns
+     - 0.075 and 0.379 ns
    * - SRAM clock pins before the register mean
      - 0.2 to 0.4 ns
-     - 0.296 to 0.327 ns
+     - 0.299 to 0.338 ns
    * - clk_cfg insertion delay and skew
      - no target
-     - 0.654 and 0.018 ns
+     - 0.700 and 0.024 ns
 
-At the typical and fast corners the clk_dsp register mean is 0.759 and 0.505 ns.
+At the typical and fast corners the clk_dsp register mean is 0.820 and 0.565 ns.
 
 clk_cfg enters beside clk_dsp and gets a small tree of its own, 19 buffers over
 four levels, for the 85 clk_cfg flops. It has no insertion target, since its
@@ -938,7 +940,8 @@ Project checks
 ~~~~~~~~~~~~~~
 
 These cover what sign-off does not measure. Each is seen to fail once on a bad
-input kept in tests/cases (make check-cases and make final-checks-test), and
+input kept in tests/cases (make check-cases, final-checks-test, handoff-test
+and read-views-test), and
 each fails when it cannot run: a missing tool, file or report section, an
 unparsed line or a time-out.
 
@@ -986,6 +989,21 @@ unparsed line or a time-out.
      - each clone keeps its source's name with a suffix, listed with its load
        count before and after
      - clone list of placement and final netlist, into the run record
+   * - final-checks: strict antenna
+     - the kit's antenna deck with a diode credited only from the layer that
+       joins it, no ratio at or over the kit's limits (200 for metal, 20 for
+       vias), worst ratios listed from half the limits up
+     - final GDS
+   * - check-bench
+     - the workload run of the testbench in the four-state simulator, and the
+       same run failing on mutant 97 (tests/cases/mutant_097_playback.sv)
+     - RTL, in CI
+   * - read-views
+     - each hand-off view read as the chip reads it: the LEF against the DEF,
+       each SDC with the netlist and SPEF within 5 ps of sign-off's slack, each
+       timing model within 20 ps of flat timing where it is optimistic, and the
+       GDS
+     - hand-off views at sign-off
 
 Sign-off
 ~~~~~~~~

@@ -124,8 +124,9 @@ design 0.09 ns of placed WNS elsewhere, and left the CI equivalence proof
 undecided after 13 minutes. Timing has 1.0 ns to spare, so the bar went to
 0.5 ns and no clone is made.
 
-Not run here: the kit's strict antenna deck of the closing notes (the
-sign-off antenna check passed with no diode), and DRC density rules, which
-the configuration does not ask for.
+Not run here: a strict run of the kit's antenna deck, with a diode credited
+only from the layer that joins it (the sign-off antenna check passed with no
+diode; run r06_release has it), and DRC density rules, which the configuration
+does not ask for.
 
 .. image:: images/r04_final.png

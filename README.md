@@ -7,33 +7,36 @@ averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
 SRAM macros: 31,478 synthesized cells, a die of 1941.41 x 1213.38 um.
 
-![final layout, run r04](runs/images/r04_final.png)
+![final layout, run r06_release](runs/images/r06_release.png)
 
-**Status: signed off.** `make signoff` from a clean checkout gave SIGNOFF
-PASS and every project check passed (run r05). Nothing is pending.
+**Status: release 1.0 candidate.** The figures below are those of the
+layout that this tree builds. The release record (runs/r06_release.rst) gives
+the verdicts of `make signoff` and `signoff run --release` on it.
 
 ## Targets and results
 
-Each figure names the run record in runs/ that produced it.
+Each figure comes from run r06_release (runs/r06_release.rst) unless the last
+column names another run.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.051 ns, hold slack +0.041 ns (fast) | r04 |
-| clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | r04 |
-| marker to DAC | constant, at most 13 cycles | 7, spread 0 | r04 (bench) |
-| update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | r04 (bench) |
-| DAC gap after fill | 0 cycles | 0 | r04 (bench) |
-| capture read to table write | at most 14 cycles | 7 | r04 (check-latency) |
-| clk_dsp insertion delay | at most 2.7 ns | 1.24 ns slow, 0.78 typ, 0.52 fast | r04 (clock check) |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.36 ns slow | r04 (clock check) |
-| outline | 1.6:1, 53% at first placement | 1.600:1, 53.0% at the floorplan, 54.0% placed with repair buffers | r04 |
-| stage balance | spread at most 1.667 ns | 0.512 ns routed (0.497 at placement) | r04 |
-| static IR drop | at most 3% per rail | 0.05% (0.57 mV), fed at the chip strap crossings | r04 |
-| DRC and LVS | clean | 0 markers, LVS clean | r04 |
-| TopMetal2 | none drawn, TM2.bR | 0 shapes | r04 |
+| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.075 ns, hold slack +0.038 ns (fast) | sign-off |
+| clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
+| marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
+| update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
+| DAC gap after fill | 0 cycles | 0 | bench |
+| capture read to table write | at most 14 cycles | 7 | check-latency |
+| clk_dsp insertion delay | at most 2.7 ns | 1.31 ns slow, 0.85 typ, 0.59 fast | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.38 ns slow | clock check |
+| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2 | 1.600:1, 53.0% at the floorplan, 55.5% final; 2,355,668 um2 | sign-off, floorplan log (r04) |
+| stage balance | spread at most 1.667 ns | 0.544 ns routed (0.497 at placement) | check-stages |
+| static IR drop | at most 3% per rail | 0.05% (0.57 mV), fed at the chip strap crossings | sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off |
+| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 199.5 of 200 | sign-off, strict run |
+| TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
 | size | about 32,000 cells | 31,478 at TAPS = 13 | size |
-| clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | r04 |
-| power on the workload | (figure only) | 50.1 mW at the typical corner | r04 |
+| clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
+| power on the workload | (figure only) | 50.1 mW at the typical corner | sign-off |
 
 ## Repository
 
@@ -69,13 +72,15 @@ Test command, which CI runs:
 It runs the model tests, the sign-off command's lock, design, bench and mutant
 checks, the flow from synthesis through placement with the early sign-off run,
 and the project's CI checks (floorplan and scan targets, equivalence of the
-placed netlist, stage balance, latency probe, reset state, and each check's
-bad-input tests).
+placed netlist, stage balance, latency probe, reset state, a bench run in the
+four-state simulator, and each check's bad-input tests).
 
 `make layout` builds the design to GDS in build/drongo_awg/final/,
 `make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
 integration into build/drongo_awg/handoff/, and `make signoff` runs both, the
-whole sign-off and the project's checks of the final layout.
+whole sign-off, the project's checks of the final layout (the strict antenna
+run among them) and a reading of each hand-off view. doc/integration.rst is
+written for the chip team.
 
 ## RTL freeze
 
@@ -87,14 +92,18 @@ a reason from a report, a review finding or a failing test.
 These were found by the runs or by reading the results, and are left as they
 are:
 
-- One mutant survives in control logic (19 of 20 caught): it only adds reads
-  of the idle table that no output uses.
 - The kit's fast SRAM views are at -55 C, and sign-off pairs them with the
   cells at -40 C.
-- The strict antenna deck of the closing notes and the DRC density rules were
-  not run; sign-off's antenna check passed with no diode.
+- The kit's DRC density rules were not run: the block holds no fill, and
+  density is judged at the chip after fill.
+- The worst antenna ratio of the strict antenna run is 199.5 against the
+  limit of 200 (a 250 um net from a repair buffer to a hold buffer, cumulative
+  to Metal4). The router's own antenna check reads it well below its repair
+  margin, so it got no diode.
 - The LEF abstract closes TopMetal1 over the whole die apart from the supply
-  pins, and the Liberty views leave out exceptions given with -through or -to.
+  pins. The Liberty views leave out exceptions given with -through or -to, and
+  the hand-off SDC's port budgets refer to a register clock pin, so it serves
+  the gate netlist only (integration notes, section Views).
 - The floorplan check reads the routing-layer settings of the placement
   scripts only.
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which assumes that
@@ -102,14 +111,15 @@ are:
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
+- The RTL reads the active playback table in every cycle, also with no pulse
+  live, and a publish reads the target memory that it does not use. The
+  specification states both, and the bench holds them to it.
 
 ## Sign-off
 
-`make signoff` from a clean checkout (run r05, commit 0903127, 24 minutes)
-gave `SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels,
-faults`, and the project's checks of the final layout passed: clock insertion
-and skew at every corner and mode, stage balance on the routed design, the
-clone list (no register cloned), TopMetal2 spacing, the scan shift through all
-eight chains, and the reset state of the final netlist. `signoff run --release` on the
-same tree passed too. signoff/pending is empty, so there is no file. The figures are in runs/r04_first_final.rst, and
-runs/signoff.csv holds the recorded ones.
+`make signoff` from a clean checkout runs synthesis, layout, the hand-off
+views, the whole sign-off, the project's checks of the final layout and the
+readings of the views. runs/r06_release.rst records that run and
+`signoff run --release` on the same tree, with the view checksums.
+signoff/pending is empty, so there is no file, and runs/signoff.csv holds the
+recorded figures.
