@@ -138,4 +138,187 @@ that of the release run.
 The r05 figures came from the platform's via resistances, so the clock and
 stage figures moved mostly with the extraction, not with the layout.
 
+Release run
+-----------
+
+Release 1.0 is commit 4d17b9f. A fresh clone of it, with an empty build
+folder and an empty HOME, ran `make signoff` in 35 minutes (8 threads a
+stage): synthesis, layout, hand-off views, the whole sign-off, the final
+checks, the stage balance and reset state of the final layout, and the
+readings of the views. The final DEF is byte-identical to that of the first
+attempt (sha256 4e877bb5...), so the figures above stand::
+
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    clock insertion and skew: PASS
+    TopMetal2 spacing: PASS
+    scan shift: PASS
+    clone list: PASS
+    PASS strict antenna: 0 markers over the limits
+    PASS stage balance: spread 0.544 ns (limit 1.667 ns)
+    RESET STATE PASS
+    PASS views          11 of 11 present
+    PASS lef            7 items pass
+    PASS sdc            30 items pass
+    PASS liberty        9 items pass
+    PASS gds            6 items pass
+
+`signoff run signoff/drongo_awg.toml --release` on the same tree, whose bars
+allow nothing open and leave the kit's extra DRC rules out above 10,000 cells
+(6 minutes)::
+
+    PASS  drc          3 of 3 items passed, 346 s
+    PASS  lvs          12 of 12 items passed, 351 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+   * - clk_dsp at the slow corner
+     - 8.333 ns, setup and hold met in every mode and corner
+     - setup +1.075 ns (slow), hold +0.038 ns (fast)
+   * - marker to DAC, update length, DAC gap
+     - constant and at most 13 cycles, at most 600 cycles, 0 cycles
+     - 7 cycles (spread 0), 532 cycles, 0 cycles
+   * - capture read to table write
+     - at most 14 cycles
+     - 7 cycles
+   * - clk_dsp insertion and skew
+     - at most 2.7 ns and 0.6 ns
+     - 1.309 ns and 0.380 ns (slow)
+   * - stage balance
+     - spread at most 1.667 ns
+     - 0.544 ns
+   * - outline
+     - 1.6:1, 53% at first placement, die at most 2,356,000 um2
+     - 1.600:1, 53.0% at the floorplan, 2,355,668 um2
+   * - static IR drop
+     - at most 3% per rail
+     - 0.05%
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers, clean, 0 (strict deck: worst ratio 199.5 of 200)
+   * - TopMetal2
+     - none drawn, TM2.bR
+     - 0 shapes
+   * - size
+     - about 32,000 cells
+     - 31,478
+   * - power on the workload
+     - figure only
+     - 50.1 mW (typical)
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree,
+and read by `make read-views` (build/drongo_awg/views_read/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+     - rebuilt
+   * - drongo_awg.gds
+     - 47,163,104
+     - 92463ef1250e1936204d56812b1a51219d6263e2b1b7d9fb2101f25253dbbb66
+     - same records, other dates in BGNLIB and BGNSTR
+   * - drongo_awg.lef
+     - 87,900
+     - 52070d32d23f787ea868469d5eb05979f1d9ceac0f0a7e85aaffddb658d49dfc
+     - same bytes
+   * - drongo_awg.v
+     - 4,697,289
+     - cb2b86a1dee059df1911444b55eeb9ae6234c7d0d6b777ec9583d0127d4e5a4f
+     - same bytes
+   * - drongo_awg_func.sdc
+     - 91,866
+     - f1d676f94f6b5c2263a70279be690773da4a25c84144f205c49e3867b9f03de4
+     - same bytes
+   * - drongo_awg_shift.sdc
+     - 96,866
+     - 1c3c11cf502344961248fae07073a349dff53db06ee9078109f09acb633b2d74
+     - same bytes
+   * - drongo_awg_slow.lib
+     - 550,657
+     - 11a81fc75ef31b8d2493fd4455eaffa8047c59511d14a94008de2f58818d40c3
+     - same bytes
+   * - drongo_awg_typ.lib
+     - 551,129
+     - dd233619bf836068b8d184d9b3ee9a5041d830e9483cb1737d48ea390dc2917d
+     - same bytes
+   * - drongo_awg_fast.lib
+     - 542,285
+     - 5fdd8d619c7e33b99c42372f4ff30569fb553cca75517264a89d07c8c2f8a66d
+     - same bytes
+   * - drongo_awg_slow.spef
+     - 38,672,765
+     - adedf5afea145b348623926c2b40b0d2cb60f67dfc54aa8db9e37f914a304594
+     - other \*DATE line only
+   * - drongo_awg_typ.spef
+     - 38,672,764
+     - 75938d574c30aa1038b31db1d1b6284bcd8b1c9797712e1db96c1a409e823fae
+     - other \*DATE line only
+   * - drongo_awg_fast.spef
+     - 38,672,765
+     - ac2af1a2a016a8bfcfed630701f2388151ab9e97dec869ce83fa9cf935d4bd71
+     - other \*DATE line only
+
+"Rebuilt" compares with the views of a trial build of the same layout from the
+working tree, an hour earlier.
+
+What was read of each view:
+
+- LEF: the outline against the DEF's die; all 168 pins with side, layer and
+  rectangles against the DEF; the spans of the integration notes' pin table;
+  one obstruction over the whole die on each of Metal1 to TopMetal1, the six
+  layers that the DEF routes on; each signal pin's gate and diffusion area
+  against the sum over its net. Not read: the partial metal areas and ratios
+  that the abstract writer gives, and the obstructions between wire and via
+  points.
+- SDC: each mode with the gate netlist and the SPEF of each corner, in six
+  fresh sessions that read only the hand-off folder and the kit's Liberty.
+  512 commands, no message, no unmatched object, check_setup clean, every
+  loaded net annotated. Worst setup within 4 ps and hold within 5 ps of
+  sign-off's in each mode and corner (hold at the fast corner reads 0.033
+  against sign-off's 0.038 ns, because one SDC carries the slow corner's
+  reference register for all corners).
+- Liberty: each corner's model as the only cell of a wrapper with the block's
+  ports, under the func SDC with the drivers and loads on its ports.
+  current_design and eight exceptions on inner cells were left out, and the
+  eight -reference_pin budgets were moved to the port clock at that pin's
+  arrival. At all three corners the port groups agree with flat timing within
+  5 ps, except the register port's and scan outputs, 16 to 72 ps pessimistic
+  (clock reconvergence credit), and the resets, whose arcs read 0.29 to 1.21
+  ns looser than the block's latency-free bounds, by the insertion delay
+  (integration notes, section Views). Shift mode was not read through the
+  models.
+- GDS: top cell drongo_awg; 531 cells below it, each with geometry or empty as
+  the kit's own SRAM layout ships it (24); the standard cell types and the six
+  SRAMs as the DEF places them; no shape on any TopMetal2 datatype; the
+  prBoundary equal to the LEF's size. Not read: the placement of each standard
+  cell, which the sign-off LVS covers.
+
+What stays open
+---------------
+
+Nothing is pending and no check failed. These stand as limits, each with its
+reason in the README (Known limits): the fast SRAM views at -55 C, density
+rules not run on a block without fill, the worst strict antenna ratio at 199.5
+of 200, the TopMetal1 obstruction of the abstract, the Liberty views without
+-through and -to exceptions and with port budgets that the chip restates, the
+8-cycle hold-off after rst_dsp_n that assumes clk_dsp at least about 4 times
+clk_cfg, and the two reads without a use that the RTL makes.
+
 .. image:: images/r06_release.png

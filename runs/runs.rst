@@ -63,9 +63,28 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 575,651
+   * - r06_release (first attempt)
+     - 54c54ec
+     - make signoff from a clean checkout: FAIL (record)
+     - +1.075
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 576,123
+   * - r06_release
+     - 4d17b9f
+     - make signoff and --release from a clean checkout: PASS, release 1.0
+     - +1.075
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 576,123
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
-r04_first_final.rst, r05_clean_signoff.rst. The filter length was chosen from the counts in
+r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst. From r06 on, WNS
+and hold come from the final layout extracted as sign-off extracts it. The filter length was chosen from the counts in
 size.rst.
 
 RTL freeze

@@ -9,9 +9,12 @@ SRAM macros: 31,478 synthesized cells, a die of 1941.41 x 1213.38 um.
 
 ![final layout, run r06_release](runs/images/r06_release.png)
 
-**Status: release 1.0 candidate.** The figures below are those of the
-layout that this tree builds. The release record (runs/r06_release.rst) gives
-the verdicts of `make signoff` and `signoff run --release` on it.
+**Status: release 1.0, commit 4d17b9f, signed off.** `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS and every project check and
+view reading passed, and `signoff run --release` on the same tree passed (run
+r06_release). Nothing is pending. doc/release_notes.rst says what 1.0
+contains, and runs/r06_release.rst lists the hand-off views with their
+checksums.
 
 ## Targets and results
 
