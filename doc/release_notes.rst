@@ -26,5 +26,15 @@ pin, the final layout is extracted as sign-off extracts it, and the hand-off SDC
 and timing models refer the port budgets to the register that sign-off finds at
 mean clock arrival.
 
-What stays open is listed in the release record and in the README under Known
-limits. None of it is a failed check.
+Nothing is pending and no check failed. These stay open as known limits:
+
+- the fast corner pairs cells at -40 C with the kit's SRAM views at -55 C;
+- the kit's density rules were not run, since the block holds no fill;
+- the worst ratio of the strict antenna run is 199.5 against a limit of 200;
+- the Liberty models leave out -through and -to exceptions, and the hand-off
+  SDC's port budgets refer to a register inside the block, so a top that
+  times the block through the models restates them;
+- the register port waits 8 clk_dsp cycles after rst_dsp_n, which assumes
+  clk_dsp at least about 4 times clk_cfg;
+- the RTL reads the active playback table with no pulse live, and a publish
+  reads the target memory without using it.
