@@ -335,7 +335,7 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 # skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run and the
 # reset state of the final netlist. Last, each hand-off view is read as the chip reads
 # it, against the figures of this sign-off run.
-signoff: synth layout handoff
+signoff: check-tools .WAIT synth layout handoff
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) final-checks
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
@@ -358,6 +358,18 @@ function:
 -include scripts/views_checks.mk
 -include scripts/final_checks.mk
 
+# TOOLS
+# Every command and Python module that signoff and ci call is looked up before their first
+# stage, so that a missing one stops the run at its start. .WAIT needs GNU make 4.4.
+.PHONY: check-tools check-tools-test
+
+check-tools:
+	scripts/check_tools.sh
+
+check-tools-test:
+	python3 -m pytest -q tests/test_check_tools.py
+
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: model-test function flow-ci ci-checks check-cases final-checks-test handoff-test
+ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
+    check-tools-test

@@ -61,10 +61,27 @@ column names another run.
 
 The sign-off command `signoff` is a tool the project needs, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
-equivalence run on the tools listed in tools/README.rst. OpenROAD, OpenSTA,
-Yosys, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT` and the
-ihp-sg13g2 platform of OpenROAD-flow-scripts in `$FLOW_HOME` must be
-installed.
+equivalence run on the tools listed in tools/README.rst. Each of the following
+must be installed, with its command on the PATH:
+
+| tool or package | commands and modules | used by |
+|---|---|---|
+| synthesis, layout, simulation and equivalence tools (tools/README.rst) | their commands, listed in tools/required.txt | every stage, the project's checks |
+| sign-off command | `signoff` | `make signoff`, `make ci` |
+| OpenROAD with OpenSTA | `openroad`, `sta` | pictures, extraction, clock check, sign-off |
+| KLayout, built with Python | `klayout` and its `pya` module | GDS, strict antenna run, sign-off DRC |
+| Yosys with ABC | `yosys`, `yosys-abc` | sign-off logic and mutant checks |
+| Verilator, GNU make 4.4 or newer, a C and a C++ compiler | `verilator`, `make`, `cc`, `c++` | sign-off bench runs, the Makefile |
+| Magic and Netgen | `magic`, `netgen` | sign-off LVS |
+| Python 3 with pytest and the klayout package | `python3`, modules `pytest` and `klayout.db` | model tests, the project's checks and their bad-input tests |
+| the Python in `$PYTHON_EXE` (python3 when unset), with the klayout package | module `klayout.db` | TopMetal2 check, GDS reading |
+
+The IHP SG13G2 kit in `$PDK_ROOT` and the ihp-sg13g2 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME` must be installed as well. The two
+Python packages come from PyPI (`python3 -m pip install pytest klayout`).
+`make check-tools` looks up every command and imports every module in the
+table. `make signoff` and `make ci` run it before their first stage, so a
+missing one stops the run at its start with its name.
 
 ## Build and test
 
@@ -76,7 +93,8 @@ It runs the model tests, the sign-off command's lock, design, bench and mutant
 checks, the flow from synthesis through placement with the early sign-off run,
 and the project's CI checks (floorplan and scan targets, equivalence of the
 placed netlist, stage balance, latency probe, reset state, a bench run in the
-four-state simulator, and each check's bad-input tests).
+four-state simulator, and each check's bad-input tests, the tool check's among
+them).
 
 `make layout` builds the design to GDS in build/drongo_awg/final/,
 `make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
