@@ -782,10 +782,11 @@ and B_CLK of each capture bank and of the drive memory.
   is clocked between 1.234 and 1.308 ns at the slow corner (run r06_release),
   so the DAC budget (section Insertion delay and skew) keeps about 1.5 ns of
   its 2.835 ns allowance for insertion.
-- The design has no clock gate. Registers that hold their value, the
-  corrector's and the settings registers among them, do so through their data
-  input. At about 50 mW (sign-off's power check on the workload) the saving
-  was not worth a gated branch in the tree.
+- Nine clock gates sit in the tree, one for each register group of section
+  Clock gating. The tree builder takes each gate as a sink of clk_dsp and
+  builds a subtree below it over the gate's registers, with the same leaf
+  clusters and skew bound, so gated and free leaves are balanced together.
+  Each gate is placed at the centre of its registers before the tree is built.
 
 Measured on the final layout at the slow corner in func mode (final clock
 report, run r06_release):
@@ -814,6 +815,164 @@ At the typical and fast corners the clk_dsp register mean is 0.820 and 0.565 ns.
 clk_cfg enters beside clk_dsp and gets a small tree of its own, 19 buffers over
 four levels, for the 85 clk_cfg flops. It has no insertion target, since its
 ports are timed against the mean arrival.
+
+Clock gating
+------------
+
+Release 1.0 had no clock gate. Sign-off's power check of its final layout
+(run r06_release, typical corner, workload run) split the 50.1 mW into 19.9 mW
+in the 3,766 flops, almost all of it internal power at their clock pins, 11.0
+mW in the clock tree, 16.3 mW in the six SRAMs and 2.9 mW of combinational
+logic. A flop costs about 5.3 uW whether or not it loads, and the tree about
+2.2 uW more for each sink at its leaves (8.0 mW in 585 leaf buffers for 3,690
+sinks). Many registers load only on a register-port write or once a turn, so
+release 1.1 stops their clock in all other cycles.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Each group below is clocked through one clock gate. Its enable is the union of
+the load conditions of its registers, and the registers keep their own load
+conditions behind the gate, so a gate removes only edges at which no register of
+its group would change. The function is therefore the same in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 8 26 16
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - release 1.0 flop power, mW
+   * - u_register_bank.u_transfer_gate
+     - exec_write, exec_address, exec_wdata
+     - 45
+     - transfer_start: a copied transfer begins
+     - 0.197
+   * - u_register_bank.u_read_gate
+     - read_data
+     - 32
+     - read_load: a transfer executes, or memory read data arrives
+     - 0.161
+   * - u_register_bank.u_setting_gate
+     - loop_enable, interval, loop delay, gain and centre shadows
+     - 31
+     - setting_write: a write at 0x000 to 0x00F
+     - 0.155
+   * - u_register_bank.u_pulse_gate
+     - position, increment, start, length, amplitude, enable and capture
+       shadows of the four pulses
+     - 404
+     - pulse_write: a write at 0x010 to 0x03F
+     - 2.070
+   * - u_register_bank.u_tap_gate
+     - tap_shadow
+     - 182
+     - tap_write: a write at 0x040 to 0x07F
+     - 0.935
+   * - u_scheduler.u_apply_gate
+     - active settings of the four pulses
+     - 276
+     - apply: a marker applies a committed pulse group
+     - 1.406
+   * - u_scheduler.u_marker_gate
+     - positions of the four pulses
+     - 128
+     - marker
+     - 0.636
+   * - u_corrector.u_filter.u_tap_gate
+     - filter taps
+     - 182
+     - tap_load: a pass takes a committed filter group
+     - 0.939
+   * - u_corrector.u_filter.u_wrap_gate
+     - wrap-around store of the first TAPS - 1 errors
+     - 192
+     - wrap_shift: an error is stored or fed again
+     - 0.914
+   * - total
+     -
+     - 1,472
+     -
+     - 7.413
+
+The flop powers are the per-instance figures of sign-off's power check of run
+r06_release, summed over each group's registers.
+
+Left running, with their reasons: the playback, capture and corrector
+pipelines (they move in every cycle of a pulse or a pass, and the workload runs
+a pass in every turn), the tag delay line of capture (it shifts in every
+cycle), the filter's tap ranks (they settle back to the rounding constant only
+13 cycles after each pass, and a pass runs about 90% of the workload's time),
+and registers of a few flops, whose gate would cost about what it saves.
+
+The clock gate cell
+~~~~~~~~~~~~~~~~~~~
+
+Every gate is an instance of clock_gate (rtl/clock_gate.sv), which wraps the
+kit's integrated clock gate sg13g2_slgcp_1: GATE is latched while CLK is low,
+and GCLK is CLK and the latched value. SCE is driven by scan_en, so in shift
+mode every gate passes the clock and every flop shifts. test_mode does not
+reach the gates. In scan capture (scan_en at 0) the gates follow their
+functional enables.
+
+The gated registers with a reset take rst_dsp_n's synchronized reset at their
+asynchronous pins, which acts without a clock edge. The registers without a
+reset (exec_write, exec_address, exec_wdata and read_data) loaded only under
+their enables in release 1.0 as well, so they hold the same values.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each enable is formed from registers of clk_dsp in a few gate levels: the
+decode of exec_address, the handshake state, the scheduler's marker and
+pending bits, and the corrector's feed controls. The gate's GATE pin is
+checked against the rising edge at the gate's CLK pin, which comes earlier
+than the leaf clock by the delay of the subtree below the gate, about 0.3 to
+0.5 ns at the slow corner. The enable's register is clocked from a leaf, so
+its launch is later than the gate's clock, which eats into setup and adds to
+hold margin. Setup still has over 6 ns to spare at 120 MHz. The checks are the
+cell's Liberty setup and hold arcs at GATE, which sign-off's slack check times
+in both modes at every corner. In shift mode scan_en is 1 by case analysis, so
+the GATE paths are not active there, and each gate is a plain clock buffer.
+
+Placement and tree
+~~~~~~~~~~~~~~~~~~
+
+After the first global placement and the scan stitch, a placement script
+(flow/clock_gates.tcl) finds each gate by its cell, collects the registers on
+its GCLK net, and moves the gate to their centre. Detailed placement then
+legalizes it there. The tree builder traces clk_dsp through the gates: each
+gate is a sink of the clk_dsp tree and the root of a subtree over its own
+registers. All leaves, gated or not, are balanced under the same skew bound of
+0.4 ns.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The workload writes the registers once at its start, applies the pulse group
+once, takes the filter group once, and runs a pass in every 600-cycle turn. A
+pass stores and refeeds 2 x 12 errors, so wrap_shift is high 4% of the time.
+The other enables are high in well under 1% of the cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - release 1.0, workload, typical corner (run r06_release)
+     - 50.1
+   * - flops of the gated groups, 7.413 mW, clocked about 1% of the time
+     - -7.3
+   * - tree leaves of 1,472 sinks at 2.17 uW each
+     - -3.2
+   * - nine gates clocked in every cycle, and the enables' logic
+     - +0.1
+   * - expected
+     - about 39.7
+   * - goal
+     - at most 42.6
 
 Scan
 ----
