@@ -1,6 +1,7 @@
 {
   "top": "drongo_awg",
   "files": [
+    "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sram_single_512x32.sv",

@@ -4,6 +4,7 @@ module corrector #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               marker,
   input  logic               loop_enable,
   input  logic [3:0]         interval_log2_shadow,
@@ -339,6 +340,7 @@ module corrector #(
   ) u_filter (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .tap_load    (filter_take),
     .tap_shadow  (tap_shadow),
     .feed_fresh  (read2_fresh),

@@ -18,8 +18,8 @@ module drongo_awg #(
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
+  input  logic        scan_en,        // clock gates; scan flops once the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,        // used once the chains are stitched
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
@@ -147,6 +147,7 @@ module drongo_awg #(
   ) u_register_bank (
     .clk                 (clk_dsp),
     .rst_n               (rst_dsp_sync_n),
+    .scan_en               (scan_en),
     .request             (request),
     .held_write          (held_write),
     .held_address        (held_address),
@@ -210,6 +211,7 @@ module drongo_awg #(
   stacking_scheduler u_scheduler (
     .clk                  (clk_dsp),
     .rst_n                (rst_dsp_sync_n),
+    .scan_en                (scan_en),
     .marker               (marker),
     .frequency            (frequency),
     .phase                (phase),
@@ -291,6 +293,7 @@ module drongo_awg #(
   ) u_corrector (
     .clk                  (clk_dsp),
     .rst_n                (rst_dsp_sync_n),
+    .scan_en                (scan_en),
     .marker               (marker),
     .loop_enable          (loop_enable),
     .interval_log2_shadow (interval_log2_shadow),

@@ -5,6 +5,7 @@ module inverse_filter #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  tap_load,
   input  logic [TAPS*14-1:0]    tap_shadow,
   input  logic                  feed_fresh,   // error_in is the next error
@@ -17,8 +18,17 @@ module inverse_filter #(
   // TAPS
 
   logic signed [13:0] tap [TAPS];
+  logic               tap_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The taps change only when a filter commit is taken.
+  clock_gate u_tap_gate (
+    .clk        (clk),
+    .enable     (tap_load),
+    .test_enable(scan_en),
+    .gated_clk  (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < TAPS; j++) begin
         tap[j] <= '0;
@@ -37,6 +47,8 @@ module inverse_filter #(
   logic signed [15:0] stage1_error;
   logic               store_next;
   logic [15:0]        wrap_error [TAPS-1];
+  logic               wrap_shift;
+  logic               wrap_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,12 +66,23 @@ module inverse_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The store shifts only while the first errors of a pass are kept and while
+  // they are fed again at its end.
+  assign wrap_shift = store_next | feed_refeed;
+
+  clock_gate u_wrap_gate (
+    .clk        (clk),
+    .enable     (wrap_shift),
+    .test_enable(scan_en),
+    .gated_clk  (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TAPS - 1; i++) begin
         wrap_error[i] <= '0;
       end
-    end else if (store_next | feed_refeed) begin
+    end else if (wrap_shift) begin
       for (int i = 0; i < TAPS - 2; i++) begin
         wrap_error[i] <= wrap_error[i + 1];
       end

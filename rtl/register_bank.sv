@@ -4,6 +4,7 @@ module register_bank #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               request,            // asynchronous level
   input  logic               held_write,         // stable while request is high
   input  logic [11:0]        held_address,
@@ -90,6 +91,16 @@ module register_bank #(
   logic        capture_commit_last;
   logic [3:0]  position_write;
   logic [3:0]  position_write_last;
+  logic        transfer_start;
+  logic        read_load;
+  logic        setting_write;
+  logic        pulse_write;
+  logic        tap_write;
+  logic        transfer_clk;
+  logic        read_clk;
+  logic        setting_clk;
+  logic        pulse_clk;
+  logic        tap_clk;
   logic        overrun_sticky;
   logic        adc_gap_sticky;
   logic [9:0]  window_length;
@@ -122,13 +133,15 @@ module register_bank #(
   assign execute = busy & request_sync & may_execute;
   assign write_now = execute & exec_write;
 
+  assign transfer_start = ready & ~busy & ~acknowledge & (memory_step == 2'd0) & request_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       memory_step <= 2'd0;
       acknowledge <= 1'b0;
     end else begin
-      if (ready & ~busy & ~acknowledge & (memory_step == 2'd0) & request_sync) begin
+      if (transfer_start) begin
         busy <= 1'b1;
       end else if (execute | ~request_sync) begin
         busy <= 1'b0;
@@ -151,8 +164,15 @@ module register_bank #(
   end
 
   // The held fields are stable while the synchronized request is high.
-  always_ff @(posedge clk) begin
-    if (ready & ~busy & ~acknowledge & (memory_step == 2'd0) & request_sync) begin
+  clock_gate u_transfer_gate (
+    .clk        (clk),
+    .enable     (transfer_start),
+    .test_enable(scan_en),
+    .gated_clk  (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    if (transfer_start) begin
       exec_write <= held_write;
       exec_address <= held_address;
       exec_wdata <= held_wdata;
@@ -215,7 +235,16 @@ module register_bank #(
   end
 
   // Writes and their acknowledge return 0 to the port.
-  always_ff @(posedge clk) begin
+  assign read_load = execute | (memory_step == 2'd2);
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_load),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (execute) begin
       read_data <= (exec_write | is_memory) ? 32'd0 : register_value;
     end else if (memory_step == 2'd2) begin
@@ -272,9 +301,37 @@ module register_bank #(
   end
 
   // SETTINGS
+  // Each group of settings is clocked only in the cycle of a write into its
+  // part of the map: controls at 0x000-0x00F, pulses at 0x010-0x03F, taps at
+  // 0x040-0x07F.
+  assign setting_write = write_now & (exec_address[11:4] == 8'd0);
+  assign pulse_write = write_now & (exec_address[11:6] == 6'd0) & (exec_address[5:4] != 2'd0);
+  assign tap_write = write_now & (exec_address[11:6] == 6'd1);
+
+  clock_gate u_setting_gate (
+    .clk        (clk),
+    .enable     (setting_write),
+    .test_enable(scan_en),
+    .gated_clk  (setting_clk)
+  );
+
+  clock_gate u_pulse_gate (
+    .clk        (clk),
+    .enable     (pulse_write),
+    .test_enable(scan_en),
+    .gated_clk  (pulse_clk)
+  );
+
+  clock_gate u_tap_gate (
+    .clk        (clk),
+    .enable     (tap_write),
+    .test_enable(scan_en),
+    .gated_clk  (tap_clk)
+  );
+
   assign window_length = (exec_wdata[25:16] > 10'd512) ? 10'd512 : exec_wdata[25:16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_enable <= 1'b0;
       interval_log2_shadow <= 4'd0;
@@ -293,7 +350,7 @@ module register_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_shadow <= 128'd0;
       increment_shadow <= 128'd0;
@@ -325,7 +382,7 @@ module register_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_shadow <= '0;
     end else if (write_now) begin

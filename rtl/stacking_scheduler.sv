@@ -2,6 +2,7 @@
 module stacking_scheduler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         marker,
   input  logic [31:0]  frequency,
   input  logic [31:0]  phase,
@@ -42,6 +43,8 @@ module stacking_scheduler (
   logic        tag_bank;
 
   logic        apply;
+  logic        apply_clk;
+  logic        marker_clk;
   logic        swap_now;
   logic        running_now;
   logic        bank_now;
@@ -116,7 +119,23 @@ module stacking_scheduler (
   assign any_live = live[0] | live[1] | live[2] | live[3];
 
   // ACTIVE SETTINGS AND POSITIONS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The settings change only when a commit is applied, and the positions only
+  // at a marker, so both groups are clocked in those cycles alone.
+  clock_gate u_apply_gate (
+    .clk        (clk),
+    .enable     (apply),
+    .test_enable(scan_en),
+    .gated_clk  (apply_clk)
+  );
+
+  clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (marker),
+    .test_enable(scan_en),
+    .gated_clk  (marker_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         active_enable[p] <= 1'b0;
@@ -125,7 +144,6 @@ module stacking_scheduler (
         active_length[p] <= 10'd0;
         active_amplitude[p] <= 16'd0;
         active_increment[p] <= 32'd0;
-        position[p] <= 32'd0;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -137,6 +155,17 @@ module stacking_scheduler (
           active_amplitude[p] <= amplitude_shadow[16*p +: 16];
           active_increment[p] <= increment_shadow[32*p +: 32];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        position[p] <= 32'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
         if (marker) begin
           position[p] <= next_position[p];
         end
