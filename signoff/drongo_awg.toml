@@ -11,6 +11,13 @@ gds = "build/drongo_awg/final/final.gds"
 committed = "signoff/drongo_awg.power.toml"
 built = "build/drongo_awg/final/power_sources.toml"
 
+# GOALS
+# Release 1.1 gates the clocks of the registers that hold their value: the workload's power
+# at the typical corner is to be 15% below release 1.0's 50.1 mW.
+[[goal]]
+figure = "power_mw"
+max = 42.6
+
 # MODES
 [[mode]]
 name = "func"
