@@ -73,9 +73,9 @@ STAMP_DIR := $(BUILD)/stamps
 RUN_TIMES := $(BUILD)/run_times.txt
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) tools/tools.mk
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.tsv flow/scan_swap.tcl flow/pdn.tcl \
     flow/check_macros.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/check_macros.tcl flow/check_supply.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/check_macros.tcl flow/check_supply.tcl
 TIMING_SCRIPTS := flow/scenes.tcl flow/reports.tcl
 
 # Runs a stage into its log, shows the log's end where it fails, and adds its wall time to

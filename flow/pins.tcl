@@ -57,4 +57,37 @@ set_io_pin_constraint -region left:[span $band_low $band_high] -pin_names [ports
 set_io_pin_constraint -region right:[span $band_middle $band_high] -pin_names [ports dac_*]
 set_io_pin_constraint -region right:[span $band_low $band_middle] -pin_names [ports adc_*]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# PIN PLAN
+# The chip's LEF holds the pins of release 1.0. The regions above placed them then, and
+# since the pin placer follows the netlist, every signal pin now goes back to its place in
+# the plan that was read off release 1.0's layout. Each port must have exactly one row.
+if {$pin_plan eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance 2 -min_distance_in_tracks
+} else {
+    set plan [open $pin_plan]
+    set planned {}
+    while {[gets $plan line] >= 0} {
+        if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+            continue
+        }
+        lassign [split $line \t] name direction layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin plan names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [list $width $height] -placed_status
+        lappend planned $name
+    }
+    close $plan
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[lsearch -exact $planned $name] < 0} {
+            error "port $name has no place in the pin plan"
+        }
+    }
+    puts "pins: [llength $planned] signal pins placed from $pin_plan"
+}

@@ -39,6 +39,8 @@ source [file join [file dirname [info script]] clone_registers.tcl]
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join [file dirname [info script]] clock_gates.tcl]
 write_db [file join [file dirname $::env(OUTPUT_DB)] global_place.odb]
 
 # REPAIR

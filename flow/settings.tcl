@@ -20,6 +20,7 @@ set macro_pin_halo 12.0                    ;# um kept free on the pin edge
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_span 40.0                    ;# um of the south edge for clocks and resets
+set pin_plan flow/pin_plan.tsv             ;# the pins of release 1.0; empty to place by region
 
 # PLACEMENT
 set density_margin 0.10                    ;# target density over the cells' share of the free rows
@@ -34,6 +35,11 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
 set sram_clock_lead {0.2 0.4}              ;# ns before the register mean, at the slow corner
+
+# CLOCK GATES
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set expected_clock_gates 9                 ;# one for each gated register group of the RTL
 
 # SCAN ENABLE TREE
 set scan_enable_fanout 8
