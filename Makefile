@@ -317,10 +317,10 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/model_%.sum
 	$(call stage,CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$*.spef LIBERTY=$@ REPORT_DIR=$(VIEWS_DIR) \
 	    $(LAYOUT) flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
-# The antenna figure script's own cases.
+# Cases of the antenna figure script and of the pin table script.
 .PHONY: handoff-test
 handoff-test:
-	python3 -m pytest -q tests/test_lef_antenna.py
+	python3 -m pytest -q tests/test_lef_antenna.py tests/test_lef_pins.py
 
 # SUPPLY FEED POINTS
 # The IR-drop check feeds the grid where the chip's TopMetal2 straps cross the block's

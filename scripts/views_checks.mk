@@ -25,6 +25,7 @@ VIEWS_PIN_TABLE ?= doc/integration.rst
 VIEWS_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 VIEWS_LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LEF_PINS_REFERENCE ?= runs/release_1_0_lef_pins.tsv
 
 VIEWS_MODES := func shift
 VIEWS_LIBS_slow := $(SLOW_LIBS)
@@ -34,7 +35,7 @@ VIEWS_RUNS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CORNERS),$(mode)_
 views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: read-views read-views-lef read-views-sdc read-views-liberty read-views-gds read-views-test
+.PHONY: read-views read-views-lef read-views-sdc read-views-liberty read-views-gds read-views-test check-lef-pins
 
 # Runs a reading into its log. A reading that stops without its report, or ends with an
 # error and no FAIL line, gets a FAIL line, so that a crash never reads as a pass.
@@ -74,9 +75,12 @@ read-views-liberty: $(VIEWS_READ_DIR)/liberty.txt
 read-views-gds: $(VIEWS_READ_DIR)/gds.txt
 	$(call views_verdict,$<)
 
+check-lef-pins: $(VIEWS_READ_DIR)/lef_pins.txt
+	$(call views_verdict,$<)
+
 # The readings' own negative cases.
 read-views-test:
-	python3 -m pytest -q tests/test_views.py
+	python3 -m pytest -q tests/test_views.py tests/test_lef_pins.py
 
 # LEF
 # Outline, pins, the pin table, obstructions and antenna figures against the final DEF.
@@ -84,6 +88,12 @@ $(VIEWS_READ_DIR)/lef.txt: FORCE
 	$(call read_view,python3 scripts/read_views_lef.py $(VIEW_LEF) --def $(VIEWS_DEF) --top $(DESIGN) \
 	    --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --pin-table $(VIEWS_PIN_TABLE) --report $@, \
 	    $@,$(VIEWS_READ_DIR)/lef.log)
+
+# The chip's LEF holds the pins of release 1.0, so the outline and every pin shape must
+# stay exactly as they were.
+$(VIEWS_READ_DIR)/lef_pins.txt: FORCE
+	$(call read_view,python3 scripts/lef_pins.py compare $(VIEW_LEF) --macro $(DESIGN) \
+	    --reference $(LEF_PINS_REFERENCE) --report $@,$@,$(VIEWS_READ_DIR)/lef_pins.log)
 
 # CONSTRAINTS
 # The gate netlist with the constraints of each mode and the parasitics of each corner, one
@@ -122,7 +132,7 @@ $(VIEWS_READ_DIR)/gds.txt: FORCE
 
 # SUMMARY
 # Size and hash of every view, and the verdict of each reading.
-$(VIEWS_READ_DIR)/summary.txt: $(VIEWS_READ_DIR)/lef.txt $(VIEWS_READ_DIR)/sdc.txt $(VIEWS_READ_DIR)/liberty.txt \
-        $(VIEWS_READ_DIR)/gds.txt
+$(VIEWS_READ_DIR)/summary.txt: $(VIEWS_READ_DIR)/lef.txt $(VIEWS_READ_DIR)/lef_pins.txt $(VIEWS_READ_DIR)/sdc.txt \
+        $(VIEWS_READ_DIR)/liberty.txt $(VIEWS_READ_DIR)/gds.txt
 	$(call read_view,python3 scripts/read_views_summary.py --views $(VIEW_FILES) --reports $^ --report $@, \
 	    $@,$(VIEWS_READ_DIR)/summary.log)
