@@ -357,6 +357,7 @@ function:
 -include scripts/bench_checks.mk
 -include scripts/views_checks.mk
 -include scripts/final_checks.mk
+-include scripts/picture.mk
 
 # TOOLS
 # Every command and Python module that signoff and ci call is looked up before their first
@@ -372,4 +373,4 @@ check-tools-test:
 # CONTINUOUS INTEGRATION
 # The README's test command.
 ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test
+    check-tools-test gate-map-test

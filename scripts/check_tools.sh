@@ -41,6 +41,7 @@ layout_python=${PYTHON_EXE:-python3}
 if [[ $layout_python != python3 ]]; then
     check_module "$layout_python" klayout.db
 fi
+check_module "$layout_python" klayout.lay
 
 if command -v klayout > /dev/null; then
     probe=$(mktemp --suffix=.py)

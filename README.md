@@ -74,7 +74,7 @@ must be installed, with its command on the PATH:
 | Verilator, GNU make 4.4 or newer, a C and a C++ compiler | `verilator`, `make`, `cc`, `c++` | sign-off bench runs, the Makefile |
 | Magic and Netgen | `magic`, `netgen` | sign-off LVS |
 | Python 3 with pytest and the klayout package | `python3`, modules `pytest` and `klayout.db` | model tests, the project's checks and their bad-input tests |
-| the Python in `$PYTHON_EXE` (python3 when unset), with the klayout package | module `klayout.db` | TopMetal2 check, GDS reading |
+| the Python in `$PYTHON_EXE` (python3 when unset), with the klayout package | modules `klayout.db` and `klayout.lay` | TopMetal2 check, GDS reading, the clock gate picture |
 
 The IHP SG13G2 kit in `$PDK_ROOT` and the ihp-sg13g2 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` must be installed as well. The two
