@@ -33,7 +33,7 @@ module inverse_filter #(
       for (int j = 0; j < TAPS; j++) begin
         tap[j] <= '0;
       end
-    end else if (tap_load) begin
+    end else begin
       for (int j = 0; j < TAPS; j++) begin
         tap[j] <= tap_shadow[14*j +: 14];
       end
@@ -82,7 +82,7 @@ module inverse_filter #(
       for (int i = 0; i < TAPS - 1; i++) begin
         wrap_error[i] <= '0;
       end
-    end else if (wrap_shift) begin
+    end else begin
       for (int i = 0; i < TAPS - 2; i++) begin
         wrap_error[i] <= wrap_error[i + 1];
       end

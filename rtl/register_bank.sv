@@ -172,11 +172,9 @@ module register_bank #(
   );
 
   always_ff @(posedge transfer_clk) begin
-    if (transfer_start) begin
-      exec_write <= held_write;
-      exec_address <= held_address;
-      exec_wdata <= held_wdata;
-    end
+    exec_write <= held_write;
+    exec_address <= held_address;
+    exec_wdata <= held_wdata;
   end
 
   // MEMORY ACCESS

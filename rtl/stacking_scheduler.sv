@@ -120,7 +120,8 @@ module stacking_scheduler (
 
   // ACTIVE SETTINGS AND POSITIONS
   // The settings change only when a commit is applied, and the positions only
-  // at a marker, so both groups are clocked in those cycles alone.
+  // at a marker, so both groups are clocked in those cycles alone, and each
+  // clock edge that reaches them loads.
   clock_gate u_apply_gate (
     .clk        (clk),
     .enable     (apply),
@@ -147,14 +148,12 @@ module stacking_scheduler (
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (apply) begin
-          active_enable[p] <= enable_shadow[p];
-          active_capture[p] <= capture_shadow[p];
-          active_start[p] <= start_shadow[9*p +: 9];
-          active_length[p] <= length_shadow[10*p +: 10];
-          active_amplitude[p] <= amplitude_shadow[16*p +: 16];
-          active_increment[p] <= increment_shadow[32*p +: 32];
-        end
+        active_enable[p] <= enable_shadow[p];
+        active_capture[p] <= capture_shadow[p];
+        active_start[p] <= start_shadow[9*p +: 9];
+        active_length[p] <= length_shadow[10*p +: 10];
+        active_amplitude[p] <= amplitude_shadow[16*p +: 16];
+        active_increment[p] <= increment_shadow[32*p +: 32];
       end
     end
   end
@@ -166,9 +165,7 @@ module stacking_scheduler (
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (marker) begin
-          position[p] <= next_position[p];
-        end
+        position[p] <= next_position[p];
       end
     end
   end
