@@ -93,6 +93,8 @@ proc outline {rows} {
     set sites [expr {($die_width - 2 * $margin_x) / $site_width}]
     return [list $die_width $die_height $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 }
+# From release 1.1 the outline is that of release 1.0, which the chip's LEF holds, so the
+# row count is set and the search below only reports what the area alone would give.
 set rows [expr {int(0.9 * sqrt($core_needed / $die_aspect) / $row_height)}]
 while {1} {
     lassign [outline $rows] die_width die_height sites core_width core_height
@@ -107,6 +109,14 @@ if {$smaller_width >= $south_width &&
     $core_needed / $smaller_area - 1.0 < 1.0 - $core_needed / (double($core_width) * $core_height)} {
     incr rows -1
     lassign [outline $rows] die_width die_height sites core_width core_height
+}
+if {$core_rows ne ""} {
+    puts "outline: the area alone would give $rows rows; the set outline has $core_rows"
+    set rows $core_rows
+    lassign [outline $rows] die_width die_height sites core_width core_height
+    if {$core_width < $south_width} {
+        error "the set outline is narrower than the south macro row"
+    }
 }
 set core_lx $margin_x
 set core_ly $margin_y

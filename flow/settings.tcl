@@ -5,6 +5,7 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 set core_utilization 0.53                  ;# cells, scan flops and macros over the core
 set die_aspect 1.6                         ;# die width over height
 set core_margin 20.0                       ;# um from die edge to core, rounded up to the site grid
+set core_rows 309                          ;# release 1.0's outline, which the chip's LEF holds; empty to size it
 set root_space 200.0                       ;# um left free at the south-west corner for the clock root
 
 # MACROS

@@ -14,10 +14,10 @@ BENCH_SRAM_MODELS := $(filter-out $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/
 BENCH_PLUSARGS ?= +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 
 check-bench:
-	$(call check_simulation,$(CHECK_REPORTS)/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) $(RTL_FILES) \
+	$(call check_simulation,$(CHECK_REPORTS)/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) $(RTL_CELL_MODELS) $(RTL_FILES) \
 	    $(BENCH_FILES) $(BENCH_PLUSARGS),$(BENCH_TOP),BENCH PASS)
 
 check-bench-case:
 	@test -f "$(CHECK_CASE)" || { echo "no case file '$(CHECK_CASE)'"; exit 1; }
-	$(call check_simulation,$(CASE_DIR)/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) $(CASE_RTL) \
+	$(call check_simulation,$(CASE_DIR)/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) $(RTL_CELL_MODELS) $(CASE_RTL) \
 	    $(BENCH_FILES) $(BENCH_PLUSARGS),$(BENCH_TOP),BENCH PASS)

@@ -29,7 +29,9 @@ check_module() {
     local python=$1
     local module=$2
     if ! command -v "$python" > /dev/null; then
-        [[ $python == python3 ]] || missing+=("interpreter $python")
+        if [[ $python != python3 && ! " ${missing[*]} " =~ " interpreter $python " ]]; then
+            missing+=("interpreter $python")
+        fi
         return
     fi
     "$python" -c "import $module" > /dev/null 2>&1 || missing+=("module $module in $python")

@@ -59,6 +59,8 @@ CHECK_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
     $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# The RTL instantiates the kit's clock gate cell, so RTL runs read the cell models too.
+RTL_CELL_MODELS := $(CHECK_CELL_MODELS)
 
 # report path without suffix, options and files, top, closing line
 define check_simulation
@@ -70,13 +72,13 @@ endef
 
 check-latency:
 	$(call check_simulation,$(CHECK_REPORTS)/latency,$(SIMULATE_RTL_OPTIONS) -G TAPS=$(TAPS) \
-	    $(CHECK_SRAM_MODELS) $(RTL_FILES) tests/probe/latency_tb.sv,latency_tb,LATENCY PASS)
+	    $(CHECK_SRAM_MODELS) $(RTL_CELL_MODELS) $(RTL_FILES) tests/probe/latency_tb.sv,latency_tb,LATENCY PASS)
 
 RESET_NETLIST ?= $(PLACED_NETLIST)
 
 check-reset: $(RESET_NETLIST)
 	$(call check_simulation,$(CHECK_REPORTS)/reset_state_rtl,$(SIMULATE_RTL_OPTIONS) -G TAPS=$(TAPS) \
-	    $(CHECK_SRAM_MODELS) $(RTL_FILES) tests/probe/reset_state_tb.sv,reset_state_tb,RESET STATE PASS)
+	    $(CHECK_SRAM_MODELS) $(RTL_CELL_MODELS) $(RTL_FILES) tests/probe/reset_state_tb.sv,reset_state_tb,RESET STATE PASS)
 	$(call check_simulation,$(CHECK_REPORTS)/reset_state_netlist,$(SIMULATE_NETLIST_OPTIONS) \
 	    $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) $(RESET_NETLIST) tests/probe/reset_state_tb.sv, \
 	    reset_state_tb,RESET STATE PASS)
@@ -124,11 +126,11 @@ check-equivalence-case: $(PLACE_DB) $(NETLIST)
 
 check-latency-case:
 	$(call check_simulation,$(CASE_DIR)/latency,$(SIMULATE_RTL_OPTIONS) -G TAPS=$(TAPS) \
-	    $(CHECK_SRAM_MODELS) $(CASE_RTL) tests/probe/latency_tb.sv,latency_tb,LATENCY PASS)
+	    $(CHECK_SRAM_MODELS) $(RTL_CELL_MODELS) $(CASE_RTL) tests/probe/latency_tb.sv,latency_tb,LATENCY PASS)
 
 check-reset-case:
 	$(call check_simulation,$(CASE_DIR)/reset_state,$(SIMULATE_RTL_OPTIONS) -G TAPS=$(TAPS) \
-	    $(CHECK_SRAM_MODELS) $(CASE_RTL) tests/probe/reset_state_tb.sv,reset_state_tb,RESET STATE PASS)
+	    $(CHECK_SRAM_MODELS) $(RTL_CELL_MODELS) $(CASE_RTL) tests/probe/reset_state_tb.sv,reset_state_tb,RESET STATE PASS)
 
 check-cases:
 	python3 -m pytest -q tests/test_checks.py
