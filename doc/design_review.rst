@@ -278,3 +278,84 @@ macros, and a fanout-8 clock tree of four levels for about 4,000 sinks.
 
 A later change to the architecture gets the same review before it is built,
 and its cases are added to this table.
+
+Clock gating, release 1.1
+-------------------------
+
+The plan of the clock gates (specification, section Clock gating) was read
+against the requirements by a reviewer who had no part in it, given the
+requirements, the specification and the interface note. The reviewer worked
+mode changes and resets, the gating checks at the slow and fast corners, scan
+shift through gated flops, the enables' timing at 120 MHz, the function behind
+each gate and the power derivation through the plan and the RTL of the change,
+and read the layout of a trial run. Four cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CG-01
+     - The clock gate wrapper instantiates the kit's sg13g2_slgcp_1, but the
+       project's own RTL runs in the four-state simulator (bench, latency
+       probe, reset state and their cases) read only the SRAM models, the RTL
+       and the bench. Each stopped at elaboration with no module named
+       sg13g2_slgcp_1, so make ci failed. Sign-off's bench builds cell models
+       from the Liberty and passed.
+     - serious
+     - The RTL runs read the kit's cell models as the netlist runs do.
+     - make ci (check-bench, check-latency, check-reset, check-cases)
+   * - CG-02
+     - Five groups were gated by exactly their single load condition
+       (transfer_start, apply, marker, tap_load, wrap_shift), so the same
+       condition inside each block could never hold a value. Nine branch arms
+       could not be reached (branch coverage fell from 99.4% to 96.6%), and
+       synthesis built a hold multiplexer for every flop behind them, about
+       1,270 cells that change no output.
+     - minor
+     - The condition is gone from those five groups; their registers load at
+       every edge that passes the gate and keep their resets. The settings,
+       pulse and tap shadows keep their address decode, and read_data its
+       choice of source. 30,175 cells at TAPS = 13.
+     - coverage (sign-off) and the bench runs. During the review an
+       equivalence proof of the gated netlist against release 1.0's RTL, with
+       scan_en at 0, passed both before and after this fix and failed on a
+       narrowed pulse_write enable; it was run once and is not a project
+       check
+   * - CG-03
+     - The plan's enable timing was wrong in three places. It put the gate's
+       lead over the registers at 0.3 to 0.5 ns, where the trial layout had
+       0.52 to 0.79 ns at the slow corner. It promised over 6 ns of setup to
+       spare, where the worst GATE path had 3.06 ns. And it said that the
+       GATE checks are not active in shift mode, although the cell's setup and
+       hold arcs carry no condition on SCE.
+     - minor
+     - The specification derives the lead from the cell's CLK to GCLK delay
+       and the subtree, budgets the enable's setup from the period, and says
+       that the GATE checks hold in both modes.
+     - slack (sign-off, every mode and corner)
+   * - CG-04
+     - The clock tree section still gave release 1.0's insertion delay. The
+       gates raise the register mean at the slow corner from 1.267 to about
+       1.64 ns in the trial, so the DAC budget keeps about 1.1 ns of its
+       allowance for insertion, not 1.5 ns.
+     - note
+     - The clock tree figures follow the release run.
+     - final check clock (make signoff)
+
+The reviewer also worked these cases and found them sound: reset asserted with
+a gate open or closed, the first cycles after release (every enable comes from
+registers that the reset clears, and the start-up hold-off keeps the transfer
+gate shut for 8 cycles), rst_cfg_n alone in mid-transfer, the registers without
+a reset, which hold what they held in release 1.0; the gate clocked earlier
+than the enables' registers at the fast corner (hold requirement at most 0.09
+ns); every gated flop clocked in shift (SCE holds the latch at 1) and no
+glitch at the change from shift to capture; enables from one to eight gate
+levels, none from a port, from clk_cfg or from a first synchronizer stage; each
+enable exactly the union of its group's load conditions; and the power
+arithmetic, with 753 transfers (about 1% of the workload's cycles) and the
+wrap-around store enabled 3% of the time.

@@ -589,8 +589,9 @@ flop counted at the size of its scan twin.
      - from
    * - standard cells
      - 0.519
-     - synthesized netlist at TAPS = 13: 31,478 cells without buffers and
-       ties, 3,766 flops
+     - synthesized netlist of release 1.0 at TAPS = 13: 31,478 cells without
+       buffers and ties, 3,766 flops (release 1.1: 31,443 cells, nine of
+       them clock gates, and the same flops)
    * - playback tables, 2 x 1P 512x32
      - 0.159
      - 416.64 x 191.34 um each (kit LEF)
@@ -678,6 +679,13 @@ the rails and the cell pins). Pins are on Metal2 on the north and south edges
 and on Metal3 on the east and west edges. Each group of pins is placed inside a
 region of its edge, at two routing tracks apart or more (0.96 um on Metal2,
 0.84 um on Metal3). The spans are those of the final layout.
+
+Release 1.1 keeps every pin of release 1.0, so that the chip's LEF keeps its
+pins. The pin placer follows the netlist, and with the clock gates it moved 157
+of the 168 pins in a trial. The floorplan therefore places each signal pin from
+a plan read off release 1.0's final DEF (flow/pin_plan.tsv, written by
+scripts/pin_plan.py), and make read-views compares the hand-off LEF's outline
+and every pin shape with release 1.0's (runs/release_1_0_lef_pins.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -832,9 +840,11 @@ Register groups
 ~~~~~~~~~~~~~~~
 
 Each group below is clocked through one clock gate. Its enable is the union of
-the load conditions of its registers, and the registers keep their own load
-conditions behind the gate, so a gate removes only edges at which no register of
-its group would change. The function is therefore the same in every cycle.
+the load conditions of its registers, so a gate removes only edges at which no
+register of its group would change, and the function is the same in every
+cycle. Where a group has a single load condition, its registers load at every
+edge that passes the gate. The settings, pulse and tap shadows keep their
+address decode behind the gate, and read_data its choice of source.
 
 .. list-table::
    :header-rows: 1
@@ -925,17 +935,22 @@ their enables in release 1.0 as well, so they hold the same values.
 Enable timing
 ~~~~~~~~~~~~~
 
-Each enable is formed from registers of clk_dsp in a few gate levels: the
-decode of exec_address, the handshake state, the scheduler's marker and
-pending bits, and the corrector's feed controls. The gate's GATE pin is
-checked against the rising edge at the gate's CLK pin, which comes earlier
-than the leaf clock by the delay of the subtree below the gate, about 0.3 to
-0.5 ns at the slow corner. The enable's register is clocked from a leaf, so
-its launch is later than the gate's clock, which eats into setup and adds to
-hold margin. Setup still has over 6 ns to spare at 120 MHz. The checks are the
-cell's Liberty setup and hold arcs at GATE, which sign-off's slack check times
-in both modes at every corner. In shift mode scan_en is 1 by case analysis, so
-the GATE paths are not active there, and each gate is a plain clock buffer.
+Each enable is formed from registers of clk_dsp in one to eight gate levels:
+the decode of exec_address, the handshake state, the scheduler's marker and
+pending bits, and the corrector's feed controls. None comes from an input port,
+from clk_cfg or from a synchronizer's first stage. The kit's gate has setup and
+hold arcs from GATE to the rising edge at CLK, with no condition on SCE, so
+they are timed in both modes at every corner.
+
+The gate's CLK pin leads the registers by its own CLK to GCLK delay (0.29 to
+0.47 ns at the slow corner for 39 to 65 fF) and the levels of its subtree. The
+enable is launched from a register on a leaf, so the lead is lost to setup and
+gained by hold. At the slow corner an enable has the period less the
+uncertainty (0.25 ns), the gate's setup (up to 0.69 ns), the lead (up to about
+0.8 ns) and the clock to output of its register, about 6.2 ns, for its logic;
+the longest, filter_take into the filter's tap gate, takes under 3 ns. At the
+fast corner the gate's hold requirement is at most 0.09 ns, which the lead and
+the enable's clock to output cover on their own.
 
 Placement and tree
 ~~~~~~~~~~~~~~~~~~
