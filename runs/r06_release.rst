@@ -310,6 +310,40 @@ What was read of each view:
   prBoundary equal to the LEF's size. Not read: the placement of each standard
   cell, which the sign-off LVS covers.
 
+What sign-off did not check
+---------------------------
+
+Each check of the sign-off command says in a note what it left out or
+estimated. The notes of the whole run of the first attempt (the layout is
+byte-identical to the release run's), check by check:
+
+- equiv and rtl: compared only with scan_en = 0 and test_mode = 0, and
+  scan_out[7:0] not compared. The rtl check is not a full proof: 392 of
+  12,635 compare points (u_corrector.stage3_delta and those behind it) rest on
+  20,000 random cycles. The project's own equivalence proof ran on the placed
+  netlist only (make ci), not on the final one.
+- crossings: shift mode was not searched; an input that the SDC times against
+  a clock is taken as synchronous unless a crossing entry names it; structure
+  only, so Gray coding, pulse widths and the stability of held data are left to
+  the bench.
+- constrained: the resets rst_dsp_n and rst_cfg_n are timed by set_max_delay
+  alone, with no port budget.
+- corners: the kit's extraction rules are nominal only, so the slow and fast
+  corners take its capacitance times 1.12 and 0.88.
+- power: the activity comes from a run without cell delays, so glitch power
+  is left out.
+- ir: static, with ideal supplies at the 144 VDD and 120 VSS feed points.
+- routing: the router's checker skips some LEF58_ENCLOSURE rules of the LEF,
+  and nets with a non-default rule were held to the LEF's spacing, not to that
+  rule's.
+- drc and lvs: the three SRAM macros are black boxes, not checked inside, and
+  DRC density was not checked.
+- coverage: 2 points in constant functions, or in code that constants switch
+  off, are not counted.
+- size: 31,478 of the 64,000 cells that the limits allow.
+- frozen, levels and faults had nothing to judge: the configuration freezes
+  nothing, no macro is a hardened block, and no fault is listed.
+
 What stays open
 ---------------
 
