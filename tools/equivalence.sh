@@ -1,19 +1,29 @@
 #!/usr/bin/env bash
 set -euo pipefail
 if [[ $# -ne 3 ]]; then
-    echo "usage: $0 WORK_DIR NETLIST STAGES_DIR (with TOP, TAPS, RTL_FILES, SLOW_LIBS, EQUIVALENCE_BUDGET set)"
+    echo "usage: $0 WORK_DIR NETLIST STAGES_DIR (with TOP, TAPS, RTL_FILES, SLOW_LIBS, THREADS, EQUIVALENCE_BUDGET set)"
     exit 2
 fi
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder.
 work=$(realpath -m "$1")
-netlist=$(realpath "$2")
-stages=$(realpath "$3")
-rm -rf "$work"
+report="$work.rpt"
+rm -rf "$work" "$report"
 mkdir -p "$work/in"
 
+fail() {
+    echo "FAIL equivalence: $1" | tee "$report"
+    exit 1
+}
+
+[[ -f $2 ]] || fail "no netlist $2"
+[[ -d $3 ]] || fail "no stages folder $3"
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+
 # The scan outputs are taken off both sides, and the scan controls are held at 0 below.
-python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$netlist" "$work/in/net.v"
+python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$netlist" "$work/in/net.v" \
+    || fail "the scan outputs could not be taken off $netlist"
 cp -r "$stages" "$work/in/stages"
 
 lib_args=()
@@ -22,8 +32,9 @@ for lib in $SLOW_LIBS; do
     lib_args+=(--lib "$lib")
     lib_list+=("'$lib'")
 done
-gatesyn ref --top "$TOP" -G "TAPS=$TAPS" "${lib_args[@]}" --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
+gatesyn ref --top "$TOP" -G "TAPS=$TAPS" "${lib_args[@]}" --remove-port scan_out --threads "$THREADS" \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 \
+    || fail "the reference could not be written from the RTL, see $work/ref.log"
 
 # Two clocks: the control rule is off, so glitches and crossings are not judged here.
 cat > "$work/job.yaml" <<EOF
@@ -43,14 +54,21 @@ hints: ['in/stages']
 report_json: report.json
 log_file: eqcheck.log
 budget_wall_s: $EQUIVALENCE_BUDGET
+threads: $THREADS
 EOF
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget, 3 to 5 a refusal.
+# The report lists every compare point that is not proven. An undecided run names them all,
+# because the tool proves the outputs and the pins of macros and clock gates together and
+# keeps no partial result.
 status=0
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
 verdict=$(grep -h -o 'Verdict: .*' "$work/run.log" | tail -1 || true)
+python3 tools/equivalence_report.py --result "$work/report.json" --status $status --netlist "$netlist" \
+    --reference "$work/in/ref.v" --top "$TOP" "${lib_args[@]}" --report "$report" \
+    || echo "the report of the run could not be written"
 if [[ $status -ne 0 ]]; then
-    echo "FAIL equivalence (exit $status): ${verdict:-no verdict}, see $work/run.log"
+    echo "FAIL equivalence (exit $status): ${verdict:-no verdict}, see $work/run.log and $report"
     exit 1
 fi
 echo "PASS equivalence: $verdict"
