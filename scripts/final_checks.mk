@@ -1,18 +1,19 @@
 # FINAL CHECKS
 # The targets of the specification that sign-off does not measure, on the routed block:
 # clock insertion and skew, TopMetal2 spacing, a scan shift through every chain, the
-# clone list and the strict antenna run. Each writes its report to
+# clone list, the strict antenna run and the equivalence of the final netlist with the
+# RTL. Each writes its report to
 # build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
 # report behind. make -k final-checks runs them all.
 CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
-.PHONY: final-checks final-checks-test final-antenna
+.PHONY: final-checks final-checks-test final-antenna final-equivalence-case
 
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
     $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
-    $(FINAL_CHECK_DIR)/strict_antenna.passed
+    $(FINAL_CHECK_DIR)/strict_antenna.passed $(FINAL_CHECK_DIR)/equivalence.passed
 
 # The checks' own negative cases.
 final-checks-test:
@@ -94,3 +95,27 @@ $(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_a
 	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(FINAL_CHECK_DIR)/strict_antenna \
 	    $(STRICT_ANTENNA_THREADS),$(FINAL_CHECK_DIR)/strict_antenna.log)
 	@touch $@
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The routed netlist, with its scan chains, clock trees, clock gates, hold buffers and
+# diodes, against the RTL, guided by the stages of synthesis. Only a full proof within
+# EQUIVALENCE_BUDGET seconds passes. A difference, a run out of time and a refused job all
+# fail, and equivalence.rpt lists every compare point that was not proven.
+EQUIVALENCE_SCRIPTS := $(EQUIVALENCE) tools/equivalence_report.py scripts/remove_ports.py
+
+$(FINAL_CHECK_DIR)/equivalence.passed: $(FINAL_NETLIST) $(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPTS)
+	$(call stage,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(FINAL_CHECK_DIR)/equivalence \
+	    $(FINAL_NETLIST) $(SYNTH_DIR)/stages,$(FINAL_CHECK_DIR)/equivalence.log)
+	@touch $@
+
+# The proof's own bad input. A case script in tests/cases writes a copy of a netlist with
+# one fault, and the proof must fail on the copy. The synthesized netlist serves by
+# default, so that the case runs before any layout; CASE_NETLIST=$(FINAL_NETLIST) takes
+# the routed one.
+CASE_NETLIST ?= $(NETLIST)
+
+final-equivalence-case: $(CASE_NETLIST) $(NETLIST) $(EQUIVALENCE_SCRIPTS)
+	@test -f "$(CHECK_CASE)" || { echo "no case file '$(CHECK_CASE)'"; exit 1; }
+	$(call case_step,python3 $(CHECK_CASE) $(CASE_NETLIST) $(CASE_DIR)/netlist.v,$(CASE_DIR)/apply.log)
+	$(call run_check,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CASE_DIR)/equivalence \
+	    $(CASE_DIR)/netlist.v $(SYNTH_DIR)/stages,$(CASE_DIR)/equivalence.log)

@@ -8,6 +8,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 SCRIPTS = ROOT / "scripts"
+BUILD = ROOT / os.environ.get("BUILD", "build/drongo_awg")
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
@@ -250,3 +251,44 @@ def test_strict_antenna_takes_relative_paths(tmp_path):
     output = result.stdout + result.stderr
     assert "the deck wrote no report" not in output, output
     assert "FAIL strict antenna: 7 markers over the limits" in output, output
+
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The case swaps one gate of the stage 3 product in the synthesized netlist, so that no
+# layout is needed. The proof shows the difference after about 250 s on eight threads.
+
+def equivalence_case(budget):
+    result = subprocess.run(["make", "-s", "final-equivalence-case",
+                             "CHECK_CASE=tests/cases/final_equivalence_swapped_gate.py",
+                             f"EQUIVALENCE_BUDGET={budget}"], capture_output=True, text=True, cwd=ROOT)
+    case_dir = BUILD / "checks" / "cases" / "final_equivalence_swapped_gate"
+    return result.returncode, result.stdout + result.stderr, case_dir
+
+
+def test_final_equivalence_swapped_gate():
+    status, output, case_dir = equivalence_case(600)
+    assert status != 0, output
+    assert "FAIL equivalence (exit 1)" in output
+    swapped = (case_dir / "apply.log").read_text().split(":")[0]
+    report = (case_dir / "equivalence.rpt").read_text()
+    assert f"suspect cell {swapped} " in report
+    assert "not proven: 1390" in report
+    assert "  differs (frame " in report
+
+
+def test_final_equivalence_out_of_time():
+    status, output, case_dir = equivalence_case(20)
+    assert status != 0, output
+    assert "FAIL equivalence (exit 2)" in output
+    report = (case_dir / "equivalence.rpt").read_text()
+    assert "INCONCLUSIVE" in report
+    assert "not proven: 1390" in report
+    assert "u_corrector.u_drive_memory.u_macro.B_DIN[23]  not proven" in report
+
+
+def test_final_equivalence_without_a_netlist(tmp_path):
+    result = subprocess.run(["tools/equivalence.sh", str(tmp_path / "work"), str(tmp_path / "missing.v"),
+                             str(tmp_path)], capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1
+    assert "FAIL equivalence: no netlist" in result.stdout
+    assert "no netlist" in (tmp_path / "work.rpt").read_text()
