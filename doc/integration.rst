@@ -7,8 +7,10 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r06_release, which passed the whole sign-off, unless they are marked as an
-estimate or an assumption.
+r07_release (release 1.1), which passed the whole sign-off, unless they are
+marked as an estimate or an assumption. Release 1.1 has the outline, macro
+places and pins of release 1.0 (run r06_release); it adds nine clock gates
+inside the block and draws less power.
 
 Placement and orientation
 -------------------------
@@ -64,7 +66,11 @@ The signal pins sit on the die edge and are reached from outside the block.
      - converters: adc_data[13:0], adc_valid, dac_data[15:0], dac_valid
      - y = 294.0 to 730.0
 
-The pin coordinates come from the flow's pin script and stand in the LEF. Pins
+The pin coordinates stand in the LEF. They are those of release 1.0: the flow
+places every signal pin from a plan read off release 1.0's layout
+(flow/pin_plan.tsv), and make signoff compares the hand-off LEF's outline and
+every pin shape with release 1.0's, so a chip laid out against the 1.0 LEF
+keeps its wiring. Pins
 are two routing tracks apart or more, 0.96 um on Metal2 and 0.84 um on Metal3,
 so the chip's wires to a pin group must fan out from that pitch. Timing takes
 each input to be driven by a cell as strong as sg13g2_buf_4 and each output to
@@ -119,9 +125,9 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-50.1 mW (typical corner, run r06_release) the block's own drop below the
-crossings is 0.05% per rail, so the chip's grid may take up to 2.9% from its
-pads to the crossings. A strap fed at one end only would add about 0.7%
+36.7 mW (typical corner, run r07_release; 50.1 mW in release 1.0) the block's
+own drop below the crossings is 0.04% per rail, so the chip's grid may take up
+to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
 Clocks
@@ -146,8 +152,10 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout it is 1.31 ns at most at the
-slow corner, 1.27 ns on average over the registers.
+spent inside these budgets. In the final layout it is 1.59 ns at most at the
+slow corner, 1.52 ns on average over the registers (release 1.0: 1.31 and 1.27
+ns; the clock gates add a stage to the gated branches, and the tree balances
+the rest to them).
 
 The timing receiver's inputs (tmr_*) get 3.3 ns of input delay, and the
 register port 13 ns on its inputs and outputs, both against the mean clock
@@ -188,7 +196,10 @@ Scan and test mode
 
 In functional use, test_mode and scan_en must be tied to 0. All flops are scan
 flops, in eight chains stitched by location. Each chain holds flops of one
-clock.
+clock. From release 1.1, nine clock gates inside the block stop the clock of
+registers that hold their value; scan_en at 1 opens them all, so shift reaches
+every flop, and in capture (scan_en at 0) they follow their functional
+enables. The chip sees no gate at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +207,8 @@ clock.
    * - port
      - function
    * - scan_en
-     - 1 shifts all chains
+     - 1 shifts all chains, and holds the nine clock gates inside the block
+       open
    * - test_mode
      - 1 bypasses the reset synchronizers, so that the pins drive the resets
        directly
@@ -331,7 +343,7 @@ What was not checked
 - The kit's density rules were not run on the block, because it holds no fill
   and density is a property of the chip after fill.
 - The antenna figures in the LEF cover the block's side of each pin. The
-  strict antenna deck was run on the block's GDS alone (run r06_release), not
+  strict antenna deck was run on the block's GDS alone (run r07_release), not
   with any chip wiring.
 - Timing through the Liberty models leaves out -through and -to exceptions,
   as above.

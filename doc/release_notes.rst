@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+drongo_awg 1.1 is release 1.0 with clock gating: the same function at every
+output and SRAM pin, cycle for cycle, the same outline, macro places, pins and
+pin order, and 36.7 mW on the workload at the typical corner against 50.1 mW
+(goal: at most 42.6 mW). The release record (runs/r07_release.rst) names its
+commit, the sign-off verdicts and the checksums of the hand-off views.
+
+Changes against 1.0:
+
+- nine clock gates, one for each register group that holds its value: the
+  register bank's transfer, read data, settings, pulse and tap shadows, the
+  scheduler's active settings and positions, and the filter's taps and
+  wrap-around store (1,472 flops). Each is the kit's sg13g2_slgcp_1 behind
+  rtl/clock_gate.sv, with scan_en on its test enable, placed at the centre of
+  its registers, with the tree built through it;
+- 30,175 synthesized cells at TAPS = 13 (31,478), since the gated groups need
+  no hold multiplexers;
+- clk_dsp insertion delay 1.59 ns and skew 0.46 ns at the slow corner (1.31 and
+  0.38 ns), within the 2.7 and 0.6 ns limits;
+- the pins are placed from release 1.0's pin plan and the outline's row count
+  is set, and make signoff compares the hand-off LEF's outline and pins with
+  1.0's;
+- make signoff proves the final netlist equal to the RTL, lists what sign-off
+  did not check in the release record, and checks every tool and Python module
+  before its first stage.
+
+For the chip: the LEF's pins and outline are those of 1.0. scan_en also opens
+the clock gates, so it must stay at 0 in functional use, as before. The
+Liberty models and SPEF change with the layout.
+
+Nothing is pending and no check failed. The known limits of 1.0 stand, with
+the worst ratio of the strict antenna run now 198.5 against 200.
+
 Release 1.0
 -----------
 

@@ -559,7 +559,7 @@ faster at the fast corner than at the slow one). At the slow corner that padding
 grows to about 2.6 ns, well inside the 8.333 - 3.8 - 0.25 - 0.35 + 2.5 = 6.4 ns
 that the input delay, the uncertainty, the setup and an insertion of 2.5 ns
 (estimate) leave. A shorter insertion helps both converter ports. In run
-r06_release the insertion came out at 1.31 ns (slow) and 0.59 ns (fast), so the
+r07_release the insertion came out at 1.59 ns (slow) and 0.69 ns (fast), so the
 padding is smaller than this estimate, and every port path met setup and hold
 at both corners.
 
@@ -624,8 +624,9 @@ r04_first_final).
      - 53.0%
 
 Clock and scan enable trees, port buffers, input diodes and repair bring the
-standard cells to 0.576 mm2 in the final layout of run r06_release (without
-fill), which puts the utilization at 55.5%.
+standard cells to 0.559 mm2 in the final layout of run r07_release (without
+fill), which puts the utilization at 54.8% (release 1.0: 0.576 mm2 and
+55.5%).
 
 Macros
 ~~~~~~
@@ -766,9 +767,9 @@ below 0.1 mV. A Metal1 rail is at most 59 um from a strap of its net (at the
 west core edge, 39.4 um elsewhere), so it stays below 1 mV even where cells are
 dense. The via stacks and the SRAM straps take most of the rest, and we expect
 well under 1% per rail. These figures were estimates. On the final layout of
-run r06_release sign-off's power check measured 50.1 mW on the workload (16.3
-mW of it in the SRAMs) and its ir check a drop of 0.57 mV (0.05%) on the worse
-rail.
+run r07_release sign-off's power check measured 36.7 mW on the workload (16.3
+mW of it in the SRAMs; release 1.0 measured 50.1 mW) and its ir check a drop
+of 0.51 mV (0.04%) on the worse rail.
 
 Clock tree
 ----------
@@ -780,16 +781,17 @@ and B_CLK of each capture bank and of the drive memory.
 - The tree is built from the clock pin, with leaf clusters of at most 8 sinks,
   since the Liberty fanout limit of 8 binds clock nets too. It uses
   sg13g2_buf_2 to sg13g2_buf_16 with an sg13g2_buf_16 root and a skew bound
-  of 0.4 ns, and is routed on Metal2 to Metal5. The tree builder made 693
-  buffers, 585 of them at the leaves, over seven levels.
+  of 0.4 ns, and is routed on Metal2 to Metal5. The tree builder made 583
+  buffers, 483 of them at the leaves (release 1.0: 693 and 585).
 - Each SRAM clock pin hangs on a leaf buffer of its own. Where the pin is
   clocked less than 0.2 ns before the register mean at the slow corner, that
   buffer moves up the tree a level at a time, as long as the level above stays
   within the fanout limit and the pin no more than 0.4 ns before the mean.
 - The converter registers get no branch of their own. Every clk_dsp register
-  is clocked between 1.234 and 1.308 ns at the slow corner (run r06_release),
-  so the DAC budget (section Insertion delay and skew) keeps about 1.5 ns of
-  its 2.835 ns allowance for insertion.
+  is clocked between 1.436 and 1.589 ns at the slow corner (run r07_release),
+  so the DAC budget (section Insertion delay and skew) keeps about 1.25 ns of
+  its 2.835 ns allowance for insertion. The clock gates raised the register
+  mean from release 1.0's 1.267 ns to 1.519 ns.
 - Nine clock gates sit in the tree, one for each register group of section
   Clock gating. The tree builder takes each gate as a sink of clk_dsp and
   builds a subtree below it over the gate's registers, with the same leaf
@@ -797,7 +799,7 @@ and B_CLK of each capture bank and of the drive memory.
   Each gate is placed at the centre of its registers before the tree is built.
 
 Measured on the final layout at the slow corner in func mode (final clock
-report, run r06_release):
+report, run r07_release; release 1.0 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -807,18 +809,19 @@ report, run r06_release):
      - built
    * - clk_dsp insertion delay, register mean and largest
      - at most 2.7 ns
-     - 1.267 and 1.308 ns
+     - 1.519 and 1.589 ns (1.267 and 1.308)
    * - clk_dsp skew, over the registers and over all sinks
      - at most 0.6 ns over all sinks
-     - 0.075 and 0.379 ns
+     - 0.153 and 0.464 ns (0.075 and 0.379)
    * - SRAM clock pins before the register mean
      - 0.2 to 0.4 ns
-     - 0.299 to 0.338 ns
+     - 0.204 to 0.393 ns (0.299 to 0.338)
    * - clk_cfg insertion delay and skew
      - no target
-     - 0.700 and 0.024 ns
+     - 0.687 and 0.010 ns (0.700 and 0.024)
 
-At the typical and fast corners the clk_dsp register mean is 0.820 and 0.565 ns.
+At the typical and fast corners the clk_dsp register mean is 0.967 and 0.649 ns
+(release 1.0: 0.820 and 0.565 ns).
 
 clk_cfg enters beside clk_dsp and gets a small tree of its own, 19 buffers over
 four levels, for the 85 clk_cfg flops. It has no insertion target, since its
@@ -947,10 +950,11 @@ The gate's CLK pin leads the registers by its own CLK to GCLK delay (0.29 to
 enable is launched from a register on a leaf, so the lead is lost to setup and
 gained by hold. At the slow corner an enable has the period less the
 uncertainty (0.25 ns), the gate's setup (up to 0.69 ns), the lead (up to about
-0.8 ns) and the clock to output of its register, about 6.2 ns, for its logic;
-the longest, filter_take into the filter's tap gate, takes under 3 ns. At the
-fast corner the gate's hold requirement is at most 0.09 ns, which the lead and
-the enable's clock to output cover on their own.
+0.8 ns) and the clock to output of its register, about 6.2 ns, for its logic.
+At the fast corner the gate's hold requirement is at most 0.09 ns, which the
+lead and the enable's clock to output cover on their own. In run r07_release
+the worst GATE setup slack is 3.74 ns at the slow corner and the worst GATE
+hold slack 0.47 ns at the fast corner (sign-off's timing tables).
 
 Placement and tree
 ~~~~~~~~~~~~~~~~~~
@@ -989,6 +993,45 @@ The other enables are high in well under 1% of the cycles.
    * - goal
      - at most 42.6
 
+Measured
+~~~~~~~~
+
+Sign-off's power check of the final layout of run r07_release (typical corner,
+workload run) gives 36.7 mW, split by scripts/power_breakdown.py from its
+per-instance figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0, mW
+     - release 1.1, mW
+   * - flops (3,766)
+     - 19.93
+     - 12.55
+   * - clock tree (712 buffers in 1.0, 602 in 1.1)
+     - 11.04
+     - 5.08
+   * - nine clock gates
+     - 0
+     - 0.02
+   * - six SRAMs
+     - 16.32
+     - 16.32
+   * - combinational and other
+     - 2.86
+     - 2.73
+   * - total
+     - 50.14
+     - 36.69
+
+The flops by unit, in mW (release 1.0, then 1.1): u_register_bank 3.65 and
+0.15, u_scheduler 2.37 and 0.33, u_corrector 6.43 and 4.62, u_capture 3.89
+and 3.88, u_playback 3.06 and 3.05. The 1,472 gated flops take 0.10 mW
+together, 0.06 of it in the wrap-around store. The tree saved more than the
+estimate, 6.0 mW against 3.2: below each gate the whole subtree stops, its
+upper levels too, and the tree has 110 buffers fewer.
+
 Scan
 ----
 
@@ -1017,8 +1060,9 @@ stays in one part of the core.
 A load of the longest chain takes 526 x 50 ns = 26.3 us at 20 MHz. The scan
 ports stand in the RTL, with scan_out tied low there, and the layout flow
 removes the tie cells and wires the chains to the ports. scan_en drives every
-scan flop through a buffer tree of four levels (471 leaf buffers, fanout 8 or
-less), which is built before the clock tree.
+scan flop and the test enable of every clock gate through a buffer tree of four
+levels (472 leaf buffers for 3,775 loads, fanout 8 or less), which is built
+before the clock tree.
 
 No chain ends on a synchronizer's first stage, because scan_out would then
 carry its possibly metastable output to a port in functional mode. Where a
@@ -1178,6 +1222,19 @@ unparsed line or a time-out.
        timing model within 20 ps of flat timing where it is optimistic, and the
        GDS
      - hand-off views at sign-off
+   * - final-checks: equivalence
+     - the final netlist proven equal to the RTL at every output and every
+       SRAM and clock gate input pin, scan_en and test_mode at 0; anything
+       short of a full proof fails and lists the points left
+     - final netlist
+   * - read-views: check-lef-pins
+     - the hand-off LEF's outline and every pin shape equal to release 1.0's
+       (runs/release_1_0_lef_pins.tsv)
+     - hand-off LEF at sign-off
+   * - check-tools
+     - every command and Python module that make signoff and make ci use is
+       found, before the first stage
+     - the machine, at the start of make signoff and make ci
 
 Sign-off
 ~~~~~~~~

@@ -81,11 +81,38 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 576,123
+   * - r07 trial cg (clock gates, stock pins)
+     - fbdcdd5 with the flow of 4d17b9f
+     - final: rejected, 157 of 168 pins moved
+     - +1.072
+     - 0
+     - +0.038
+     - 0
+     - 0
+     -
+   * - r07 trial cg3 (gates placed, pin plan)
+     - 23ab72f
+     - final, sign-off --only timing, logic, power: PASS, 36.9 mW
+     - +0.887
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 570,890
+   * - r07_release (working tree)
+     - RELEASE_COMMIT
+     - whole sign-off: FAIL (record, figures of 1.0), then --record
+     - +0.794
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 559,004
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
-r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst. From r06 on, WNS
-and hold come from the final layout extracted as sign-off extracts it. The filter length was chosen from the counts in
-size.rst.
+r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst.
+From r06 on, WNS and hold come from the final layout extracted as sign-off
+extracts it. The filter length was chosen from the counts in size.rst.
 
 RTL freeze
 ----------
@@ -94,3 +121,7 @@ The RTL is frozen at commit 73548aa, after run r04 passed the whole sign-off.
 From there on an RTL change needs a reason from a report, a review finding or
 a failing test, and coverage (99.7% of lines, 99.4% of branches at the
 freeze) runs in CI beside the bench and the mutants.
+
+Release 1.1 changed the RTL for the power report of release 1.0 (the clock
+gates, specification, section Clock gating) and for review finding CG-02 (the
+redundant load conditions).

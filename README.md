@@ -5,41 +5,48 @@ It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
 120 MHz, captures the cavity gap voltage in the same bins, and once per
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
-SRAM macros: 31,478 synthesized cells, a die of 1941.41 x 1213.38 um.
+SRAM macros: 30,175 synthesized cells, nine of them clock gates, on a die of
+1941.41 x 1213.38 um.
 
-![final layout, run r06_release](runs/images/r06_release.png)
+![final layout, run r07_release](runs/images/r07_release.png)
 
-**Status: release 1.0, commit 4d17b9f, signed off.** `make signoff` from a
-clean checkout of that commit gave SIGNOFF PASS and every project check and
-view reading passed, and `signoff run --release` on the same tree passed (run
-r06_release). Nothing is pending. doc/release_notes.rst says what 1.0
-contains, and runs/r06_release.rst lists the hand-off views with their
-checksums.
+**Status: release 1.1 candidate; release 1.0, commit 4d17b9f, signed off.**
+The layout of this tree passed the whole sign-off (run r07_release), and its
+release run from a clean checkout is recorded in runs/r07_release.rst.
+Nothing is pending. doc/release_notes.rst says what each release contains.
+
+| release | commit | what it is | record |
+|---|---|---|---|
+| 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
+| 1.1 | candidate | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
+
+Each release rebuilds from its commit with `make signoff`.
 
 ## Targets and results
 
-Each figure comes from run r06_release (runs/r06_release.rst) unless the last
-column names another run.
+Each figure comes from run r07_release (runs/r07_release.rst), the layout of
+release 1.1, unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.075 ns, hold slack +0.038 ns (fast) | sign-off |
+| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +0.794 ns, hold slack +0.062 ns (fast) | sign-off |
 | clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
 | DAC gap after fill | 0 cycles | 0 | bench |
 | capture read to table write | at most 14 cycles | 7 | check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.31 ns slow, 0.85 typ, 0.59 fast | clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.38 ns slow | clock check |
-| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2 | 1.600:1, 53.0% at the floorplan, 55.5% final; 2,355,668 um2 | sign-off, floorplan log (r04) |
-| stage balance | spread at most 1.667 ns | 0.544 ns routed (0.497 at placement) | check-stages |
-| static IR drop | at most 3% per rail | 0.05% (0.57 mV), fed at the chip strap crossings | sign-off |
+| clk_dsp insertion delay | at most 2.7 ns | 1.59 ns slow, 1.02 typ, 0.69 fast | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.46 ns slow | clock check |
+| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1, 53.0% at the floorplan (r04), 54.8% final; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-lef-pins |
+| stage balance | spread at most 1.667 ns | 0.789 ns routed | check-stages |
+| static IR drop | at most 3% per rail | 0.04% (0.51 mV), fed at the chip strap crossings | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 199.5 of 200 | sign-off, strict run |
+| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 198.5 of 200 | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
-| size | about 32,000 cells | 31,478 at TAPS = 13 | size |
+| size | about 32,000 cells | 30,175 at TAPS = 13 | size |
+| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off | final-checks |
 | clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
-| power on the workload | (figure only) | 50.1 mW at the typical corner | sign-off |
+| power on the workload | at most 42.6 mW at the typical corner (goal of release 1.1) | 36.7 mW (release 1.0: 50.1 mW, run r06_release) | sign-off |
 
 ## Repository
 
@@ -106,7 +113,9 @@ written for the chip team.
 ## RTL freeze
 
 The RTL is frozen at commit 73548aa (runs/runs.rst). A later RTL change needs
-a reason from a report, a review finding or a failing test.
+a reason from a report, a review finding or a failing test. Release 1.1
+changed it for the clock gates, from release 1.0's power report, and for
+review finding CG-02 (doc/design_review.rst).
 
 ## Known limits
 
@@ -117,10 +126,20 @@ are:
   cells at -40 C.
 - The kit's DRC density rules were not run: the block holds no fill, and
   density is judged at the chip after fill.
-- The worst antenna ratio of the strict antenna run is 199.5 against the
-  limit of 200 (a 250 um net from a repair buffer to a hold buffer, cumulative
-  to Metal4). The router's own antenna check reads it well below its repair
-  margin, so it got no diode.
+- The worst antenna ratio of the strict antenna run is 198.5 against the
+  limit of 200 (Metal3, run r07_release; 199.5 at release 1.0). The router's
+  own antenna check reads such nets below its repair margin, so they get no
+  diode, and a layout change could tip one over; the strict run then fails make
+  signoff.
+- Equivalence. Sign-off's register-by-register rtl check leaves 392 of its
+  12,635 compare points (u_corrector.stage3_delta and the logic behind it) on
+  20,000 random cycles. The project's own proof covers that logic: the final
+  netlist is proven equal to the RTL at every output and at every input pin of
+  the SRAM macros and clock gates (1,417 points), with registers matched by
+  function. Both proofs hold scan_en and test_mode at 0, so the scan path rests
+  on the scan shift simulation; the SRAMs are compared at their pins only; and
+  with two clocks neither proof judges glitches on clocks and resets or the
+  crossings, which sign-off's crossings check covers by structure.
 - The LEF abstract closes TopMetal1 over the whole die apart from the supply
   pins. The Liberty views leave out exceptions given with -through or -to, and
   the hand-off SDC's port budgets refer to a register clock pin, so it serves
@@ -140,7 +159,8 @@ are:
 
 `make signoff` from a clean checkout runs synthesis, layout, the hand-off
 views, the whole sign-off, the project's checks of the final layout and the
-readings of the views. runs/r06_release.rst records that run and
-`signoff run --release` on the same tree, with the view checksums.
+readings of the views. runs/r07_release.rst records that run for release 1.1
+and `signoff run --release` on the same tree, with the view checksums and what
+sign-off did not check; runs/r06_release.rst does the same for release 1.0.
 signoff/pending is empty, so there is no file, and runs/signoff.csv holds the
 recorded figures.
