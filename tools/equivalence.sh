@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
-if [[ $# -ne 3 ]]; then
-    echo "usage: $0 WORK_DIR NETLIST STAGES_DIR (with TOP, TAPS, RTL_FILES, SLOW_LIBS, THREADS, EQUIVALENCE_BUDGET set)"
+if [[ $# -lt 2 || $# -gt 3 ]]; then
+    echo "usage: $0 WORK_DIR NETLIST [STAGES_DIR] (with TOP, TAPS, RTL_FILES, SLOW_LIBS, THREADS, EQUIVALENCE_BUDGET set)"
     exit 2
 fi
 
@@ -17,14 +17,21 @@ fail() {
 }
 
 [[ -f $2 ]] || fail "no netlist $2"
-[[ -d $3 ]] || fail "no stages folder $3"
 netlist=$(realpath "$2")
-stages=$(realpath "$3")
+reference_name=${EQUIVALENCE_REFERENCE:-the RTL}
 
 # The scan outputs are taken off both sides, and the scan controls are held at 0 below.
 python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$netlist" "$work/in/net.v" \
     || fail "the scan outputs could not be taken off $netlist"
-cp -r "$stages" "$work/in/stages"
+
+# The stages of synthesis guide the search. They belong to the RTL that was synthesized,
+# so a proof against other RTL (an earlier release) runs without them.
+hints=""
+if [[ $# -eq 3 ]]; then
+    [[ -d $3 ]] || fail "no stages folder $3"
+    cp -r "$(realpath "$3")" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
 
 lib_args=()
 lib_list=()
@@ -50,7 +57,7 @@ coarse_cells: true
 clock: [clk_dsp, clk_cfg]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages']
+$hints
 report_json: report.json
 log_file: eqcheck.log
 budget_wall_s: $EQUIVALENCE_BUDGET
@@ -65,7 +72,7 @@ status=0
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
 verdict=$(grep -h -o 'Verdict: .*' "$work/run.log" | tail -1 || true)
 python3 tools/equivalence_report.py --result "$work/report.json" --status $status --netlist "$netlist" \
-    --reference "$work/in/ref.v" --top "$TOP" "${lib_args[@]}" --report "$report" \
+    --reference "$work/in/ref.v" --against "$reference_name" --top "$TOP" "${lib_args[@]}" --report "$report" \
     || echo "the report of the run could not be written"
 if [[ $status -ne 0 ]]; then
     echo "FAIL equivalence (exit $status): ${verdict:-no verdict}, see $work/run.log and $report"

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--status", type=int, required=True, help="the exit status of the run")
     parser.add_argument("--netlist", required=True, help="the netlist that was checked")
     parser.add_argument("--reference", required=True, help="the reference that the run read")
+    parser.add_argument("--against", default="the RTL", help="what the reference was written from, for the title")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", action="append", default=[], help="a Liberty file of the run")
     parser.add_argument("--report", required=True)
@@ -75,7 +76,7 @@ def main():
     comparison = result.get("comparison", {})
     resources = result.get("resources", {})
 
-    lines = [f"Equivalence of {args.netlist} against the RTL", ""]
+    lines = [f"Equivalence of {args.netlist} against {args.against}", ""]
     lines.append(f"verdict: {result.get('verdict', 'none')} (exit {args.status}, {VERDICTS.get(args.status, 'unknown')})")
     if result.get("why"):
         lines.append(f"reason: {result['why']}")
