@@ -2,18 +2,19 @@
 # The targets of the specification that sign-off does not measure, on the routed block:
 # clock insertion and skew, TopMetal2 spacing, a scan shift through every chain, the
 # clone list, the strict antenna run and the equivalence of the final netlist with the
-# RTL. Each writes its report to
+# RTL and with release 1.0's RTL. Each writes its report to
 # build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
 # report behind. make -k final-checks runs them all.
 CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
-.PHONY: final-checks final-checks-test final-antenna final-equivalence-case
+.PHONY: final-checks final-checks-test final-antenna final-equivalence-case release-function-case
 
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
     $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
-    $(FINAL_CHECK_DIR)/strict_antenna.passed $(FINAL_CHECK_DIR)/equivalence.passed
+    $(FINAL_CHECK_DIR)/strict_antenna.passed $(FINAL_CHECK_DIR)/equivalence.passed \
+    $(FINAL_CHECK_DIR)/release_function.passed
 
 # The checks' own negative cases.
 final-checks-test:
@@ -119,3 +120,35 @@ final-equivalence-case: $(CASE_NETLIST) $(NETLIST) $(EQUIVALENCE_SCRIPTS)
 	$(call case_step,python3 $(CHECK_CASE) $(CASE_NETLIST) $(CASE_DIR)/netlist.v,$(CASE_DIR)/apply.log)
 	$(call run_check,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CASE_DIR)/equivalence \
 	    $(CASE_DIR)/netlist.v $(SYNTH_DIR)/stages,$(CASE_DIR)/equivalence.log)
+
+# FUNCTION OF RELEASE 1.0
+# Release 1.1 must keep the function of release 1.0 at every output and SRAM pin, cycle
+# for cycle, with scan_en and test_mode at 0. The final netlist is proven against release
+# 1.0's RTL, written from git into release_rtl/ as design.json listed it at that commit.
+# A checkout that lacks the commit, such as a shallow clone, fails the check. The stages of
+# synthesis belong to the current RTL, so this proof runs unguided, which on the final
+# netlist of release 1.1 took about 11 s against 32 to 40 s with them as hints.
+
+# Release 1.0
+RELEASE_BASE := 4d17b9f
+RELEASE_SCRIPTS := $(EQUIVALENCE_SCRIPTS) scripts/release_rtl.py
+
+# work folder, netlist, folder of the release's RTL
+release_proof = RTL_FILES="$$(cat $(3)/files.txt)" EQUIVALENCE_REFERENCE="the RTL of release 1.0 at $(RELEASE_BASE)" \
+    EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(1) $(2)
+
+$(FINAL_CHECK_DIR)/release_function.passed: $(FINAL_NETLIST) $(RELEASE_SCRIPTS)
+	$(call stage,python3 scripts/release_rtl.py $(RELEASE_BASE) $(FINAL_CHECK_DIR)/release_rtl, \
+	    $(FINAL_CHECK_DIR)/release_rtl.log)
+	$(call stage,$(call release_proof,$(FINAL_CHECK_DIR)/release_function,$(FINAL_NETLIST),$(FINAL_CHECK_DIR)/release_rtl), \
+	    $(FINAL_CHECK_DIR)/release_function.log)
+	@touch $@
+
+# The release proof's own bad input, on the synthesized netlist unless CASE_NETLIST says
+# otherwise, as for final-equivalence-case.
+release-function-case: $(CASE_NETLIST) $(RELEASE_SCRIPTS)
+	@test -f "$(CHECK_CASE)" || { echo "no case file '$(CHECK_CASE)'"; exit 1; }
+	$(call case_step,python3 $(CHECK_CASE) $(CASE_NETLIST) $(CASE_DIR)/netlist.v,$(CASE_DIR)/apply.log)
+	$(call case_step,python3 scripts/release_rtl.py $(RELEASE_BASE) $(CASE_DIR)/release_rtl,$(CASE_DIR)/release_rtl.log)
+	$(call run_check,$(call release_proof,$(CASE_DIR)/equivalence,$(CASE_DIR)/netlist.v,$(CASE_DIR)/release_rtl), \
+	    $(CASE_DIR)/equivalence.log)

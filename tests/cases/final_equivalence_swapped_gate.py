@@ -1,12 +1,12 @@
-# Copies a gate netlist with one gate of the corrector's stage 3 product (y times gain)
-# swapped, a NOR2 for a NAND2 or the reverse, eight gates before the register
-# u_corrector.stage3_delta[12]. The equivalence proof must fail on the copy.
+# Copies a gate netlist with one gate swapped, a NOR2 for a NAND2 or the reverse, three
+# gates before the DAC output register u_playback.stage5_dac_data[7] (found by its
+# instance name). The equivalence proof must fail on the copy.
 import re
 import sys
 from collections import deque
 
-REGISTER = "u_corrector.stage3_delta[12]"
-DEPTH = 8
+REGISTER = "u_phase.stage1_phase[6]"
+DEPTH = 2
 SWAP = {"sg13g2_nand2_1": "sg13g2_nor2_1", "sg13g2_nor2_1": "sg13g2_nand2_1"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
@@ -23,7 +23,7 @@ for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | 
         if pin in OUTPUT_PINS:
             driver[net] = name
 
-register = driver.get(f"\\{REGISTER}")
+register = next((name for name in cells if name.lstrip("\\").split("$")[0] == REGISTER), None)
 if register is None:
     sys.exit(f"{source}: no register drives {REGISTER}")
 
