@@ -332,8 +332,9 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of what the
 # command does not measure: stage balance on the routed design, clock insertion and
-# skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run and the
-# reset state of the final netlist. Last, each hand-off view is read as the chip reads
+# skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run, the
+# final netlist's equivalence with the RTL and with release 1.0's RTL, and the reset
+# state of the final netlist. Last, each hand-off view is read as the chip reads
 # it, against the figures of this sign-off run.
 signoff: check-tools .WAIT synth layout handoff
 	signoff run signoff/$(DESIGN).toml

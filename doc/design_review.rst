@@ -321,11 +321,9 @@ and read the layout of a trial run. Four cases failed.
        every edge that passes the gate and keep their resets. The settings,
        pulse and tap shadows keep their address decode, and read_data its
        choice of source. 30,175 cells at TAPS = 13.
-     - coverage (sign-off) and the bench runs. During the review an
-       equivalence proof of the gated netlist against release 1.0's RTL, with
-       scan_en at 0, passed both before and after this fix and failed on a
-       narrowed pulse_write enable; it was run once and is not a project
-       check
+     - coverage (sign-off), the bench runs, and final-checks: release
+       function, which proves the final netlist equal to release 1.0's RTL
+       and fails on a netlist with the transfer gate held open
    * - CG-03
      - The plan's enable timing was wrong in three places. It put the gate's
        lead over the registers at 0.3 to 0.5 ns, where the trial layout had

@@ -1227,6 +1227,12 @@ unparsed line or a time-out.
        SRAM and clock gate input pin, scan_en and test_mode at 0; anything
        short of a full proof fails and lists the points left
      - final netlist
+   * - final-checks: release function
+     - the final netlist proven equal to release 1.0's RTL (commit 4d17b9f,
+       read from git) at every output and SRAM input pin, scan_en and
+       test_mode at 0, so that the clock gates keep release 1.0's function
+       cycle for cycle
+     - final netlist
    * - read-views: check-lef-pins
      - the hand-off LEF's outline and every pin shape equal to release 1.0's
        (runs/release_1_0_lef_pins.tsv)

@@ -278,6 +278,7 @@ final checks, stage balance, reset state and view readings of that layout::
     scan shift: PASS
     PASS strict antenna: 0 markers over the limits
     PASS equivalence: Verdict: EQUIVALENT (exit 0), 1417 of 1417 compare points proven
+    PASS equivalence (against release 1.0's RTL): EQUIVALENT (exit 0), 1390 of 1390 proven
     PASS stage balance: spread 0.789 ns (limit 1.667 ns)
     RESET STATE PASS (RTL and final netlist)
     PASS lef_pins       3 items pass

@@ -44,7 +44,7 @@ release 1.1, unless the last column names another run.
 | antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 198.5 of 200 | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
 | size | about 32,000 cells | 30,175 at TAPS = 13 | size |
-| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off | final-checks |
+| equivalence | final netlist equal to the RTL; function of release 1.0 kept | proven at all 1,417 compare points against the RTL, and at all 1,390 against release 1.0's RTL, scan held off | final-checks |
 | clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
 | power on the workload | at most 42.6 mW at the typical corner (goal of release 1.1) | 36.7 mW (release 1.0: 50.1 mW, run r06_release) | sign-off |
 
