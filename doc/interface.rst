@@ -105,7 +105,7 @@ Ports
      - in
      - 1
      -
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode; 1 also opens the clock gates
    * - test_mode
      - in
      - 1

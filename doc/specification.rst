@@ -590,7 +590,7 @@ flop counted at the size of its scan twin.
    * - standard cells
      - 0.519
      - synthesized netlist of release 1.0 at TAPS = 13: 31,478 cells without
-       buffers and ties, 3,766 flops (release 1.1: 31,443 cells, nine of
+       buffers and ties, 3,766 flops (release 1.1: 30,175 cells, nine of
        them clock gates, and the same flops)
    * - playback tables, 2 x 1P 512x32
      - 0.159
