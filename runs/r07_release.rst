@@ -84,8 +84,8 @@ Figures
 -------
 
 Release 1.0 from run r06_release, release 1.1 from the whole sign-off of the
-working tree at the release commit, whose layout the release run rebuilt byte
-for byte (section Release run).
+working tree, whose layout the release run at commit b94450b rebuilt byte for
+byte (section Release run).
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +283,115 @@ final checks, stage balance, reset state and view readings of that layout::
     RESET STATE PASS (RTL and final netlist)
     PASS lef_pins       3 items pass
     PASS lef, sdc, liberty, gds
+
+Release run
+-----------
+
+Release 1.1 is commit b94450b. A fresh clone of it, with an empty build
+folder and an empty HOME, ran `make signoff` in 34 minutes (8 threads a
+stage): the tool check, synthesis, layout, hand-off views, the whole
+sign-off, the final checks, the stage balance and reset state of the final
+layout, and the readings of the views. The final DEF is byte-identical to that
+of the working tree's run (sha256 f1cde231ef0bab14...), so the figures above
+stand::
+
+    PASS tools: 17 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    clock insertion and skew: PASS
+    TopMetal2 spacing: PASS
+    scan shift: PASS
+    No register was cloned.
+    PASS strict antenna: 0 markers over the limits
+    compare points proven: 1417 of 1417
+    PASS equivalence: Verdict: EQUIVALENT (exit 0)
+    compare points proven: 1390 of 1390 (against release 1.0's RTL)
+    PASS equivalence: Verdict: EQUIVALENT (exit 0)
+    PASS stage balance: spread 0.789 ns (limit 1.667 ns)
+    RESET STATE PASS (RTL and final netlist)
+    PASS views          11 of 11 present
+    PASS lef            7 items pass
+    PASS lef_pins       3 items pass
+    PASS sdc            30 items pass
+    PASS liberty        9 items pass
+    PASS gds            6 items pass
+
+`signoff run signoff/drongo_awg.toml --release` on the same tree:
+
+::
+
+    PASS  lvs          12 of 12 items passed, 406 s
+    PASS  drc          3 of 3 items passed, 408 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+
+It took 7 minutes; its bars allow nothing open.
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree and
+read by `make read-views`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+     - rebuilt
+   * - drongo_awg.gds
+     - 46,090,374
+     - a5b3d3ff173be4a24a2b3f1d52a3698cc8a5809aa92b6431efcb5b47ba130224
+     - same records, other dates in BGNLIB and BGNSTR
+   * - drongo_awg.lef
+     - 86,844
+     - 5b3fe01793eab363e84a7634fa8ac1e0c5c6c18dd6b57907ea002eea25357570
+     - same bytes
+   * - drongo_awg.v
+     - 4,557,542
+     - 9a2e9f640198febdf591d244abc16445259e364f30ced8dfcd0ef4d029f101e1
+     - same bytes
+   * - drongo_awg_func.sdc
+     - 93,558
+     - 1ae3a5ac42015d827050bfce3c59510ba5f6e043b064e629136fdd1f481aed5b
+     - same bytes
+   * - drongo_awg_shift.sdc
+     - 98,558
+     - 3c96c20f986813d5318d9acc0b76c2ac6c00ab3eec63d533691b2dc106b9b8aa
+     - same bytes
+   * - drongo_awg_slow.lib
+     - 552,543
+     - 63b9b2a79fb1549da3f87accd4591b868cd0df64f99c8f7e9a8a5ccffbe6b28f
+     - same bytes
+   * - drongo_awg_typ.lib
+     - 553,181
+     - c5c66e75ff640bc071bc3663cc4b3f57b03a45cdcb434d68b3dc8bc41449bc27
+     - same bytes
+   * - drongo_awg_fast.lib
+     - 544,929
+     - fad6841065b46495801c330cdc017dee398c8626cb158ede47df6247464a29b3
+     - same bytes
+   * - drongo_awg_slow.spef
+     - 36,975,930
+     - 570f13347a98bbacb7aedd7a72540ebd752d413d051a550d800056054fa66ba1
+     - other \*DATE line only
+   * - drongo_awg_typ.spef
+     - 36,975,929
+     - d43866b80f464756e08fa7274b6c25ee69d036365e05ce71ad6b76c78883b488
+     - other \*DATE line only
+   * - drongo_awg_fast.spef
+     - 36,975,930
+     - fbbf78a305e1dfab18679dd2997af23e62c6970b80be23152a329978765a12c0
+     - other \*DATE line only
+
+"Rebuilt" compares with the views of the working tree's build of the same
+layout, an hour earlier. The LEF's pins and outline equal release 1.0's
+(check-lef-pins); its antenna figures and obstructions follow the new
+layout. What was read of each view is as in runs/r06_release.rst, section
+Hand-off views, with the pin comparison added.
 
 What sign-off did not check
 ---------------------------

@@ -100,8 +100,17 @@ own count. Area is standard-cell area without fill.
      - 0
      - 570,890
    * - r07_release (working tree)
-     - RELEASE_COMMIT
+     - abbb047 (the layout's inputs as at b94450b)
      - whole sign-off: FAIL (record, figures of 1.0), then --record
+     - +0.794
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 559,004
+   * - r07_release
+     - b94450b
+     - make signoff and --release from a clean checkout: PASS, release 1.1
      - +0.794
      - 0
      - +0.062

@@ -10,15 +10,17 @@ SRAM macros: 30,175 synthesized cells, nine of them clock gates, on a die of
 
 ![final layout, run r07_release](runs/images/r07_release.png)
 
-**Status: release 1.1 candidate; release 1.0, commit 4d17b9f, signed off.**
-The layout of this tree passed the whole sign-off (run r07_release), and its
-release run from a clean checkout is recorded in runs/r07_release.rst.
-Nothing is pending. doc/release_notes.rst says what each release contains.
+**Status: release 1.1, commit b94450b, signed off.** `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS, every project check and view
+reading passed, and `signoff run --release` on the same tree passed (run
+r07_release). Nothing is pending. doc/release_notes.rst says what each release
+contains, and each release record lists the hand-off views with their
+checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
-| 1.1 | candidate | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
+| 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
 
 Each release rebuilds from its commit with `make signoff`.
 
