@@ -356,9 +356,11 @@ function:
 # PROJECT CHECKS
 -include scripts/ci_checks.mk
 -include scripts/bench_checks.mk
+-include scripts/probe_checks.mk
 -include scripts/views_checks.mk
 -include scripts/final_checks.mk
 -include scripts/picture.mk
+-include scripts/eco.mk
 
 # TOOLS
 # Every command and Python module that signoff and ci call is looked up before their first

@@ -187,8 +187,9 @@ low and leaves it at the third edge after the pin is sampled high. The resets
 can be asserted alone or together. After rst_dsp_n the block clears its capture
 banks (512 clk_dsp cycles) and plays zeros until software has loaded a table
 and enabled a pulse. The register port waits 8 clk_dsp cycles after rst_dsp_n
-before it forwards a transfer, which assumes that clk_dsp runs at least about
-4 times as fast as clk_cfg. The interface note, section Resets, gives the full
+before it forwards a transfer, which holds while clk_dsp runs at most 5.17
+times as fast as clk_cfg (clk_cfg at 23.2 MHz or faster with clk_dsp at 120
+MHz). The interface note, section Resets, gives the derivation and the full
 behaviour.
 
 Scan and test mode

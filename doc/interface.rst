@@ -342,7 +342,8 @@ Outcomes where requests meet
    * - transfer that executed before rst_dsp_n, whose acknowledge was not yet seen
      - may execute once more after the reset, on the reset state; every register
        write gives the same result when repeated on the reset state
-   * - acknowledge already in the clk_cfg synchronizer when rst_dsp_n asserts
+   * - acknowledge already in the clk_cfg synchronizer when the DSP side
+       enters reset
      - cfg_ack appears and reports the transfer completed before that reset
 
 Resets
@@ -374,10 +375,41 @@ high, counting the sampling edge as the first. The clk_cfg side does the same
 with clk_cfg. With test_mode = 1 the synchronizers are bypassed and the pins
 drive the resets directly.
 
-After the DSP side leaves reset it takes no transfer for 8 clk_dsp cycles. This
-lets an acknowledge or read data that the clk_cfg side is still taking settle
-before a replayed transfer can replace them, and it assumes clk_dsp runs at
-least about 4 times as fast as clk_cfg, as it does in every mode but shift.
+After the DSP side leaves reset it takes no transfer for 8 clk_dsp cycles. A
+transfer whose acknowledge was on its way to the clk_cfg side when the DSP side
+entered reset is then completed there, and the DSP side sees its request fall
+before it could execute it a second time on the reset state. With T the clk_dsp
+period and Tc the clk_cfg period, the edges are counted at the flops:
+
+- A1 is the first clk_dsp edge that samples rst_dsp_n low. The acknowledge is
+  cleared after A2 = A1 + T.
+- The clk_cfg side can still capture the old acknowledge at an edge C0 up to
+  d_clear after A2. d_clear covers the reset tree, the clear to output and the
+  synchronizer's setup, 4.80 ns at the slow corner of the routed release 1.1
+  layout.
+- finish loads cfg_rdata and lowers the request at C2 = C0 + 2Tc. The fall
+  reaches the clk_dsp request synchronizer within d_request (0.78 ns).
+- U1 is the first clk_dsp edge that samples rst_dsp_n high. For a reset of the
+  minimum 4 cycles it is at least 3T after A1, one cycle being lost where the
+  assertion sample resolves late and the release sample early. The hold-off
+  counts at U3 to U10, and the first transfer executes at U12 on the request
+  sampled at U10.
+
+The old transfer is therefore never executed again when C2 + d_request < U10,
+that is 2Tc + d < 11T, with d = d_clear + d_request and 0.02 ns of clock skew,
+about 5.6 ns. At 120 and 30 MHz this is 66.7 ns against 86.1 ns, a margin of
+19.4 ns: clk_cfg may run as slow as 23.2 MHz (22.6% below 30 MHz), and clk_dsp
+at most 5.17 times as fast as clk_cfg. A faster clk_cfg lowers the request
+sooner, so there is no bound on that side. A second execution would also
+replace read_data before cfg_rdata takes it only beyond 2Tc + d_clear = 13T,
+which never binds first.
+
+A probe testbench (tests/probe/reset_holdoff_tb.sv, make check-reset-holdoff)
+puts a minimum rst_dsp_n at every clk_dsp cycle of a read and of a write,
+followed by the fastest next transfers, and checks every returned value and
+acknowledge. It passes at 30 MHz at four phases, at 33 MHz and at 27 MHz, and
+fails at 15 MHz, as it must. The simulation has no metastability and no
+delays, so it finds a fault only beyond about Tc = 6T.
 
 The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req
 high through that reset must still lower it for one cycle before its next

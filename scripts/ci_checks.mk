@@ -7,7 +7,7 @@ include tools/checks.mk
 # CHECK_REPORTS. Each fails when it cannot run.
 CHECK_REPORTS ?= $(CHECK_DIR)
 
-ci-checks: check-floorplan check-equivalence check-stages check-latency check-reset
+ci-checks: check-floorplan check-equivalence check-stages check-latency check-reset check-reset-holdoff
 
 # Runs a check into its log, shows its result lines, and fails with the check.
 define run_check

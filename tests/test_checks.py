@@ -103,6 +103,14 @@ def test_reset_state_no_reset():
     assert "unknown DSP output" in report("reset_state_no_reset.sv", "reset_state.log")
 
 
+def test_reset_holdoff_slow_cfg():
+    status, output = make("check-reset-holdoff-case")
+    assert status != 0, output
+    log = (CASE_REPORTS / "reset_holdoff_slow_cfg" / "reset_holdoff.log").read_text()
+    assert "expected 000005a5 (completed before the reset)" in log
+    assert "executions after the reset, expected" in log
+
+
 def test_bench_mutant_097():
     (CASE_REPORTS / "mutant_097_playback" / "bench.log").unlink(missing_ok=True)
     run_case("check-bench-case", "mutant_097_playback.sv")

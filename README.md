@@ -148,8 +148,11 @@ are:
   the gate netlist only (integration notes, section Views).
 - The floorplan check reads the routing-layer settings of the placement
   scripts only.
-- After rst_dsp_n the register port waits 8 clk_dsp cycles, which assumes that
-  clk_dsp runs at least about 4 times as fast as clk_cfg.
+- After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
+  clk_dsp runs at most 5.17 times as fast as clk_cfg (clk_cfg down to 23.2 MHz
+  at 120 MHz, interface note, section Resets). The probe of that bound
+  (make check-reset-holdoff) is zero-delay and shows a fault only beyond a
+  ratio of about 6.
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
