@@ -223,11 +223,14 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sum
 # timing on them.
 final: $(FINAL_DB)
 
+# An ECO build (scripts/eco.mk) makes its final database from a released one instead.
+ifndef ECO_START_DB
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
 $(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sum
 	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
+endif
 
 # PARASITICS
 # One extraction of the final DEF with the kit's nominal rules, scaled to each corner, as
@@ -330,18 +333,35 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks of what the
+# Release 1.1 is rebuilt and the ECO of release 1.2 applied to its routed database. The
+# whole sign-off runs on both, side by side, then the project's own checks of what the
 # command does not measure: stage balance on the routed design, clock insertion and
 # skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run, the
-# final netlist's equivalence with the RTL and with release 1.0's RTL, and the reset
-# state of the final netlist. Last, each hand-off view is read as the chip reads
-# it, against the figures of this sign-off run.
+# final netlist's equivalence with its RTL (and, for release 1.1, with release 1.0's
+# RTL), and the reset state of the final netlist. Last, each hand-off view is read as the
+# chip reads it, against the figures of its sign-off run.
+.PHONY: signoff-base signoff-eco final-checks-base
+
 signoff: check-tools .WAIT synth layout handoff
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) final-checks
+	$(MAKE) -j2 --no-print-directory signoff-base signoff-eco
+	$(MAKE) -j2 -k --no-print-directory final-checks-base eco-final-checks
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
+	$(MAKE) eco-checks
 	$(MAKE) read-views read-views-test
+	$(MAKE) eco-read-views
+
+# Each run's output goes to its log, which is shown once the run ends.
+signoff_run = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+signoff-base:
+	@$(call signoff_run,signoff/$(DESIGN).toml,$(BUILD)/signoff.log)
+
+signoff-eco:
+	@$(call signoff_run,$(ECO_CONFIG),$(ECO_BUILD)/signoff.log)
+
+final-checks-base:
+	$(MAKE) --no-print-directory final-checks
 
 # FUNCTION
 # The reference model's own tests, then the sign-off command's source-only checks.
@@ -375,5 +395,5 @@ check-tools-test:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test gate-map-test
+ci: check-tools .WAIT model-test function function-eco flow-ci ci-checks check-cases final-checks-test handoff-test \
+    check-tools-test gate-map-test eco-test

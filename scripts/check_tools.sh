@@ -4,11 +4,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 missing=()
 
 # COMMANDS
-# The flow and the checks call python3, OpenROAD and KLayout. The sign-off command builds
+# The flow and the checks call python3, OpenROAD, KLayout and patch. The sign-off command builds
 # its benches with Verilator, make and the C and C++ compilers, and runs its LVS in Magic
 # and Netgen. The synthesis, layout, simulation and equivalence tools are listed in
 # tools/required.txt, and the arguments add more.
-commands=(signoff python3 openroad sta klayout yosys yosys-abc verilator magic netgen make cc c++)
+commands=(signoff python3 openroad sta klayout yosys yosys-abc verilator magic netgen make cc c++ patch)
 if [[ -r $root/tools/required.txt ]]; then
     while read -r command _; do
         [[ -z $command || $command == \#* ]] || commands+=("$command")
