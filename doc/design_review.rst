@@ -357,3 +357,91 @@ levels, none from a port, from clk_cfg or from a first synchronizer stage; each
 enable exactly the union of its group's load conditions; and the power
 arithmetic, with 753 transfers (about 1% of the workload's cycles) and the
 wrap-around store enabled 3% of the time.
+
+ECO 1, release 1.2
+------------------
+
+The plan of the ECO (specification, sections Memory enables and ECO 1) was
+reviewed by a reviewer with no part in it, given the requirements and the plan.
+The reviewer ran the unchanged release 1.1 testbench on release 1.1's RTL and on
+the patched RTL side by side in the four-state simulator, comparing dac_data,
+dac_valid, cfg_ack and cfg_rdata at every edge (all twelve runs, six more seeds
+and a case with a pulse of amplitude 0 overlapping another), then did the same
+on the synthesized patched netlist and on the routed ECO netlist, with no
+difference. Timing at the new enable pins was read with the project's script.
+No fault changes an output or breaks an SRAM rule; the findings are in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ECO-01
+     - The expected power split the live reads between the tables by their
+       release 1.1 active shares, where the patched RTL's workload run enables
+       table 0 in 0.538 of the cycles and table 1 in 0.518, not 0.573 and
+       0.482. It priced each removed read at the whole energy per enabled
+       cycle, writes and all, and said the pulses cover 43% of a turn, where
+       they cover 4 x 75 of 600 cycles.
+     - minor
+     - The estimate takes the measured enable counts and prices only the
+       removed reads (30.0 and 29.5 pJ): about 34.6 mW.
+     - power (sign-off, ECO configuration) and the run record's table
+   * - ECO-02
+     - The plan said that stage1_valid follows the ADC's sample valid. It is
+       u_phase's input_valid, low only in the first cycle after reset, so ADC
+       gaps never lower live_sample.
+     - note
+     - The plan gives stage1_valid's meaning. The function is unchanged, and
+       dac_valid stays high through ADC gaps in both releases.
+     - bench run adcgap on the patched RTL and netlists
+   * - ECO-03
+     - The plan said each mux takes the net that carries active_table into the
+       old enable's gate. For table 0 that net already had 8 loads, and the
+       first ECO layout put a ninth on it: rebuffer2526/Y broke the fanout
+       limit of 8 in the flow's limits report.
+     - major
+     - flow/eco.tcl takes each new input from the nearest net of the right
+       polarity that carries its register and has a load to spare, and stops if
+       any net that gained a load is over 8.
+     - electrical (sign-off, ECO configuration); the script's own stop
+   * - ECO-04
+     - The plan said every other net is held. The holds cover only the antenna
+       repair; the detailed route moved six untouched nets to clear its shorts,
+       one of them a clock leaf net (clknet_leaf_38__00278_).
+     - minor
+     - The plan says so, and the change list names the nets that the router
+       moved on its own and which of them carry a clock.
+     - eco_changes.txt; final check clock on the ECO layout
+   * - ECO-05
+     - The plan said the stage 3 and 4 arrays stop toggling while no table is
+       read. The rows from read_fraction, which follows pulse 3's phase, keep
+       toggling.
+     - note
+     - The plan says which rows hold.
+     - none needed; the saving is left out of the estimate
+   * - ECO-06
+     - The plan said the buffer drives live_sample over about 0.5 mm. The
+       AND2 drives 0.7 mm (88 fF, 0.46 ns slew at the slow corner) to the
+       buffer, which drives about 0.23 mm to each mux.
+     - note
+     - The plan gives the lengths. The path keeps 4.57 ns of setup slack.
+     - slack and electrical (sign-off, ECO configuration)
+
+The reviewer also worked these cases and found them sound: a pulse starting in
+the first cycle of its window, a pulse ending, back-to-back pulses and a pulse
+of amplitude 0 (live_sample and the SRAM rank register the same sample); the
+table swap at a marker, whose sample reads the new table; a TABLE transfer's
+execute cycle with and without a live sample, where table_port_rdata takes the
+idle table's read register before any live read can reach it; rst_dsp_n, during
+which no table is enabled, and the power-up X in the read rank, which reaches
+the DAC only multiplied by an amplitude of 0; a publish after an update and an
+update after a publish (pass_publish is loaded on the edge that starts the
+feed, so read_enable is issue_fresh & !pass_publish exactly); TARGET transfers
+that waited on a pass; scan shift and capture, where SRAM enables were never
+gated by scan_en; the gate-level function of the ECO, traced in the routed
+netlist; and the power arithmetic's other figures.

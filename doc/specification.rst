@@ -254,10 +254,11 @@ two-port macro only reads and port B only writes.
      - enabled for
      - never
    * - u_playback_table0/1, the active table
-     - a read in every clk_dsp cycle, at the address of the sample entering the
-       SRAM rank, also when no pulse is live and while rst_dsp_n holds table 0
-       active
-     - a write
+     - release 1.2: a read in each clk_dsp cycle in which the sample entering
+       the SRAM rank is valid and has a nonzero amplitude (live_sample), at
+       that sample's address. Release 1.1: a read in every cycle, also when no
+       pulse is live and while rst_dsp_n holds table 0 active
+     - a write; in release 1.2 also a read for a sample that is not live
    * - u_playback_table0/1, the idle table
      - a write of entries 0 to 511 in the table-write run of a pass, and a read
        or a write in the execute cycle of a TABLE transfer
@@ -281,24 +282,30 @@ two-port macro only reads and port B only writes.
        a DRIVE write
      - a write in a publish
    * - u_target_memory
-     - a read of every bin in the update's order in every pass, and a read or
-       a write in the execute cycle of a TARGET transfer
-     - a write by a pass
+     - release 1.2: a read of every bin in the update's order in every update,
+       and a read or a write in the execute cycle of a TARGET transfer.
+       Release 1.1: the same reads in every pass, publishes too
+     - a write by a pass; in release 1.2 also a read by a publish
 
-In every cycle exactly one playback table is therefore read, and both are read
-only in the execute cycle of a TABLE read. Each word that a capture bank reads
-is written back, and a bank is never read during its clear. Within a pass the
-target run ends first, then the drive reads, the drive writes and the table
-writes, in that order. Two kinds of read have no use: the active table is read
-while no pulse is live, and a publish reads the target although its errors are
-forced to 0. The RTL keeps both.
+In release 1.1 exactly one playback table is read in every cycle, and both are
+read only in the execute cycle of a TABLE read. Each word that a capture bank
+reads is written back, and a bank is never read during its clear. Within a
+pass the target run ends first, then the drive reads, the drive writes and the
+table writes, in that order. Release 1.1 has two kinds of read with no use: the
+active table is read while no pulse is live, and a publish reads the target
+although its errors are forced to 0. rtl/ keeps release 1.1, and release 1.2
+stops both reads by the ECO of section ECO 1. A table word read for a sample
+with amplitude 0, or for an invalid one, only reaches the DAC rank multiplied
+by 0 or replaced by 0, so the release 1.2 rule changes no output.
 
 The testbench checks the enables at every clk_dsp edge of every run, from SRAM
 models that wrap the kit's behavioural models and report each macro's pins. It
 fails a run where:
 
 - no playback table is read, or both are read outside the execute cycle of a
-  TABLE read;
+  TABLE read (release 1.1); in release 1.2, the number of tables read at an
+  edge differs from live_sample at that edge, taken from the bench's own
+  model, other than by the port read of the idle table;
 - a run of enables of the idle table's writes, of a drive port or of the target
   is neither 512 cycles at consecutive addresses nor one cycle inside a
   register-port transfer to that memory in that direction;
@@ -306,7 +313,8 @@ fails a run where:
   that meets a reset), or the drive is written in a publish;
 - a capture bank word is not written back one or three cycles after its read,
   or a bank write is neither such a write-back nor the next word of a clear;
-- the completed runs since the last rst_dsp_n break the order within a pass.
+- the completed runs since the last rst_dsp_n break the order within a pass;
+  in release 1.2 also a publish that reads the target.
 
 Runs cut by rst_dsp_n are not judged. The addresses of the playback reads and
 the choice of the active table are left to the DAC comparison, and the bench
@@ -1031,6 +1039,174 @@ and 3.88, u_playback 3.06 and 3.05. The 1,472 gated flops take 0.10 mW
 together, 0.06 of it in the wrap-around store. The tree saved more than the
 estimate, 6.0 mW against 3.2: below each gate the whole subtree stops, its
 upper levels too, and the tree has 110 buffers fewer.
+
+ECO 1: release 1.2
+------------------
+
+Release 1.2 stops the two SRAM reads that no output uses (section Memory
+enables). It is made as an ECO on the routed database of release 1.1, which
+make rebuilds from rtl/, constraints/ and flow/ unchanged. The change stands
+twice: eco/rtl.patch and eco/tb.patch give it in the RTL and in the testbench's
+enable rules, and make applies them to a copy in build/drongo_awg_eco1/src;
+flow/eco.tcl makes the same change on the routed database. The patched RTL is
+synthesized only for the proofs and the gate-level runs, and nothing is laid
+out again.
+
+Enable rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - release 1.1 enable
+     - release 1.2 enable
+   * - u_playback_table0/1
+     - (stage1_select == t) | idle_enable
+     - (stage1_select == t) ? live_sample : idle_enable
+   * - u_target_memory
+     - issue_fresh | port_target
+     - read_enable | port_target
+
+live_sample is stage1_valid & (stage1_amplitude != 0). The scheduler gives a
+sample amplitude 0 when no pulse is live, and stage 4 multiplies the table word
+by that amplitude, so with amplitude 0 the DAC rank loads 0 whatever the table
+gave. stage1_valid is u_phase's input_valid, which is low only in the first
+cycle after reset, where dac_valid forces 0 as well; it is kept so that
+live_sample implies a valid sample. stage1_valid alone would save nothing. With the new
+rule the idle table keeps idle_enable, and the active table is no longer
+enabled by idle_enable either, so a TABLE transfer or a table write of a pass
+enables only the idle table.
+
+read_enable and issue_fresh are registered in the same cycle from the same
+feed state, read_enable also with !pass_publish, which holds for a whole pass.
+read_enable is therefore issue_fresh outside a publish and 0 in it. A TARGET
+transfer executes only while engine_busy is low, so port_target never meets
+issue_fresh, and the write and address selects of the target keep their
+release 1.1 form.
+
+The SRAM outputs hold their last read while the macro is not enabled, so the
+read rank keeps the previous word. The DAC, capture and register-port results
+are those of release 1.1 in every cycle.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Each new enable is formed from registers that exist in release 1.1, so no flop
+is added and the clock tree and the scan chains keep their sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+     - inputs
+     - place
+   * - 4 sg13g2_or4_1, 1 sg13g2_or4_1
+     - stage1_amplitude != 0
+     - u_scheduler.stage1_amplitude[15:0]
+     - beside the amplitude registers
+   * - 1 sg13g2_and2_1
+     - live_sample
+     - the OR tree, u_scheduler.stage1_valid
+     - beside the amplitude registers
+   * - 1 sg13g2_buf_2
+     - drives live_sample to both tables, about 0.23 mm each way; the AND2
+       drives the 0.7 mm to it
+     - live_sample
+     - halfway between the two muxes
+   * - 2 sg13g2_mux2_1
+     - each table's enable
+     - live_sample, the old enable (which is idle_enable when the table is
+       idle), and the nearest net of either polarity that carries
+       u_scheduler.active_table and can take one more load
+     - in the row below the table's A_MEN pin
+   * - none
+     - target enable
+     - the OR input that carried issue_fresh is moved to
+       u_corrector.read_enable
+     - unchanged
+
+That makes 9 cells. The ceiling on cells_added in the ECO's sign-off is 12,
+which leaves room for an antenna diode on each of the three long new nets.
+
+flow/eco.tcl finds every object by query: the enable pins by macro instance and
+pin name, the gates behind them through any repair buffers and inverters, and
+the registers by their RTL names. It stops if a gate or register is not found
+once. It removes the fill cells, holds every start cell, makes and connects the
+new cells, legalizes them alone, destroys the wires of every net whose pins
+changed, routes those nets again, repairs antennas on them with a margin of 20%
+below the limits while every other net is held, refills, routes in detail and
+writes the database, the DEF and the netlist. Every net that gains a load
+keeps Liberty's fanout limit of 8, or the script stops. The detailed route
+may move a few neighbouring wires, a clock net among them, to clear its
+shorts; the holds cover only the antenna repair. make then lists the cells
+added, removed, moved and resized and the nets routed anew, from the two DEFs
+(build/drongo_awg_eco1/final/eco_changes.txt), with the nets that the router
+moved on its own and the clock nets among them apart; a start cell moved or
+removed fails that step. The clock check of make signoff judges any effect on
+the tree.
+
+New enable timing
+~~~~~~~~~~~~~~~~~
+
+The enables are functions of clk_dsp registers of the cycle before the SRAM's
+clock edge, as in release 1.1. In release 1.1 the A_MEN slack is 3.25 and 2.32
+ns (tables 0 and 1) and 2.97 ns (target) for setup at the slow corner, and
+0.34, 0.58 and 0.36 ns for hold at the fast corner (scripts/eco_pin_slack.tcl on
+run r07_release). The new table path runs from an amplitude register through
+two OR4 levels, the AND2, about 0.5 mm of wire with the buffer, and the mux.
+At the slow corner each OR4 takes about 0.5 ns and the mux about 0.3 ns, so
+setup is expected to keep more than 1.5 ns. The select keeps its path with the
+mux added, so its hold slack grows by about the mux's delay. The target's new input
+comes from a register about 0.13 mm from the OR gate, as the old one did. No
+new path comes from a port, from clk_cfg or from a synchronizer.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The figures below are sign-off's per-instance power of release 1.1 (run
+r07_release, typical corner, workload run) and the pin activity of that run:
+78,689 clk_dsp cycles with 99 passes (98 updates, 1 publish) and 32,255
+nonzero DAC samples of 78,670 compared. The kit's typical Liberty gives 36.0 pJ
+for a read of the 512 x 32 macro and 42.3 pJ for a write. The power check
+weighs these by the pins' state, which gives 31.7 and 31.9 pJ for each enabled
+cycle of tables 0 and 1 (3.566 mW at an enable duty of 0.938, and 2.711 mW at
+0.708). The writes of the idle table (duty 0.319 and 0.325) stay. live_sample
+is high in 41% of the cycles: the four pulses cover 4 x 75 of each 600-cycle
+turn while the loop runs, and none is enabled during the setup. The patched
+RTL's workload run enables table 0 in 42,298 cycles and table 1 in 40,736
+(duties 0.538 and 0.518; table 0 is the active one through the setup). Only
+the removed reads are priced: the energy per enabled cycle times 36.0 pJ over
+the table's mean access energy from its mix of reads and writes (38.1 and 38.9
+pJ), which gives 30.0 and 29.5 pJ a read and leaves the writes as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - release 1.1, workload, typical corner (run r07_release)
+     - 36.69
+   * - table 0: reads removed in 0.400 of the cycles
+     - -1.44
+   * - table 1: reads removed in 0.190 of the cycles
+     - -0.67
+   * - target: 512 of its 50,950 enabled cycles were the publish's reads
+     - -0.01
+   * - nine new cells
+     - +0.01
+   * - expected
+     - about 34.6
+   * - goal
+     - at most 35.7
+
+The first version of this estimate split the live reads between the tables by
+their release 1.1 active shares and priced each enabled cycle at the whole
+instance power, which gave 34.4 mW (design review, ECO-01). While no table is
+read, the stage 3 rows that come from the table word hold their value, but the
+rows from read_fraction, which follows pulse 3's phase in every cycle, keep
+toggling; this estimate leaves both out.
 
 Scan
 ----
