@@ -25,6 +25,8 @@ reason = "release 1.2 changes two SRAM enables on release 1.1's routed database 
 figure = "power_mw"
 max = 35.7
 
+# The plan adds nine cells, and leaves room for an antenna diode on each of the three long
+# new nets.
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 12
