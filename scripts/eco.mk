@@ -19,10 +19,12 @@ $(ECO_SOURCES)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) tb/sram_mode
 	python3 scripts/eco_sources.py --design design.json $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
 	    --out $(ECO_SOURCES)
 
-# Everything of the ECO build runs in a make of its own with the ECO's folders.
+# Everything of the ECO build runs in a make of its own with the ECO's folders. The scan
+# chains and the clone list are the base release's, and are passed under the names that
+# only the checks read, so that no rule of the ECO build can remake them.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
     ECO_START_DB=$(BASE_BUILD)/final/final.odb FINAL_CHAINS=$(BASE_BUILD)/place/scan_chains.tsv \
-    CLONE_LIST=$(BASE_BUILD)/place/clones.tsv VIEWS_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
+    FINAL_CLONE_LIST=$(BASE_BUILD)/place/clones.tsv VIEWS_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
 
 eco-synth: eco-sources
 	$(ECO_MAKE) synth

@@ -5,7 +5,7 @@
 # RTL and with release 1.0's RTL. Each writes its report to
 # build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
 # report behind. make -k final-checks runs them all.
-CLONE_LIST ?= $(PLACE_DIR)/clones.tsv
+FINAL_CLONE_LIST ?= $(CLONE_LIST)
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
@@ -76,8 +76,8 @@ $(FINAL_CHECK_DIR)/scan_shift.passed: $(FINAL_NETLIST) $(FINAL_CHAINS) scripts/s
 # CLONE LIST
 # The table for the run record, from the list written at placement, with every register
 # still in the final netlist.
-$(FINAL_CHECK_DIR)/clones.passed: $(CLONE_LIST) $(FINAL_NETLIST) scripts/clone_report.py
-	$(call stage,python3 scripts/clone_report.py $(CLONE_LIST) --netlist $(FINAL_NETLIST) \
+$(FINAL_CHECK_DIR)/clones.passed: $(FINAL_CLONE_LIST) $(FINAL_NETLIST) scripts/clone_report.py
+	$(call stage,python3 scripts/clone_report.py $(FINAL_CLONE_LIST) --netlist $(FINAL_NETLIST) \
 	    --report $(FINAL_CHECK_DIR)/clones.rst,$(FINAL_CHECK_DIR)/clones.log)
 	@touch $@
 
