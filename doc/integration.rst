@@ -10,7 +10,10 @@ The sizes, pitches and delays below are those of the routed layout of run
 r07_release (release 1.1), which passed the whole sign-off, unless they are
 marked as an estimate or an assumption. Release 1.1 has the outline, macro
 places and pins of release 1.0 (run r06_release); it adds nine clock gates
-inside the block and draws less power.
+inside the block and draws less power. Release 1.2 (run r08_release) is
+release 1.1's layout with 9 cells added by an ECO that stops two unused SRAM
+reads; its clock, pin, supply and timing figures at the ports are those of
+1.1, and the workload takes 34.8 mW.
 
 Placement and orientation
 -------------------------
@@ -241,8 +244,9 @@ Views
 
 All views are rebuilt by make from a clean checkout, with the kit and the
 installed tools only. make layout builds the routed block and its GDS, make
-handoff writes the views below into build/drongo_awg/handoff/, and make signoff
-rebuilds them before judging the layout. The release record lists each view's
+handoff writes the views below into build/drongo_awg/handoff/ (release 1.1)
+and build/drongo_awg_eco1/handoff/ (release 1.2, the ECO layout), and make
+signoff rebuilds both before judging the layouts. The release record lists each view's
 size and checksum and what was read of it.
 
 .. list-table::

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+drongo_awg 1.2 is release 1.1's routed layout with one ECO: the two SRAM reads
+that no output used are stopped. The active playback table is read only for a
+valid sample with a nonzero amplitude, and only an update reads the target
+memory, not a publish. Every output (DAC, capture, register port) is that of
+1.1 in every cycle, and the outline, pins, pin order, clock tree and the place
+of every cell of 1.1 are kept. The workload takes 34.8 mW at the typical
+corner against 36.7 mW (goal: at most 35.7 mW). The release record
+(runs/r08_release.rst) names its commit, the sign-off verdicts of both
+configurations and the checksums of the hand-off views.
+
+Changes against 1.1:
+
+- 9 cells added (five OR4, an AND2, a buffer and two muxes), and one input of
+  the target enable's OR gate moved from issue_fresh to read_enable, by
+  flow/eco.tcl on 1.1's routed database; nothing is synthesized or laid out
+  again, and no flop is added;
+- rtl/ and tb/ stay at 1.1; eco/rtl.patch and eco/tb.patch carry the change,
+  make applies them to a copy, and the ECO has its own sign-off configuration
+  (signoff/drongo_awg_eco1.toml) beside 1.1's;
+- the hold-off after rst_dsp_n is derived edge by edge (interface note,
+  section Resets): it holds while clk_dsp is at most 5.17 times as fast as
+  clk_cfg, 22.6% of margin at 120 and 30 MHz, and a probe testbench checks it
+  at every cycle of a transfer; the RTL is unchanged there.
+
+For the chip: the LEF's pins and outline are those of 1.0 and 1.1. The GDS,
+netlist, Liberty models and SPEF change with the 9 cells. The enable timing of
+the two tables changes inside the block only.
+
+Nothing is pending and no check failed. The known limits of 1.1 stand, with
+the strict antenna run's worst ratio still 198.5 against 200, on a net that
+the ECO did not touch.
+
 Release 1.1
 -----------
 
@@ -70,6 +105,7 @@ Nothing is pending and no check failed. These stay open as known limits:
   SDC's port budgets refer to a register inside the block, so a top that
   times the block through the models restates them;
 - the register port waits 8 clk_dsp cycles after rst_dsp_n, which assumes
-  clk_dsp at least about 4 times clk_cfg;
+  clk_dsp at least about 4 times clk_cfg (corrected in release 1.2: at most
+  5.17 times);
 - the RTL reads the active playback table with no pulse live, and a publish
-  reads the target memory without using it.
+  reads the target memory without using it (stopped in release 1.2).

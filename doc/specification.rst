@@ -1208,6 +1208,18 @@ read, the stage 3 rows that come from the table word hold their value, but the
 rows from read_fraction, which follows pulse 3's phase in every cycle, keep
 toggling; this estimate leaves both out.
 
+Measured
+~~~~~~~~
+
+Sign-off's power check of the ECO layout (run r08_release, typical corner,
+workload run) gives 34.76 mW: the tables take 2.084 and 2.008 mW (-1.48 and
+-0.70 mW) and the target 1.376 mW (-0.01). The combinational part rose by 0.24
+mW, in the stage 3 adders, which now see the last live word times a changing
+read_fraction between pulses. The 9 cells sit where the plan put them, no
+start cell moved, and the A_MEN slack is 3.055, 2.221 and 2.971 ns for setup
+at the slow corner and 0.401, 0.599 and 0.295 ns for hold at the fast corner
+(tables 0 and 1, target). Every other figure of release 1.1 stands.
+
 Scan
 ----
 

@@ -6,28 +6,29 @@ It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
 SRAM macros: 30,175 synthesized cells, nine of them clock gates, on a die of
-1941.41 x 1213.38 um.
+1941.41 x 1213.38 um. Release 1.2 adds 9 cells to that layout by an ECO.
 
-![final layout, run r07_release](runs/images/r07_release.png)
+![final layout of release 1.2, run r08_release](runs/images/r08_release.png)
 
-**Status: release 1.1, commit b94450b, signed off.** `make signoff` from a
-clean checkout of that commit gave SIGNOFF PASS, every project check and view
-reading passed, and `signoff run --release` on the same tree passed (run
-r07_release). Nothing is pending. doc/release_notes.rst says what each release
-contains, and each release record lists the hand-off views with their
-checksums and what sign-off did not check.
+**Status: release 1.2 candidate; release 1.1, commit b94450b, signed off.**
+The ECO layout of this tree passed the whole sign-off of its configuration,
+and release 1.1's layout is rebuilt byte for byte (run r08_release); its
+release run from a clean checkout is recorded in runs/r08_release.rst.
+Nothing is pending. doc/release_notes.rst says what each release contains.
 
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
+| 1.2 | candidate | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 
 Each release rebuilds from its commit with `make signoff`.
 
 ## Targets and results
 
-Each figure comes from run r07_release (runs/r07_release.rst), the layout of
-release 1.1, unless the last column names another run.
+Each figure comes from run r08_release (runs/r08_release.rst), the ECO layout
+of release 1.2, unless the last column names another run. The ECO kept every
+figure of release 1.1 (run r07_release) but those in the last four rows.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -43,23 +44,27 @@ release 1.1, unless the last column names another run.
 | stage balance | spread at most 1.667 ns | 0.789 ns routed | check-stages |
 | static IR drop | at most 3% per rail | 0.04% (0.51 mV), fed at the chip strap crossings | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 198.5 of 200 | sign-off, strict run |
+| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 198.5 of 200 (a net the ECO did not touch; 157.4 at most on the ECO's cells) | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
 | size | about 32,000 cells | 30,175 at TAPS = 13 | size |
-| equivalence | final netlist equal to the RTL; function of release 1.0 kept | proven at all 1,417 compare points against the RTL, and at all 1,390 against release 1.0's RTL, scan held off | final-checks |
+| equivalence | final netlist equal to the RTL; function of release 1.0 kept (release 1.1) | release 1.1: proven at all 1,417 compare points against the RTL, and at all 1,390 against release 1.0's RTL, scan held off (run r07_release and r08_release's rebuild of 1.1) | final-checks |
 | clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
-| power on the workload | at most 42.6 mW at the typical corner (goal of release 1.1) | 36.7 mW (release 1.0: 50.1 mW, run r06_release) | sign-off |
+| power on the workload | at most 35.7 mW at the typical corner (goal of release 1.2; 42.6 mW for 1.1) | 34.8 mW (release 1.1: 36.7 mW, run r07_release; 1.0: 50.1 mW) | sign-off |
+| ECO on release 1.1's database | ports, pins, pin order, outline, clock tree and placement of 1.1 kept; at most 12 cells added | all kept; 9 cells added, none removed, resized or moved | sign-off frozen |
+| ECO function | patched RTL equal to the ECO netlist; outputs of 1.1 in every cycle | proven at all 1,417 compare points; the patched bench passes on it and fails on 1.1's RTL | final-checks, bench |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_dsp at most 5.17 times clk_cfg, 22.6% margin at 120 and 30 MHz | interface note, check-reset-holdoff |
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | doc/ | specification, interface note, design review, integration notes |
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file (release 1.1) |
+| eco/ | the ECO of release 1.2 as patches of the RTL and the testbench |
 | tb/ | self-checking top-level testbench with its own reference model |
 | model/ | bit-exact Python reference model |
 | constraints/ | one SDC for the func and shift modes |
-| flow/ | floorplan, power grid, scan, placement, cloning, clock tree, routing and view scripts |
+| flow/ | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO and view scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | scripts/ | the project's own checks, case and feed-point generators |
 | tests/ | model tests, the checks' bad-input tests, probe benches, cases |
@@ -99,18 +104,25 @@ Test command, which CI runs:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench and mutant
-checks, the flow from synthesis through placement with the early sign-off run,
-and the project's CI checks (floorplan and scan targets, equivalence of the
-placed netlist, stage balance, latency probe, reset state, a bench run in the
-four-state simulator, and each check's bad-input tests, the tool check's among
-them).
+checks for release 1.1 and for the ECO's patched copy, the flow from synthesis
+through placement with the early sign-off run, and the project's CI checks
+(floorplan and scan targets, equivalence of the placed netlist, stage balance,
+latency probe, reset state, the reset hold-off probe, a bench run in the
+four-state simulator, and each check's bad-input tests, those of the tool
+check and of the ECO's change list and patch step among them).
 
-`make layout` builds the design to GDS in build/drongo_awg/final/,
-`make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
-integration into build/drongo_awg/handoff/, and `make signoff` runs both, the
-whole sign-off, the project's checks of the final layout (the strict antenna
-run among them) and a reading of each hand-off view. doc/integration.rst is
-written for the chip team.
+`make layout` builds release 1.1 to GDS in build/drongo_awg/final/, and
+`make eco-layout` applies the ECO of release 1.2 to that routed database in
+build/drongo_awg_eco1/final/ (flow/eco.tcl, with eco/ applied to a copy of the
+RTL and testbench in build/drongo_awg_eco1/src/ for the proofs and gate-level
+runs). `make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
+integration into build/drongo_awg_eco1/handoff/ (release 1.2) and
+build/drongo_awg/handoff/ (release 1.1), and `make signoff` runs both, the
+whole sign-off of both configurations, the project's checks of both final
+layouts (the strict antenna run among them) and a reading of each hand-off
+view. doc/integration.rst is written for the chip team. The synthesis, layout,
+simulation and equivalence steps run on the tools that tools/README.rst
+names.
 
 ## RTL freeze
 
@@ -156,16 +168,26 @@ are:
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
-- The RTL reads the active playback table in every cycle, also with no pulse
-  live, and a publish reads the target memory that it does not use. The
-  specification states both, and the bench holds them to it.
+- Release 1.2's change lives in eco/ as patches, not in rtl/ and tb/, which
+  stay at release 1.1 so that make rebuilds its database. A later RTL change
+  must start from the patched copy. The ECO's detailed route moved six
+  untouched nets to clear its first shorts, a clock leaf net among them; the
+  clock check found insertion and skew unchanged.
+- In release 1.2 the read rank keeps the last live table word between pulses,
+  and the stage 3 adders keep toggling on it: 0.24 mW of the 1.93 mW saved
+  went back there.
 
 ## Sign-off
 
-`make signoff` from a clean checkout runs synthesis, layout, the hand-off
-views, the whole sign-off, the project's checks of the final layout and the
-readings of the views. runs/r07_release.rst records that run for release 1.1
-and `signoff run --release` on the same tree, with the view checksums and what
-sign-off did not check; runs/r06_release.rst does the same for release 1.0.
-signoff/pending is empty, so there is no file, and runs/signoff.csv holds the
-recorded figures.
+`make signoff` from a clean checkout runs synthesis, layout, the ECO, the
+hand-off views, the whole sign-off of both configurations, the project's
+checks of both final layouts and the readings of the views. The ECO's
+configuration, signoff/drongo_awg_eco1.toml, includes the same locked limits,
+freezes release 1.1's ports, pins, pin order, outline, clock tree and
+placement, and has its own goals (at most 35.7 mW and 12 cells added).
+runs/r08_release.rst records that run for release 1.2 and `signoff run
+--release` of both configurations on the same tree, with the view checksums
+and what sign-off did not check; runs/r07_release.rst and r06_release.rst do
+the same for releases 1.1 and 1.0. signoff/pending is empty, so there is no
+file, and runs/signoff.csv holds the recorded figures of both
+configurations.
