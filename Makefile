@@ -396,4 +396,4 @@ check-tools-test:
 # CONTINUOUS INTEGRATION
 # The README's test command.
 ci: check-tools .WAIT model-test function function-eco flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test gate-map-test eco-test
+    check-tools-test gate-map-test eco-bench eco-test

@@ -123,3 +123,16 @@ function-eco: eco-sources
 
 eco-test:
 	python3 -m pytest -q tests/test_eco.py
+
+# The patched bench must see release 1.1's reads: it runs on release 1.1's RTL in the
+# four-state simulator and must fail, and on the patched RTL, where it must pass.
+ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
+
+.PHONY: eco-bench eco-bench-case
+eco-bench: eco-sources
+	$(call check_simulation,$(ECO_BUILD)/checks/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) $(RTL_CELL_MODELS) \
+	    $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(BENCH_PLUSARGS),$(BENCH_TOP),BENCH PASS)
+
+eco-bench-case: eco-sources
+	$(call check_simulation,$(ECO_BUILD)/checks/cases/release_1_1_rtl/bench,$(SIMULATE_RTL_OPTIONS) $(BENCH_SRAM_MODELS) \
+	    $(RTL_CELL_MODELS) $(RTL_FILES) $(ECO_BENCH_FILES) $(BENCH_PLUSARGS),$(BENCH_TOP),BENCH PASS)

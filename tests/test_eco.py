@@ -72,3 +72,11 @@ def test_project_patches_apply(tmp_path):
     playback = (tmp_path / "src" / "rtl" / "playback.sv").read_text()
     assert "? live_sample : idle_enable" in playback
     assert str(tmp_path / "src" / "rtl" / "playback.sv") in (tmp_path / "src" / "design.json").read_text()
+
+
+# PATCHED BENCH
+def test_patched_bench_fails_on_release_1_1_rtl():
+    result = subprocess.run(["make", "-s", "eco-bench-case"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0, result.stdout + result.stderr
+    log = (ROOT / "build" / "drongo_awg_eco1" / "checks" / "cases" / "release_1_1_rtl" / "bench.log").read_text()
+    assert "SRAM enables: playback table read with no live sample" in log
