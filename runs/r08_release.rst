@@ -301,12 +301,114 @@ leaf net changed no arrival at that resolution.
 Release run
 -----------
 
-The release run from a clean checkout is recorded here once it has run.
+Release 1.2 is commit f513bff. A fresh clone of it, with an empty build
+folder and an empty HOME, ran `make signoff` in 47 minutes (8 threads a
+stage, with make ci running beside it for part of the time): the tool check,
+synthesis and layout of release 1.1, the ECO, the hand-off views of both
+layouts, the whole sign-off of both configurations side by side, the final
+checks of both layouts, their stage balance and reset state, and the
+readings of their views. The final DEF of release 1.1 is byte-identical to the
+recorded one (sha256 f1cde231ef0bab14...), and the ECO's final DEF to that of
+the working tree's run (225e08bf5e53c0fc...), so the figures above stand::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS drongo_awg_eco1: 32 passed; not applicable: levels, faults
+
+The final checks, release 1.1's layout first, then the ECO's::
+
+    clock insertion and skew: PASS                  clock insertion and skew: PASS
+    TopMetal2 spacing: PASS                         TopMetal2 spacing: PASS
+    scan shift: PASS                                scan shift: PASS
+    No register was cloned.                         No register was cloned.
+    strict antenna worst 198.5 (limit 200)          strict antenna worst 198.5 (limit 200)
+    equivalence 1417 of 1417 proven                 equivalence 1417 of 1417 proven (patched RTL)
+    release 1.0's RTL: 1390 of 1390 proven          (not run: the ECO changes two SRAM enables)
+    PASS stage balance: spread 0.789 ns             PASS stage balance: spread 0.789 ns
+    RESET STATE PASS (RTL and final netlist)        RESET STATE PASS (patched RTL and ECO netlist)
+    PASS views 11 of 11, lef, lef_pins, sdc,        PASS views 11 of 11, lef, lef_pins, sdc,
+         liberty, gds                                    liberty, gds
+
+`signoff run CONFIG --release` for both configurations on the same tree, side
+by side, each into a folder of its own:
+
+::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (10.6 min)
+    SIGNOFF PASS drongo_awg_eco1: 32 passed; not applicable: levels, faults          (11.2 min)
+
+Their bars allow nothing open. make ci on a fresh clone of the same commit,
+run at the same time, passed in 8.7 minutes.
 
 Hand-off views
 --------------
 
-The checksums of the views of the release run are recorded here once it has run.
+Written by `make handoff` into build/drongo_awg_eco1/handoff/ of the clean
+tree and read by `make eco-read-views`; these are the views of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+     - rebuilt
+   * - drongo_awg.gds
+     - 46,109,328
+     - 5678965c545778fb407fe3b6eecd4e24e6c3502405d5be482073dcf52848312e
+     - same layout (KLayout's compare), other dates in BGNLIB and BGNSTR
+   * - drongo_awg.lef
+     - 86,844
+     - 5b3fe01793eab363e84a7634fa8ac1e0c5c6c18dd6b57907ea002eea25357570
+     - same bytes, and the same bytes as release 1.1's
+   * - drongo_awg.v
+     - 4,559,339
+     - 04fb15aed5c875d73f2d8a790240bddfb246a608a1e590e99a4497334669a54d
+     - same bytes
+   * - drongo_awg_func.sdc
+     - 93,558
+     - 1ae3a5ac42015d827050bfce3c59510ba5f6e043b064e629136fdd1f481aed5b
+     - same bytes, as release 1.1's
+   * - drongo_awg_shift.sdc
+     - 98,558
+     - 3c96c20f986813d5318d9acc0b76c2ac6c00ab3eec63d533691b2dc106b9b8aa
+     - same bytes, as release 1.1's
+   * - drongo_awg_slow.lib
+     - 552,502
+     - 3239d3a0ad595bbbad028e41882f1ad426b0ffebe0c2a2820461c08c281cec0c
+     - same bytes
+   * - drongo_awg_typ.lib
+     - 553,049
+     - cf4a7523ead77c43d495a14505e02bc0d854e3b552a0950c4c225de2e8805f43
+     - same bytes
+   * - drongo_awg_fast.lib
+     - 545,042
+     - f0903f691395b7908ad7ba75481aa255dbca6bf738fa5122262ec2faa397ad10
+     - same bytes
+   * - drongo_awg_slow.spef
+     - 36,996,834
+     - 858509e8c200ee685796bfc48be2ef4c4e468306e429b0196ec6207b9623593b
+     - other \*DATE line only
+   * - drongo_awg_typ.spef
+     - 36,996,833
+     - 307ba67c85c637b08b5b4ba8481f8e216bee2a8e22ce1e3855b9958fff30805c
+     - other \*DATE line only
+   * - drongo_awg_fast.spef
+     - 36,996,834
+     - 676d6184026375f8a8f350f52e7e8ec6487167513cfff34119e27decf5fc185c
+     - other \*DATE line only
+
+"Rebuilt" compares with the views of the working tree's build of the same
+layout, an hour earlier. The LEF's pins and outline equal release 1.0's
+(check-lef-pins). Release 1.1's views, rebuilt in build/drongo_awg/handoff/ of
+the same tree, are those listed in runs/r07_release.rst. What was read of each
+view is as in runs/r06_release.rst, section Hand-off views, with the pin
+comparison added.
 
 What sign-off did not check
 ---------------------------

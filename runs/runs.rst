@@ -117,9 +117,31 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 559,004
+   * - r08 ECO (working tree)
+     - 538ef29
+     - ECO on release 1.1's database, whole sign-off of its configuration:
+       FAIL (goals: a trial ceiling of 8 cells; record: no row), then PASS
+       with --record
+     - +0.794
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 559,130
+   * - r08_release
+     - f513bff
+     - make signoff (both configurations) and --release of both from a clean
+       checkout: PASS, release 1.2
+     - +0.794
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 559,130
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
-r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst.
+r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
+r08_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

@@ -10,17 +10,21 @@ SRAM macros: 30,175 synthesized cells, nine of them clock gates, on a die of
 
 ![final layout of release 1.2, run r08_release](runs/images/r08_release.png)
 
-**Status: release 1.2 candidate; release 1.1, commit b94450b, signed off.**
-The ECO layout of this tree passed the whole sign-off of its configuration,
-and release 1.1's layout is rebuilt byte for byte (run r08_release); its
-release run from a clean checkout is recorded in runs/r08_release.rst.
-Nothing is pending. doc/release_notes.rst says what each release contains.
+**Status: release 1.2, commit f513bff, signed off.** `make signoff` from a
+clean checkout of that commit rebuilt release 1.1 byte for byte, applied the
+ECO of release 1.2 to its routed database, and gave SIGNOFF PASS for both
+sign-off configurations (signoff/drongo_awg.toml for 1.1,
+signoff/drongo_awg_eco1.toml for the ECO); every project check and view
+reading of both layouts passed, and `signoff run --release` passed for both on
+the same tree (run r08_release). Nothing is pending. doc/release_notes.rst
+says what each release contains, and each release record lists the hand-off
+views with their checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
-| 1.2 | candidate | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
+| 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 
 Each release rebuilds from its commit with `make signoff`.
 
