@@ -227,7 +227,7 @@ module corrector #(
 
   // FEED ISSUE AND MEMORY READ
 
-  logic       issue_fresh;         // also the target read enable
+  logic       issue_fresh;
   logic       issue_refeed;
   logic       issue_store;
   logic       issue_output;
@@ -545,7 +545,8 @@ module corrector #(
   logic [15:0] target_rdata;
 
   assign port_target = port_strobe & (port_select == 2'd2);
-  assign target_enable = issue_fresh | port_target;
+  // A publish forces its errors to 0, so only an update reads the target.
+  assign target_enable = read_enable | port_target;
   assign target_write = !issue_fresh & port_write;
   assign target_address = issue_fresh ? read_address : port_address;
 
