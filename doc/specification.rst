@@ -293,8 +293,8 @@ reads is written back, and a bank is never read during its clear. Within a
 pass the target run ends first, then the drive reads, the drive writes and the
 table writes, in that order. Release 1.1 has two kinds of read with no use: the
 active table is read while no pulse is live, and a publish reads the target
-although its errors are forced to 0. rtl/ keeps release 1.1, and release 1.2
-stops both reads by the ECO of section ECO 1. A table word read for a sample
+although its errors are forced to 0. Release 1.2 stopped both reads by the ECO
+of section ECO 1, and rtl/ holds that change from release 2.0 on. A table word read for a sample
 with amplitude 0, or for an invalid one, only reaches the DAC rank multiplied
 by 0 or replaced by 0, so the release 1.2 rule changes no output.
 
@@ -779,6 +779,223 @@ run r07_release sign-off's power check measured 36.7 mW on the workload (16.3
 mW of it in the SRAMs; release 1.0 measured 50.1 mW) and its ir check a drop
 of 0.51 mV (0.04%) on the worse rail.
 
+Spare cells
+-----------
+
+Release 2.0 carries groups of spare cells, so that a fix found after the base
+layers are made needs only new metal masks. An ECO then takes a spare of the
+right kind near the change, lifts its inputs from their hold net and wires it
+in. Release 1.2's ECO is the model of what the block can expect: a small change
+of control logic near an SRAM pin or a pipeline register (an enable, a select,
+a qualifier), and perhaps one new register of such a signal. It needed four
+OR4 gates and another OR4 level, an AND2, two MUX2 and a buffer.
+
+Group
+~~~~~
+
+Every group holds the same cells (flow/spare_group.tsv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - inv
+     - sg13g2_inv_2
+     - 2
+     - an inverted select or enable, a polarity fix
+   * - buf
+     - sg13g2_buf_2
+     - 2
+     - a long new wire, a hold delay
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - any small function, with the inverters
+   * - and2
+     - sg13g2_and2_1
+     - 1
+     - a qualified enable (release 1.2's live_sample)
+   * - or4
+     - sg13g2_or4_1
+     - 2
+     - a wide OR, a nonzero test
+   * - xor2
+     - sg13g2_xor2_1
+     - 1
+     - a compare, a parity or polarity term
+   * - mux2
+     - sg13g2_mux2_1
+     - 2
+     - a select between an old and a new term
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 2
+     - a new register, of the kind and reset of the block's registers
+   * - gate
+     - sg13g2_slgcp_1
+     - 1
+     - a clock gate, the block's own cell
+   * - tiehi, tielo
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1 each
+     - a new constant
+
+That is 19 spare cells. Their 43 inputs are tied low by six more
+sg13g2_tielo cells, the group's hold cells, at most 8 inputs each (the
+Liberty fanout limit), and every output is left open. A group is about 97 um
+of row, placed in three rows (about 33 x 11 um).
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare is useful only if its wires leave the path it joins on time. ECO 1's
+AND2 drove 0.7 mm of wire (88 fF) with 0.46 ns of slew at the slow corner.
+A change at a point P takes a spare of a group near P and wires the old driver
+to it and it to the load, so with every point of the rows within a Manhattan
+distance D of a group, the new wire is at most about 2D long. We take 2D = 0.5
+mm: a _1 spare then drives at most about 65 fF, with about 0.35 ns of slew and
+0.3 ns of wire delay at the slow corner, and a spare buf_2 halves that. A gate
+and its wires so cost about 0.5 ns, which release 1.2's worst clk_dsp path
+(0.79 ns of setup slack at the slow corner) still takes. So D = 250 um.
+
+The groups are placed by flow/spares.tcl. The rows that span at least half the
+core form the main band (20 to 1921 um in x, 257 to 983 um in y), which is
+tiled with the fewest groups whose half pitches in x and y add up to the
+reach. The reach is D less 20 um, kept for the move of a group's centre in
+legalization. Each pocket of rows that is still not covered gets a group at the
+middle of its uncovered part, the fullest pocket first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - pitch or place
+   * - main band, 1901 x 726 um
+     - 27 (3 rows of 9)
+     - 211.2 um in x, 241.9 um in y
+   * - channel between the drive memory and playback table 0
+     - 1
+     - (875.9, 1090.5) um
+   * - pocket west of the target memory
+     - 1
+     - (105.2, 124.7) um
+   * - strip north of the target memory
+     - 1
+     - (345.2, 238.1) um
+
+The three south rows of groups sit 121 um from the SRAM pin edges, and the
+groups at the east and west ends 105 um from the converter ports, so every
+SRAM pin and every port has a whole group within D.
+
+Count
+~~~~~
+
+The 30 groups hold 570 spare cells, 1.88% of the function's 30,317 cells
+(release 2.0's synthesis at TAPS = 13), and 180 hold cells, which makes 750
+cells and 2.47% with them. The requirement of about 32,000 cells counts the
+function alone, and so do the project's figures for it. The spares take 10,995
+um2, 0.50% of the core (floorplan check on the placed design).
+
+Ties, clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, clock and reset pins too, is on a hold net of its own
+group, and none floats. A held NAND or NOR output is then constant, and so the
+spares draw leakage only.
+
+The spare flops' clock pins are tied low and do not join the tree. In the tree
+the 60 flops would need about eight more leaf buffers, toggling at 120 MHz, for
+an estimated 0.2 mW, over half of the 1% that the power goal leaves. Skew and
+hold are a concern only for a flop that an ECO uses, and that ECO must judge
+them anyway. Their resets are held asserted (RESET_B low), SCE and SCD are
+held low, and no spare flop is in a scan chain.
+
+Sign-off's timing sees a register with no clock. check_setup lists the 60
+clock pins as unclocked, and the flow's constraint check accepts exactly
+those pins, by name, while each is on a hold net. A register with a held reset
+and a constant input has no path to judge.
+
+An ECO that uses a spare flop must:
+
+- connect CLK to the nearest clk_dsp leaf net with fewer than 8 sinks, or to a
+  spare buf_2 that a leaf drives, and connect RESET_B to the reset of the
+  register's domain (the synchronized rst_dsp_n);
+- time the flop's hold at the fast corner with the routed parasitics, since its
+  arrival differs from its new neighbours' by its wire, and add a spare buffer
+  where hold is short;
+- judge the skew at that leaf with the clock check of make signoff;
+- leave SCE and SCD held, so the flop stays out of the chains, and list it in
+  the scan notes as a register that the chains do not reach; or stitch it into
+  a chain next to its neighbour and update the chain list.
+
+Insertion
+~~~~~~~~~
+
+flow/spares.tcl runs in the placement stage after global placement, once the
+clones, the scan chains and the clock gates are in place, so none of those
+steps sees a spare. It reads the rows by query, makes the groups, ties their
+inputs and places each group's cells as three rows at its site. Detailed
+placement then legalizes them with the rest. The spare gates, the hold cells
+and the hold nets are set dont_touch, so repair and sizing leave them alone.
+The flops stay free, since the tree builder stops on a dont_touch flop even
+with its clock tied. A flop with a tied clock is no sink, so the tree leaves it
+alone. An ECO clears dont_touch on the spare that it takes and on that
+spare's hold nets, or the database refuses to move its inputs (ODB-0372).
+
+A group's cells are named spare_gNN_KIND_k (spare_g07_or4_1 is group 7's
+second OR4), its hold cells spare_gNN_hold_k and its hold nets
+spare_gNN_low_k. The
+placement stage writes each group's site to spare_groups.tsv.
+flow/eco_queries.tcl finds the free spare of a kind nearest a place
+(nearest_spare), where a used spare is one whose output drives a net.
+
+Checks
+~~~~~~
+
+The project's spare check reads the placed DEF in make ci and the final DEF in
+make signoff. It counts each kind in each group, measures the largest
+distance from any point of the rows to the nearest whole group, and fails on
+an input that is not on a hold net of its group, an output that is connected,
+a spare in a scan chain, a hold net with more than 8 loads, a group whose
+cells lie more than 40 um from its centre, or a count outside 1% to 3% of the
+function's cells. A group's cells are placed about 22 um from its centre at
+most, and legalization moves them up to about 10 um further.
+
+Sign-off sees the spares as cells of the final netlist. Its equivalence check
+proves the final netlist against the synthesized one, which has no spares,
+and outputs that drive nothing are compared nowhere. LVS extracts them with the
+rest, and the structure check accepts them. The scan shift check runs the
+chains of the chain list, which holds no spare. The power check gives them
+their leakage.
+
+Antennas
+--------
+
+The kit allows a cumulative antenna ratio of 200 on every metal layer. The
+project's strict antenna run reads the final GDS with the kit's deck, crediting
+a diode only from the layer that joins it, and we aim at a worst ratio of at
+most 180 there, so that a later change of a few wires cannot tip a net over.
+In releases 1.0 to 1.2 the worst ratio was 199.5 and 198.5.
+
+We compared the router's own check with the strict run on release 1.2's base
+layout. The router's cumulative ratio equals the strict ratio on every listed
+net to within 0.65% (172 pins on 138 nets, factors 0.99995 to 1.0065). The
+gap lies in where the margin acts. On global routes the router counts only
+what bridges cannot cure, so the repair there with its 10% margin added no
+diode. The detailed router then cured 64 nets with bridges, with no margin, so
+a cured net could end anywhere under 200.
+
+The flow therefore repairs antennas once more on the detailed routes, with a
+margin M, and routes the changed nets again. A net at 180 in the strict run
+reads at least 180 / 1.0065 = 178.8 in the router, so M must exceed
+1 - 178.8 / 200 = 10.6%. We take M = 12, which repairs every net above 176.
+On release 1.2's base layout that repair bridged 18 nets, the second detailed
+route left no violation, and the strict run's worst ratio fell to 171.2.
+
 Clock tree
 ----------
 
@@ -1043,14 +1260,17 @@ upper levels too, and the tree has 110 buffers fewer.
 ECO 1: release 1.2
 ------------------
 
-Release 1.2 stops the two SRAM reads that no output uses (section Memory
-enables). It is made as an ECO on the routed database of release 1.1, which
-make rebuilds from rtl/, constraints/ and flow/ unchanged. The change stands
-twice: eco/rtl.patch and eco/tb.patch give it in the RTL and in the testbench's
-enable rules, and make applies them to a copy in build/drongo_awg_eco1/src;
-flow/eco.tcl makes the same change on the routed database. The patched RTL is
-synthesized only for the proofs and the gate-level runs, and nothing is laid
-out again.
+Release 1.2 stopped the two SRAM reads that no output uses (section Memory
+enables). It was made as an ECO on the routed database of release 1.1. The
+change stood twice: two patches gave it in the RTL and in the testbench's
+enable rules, and make applied them to a copy, while an ECO script made the
+same change on the routed database. Commit f513bff holds that build. Release
+2.0 carries the change in rtl/ and tb/, which are byte for byte the patched
+copies that make wrote at that commit, and is laid out again. The ECO's
+queries, its change list, its map and the patch step stay in the flow for the
+next ECO (flow/eco_queries.tcl, scripts/eco_report.py, scripts/eco_map.py,
+scripts/eco_sources.py). The rest of this section describes release 1.2 as it
+was made.
 
 Enable rules
 ~~~~~~~~~~~~
