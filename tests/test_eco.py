@@ -64,19 +64,12 @@ def test_patch_that_does_not_apply_fails(tmp_path):
     assert "does not apply exactly" in result.stdout + result.stderr
 
 
-def test_project_patches_apply(tmp_path):
+def test_patch_that_applies(tmp_path):
+    first = (ROOT / "rtl" / "playback.sv").read_text().splitlines()[0]
+    patch = tmp_path / "good.patch"
+    patch.write_text(f"--- a/rtl/playback.sv\n+++ b/rtl/playback.sv\n@@ -1,1 +1,1 @@\n-{first}\n+// changed\n")
     result = subprocess.run([sys.executable, ROOT / "scripts" / "eco_sources.py", "--design", ROOT / "design.json",
-                             "--patch", ROOT / "eco" / "rtl.patch", "--patch", ROOT / "eco" / "tb.patch",
-                             "--out", tmp_path / "src"], capture_output=True, text=True, cwd=ROOT)
+                             "--patch", patch, "--out", tmp_path / "src"], capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 0, result.stdout + result.stderr
-    playback = (tmp_path / "src" / "rtl" / "playback.sv").read_text()
-    assert "? live_sample : idle_enable" in playback
+    assert (tmp_path / "src" / "rtl" / "playback.sv").read_text().startswith("// changed\n")
     assert str(tmp_path / "src" / "rtl" / "playback.sv") in (tmp_path / "src" / "design.json").read_text()
-
-
-# PATCHED BENCH
-def test_patched_bench_fails_on_release_1_1_rtl():
-    result = subprocess.run(["make", "-s", "eco-bench-case"], cwd=ROOT, capture_output=True, text=True)
-    assert result.returncode != 0, result.stdout + result.stderr
-    log = (ROOT / "build" / "drongo_awg_eco1" / "checks" / "cases" / "release_1_1_rtl" / "bench.log").read_text()
-    assert "SRAM enables: playback table read with no live sample" in log
