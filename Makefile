@@ -75,7 +75,8 @@ RUN_TIMES := $(BUILD)/run_times.txt
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.tsv flow/scan_swap.tcl flow/pdn.tcl \
     flow/check_macros.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/check_macros.tcl flow/check_supply.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl \
+    flow/spare_group.tsv flow/check_macros.tcl flow/check_supply.tcl
 TIMING_SCRIPTS := flow/scenes.tcl flow/reports.tcl
 
 # Runs a stage into its log, shows the log's end where it fails, and adds its wall time to
@@ -223,14 +224,11 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sum
 # timing on them.
 final: $(FINAL_DB)
 
-# An ECO build (scripts/eco.mk) makes its final database from a released one instead.
-ifndef ECO_START_DB
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
 $(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sum
 	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
-endif
 
 # PARASITICS
 # One extraction of the final DEF with the kit's nominal rules, scaled to each corner, as
@@ -271,7 +269,7 @@ $(STAMP_DIR)/final_image.sum: $(FINAL_DEF) flow/image.tcl
 $(FINAL_IMAGE): $(STAMP_DIR)/final_image.sum
 	$(call stage,IMAGE_DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(FINAL_DIR)/image.log)
 
-layout: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES)
+layout: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES) $(SPARE_MAP)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a timing model of each corner (each in a session of its own), the gate
@@ -333,35 +331,23 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
 # SIGN-OFF
-# Release 1.1 is rebuilt and the ECO of release 1.2 applied to its routed database. The
-# whole sign-off runs on both, side by side, then the project's own checks of what the
-# command does not measure: stage balance on the routed design, clock insertion and
-# skew, the clone list, TopMetal2 spacing, the scan shift, the strict antenna run, the
-# final netlist's equivalence with its RTL (and, for release 1.1, with release 1.0's
-# RTL), and the reset state of the final netlist. Last, each hand-off view is read as the
-# chip reads it, against the figures of its sign-off run.
-.PHONY: signoff-base signoff-eco final-checks-base
+# The whole sign-off, and beside it the project's own checks of what the command does not
+# measure: clock insertion and skew, the clone list, TopMetal2 spacing, the scan shift,
+# the strict antenna run, the final netlist's equivalence with the RTL and the spare
+# cells. Then the stage balance on the routed design and the reset state of the final
+# netlist. Last, each hand-off view is read as the chip reads it, against the figures of
+# the sign-off run.
+.PHONY: signoff-run
 
 signoff: check-tools .WAIT synth layout handoff
-	$(MAKE) -j2 --no-print-directory signoff-base signoff-eco
-	$(MAKE) -j2 -k --no-print-directory final-checks-base eco-final-checks
+	$(MAKE) -j2 -k --no-print-directory signoff-run final-checks
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
-	$(MAKE) eco-checks
 	$(MAKE) read-views read-views-test
-	$(MAKE) eco-read-views
 
-# Each run's output goes to its log, which is shown once the run ends.
-signoff_run = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
-
-signoff-base:
-	@$(call signoff_run,signoff/$(DESIGN).toml,$(BUILD)/signoff.log)
-
-signoff-eco:
-	@$(call signoff_run,$(ECO_CONFIG),$(ECO_BUILD)/signoff.log)
-
-final-checks-base:
-	$(MAKE) --no-print-directory final-checks
+# The run's output goes to its log, which is shown once the run ends.
+signoff-run:
+	@signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1; status=$$?; cat $(BUILD)/signoff.log; exit $$status
 
 # FUNCTION
 # The reference model's own tests, then the sign-off command's source-only checks.
@@ -395,5 +381,5 @@ check-tools-test:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: check-tools .WAIT model-test function function-eco flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test gate-map-test eco-bench eco-test
+ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
+    check-tools-test gate-map-test eco-test

@@ -6,8 +6,30 @@ read_sdc $::env(SDC)
 set report $::env(REPORT_DIR)/check_setup_$::env(MODE).rpt
 check_setup -verbose > $report
 set file [open $report]
-set text [string trim [read $file]]
+set lines [split [string trim [read $file]] "\n"]
 close $file
+
+# Spare flops have their clock pin tied low by design (specification, section Spare
+# cells), so their clock pins are the one kind of unclocked pin taken here, and only
+# while each sits on a hold net.
+set kept {}
+set spare_clocks 0
+foreach line $lines {
+    if {[regexp {^\s+(spare_g\d+_flop_\d+)/CLK$} $line -> flop]} {
+        set net [[[$block findInst $flop] findITerm CLK] getNet]
+        if {$net ne "NULL" && [string match spare_g*_low_* [$net getName]]} {
+            incr spare_clocks
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {[llength $kept] == 1 && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $kept 0] -> count] \
+        && $count == $spare_clocks} {
+    set kept {}
+}
+puts "spare flop clock pins tied low: $spare_clocks"
+set text [join $kept "\n"]
 if {$text ne ""} {
     puts $text
     error "constraints leave gaps in mode $::env(MODE)"

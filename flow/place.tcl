@@ -41,6 +41,9 @@ source [file join [file dirname [info script]] clone_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 source [file join [file dirname [info script]] clock_gates.tcl]
+
+# SPARES
+source [file join [file dirname [info script]] spares.tcl]
 write_db [file join [file dirname $::env(OUTPUT_DB)] global_place.odb]
 
 # REPAIR

@@ -18,5 +18,18 @@ set violations [detailed_route_num_drvs]
 if {$violations} {
     error "detailed routing left $violations violations, listed in $::env(REPORT_DIR)/route_drc.rpt"
 }
+
+# ANTENNA MARGIN
+# The detailed router cures antennas with bridges only up to the limit, so cured nets can
+# end just under it. Every net above the margin is repaired again on its detailed wires,
+# and the changed nets are routed once more.
+repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
+check_placement -verbose
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations} {
+    error "detailed routing after the antenna repair left $violations violations, listed in $::env(REPORT_DIR)/route_drc.rpt"
+}
+check_antennas -report_file $::env(REPORT_DIR)/antenna_margin.rpt
 write_db $::env(OUTPUT_DB)
 

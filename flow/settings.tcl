@@ -26,6 +26,15 @@ set pin_plan flow/pin_plan.tsv             ;# the pins of release 1.0; empty to 
 # PLACEMENT
 set density_margin 0.10                    ;# target density over the cells' share of the free rows
 
+# SPARE CELLS
+set spare_plan flow/spare_group.tsv        ;# kinds and counts of one group
+set spare_distance 250.0                   ;# um, Manhattan, from any point of the rows to a group's centre
+set spare_site_allowance 20.0              ;# um of that kept for legalization and the group's own extent
+set spare_sample 10.0                      ;# um between the points that the sites must cover
+set spare_group_rows 3
+set spare_hold_cell sg13g2_tielo
+set spare_hold_fanout 8                    ;# the Liberty fanout limit
+
 # SCAN
 set dsp_chain_count 7
 set scan_band_rows 10                      ;# rows in one band of the serpentine order
@@ -50,15 +59,16 @@ set scan_enable_buffer sg13g2_buf_8        ;# levels above the leaves
 # REPAIR
 set repair_corners {slow fast}
 set repair_modes {func shift}
-set setup_margin 0.05                      ;# ns
-set hold_margin 0.05                       ;# ns
+set setup_margin 0.85                      ;# ns, above release 1.2's worst slack, so that repair reaches the paths that set it
+set hold_margin 0.10                       ;# ns, with room for what the detailed route and its antenna repair take
 set sram_hold_uncertainty 0.15             ;# ns, the clk_dsp hold uncertainty and 0.1 ns of margin at SRAM inputs
 
 # ROUTING
 set signal_layers Metal2-Metal5            ;# Metal1 carries the rails and the cell pins
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10                      ;# percent below the antenna ratio limits
+set antenna_margin 10                      ;# percent below the antenna ratio limits, on the global routes
+set antenna_route_margin 12                ;# percent, on the detailed routes
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # FINISH

@@ -58,12 +58,16 @@ if {![llength $rows]} {
 }
 set site [[lindex $rows 0] getSite]
 
+# Spare cells and their hold cells are counted apart from the function's cells.
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type eq "BLOCK"} {
         lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
     } elseif {$type ne "CORE_SPACER"} {
         lappend cells $inst
     }
@@ -106,12 +110,19 @@ check "utilization" {
         set master [$inst getMaster]
         set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
     }
+    set spare_area 0.0
+    foreach inst $spares {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+    }
     set core_area [expr {double($core_ux - $core_lx) * ($core_uy - $core_ly)}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     result "utilization" [expr {abs($utilization - 53.0) <= 1.5 && $settings::core_utilization == 0.53}] \
-        [format "%.2f%% (target 53 +-1.5): cells %.0f um2 and macros %.0f um2 over a core of %.0f um2, setting %s" \
+        [format "%.2f%% (target 53 +-1.5): function cells %.0f um2 and macros %.0f um2 over a core of %.0f um2,\
+            setting %s; spares apart: %d cells, %.0f um2, %.2f%% of the core" \
             $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
-            [expr {$core_area / $dbu / $dbu}] $settings::core_utilization]
+            [expr {$core_area / $dbu / $dbu}] $settings::core_utilization [llength $spares] \
+            [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $core_area}]]
 }
 
 # MACRO ROWS
@@ -254,7 +265,7 @@ check "halos" {
         set face [pin_face $inst]
         set nearest_pin inf
         set nearest_side inf
-        foreach cell $cells {
+        foreach cell [concat $cells $spares] {
             lassign [rect [$cell getBBox]] clx cly cux cuy
             set dx [expr {max(0, $lx - $cux, $clx - $ux)}]
             set dy [expr {max(0, $ly - $cuy, $cly - $uy)}]
@@ -546,7 +557,7 @@ check "scan chains" {
 
     set faults {}
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst $cells {
         if {[regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} {
             dict set flops [$inst getName] 0
         }

@@ -1,13 +1,13 @@
 include tools/checks.mk
 
-.PHONY: ci-checks check-floorplan check-equivalence check-stages check-latency check-reset check-cases \
-    check-floorplan-case check-equivalence-case check-stages-case check-latency-case check-reset-case
+.PHONY: ci-checks check-floorplan check-spares check-equivalence check-stages check-latency check-reset check-cases \
+    check-floorplan-case check-timing-case check-equivalence-case check-stages-case check-latency-case check-reset-case
 
 # The project's checks of the placed design and the RTL, each with its report in
 # CHECK_REPORTS. Each fails when it cannot run.
 CHECK_REPORTS ?= $(CHECK_DIR)
 
-ci-checks: check-floorplan check-equivalence check-stages check-latency check-reset check-reset-holdoff
+ci-checks: check-floorplan check-spares check-equivalence check-stages check-latency check-reset check-reset-holdoff
 
 # Runs a check into its log, shows its result lines, and fails with the check.
 define run_check
@@ -27,6 +27,12 @@ check-floorplan: $(PLACE_DB)
 	$(call run_check,INPUT_DB=$(CHECK_PLACE_DB) SCAN_CHAINS=$(CHECK_CHAINS) SETTINGS=$(CHECK_SETTINGS) \
 	    FLOW_DIR=flow REPORT=$(CHECK_REPORTS)/floorplan.txt $(LAYOUT) scripts/check_floorplan.tcl, \
 	    $(CHECK_REPORTS)/floorplan.log)
+
+# SPARE CELLS
+# The rules of scripts/final_checks.mk on the placed design.
+check-spares: $(PLACED_DEF) $(SCAN_CHAINS) $(NETLIST)
+	$(call run_check,$(call spare_check,$(PLACED_DEF),$(SCAN_CHAINS),$(CHECK_REPORTS)/spares.rst), \
+	    $(CHECK_REPORTS)/spares.log)
 
 # EQUIVALENCE
 # The last netlist of the CI flow is the placed one, with its scan chains.
@@ -111,6 +117,11 @@ check-floorplan-case: $(PLACE_DB)
 	$(call run_check,INPUT_DB=$(CASE_DIR)/place.odb SCAN_CHAINS=$(CASE_DIR)/scan_chains.tsv \
 	    SETTINGS=$(CASE_DIR)/settings.tcl FLOW_DIR=flow REPORT=$(CASE_DIR)/floorplan.txt \
 	    $(LAYOUT) scripts/check_floorplan.tcl,$(CASE_DIR)/floorplan.log)
+
+check-timing-case: $(PLACE_DB)
+	$(apply_case)
+	$(call run_check,INPUT_DB=$(CASE_DIR)/place.odb REPORT_DIR=$(CASE_DIR) MODE=func $(LAYOUT) flow/check_timing.tcl, \
+	    $(CASE_DIR)/check_timing.log)
 
 check-stages-case: $(PLACE_DB)
 	$(apply_case)

@@ -2,23 +2,49 @@
 # The targets of the specification that sign-off does not measure, on the routed block:
 # clock insertion and skew, TopMetal2 spacing, a scan shift through every chain, the
 # clone list, the strict antenna run and the equivalence of the final netlist with the
-# RTL and with release 1.0's RTL. Each writes its report to
+# RTL. Each writes its report to
 # build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
 # report behind. make -k final-checks runs them all.
 FINAL_CLONE_LIST ?= $(CLONE_LIST)
 FINAL_CHAINS ?= $(SCAN_CHAINS)
 FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 
-.PHONY: final-checks final-checks-test final-antenna final-equivalence-case release-function-case
+.PHONY: final-checks final-checks-test final-antenna final-equivalence-case
 
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
     $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
     $(FINAL_CHECK_DIR)/strict_antenna.passed $(FINAL_CHECK_DIR)/equivalence.passed \
-    $(FINAL_CHECK_DIR)/release_function.passed
+    $(FINAL_CHECK_DIR)/spares.passed
 
 # The checks' own negative cases.
 final-checks-test:
-	python3 -m pytest -q tests/test_final_checks.py
+	python3 -m pytest -q tests/test_final_checks.py tests/test_spares.py
+
+# SPARE CELLS
+# Counts by kind and group, the reach of the groups over the rows, ties, open outputs and
+# the chains, on the placed DEF in make ci and on the final DEF here. The reach is the
+# flow's setting, and the function's cell count is synthesis's, without buffers and ties.
+SPARE_PLAN := flow/spare_group.tsv
+SPARE_DISTANCE := $(shell sed -n 's/^set spare_distance  *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+SPARE_SPREAD := 40
+spare_check = python3 scripts/spare_check.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) --plan $(SPARE_PLAN) \
+    --chains $(2) --function-cells $$(cat $(SYNTH_DIR)/synth_count.txt) --max-distance $(SPARE_DISTANCE) \
+    --max-spread $(SPARE_SPREAD) --report $(3)
+
+$(FINAL_CHECK_DIR)/spares.passed: $(FINAL_DEF) $(FINAL_CHAINS) $(NETLIST) $(SPARE_PLAN) scripts/spare_check.py
+	$(call stage,$(call spare_check,$(FINAL_DEF),$(FINAL_CHAINS),$(FINAL_CHECK_DIR)/spares.rst), \
+	    $(FINAL_CHECK_DIR)/spares.log)
+	@touch $@
+
+# The spare map of the final layout, for the run record.
+SPARE_MAP := $(FINAL_DIR)/spares.png
+
+.PHONY: spare-map
+spare-map: $(SPARE_MAP)
+
+$(SPARE_MAP): $(FINAL_DEF) $(SPARE_PLAN) scripts/spare_map.py scripts/spare_check.py scripts/gate_map.py
+	$(call stage,$(GATE_MAP_PYTHON) scripts/spare_map.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --plan $(SPARE_PLAN) --max-distance $(SPARE_DISTANCE) --output $@,$(basename $@).log)
 
 # CLOCK INSERTION AND SKEW
 # clk_dsp at every corner and in both modes, from the routed DEF and the SPEF of each corner.
@@ -121,34 +147,3 @@ final-equivalence-case: $(CASE_NETLIST) $(NETLIST) $(EQUIVALENCE_SCRIPTS)
 	$(call run_check,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CASE_DIR)/equivalence \
 	    $(CASE_DIR)/netlist.v $(SYNTH_DIR)/stages,$(CASE_DIR)/equivalence.log)
 
-# FUNCTION OF RELEASE 1.0
-# Release 1.1 must keep the function of release 1.0 at every output and SRAM pin, cycle
-# for cycle, with scan_en and test_mode at 0. The final netlist is proven against release
-# 1.0's RTL, written from git into release_rtl/ as design.json listed it at that commit.
-# A checkout that lacks the commit, such as a shallow clone, fails the check. The stages of
-# synthesis belong to the current RTL, so this proof runs unguided, which on the final
-# netlist of release 1.1 took about 11 s against 32 to 40 s with them as hints.
-
-# Release 1.0
-RELEASE_BASE := 4d17b9f
-RELEASE_SCRIPTS := $(EQUIVALENCE_SCRIPTS) scripts/release_rtl.py
-
-# work folder, netlist, folder of the release's RTL
-release_proof = RTL_FILES="$$(cat $(3)/files.txt)" EQUIVALENCE_REFERENCE="the RTL of release 1.0 at $(RELEASE_BASE)" \
-    EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(1) $(2)
-
-$(FINAL_CHECK_DIR)/release_function.passed: $(FINAL_NETLIST) $(RELEASE_SCRIPTS)
-	$(call stage,python3 scripts/release_rtl.py $(RELEASE_BASE) $(FINAL_CHECK_DIR)/release_rtl, \
-	    $(FINAL_CHECK_DIR)/release_rtl.log)
-	$(call stage,$(call release_proof,$(FINAL_CHECK_DIR)/release_function,$(FINAL_NETLIST),$(FINAL_CHECK_DIR)/release_rtl), \
-	    $(FINAL_CHECK_DIR)/release_function.log)
-	@touch $@
-
-# The release proof's own bad input, on the synthesized netlist unless CASE_NETLIST says
-# otherwise, as for final-equivalence-case.
-release-function-case: $(CASE_NETLIST) $(RELEASE_SCRIPTS)
-	@test -f "$(CHECK_CASE)" || { echo "no case file '$(CHECK_CASE)'"; exit 1; }
-	$(call case_step,python3 $(CHECK_CASE) $(CASE_NETLIST) $(CASE_DIR)/netlist.v,$(CASE_DIR)/apply.log)
-	$(call case_step,python3 scripts/release_rtl.py $(RELEASE_BASE) $(CASE_DIR)/release_rtl,$(CASE_DIR)/release_rtl.log)
-	$(call run_check,$(call release_proof,$(CASE_DIR)/equivalence,$(CASE_DIR)/netlist.v,$(CASE_DIR)/release_rtl), \
-	    $(CASE_DIR)/equivalence.log)

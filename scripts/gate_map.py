@@ -351,7 +351,9 @@ def main():
         design, units, die, components, nets, pins = read_def(args.def_file)
         parsed = time.monotonic() - start
 
-        names = sorted(name for name, (master, *_) in components.items() if GATE_MASTER.match(master))
+        # Spare clock gates (spare_g*) are tied off and drawn by the spare map.
+        names = sorted(name for name, (master, *_) in components.items()
+                       if GATE_MASTER.match(master) and not name.startswith("spare_"))
         if not names:
             raise MapError(f"{args.def_file}: no clock gate (sg13g2_slgcp) among {len(components)} components")
         labels = short_names(names)

@@ -12,8 +12,9 @@ committed = "signoff/drongo_awg.power.toml"
 built = "build/drongo_awg/final/power_sources.toml"
 
 # GOALS
-# Release 1.1 gates the clocks of the registers that hold their value: the workload's power
-# at the typical corner is to be 15% below release 1.0's 50.1 mW.
+# Release 2.0 carries release 1.2's function and the spare cells, which add leakage only:
+# the workload's power at the typical corner is to be at most release 1.2's 34.76 mW plus
+# 1%.
 [[goal]]
 figure = "power_mw"
-max = 42.6
+max = 35.2

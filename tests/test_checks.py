@@ -56,6 +56,15 @@ def test_floorplan_missing_chain_list(tmp_path):
     assert "FAIL scan chains            could not be checked" in (tmp_path / "floorplan.txt").read_text()
 
 
+# CONSTRAINT COVERAGE
+# Spare flop clock pins are taken as unclocked only while a hold cell ties them.
+def test_timing_spare_clock_off_its_hold_net():
+    output = run_case("check-timing-case", "timing_spare_clock.tcl")
+    log = (CASE_REPORTS / "timing_spare_clock" / "check_timing.log").read_text()
+    assert "spare_g00_flop_0/CLK" in log
+    assert "constraints leave gaps in mode func" in log
+
+
 # EQUIVALENCE
 # A wrong netlist ends with no proof within the budget (exit 2) rather than with a
 # difference, so the budget is cut to keep the run short.
