@@ -18,5 +18,5 @@ CHECK_LOG = tools/check_log.sh
 # Layout options that only laypnr takes. Its tree builder spends skew on data paths unless
 # -max_skew bounds it, and its repairs buffer nets against crosstalk, which no limit of the
 # design asks for.
-export TREE_OPTIONS := -max_skew 0.4
+export TREE_OPTIONS := -max_skew 0.4 -max_slew 0.12
 export LAYOUT_PRESETS := set_signoff_parts -noise_cures 0
