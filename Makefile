@@ -109,7 +109,7 @@ $(STAMP_DIR)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(STAMP_DIR)/%.sum $(STAMP_DIR)/model_%.sum
+.PRECIOUS: $(STAMP_DIR)/%.sum $(STAMP_DIR)/model_%.sum $(STAMP_DIR)/constraints_%.sum
 
 .PHONY: synth floorplan place image checks early flow-ci clean-flow
 
@@ -269,14 +269,14 @@ $(STAMP_DIR)/final_image.sum: $(FINAL_DEF) flow/image.tcl
 $(FINAL_IMAGE): $(STAMP_DIR)/final_image.sum
 	$(call stage,IMAGE_DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) flow/image.tcl,$(FINAL_DIR)/image.log)
 
-layout: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES) $(SPARE_MAP)
+layout: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_IMAGE) $(POWER_SOURCES)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a timing model of each corner (each in a session of its own), the gate
 # netlist, the parasitics of each corner and the constraints of each mode.
 HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
-    $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+    $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_func_$(corner).sdc $(HANDOFF_DIR)/$(DESIGN)_shift_$(corner).sdc)
 
 handoff: $(HANDOFF_FILES)
 
@@ -293,12 +293,21 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/%.spef
 	cp $< $@
 
 $(STAMP_DIR)/views.sum: STAMP_KIND := layout
-$(STAMP_DIR)/views.sum: $(FINAL_DB) $(FINAL_DIR)/slow.spef flow/views.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/views.sum: $(FINAL_DB) flow/views.tcl $(FLOW_COMMON)
 
-$(ABSTRACT_LEF) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc &: $(STAMP_DIR)/views.sum
-	$(call stage,INPUT_DB=$(FINAL_DB) SLOW_SPEF=$(FINAL_DIR)/slow.spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	    ABSTRACT_LEF=$(ABSTRACT_LEF) $(LAYOUT) \
-	    flow/views.tcl,$(VIEWS_DIR)/views.log)
+$(ABSTRACT_LEF): $(STAMP_DIR)/views.sum
+	$(call stage,INPUT_DB=$(FINAL_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+# The constraints of each corner, each in a session of its own. The corner is the pattern's
+# stem, so this stamp needs a pattern rule of its own.
+$(STAMP_DIR)/constraints_%.sum: $(FINAL_DB) $(FINAL_DIR)/%.spef flow/view_constraints.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sum="$$( { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS) $(SETTINGS_layout)'; } | sha256sum )"; \
+	[[ -f $@ && "$$(cat $@)" == "$$sum" ]] || echo "$$sum" > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_func_%.sdc $(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(STAMP_DIR)/constraints_%.sum
+	$(call stage,CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$*.spef HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) \
+	    flow/view_constraints.tcl,$(VIEWS_DIR)/constraints_$*.log)
 
 # The abstract's signal pins get the gate and diffusion areas that each reaches inside the
 # block, summed from the final DEF and the cell LEFs, so that the chip can judge the nets

@@ -36,11 +36,12 @@ $(FINAL_CHECK_DIR)/spares.passed: $(FINAL_DEF) $(FINAL_CHAINS) $(NETLIST) $(SPAR
 	    $(FINAL_CHECK_DIR)/spares.log)
 	@touch $@
 
-# The spare map of the final layout, for the run record.
+# The spare map of the final layout, for the run record, made with the layout.
 SPARE_MAP := $(FINAL_DIR)/spares.png
 
 .PHONY: spare-map
 spare-map: $(SPARE_MAP)
+layout: $(SPARE_MAP)
 
 $(SPARE_MAP): $(FINAL_DEF) $(SPARE_PLAN) scripts/spare_map.py scripts/spare_check.py scripts/gate_map.py
 	$(call stage,$(GATE_MAP_PYTHON) scripts/spare_map.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) \
@@ -115,12 +116,14 @@ $(FINAL_CHECK_DIR)/clones.passed: $(FINAL_CLONE_LIST) $(FINAL_NETLIST) scripts/c
 # worst ratios too. The run takes about ten minutes, most of it on one thread.
 STRICT_ANTENNA_THREADS ?= 4
 STRICT_ANTENNA_GDS ?= $(FINAL_GDS)
+# The specification's bound on the worst metal ratio from release 2.0 on (section Antennas).
+STRICT_ANTENNA_TARGET := 180
 
 final-antenna: $(FINAL_CHECK_DIR)/strict_antenna.passed
 
 $(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_antenna.sh scripts/strict_antenna_judge.py
 	$(call stage,scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) $(DESIGN) $(FINAL_CHECK_DIR)/strict_antenna \
-	    $(STRICT_ANTENNA_THREADS),$(FINAL_CHECK_DIR)/strict_antenna.log)
+	    $(STRICT_ANTENNA_THREADS) 0.5 $(STRICT_ANTENNA_TARGET),$(FINAL_CHECK_DIR)/strict_antenna.log)
 	@touch $@
 
 # EQUIVALENCE OF THE FINAL NETLIST

@@ -84,11 +84,31 @@ result parasitics [expr {![llength $faults]}] \
     "[expr {[llength $faults] ? "[llength $faults] faults" : "every loaded net annotated"}], $unloaded drivers without a load" $faults
 
 # COVERAGE
+# The spare flops' clock pins are tied low by design (integration notes, section Spare
+# cells). They are the one kind of unclocked pin taken, by name, while the netlist ties
+# each to a spare hold net.
 with_output_to_variable text {check_setup -verbose}
 set lines [lsearch -all -inline -not -exact [lmap line [split $text \n] {string trim $line}] ""]
+set spare_clocks 0
+set kept {}
+foreach line $lines {
+    if {[regexp {^spare_g\d+_flop_\d+/CLK$} $line]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
+        if {$net ne "" && [string match spare_g*_low_* [get_full_name $net]]} {
+            incr spare_clocks
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {[llength $kept] == 1 && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $kept 0] -> count] \
+        && $count == $spare_clocks} {
+    set kept {}
+}
+set lines $kept
 set warnings [lsearch -all -inline -regexp $lines {^(Warning|Error)}]
-result constrained [expr {![llength $lines]}] \
-    [expr {[llength $lines] ? "check_setup: [llength $warnings] warnings" : "check_setup is clean"}] $lines
+set figure [expr {[llength $lines] ? "check_setup: [llength $warnings] warnings" : "check_setup is clean"}]
+result constrained [expr {![llength $lines]}] "$figure, $spare_clocks spare flop clock pins tied" $lines
 
 # SLACK AGAINST SIGN-OFF
 set file [open $::env(SIGNOFF_REPORT)]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: strict_antenna.sh GDS TOPCELL OUTPUT_DIR THREADS [FRACTION]
+# usage: strict_antenna.sh GDS TOPCELL OUTPUT_DIR THREADS [FRACTION] [TARGET]
 set -euo pipefail
 
 gds=$1
@@ -7,6 +7,7 @@ top=$2
 output=$3
 threads=$4
 fraction=${5:-0.5}
+target=${6:-}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -f "$gds" || { echo "FAIL strict antenna: no GDS '$gds'"; exit 1; }
 
@@ -42,4 +43,4 @@ klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" -
 test -f "$report" || { echo "FAIL strict antenna: the deck wrote no report"; exit 1; }
 
 # JUDGE
-python3 "$(dirname "$0")/strict_antenna_judge.py" "$report" "$rules"
+python3 "$(dirname "$0")/strict_antenna_judge.py" "$report" "$rules" $target

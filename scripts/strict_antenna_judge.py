@@ -1,10 +1,12 @@
-# usage: strict_antenna_judge.py REPORT.lyrdb RULES.json
+# usage: strict_antenna_judge.py REPORT.lyrdb RULES.json [TARGET]
 import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
 report, rules = sys.argv[1], json.load(open(sys.argv[2])).get("drc_rules", {})
+# TARGET, where given, is the design's own bound on the worst metal ratio, below the kit's.
+target = float(sys.argv[3]) if len(sys.argv) > 3 else None
 limits = {name: float(rules[name]) for name in ("Ant_b", "Ant_d") if name in rules}
 if len(limits) != 2:
     print("FAIL strict antenna: the kit's rules give no Ant_b or Ant_d limit")
@@ -56,4 +58,8 @@ for kind, limit in (("metal", limits["Ant_b"]), ("via", limits["Ant_d"])):
         print(f"FIGURE strict_antenna_worst_{kind}_ratio none listed, so below the listing threshold")
 total = sum(over.values())
 print(f"{'PASS' if total == 0 else 'FAIL'} strict antenna: {total} markers over the limits")
-sys.exit(1 if total else 0)
+missed = target is not None and worst["metal"][0] > target
+if target is not None:
+    print(f"{'FAIL' if missed else 'PASS'} strict antenna target: worst metal ratio {worst['metal'][0]:.1f}, "
+          f"target at most {target:g}")
+sys.exit(1 if total or missed else 0)

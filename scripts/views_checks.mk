@@ -7,16 +7,15 @@ VIEWS_READ_DIR ?= $(BUILD)/views_read
 VIEW_GDS ?= $(HANDOFF_DIR)/$(DESIGN).gds
 VIEW_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
 VIEW_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
-VIEW_SDC_func ?= $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-VIEW_SDC_shift ?= $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval VIEW_SDC_$(mode)_$(corner) ?= $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc)))
 VIEW_LIB_slow ?= $(HANDOFF_DIR)/$(DESIGN)_slow.lib
 VIEW_LIB_typ ?= $(HANDOFF_DIR)/$(DESIGN)_typ.lib
 VIEW_LIB_fast ?= $(HANDOFF_DIR)/$(DESIGN)_fast.lib
 VIEW_SPEF_slow ?= $(HANDOFF_DIR)/$(DESIGN)_slow.spef
 VIEW_SPEF_typ ?= $(HANDOFF_DIR)/$(DESIGN)_typ.spef
 VIEW_SPEF_fast ?= $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-VIEW_FILES = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC_func) $(VIEW_SDC_shift) \
-    $(foreach corner,$(CORNERS),$(VIEW_LIB_$(corner)) $(VIEW_SPEF_$(corner)))
+VIEW_FILES = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) \
+    $(foreach corner,$(CORNERS),$(VIEW_SDC_func_$(corner)) $(VIEW_SDC_shift_$(corner)) $(VIEW_LIB_$(corner)) $(VIEW_SPEF_$(corner)))
 
 # What the views are compared with: the final layout, the integration notes' pin table and
 # the sign-off figures of the run that made them.
@@ -25,6 +24,7 @@ VIEWS_PIN_TABLE ?= doc/integration.rst
 VIEWS_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 VIEWS_LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
 LEF_PINS_REFERENCE ?= runs/release_1_0_lef_pins.tsv
 
 VIEWS_MODES := func shift
@@ -96,16 +96,18 @@ $(VIEWS_READ_DIR)/lef_pins.txt: FORCE
 	    --reference $(LEF_PINS_REFERENCE) --report $@,$@,$(VIEWS_READ_DIR)/lef_pins.log)
 
 # CONSTRAINTS
-# The gate netlist with the constraints of each mode and the parasitics of each corner, one
-# session each. Each session also writes its port groups, and those of func are what the
+# The gate netlist with the constraints and parasitics of each mode and corner, one session
+# each, in OpenSTA, the timer that sign-off runs. The layout tool's timer derates the clock
+# arrival at an output delay's reference pin, which OpenSTA does not, and so read a port's
+# hold 8 ps below sign-off's at the fast corner (tools/README.rst). Each session also writes its port groups, and those of func are what the
 # timing models are compared with.
 $(VIEWS_READ_DIR)/sdc/%.txt: FORCE
 	@rm -f $(VIEWS_READ_DIR)/sdc/$*_ports.tsv
 	$(call read_view,TOP=$(DESIGN) VIEW_MODE=$(call views_mode,$*) VIEW_CORNER=$(call views_corner,$*) \
 	    VIEW_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" VIEW_NETLIST=$(VIEW_NETLIST) \
-	    VIEW_SDC=$(VIEW_SDC_$(call views_mode,$*)) VIEW_SPEF=$(VIEW_SPEF_$(call views_corner,$*)) \
+	    VIEW_SDC=$(VIEW_SDC_$*) VIEW_SPEF=$(VIEW_SPEF_$(call views_corner,$*)) \
 	    SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) PORT_TABLE=$(VIEWS_READ_DIR)/sdc/$*_ports.tsv REPORT=$@ \
-	    $(LAYOUT) scripts/read_views_sdc.tcl,$@,$(VIEWS_READ_DIR)/sdc/$*.log)
+	    $(VIEWS_STA) scripts/read_views_sdc.tcl,$@,$(VIEWS_READ_DIR)/sdc/$*.log)
 
 $(VIEWS_READ_DIR)/sdc.txt: $(foreach run,$(VIEWS_RUNS),$(VIEWS_READ_DIR)/sdc/$(run).txt)
 	@{ sed -E '/^(PASS|FAIL) /d' $^; sed -nE '/^(PASS|FAIL) /p' $^; } > $@
@@ -115,7 +117,7 @@ $(VIEWS_READ_DIR)/sdc.txt: $(foreach run,$(VIEWS_RUNS),$(VIEWS_READ_DIR)/sdc/$(r
 # constraints, against the flat figures of the same corner.
 $(VIEWS_READ_DIR)/liberty/%.txt: $(VIEWS_READ_DIR)/sdc/func_%.txt
 	$(call read_view,TOP=$(DESIGN) VIEW_CORNER=$* VIEW_MODEL=$(VIEW_LIB_$*) \
-	    VIEW_CELL_LIB=$(firstword $(VIEWS_LIBS_$*)) VIEW_SDC=$(VIEW_SDC_func) \
+	    VIEW_CELL_LIB=$(firstword $(VIEWS_LIBS_$*)) VIEW_SDC=$(VIEW_SDC_func_$*) \
 	    PORT_TABLE=$(VIEWS_READ_DIR)/sdc/func_$*_ports.tsv WORK_DIR=$(VIEWS_READ_DIR)/liberty REPORT=$@ \
 	    $(LAYOUT) scripts/read_views_liberty.tcl,$@,$(VIEWS_READ_DIR)/liberty/$*.log)
 

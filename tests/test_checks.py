@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 from pathlib import Path
 
@@ -57,11 +58,14 @@ def test_floorplan_missing_chain_list(tmp_path):
 
 
 # CONSTRAINT COVERAGE
-# Spare flop clock pins are taken as unclocked only while a hold cell ties them.
-def test_timing_spare_clock_off_its_hold_net():
-    output = run_case("check-timing-case", "timing_spare_clock.tcl")
-    log = (CASE_REPORTS / "timing_spare_clock" / "check_timing.log").read_text()
-    assert "spare_g00_flop_0/CLK" in log
+# Spare flop clock pins are taken as unclocked only while a hold cell ties them. The case
+# takes a spare through the ECO queries, which must clear the flow's dont_touch.
+def test_timing_taken_spare_flop():
+    run_case("check-timing-case", "timing_taken_spare.tcl")
+    case_dir = CASE_REPORTS / "timing_taken_spare"
+    assert "ODB-0372" not in (case_dir / "apply.log").read_text()
+    log = (case_dir / "check_timing.log").read_text()
+    assert re.search(r"^\s+spare_g00_flop_\d/CLK$", log, re.M), log
     assert "constraints leave gaps in mode func" in log
 
 

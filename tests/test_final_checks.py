@@ -244,6 +244,17 @@ def test_strict_antenna_judges_the_listed_ratios(case, status, expected):
     assert expected in output
 
 
+@pytest.mark.parametrize("target, status, expected", [
+    ("180", 0, "PASS strict antenna target: worst metal ratio 136.4, target at most 180"),
+    ("130", 1, "FAIL strict antenna target: worst metal ratio 136.4, target at most 130"),
+])
+def test_strict_antenna_target(target, status, expected):
+    rules = PDK_ROOT / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
+    result, output = run("strict_antenna_judge.py", CASES / "strict_antenna_near.lyrdb", rules, target)
+    assert result == status, output
+    assert expected in output
+
+
 def test_strict_antenna_takes_relative_paths(tmp_path):
     python = os.environ.get("PYTHON_EXE", sys.executable)
     subprocess.run([python, str(CASES / "antenna_long_plate.py"), str(tmp_path / "plate.gds"), "plate"], check=True)

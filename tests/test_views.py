@@ -34,7 +34,7 @@ def has(lines, prefix):
 
 @pytest.fixture(scope="module")
 def views():
-    needed = [HANDOFF / name for name in ("drongo_awg.lef", "drongo_awg.gds", "drongo_awg.v", "drongo_awg_func.sdc",
+    needed = [HANDOFF / name for name in ("drongo_awg.lef", "drongo_awg.gds", "drongo_awg.v", "drongo_awg_func_slow.sdc",
                                           "drongo_awg_slow.lib", "drongo_awg_slow.spef")]
     missing = [str(path) for path in needed if not path.is_file()]
     assert not missing, f"the readings' tests edit copies of the hand-off views, run make handoff first: {missing}"
@@ -133,11 +133,11 @@ def edit_sdc(text, edits):
 
 
 def read_func_slow(tmp_path, case=None, *words):
-    sdc = tmp_path / "drongo_awg_func.sdc"
-    text = (HANDOFF / "drongo_awg_func.sdc").read_text()
+    sdc = tmp_path / "drongo_awg_func_slow.sdc"
+    text = (HANDOFF / "drongo_awg_func_slow.sdc").read_text()
     sdc.write_text(edit_sdc(text, case_lines(case)) if case else text)
     report = tmp_path / "read" / "sdc" / "func_slow.txt"
-    status, output = make(str(report), tmp_path / "read", f"VIEW_SDC_func={sdc}", *words)
+    status, output = make(str(report), tmp_path / "read", f"VIEW_SDC_func_slow={sdc}", *words)
     assert status == 0, output
     return results(report), report.read_text()
 
@@ -173,7 +173,7 @@ def test_sdc_slack_against_signoff(views, tmp_path):
 
 
 def test_sdc_timer_that_stops(tmp_path):
-    status, output = make("read-views-sdc", tmp_path / "read", "LAYOUT=false")
+    status, output = make("read-views-sdc", tmp_path / "read", "VIEWS_STA=false")
     assert status != 0
     lines = results(tmp_path / "read" / "sdc.txt")
     assert len(lines) == 6 and all(line.startswith("FAIL reading ") for line in lines), lines
