@@ -445,3 +445,123 @@ feed, so read_enable is issue_fresh & !pass_publish exactly); TARGET transfers
 that waited on a pass; scan shift and capture, where SRAM enables were never
 gated by scan_en; the gate-level function of the ECO, traced in the routed
 netlist; and the power arithmetic's other figures.
+
+Spare cells and antenna margin, release 2.0
+-------------------------------------------
+
+The plan of the spare cells and of the antenna margin (specification, sections
+Spare cells and Antennas) was reviewed by a reviewer with no part in it, given
+the requirements and the plan. The reviewer worked the cases on a development
+layout of release 2.0 (run dev20, before the hold and setup margins of the
+release run), copied the routed database and timed each trial on it: ECO 1
+redone from spares only and routed, a spare flop hung on a clock leaf, an
+inverted select, the groups in the most crowded region wired and routed, the
+groups beside the SRAM pins, the spare flops at the clock tree build, and the
+spares' leakage. The figures below are from that layout, not from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-01
+     - An ECO could not lift a spare's input: the flow sets dont_touch on the
+       hold nets too, and nearest_spare cleared it on the cell alone, so the
+       first disconnect stopped with ODB-0372.
+     - major
+     - nearest_spare clears dont_touch on the spare and on its hold nets, and
+       the plan says so.
+     - check-timing-case with tests/cases/timing_taken_spare.tcl (make ci):
+       takes a spare flop through the queries and lifts its clock pin
+   * - SP-02
+     - ECO 1 needs five OR4 gates and a group has two, so the change spread
+       over six groups, and three new wires were longer than 2D (438, 443 and
+       643 um routed). Timing was met: A_MEN setup at the slow corner 2.47,
+       2.05 and 2.80 ns, hold at the fast corner 0.59, 0.51 and 0.44 ns.
+     - minor
+     - The plan says that a change bigger than a group takes cells from its
+       neighbours and that the reach bounds a one-group change only.
+     - the reviewer's routed trial; an ECO times its own wires
+   * - SP-03
+     - A metal-only ECO has no antenna cure with a margin: release 1.2's
+       script repaired with diodes, which are new cells, and the groups hold
+       no diodes.
+     - major
+     - The plan's ECO section: bridges only, at the 12% margin, on the
+       touched nets, no cell added, and the strict run on the ECO's GDS.
+     - the next ECO's sign-off (base_layers frozen) and strict run
+   * - SP-04
+     - The spare flop rule named the nearest leaf with room, and 217 of the
+       634 clk_dsp leaves lie behind clock gates; near group 19 the nearest
+       leaves are gated.
+     - minor
+     - The rule names ungated leaves, unless the register belongs to the
+       gate's group.
+     - the plan; no script picks leaves yet (noticed and left)
+   * - SP-05
+     - The plan said the south groups sit 121 um from the SRAM pin edges;
+       that was half the pitch. The group rows sit 106 to 136 um from the pin
+       edges, and cells lie up to 31 um from their group's centre, so a row
+       point can be 257 um from a cell of its nearest group.
+     - minor
+     - The plan gives the measured pin distances and defines the reach to the
+       group's centre, with the cells within 40 um of it (spare check).
+     - spare check (centre distance and spread)
+   * - SP-06
+     - The plan did not list the hold nets of lifted pins among the nets an
+       ECO routes again; their old wires still land on the pins.
+     - note
+     - The plan's ECO section lists them.
+     - the next ECO's route and DRC
+   * - SP-07
+     - The spare clock gates count as sequential, so the flow leaves them free
+       like the flops (660 of 750 cells under dont_touch); the plan said only
+       the flops.
+     - note
+     - The plan says so.
+     - the reviewer's database read
+   * - SP-08
+     - The plan gave no leakage figure, and the README still gave release
+       1.2's goal.
+     - note
+     - The plan gives sign-off's leakage of the 750 cells (0.13 uW), and the
+       README the goal of 35.2 mW.
+     - power (sign-off)
+   * - SP-09
+     - The margin's factor range comes from the nets the router listed, and
+       the second detailed route's own bridges have no margin.
+     - minor
+     - The strict antenna run now fails above the specification's 180, not
+       only above the kit's 200.
+     - final check strict antenna (make signoff), with its target cases in
+       tests/test_final_checks.py
+   * - SP-10
+     - 108 spare cells, 13 flops among them, moved up to 7.6 um after
+       placement; none was resized, none reached a clock or scan net.
+     - note
+     - none needed; the spare check bounds the spread
+     - spare check
+   * - SP-11
+     - The development layout's fast-corner hold was -0.012 ns in the flow's
+       final timing, on scan_out[7].
+     - note
+     - The hold margin rose to 0.10 ns; the release layout holds +0.053 ns
+       there.
+     - final timing and slack (sign-off)
+
+The reviewer also measured and found sound: an inverted select served without
+a new cell (either polarity of the active_table tree feeds the mux) or with the
+group's inverter for 0.053 ns of setup; groups 16 and 17, beside the most
+crowded part of the global route (75% at 835 to 864 um, 590 to 619 um), wired
+over 9.7 and 6.4 mm with no overflow and no routing or antenna violation; a
+spare flop on a 5-sink clock leaf 69 um away, which moved that leaf's
+arrivals by 0.063 ns at the slow corner and kept 0.240 ns of hold at the fast
+corner on a direct path from its neighbour; no spare flop among the 3,690
+clk_dsp sinks or the scan enable's 3,775 loads; the row coverage, whose worst
+point lay 225.6 um from a group's centre; and the antenna margin's
+arithmetic. The strict antenna run, sign-off on the trial and the hold-net
+short of SP-06 were not run.

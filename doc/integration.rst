@@ -239,15 +239,26 @@ corrector pass (about 5 us) for its acknowledge. The interface note, section
 Register port, gives the protocol, the register map and the outcome of
 meeting requests.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries 30 groups of spare cells for metal-only
+ECOs (specification, section Spare cells): 570 spares named spare_gNN_KIND_k,
+every input tied low by hold cells spare_gNN_hold_k, outputs open, spare
+flops with their clock tied and their reset held. They appear in the gate
+netlist and the GDS, they draw leakage only, and the Liberty models and the
+SDC know nothing of them. A chip-level check that lists unclocked registers or
+unloaded outputs will name them. They are in no scan chain.
+
 Views
 -----
 
 All views are rebuilt by make from a clean checkout, with the kit and the
 installed tools only. make layout builds the routed block and its GDS, make
-handoff writes the views below into build/drongo_awg/handoff/ (release 1.1)
-and build/drongo_awg_eco1/handoff/ (release 1.2, the ECO layout), and make
-signoff rebuilds both before judging the layouts. The release record lists each view's
-size and checksum and what was read of it.
+handoff writes the views below into build/drongo_awg/handoff/, and make
+signoff rebuilds them before judging the layout. The release record lists each
+view's size and checksum and what was read of it. Releases 1.0 to 1.2 rebuild
+from their commits (README, release table).
 
 .. list-table::
    :header-rows: 1
@@ -269,20 +280,21 @@ size and checksum and what was read of it.
        corner alone and with no driving cell on the ports
    * - gate netlist
      - drongo_awg.v
-     - the final Verilog netlist, with scan stitched and the input diodes,
-       without fill cells
+     - the final Verilog netlist, with scan stitched, the input diodes and
+       the spare cells with their hold cells, without fill cells
    * - SPEF
      - drongo_awg_slow.spef, drongo_awg_typ.spef, drongo_awg_fast.spef
      - one for each corner, from one extraction of the final layout with the
        kit's nominal rules, with every capacitance scaled by 1.12 for slow and
        0.88 for fast
    * - SDC
-     - drongo_awg_func.sdc, drongo_awg_shift.sdc
-     - one for each mode, written from the routed block. The budgets of the
-       timing receiver, register port and scan ports refer to the clock pin of
-       a register at the mean clock arrival of the block's tree, and the
-       crossing bounds name the block's own cells, so both hold for this
-       netlist only.
+     - drongo_awg_func_slow.sdc, drongo_awg_func_typ.sdc,
+       drongo_awg_func_fast.sdc and the same three for shift
+     - one for each mode and corner, written from the routed block. The
+       budgets of the timing receiver, register port and scan ports refer to
+       the clock pin of a register at the mean clock arrival of the block's
+       tree at that corner, as sign-off picks it, and the crossing bounds name
+       the block's own cells, so both hold for this netlist only.
 
 Each corner pairs the cells with the SRAM views of the same supply:
 
@@ -303,8 +315,10 @@ Each corner pairs the cells with the SRAM views of the same supply:
      - fast_1p32V_m55C, since the kit has no fast SRAM view at -40 C
 
 The gate netlist with the SPEF and the SDC of the block is the reference for
-flat timing, and it reproduces sign-off's slack to within 5 ps in every mode
-and corner. The SDC gives the budgets of the timing receiver, the register port
+flat timing, and in OpenSTA it reproduces sign-off's slack to within 1 ps in
+every mode and corner (run r09_release). A timer that derates the clock
+arrival at an output delay's reference pin reads the register port's hold up
+to 8 ps lower at the fast corner. The SDC gives the budgets of the timing receiver, the register port
 and the scan ports against a register clock pin inside the block, so it serves
 the netlist only. A top that times the block through its Liberty models must
 state those budgets against the port clocks instead, shifted by the clock

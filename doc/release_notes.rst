@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+drongo_awg 2.0 is a new base layout: release 1.2's function in the RTL, 30
+groups of spare cells for metal-only ECOs, and a margin on the strict antenna
+run. Every output and SRAM enable is that of release 1.2 in every cycle, and
+the outline, pins and pin order are those of 1.0. The workload takes 34.4 mW
+at the typical corner (goal: at most 35.2 mW, release 1.2 plus 1%). The
+release record (runs/r09_release.rst) names its commit, the sign-off verdict
+and the checksums of the hand-off views.
+
+Changes against 1.2:
+
+- rtl/ and tb/ hold release 1.2's two enable rules, byte for byte as make
+  patched them at f513bff; the block is synthesized and laid out again, with
+  30,317 cells at TAPS = 13;
+- 570 spare cells in 30 groups (inverters, buffers, NAND2, NOR2, AND2, OR4,
+  XOR2, MUX2, scan flops, a clock gate and tie cells in each), every input tied
+  low, outputs open, flops with a tied clock and a held reset, in no scan
+  chain; every point of the rows lies within 250 um of a group, and they add
+  0.13 uW of leakage;
+- antenna repair again on the detailed routes at a 12% margin: the strict
+  antenna run's worst ratio is 174.7 of 200 (198.5 in 1.2);
+- setup slack +1.132 ns at the slow corner and hold slack +0.067 ns at the
+  fast corner (+0.794 and +0.062 ns); clk_dsp insertion 1.73 ns and skew 0.47
+  ns (1.59 and 0.46 ns), from a tree whose leaves aim at 0.12 ns of slew;
+- make signoff runs one configuration again, and the project's spare check
+  runs in make ci and make signoff.
+
+For the chip: the LEF's pins and outline are those of 1.0 to 1.2. The GDS,
+netlist, Liberty models and SPEF change with the new layout, and the netlist
+holds the spares (integration notes, section Spare cells).
+
+Nothing is pending and no check failed. The known limits of 1.2 stand but
+the strict antenna ratio.
+
 Release 1.2
 -----------
 

@@ -599,7 +599,7 @@ flop counted at the size of its scan twin.
      - 0.519
      - synthesized netlist of release 1.0 at TAPS = 13: 31,478 cells without
        buffers and ties, 3,766 flops (release 1.1: 30,175 cells, nine of
-       them clock gates, and the same flops)
+       them clock gates, and the same flops; release 2.0: 30,317 cells)
    * - playback tables, 2 x 1P 512x32
      - 0.159
      - 416.64 x 191.34 um each (kit LEF)
@@ -632,9 +632,12 @@ r04_first_final).
      - 53.0%
 
 Clock and scan enable trees, port buffers, input diodes and repair bring the
-standard cells to 0.559 mm2 in the final layout of run r07_release (without
-fill), which puts the utilization at 54.8% (release 1.0: 0.576 mm2 and
-55.5%).
+standard cells to 0.556 mm2 in the final layout of run r09_release (release
+2.0, without fill and without the spares), which puts the utilization at 54.6%
+(release 1.1: 0.559 mm2 and 54.8%; release 1.0: 0.576 mm2 and 55.5%). The
+spare cells of release 2.0 add 0.011 mm2, 0.5% of the core, and the
+floorplan check states them apart from the function's cells (section Spare
+cells).
 
 Macros
 ~~~~~~
@@ -855,7 +858,8 @@ A spare is useful only if its wires leave the path it joins on time. ECO 1's
 AND2 drove 0.7 mm of wire (88 fF) with 0.46 ns of slew at the slow corner.
 A change at a point P takes a spare of a group near P and wires the old driver
 to it and it to the load, so with every point of the rows within a Manhattan
-distance D of a group, the new wire is at most about 2D long. We take 2D = 0.5
+distance D of a group's centre, the new wire is at most about 2D long, and up
+to 80 um more where the spare sits at its group's edge. We take 2D = 0.5
 mm: a _1 spare then drives at most about 65 fF, with about 0.35 ns of slew and
 0.3 ns of wire delay at the slow corner, and a spare buf_2 halves that. A gate
 and its wires so cost about 0.5 ns, which release 1.2's worst clk_dsp path
@@ -887,9 +891,18 @@ middle of its uncovered part, the fullest pocket first.
      - 1
      - (345.2, 238.1) um
 
-The three south rows of groups sit 121 um from the SRAM pin edges, and the
-groups at the east and west ends 105 um from the converter ports, so every
-SRAM pin and every port has a whole group within D.
+Every SRAM pin and every converter port has a whole group within D. On the
+development layout the worst A_MEN and A_ADDR pins of each SRAM lay 24 to 240
+um from the nearest group's centre (target memory and playback table 1), and
+the groups next to the macros sit 106 to 136 um from their pin edges (design
+review, SP-05).
+
+A change bigger than a group takes cells from its neighbours. ECO 1 needs five
+OR4 gates, so it would take them from three groups. Redone from the spares of
+the development layout, its longest new wire was 643 um and the A_MEN setup
+slack at the slow corner stayed above 2 ns (design review, SP-02). The reach
+bounds each new wire of a one-group change, not the wires between groups of a
+larger one, which the ECO must time.
 
 Count
 ~~~~~
@@ -921,9 +934,10 @@ and a constant input has no path to judge.
 
 An ECO that uses a spare flop must:
 
-- connect CLK to the nearest clk_dsp leaf net with fewer than 8 sinks, or to a
-  spare buf_2 that a leaf drives, and connect RESET_B to the reset of the
-  register's domain (the synchronized rst_dsp_n);
+- connect CLK to the nearest ungated clk_dsp leaf net with fewer than 8 sinks
+  (a leaf behind one of the nine clock gates only if the register belongs to
+  that gate's group), or to a spare buf_2 that such a leaf drives, and connect
+  RESET_B to the reset of the register's domain (the synchronized rst_dsp_n);
 - time the flop's hold at the fast corner with the routed parasitics, since its
   arrival differs from its new neighbours' by its wire, and add a spare buffer
   where hold is short;
@@ -941,17 +955,29 @@ steps sees a spare. It reads the rows by query, makes the groups, ties their
 inputs and places each group's cells as three rows at its site. Detailed
 placement then legalizes them with the rest. The spare gates, the hold cells
 and the hold nets are set dont_touch, so repair and sizing leave them alone.
-The flops stay free, since the tree builder stops on a dont_touch flop even
-with its clock tied. A flop with a tied clock is no sink, so the tree leaves it
+The flops and the clock gates, which count as sequential, stay free, since the
+tree builder stops on a dont_touch flop even with its clock tied. That leaves
+660 of the 750 cells under dont_touch. A flop with a tied clock is no sink, so the tree leaves it
 alone. An ECO clears dont_touch on the spare that it takes and on that
 spare's hold nets, or the database refuses to move its inputs (ODB-0372).
 
 A group's cells are named spare_gNN_KIND_k (spare_g07_or4_1 is group 7's
 second OR4), its hold cells spare_gNN_hold_k and its hold nets
-spare_gNN_low_k. The
-placement stage writes each group's site to spare_groups.tsv.
-flow/eco_queries.tcl finds the free spare of a kind nearest a place
-(nearest_spare), where a used spare is one whose output drives a net.
+spare_gNN_low_k. The placement stage writes each group's site to
+spare_groups.tsv. flow/eco_queries.tcl finds the free spare of a kind nearest
+a place (nearest_spare), where a used spare is one whose output drives a net.
+
+An ECO on the spares
+~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO adds no cell, so its sign-off configuration freezes
+base_layers and allows no cell to be added, and it cures antennas with bridges
+alone (repair_antennas -jumper_only) at the 12% margin of section Antennas,
+on the nets that it touched. The groups carry no diodes. The ECO destroys the
+wires of every net that it touched, the hold nets of the lifted pins among
+them, since a hold net's old wire still lands on the lifted pin, and routes
+them again. The strict antenna run then judges the ECO's GDS against the same
+bound of 180.
 
 Checks
 ~~~~~~
@@ -970,7 +996,8 @@ proves the final netlist against the synthesized one, which has no spares,
 and outputs that drive nothing are compared nowhere. LVS extracts them with the
 rest, and the structure check accepts them. The scan shift check runs the
 chains of the chain list, which holds no spare. The power check gives them
-their leakage.
+their leakage alone: 0.13 uW for the 750 cells at the typical corner (run
+r09_release), a negligible share of the power goal.
 
 Antennas
 --------

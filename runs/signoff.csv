@@ -2,34 +2,17 @@ name,figure,value
 drongo_awg,bench_dac_gap_cycles,0
 drongo_awg,bench_marker_to_dac_cycles,7
 drongo_awg,bench_update_cycles,532
-drongo_awg,cell_area_um2,559004
+drongo_awg,cell_area_um2,566964
 drongo_awg,core_area_um2,2.22017e+06
 drongo_awg,die_area_um2,2.35567e+06
 drongo_awg,excepted_endpoints,7403
 drongo_awg,exceptions,18
-drongo_awg,hold_slack_ns,0.061613
+drongo_awg,hold_slack_ns,0.066999
 drongo_awg,marker_to_dac_spread_cycles,0
 drongo_awg,max_delays_ns,8.333
 drongo_awg,period_ns,8.333
-drongo_awg,power_mw,36.6905
-drongo_awg,setup_slack_ns,0.794305
-drongo_awg,synth_cells,31236
+drongo_awg,power_mw,34.3739
+drongo_awg,setup_slack_ns,1.13211
+drongo_awg,synth_cells,31199
 drongo_awg,timed_endpoints,22384
-drongo_awg,wire_length_um,1.87497e+06
-drongo_awg_eco1,bench_dac_gap_cycles,0
-drongo_awg_eco1,bench_marker_to_dac_cycles,7
-drongo_awg_eco1,bench_update_cycles,532
-drongo_awg_eco1,cell_area_um2,559131
-drongo_awg_eco1,core_area_um2,2.22017e+06
-drongo_awg_eco1,die_area_um2,2.35567e+06
-drongo_awg_eco1,excepted_endpoints,7403
-drongo_awg_eco1,exceptions,18
-drongo_awg_eco1,hold_slack_ns,0.061613
-drongo_awg_eco1,marker_to_dac_spread_cycles,0
-drongo_awg_eco1,max_delays_ns,8.333
-drongo_awg_eco1,period_ns,8.333
-drongo_awg_eco1,power_mw,34.7648
-drongo_awg_eco1,setup_slack_ns,0.793861
-drongo_awg_eco1,synth_cells,31199
-drongo_awg_eco1,timed_endpoints,22384
-drongo_awg_eco1,wire_length_um,1.87754e+06
+drongo_awg,wire_length_um,1.97401e+06

@@ -5,70 +5,69 @@ It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
 120 MHz, captures the cavity gap voltage in the same bins, and once per
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
-SRAM macros: 30,175 synthesized cells, nine of them clock gates, on a die of
-1941.41 x 1213.38 um. Release 1.2 adds 9 cells to that layout by an ECO.
+SRAM macros: 30,317 synthesized cells, nine of them clock gates, on a die of
+1941.41 x 1213.38 um, and 30 groups of spare cells (570 spares) for metal-only
+ECOs.
 
-![final layout of release 1.2, run r08_release](runs/images/r08_release.png)
+![final layout of release 2.0, run r09_release](runs/images/r09_release.png)
 
-**Status: release 1.2, commit f513bff, signed off.** `make signoff` from a
-clean checkout of that commit rebuilt release 1.1 byte for byte, applied the
-ECO of release 1.2 to its routed database, and gave SIGNOFF PASS for both
-sign-off configurations (signoff/drongo_awg.toml for 1.1,
-signoff/drongo_awg_eco1.toml for the ECO); every project check and view
-reading of both layouts passed, and `signoff run --release` passed for both on
-the same tree (run r08_release). Nothing is pending. doc/release_notes.rst
-says what each release contains, and each release record lists the hand-off
-views with their checksums and what sign-off did not check.
+**Status: release 2.0, signed off.** `make signoff` from a clean checkout of
+the release commit gave SIGNOFF PASS, every project check and view reading
+passed, and `signoff run --release` passed on the same tree (run
+r09_release). Nothing is pending. doc/release_notes.rst says what each release
+contains, and each release record lists the hand-off views with their
+checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
+| 2.0 | see runs/r09_release.rst | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 
-Each release rebuilds from its commit with `make signoff`.
+Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 1.2
+need their own commit: their RTL, flow and sign-off configurations are not on
+main any more.
 
 ## Targets and results
 
-Each figure comes from run r08_release (runs/r08_release.rst), the ECO layout
-of release 1.2, unless the last column names another run. The ECO kept every
-figure of release 1.1 (run r07_release) but those in the last four rows.
+Each figure comes from run r09_release (runs/r09_release.rst), the layout of
+release 2.0, unless the last column names another run. Release 1.2's figure
+stands in brackets where it differs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +0.794 ns, hold slack +0.062 ns (fast) | sign-off |
+| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.132 ns, hold slack +0.067 ns (fast) [+0.794, +0.062] | sign-off |
 | clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
 | DAC gap after fill | 0 cycles | 0 | bench |
 | capture read to table write | at most 14 cycles | 7 | check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.59 ns slow, 1.02 typ, 0.69 fast | clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.46 ns slow | clock check |
-| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1, 53.0% at the floorplan (r04), 54.8% final; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-lef-pins |
-| stage balance | spread at most 1.667 ns | 0.789 ns routed | check-stages |
-| static IR drop | at most 3% per rail | 0.04% (0.51 mV), fed at the chip strap crossings | sign-off |
+| clk_dsp insertion delay | at most 2.7 ns | 1.73 ns slow, 1.09 typ, 0.72 fast [1.59 slow] | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.47 ns slow [0.46] | clock check |
+| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1, 53.3% function cells and macros at placement, spares 0.5% apart; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-floorplan, check-lef-pins |
+| stage balance | spread at most 1.667 ns | 0.526 ns routed [0.789] | check-stages |
+| static IR drop | at most 3% per rail | 0.05% (0.58 mV), fed at the chip strap crossings | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation | 0 in sign-off; strict deck 0 over the limits, worst ratio 198.5 of 200 (a net the ECO did not touch; 157.4 at most on the ECO's cells) | sign-off, strict run |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 (release 2.0) | 0 in sign-off; strict run 174.7 (Metal4) [198.5]; 108 diodes, all beside input pins, and 30 bridges on 29 nets from the repair on detailed routes | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
-| size | about 32,000 cells | 30,175 at TAPS = 13 | size |
-| equivalence | final netlist equal to the RTL; function of release 1.0 kept (release 1.1) | release 1.1: proven at all 1,417 compare points against the RTL, and at all 1,390 against release 1.0's RTL, scan held off (run r07_release and r08_release's rebuild of 1.1) | final-checks |
+| size | about 32,000 cells | 30,317 at TAPS = 13, spares not counted | size |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 570 (1.88%) in 30 groups, with 180 hold cells; worst point 233.1 um from a group's centre (reach 250 um) | spare check |
+| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off | final-checks |
 | clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
-| power on the workload | at most 35.7 mW at the typical corner (goal of release 1.2; 42.6 mW for 1.1) | 34.8 mW (release 1.1: 36.7 mW, run r07_release; 1.0: 50.1 mW) | sign-off |
-| ECO on release 1.1's database | ports, pins, pin order, outline, clock tree and placement of 1.1 kept; at most 12 cells added | all kept; 9 cells added, none removed, resized or moved | sign-off frozen |
-| ECO function | patched RTL equal to the ECO netlist; outputs of 1.1 in every cycle | proven at all 1,417 compare points; the patched bench passes on it and fails on 1.1's RTL | final-checks, bench |
-| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_dsp at most 5.17 times clk_cfg, 22.6% margin at 120 and 30 MHz | interface note, check-reset-holdoff |
+| power on the workload | at most 35.2 mW at the typical corner (release 1.2 plus 1%) | 34.37 mW [34.76]; spares 0.13 uW of leakage | sign-off |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_dsp at most 5.17 times clk_cfg, 22.6% margin at 120 and 30 MHz (run r08_release) | interface note, check-reset-holdoff |
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | doc/ | specification, interface note, design review, integration notes |
-| rtl/ | SystemVerilog, one module per file (release 1.1) |
-| eco/ | the ECO of release 1.2 as patches of the RTL and the testbench |
+| rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench with its own reference model |
 | model/ | bit-exact Python reference model |
 | constraints/ | one SDC for the func and shift modes |
-| flow/ | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO and view scripts |
+| flow/ | floorplan, power grid, scan, placement, cloning, spare cells, clock tree, routing, ECO queries and view scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | scripts/ | the project's own checks, case and feed-point generators |
 | tests/ | model tests, the checks' bad-input tests, probe benches, cases |
@@ -108,32 +107,30 @@ Test command, which CI runs:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench and mutant
-checks for release 1.1 and for the ECO's patched copy, the flow from synthesis
-through placement with the early sign-off run, and the project's CI checks
-(floorplan and scan targets, equivalence of the placed netlist, stage balance,
-latency probe, reset state, the reset hold-off probe, a bench run in the
-four-state simulator, and each check's bad-input tests, those of the tool
-check and of the ECO's change list and patch step among them).
+checks, the flow from synthesis through placement with the early sign-off run,
+and the project's CI checks (floorplan and scan targets, the spare cells on
+the placed design, equivalence of the placed netlist, stage balance, latency
+probe, reset state, the reset hold-off probe, a bench run in the four-state
+simulator, and each check's bad-input tests, those of the tool check, the
+spare check and the ECO's change list and patch step among them).
 
-`make layout` builds release 1.1 to GDS in build/drongo_awg/final/, and
-`make eco-layout` applies the ECO of release 1.2 to that routed database in
-build/drongo_awg_eco1/final/ (flow/eco.tcl, with eco/ applied to a copy of the
-RTL and testbench in build/drongo_awg_eco1/src/ for the proofs and gate-level
-runs). `make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC for chip
-integration into build/drongo_awg_eco1/handoff/ (release 1.2) and
-build/drongo_awg/handoff/ (release 1.1), and `make signoff` runs both, the
-whole sign-off of both configurations, the project's checks of both final
-layouts (the strict antenna run among them) and a reading of each hand-off
-view. doc/integration.rst is written for the chip team. The synthesis, layout,
-simulation and equivalence steps run on the tools that tools/README.rst
-names.
+`make layout` builds the block to GDS in build/drongo_awg/final/, with the
+layout picture and the spare map. `make handoff` writes GDS, LEF, Liberty,
+netlist, SPEF and SDC for chip integration into build/drongo_awg/handoff/, and
+`make signoff` runs all of it, the whole sign-off, the project's checks of the
+final layout (the strict antenna run and the spare check among them) and a
+reading of each hand-off view. doc/integration.rst is written for the chip
+team. The synthesis, layout, simulation and equivalence steps run on the tools
+that tools/README.rst names.
 
 ## RTL freeze
 
 The RTL is frozen at commit 73548aa (runs/runs.rst). A later RTL change needs
 a reason from a report, a review finding or a failing test. Release 1.1
 changed it for the clock gates, from release 1.0's power report, and for
-review finding CG-02 (doc/design_review.rst).
+review finding CG-02 (doc/design_review.rst). Release 2.0 changed it for ECO 1
+(specification, section ECO 1): the two SRAM enables of release 1.2, taken
+into rtl/ and tb/ byte for byte as make patched them at f513bff.
 
 ## Known limits
 
@@ -144,11 +141,9 @@ are:
   cells at -40 C.
 - The kit's DRC density rules were not run: the block holds no fill, and
   density is judged at the chip after fill.
-- The worst antenna ratio of the strict antenna run is 198.5 against the
-  limit of 200 (Metal3, run r07_release; 199.5 at release 1.0). The router's
-  own antenna check reads such nets below its repair margin, so they get no
-  diode, and a layout change could tip one over; the strict run then fails make
-  signoff.
+- The antenna margin acts on the nets that the router reads above 176 after
+  its first detailed route; the second detailed route cures what it changes
+  with bridges and no margin. The strict run fails make signoff above 180.
 - Equivalence. Sign-off's register-by-register rtl check leaves 392 of its
   12,635 compare points (u_corrector.stage3_delta and the logic behind it) on
   20,000 random cycles. The project's own proof covers that logic: the final
@@ -172,26 +167,25 @@ are:
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
-- Release 1.2's change lives in eco/ as patches, not in rtl/ and tb/, which
-  stay at release 1.1 so that make rebuilds its database. A later RTL change
-  must start from the patched copy. The ECO's detailed route moved six
-  untouched nets to clear its first shorts, a clock leaf net among them; the
-  clock check found insertion and skew unchanged.
-- In release 1.2 the read rank keeps the last live table word between pulses,
-  and the stage 3 adders keep toggling on it: 0.24 mW of the 1.93 mW saved
+- The read rank keeps the last live table word between pulses, and the stage
+  3 adders keep toggling on it: 0.24 mW of the 1.93 mW that release 1.2 saved
   went back there.
+- Spares: a change bigger than a group takes cells from neighbouring groups,
+  whose wires the ECO must time (design review, SP-02). No script yet picks
+  an ungated clock leaf for a spare flop (SP-04), and the groups carry no
+  antenna diodes, so a metal-only ECO cures antennas with bridges alone.
+- The clock tree's leaf count moved by up to 300 buffers with the placement
+  alone in the trials of run r09_release; the leaf slew aim of 0.12 ns is set
+  so that it does not rest on the tool's default.
 
 ## Sign-off
 
-`make signoff` from a clean checkout runs synthesis, layout, the ECO, the
-hand-off views, the whole sign-off of both configurations, the project's
-checks of both final layouts and the readings of the views. The ECO's
-configuration, signoff/drongo_awg_eco1.toml, includes the same locked limits,
-freezes release 1.1's ports, pins, pin order, outline, clock tree and
-placement, and has its own goals (at most 35.7 mW and 12 cells added).
-runs/r08_release.rst records that run for release 1.2 and `signoff run
---release` of both configurations on the same tree, with the view checksums
-and what sign-off did not check; runs/r07_release.rst and r06_release.rst do
-the same for releases 1.1 and 1.0. signoff/pending is empty, so there is no
-file, and runs/signoff.csv holds the recorded figures of both
-configurations.
+`make signoff` from a clean checkout runs synthesis, layout, the hand-off
+views, the whole sign-off of signoff/drongo_awg.toml, the project's checks of
+the final layout and the readings of the views. The configuration includes
+the locked limits and has one goal of its own, at most 35.2 mW on the
+workload. runs/r09_release.rst records that run for release 2.0 and `signoff
+run --release` on the same tree, with the view checksums and what sign-off did
+not check; runs/r06_release.rst to r08_release.rst do the same for releases
+1.0 to 1.2. signoff/pending is empty, so there is no file, and
+runs/signoff.csv holds the recorded figures.
