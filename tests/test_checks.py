@@ -127,8 +127,8 @@ def test_reset_holdoff_slow_cfg():
 def test_bench_mutant_097():
     (CASE_REPORTS / "mutant_097_playback" / "bench.log").unlink(missing_ok=True)
     run_case("check-bench-case", "mutant_097_playback.sv")
-    assert "SRAM enables: both playback tables read at an edge outside a register-port read of TABLE" in \
-        report("mutant_097_playback.sv", "bench.log")
+    log = report("mutant_097_playback.sv", "bench.log")
+    assert re.search(r"SRAM enables: both playback tables read at cycle \d+, outside a register-port read of TABLE", log)
 
 
 def test_bench_on_rtl():

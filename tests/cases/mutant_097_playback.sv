@@ -1,4 +1,4 @@
-// Mutant 97 (stage1_select stuck at 0 in 'stage1_select == t[0]' of table 0) reads idle table 0 every cycle, which the testbench's SRAM enable check must fail.
+// Mutant 97 (stage1_select stuck at 0 in 'stage1_select == t[0]' of table 0) reads idle table 0 for every live sample, which the testbench's SRAM enable check must fail.
 module playback (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,6 +54,7 @@ module playback (
   localparam int INTERP_CUT_ROWS = rows_after(INTERP_ROWS, INTERP_EARLY_LEVELS);
   localparam int AMPLITUDE_CUT_ROWS = rows_after(AMPLITUDE_ROWS, AMPLITUDE_EARLY_LEVELS);
 
+  logic        live_sample;
   logic        port_table;
   logic        idle_enable;
   logic        idle_write;
@@ -121,9 +122,11 @@ module playback (
   logic        stage5_bank;
 
   // TABLE PINS
-  // The table named by stage1_select is read every cycle. The other one is
-  // idle and takes the corrector's writes during a pass and port accesses
-  // outside it, so the two never meet.
+  // The table named by stage1_select is read only for a valid sample with a
+  // nonzero amplitude, since the DAC rank gives 0 for every other. The other
+  // table is idle and takes the corrector's writes during a pass and port
+  // accesses outside it, so the two never meet.
+  assign live_sample = stage1_valid & (stage1_amplitude != 16'd0);
   assign port_table = port_strobe & (port_select == 2'd0);
   assign idle_enable = table_write_enable | port_table;
   assign idle_write = table_write_enable | (port_table & port_write);
@@ -131,7 +134,7 @@ module playback (
   assign idle_wdata = table_write_enable ? table_write_data : port_wdata;
 
   for (genvar t = 0; t < 2; t++) begin : table_pins
-    assign table_enable[t] = ((t == 0 ? 1'b0 : stage1_select) == t[0]) | idle_enable;
+    assign table_enable[t] = ((t == 0 ? 1'b0 : stage1_select) == t[0]) ? live_sample : idle_enable;
     assign table_write[t] = (stage1_select != t[0]) & idle_write;
     assign table_address[t] = (stage1_select == t[0]) ? stage1_address : idle_address;
   end
