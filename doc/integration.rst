@@ -7,13 +7,12 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r07_release (release 1.1), which passed the whole sign-off, unless they are
-marked as an estimate or an assumption. Release 1.1 has the outline, macro
-places and pins of release 1.0 (run r06_release); it adds nine clock gates
-inside the block and draws less power. Release 1.2 (run r08_release) is
-release 1.1's layout with 9 cells added by an ECO that stops two unused SRAM
-reads; its clock, pin, supply and timing figures at the ports are those of
-1.1, and the workload takes 34.8 mW.
+r09_release (release 2.0), which passed the whole sign-off, unless they are
+marked as an estimate or an assumption. Every release has the outline, macro
+places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
+gates, release 1.2 stopped two unused SRAM reads by an ECO, and release 2.0
+is a new layout of 1.2's function with spare cells; its workload takes 34.4
+mW.
 
 Placement and orientation
 -------------------------
@@ -128,8 +127,8 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-36.7 mW (typical corner, run r07_release; 50.1 mW in release 1.0) the block's
-own drop below the crossings is 0.04% per rail, so the chip's grid may take up
+34.4 mW (typical corner, run r09_release; 50.1 mW in release 1.0) the block's
+own drop below the crossings is 0.05% per rail, so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
@@ -155,10 +154,10 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout it is 1.59 ns at most at the
-slow corner, 1.52 ns on average over the registers (release 1.0: 1.31 and 1.27
-ns; the clock gates add a stage to the gated branches, and the tree balances
-the rest to them).
+spent inside these budgets. In the final layout it is 1.73 ns at most at the
+slow corner, 1.66 ns on average over the registers (release 1.1: 1.59 and
+1.52 ns; release 1.0: 1.31 and 1.27 ns; the clock gates add a stage to the
+gated branches, and the tree balances the rest to them).
 
 The timing receiver's inputs (tmr_*) get 3.3 ns of input delay, and the
 register port 13 ns on its inputs and outputs, both against the mean clock
@@ -316,26 +315,27 @@ Each corner pairs the cells with the SRAM views of the same supply:
 
 The gate netlist with the SPEF and the SDC of the block is the reference for
 flat timing, and in OpenSTA it reproduces sign-off's slack to within 1 ps in
-every mode and corner (run r09_release). A timer that derates the clock
-arrival at an output delay's reference pin reads the register port's hold up
-to 8 ps lower at the fast corner. The SDC gives the budgets of the timing receiver, the register port
-and the scan ports against a register clock pin inside the block, so it serves
-the netlist only. A top that times the block through its Liberty models must
-state those budgets against the port clocks instead, shifted by the clock
-arrival at that pin (about 1.27 ns at the slow corner).
+every mode and corner (run r09_release). A timer that derates the clock arrival
+at an output delay's reference pin reads the register port's hold up to 8 ps
+lower at the fast corner. The SDC gives the budgets of the timing receiver, the
+register port and the scan ports against a register clock pin inside the block,
+so it serves the netlist only. A top that times the block through its Liberty
+models must state those budgets against the port clocks instead, shifted by the
+clock arrival at that pin (about 1.66 ns for clk_dsp and 0.76 ns for clk_cfg at
+the slow corner, run r09_release).
 
 The Liberty models keep the ports' setup, hold and output delays. At the slow
 corner they agree with flat timing of the same ports within 5 ps on the
-converter ports, the timing receiver, the register port's inputs and the scan
-inputs. The register port's and the scan outputs read 37 to 72 ps pessimistic,
-since the flat block credits clock reconvergence that a model cannot hold. The models leave
-out exceptions that are given with -through or -to, so a top that times the
-block through them sees the crossing bounds as unconstrained paths. The reset
-inputs are asynchronous and synchronized inside, and the block bounds their
-wires with a delay that leaves the clock tree out. A model can only state a
-setup check against the clock at the synchronizer, which reads looser than that
-bound by the insertion delay, so the chip should not time the resets through
-the models.
+converter ports, the timing receiver, the register port's inputs (9 ps on the
+hold of cfg_addr) and the scan inputs (run r09_release). The register port's
+and the scan outputs read 71 to 163 ps pessimistic, since the flat block
+credits clock reconvergence that a model cannot hold. The models leave out
+exceptions that are given with -through or -to, so a top that times the block
+through them sees the crossing bounds as unconstrained paths. The reset inputs
+are asynchronous and synchronized inside, and the block bounds their wires with
+a delay that leaves the clock tree out. A model can only state a setup check
+against the clock at the synchronizer, which reads looser than that bound by
+the insertion delay, so the chip should not time the resets through the models.
 
 Metal fill and density
 ----------------------
@@ -362,7 +362,7 @@ What was not checked
 - The kit's density rules were not run on the block, because it holds no fill
   and density is a property of the chip after fill.
 - The antenna figures in the LEF cover the block's side of each pin. The
-  strict antenna deck was run on the block's GDS alone (run r07_release), not
+  strict antenna deck was run on the block's GDS alone (run r09_release), not
   with any chip wiring.
 - Timing through the Liberty models leaves out -through and -to exceptions,
   as above.

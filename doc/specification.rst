@@ -567,7 +567,7 @@ faster at the fast corner than at the slow one). At the slow corner that padding
 grows to about 2.6 ns, well inside the 8.333 - 3.8 - 0.25 - 0.35 + 2.5 = 6.4 ns
 that the input delay, the uncertainty, the setup and an insertion of 2.5 ns
 (estimate) leave. A shorter insertion helps both converter ports. In run
-r07_release the insertion came out at 1.59 ns (slow) and 0.69 ns (fast), so the
+r09_release the insertion came out at 1.73 ns (slow) and 0.72 ns (fast), so the
 padding is smaller than this estimate, and every port path met setup and hold
 at both corners.
 
@@ -1051,7 +1051,7 @@ and B_CLK of each capture bank and of the drive memory.
   Each gate is placed at the centre of its registers before the tree is built.
 
 Measured on the final layout at the slow corner in func mode (final clock
-report, run r07_release; release 1.0 in brackets):
+report, run r09_release, release 2.0; release 1.1 and 1.0 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -1061,13 +1061,13 @@ report, run r07_release; release 1.0 in brackets):
      - built
    * - clk_dsp insertion delay, register mean and largest
      - at most 2.7 ns
-     - 1.519 and 1.589 ns (1.267 and 1.308)
+     - 1.662 and 1.731 ns (1.519 and 1.589; 1.267 and 1.308)
    * - clk_dsp skew, over the registers and over all sinks
      - at most 0.6 ns over all sinks
-     - 0.153 and 0.464 ns (0.075 and 0.379)
+     - 0.137 and 0.467 ns (0.153 and 0.464; 0.075 and 0.379)
    * - SRAM clock pins before the register mean
      - 0.2 to 0.4 ns
-     - 0.204 to 0.393 ns (0.299 to 0.338)
+     - 0.239 to 0.398 ns (0.204 to 0.393; 0.299 to 0.338)
    * - clk_cfg insertion delay and skew
      - no target
      - 0.687 and 0.010 ns (0.700 and 0.024)
@@ -1616,9 +1616,10 @@ unparsed line or a time-out.
      - stages of both pipelines within 1.667 ns at the slow corner
      - placed design in CI, routed design at sign-off
    * - check-floorplan
-     - die aspect, core margin, utilization 53% within 1.5 points, macro rows,
-       orientation and grid, halos, pin edges and layers, signal layers up to
-       Metal5 and no TopMetal2 in the grid, eight chains with their clocks
+     - die aspect, core margin, utilization of the function's cells 53% within
+       1.5 points (spares stated apart), macro rows, orientation and
+       grid, halos, pin edges and layers, signal layers up to Metal5 and
+       no TopMetal2 in the grid, eight chains with their clocks
      - placed design and flow settings, in CI
    * - check-equivalence
      - the placed netlist with its scan chains equal to the RTL, scan_en at 0
@@ -1645,15 +1646,23 @@ unparsed line or a time-out.
    * - final-checks: strict antenna
      - the kit's antenna deck with a diode credited only from the layer that
        joins it, no ratio at or over the kit's limits (200 for metal, 20 for
-       vias), worst ratios listed from half the limits up
+       vias), and from release 2.0 no metal ratio over 180 (section
+       Antennas), worst ratios listed from half the limits up
      - final GDS
+   * - check-spares, final-checks: spares
+     - every spare group whole, 1% to 3% of the function's cells, every row
+       point within 250 um of a whole group's centre and every cell within 40
+       um of it, every spare input on a hold net of its group with at most 8
+       loads, no spare output connected, no spare in the chain list
+     - placed DEF in CI, final DEF at sign-off
    * - check-bench
      - the workload run of the testbench in the four-state simulator, and the
        same run failing on mutant 97 (tests/cases/mutant_097_playback.sv)
      - RTL, in CI
    * - read-views
      - each hand-off view read as the chip reads it: the LEF against the DEF,
-       each SDC with the netlist and SPEF within 5 ps of sign-off's slack, each
+       each corner's SDC with the netlist and SPEF within 5 ps of sign-off's
+       slack in OpenSTA, each
        timing model within 20 ps of flat timing where it is optimistic, and the
        GDS
      - hand-off views at sign-off
@@ -1661,12 +1670,6 @@ unparsed line or a time-out.
      - the final netlist proven equal to the RTL at every output and every
        SRAM and clock gate input pin, scan_en and test_mode at 0; anything
        short of a full proof fails and lists the points left
-     - final netlist
-   * - final-checks: release function
-     - the final netlist proven equal to release 1.0's RTL (commit 4d17b9f,
-       read from git) at every output and SRAM input pin, scan_en and
-       test_mode at 0, so that the clock gates keep release 1.0's function
-       cycle for cycle
      - final netlist
    * - read-views: check-lef-pins
      - the hand-off LEF's outline and every pin shape equal to release 1.0's
