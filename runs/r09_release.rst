@@ -260,3 +260,158 @@ constrained and clocks checks pass with no entry for them.
 The layout, with the spare groups among the cells:
 
 .. image:: images/r09_release.png
+
+Release run
+-----------
+
+Release 2.0 is commit 250c6f3. A fresh clone of it, with an empty build
+folder and an empty HOME, ran `make signoff` in 25 minutes (8 threads a
+stage, make ci running beside it for its first six minutes): the tool check,
+synthesis, layout, the hand-off views, the whole sign-off, the final checks,
+the stage balance and reset state, and the readings of the views. The final
+DEF is byte-identical to the working tree's (sha256 237d1dd2a0d40772...), so
+the figures above stand::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    PASS  drc          3 of 3 items passed, 1218 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    clock insertion and skew: PASS
+    TopMetal2 spacing: PASS
+    scan shift: PASS
+    clone list: PASS (no register cloned)
+    PASS strict antenna target: worst metal ratio 174.7, target at most 180
+    compare points proven: 1417 of 1417
+    spare check: PASS
+    PASS stage balance: spread 0.526 ns (limit 1.667 ns)
+    RESET STATE PASS (RTL and final netlist)
+    PASS views 15 of 15, lef, lef_pins, sdc (30 items), liberty, gds
+
+`signoff run signoff/drongo_awg.toml --release` on the same tree, into a
+folder of its own, after make signoff had ended::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (6.9 min)
+
+Its bars allow nothing open.
+
+make ci on a fresh clone of the same commit passed in 5.2 minutes (311 s).
+runs/signoff.csv was renewed with --record on the working tree, whose layout
+is the same, before that commit.
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree and
+read by `make read-views`. The constraints are now one file per mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+     - rebuilt
+   * - drongo_awg.gds
+     - 46,560,070
+     - f30fe81bb0279aaab7e8bbffb7a95ffa5769cb85e6e2df3b6a1f727a1152e21b
+     - same layout (KLayout's compare), other dates in BGNLIB and BGNSTR
+   * - drongo_awg.lef
+     - 86,842
+     - 630966a3b297fb2335cb0b200c6b5e1d819dbf971ab5428549ed6b50d27a2328
+     - same bytes
+   * - drongo_awg.v
+     - 4,652,769
+     - a99e24524a5dc6e2c9cbcae36530b812d89c8d2584df9d9d1a2f4f4d526d5ea3
+     - same bytes
+   * - drongo_awg_func_slow.sdc
+     - 92,080
+     - 055f5cb51cc425dbb982e033e5a23bf1de18ac422ebd975701d066c24ab578ea
+     - same bytes
+   * - drongo_awg_func_typ.sdc
+     - 91,884
+     - 3af623b8ad3d6789a6c49832f02a140c0b95bce20b9c858d455260d4f70cf44b
+     - same bytes
+   * - drongo_awg_func_fast.sdc
+     - 90,826
+     - 451f2eb0c29d1f59ba9a12a76ead9d14ef2fd717776943c8b3b57a442d2a0585
+     - same bytes
+   * - drongo_awg_shift_slow.sdc
+     - 97,080
+     - 8d60e6e4ab80d1169bebb8e1ecee622012134b7fcd3e239db2d6f9f864a3d502
+     - same bytes
+   * - drongo_awg_shift_typ.sdc
+     - 96,884
+     - e43286bf7362283a5575fe5d2b8206c4502faecae849149cf6821f2777fef843
+     - same bytes
+   * - drongo_awg_shift_fast.sdc
+     - 95,826
+     - fa071bf8bf92789db4ec3d98a035dcc058daa2b29da755b4f68f097154454c3c
+     - same bytes
+   * - drongo_awg_slow.lib
+     - 547,279
+     - dff9cc2c037cc59492845bf488761bce424d4fc459ad098ed66325fb21a410ee
+     - same bytes
+   * - drongo_awg_typ.lib
+     - 548,647
+     - fa0eb9a35d61a08bfcf8f56274df06eea7448e77e2d4f9b2fc24dc9d2bbf517c
+     - same bytes
+   * - drongo_awg_fast.lib
+     - 546,851
+     - 5aa7543ab65cb0e4cb9916389fd174c97711ba5f2bde3f37e169eb6f5f351dc5
+     - same bytes
+   * - drongo_awg_slow.spef
+     - 37,834,965
+     - 09c10ce4f26194df658e349eddec4f678d0480ab1ef2063b17febb9cb33b8fa1
+     - other \*DATE line only
+   * - drongo_awg_typ.spef
+     - 37,834,964
+     - afabfaed202647a99d44f990e0a365cce633d0331cdd9df9a8427aca3aaf1fca
+     - other \*DATE line only
+   * - drongo_awg_fast.spef
+     - 37,834,965
+     - c45708b83e21ace36c514265f00c5a833beab76f7a362cc9e0435b2cdb047c2a
+     - other \*DATE line only
+
+"Rebuilt" compares with the views of the working tree's build of the same
+layout, an hour earlier. The LEF's pins and outline equal release 1.0's
+(check-lef-pins). What was read of each view is as in runs/r06_release.rst,
+section Hand-off views, with the pin comparison, the constraints read in
+OpenSTA at each corner, and the spare flop clock pins taken by name.
+
+What sign-off did not check
+---------------------------
+
+The notes of the whole sign-off run, check by check:
+
+- equiv and rtl: compared only with scan_en = 0 and test_mode = 0, and
+  scan_out[7:0] not compared. The rtl check is not a full proof: 392 of
+  12,635 compare points (u_corrector.stage3_delta and those behind it) rest on
+  20,000 random cycles. The project's own proof of the final netlist against
+  the RTL (final-checks) proves all 1,417 of its compare points, with the same
+  scan constants.
+- crossings: shift mode was not searched; an input that the SDC times against
+  a clock is taken as synchronous unless a crossing entry names it; structure
+  only.
+- constrained: the resets are timed by set_max_delay alone, with no port
+  budget. The 60 spare flops have no clock; the check passed with no entry.
+- corners: the kit's extraction rules are nominal only, so the slow and fast
+  corners take its capacitance times 1.12 and 0.88.
+- power: the activity comes from a run without cell delays, so glitch power
+  is left out.
+- ir: static, with ideal supplies at the 144 VDD and 120 VSS feed points.
+- routing: the router's checker skips some LEF58_ENCLOSURE rules of the LEF,
+  and nets with a non-default rule were held to the LEF's spacing.
+- drc and lvs: the three SRAM macros are black boxes, and DRC density was not
+  checked.
+- coverage: 2 points in constant functions, or in code that constants switch
+  off, are not counted.
+- size: 30,317 of the 64,000 cells that the limits allow; the spares are not
+  in the synthesized netlist that this counts.
+- levels and faults had nothing to judge.
+
+Not judged by sign-off and not by the project either: the spares in use
+(no ECO has taken one; the review's trials on a development layout stand in,
+design review section Spare cells and antenna margin), the spare flops in
+scan capture, and an ATPG of the block.

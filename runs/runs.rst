@@ -139,7 +139,7 @@ own count. Area is standard-cell area without fill.
      - 0
      - 559,130
    * - r09_release
-     - see r09_release.rst
+     - 250c6f3
      - make signoff and --release from a clean checkout: PASS, release 2.0
        with spare cells
      - +1.132

@@ -11,19 +11,19 @@ ECOs.
 
 ![final layout of release 2.0, run r09_release](runs/images/r09_release.png)
 
-**Status: release 2.0, signed off.** `make signoff` from a clean checkout of
-the release commit gave SIGNOFF PASS, every project check and view reading
-passed, and `signoff run --release` passed on the same tree (run
+**Status: release 2.0, commit 250c6f3, signed off.** `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS, every project check and view
+reading passed, and `signoff run --release` passed on the same tree (run
 r09_release). Nothing is pending. doc/release_notes.rst says what each release
-contains, and each release record lists the hand-off views with their
-checksums and what sign-off did not check.
+contains, and each release record lists the hand-off views with their checksums
+and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 4d17b9f | first release, no clock gate, 50.1 mW | runs/r06_release.rst |
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
-| 2.0 | see runs/r09_release.rst | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
+| 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 1.2
 need their own commit: their RTL, flow and sign-off configurations are not on
@@ -85,7 +85,7 @@ must be installed, with its command on the PATH:
 |---|---|---|
 | synthesis, layout, simulation and equivalence tools (tools/README.rst) | their commands, listed in tools/required.txt | every stage, the project's checks |
 | sign-off command | `signoff` | `make signoff`, `make ci` |
-| OpenROAD with OpenSTA | `openroad`, `sta` | pictures, extraction, clock check, sign-off |
+| OpenROAD with OpenSTA | `openroad`, `sta` | pictures, extraction, clock check, reading the hand-off constraints, sign-off |
 | KLayout, built with Python | `klayout` and its `pya` module | GDS, strict antenna run, sign-off DRC |
 | Yosys with ABC | `yosys`, `yosys-abc` | sign-off logic and mutant checks |
 | Verilator, GNU make 4.4 or newer, a C and a C++ compiler | `verilator`, `make`, `cc`, `c++` | sign-off bench runs, the Makefile |
