@@ -200,7 +200,8 @@ value reaches the datapath only when its group is committed (see Commit groups).
    * - 0x000
      - ID
      - R
-     - [31:16] 0xDA57, [15:8] version 1, [7:0] TAPS
+     - [31:16] 0xDA57, [15:8] version (1 in releases 1.0 to 2.0, 2 from release
+       2.1), [7:0] TAPS
    * - 0x001
      - CONTROL
      - RW
@@ -211,10 +212,11 @@ value reaches the datapath only when its group is committed (see Commit groups).
      - [0] commit pulses, [1] commit filter, [2] commit capture, [3] swap, [4] publish
    * - 0x003
      - STATUS
-     - R, W1C on [1:0]
+     - R, W1C on [1:0] and [10]
      - [0] overrun (sticky), [1] adc_gap (sticky), [2] update_busy, [3] swap_pending,
        [4] pulse commit pending, [5] filter commit pending, [6] capture commit pending,
-       [7] active_table, [8] clear_busy, [9] interval_running
+       [7] active_table, [8] clear_busy, [9] interval_running, [10] drive_clipped
+       (sticky, from release 2.1; reads 0 before)
    * - 0x004
      - UPDATE_CYCLES
      - R
@@ -273,8 +275,15 @@ value reaches the datapath only when its group is committed (see Commit groups).
      - target entry, [15:0] stored, read sign-extended to 32 bits
 
 Unused bits of a register read 0. Reads of the setting registers return the
-shadow value. STATUS bits [1:0] are cleared by writing 1; a set event in the
-same cycle wins.
+shadow value. STATUS bits [1:0] and [10] are cleared by writing 1, and a set
+event in the same cycle wins. drive_clipped is set when an update pass clips a
+drive entry at the 24-bit limit of the drive accumulator, where the drive no
+longer follows the correction. A publish pass never sets it. The drive memory
+is not cleared by reset, so an update pass over entries that were never
+written since power-up may set it at random; software writes the drive
+entries that it uses, or clears the bit after the first update. Software tells
+a release 2.1 block, whose STATUS[10] has this meaning, from an earlier one by
+the ID's version.
 
 Commit groups
 ~~~~~~~~~~~~~

@@ -991,6 +991,14 @@ cells lie more than 40 um from its centre, or a count outside 1% to 3% of the
 function's cells. A group's cells are placed about 22 um from its centre at
 most, and legalization moves them up to about 10 um further.
 
+On an ECO layout the check reads the ECO's list of taken spares
+(eco_spares.tsv: instance, kind, group and the net that its output drives). It
+counts the taken spares apart, by name, lets their inputs leave the hold nets
+and their outputs drive the listed net, and holds every other spare to every
+rule above. A spare that is wired in but not listed, a listed name that is no
+spare or is listed twice, and a hold net of any other name than spare_gNN_low_k
+fail.
+
 Sign-off sees the spares as cells of the final netlist. Its equivalence check
 proves the final netlist against the synthesized one, which has no spares,
 and outputs that drive nothing are compared nowhere. LVS extracts them with the
@@ -1466,6 +1474,245 @@ read_fraction between pulses. The 9 cells sit where the plan put them, no
 start cell moved, and the A_MEN slack is 3.055, 2.221 and 2.971 ns for setup
 at the slow corner and 0.401, 0.599 and 0.295 ns for hold at the fast corner
 (tables 0 and 1, target). Every other figure of release 1.1 stands.
+
+ECO 2: release 2.1
+------------------
+
+Release 2.1 lets software see that the corrector has driven the drive
+accumulator into its limit, where the waveform stops following the target. It
+is made as a metal-only ECO on the routed database of release 2.0, from the
+spare cells alone (section Spare cells), and needs a new register, the hardest
+case that the spares were planned for. rtl/, tb/, constraints/ and the flow
+that builds release 2.0 stay as they are, so make still rebuilds release 2.0's
+routed database, and two patches in eco/ give the change to a copy of the RTL
+and the testbench in build/drongo_awg_eco2/src.
+
+Register changes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - release 1.0 to 2.0
+     - release 2.1
+   * - ID (0x000)
+     - [15:8]
+     - version 1
+     - version 2
+   * - STATUS (0x003)
+     - [10]
+     - reads 0
+     - drive_clipped: sticky, write 1 to clear
+
+drive_clipped follows the rules of STATUS[1:0]. It is set on the clock edge
+after a cycle in which an update pass computes a drive entry whose 24-bit sum
+overflows and is clipped (drive_next in the corrector's stage 4), which is one
+cycle before that entry is written. A publish pass writes no drive entry and
+never sets it. A register write to STATUS with bit 10 set clears it, a set in
+the same cycle wins, and rst_dsp_n clears it. Every other register, the DAC,
+capture and table results are those of release 2.0 in every cycle.
+
+In the RTL the corrector gives drive_clip_event = stage3_output &
+!pass_publish & (drive_sum[24] != drive_sum[23]) to the register bank, which
+holds drive_clipped beside the other sticky bits, reads it at STATUS[10] and
+has VERSION = 2.
+
+Taps
+~~~~
+
+The ECO takes every signal that it needs from nets of the routed netlist,
+found by query. A register's own net is found by its RTL name, and a net that
+carries a combinational function is found by that function:
+scripts/eco_taps.py reads the routed netlist and the cells' Liberty functions,
+walks the fan-in cone of the registers named below, and evaluates every net
+whose leaves are the given register outputs, over every pattern of them where
+there are 20 or fewer and over 8,192 random patterns otherwise. Each net that
+equals the function or its complement is listed with its polarity and its
+load count. A tap that no net carries stops the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - function
+     - searched in the cone of
+     - found in release 2.0
+   * - clip
+     - drive_read_data + stage3_delta overflows 24 bits
+     - u_corrector.stage4_drive[*]
+     - the saturation select, in true and inverted form (three nets)
+   * - pass_write
+     - stage3_output & !pass_publish
+     - u_corrector.stage4_write
+     - its D net
+   * - status_clear
+     - a register write to STATUS (busy, the synchronized request,
+       exec_write and exec_address == 0x003)
+     - u_register_bank.overrun_sticky
+     - the clear decode of STATUS[1:0], inverted
+   * - register_read
+     - the execution of a read of a register outside the memories (execute,
+       exec_write low, no memory address)
+     - u_register_bank.read_data[*]
+     - one net, true form
+   * - status_address
+     - exec_address == 0x003
+     - u_register_bank.read_data[*]
+     - two nets, true form only
+   * - id_address
+     - exec_address == 0x000
+     - u_register_bank.read_data[*]
+     - four nets, both forms
+   * - read_data_8, 9, 10
+     - the next value of read_data[8], [9] and [10]
+     - their D pins
+     - their D nets
+
+The ECO stage (flow/eco2.tcl) takes the tap's net of the wanted polarity that
+drives nearest the place of the change and has fewer than 8 loads (the Liberty
+fanout limit), or else the other polarity through a spare inverter.
+exec_wdata[10] and the reset come from the nearest net that carries the
+register through buffers, as in ECO 1 (nearest_carrier).
+
+Netlist change
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - near
+   * - and2
+     - clip_set = pass_write & clip
+     - the clip tap, in stage 4
+   * - flop
+     - drive_clipped, D = flag_next
+     - the clip tap
+   * - mux2
+     - flag_next = clip_set ? clip_set : flag_hold, the OR of the set and the
+       held value
+     - the clip tap
+   * - mux2
+     - flag_hold = flag_keep ? drive_clipped : 0, the 0 input left on its hold
+       net
+     - the clip tap
+   * - inv, nand2
+     - flag_keep = !(status_clear & exec_wdata[10])
+     - the clear decode
+   * - and2
+     - id_read = register_read & id_address
+     - read_data[10:8]
+   * - and2
+     - status_read = register_read & status_address
+     - read_data[10:8]
+   * - mux2
+     - read_data[8] D = id_read ? 0 : old D
+     - read_data[10:8]
+   * - or4
+     - read_data[9] D = old D | id_read, two inputs left on the hold net
+     - read_data[10:8]
+   * - mux2
+     - read_data[10] D = status_read ? drive_clipped : old D
+     - read_data[10:8]
+
+That is 11 spares: 3 and2, the flop, 4 mux2, inv, nand2 and or4. A read_data
+register loads register_value when a read of a register executes, 0 when a
+write executes, and the SRAM word two cycles after a memory read. The new
+terms are gated with register_read itself, so they change only the first
+case, and the register's next state equals the patched RTL's for any state
+of the transfer registers, reachable or not, which is what sign-off's
+register-by-register proof needs. An earlier version gated them with
+exec_write low alone, which is enough in every reachable state but not in the
+proof (design review, EC2-01). The ECO takes the nearest free spare of each
+kind to the place named, so on release 2.0 it takes the and2, the flop and
+two mux2 of group 13, the inverter, the nand2 and an and2 of group 16, and
+the rest from group 12.
+
+Spare flop
+~~~~~~~~~~
+
+Its clock pin joins the nearest clk_dsp leaf net that no clock gate drives and
+that has fewer than 8 sinks. flow/eco_queries.tcl (ungated_leaf) walks the
+tree from the clk_dsp port through buffers and inverters alone, so a leaf
+behind a gate is never a candidate (design review, SP-04). Release 2.0 has 605
+clk_dsp register leaves: 217 gated and 388 ungated, of which 384 have room.
+RESET_B joins the nearest net that carries the reset synchronizer's output,
+found through overrun_sticky's reset, so the flag is 0 after rst_dsp_n. SCE and
+SCD stay on the hold net: the flop is in no scan chain and keeps its value in
+shift. The scan notes list it.
+
+Timing
+~~~~~~
+
+No new path comes from a port, from clk_cfg or from a synchronizer. The set
+path leaves the stage 4 adder at the saturation select, which exists in
+release 2.0's netlist, so the stage 4 logic is not lengthened, and it ends at
+the flag, which is no stage register. The set path gains the and2 and a mux2
+and about 25 um of wire, and the stage 4 ranks keep their delay but for the
+one load that the select net gains (stage balance is judged again on the ECO
+layout). The clear path starts at the transfer registers and crosses about
+0.47 mm from the register bank to the flag, and the read path carries the flag
+about 0.25 mm back to read_data[10]. The longest new or rerouted wire is about
+0.66 mm (the id_address tap to group 12). An unbuffered _1 cell then drives
+about 90 fF, with about 0.5 ns of slew and 0.4 ns of wire delay at the slow
+corner, within Liberty's limits, and every new path starts and ends at
+clk_dsp registers, with a whole period less the cells' 2 to 3 ns.
+
+On the development layout (the ECO on release 2.0's rebuilt database, the
+ECO's own extraction, scripts/eco_pin_slack.tcl) the new endpoints had these
+slacks, against release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup, slow, ns
+     - hold, fast, ns
+   * - flag D
+     - 2.027
+     - 0.382
+   * - read_data[8] D
+     - 1.622 (2.232)
+     - 0.423 (0.273)
+   * - read_data[9] D
+     - 1.132 (1.702)
+     - 0.469 (0.304)
+   * - read_data[10] D
+     - 1.149 (1.959)
+     - 0.342 (0.329)
+
+The flag's leaf is an ungated leaf in group 13's corner of the tree, and the
+read_data registers hang on the read clock gate's leaf. The flag launches
+with the ungated clock, which comes no later than the gated one, so the read
+path's hold at the fast corner has the flop's clock-to-output and the mux as
+margin. The worst setup slack of the block stays release 2.0's.
+
+Masks
+~~~~~
+
+No cell moves, so the base layers (active, poly, contacts and below) are
+unchanged. Every pin of a standard cell is on Metal1, so each new or rerouted
+net changes Metal1 and Via1, and the long nets use the routing layers up to
+Metal5. The ECO changes Metal1 to Metal5 and Via1 to Via4: nine masks.
+TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the power grid and the
+chip's straps, are unchanged. A trial that routed the ECO's nets on Metal2 and
+Metal3 alone still changed Metal4 and Metal5, because two nets that gained or
+lost a pin (a tap net and a hold net) lose their old wires there, so it saves
+no mask.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The flag's clock pin toggles at 120 MHz and its inputs almost never. The
+typical Liberty gives the sg13g2_sdfrbpq_1 about 0.03 pJ of internal clock
+energy a cycle and 3 fF of clock pin, about 0.004 mW with the leaf's extra
+15 um of wire. The gates
+switch only on register transfers and clipped entries. We expect release
+2.0's 34.37 mW plus about 0.01 mW, and the goal of the ECO's sign-off is at
+most 34.5 mW.
 
 Scan
 ----
