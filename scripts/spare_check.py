@@ -13,8 +13,9 @@ HOLD_MASTER = "sg13g2_tielo"
 HOLD_FANOUT = 8
 PLAN_HEADER = ["kind", "master", "count"]
 CHAIN_HEADER = ["chain", "clock", "position", "instance"]
+TAKEN_HEADER = ["instance", "kind", "group", "drives"]
 SPARE_NAME = re.compile(r"spare_g\d+_")
-HOLD_NET = re.compile(r"spare_g(\d+)_low_?(\d+)$")
+HOLD_NET = re.compile(r"spare_g(\d+)_low_(\d+)$")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -186,7 +187,7 @@ def standard_cell_area(design, macros, sites):
 def spare_names(components, plan):
     """Group, kind and index of every component named as a spare or hold cell."""
     kinds = "|".join(sorted([*plan, HOLD_KIND], key=len, reverse=True))
-    pattern = re.compile(rf"spare_g(\d+)_({kinds})_?(\d+)")
+    pattern = re.compile(rf"spare_g(\d+)_({kinds})_(\d+)")
     cells = {}
     faults = []
     for name in components:
@@ -195,12 +196,12 @@ def spare_names(components, plan):
             if match:
                 cells[name] = (int(match.group(1)), match.group(2), int(match.group(3)))
             else:
-                faults.append(f"{plain(name)} is named as a spare but its kind is not in the plan")
+                faults.append(f"{plain(name)} is named as a spare but not as spare_gNN_KIND_K of a plan kind")
     return cells, faults
 
 
 def build_groups(cells, components, plan, macros, units):
-    groups = defaultdict(lambda: {"members": defaultdict(list), "boxes": [], "faults": []})
+    groups = defaultdict(lambda: {"members": defaultdict(list), "boxes": [], "faults": [], "taken": []})
     for name, (number, kind, index) in cells.items():
         group = groups[number]
         group["members"][kind].append(index)
@@ -231,8 +232,37 @@ def build_groups(cells, components, plan, macros, units):
     return dict(sorted(groups.items()))
 
 
+def read_taken(path, cells, groups):
+    """Spares that an ECO took, by DEF name, with the net that each now drives."""
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != TAKEN_HEADER:
+        raise CheckError(f"{path}: the first line is not the header {' '.join(TAKEN_HEADER)}")
+    spares = {plain(name): name for name, (_, kind, _) in cells.items() if kind != HOLD_KIND}
+    taken = {}
+    faults = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        name = spares.get(fields[0])
+        if len(fields) != 4 or not fields[2].isdigit() or not fields[3]:
+            faults.append(f"{path} line {number}: unparsed taken line '{line}'")
+        elif name is None:
+            faults.append(f"taken {fields[0]} is not a spare in the DEF")
+        elif name in taken:
+            faults.append(f"taken {fields[0]} is listed twice")
+        else:
+            group, kind, _ = cells[name]
+            taken[name] = fields[3]
+            groups[group]["taken"].append((kind, fields[0], fields[3]))
+            if (fields[1], int(fields[2])) != (kind, group):
+                faults.append(f"taken {fields[0]} is listed as {fields[1]} of group {int(fields[2])}, "
+                              f"its name says {kind} of group {group}")
+    return taken, faults
+
+
 # CONNECTIONS
-def check_connections(cells, components, nets, macros):
+# Without a taken list (taken None) every spare is held. With one, a taken spare's inputs may
+# leave the hold nets and its output must drive the listed net.
+def check_connections(cells, components, nets, macros, taken):
     faults = []
     pins = defaultdict(dict)
     for net, connections in nets.items():
@@ -267,30 +297,36 @@ def check_connections(cells, components, nets, macros):
     for name, (number, kind, _) in cells.items():
         if kind == HOLD_KIND:
             continue
+        held = taken is None or name not in taken
+        untaken = f", and {plain(name)} is not in the taken list" if taken is not None and held else ""
         for pin, view in macros[components[name][0]]["pins"].items():
             net = pins[name].get(pin)
             if view.get("USE", "SIGNAL") in ("POWER", "GROUND"):
                 continue
             elif view.get("DIRECTION") == "INPUT" and net is None:
-                faults.append(f"spare input {plain(name)}/{pin} is on no net")
-            elif view.get("DIRECTION") == "INPUT" and hold_nets.get(net) != number:
+                faults.append(f"spare input {plain(name)}/{pin} is on no net{untaken}")
+            elif view.get("DIRECTION") == "INPUT" and held and hold_nets.get(net) != number:
                 faults.append(f"spare input {plain(name)}/{pin} is on net {plain(net)}, "
-                              f"which no hold cell of group {number} drives")
+                              f"which no hold cell of group {number} drives{untaken}")
+            elif view.get("DIRECTION") == "OUTPUT" and not held:
+                if plain(net or "") != plain(taken[name]):
+                    faults.append(f"taken {plain(name)}/{pin} drives {'net ' + plain(net) if net else 'no net'}, "
+                                  f"the taken list says {taken[name]}")
             elif view.get("DIRECTION") == "OUTPUT":
                 others = [f"{plain(i)}/{p}" for i, p in nets.get(net, []) if (i, p) != (name, pin)]
                 if others:
                     faults.append(f"spare output {plain(name)}/{pin} is on net {plain(net)} with "
-                                  f"{len(others)} other pins, first {others[0]}")
+                                  f"{len(others)} other pins, first {others[0]}{untaken}")
             elif view.get("DIRECTION") != "INPUT":
                 faults.append(f"{plain(name)}/{pin} has direction {view.get('DIRECTION')}, neither INPUT nor OUTPUT")
     return faults
 
 
-def check_chains(path, cells):
+def check_chains(path, cells, taken):
     lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
     if not lines or lines[0].split("\t") != CHAIN_HEADER:
         raise CheckError(f"{path}: the first line is not the header {' '.join(CHAIN_HEADER)}")
-    spares = {plain(name) for name in cells}
+    spares = {plain(name) for name in cells if name not in (taken or {})}
     faults = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
@@ -348,20 +384,30 @@ def worst_point(rows, obstacles, centres):
 
 
 # REPORT
-def write_report(path, args, plan, groups, totals, worst, notes, faults):
+def write_report(path, args, plan, groups, worst, notes, faults):
     lines = ["Spare cells", "===========", "", f"Read {args.def_file} against the plan {args.plan} and the scan chains "
              f"{args.chains}. A group's spread is the largest Manhattan distance from its centre to the centre "
-             "of one of its cells.", ""]
+             "of one of its cells." + (f" The kind columns count the free spares, the taken column the spares "
+                                       f"in the ECO's list {args.taken}." if args.taken else ""), ""]
     if groups:
         kinds = [HOLD_KIND, *plan]
-        lines += [".. csv-table::", "   :header: group, x (um), y (um), spread (um), " + ", ".join(kinds)
+        columns = kinds + ["taken"] * bool(args.taken)
+        lines += [".. csv-table::", "   :header: group, x (um), y (um), spread (um), " + ", ".join(columns)
                   + ", whole", ""]
+        totals = defaultdict(int)
         for number, group in groups.items():
             x, y = group.get("centre", (math.nan, math.nan))
-            counts = [len(group["members"][kind]) for kind in kinds]
+            taken = [kind for kind, _, _ in group["taken"]]
+            counts = [len(group["members"][kind]) - taken.count(kind) for kind in kinds]
+            counts += [len(taken)] * bool(args.taken)
+            for column, count in zip(columns, counts):
+                totals[column] += count
             lines.append(f"   {number}, {x:.1f}, {y:.1f}, {group.get('spread', math.nan):.1f}, "
                          + ", ".join(map(str, counts)) + f", {'no' if group['faults'] else 'yes'}")
-        lines += ["   total, , , , " + ", ".join(str(totals[kind]) for kind in kinds) + ", ", ""]
+        lines += ["   total, , , , " + ", ".join(str(totals[column]) for column in columns) + ", ", ""]
+        lines += [f"- Taken from group {number}: " + ", ".join(f"{name} ({kind}, drives {net})"
+                                                            for kind, name, net in sorted(group["taken"]))
+                  for number, group in groups.items() if group["taken"]]
     lines += [f"- {note}" for note in notes]
     if worst:
         lines.append(f"- The worst point of the standard-cell area, ({worst[1]:.1f}, {worst[2]:.1f}) um, is "
@@ -372,10 +418,10 @@ def write_report(path, args, plan, groups, totals, worst, notes, faults):
 
 
 def check(args, notes):
-    """Faults, and the plan, groups, totals by kind and worst point for the report."""
+    """Faults, and the plan, groups and worst point for the report."""
     plan, faults = read_plan(args.plan)
     if faults:
-        return faults, plan, {}, {}, None
+        return faults, plan, {}, None
     macros, sites = read_lefs(args.lef)
     faults += [f"plan master {master} is in no LEF" for master in {m for m, _ in plan.values()} | {HOLD_MASTER}
                if master not in macros]
@@ -390,19 +436,20 @@ def check(args, notes):
     faults += [f"master {master} is in no LEF" for master in sorted({c[0] for c in components.values()})
                if macros.get(master, {}).get("size") is None]
     if faults:
-        return faults, plan, {}, {}, None
+        return faults, plan, {}, None
 
     cells, faults = spare_names(components, plan)
     if not cells:
-        return faults + [f"no spare group in {args.def_file}"], plan, {}, {}, None
-    faults += check_chains(args.chains, cells)
+        return faults + [f"no spare group in {args.def_file}"], plan, {}, None
     groups = build_groups(cells, components, plan, macros, design["units"])
+    taken, taken_faults = read_taken(args.taken, cells, groups) if args.taken else (None, [])
+    faults += taken_faults + check_chains(args.chains, cells, taken)
     for number, group in groups.items():
         faults += group["faults"]
         if group.get("spread", 0) > args.max_spread:
             faults.append(f"group {number} spreads {group['spread']:.1f} um from its centre, "
                           f"more than {args.max_spread:g} um")
-    faults += check_connections(cells, components, design["nets"], macros)
+    faults += check_connections(cells, components, design["nets"], macros, taken)
 
     # Count against the function
     totals = defaultdict(int)
@@ -411,7 +458,8 @@ def check(args, notes):
     spares = len(cells) - totals[HOLD_KIND]
     share = 100.0 * spares / args.function_cells
     notes.append(f"{spares} spare cells in {len(groups)} groups are {share:.2f} % of {args.function_cells} "
-                 f"function cells (limits 1 % to 3 %), with {totals[HOLD_KIND]} hold cells beside them.")
+                 f"function cells (limits 1 % to 3 %), with {totals[HOLD_KIND]} hold cells beside them."
+                 + (f" The ECO took {len(taken)} of them." if taken is not None else ""))
     if not 1.0 <= share <= 3.0:
         faults.append(f"{spares} spare cells are {share:.2f} % of {args.function_cells} function cells, "
                       f"outside 1 % to 3 %")
@@ -429,7 +477,7 @@ def check(args, notes):
     elif worst[0] > args.max_distance:
         faults.append(f"point ({worst[1]:.1f}, {worst[2]:.1f}) um is {worst[0]:.1f} um from the nearest whole "
                       f"group ({worst[3]}), more than {args.max_distance:g} um")
-    return faults, plan, groups, totals, worst
+    return faults, plan, groups, worst
 
 
 def main():
@@ -441,6 +489,7 @@ def main():
     parser.add_argument("--function-cells", required=True, type=int)
     parser.add_argument("--max-distance", required=True, type=float, help="um, Manhattan, to a whole group")
     parser.add_argument("--max-spread", required=True, type=float, help="um, Manhattan, cell to group centre")
+    parser.add_argument("--taken", type=Path, help="spares that an ECO took: instance, kind, group, drives")
     parser.add_argument("--report", required=True, type=Path)
     args = parser.parse_args()
 
@@ -449,10 +498,10 @@ def main():
     try:
         if args.function_cells < 1:
             raise CheckError(f"--function-cells {args.function_cells} is not a cell count")
-        faults, plan, groups, totals, worst = check(args, notes)
+        faults, plan, groups, worst = check(args, notes)
     except (CheckError, OSError, ValueError) as error:
-        faults, plan, groups, totals, worst = [str(error)], {}, {}, {}, None
-    write_report(args.report, args, plan, groups, totals, worst, notes, faults)
+        faults, plan, groups, worst = [str(error)], {}, {}, None
+    write_report(args.report, args, plan, groups, worst, notes, faults)
     for note in notes:
         print(f"spare check: {note}")
     for fault in faults:

@@ -21,11 +21,11 @@ import spare_cases  # noqa: E402
 
 def spare_check(tmp_path, def_file=CASES / "spare_good.def", chains=CASES / "spare_chains.tsv", plan=PLAN,
                 lefs=LEFS, function_cells=spare_cases.FUNCTION_CELLS, distance=spare_cases.MAX_DISTANCE,
-                spread=spare_cases.MAX_SPREAD):
+                spread=spare_cases.MAX_SPREAD, taken=None):
     command = [sys.executable, str(ROOT / "scripts" / "spare_check.py"), "--def", str(def_file),
                *[word for lef in lefs for word in ("--lef", str(lef))], "--plan", str(plan), "--chains", str(chains),
                "--function-cells", str(function_cells), "--max-distance", str(distance), "--max-spread", str(spread),
-               "--report", str(tmp_path / "spares.rst")]
+               "--report", str(tmp_path / "spares.rst"), *(["--taken", str(taken)] if taken else [])]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -107,7 +107,31 @@ BAD_CASES = {
     "missing DEF": ({"def_file": CASES / "spare_absent.def"}, ["No such file"]),
     "missing chain list": ({"chains": CASES / "spare_absent.tsv"}, ["No such file"]),
     "missing macro view": ({"lefs": LEFS[:2]}, ["master RM_IHPSG13_1P_512x16_c2_bm_bist is in no LEF"]),
+    "hold net name": ({"def_file": CASES / "spare_hold_net_name.def"},
+                      ["spare_g01_hold_2/L_LO is on net spare_g01_low2, not spare_g01_low_2"]),
 }
+
+# ECO results against a taken list
+TAKEN_CASES = {
+    "taken spare not listed": ("spare_taken.def", "spare_taken_unlisted.tsv", [
+        "spare input spare_g01_and2_0/A is on net func_q0, which no hold cell of group 1 drives, "
+        "and spare_g01_and2_0 is not in the taken list",
+        "spare input spare_g01_and2_0/B is on net func_n1, which no hold cell of group 1 drives, and",
+        "spare output spare_g01_and2_0/X is on net eco_and with 2 other pins, first func_reg0/D, and"]),
+    "untaken spare lifted": ("spare_taken_lifted.def", "spare_taken.tsv", [
+        "spare input spare_g00_nand2_1/A is on no net, and spare_g00_nand2_1 is not in the taken list"]),
+    "taken name not a spare": ("spare_taken.def", "spare_taken_unknown.tsv",
+                               ["taken func_reg0 is not a spare in the DEF"]),
+    "taken twice": ("spare_taken.def", "spare_taken_twice.tsv", ["taken spare_g03_tiehi_0 is listed twice"]),
+    "taken kind and group": ("spare_taken.def", "spare_taken_kind.tsv", [
+        "taken spare_g01_and2_0 is listed as or4 of group 1, its name says and2 of group 1",
+        "taken spare_g03_tiehi_0 is listed as tiehi of group 2, its name says tiehi of group 3"]),
+    "taken output elsewhere": ("spare_taken.def", "spare_taken_drives.tsv", [
+        "taken spare_g01_flop_1/Q drives net eco_q, the taken list says eco_other"]),
+}
+BAD_CASES.update({name: ({"def_file": CASES / def_file, "taken": CASES / taken,
+                          "chains": CASES / "spare_chains_spare.tsv"}, messages)
+                  for name, (def_file, taken, messages) in TAKEN_CASES.items()})
 
 
 @pytest.mark.parametrize("case", BAD_CASES)
@@ -153,16 +177,50 @@ def test_spare_name_outside_the_plan_fails(tmp_path):
     (tmp_path / "renamed.def").write_text(text)
     status, output = spare_check(tmp_path, def_file=tmp_path / "renamed.def")
     assert status == 1, output
-    assert "FAIL spare_g01_tiehigh_0 is named as a spare but its kind is not in the plan" in output
+    assert "FAIL spare_g01_tiehigh_0 is named as a spare but not as spare_gNN_KIND_K of a plan kind" in output
     assert "FAIL group 1 is not whole: spare_g01_tiehi_0 missing" in output
 
 
-def test_names_without_the_index_separator_pass(tmp_path):
+# The placement stage names cells spare_gNN_KIND_K and hold nets spare_gNN_low_K, and the ECO
+# queries find spares by that form alone.
+def test_names_without_the_index_separator_fail(tmp_path):
     text = re.sub(r"(spare_g\d+_[a-z0-9]+?)_(\d+)\b", r"\1\2", (CASES / "spare_good.def").read_text())
     assert "spare_g02_or4_1 " not in text and "spare_g02_or41 " in text and "spare_g02_low5 " in text
     (tmp_path / "compact.def").write_text(text)
     status, output = spare_check(tmp_path, def_file=tmp_path / "compact.def")
+    assert status == 1, output
+    assert "FAIL spare_g02_or41 is named as a spare but not as spare_gNN_KIND_K of a plan kind" in output
+
+
+# TAKEN SPARES
+# The taken flop also stands in the chain list, as an ECO may stitch it in.
+def test_taken_spares_pass(tmp_path):
+    status, output = spare_check(tmp_path, def_file=CASES / "spare_taken.def", taken=CASES / "spare_taken.tsv",
+                                 chains=CASES / "spare_chains_spare.tsv")
     assert status == 0, output
+    assert "The ECO took 3 of them." in output
+    report = (tmp_path / "spares.rst").read_text()
+    assert "   :header: group, x (um), y (um), spread (um), hold, inv, buf, nand2, nor2, and2, or4, xor2, mux2, " \
+           "flop, gate, tiehi, tielo, taken, whole" in report
+    assert re.search(r"^   1, [\d.]+, [\d.]+, [\d.]+, 6, 2, 2, 2, 2, 0, 2, 1, 2, 1, 1, 1, 1, 2, yes$", report, re.M)
+    assert "   total, , , , 24, 8, 8, 8, 8, 3, 8, 4, 8, 7, 4, 3, 4, 3, " in report
+    assert "- Taken from group 1: spare_g01_and2_0 (and2, drives eco_and), spare_g01_flop_1 (flop, drives eco_q)" \
+        in report
+
+
+def test_taken_spares_fail_without_the_list(tmp_path):
+    status, output = spare_check(tmp_path, def_file=CASES / "spare_taken.def")
+    assert status == 1, output
+    assert len(failures(output)) == 7, output
+    assert "not in the taken list" not in output
+
+
+def test_taken_list_without_its_header_fails(tmp_path):
+    taken = tmp_path / "taken.tsv"
+    taken.write_text("spare_g01_and2_0\tand2\t1\teco_and\n")
+    status, output = spare_check(tmp_path, def_file=CASES / "spare_taken.def", taken=taken)
+    assert status == 1, output
+    assert failures(output) == [f"FAIL {taken}: the first line is not the header instance kind group drives"]
 
 
 # PICTURE

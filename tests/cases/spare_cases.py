@@ -8,7 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from spare_check import HOLD_FANOUT, HOLD_KIND, HOLD_MASTER, cell_name, read_lefs, read_plan, signal_pins  # noqa: E402
+from spare_check import (HOLD_FANOUT, HOLD_KIND, HOLD_MASTER, TAKEN_HEADER, cell_name, read_lefs,  # noqa: E402
+                         read_plan, signal_pins)
 
 CASES = ROOT / "tests" / "cases"
 PLAN = ROOT / "flow" / "spare_group.tsv"
@@ -151,12 +152,44 @@ def cases(plan, macros):
     spread[0][cell_name(2, "flop", 1)] = (master, status, x - 40.32, y, orientation)
     yield "spare_spread.def", *spread
 
+    renamed = variant()
+    renamed[1]["spare_g01_low2"] = renamed[1].pop("spare_g01_low_2")
+    yield "spare_hold_net_name.def", *renamed
+
+    # An ECO's result: an AND2 and a flop of group 1 and group 3's tiehi wired into the function
+    taken = variant()
+    gate, flop, high = cell_name(1, "and2", 0), cell_name(1, "flop", 1), cell_name(3, "tiehi", 0)
+    move_pin(taken[1], (gate, "A"), "func_q0")
+    move_pin(taken[1], (gate, "B"), "func_n1")
+    move_pin(taken[1], (flop, "CLK"), "clk")
+    taken[1].update({"eco_and": [(gate, "X"), ("func_reg0", "D")], "eco_q": [(flop, "Q"), ("func_reg0", "SCD")],
+                     "eco_high": [(high, "L_HI"), ("func_reg0", "SCE")]})
+    move_pin(taken[1], (flop, "D"), "eco_and")
+    yield "spare_taken.def", *taken
+
+    lifted = dict(taken[0]), {name: list(pins) for name, pins in taken[1].items()}
+    move_pin(lifted[1], (cell_name(0, "nand2", 1), "A"), None)
+    yield "spare_taken_lifted.def", *lifted
+
 
 def chain_lists():
     header = HEADER + "chain\tclock\tposition\tinstance\n"
     good = header + "0\tclk\t0\tfunc_reg0\n0\tclk\t1\tfunc_reg1\n"
     bad = good + f"0\tclk\t2\t{cell_name(1, 'flop', 1)}\n"
     return {"spare_chains.tsv": good, "spare_chains_spare.tsv": bad}
+
+
+def taken_lists():
+    header = HEADER + "\t".join(TAKEN_HEADER) + "\n"
+    gate = f"{cell_name(1, 'and2', 0)}\tand2\t1\teco_and\n"
+    flop = f"{cell_name(1, 'flop', 1)}\tflop\t1\teco_q\n"
+    high = f"{cell_name(3, 'tiehi', 0)}\ttiehi\t3\teco_high\n"
+    return {"spare_taken.tsv": header + gate + flop + high,
+            "spare_taken_unlisted.tsv": header + flop + high,
+            "spare_taken_unknown.tsv": header + gate + flop + high + "func_reg0\tflop\t0\tfunc_q0\n",
+            "spare_taken_twice.tsv": header + gate + flop + high + high,
+            "spare_taken_kind.tsv": header + gate.replace("and2\t1", "or4\t1") + flop + high.replace("\t3\t", "\t2\t"),
+            "spare_taken_drives.tsv": header + gate + flop.replace("eco_q", "eco_other") + high}
 
 
 def generate():
@@ -166,6 +199,7 @@ def generate():
     macros, _ = read_lefs([CELL_LEF])
     files = {name: write_def(components, nets) for name, components, nets in cases(plan, macros)}
     files.update(chain_lists())
+    files.update(taken_lists())
     return files
 
 
