@@ -132,6 +132,75 @@ proc nearest_carrier {register place max_fanout {either_polarity 1}} {
     return $best
 }
 
+# A register's clock pin: CLK of a sequential cell that is not a clock gate.
+proc register_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+                  && ![string match sg13g2_slgcp_* [$master getName]]}]
+}
+
+# The nets of a clock port's tree that clock at least one register, with the number of
+# inversions from the port. The walk goes through buffers and inverters alone and stops at
+# a clock gate like at any other cell, so no leaf behind a gate is among them.
+proc clock_leaves {clock_port} {
+    set port [$::block findBTerm $clock_port]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "ECO: no clock port $clock_port on a net"
+    }
+    set leaves {}
+    set queue [list [list [$port getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        set registers 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set next [expr {$inversions + [regexp {^sg13g2_inv_} $master]}]
+                lappend queue [list [output_net [$iterm getInst]] $next]
+            } elseif {[register_clock_pin $iterm]} {
+                set registers 1
+            }
+        }
+        if {$registers} {
+            lappend leaves $entry
+        }
+    }
+    return $leaves
+}
+
+# Of the ungated leaves of a clock, in phase with the port, the one driven nearest a place
+# that has fewer than max_fanout sinks, for the clock pin of a spare flop.
+proc ungated_leaf {clock_port place max_fanout} {
+    lassign $place x y
+    set best {}
+    set best_distance {}
+    foreach entry [clock_leaves $clock_port] {
+        lassign $entry net inversions
+        if {$inversions % 2 || [sink_count $net] >= $max_fanout} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            lassign [list [$box xMin] [$box yMin]] net_x net_y
+        } else {
+            lassign [[$driver getInst] getLocation] net_x net_y
+        }
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        error "ECO: no ungated leaf of $clock_port has fewer than $max_fanout sinks"
+    }
+    return $best
+}
+
 proc new_cell {master_name name} {
     set master [$::db findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
