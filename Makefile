@@ -224,11 +224,14 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sum
 # timing on them.
 final: $(FINAL_DB)
 
+# An ECO build (scripts/eco.mk) makes its final database from a released one instead.
+ifndef ECO_START_DB
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
 $(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sum
 	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
+endif
 
 # PARASITICS
 # One extraction of the final DEF with the kit's nominal rules, scaled to each corner, as
@@ -340,23 +343,34 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
 # SIGN-OFF
-# The whole sign-off, and beside it the project's own checks of what the command does not
-# measure: clock insertion and skew, the clone list, TopMetal2 spacing, the scan shift,
-# the strict antenna run, the final netlist's equivalence with the RTL and the spare
-# cells. Then the stage balance on the routed design and the reset state of the final
-# netlist. Last, each hand-off view is read as the chip reads it, against the figures of
-# the sign-off run.
-.PHONY: signoff-run
+# Release 2.0 is rebuilt and the ECO of release 2.1 applied to its routed database. The
+# whole sign-off runs on both, side by side, with the project's own checks of what the
+# command does not measure: clock insertion and skew, the clone list, TopMetal2 spacing,
+# the scan shift, the strict antenna run, the final netlist's equivalence with its RTL and
+# the spare cells. Then the stage balance on each routed design and the reset state of each
+# final netlist. Last, each layout's hand-off views are read as the chip reads them,
+# against the figures of its sign-off run.
+.PHONY: signoff-base signoff-eco final-checks-base
 
 signoff: check-tools .WAIT synth layout handoff
-	$(MAKE) -j2 -k --no-print-directory signoff-run final-checks
+	$(MAKE) -j4 -k --no-print-directory signoff-base signoff-eco final-checks-base eco-final-checks
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
+	$(MAKE) eco-checks
 	$(MAKE) read-views read-views-test
+	$(MAKE) eco-read-views
 
-# The run's output goes to its log, which is shown once the run ends.
-signoff-run:
-	@signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1; status=$$?; cat $(BUILD)/signoff.log; exit $$status
+# Each run's output goes to its log, which is shown once the run ends.
+signoff_run = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+signoff-base:
+	@$(call signoff_run,signoff/$(DESIGN).toml,$(BUILD)/signoff.log)
+
+signoff-eco:
+	@$(call signoff_run,$(ECO_CONFIG),$(ECO_BUILD)/signoff.log)
+
+final-checks-base:
+	$(MAKE) --no-print-directory final-checks
 
 # FUNCTION
 # The reference model's own tests, then the sign-off command's source-only checks.

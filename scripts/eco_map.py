@@ -11,16 +11,22 @@ from gate_map import COLOURS, MACRO_MASTER, PHYSICAL_MASTER, ROTATED, MapError, 
 
 
 # ECO CELLS
-# The cells that the ECO added, as its change list gives them.
+# The cells that the ECO added, as its change list gives them, and the spares that it
+# took, as its list of taken spares gives them.
 def added_cells(changes):
     names = []
     for line in Path(changes).read_text().splitlines():
         fields = line.split("\t")
         if len(fields) >= 2 and fields[0].strip() == "added":
             names.append(fields[1])
-    if not names:
-        raise MapError(f"{changes}: no added cell")
     return names
+
+
+def taken_spares(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[:4] != ["instance", "kind", "group", "drives"]:
+        raise MapError(f"{path}: the first line is not the header instance kind group drives")
+    return [line.split("\t")[0] for line in lines[1:] if line.strip()]
 
 
 def draw(args, design, units, die, components, sizes, cells, reconnected):
@@ -80,7 +86,8 @@ def draw(args, design, units, die, components, sizes, cells, reconnected):
     columns = 3
     column_width = die_box.width() / columns
     top = die_box.bottom - 1.5 * row
-    picture.label(text_layer, f"{design}: {len(cells)} cells added by the ECO", die_box.left, top, 1.2 * text_height)
+    picture.label(text_layer, f"{design}: {len(cells)} cells {args.what} by the ECO", die_box.left, top,
+                  1.2 * text_height)
     top -= 1.6 * row
     for index, name in enumerate(cells):
         x = die_box.left + (index % columns) * column_width
@@ -106,6 +113,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--changes", required=True, type=Path, help="the ECO's change list")
+    parser.add_argument("--taken", type=Path, help="the ECO's list of taken spares")
     parser.add_argument("--reconnected", type=Path, help="start cells whose inputs the ECO moved, one a line")
     parser.add_argument("--lef", nargs="+", required=True, type=Path)
     parser.add_argument("--output", required=True, type=Path)
@@ -114,6 +122,12 @@ def main():
     args = parser.parse_args()
     try:
         cells = added_cells(args.changes)
+        args.what = "added"
+        if args.taken:
+            cells += taken_spares(args.taken)
+            args.what = "added or taken" if len(cells) > len(taken_spares(args.taken)) else "taken"
+        if not cells:
+            raise MapError(f"{args.changes}: no added cell, and no taken spare")
         sizes = macro_sizes(args.lef)
         design, units, die, components, _, _ = read_def(args.def_file)
         reconnected = args.reconnected.read_text().split() if args.reconnected else []

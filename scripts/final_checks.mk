@@ -29,9 +29,10 @@ SPARE_DISTANCE := $(shell sed -n 's/^set spare_distance  *\([0-9.]*\).*/\1/p' fl
 SPARE_SPREAD := 40
 spare_check = python3 scripts/spare_check.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) --plan $(SPARE_PLAN) \
     --chains $(2) --function-cells $$(cat $(SYNTH_DIR)/synth_count.txt) --max-distance $(SPARE_DISTANCE) \
-    --max-spread $(SPARE_SPREAD) --report $(3)
+    --max-spread $(SPARE_SPREAD) $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN)) --report $(3)
 
-$(FINAL_CHECK_DIR)/spares.passed: $(FINAL_DEF) $(FINAL_CHAINS) $(NETLIST) $(SPARE_PLAN) scripts/spare_check.py
+# An ECO layout's check takes the ECO's list of taken spares (SPARE_TAKEN).
+$(FINAL_CHECK_DIR)/spares.passed: $(FINAL_DEF) $(FINAL_CHAINS) $(NETLIST) $(SPARE_PLAN) scripts/spare_check.py $(SPARE_TAKEN)
 	$(call stage,$(call spare_check,$(FINAL_DEF),$(FINAL_CHAINS),$(FINAL_CHECK_DIR)/spares.rst), \
 	    $(FINAL_CHECK_DIR)/spares.log)
 	@touch $@
