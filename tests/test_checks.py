@@ -116,6 +116,17 @@ def test_reset_state_no_reset():
     assert "unknown DSP output" in report("reset_state_no_reset.sv", "reset_state.log")
 
 
+# A register bank whose STATUS[10] reads 1, made from rtl/ at test time.
+def test_reset_state_status_flag_set(tmp_path):
+    case = tmp_path / "reset_state_status_flag.sv"
+    text = (ROOT / "rtl" / "register_bank.sv").read_text()
+    assert "ADDRESS_STATUS: register_value = {22'd0, " in text
+    case.write_text(text.replace("ADDRESS_STATUS: register_value = {22'd0, ", "ADDRESS_STATUS: register_value = {21'd0, 1'b1, "))
+    status, output = make("check-reset-case", f"CHECK_CASE={case}")
+    assert status != 0, output
+    assert "STATUS[10] reads 1 after rst_dsp_n" in report(case.name, "reset_state.log")
+
+
 def test_reset_holdoff_slow_cfg():
     status, output = make("check-reset-holdoff-case")
     assert status != 0, output

@@ -96,10 +96,20 @@ module reset_state_tb;
 
   `include "register_port.svh"
 
+  logic [31:0] word;
+
+  // STATUS[10] is a sticky flag of release 2.1, clear after rst_dsp_n, and reads 0 before it.
+  task automatic status_read();
+    port_read(12'h003, word);
+    if (word[10] !== 1'b0) begin
+      unknowns++;
+      $error("STATUS[10] reads %b after rst_dsp_n", word[10]);
+    end
+  endtask
+
   // SEQUENCE
   // Both resets from an unknown start, then each alone at its minimum length, with a read
   // after each.
-  logic [31:0] word;
 
   initial begin
     repeat (10) @(posedge clk_cfg);
@@ -107,14 +117,14 @@ module reset_state_tb;
     rst_cfg_n <= 1'b1;
     repeat (700) @(posedge clk_dsp);
     port_read(12'h000, word);
-    port_read(12'h003, word);
+    status_read();
 
     @(posedge clk_dsp);
     rst_dsp_n <= 1'b0;
     repeat (4) @(posedge clk_dsp);
     rst_dsp_n <= 1'b1;
     repeat (700) @(posedge clk_dsp);
-    port_read(12'h003, word);
+    status_read();
 
     @(posedge clk_cfg);
     rst_cfg_n <= 1'b0;
