@@ -404,5 +404,5 @@ check-tools-test:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test gate-map-test eco-test
+ci: check-tools .WAIT model-test function function-eco flow-ci ci-checks check-cases final-checks-test handoff-test \
+    check-tools-test gate-map-test eco-bench eco-test

@@ -175,3 +175,11 @@ def test_added_cell_fails_a_metal_only_eco(tmp_path):
                              "--report", tmp_path / "changes.txt"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "1 cells added, 0 resized and 1 fill cells changed, where 0 may be added" in result.stdout
+
+
+# PATCHED BENCH
+def test_patched_bench_fails_on_release_2_0_rtl():
+    result = subprocess.run(["make", "-s", "eco-bench-case"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0, result.stdout + result.stderr
+    log = (ROOT / "build" / "drongo_awg_eco2" / "checks" / "cases" / "release_2_0_rtl" / "bench.log").read_text()
+    assert "ID reads da57010d" in log
