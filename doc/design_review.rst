@@ -500,8 +500,10 @@ spares' leakage. The figures below are from that layout, not from the release.
        leaves are gated.
      - minor
      - The rule names ungated leaves, unless the register belongs to the
-       gate's group.
-     - the plan; no script picks leaves yet (noticed and left)
+       gate's group. Release 2.1 added the query (ungated_leaf in
+       flow/eco_queries.tcl).
+     - tests/test_eco.py with tests/cases/eco_clock_leaf.tcl (make ci), whose
+       nearest leaf is gated
    * - SP-05
      - The plan said the south groups sit 121 um from the SRAM pin edges;
        that was half the pitch. The group rows sit 106 to 136 um from the pin
@@ -565,3 +567,218 @@ clk_dsp sinks or the scan enable's 3,775 loads; the row coverage, whose worst
 point lay 225.6 um from a group's centre; and the antenna margin's
 arithmetic. The strict antenna run, sign-off on the trial and the hold-net
 short of SP-06 were not run.
+
+ECO 2, release 2.1
+------------------
+
+The plan of release 2.1 (specification, sections ECO 2 and Spare cells, and
+the interface note, section Register map) was reviewed by a reviewer with no
+part in it, together with the RTL patch, the ECO stage and its tap query, on
+the development layout of the ECO built from release 2.0's routed database.
+That layout was rebuilt early in the review: the read terms that the plan
+first gated with exec_write low alone (EC2-01) are gated with register_read
+in the layout reviewed. Every figure below is from that layout.
+
+The reviewer ran:
+
+- an SMT proof (z3, bit vectors) of the next-state functions of the flag and
+  of read_data[8], [9] and [10], read from the ECO netlist through the
+  Liberty functions back to register outputs, against the patched RTL's
+  equations, and of the three clip tap nets against the 24-bit overflow. The
+  proof fails as it should on two wrong equations (a flag without its clear,
+  a flag set in a publish pass).
+- the unchanged testbench on the patched RTL in the four-state simulator
+  (bringup, arith, overrun and registers with seed 1, resets with seeds 1 and
+  2), with a monitor of the reviewer's that checks the flag in every cycle
+  against its equation, forces an overflow at entry 511 of update and publish
+  passes, sets the flag before every fall of rst_dsp_n, and sets up the
+  flag, exec_wdata[10] and a clip around the bench's STATUS writes. The
+  unchanged bench fails on the ID version and on STATUS[10], as expected. After
+  the ID check fails, its model keeps TAPS at 12, so its DAC compares in the
+  registers run are not meaningful. Only the monitor's checks count here.
+- OpenSTA on the ECO's DEF and the extracted SPEF of each corner, in both
+  modes, loaded as scripts/eco_pin_slack.tcl loads them, and the same on
+  release 2.0's database for the stage 4 endpoints.
+- queries of the netlists and DEF for the reset tree, the clock leaves, the
+  scan chain list and the routed wire of each touched net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC2-01
+     - The plan as first read gated id_read and status_read with exec_write
+       low alone. With exec_address 0x000, memory_step 2, busy and exec_write
+       low, read_load is high, and the ECO's read_data[8] loads 0 where the RTL
+       loads the memory word. STATUS gives the same case for bit 10. The state
+       cannot be reached, because exec_address holds the memory read's address
+       through memory_step 1 and 2. A proof of the first version's equations
+       passes with that invariant and fails without it, as a
+       register-by-register equivalence proof would.
+     - major
+     - Gate both terms with register_read (execute, a read, no memory
+       address). This is the plan now, and the proof of read_data[8], [9] and
+       [10] passes without the invariant.
+     - the reviewer's proof; sign-off's equivalence on the ECO layout
+   * - EC2-02
+     - The plan, its scan note and the integration notes say that the flag
+       keeps its value in shift. It does not. Its clock is an ungated clk_dsp
+       leaf, which runs in shift, SCE is held low, and none of the 70 register outputs in its next state's cone is
+       scan_en or test_mode. Each shift clock loads clip_set, or the held
+       value unless cleared, from whatever the chains pass through
+       stage3_output, pass_publish, drive_read_data and stage3_delta. From
+       random register contents the next state sets the flag in 6.3% of
+       states and clears it in none of 65,536, so after a 526-cycle load the
+       flag is practically always 1. Shift-mode timing agrees: it times the D
+       path (setup 47.4 ns at the fast corner). The integration notes also
+       still say that shift reaches every flop.
+     - minor
+     - Either wire SCE to the nearest scan_en leaf net with room and SCD to
+       the flop's own Q, which holds it in shift with no new cell, or write in
+       the scan notes and the integration notes that drive_clipped
+       (spare_g13_flop_1) is outside the chains and loads its functional next
+       state in every shift clock, so ATPG must model it as a non-scan
+       register that is clocked in shift.
+     - the reviewer's random evaluation; with the hold wiring, a shift run of
+       the final netlist that sets the flag, loads a chain and reads STATUS
+   * - EC2-03
+     - The plan says that the worst setup slack of the block stays release
+       2.0's. On the development layout the worst setup path at the slow corner
+       now ends at read_data[9] D with 1.119 ns (the flow's final timing),
+       not at release 2.0's worst (1.132 ns, u_capture.bank_read_data). That
+       path lost 0.58 ns (1.702 ns in release 2.0 by the plan's table, 1.120
+       ns in the reviewer's run) to the or4 and about 390 um more wire to and
+       from group 12, where the old D net was 13 um. The slack table is
+       stale: read_data[8] setup 1.378 ns against 1.622 in the plan, read_data[9] 1.120 against
+       1.132, read_data[10] 1.180 against 1.149, and the flag 2.038 against
+       2.027. The hold figures agree within 5 ps.
+     - minor
+     - The plan gives the slacks of the final ECO layout and names read_data[9]
+       as the block's worst setup endpoint. No repair is needed.
+     - timing and slack (sign-off) on the ECO layout
+   * - EC2-04
+     - The plan's wire figures are stale. The longest rerouted net is net2915
+       (the exec_wdata[10] carrier, 583 um routed), not the id_address tap
+       (_01697_, 452 um). The set path gained more wire than the 25 um
+       stated: the clip tap net8834 grew from 216 to 341 um and pass_write
+       (_27547_) from 16 to 163 um. That cost stage4_drive[0] 0.135 ns of setup
+       at the slow corner (2.031 to 1.896 ns). The stage's worst endpoint,
+       stage4_sample[13] at 1.362 ns, is unchanged.
+     - note
+     - The plan gives the routed lengths and the stage 4 slack of the final ECO
+       layout.
+     - check-stages on the ECO layout (not run)
+   * - EC2-05
+     - The plan says that no new path comes from a synchronizer. The clear
+       path (status_clear) and both read terms (register_read) start at
+       u_register_bank.u_request_sync.settled, which is a leaf of the flag's
+       and read_data's next states. These are ordinary single-clock paths
+       from the synchronizer's last stage, like release 2.0's execute, and no
+       crossing is added.
+     - note
+     - The plan says that they start at the request synchronizer's output
+       stage.
+     - the reviewer's cone query; crossings (sign-off)
+   * - EC2-06
+     - The clip tap rests on 8,192 random patterns, which cannot tell the
+       overflow from a net that differs only where a long carry decides it.
+       Take the overflow computed without the carry from bits [11:0], which
+       is the upper block's overflow for a carry-in of 0 in a carry-select
+       adder. It differs from the overflow on none of the query's own
+       patterns (seed 1), so it would be listed as a clip tap. Its true rate
+       of difference is 1.6e-4, and 8,192 random patterns miss it with
+       probability 0.26 (0.97 without the carry from bits [7:0]). On this
+       layout the three clip nets are exact, but on another build the ECO
+       could take such a net, and only the ECO's equivalence check would
+       catch it.
+     - minor
+     - After the random screen, prove each listed net against its function
+       (an SMT proof took under a second for each net here) and fail on anything
+       short of a proof. Or add patterns at the overflow boundary with long
+       carry chains.
+     - a netlist case in tests/cases with a carry-less overflow net, which the
+       query must reject
+   * - EC2-07
+     - The plan says that the flag's ungated clock "comes no later" than the
+       read clock gate's leaf and so leaves the flop's clock-to-output and
+       the mux as hold margin. An earlier launch takes hold margin away. At
+       the fast corner the flag's CLK sees the edge at 0.646 ns and
+       read_data[10]'s CLK at 0.716 ns, and the hold slack is 0.338 ns.
+     - note
+     - The plan gives the two arrivals and the slack.
+     - timing and slack (sign-off) at the fast corner
+
+The reviewer also worked these cases and found them sound:
+
+- Clip at entry 511. The flag is set on the edge that ends the clip cycle,
+  the edge at which stage4_write rises, and the drive memory writes entry 511
+  on the next edge. In the netlist, clip_set takes stage4_write's own D net
+  and the drive macro's B_MEN and B_WEN depend on stage4_write alone from the
+  corrector. No index bit is in the flag's cone. The simulation forced two
+  such clips, and each of the 1,407 clips of the bringup and arith runs was
+  followed by the drive write of the same entry with the flag set.
+- STATUS writes. The flag's next state equals the RTL's for all 72 leaves
+  (proof). In simulation, writes of 0x001 and 0x002 kept a set flag, 0x401
+  cleared it, 0x402 meeting a clip kept it (the set wins), and 0x403 meeting a
+  clip with the flag clear set it. The registers run's one monitor error is
+  that forced clip, which has no drive write behind it.
+- rst_dsp_n alone. RESET_B is on net4866, eleven buffers from the test_mode
+  mux (_30359_) of u_reset_dsp's synchronizer output. That is the root of
+  overrun_sticky's reset too, not a tie, and the raw port only in test mode
+  as for every register. Removal slack is 1.088 ns (fast) and recovery 4.544
+  ns (slow). In the resets runs (seeds 1 and 2) the flag was set at each fall
+  of rst_dsp_n, ten of them in a pass. It was 0 once the reset reached the
+  bank and after release, and no cycle of about 560,000 checked differed from
+  the equation.
+- Publish pass. pass_publish blocks the set in the proof, and a forced
+  overflow at entry 511 of a publish pass left drive_clip_event low and the
+  flag unchanged.
+- Scan chains. The flop is not among the 3,766 entries of the chain list. Its
+  SCE and SCD are on group 13's hold net (spare_g13_low_4, five loads). In
+  shift its timing matches overrun_sticky's (recovery 7.135 against 7.234 ns,
+  removal untimed for both). See EC2-02 for its value in shift.
+- Hold at the fast corner, functional mode: flag D 0.378 ns (its own loop
+  through both mux2), read_data[8] 0.422, [9] 0.474 and [10] 0.338 ns.
+- Taps. The fanout and polarity rules were applied as written. The clip's true
+  net8834 (1 load) was taken, and the inverted _06997_ was excluded at 8 loads.
+  status_clear exists inverted only and went through group 16's inverter.
+  id_address _01697_ went from 6 to 7 loads, status_address _01704_ from 5 to
+  6, register_read _01642_ from 4 to 6, and the flag's leaf
+  clknet_leaf_84_clk_dsp from 7 to 8 sinks. The other taps are judged over
+  every pattern (18 leaves at most), and a register that another build clones
+  or renames stops the query rather than giving a wrong net.
+- Figures that match: 605 clk_dsp register leaves, 217 gated, 388 ungated
+  and 384 with room (383 after the ECO); 11 spares from groups 12, 13 and 16 as
+  listed; a clear path of 467 um and a read path of 255 um.
+
+Not run by the reviewer: sign-off on the ECO layout (equivalence, clock skew
+at the new leaf, power, IR drop and DRC), the patched testbench, a gate-level
+simulation of the ECO netlist, check-stages and the mask count. The reviewer's load of the SDC
+gives hold at some input ports that differs from sign-off's, so only register
+endpoints were taken from it. At those endpoints it agrees with the plan's
+hold figures within 5 ps.
+
+The findings were closed before the release layout as follows:
+
+- EC2-01: the read terms are gated with register_read, and sign-off's
+  equivalence check of the ECO layout passes (6 of 6 items). The first
+  development layout's run had failed it at read_data[8], [9] and [10].
+- EC2-02: the scan notes (specification, section Scan) and the integration
+  notes now say that the flag is outside the chains, clocked in shift and
+  unknown after a load. The hold wiring was not taken, because the tester
+  would still not know the flag's value after a load, and it would put a
+  ninth load on a scan_en leaf.
+- EC2-03, EC2-04, EC2-05 and EC2-07: the plan gives the release layout's
+  slacks, arrivals and wire lengths, names read_data[9] as the worst setup
+  endpoint, and says where the new paths start. check-stages on the ECO
+  layout gives a spread of 0.526 ns, as in release 2.0.
+- EC2-06: half of the overflow's patterns are now sums within one of a
+  limit. tests/test_eco.py holds them to telling the overflow from one that
+  loses the carry out of the low 8 or 12 bits, which the random patterns
+  alone cannot (seen on seed 1). The ECO's equivalence check stays the
+  last guard of the taps.

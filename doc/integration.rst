@@ -197,12 +197,12 @@ behaviour.
 Scan and test mode
 ------------------
 
-In functional use, test_mode and scan_en must be tied to 0. All flops are scan
-flops, in eight chains stitched by location. Each chain holds flops of one
-clock. From release 1.1, nine clock gates inside the block stop the clock of
-registers that hold their value; scan_en at 1 opens them all, so shift reaches
-every flop, and in capture (scan_en at 0) they follow their functional
-enables. The chip sees no gate at the pins.
+In functional use, test_mode and scan_en must be tied to 0. All flops of the
+function are scan flops, in eight chains stitched by location. Each chain
+holds flops of one clock. From release 1.1, nine clock gates inside the block
+stop the clock of registers that hold their value; scan_en at 1 opens them
+all, so shift reaches every flop of the chains, and in capture (scan_en at 0)
+they follow their functional enables. The chip sees no gate at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,13 @@ enables. The chip sees no gate at the pins.
      - chains 0 to 6, on clk_dsp, 525 flops in chain 0 and 526 in each other
    * - scan_in[7], scan_out[7]
      - chain 7, on clk_cfg, 85 flops
+
+From release 2.1 one register is in no chain: drive_clipped (instance
+spare_g13_flop_1, STATUS[10]), a spare flop that the metal-only ECO took. It
+sits on the reset tree of the other clk_dsp registers. Its clock runs in
+shift, and it loads its functional next state at every edge, so after a load
+its value is unknown: ATPG must take it as a non-scan register clocked in
+shift.
 
 The shift mode holds scan_en and test_mode at 1 and runs both clocks at
 20 MHz, with 10 ns of input and output delay on the scan ports. The tester holds
@@ -248,6 +255,12 @@ flops with their clock tied and their reset held. They appear in the gate
 netlist and the GDS, they draw leakage only, and the Liberty models and the
 SDC know nothing of them. A chip-level check that lists unclocked registers or
 unloaded outputs will name them. They are in no scan chain.
+
+Release 2.1 took 11 of them (groups 12, 13 and 16) for STATUS[10] and the ID's
+version, with the base layers unchanged. Its wires changed Metal1 to Metal5
+and Via1 to Via4; TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
+2.0's. The taken flop is clocked from an ungated clk_dsp leaf, so a chip-level
+list of unclocked registers names 59 spare flops from release 2.1.
 
 Views
 -----

@@ -1528,7 +1528,10 @@ carries a combinational function is found by that function:
 scripts/eco_taps.py reads the routed netlist and the cells' Liberty functions,
 walks the fan-in cone of the registers named below, and evaluates every net
 whose leaves are the given register outputs, over every pattern of them where
-there are 20 or fewer and over 8,192 random patterns otherwise. Each net that
+there are 20 or fewer. The overflow has 48 leaves and is judged on 8,192
+patterns, half of them random and half sums within one of a limit, where
+every carry decides the result, so that a net that loses a long carry cannot
+pass (design review, EC2-06). Each net that
 equals the function or its complement is listed with its polarity and its
 load count. A tap that no net carries stops the ECO.
 
@@ -1641,29 +1644,35 @@ behind a gate is never a candidate (design review, SP-04). Release 2.0 has 605
 clk_dsp register leaves: 217 gated and 388 ungated, of which 384 have room.
 RESET_B joins the nearest net that carries the reset synchronizer's output,
 found through overrun_sticky's reset, so the flag is 0 after rst_dsp_n. SCE and
-SCD stay on the hold net: the flop is in no scan chain and keeps its value in
-shift. The scan notes list it.
+SCD stay on the hold net, so the flop is in no scan chain. Its leaf runs in
+shift, and every shift clock loads its functional next state from whatever the
+chains pass through the registers of its cone. From random contents that sets
+it in about 6% of the cycles and clears it in none, so after a load it is
+practically always 1 (design review, EC2-02). The scan notes list it as a
+register outside the chains that is clocked in shift. Holding it in shift
+would take SCE to a scan_en leaf and SCD to its own Q, which the ECO leaves
+out: the value after a load is still unknown to the tester.
 
 Timing
 ~~~~~~
 
-No new path comes from a port, from clk_cfg or from a synchronizer. The set
-path leaves the stage 4 adder at the saturation select, which exists in
-release 2.0's netlist, so the stage 4 logic is not lengthened, and it ends at
-the flag, which is no stage register. The set path gains the and2 and a mux2
-and about 25 um of wire, and the stage 4 ranks keep their delay but for the
-one load that the select net gains (stage balance is judged again on the ECO
-layout). The clear path starts at the transfer registers and crosses about
-0.47 mm from the register bank to the flag, and the read path carries the flag
-about 0.25 mm back to read_data[10]. The longest new or rerouted wire is about
-0.66 mm (the id_address tap to group 12). An unbuffered _1 cell then drives
-about 90 fF, with about 0.5 ns of slew and 0.4 ns of wire delay at the slow
-corner, within Liberty's limits, and every new path starts and ends at
-clk_dsp registers, with a whole period less the cells' 2 to 3 ns.
+No new path comes from a port or from clk_cfg. The clear path and both read
+terms start, like release 2.0's execute, at the request synchronizer's last
+stage (u_request_sync.settled) and add no crossing. The set path leaves the
+stage 4 adder at the saturation select, which exists in release 2.0's
+netlist, so the stage 4 logic is not lengthened, and it ends at the flag,
+which is no stage register. It gains the and2 and a mux2, and the clip and
+pass_write tap nets grow by 125 and 147 um to reach group 13, which took
+0.135 ns from stage4_drive[0]'s setup. The stage's worst path
+(stage4_sample[13]) is 1 ps longer, and the spread of the stages stays 0.526
+ns. The clear term crosses 0.47 mm from the clear decode to the flag, and the
+read path carries the flag 0.26 mm back to read_data[10]. The longest routed
+wire is the exec_wdata[10] carrier (583 um after the ECO, 557 um before). An
+unbuffered _1 cell drives at most about 90 fF, with about 0.5 ns of slew at
+the slow corner, within Liberty's limits.
 
-On the development layout (the ECO on release 2.0's rebuilt database, the
-ECO's own extraction, scripts/eco_pin_slack.tcl) the new endpoints had these
-slacks, against release 2.0's:
+The ECO layout (run r10_release, scripts/eco_pin_slack.tcl on the ECO's own
+extraction) gives these slacks at the new endpoints, against release 2.0's:
 
 .. list-table::
    :header-rows: 1
@@ -1672,23 +1681,27 @@ slacks, against release 2.0's:
      - setup, slow, ns
      - hold, fast, ns
    * - flag D
-     - 2.027
-     - 0.382
+     - 2.038
+     - 0.378
    * - read_data[8] D
-     - 1.622 (2.232)
-     - 0.423 (0.273)
+     - 1.378 (2.232)
+     - 0.422 (0.273)
    * - read_data[9] D
-     - 1.132 (1.702)
-     - 0.469 (0.304)
+     - 1.120 (1.702)
+     - 0.474 (0.304)
    * - read_data[10] D
-     - 1.149 (1.959)
-     - 0.342 (0.329)
+     - 1.180 (1.959)
+     - 0.338 (0.329)
 
-The flag's leaf is an ungated leaf in group 13's corner of the tree, and the
-read_data registers hang on the read clock gate's leaf. The flag launches
-with the ungated clock, which comes no later than the gated one, so the read
-path's hold at the fast corner has the flop's clock-to-output and the mux as
-margin. The worst setup slack of the block stays release 2.0's.
+read_data[9] is now the block's worst setup endpoint at the slow corner: the
+flow's final timing gives 1.119 ns, against release 2.0's 1.132 ns at
+u_capture.bank_read_data. Its path gained the or4 and about 390 um of wire to
+and from group 12, where the old D net was 13 um (design review, EC2-03). The
+flag's leaf gives its clock edge at 0.646 ns at the fast corner, earlier
+than read_data[10]'s 0.716 ns behind the read clock gate, so the earlier
+launch takes 70 ps from the read path's hold, which keeps 0.338 ns (EC2-07).
+The leaf's seven other sinks see their edge 13 ps later at the slow corner
+and 6 ps later at the fast corner with the flag's load and wire.
 
 Masks
 ~~~~~
@@ -1749,6 +1762,14 @@ before the clock tree.
 No chain ends on a synchronizer's first stage, because scan_out would then
 carry its possibly metastable output to a port in functional mode. Where a
 chain would end on one, the last other flop of the chain takes the end.
+
+Release 2.1 adds one register that no chain reaches: drive_clipped, the spare
+flop spare_g13_flop_1, whose SCE and SCD stay on their hold net (section ECO
+2). Its clock runs in shift and in capture, and it loads its functional next
+state at every edge, so after a load its value is unknown to the tester. ATPG
+must model it as a non-scan register clocked in shift. Its output reaches
+read_data[10], which is in a chain, only through the STATUS read mux. The
+chains and their lengths are release 2.0's.
 
 Verification plan
 -----------------

@@ -278,10 +278,30 @@ def signed_overflow(values, mask, samples):
     return result
 
 
+# Random sums rarely depend on a long carry, so half of the overflow's patterns are sums
+# within one of a limit, where every carry decides the result.
+def boundary_patterns(leaves, samples, seed):
+    generator = random.Random(seed)
+    values = {leaf: 0 for leaf in leaves}
+    for sample in range(samples):
+        first = generator.randrange(-(1 << 23), 1 << 23)
+        if sample % 2:
+            second = generator.randrange(-(1 << 23), 1 << 23)
+        else:
+            limit = generator.choice([(1 << 23) - 1, -(1 << 23)]) + generator.choice([-1, 0, 1])
+            second = limit - first
+            if not -(1 << 23) <= second < (1 << 23):
+                second = generator.randrange(-(1 << 23), 1 << 23)
+        for bit in range(24):
+            values[DRIVE[bit]] |= ((first >> bit) & 1) << sample
+            values[DELTA[bit]] |= ((second >> bit) & 1) << sample
+    return values, (1 << samples) - 1, samples
+
+
 TAPS = [
     {"tap": "clip", "scope": [r"u_corrector\.stage4_drive\[\d+\]"], "leaves": DRIVE + DELTA,
      "function": lambda values, mask, samples: signed_overflow(values, mask, samples),
-     "about": "saturation select of the drive sum"},
+     "patterns": boundary_patterns, "about": "saturation select of the drive sum"},
     {"tap": "pass_write", "scope": [r"u_corrector\.stage4_write"],
      "leaves": ["u_corrector.stage3_output", "u_corrector.pass_publish"],
      "function": lambda values, mask, samples:
@@ -346,7 +366,10 @@ def find_tap(netlist, spec, seed):
             continue
         candidates.append((net, sorted(leaves)))
     exhaustive = len(declared) <= EXHAUSTIVE_LEAVES
-    values, mask, samples = leaf_patterns(spec["leaves"], exhaustive, SAMPLES, seed)
+    if "patterns" in spec:
+        values, mask, samples = spec["patterns"](spec["leaves"], SAMPLES, seed)
+    else:
+        values, mask, samples = leaf_patterns(spec["leaves"], exhaustive, SAMPLES, seed)
     target = spec["function"](values, mask, samples)
     if target in (0, mask):
         raise QueryError(f"tap {spec['tap']}: the patterns never change the function")
@@ -360,7 +383,9 @@ def find_tap(netlist, spec, seed):
             found.append((net, "inverted"))
     if not found:
         raise QueryError(f"tap {spec['tap']}: no net of {len(candidates)} in the scope carries the {spec['about']}")
-    return found, ("every pattern" if exhaustive else f"{samples} random patterns")
+    if exhaustive:
+        return found, "every pattern"
+    return found, f"{samples} patterns" + (", half at the limits" if "patterns" in spec else ", random")
 
 
 def main():

@@ -183,3 +183,22 @@ def test_patched_bench_fails_on_release_2_0_rtl():
     assert result.returncode != 0, result.stdout + result.stderr
     log = (ROOT / "build" / "drongo_awg_eco2" / "checks" / "cases" / "release_2_0_rtl" / "bench.log").read_text()
     assert "ID reads da57010d" in log
+
+
+# An overflow that ignores the carry out of the low bits, as a carry-select adder's upper
+# block gives for a carry-in of 0, must differ from the overflow on the query's patterns.
+@pytest.mark.parametrize("low_bits", [8, 12])
+def test_clip_patterns_see_a_lost_carry(low_bits):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import eco_taps
+    values, mask, samples = eco_taps.boundary_patterns(eco_taps.DRIVE + eco_taps.DELTA, eco_taps.SAMPLES, 1)
+    overflow = eco_taps.signed_overflow(values, mask, samples)
+    lost = 0
+    for sample in range(samples):
+        words = []
+        for bus in (eco_taps.DRIVE, eco_taps.DELTA):
+            word = sum(((values[bus[bit]] >> sample) & 1) << bit for bit in range(low_bits, 24))
+            words.append(word - ((word >> 23) << 24))
+        if not -(1 << 23) <= words[0] + words[1] < (1 << 23):
+            lost |= 1 << sample
+    assert lost != overflow
