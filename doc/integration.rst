@@ -12,7 +12,9 @@ marked as an estimate or an assumption. Every release has the outline, macro
 places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
 gates, release 1.2 stopped two unused SRAM reads by an ECO, and release 2.0
 is a new layout of 1.2's function with spare cells; its workload takes 34.4
-mW.
+mW. Release 2.1 (run r10_release) is release 2.0 with a metal-only ECO from
+its spares, which adds STATUS[10]; its timing and pin figures are those of
+release 2.0 but where section Spare cells says otherwise.
 
 Placement and orientation
 -------------------------
@@ -375,8 +377,8 @@ What was not checked
 - The kit's density rules were not run on the block, because it holds no fill
   and density is a property of the chip after fill.
 - The antenna figures in the LEF cover the block's side of each pin. The
-  strict antenna deck was run on the block's GDS alone (run r09_release), not
-  with any chip wiring.
+  strict antenna deck was run on the block's GDS alone (runs r09_release and
+  r10_release), not with any chip wiring.
 - Timing through the Liberty models leaves out -through and -to exceptions,
   as above.
 - The fast corner pairs cells at -40 C with SRAMs at -55 C, the nearest view

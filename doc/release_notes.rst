@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+drongo_awg 2.1 lets software see that the correction has driven the drive
+accumulator into its limit. It is release 2.0's layout with a metal-only ECO:
+11 of the spare cells are wired in, no cell is added or moved, and only
+Metal1 to Metal5 and Via1 to Via4 change. The workload takes 34.38 mW at the
+typical corner (34.37 in 2.0). The release record (runs/r10_release.rst) names
+its commit, the sign-off verdicts and the checksums of the hand-off views.
+
+For software:
+
+- STATUS (0x003) bit 10, drive_clipped: set when an update pass clips a drive
+  entry at the 24-bit limit of the drive accumulator; sticky; cleared by
+  writing 1 to bit 10, and a clip in the same cycle wins; 0 after rst_dsp_n.
+  A publish pass never sets it. An update over drive entries not written
+  since power-up may set it at random, so write the drive entries in use, or
+  clear the bit after the first update.
+- ID (0x000) bits [15:8] read 2. A block that reads 1 there is release 1.0 to
+  2.0, and its STATUS[10] reads 0.
+- Every other register, the DAC, capture and table results are those of 2.0
+  in every cycle.
+
+For the chip: the outline, pins, pin order and LEF are those of 2.0 and 1.0.
+The GDS, netlist, Liberty models and SPEF change with the new wires, and
+setup slack at the slow corner is +1.120 ns (+1.132 in 2.0). The new register
+is outside the scan chains and clocked in shift (integration notes, section
+Scan and test mode).
+
+Nothing is pending and no check failed.
+
 Release 2.0
 -----------
 

@@ -7,16 +7,19 @@ averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
 SRAM macros: 30,317 synthesized cells, nine of them clock gates, on a die of
 1941.41 x 1213.38 um, and 30 groups of spare cells (570 spares) for metal-only
-ECOs.
+ECOs. Release 2.1 is release 2.0's layout with a metal-only ECO that took 11
+of the spares for a sticky drive-clip flag in STATUS[10].
 
-![final layout of release 2.0, run r09_release](runs/images/r09_release.png)
+![final layout of release 2.1, run r10_release](runs/images/r10_release.png)
 
-**Status: release 2.0, commit 250c6f3, signed off.** `make signoff` from a
-clean checkout of that commit gave SIGNOFF PASS, every project check and view
-reading passed, and `signoff run --release` passed on the same tree (run
-r09_release). Nothing is pending. doc/release_notes.rst says what each release
-contains, and each release record lists the hand-off views with their checksums
-and what sign-off did not check.
+**Status: release 2.1, signed off.** `make signoff` from a clean checkout of
+the release commit rebuilt release 2.0, applied the ECO and gave SIGNOFF PASS
+for both configurations, signoff/drongo_awg.toml (release 2.0) and
+signoff/drongo_awg_eco2.toml (release 2.1); every project check and view
+reading passed on both layouts, and `signoff run --release` passed for both
+on the same tree (run r10_release). Nothing is pending. doc/release_notes.rst
+says what each release contains, and each release record lists the hand-off
+views with their checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
@@ -24,16 +27,23 @@ and what sign-off did not check.
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
+| 2.1 | (see the run record) | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 1.2
 need their own commit: their RTL, flow and sign-off configurations are not on
-main any more.
+main any more. Release 2.0 and 2.1 build from the same commit: rtl/, tb/ and
+the flow give release 2.0's layout, and eco/ with flow/eco2.tcl make release
+2.1 on it (build/drongo_awg_eco2).
 
 ## Targets and results
 
 Each figure comes from run r09_release (runs/r09_release.rst), the layout of
 release 2.0, unless the last column names another run. Release 1.2's figure
-stands in brackets where it differs.
+stands in brackets where it differs. Release 2.1 (run r10_release) keeps every
+figure but these: setup slack +1.120 ns at the slow corner (read_data[9]),
+34.38 mW on the workload (goal of its configuration at most 34.5 mW), 30,343
+cells in the patched RTL's synthesis, 11 spares taken and 559 left, and the
+equivalence proof against the patched RTL (1,417 of 1,417 points).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -107,15 +117,19 @@ Test command, which CI runs:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench and mutant
-checks, the flow from synthesis through placement with the early sign-off run,
-and the project's CI checks (floorplan and scan targets, the spare cells on
-the placed design, equivalence of the placed netlist, stage balance, latency
-probe, reset state, the reset hold-off probe, a bench run in the four-state
-simulator, and each check's bad-input tests, those of the tool check, the
-spare check and the ECO's change list and patch step among them).
+checks of both configurations (release 2.1's on the patched RTL and bench),
+the flow from synthesis through placement with the early sign-off run, and
+the project's CI checks (floorplan and scan targets, the spare cells on the
+placed design, equivalence of the placed netlist, stage balance, latency
+probe, reset state, the reset hold-off probe, bench runs in the four-state
+simulator, the patched bench on release 2.0's RTL, which must fail, and each
+check's bad-input tests, those of the tool check, the spare check, the ECO's
+change list, tap query, clock-leaf query and patch step among them).
 
 `make layout` builds the block to GDS in build/drongo_awg/final/, with the
-layout picture and the spare map. `make handoff` writes GDS, LEF, Liberty,
+layout picture and the spare map, and `make eco-layout` applies release 2.1's
+ECO to it in build/drongo_awg_eco2/final/, with the change list and a picture
+of the taken spares. `make handoff` writes GDS, LEF, Liberty,
 netlist, SPEF and SDC for chip integration into build/drongo_awg/handoff/, and
 `make signoff` runs all of it, the whole sign-off, the project's checks of the
 final layout (the strict antenna run and the spare check among them) and a
@@ -171,9 +185,15 @@ are:
   3 adders keep toggling on it: 0.24 mW of the 1.93 mW that release 1.2 saved
   went back there.
 - Spares: a change bigger than a group takes cells from neighbouring groups,
-  whose wires the ECO must time (design review, SP-02). No script yet picks
-  an ungated clock leaf for a spare flop (SP-04), and the groups carry no
+  whose wires the ECO must time (design review, SP-02). The groups carry no
   antenna diodes, so a metal-only ECO cures antennas with bridges alone.
+- Release 2.1's flag (STATUS[10]) is outside the scan chains and clocked in
+  shift, so its value after a chain load is unknown (design review, EC2-02),
+  and it may be set at random by an update over drive entries never written
+  since power-up (interface note, Register map). The bench cannot tell from
+  the pins whether a set or a clear wins in the same cycle.
+- The tap query judges the drive overflow on 8,192 patterns, half at the
+  limits, not by proof; the ECO's equivalence proofs are the last guard.
 - The clock tree's leaf count moved by up to 300 buffers with the placement
   alone in the trials of run r09_release; the leaf slew aim of 0.12 ns is set
   so that it does not rest on the tool's default.
@@ -181,11 +201,17 @@ are:
 ## Sign-off
 
 `make signoff` from a clean checkout runs synthesis, layout, the hand-off
-views, the whole sign-off of signoff/drongo_awg.toml, the project's checks of
-the final layout and the readings of the views. The configuration includes
-the locked limits and has one goal of its own, at most 35.2 mW on the
-workload. runs/r09_release.rst records that run for release 2.0 and `signoff
-run --release` on the same tree, with the view checksums and what sign-off did
-not check; runs/r06_release.rst to r08_release.rst do the same for releases
-1.0 to 1.2. signoff/pending is empty, so there is no file, and
-runs/signoff.csv holds the recorded figures.
+views, the ECO of release 2.1 on release 2.0's routed database (its own
+synthesis of the patched RTL, layout steps and views in
+build/drongo_awg_eco2), the whole sign-off of signoff/drongo_awg.toml and of
+signoff/drongo_awg_eco2.toml, the project's checks of both final layouts and
+the readings of both sets of views. Both configurations include the locked
+limits. The base one has one goal of its own, at most 35.2 mW on the
+workload; the ECO's has at most 34.5 mW and no cell added, and a [frozen]
+table that holds release 2.0's ports, pins, pin order, outline, clock tree
+(but the new flop's clock pin), base layers and top layers.
+runs/r10_release.rst records that run for release 2.1 and `signoff run
+--release` of both configurations on the same tree, with the view checksums
+and what sign-off did not check; runs/r06_release.rst to r09_release.rst do
+the same for releases 1.0 to 2.0. signoff/pending is empty, so there is no
+file, and runs/signoff.csv holds the recorded figures of both configurations.
