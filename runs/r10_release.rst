@@ -10,6 +10,8 @@ is made on release 2.0's routed database, which make rebuilds byte for byte
 (final DEF sha256 237d1dd2a0d40772...), from 11 spares and no other cell, and
 it needs a new register.
 
+.. image:: images/r10_release.png
+
 What changed
 ------------
 
@@ -278,8 +280,130 @@ What was tried
 - The [frozen] table first listed the changed layers under layers; sign-off
   holds the listed layers unchanged, so it now lists the four that the ECO
   must not touch.
+- The ECO configuration's first whole run on the working tree failed only its
+  record check, since runs/signoff.csv had no row for it; the run with
+  --record wrote its 17 figures, and every later run compared them (19 of
+  19).
 
-RELEASE_RUN
+Release run
+-----------
+
+Release 2.1 is commit 03fdb65. A fresh clone of it, with an empty build
+folder and an empty HOME, ran `make signoff` in 26.6 minutes (8 threads a
+stage, make ci of the same commit running beside it for its first six
+minutes): the tool check, synthesis and layout of release 2.0, the ECO and its
+own synthesis, both sets of hand-off views, both whole sign-offs side by side,
+the final checks of both layouts, the stage balance and reset state of both,
+and the readings of both sets of views. The final DEFs are byte-identical to
+the working tree's (release 2.0 sha256 237d1dd2a0d40772..., release 2.1
+e5f368a48d37712d...), so the figures above stand::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS drongo_awg_eco2: 32 passed; not applicable: levels, faults
+                                   (frozen 11 of 11, goals 7 of 7, record 19 of 19 each)
+    release 2.0 and 2.1, each:
+    clock insertion and skew: PASS
+    TopMetal2 spacing: PASS
+    scan shift: PASS
+    clone list: PASS
+    PASS strict antenna target: worst metal ratio 174.7, target at most 180
+    compare points proven: 1417 of 1417
+    spare check: PASS (release 2.1 with its 11 taken spares)
+    PASS stage balance: spread 0.526 ns (limit 1.667 ns)
+    RESET STATE PASS (RTL and final netlist)
+    PASS views 15 of 15, lef, lef_pins, sdc (30 items), liberty, gds
+
+`signoff run --release` of both configurations on the same tree, each into a
+folder of its own, side by side after make signoff had ended::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (7.9 min)
+    SIGNOFF PASS drongo_awg_eco2: 32 passed; not applicable: levels, faults           (8.5 min)
+
+Their bars allow nothing open. make ci on a fresh clone of the same commit
+passed in 6.4 minutes (383 s). runs/signoff.csv holds release 2.1's figures,
+written with --record on the working tree, whose layout is the same.
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg_eco2/handoff/ of the clean tree
+and read by `make eco-read-views`, against the figures of the ECO's sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+     - against the working tree; against release 2.0
+   * - drongo_awg.gds
+     - 46,572,734
+     - 18ad897c07ab8af71ec8fb362195a3bab2fb4aabd184d0c634a3a7d4ff99aba2
+     - same layout (KLayout's compare), other dates; new wires
+   * - drongo_awg.lef
+     - 86,842
+     - 630966a3b297fb2335cb0b200c6b5e1d819dbf971ab5428549ed6b50d27a2328
+     - same bytes; same bytes as release 2.0
+   * - drongo_awg.v
+     - 4,653,251
+     - 92f7f23b8f02b92d338144678c6d89ffecfd0c311942ae08a40fceb542d92352
+     - same bytes; the spares wired in
+   * - drongo_awg_func_slow.sdc
+     - 92,550
+     - 905eea2d3f514680cc0501ee63bab23fd5f3844a572938b9ca60ba8fb0e7eb2b
+     - same bytes; changed
+   * - drongo_awg_func_typ.sdc
+     - 92,636
+     - b6ab1ff1909d0a45ab0de716a2b4dfc3012e67af128eccbaba2fbd943bf60d03
+     - same bytes; changed
+   * - drongo_awg_func_fast.sdc
+     - 91,578
+     - 692e0720c73299b862e7f68df15ee4dfe7cd785d19a31890c754d950c4b3cdde
+     - same bytes; changed
+   * - drongo_awg_shift_slow.sdc
+     - 97,550
+     - fc89936121987ee8b2cfb4dafae2628f5da63c48d7d07bc1bcc230e5c5d727c9
+     - same bytes; changed
+   * - drongo_awg_shift_typ.sdc
+     - 97,636
+     - f2b283f219e183bc77e9a7e6ab22b5af96a48d47f8e055d9bef6e793e1061b06
+     - same bytes; changed
+   * - drongo_awg_shift_fast.sdc
+     - 96,578
+     - 358ee1365e54083679221b27419525eb12269abbd0d5754fbaf3e0869ecf16a8
+     - same bytes; changed
+   * - drongo_awg_slow.lib
+     - 547,267
+     - 91d58f262f54a939e9604f862aec70799342426c55c9d8ada3a437b639acaab2
+     - same bytes; changed
+   * - drongo_awg_typ.lib
+     - 548,467
+     - 22e02a298ac9093bf87a743c458084cc72325e9f6482bac6769f21ea027d2410
+     - same bytes; changed
+   * - drongo_awg_fast.lib
+     - 546,928
+     - a9e73b2b6c21622fb67dcbe28529be62e13b936548b7fc9b2dd1371839a0a94a
+     - same bytes; changed
+   * - drongo_awg_slow.spef
+     - 37,854,921
+     - c97a2bd1dde86c245c2ae0d288e66a3ff1a5c4f7b3a09a16a3619cf60be6f2be
+     - other \*DATE line only; changed
+   * - drongo_awg_typ.spef
+     - 37,854,920
+     - e4ea5523eb1ea50902c3a9f9d99ca6e678ad628bdcd2e72db774e32a9fc28081
+     - other \*DATE line only; changed
+   * - drongo_awg_fast.spef
+     - 37,854,921
+     - 42f771d303a5bba991ed94cab1162e0cdf35f64843d3550fb233c90c65104d77
+     - other \*DATE line only; changed
+
+The LEF is byte for byte release 2.0's, so its pins and outline equal release
+1.0's (check-lef-pins on the ECO's views passes). The constraints change
+because each corner's port budgets refer to the register at the mean clock
+arrival, which the flag's load moved by picoseconds. What was read of each
+view is as in runs/r09_release.rst, section Hand-off views.
 
 What sign-off did not check
 ---------------------------

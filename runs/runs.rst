@@ -148,10 +148,20 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 566,960 (10,995 of it spares)
+   * - r10_release
+     - 03fdb65
+     - make signoff of both configurations and --release of both from a clean
+       checkout: PASS, release 2.1, a metal-only ECO from 11 spares
+     - +1.120
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 566,964 (no cell added)
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
-r08_release.rst, r09_release.rst.
+r08_release.rst, r09_release.rst, r10_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

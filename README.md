@@ -12,8 +12,8 @@ of the spares for a sticky drive-clip flag in STATUS[10].
 
 ![final layout of release 2.1, run r10_release](runs/images/r10_release.png)
 
-**Status: release 2.1, signed off.** `make signoff` from a clean checkout of
-the release commit rebuilt release 2.0, applied the ECO and gave SIGNOFF PASS
+**Status: release 2.1, commit 03fdb65, signed off.** `make signoff` from a
+clean checkout of that commit rebuilt release 2.0, applied the ECO and gave SIGNOFF PASS
 for both configurations, signoff/drongo_awg.toml (release 2.0) and
 signoff/drongo_awg_eco2.toml (release 2.1); every project check and view
 reading passed on both layouts, and `signoff run --release` passed for both
@@ -27,7 +27,7 @@ views with their checksums and what sign-off did not check.
 | 1.1 | b94450b | nine clock gates, same function, outline and pins, 36.7 mW | runs/r07_release.rst |
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
-| 2.1 | (see the run record) | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
+| 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 1.2
 need their own commit: their RTL, flow and sign-off configurations are not on
