@@ -1877,9 +1877,10 @@ unparsed line or a time-out.
        simulation
      - RTL, in CI
    * - check-reset
-     - no DAC or register port output unknown after each reset, in the
-       four-state simulator
-     - RTL and placed netlist in CI, final netlist at sign-off
+     - no DAC or register port output unknown after each reset, and STATUS[10]
+       read as 0 after each rst_dsp_n, in the four-state simulator
+     - RTL and placed netlist in CI, final netlists of both releases at
+       sign-off
    * - check-stages
      - stages of both pipelines within 1.667 ns at the slow corner
      - placed design in CI, routed design at sign-off
@@ -1920,9 +1921,11 @@ unparsed line or a time-out.
    * - check-spares, final-checks: spares
      - every spare group whole, 1% to 3% of the function's cells, every row
        point within 250 um of a whole group's centre and every cell within 40
-       um of it, every spare input on a hold net of its group with at most 8
-       loads, no spare output connected, no spare in the chain list
-     - placed DEF in CI, final DEF at sign-off
+       um of it, every spare input on a hold net of its group
+       (spare_gNN_low_k) with at most 8 loads, no spare output connected, no
+       spare in the chain list; on the ECO layout the taken spares, listed by
+       name, counted apart
+     - placed DEF in CI, final DEFs of both releases at sign-off
    * - check-bench
      - the workload run of the testbench in the four-state simulator, and the
        same run failing on mutant 97 (tests/cases/mutant_097_playback.sv)
@@ -1943,6 +1946,21 @@ unparsed line or a time-out.
      - the hand-off LEF's outline and every pin shape equal to release 1.0's
        (runs/release_1_0_lef_pins.tsv)
      - hand-off LEF at sign-off
+   * - eco-changes
+     - the ECO's DEF against release 2.0's: no cell added, moved, resized or
+       removed, fill included; nets added and rerouted with their lengths,
+       those that the router moved on its own, and the layers changed
+     - final DEFs at sign-off
+   * - eco-bench, eco-bench-case
+     - the patched bench passing on the patched RTL, and failing on release
+       2.0's RTL at the ID read, in the four-state simulator
+     - RTL, in CI
+   * - eco-test
+     - the tap query finding every tap in the synthesized netlist and failing
+       on a gate whose function changed, the overflow's patterns telling a
+       lost carry apart, the clock-leaf query passing over a nearer gated
+       leaf, and the change list's and patch step's own cases
+     - in CI
    * - check-tools
      - every command and Python module that make signoff and make ci use is
        found, before the first stage
@@ -1967,9 +1985,13 @@ The installed ``signoff`` command covers the rest:
 - project: the locked limits and the goals above
 
 make ci runs the model's tests, the sign-off command's lock, design, bench and
-mutants checks, the flow through placement with its constraint checks and the
-early sign-off run on the placed DEF, the CI checks above, and the bad inputs
-of every project check. make signoff builds everything up to GDS and the
-hand-off views, runs the whole sign-off, then the final checks,
-and check-stages and check-reset on the final layout. Each target not yet met
-stands in signoff/pending with its figure.
+mutants checks of both configurations, the flow through placement with its
+constraint checks and the early sign-off run on the placed DEF, the CI checks
+above, and the bad inputs of every project check. make signoff builds
+everything up to GDS and the hand-off views, applies the ECO of release 2.1
+to release 2.0's routed database, runs the whole sign-off of both
+configurations, then the final checks, check-stages and check-reset on both
+final layouts and the readings of both sets of views. The ECO's configuration
+(signoff/drongo_awg_eco2.toml) adds the frozen check against release 2.0's
+final DEF and the goals of section ECO 2. Each target not yet met stands in
+signoff/pending with its figure.
