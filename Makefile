@@ -224,7 +224,8 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sum
 # timing on them.
 final: $(FINAL_DB)
 
-# An ECO build (scripts/eco.mk) makes its final database from a released one instead.
+# A metal-only ECO build makes its final database from a released one instead
+# (ECO_START_DB), as releases 1.2 and 2.1 did from their commits.
 ifndef ECO_START_DB
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
 $(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
@@ -343,31 +344,25 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DEF) $@
 
 # SIGN-OFF
-# Release 2.0 is rebuilt and the ECO of release 2.1 applied to its routed database. The
-# whole sign-off runs on both, side by side, with the project's own checks of what the
-# command does not measure: clock insertion and skew, the clone list, TopMetal2 spacing,
-# the scan shift, the strict antenna run, the final netlist's equivalence with its RTL and
-# the spare cells. Then the stage balance on each routed design and the reset state of each
-# final netlist. Last, each layout's hand-off views are read as the chip reads them,
-# against the figures of its sign-off run.
-.PHONY: signoff-base signoff-eco final-checks-base
+# The whole sign-off runs beside the project's own checks of what the command does not
+# measure: clock insertion and skew, the clone list, TopMetal2 spacing, the scan shift, the
+# strict antenna run, the final netlist's equivalence with its RTL and the spare cells.
+# Then the stage balance on the routed design and the reset state of the final netlist.
+# Last, the hand-off views are read as the chip reads them, against the figures of the
+# sign-off run.
+.PHONY: signoff-base final-checks-base
 
 signoff: check-tools .WAIT synth layout handoff
-	$(MAKE) -j4 -k --no-print-directory signoff-base signoff-eco final-checks-base eco-final-checks
+	$(MAKE) -j2 -k --no-print-directory signoff-base final-checks-base
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
-	$(MAKE) eco-checks
 	$(MAKE) read-views read-views-test
-	$(MAKE) eco-read-views
 
 # Each run's output goes to its log, which is shown once the run ends.
 signoff_run = signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 signoff-base:
 	@$(call signoff_run,signoff/$(DESIGN).toml,$(BUILD)/signoff.log)
-
-signoff-eco:
-	@$(call signoff_run,$(ECO_CONFIG),$(ECO_BUILD)/signoff.log)
 
 final-checks-base:
 	$(MAKE) --no-print-directory final-checks
@@ -404,5 +399,5 @@ check-tools-test:
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
-ci: check-tools .WAIT model-test function function-eco flow-ci ci-checks check-cases final-checks-test handoff-test \
-    check-tools-test gate-map-test eco-bench eco-test
+ci: check-tools .WAIT model-test function flow-ci ci-checks check-cases final-checks-test handoff-test \
+    check-tools-test gate-map-test eco-test

@@ -34,6 +34,7 @@ module corrector #(
   output logic               swap_request,
   output logic               engine_busy,
   output logic               overrun_event,
+  output logic               drive_clip_event,   // an update pass's drive entry clipped
   output logic [15:0]        update_cycles,
   output logic               interval_running,
   input  logic               port_strobe,
@@ -397,6 +398,10 @@ module corrector #(
   assign drive_sum = {drive_read_data[23], drive_read_data} + {stage3_delta[23], stage3_delta};
   assign drive_next = (drive_sum[24] == drive_sum[23]) ? drive_sum[23:0] : {drive_sum[24], {23{!drive_sum[24]}}};
   assign sample_wide = {drive_next[23], drive_next[23:8]} + 17'(drive_next[7]);
+
+  // The entry that stage4_write writes in the next cycle is clipped: the
+  // saturation select of drive_next, in an update pass.
+  assign drive_clip_event = stage3_output & !pass_publish & (drive_sum[24] != drive_sum[23]);
   assign sample_next = (sample_wide[16] == sample_wide[15]) ? sample_wide[15:0] : {sample_wide[16], {15{!sample_wide[16]}}};
 
   logic [23:0] stage4_drive;

@@ -97,6 +97,7 @@ module drongo_awg #(
   logic [31:0]        table_write_data;
   logic               engine_busy;
   logic               overrun_event;
+  logic               drive_clip_event;
   logic [15:0]        update_cycles;
   logic               interval_running;
 
@@ -180,6 +181,7 @@ module drongo_awg #(
     .clear_busy          (clear_busy),
     .adc_gap_event       (adc_gap_event),
     .overrun_event       (overrun_event),
+    .drive_clip_event    (drive_clip_event),
     .update_cycles       (update_cycles),
     .interval_running    (interval_running),
     .swap_pending        (swap_pending),
@@ -323,6 +325,7 @@ module drongo_awg #(
     .swap_request         (corrector_swap_request),
     .engine_busy          (engine_busy),
     .overrun_event        (overrun_event),
+    .drive_clip_event     (drive_clip_event),
     .update_cycles        (update_cycles),
     .interval_running     (interval_running),
     .port_strobe          (port_strobe),

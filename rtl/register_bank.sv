@@ -37,6 +37,7 @@ module register_bank #(
   input  logic               clear_busy,
   input  logic               adc_gap_event,
   input  logic               overrun_event,
+  input  logic               drive_clip_event,
   input  logic [15:0]        update_cycles,
   input  logic               interval_running,
   input  logic               swap_pending,
@@ -62,7 +63,7 @@ module register_bank #(
   localparam logic [11:0] ADDRESS_CENTRE = 12'h008;
   localparam logic [11:0] ADDRESS_PULSE = 12'h010;
   localparam logic [11:0] ADDRESS_TAP = 12'h040;
-  localparam logic [7:0]  VERSION = 8'd1;
+  localparam logic [7:0]  VERSION = 8'd2;
   localparam logic [7:0]  TAP_COUNT = 8'(TAPS);
   localparam int          STARTUP_CYCLES = 8;
 
@@ -103,6 +104,7 @@ module register_bank #(
   logic        tap_clk;
   logic        overrun_sticky;
   logic        adc_gap_sticky;
+  logic        drive_clipped;
   logic [9:0]  window_length;
 
   synchronizer #(
@@ -200,7 +202,7 @@ module register_bank #(
     case (exec_address)
       ADDRESS_ID: register_value = {16'hda57, VERSION, TAP_COUNT};
       ADDRESS_CONTROL: register_value = {31'd0, loop_enable};
-      ADDRESS_STATUS: register_value = {22'd0, interval_running, clear_busy, active_table, capture_pending, filter_pending, pulse_pending, swap_pending, engine_busy, adc_gap_sticky, overrun_sticky};
+      ADDRESS_STATUS: register_value = {21'd0, drive_clipped, interval_running, clear_busy, active_table, capture_pending, filter_pending, pulse_pending, swap_pending, engine_busy, adc_gap_sticky, overrun_sticky};
       ADDRESS_UPDATE_CYCLES: register_value = {16'd0, update_cycles};
       ADDRESS_INTERVAL: register_value = {28'd0, interval_log2_shadow};
       ADDRESS_LOOP_DELAY: register_value = {27'd0, loop_delay_shadow};
@@ -292,9 +294,11 @@ module register_bank #(
     if (!rst_n) begin
       overrun_sticky <= 1'b0;
       adc_gap_sticky <= 1'b0;
+      drive_clipped <= 1'b0;
     end else begin
       overrun_sticky <= overrun_event | (overrun_sticky & ~(write_now & (exec_address == ADDRESS_STATUS) & exec_wdata[0]));
       adc_gap_sticky <= adc_gap_event | (adc_gap_sticky & ~(write_now & (exec_address == ADDRESS_STATUS) & exec_wdata[1]));
+      drive_clipped <= drive_clip_event | (drive_clipped & ~(write_now & (exec_address == ADDRESS_STATUS) & exec_wdata[10]));
     end
   end
 

@@ -13,6 +13,8 @@ package drongo_awg_reference;
   localparam int STATUS_ACTIVE_TABLE = 7;
   localparam int STATUS_CLEAR_BUSY = 8;
   localparam int STATUS_INTERVAL_RUNNING = 9;
+  localparam int STATUS_DRIVE_CLIPPED = 10;
+  localparam int STATUS_BITS = 11;
 
   // REGISTER ADDRESSES
   localparam bit [11:0] ADDRESS_ID = 12'h000;
@@ -29,6 +31,8 @@ package drongo_awg_reference;
   localparam bit [11:0] ADDRESS_TABLE = 12'h200;
   localparam bit [11:0] ADDRESS_DRIVE = 12'h400;
   localparam bit [11:0] ADDRESS_TARGET = 12'h600;
+
+  localparam bit [7:0]  VERSION = 8'd2;
 
   localparam bit [31:0] COMMAND_COMMIT_PULSES = 32'h01;
   localparam bit [31:0] COMMAND_COMMIT_FILTER = 32'h02;
@@ -130,6 +134,16 @@ package drongo_awg_reference;
     bit        adc_gap = 0;
     bit        adc_gap_unknown = 0;
     longint    adc_gap_last_event = 0;
+    bit        drive_clipped = 0;
+    bit        drive_clipped_unknown = 0;
+    bit        drive_clipped_x = 0;           // four-state runs may read X
+    longint    drive_clipped_x_until = 0;
+    longint    clip_low = 0;                  // cycles in which the last clipping pass can set the flag
+    longint    clip_high = 0;
+    bit        clip_from_unknown = 0;
+    int        clipped_high = 0;
+    int        clipped_low = 0;
+    int        clipping_updates = 0;
 
     // ACTIVE SETTINGS
     bit [31:0] position [4] = '{default: 0};
@@ -223,6 +237,7 @@ package drongo_awg_reference;
     // STATUS HISTORY
     bit [31:0] status_value_history [STATUS_HISTORY] = '{default: 0};
     bit [31:0] status_unsure_history [STATUS_HISTORY] = '{default: 0};
+    bit        status_x_history [STATUS_HISTORY] = '{default: 0};   // STATUS_DRIVE_CLIPPED may be X
     bit [31:0] status_last = 0;
     unsure_window windows [$];
 
@@ -283,6 +298,13 @@ package drongo_awg_reference;
       overrun = 0;
       adc_gap = 0;
       adc_gap_unknown = 0;
+      drive_clipped = 0;
+      drive_clipped_unknown = 0;
+      drive_clipped_x = 0;
+      drive_clipped_x_until = 0;
+      clip_low = 0;
+      clip_high = -STATUS_LAG - 1;
+      clip_from_unknown = 0;
       interval_log2 = 0;
       loop_delay = 0;
       phase = 0;
@@ -398,6 +420,7 @@ package drongo_awg_reference;
       value[STATUS_ACTIVE_TABLE] = active_table;
       value[STATUS_CLEAR_BUSY] = clear_running;
       value[STATUS_INTERVAL_RUNNING] = interval_running;
+      value[STATUS_DRIVE_CLIPPED] = drive_clipped;
       return value;
     endfunction
 
@@ -419,6 +442,8 @@ package drongo_awg_reference;
       if (value != status_last) add_window(value ^ status_last, cycle, cycle + STATUS_LAG);
       status_last = value;
       unsure = adc_gap_unknown ? (1 << STATUS_ADC_GAP) : 0;
+      if (drive_clipped_unknown) unsure |= 1 << STATUS_DRIVE_CLIPPED;
+      status_x_history[cycle % STATUS_HISTORY] = drive_clipped_x || cycle <= drive_clipped_x_until;
       for (int i = windows.size() - 1; i >= 0; i--) begin
         if (windows[i].high < cycle - 64) windows.delete(i);
         else if (windows[i].low <= cycle && cycle <= windows[i].high) unsure |= windows[i].mask;
@@ -432,15 +457,29 @@ package drongo_awg_reference;
       status_last = status_value();
     endfunction
 
+    // Only STATUS_DRIVE_CLIPPED may read X, and only where a pass met entries that were never written.
+    function bit status_known(logic [31:0] value, longint request, longint acknowledge, output string detail);
+      longint first;
+      first = request + 1;
+      if (first < acknowledge - STATUS_HISTORY + 16) first = acknowledge - STATUS_HISTORY + 16;
+      detail = "unknown bits";
+      if ($isunknown(value & ~(32'd1 << STATUS_DRIVE_CLIPPED))) return 0;
+      if (!$isunknown(value[STATUS_DRIVE_CLIPPED])) return 1;
+      for (longint c = first; c <= acknowledge; c++)
+        if (status_x_history[c % STATUS_HISTORY]) return 1;
+      detail = $sformatf("bit %0d is X where the model knows every drive entry that the passes met", STATUS_DRIVE_CLIPPED);
+      return 0;
+    endfunction
+
     function bit status_matches(bit [31:0] value, longint request, longint acknowledge, output string detail);
       longint first;
       first = request + 1;
       if (first < acknowledge - STATUS_HISTORY + 16) first = acknowledge - STATUS_HISTORY + 16;
-      if (value[31:10] != 0) begin
+      if (value[31:STATUS_BITS] != 0) begin
         detail = $sformatf("unused bits set in %08h", value);
         return 0;
       end
-      for (int b = 0; b < 10; b++) begin
+      for (int b = 0; b < STATUS_BITS; b++) begin
         bit found;
         found = 0;
         for (longint c = first; c <= acknowledge; c++)
@@ -745,6 +784,10 @@ package drongo_awg_reference;
         end
       end
       if (pass_kind == PASS_UPDATE) begin
+        int sure_clips;
+        int open_clips;
+        sure_clips = 0;
+        open_clips = 0;
         updates++;
         error_energy = energy;
         for (int b = 0; b < 512; b++) begin
@@ -754,6 +797,7 @@ package drongo_awg_reference;
         for (int i = 0; i < 512; i++) begin
           longint accumulator;
           longint filtered;
+          longint sum;
           bit known;
           accumulator = 0;
           known = drive_known[i];
@@ -764,10 +808,19 @@ package drongo_awg_reference;
             if (!error_known[index]) known = 0;
           end
           filtered = saturate(round_shift(accumulator, 13), 16);
-          drive_word[i] = 24'(saturate(signed_field(drive_word[i], 24) + round_shift(longint'(gain) * filtered, 4), 24));
+          sum = signed_field(drive_word[i], 24) + round_shift(longint'(gain) * filtered, 4);
+          drive_word[i] = 24'(saturate(sum, 24));
+          if (!known) open_clips++;
+          else if (sum != saturate(sum, 24)) begin
+            sure_clips++;
+            if (sum > 0) clipped_high++;
+            else clipped_low++;
+          end
           drive_known[i] = known;
           drive_either[i] = 0;
         end
+        if (sure_clips > 0) clipping_updates++;
+        update_clip_flag(sure_clips > 0, open_clips > 0);
       end else begin
         publishes++;
       end
@@ -777,6 +830,42 @@ package drongo_awg_reference;
         table_word[idle][i] = {drive_sample(drive_word[next]), drive_sample(drive_word[i])};
         table_known[idle][i] = drive_known[i] && drive_known[next];
         table_either[idle][i] = 0;
+      end
+    endfunction
+
+    // DRIVE CLIP FLAG
+    // The model takes a whole pass at its start, while the design sets the flag at the first
+    // clipped entry, so the bit is open until the pass has surely ended. An entry that the
+    // model does not know may or may not clip, and in four-state runs an entry that was never
+    // written reads X and makes the flag X.
+    function void update_clip_flag(bit sure, bit open);
+      if (!sure && !open) return;
+      clip_low = cycle;
+      clip_high = pass_end_high;
+      clip_from_unknown = open;
+      if (sure) begin
+        if (!drive_clipped || drive_clipped_unknown)
+          add_window(1 << STATUS_DRIVE_CLIPPED, cycle, pass_end_high + STATUS_LAG);
+        if (drive_clipped_x) drive_clipped_x_until = pass_end_high + STATUS_LAG;
+        drive_clipped = 1;
+        drive_clipped_unknown = 0;
+        drive_clipped_x = 0;
+      end else if (!drive_clipped || drive_clipped_unknown) begin
+        drive_clipped_unknown = 1;
+        drive_clipped_x = 1;
+      end
+    endfunction
+
+    // A clip of a pass that runs during the transfer may come before or after the clear, so
+    // the bit then stays open until a later pass sets it again.
+    function void clear_clip_flag(longint request, longint acknowledge);
+      if (clip_high + STATUS_LAG >= request && clip_low <= acknowledge) begin
+        drive_clipped_unknown = 1;
+        if (clip_from_unknown) drive_clipped_x = 1;
+      end else begin
+        drive_clipped = 0;
+        drive_clipped_unknown = 0;
+        drive_clipped_x = 0;
       end
     endfunction
 
@@ -846,7 +935,7 @@ package drongo_awg_reference;
         endcase
       end
       case (address)
-        ADDRESS_ID: return {16'hDA57, 8'd1, 8'(taps)};
+        ADDRESS_ID: return {16'hDA57, VERSION, 8'(taps)};
         ADDRESS_CONTROL: return {31'd0, loop_enable};
         ADDRESS_INTERVAL: return {28'd0, interval_shadow};
         ADDRESS_LOOP_DELAY: return {27'd0, delay_shadow};
@@ -901,6 +990,7 @@ package drongo_awg_reference;
               adc_gap_unknown = adc_gap_last_event > request - 16 && adc_gap_last_event > 0;
               adc_gap = adc_gap_unknown;
             end
+            if (data[STATUS_DRIVE_CLIPPED]) clear_clip_flag(request, acknowledge);
           end
           ADDRESS_COMMAND: begin
             if (data[0]) pulse_pending = 1;

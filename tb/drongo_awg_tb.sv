@@ -812,7 +812,8 @@ module drongo_awg_tb;
       if (rdata !== 32'd0) fail($sformatf("cfg_rdata is %h after a write", rdata));
       model.write_register(address, data, request_cycle, acknowledge_cycle);
     end else if (address == ADDRESS_STATUS) begin
-      if (!transfer_saw_dsp_reset && ($isunknown(rdata) || !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail)))
+      if (!transfer_saw_dsp_reset && (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
+                                      !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail)))
         fail($sformatf("STATUS read %h: %s", rdata, detail));
     end else if (address == ADDRESS_UPDATE_CYCLES) begin
       if ($isunknown(rdata) || rdata[31:16] != 0 || (rdata != 0 && (rdata < 32'(511 + model.taps) || rdata > PASS_LONGEST)))
@@ -954,7 +955,7 @@ module drongo_awg_tb;
     @(negedge clk_cfg);
     cfg_req = 0;
     transfer_open = 0;
-    if ($isunknown(id) || id[31:8] != 24'hDA5701 || id[7:0] < 8 || id[7:0] > 16)
+    if ($isunknown(id) || id[31:8] != {16'hDA57, VERSION} || id[7:0] < 8 || id[7:0] > 16)
       fail($sformatf("ID reads %h", id));
     else model.taps = id[7:0];
   endtask
@@ -1905,6 +1906,7 @@ module drongo_awg_tb;
     marker_enable = 0;
     port_check(ADDRESS_STATUS);
     uncovered_bins();
+    drive_clip();
   endtask
 
   // Pulse 0 (entries 0 to 63) is stepped over the first 16 bins of pulse 1 (entries 64 to 127),
@@ -1991,6 +1993,138 @@ module drongo_awg_tb;
     end
     $display("bins 64 to 79: %0d of 16 still at drive 0 after %0d updates, drive 80 at %0d", uncovered,
              model.updates - updates, int'(signed_field(model.drive_word[80], 24)));
+  endtask
+
+  // Updates of exactly `count` intervals at k = 0, with the loop off again before the next one.
+  task automatic clip_updates(input int count);
+    int updates;
+    port_sync();
+    updates = model.updates;
+    port_write(ADDRESS_CONTROL, 1);
+    wait_markers(count + 1);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
+    wait_clear();
+    if (model.updates != updates + count)
+      fail($sformatf("bench: %0d updates where %0d were planned", model.updates - updates, count));
+  endtask
+
+  // Sixteen captured bins with the ADC at 0, a unity filter and full gain, so a target of
+  // +-CLIP_ERROR moves a drive entry by exactly +-delta. Even bins are taken to the upper rail and
+  // odd bins to the lower one, first exactly onto it and then one update past it. Every other
+  // bin gets no sample, so its error and its correction are 0.
+  task automatic drive_clip();
+    localparam int CLIP_ERROR = 1000;
+    localparam int DRIVE_MAX = 32'h007F_FFFF;
+    localparam int DRIVE_MIN = -32'sh0080_0000;
+    bit [31:0] clip_bit;
+    int first;
+    int delta_up;
+    int delta_down;
+    int high_before;
+    int low_before;
+    clip_bit = 32'd1 << STATUS_DRIVE_CLIPPED;
+    delta_up = int'(round_shift(4095 * saturate(round_shift(8191 * CLIP_ERROR, 13), 16), 4));
+    delta_down = int'(round_shift(4095 * saturate(round_shift(-8191 * CLIP_ERROR, 13), 16), 4));
+    first = random_between(200, 480);
+    wait_pass();
+    wait_clear();
+
+    // known drive everywhere, targets only in the captured bins
+    for (int i = 0; i < 512; i++)
+      if (!model.drive_known[i]) port_write(ADDRESS_DRIVE + 12'(i), random32() & 32'h000F_FFFF);
+    for (int i = 0; i < 16; i++) begin
+      port_write(ADDRESS_TARGET + 12'(first + i), 32'(i[0] ? -CLIP_ERROR : CLIP_ERROR));
+      port_write(ADDRESS_DRIVE + 12'(first + i), 32'(i[0] ? DRIVE_MIN - delta_down : DRIVE_MAX - delta_up));
+    end
+    frequency = 32'((64'd1 << 32) / 64'd600);
+    adc_mode = ADC_CONSTANT;
+    adc_constant = 0;
+    set_filter(model.taps / 2, 0, 8191, 0, 4095);
+    set_pulse(0, 32'h2000_0000, 32'd0, first, 16, 32'h8000, 1, 1);
+    for (int p = 1; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 4), 0);
+    port_write(ADDRESS_INTERVAL, 0);
+    port_write(ADDRESS_LOOP_DELAY, random_between(0, 31));
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_CAPTURE);
+    port_write(ADDRESS_STATUS, clip_bit);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+    start_markers(600, 0);
+
+    // onto both rails exactly: no clip
+    high_before = model.clipped_high;
+    low_before = model.clipped_low;
+    clip_updates(1);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+    for (int i = 0; i < 16; i++)
+      port_queue(0, ADDRESS_DRIVE + 12'(first + i), 0, 32'hFFFF_FFFF, 32'(i[0] ? DRIVE_MIN : DRIVE_MAX));
+    publish();
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+
+    // past the upper rail
+    for (int i = 1; i < 16; i += 2) port_write(ADDRESS_TARGET + 12'(first + i), 0);
+    clip_updates(1);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    port_sync();
+    if (model.clipped_high != high_before + 8 || model.clipped_low != low_before)
+      fail($sformatf("bench: %0d entries clipped high and %0d low, where 8 and 0 were planned",
+                     model.clipped_high - high_before, model.clipped_low - low_before));
+
+    // sticky over updates and a publish that do not clip
+    for (int i = 0; i < 16; i += 2) port_write(ADDRESS_TARGET + 12'(first + i), 0);
+    clip_updates(2);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    publish();
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    for (int i = 0; i < 16; i++)
+      port_queue(0, ADDRESS_DRIVE + 12'(first + i), 0, 32'hFFFF_FFFF, 32'(i[0] ? DRIVE_MIN : DRIVE_MAX));
+
+    // cleared only by a one in its own bit
+    port_write(ADDRESS_STATUS, 32'h0000_0003);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    port_write(ADDRESS_STATUS, ~clip_bit);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    port_write(ADDRESS_STATUS, clip_bit);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+    port_check(ADDRESS_STATUS);
+
+    // past the lower rail
+    high_before = model.clipped_high;
+    low_before = model.clipped_low;
+    for (int i = 1; i < 16; i += 2) port_write(ADDRESS_TARGET + 12'(first + i), 32'(-CLIP_ERROR));
+    clip_updates(1);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+    port_sync();
+    if (model.clipped_low != low_before + 8 || model.clipped_high != high_before)
+      fail($sformatf("bench: %0d entries clipped low and %0d high, where 8 and 0 were planned",
+                     model.clipped_low - low_before, model.clipped_high - high_before));
+
+    // A clear early in a clipping update comes before the pass reaches the captured bins, so
+    // the pass sets the bit again.
+    port_write(ADDRESS_STATUS, clip_bit);
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+    port_write(ADDRESS_CONTROL, 1);
+    port_sync();
+    while (!(model.pass_kind == PASS_UPDATE && model.cycle >= model.pass_start + 20)) @(posedge clk_dsp);
+    port_write(ADDRESS_STATUS, clip_bit);
+    port_write(ADDRESS_CONTROL, 0);
+    wait_markers(2);
+    wait_pass();
+    wait_clear();
+    check_status_bit(STATUS_DRIVE_CLIPPED, 1);
+
+    // cleared by rst_dsp_n, and the release in the ID register
+    marker_enable = 0;
+    port_sync();
+    pulse_dsp_reset(4);
+    wait_out_of_reset();
+    check_status_bit(STATUS_DRIVE_CLIPPED, 0);
+    port_check(ADDRESS_STATUS);
+    port_queue(0, ADDRESS_ID, 0, 32'hFFFF_FF00, {16'hDA57, VERSION, 8'd0});
+    wait_clear();
+    port_check(ADDRESS_STATUS);
+    $display("drive clip at bins %0d to %0d: %0d entries clipped high and %0d low in %0d updates", first, first + 15,
+             model.clipped_high, model.clipped_low, model.clipping_updates);
   endtask
 
   // MARKERS

@@ -144,7 +144,11 @@ a reason from a report, a review finding or a failing test. Release 1.1
 changed it for the clock gates, from release 1.0's power report, and for
 review finding CG-02 (doc/design_review.rst). Release 2.0 changed it for ECO 1
 (specification, section ECO 1): the two SRAM enables of release 1.2, taken
-into rtl/ and tb/ byte for byte as make patched them at f513bff.
+into rtl/ and tb/ byte for byte as make patched them at f513bff. Release 3.0
+changed it for ECO 2 (specification, section ECO 2): STATUS[10] drive_clipped
+and ID version 2 of release 2.1, taken into rtl/ and tb/ byte for byte as make
+patched them at 03fdb65 (eco/rtl.patch and eco/tb.patch). The flag is now an
+ordinary register, reset by rst_dsp_n and stitched into a scan chain.
 
 ## Known limits
 
