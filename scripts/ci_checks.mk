@@ -7,7 +7,8 @@ include tools/checks.mk
 # CHECK_REPORTS. Each fails when it cannot run.
 CHECK_REPORTS ?= $(CHECK_DIR)
 
-ci-checks: check-floorplan check-spares check-equivalence check-stages check-latency check-reset check-reset-holdoff
+ci-checks: check-floorplan check-spares check-equivalence check-stages check-latency check-reset check-reset-holdoff \
+    check-status-clear
 
 # Runs a check into its log, shows its result lines, and fails with the check.
 define run_check

@@ -120,8 +120,9 @@ def test_reset_state_no_reset():
 def test_reset_state_status_flag_set(tmp_path):
     case = tmp_path / "reset_state_status_flag.sv"
     text = (ROOT / "rtl" / "register_bank.sv").read_text()
-    assert "ADDRESS_STATUS: register_value = {22'd0, " in text
-    case.write_text(text.replace("ADDRESS_STATUS: register_value = {22'd0, ", "ADDRESS_STATUS: register_value = {21'd0, 1'b1, "))
+    assert "ADDRESS_STATUS: register_value = {21'd0, drive_clipped, " in text
+    case.write_text(text.replace("ADDRESS_STATUS: register_value = {21'd0, drive_clipped, ",
+                                 "ADDRESS_STATUS: register_value = {21'd0, 1'b1, "))
     status, output = make("check-reset-case", f"CHECK_CASE={case}")
     assert status != 0, output
     assert "STATUS[10] reads 1 after rst_dsp_n" in report(case.name, "reset_state.log")
@@ -133,6 +134,15 @@ def test_reset_holdoff_slow_cfg():
     log = (CASE_REPORTS / "reset_holdoff_slow_cfg" / "reset_holdoff.log").read_text()
     assert "expected 000005a5 (completed before the reset)" in log
     assert "executions after the reset, expected" in log
+
+
+# A register bank in which the W1C of STATUS wins over a set event in the same cycle.
+def test_mutant_status_clear_wins():
+    (CASE_REPORTS / "mutant_status_clear_wins" / "status_clear.log").unlink(missing_ok=True)
+    run_case("check-status-clear-case", "mutant_status_clear_wins.sv")
+    log = report("mutant_status_clear_wins.sv", "status_clear.log")
+    for bit, name in ((0, "overrun"), (1, "adc_gap"), (10, "drive_clipped")):
+        assert f"FAIL STATUS[{bit}] ({name}) reads 0 after its W1C met its set event" in log
 
 
 def test_bench_mutant_097():
@@ -148,7 +158,7 @@ def test_bench_on_rtl():
     assert "BENCH PASS" in (BUILD / "checks" / "bench.log").read_text()
 
 
-@pytest.mark.parametrize("target", ["check-latency-case", "check-reset-case"])
+@pytest.mark.parametrize("target", ["check-latency-case", "check-reset-case", "check-status-clear-case"])
 def test_simulation_missing_source(target):
     output = run_case(target, "missing.sv")
     assert "FAIL" in output
