@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "clk_cfg",
@@ -54,18 +54,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=bringup +seed=1",
-      "+test=registers +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=arith +seed=1",
-      "+test=arith +seed=2",
-      "+test=marker +seed=1",
-      "+test=marker +seed=2",
-      "+test=overrun +seed=1",
-      "+test=adcgap +seed=1",
-      "+test=groups +seed=1"
+      "+test=workload +seed=1 +period_ns=7.143",
+      "+test=bringup +seed=1 +period_ns=7.143",
+      "+test=registers +seed=1 +period_ns=7.143",
+      "+test=resets +seed=1 +period_ns=7.143",
+      "+test=resets +seed=2 +period_ns=7.143",
+      "+test=arith +seed=1 +period_ns=7.143",
+      "+test=arith +seed=2 +period_ns=7.143",
+      "+test=marker +seed=1 +period_ns=7.143",
+      "+test=marker +seed=2 +period_ns=7.143",
+      "+test=overrun +seed=1 +period_ns=7.143",
+      "+test=adcgap +seed=1 +period_ns=7.143",
+      "+test=groups +seed=1 +period_ns=7.143"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,9 @@ foreach name {MODE SIGNOFF_MODE} {
 set shift [expr {$mode eq "shift"}]
 
 # CLK_DSP
-create_clock -name clk_dsp -period [expr {$shift ? 50.0 : 8.333}] [get_ports clk_dsp]
+# The speed grade's period at the slow corner. Every bound of one clk_dsp period below takes it.
+set dsp_period 7.143
+create_clock -name clk_dsp -period [expr {$shift ? 50.0 : $dsp_period}] [get_ports clk_dsp]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
 
@@ -91,11 +93,11 @@ set_input_delay -clock clk_dsp 0.0 [get_ports rst_dsp_n]
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 
 # rst_dsp_n is asynchronous to clk_dsp, so it gets a bound of one clk_dsp period instead of a budget.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
 # rst_dsp_n has no hold relation to clk_dsp, because it is asynchronous.
 set_false_path -hold -from [get_ports rst_dsp_n]
 # rst_cfg_n is asynchronous to clk_cfg, so it gets a bound of one clk_dsp period instead of a budget.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_cfg_n]
 # rst_cfg_n has no hold relation to clk_cfg, because it is asynchronous.
 set_false_path -hold -from [get_ports rst_cfg_n]
 
@@ -110,18 +112,18 @@ set cfg_held [get_cells {u_register_port.held_*}]
 set dsp_held [get_cells {u_register_bank.read_data*}]
 
 # The request level enters the clk_dsp synchronizer from an unrelated clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to $request_first
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_cfg] -to $request_first
 # Synchronizer input: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks clk_cfg] -to $request_first
 # The acknowledge level enters the clk_cfg synchronizer from an unrelated clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_dsp] -to $acknowledge_first
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to $acknowledge_first
 # Synchronizer input: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks clk_dsp] -to $acknowledge_first
 # The held address and write data are read by clk_dsp only once the request has been synchronized.
-set_max_delay 8.333 -ignore_clock_latency -from $cfg_held -to [get_clocks clk_dsp]
+set_max_delay $dsp_period -ignore_clock_latency -from $cfg_held -to [get_clocks clk_dsp]
 # Held words stay stable around every clk_dsp edge that reads them, so hold cannot fail.
 set_false_path -hold -from $cfg_held -to [get_clocks clk_dsp]
 # The held read data is read by clk_cfg only once the acknowledge has been synchronized.
-set_max_delay 8.333 -ignore_clock_latency -from $dsp_held -to [get_clocks clk_cfg]
+set_max_delay $dsp_period -ignore_clock_latency -from $dsp_held -to [get_clocks clk_cfg]
 # Held words stay stable around every clk_cfg edge that reads them, so hold cannot fail.
 set_false_path -hold -from $dsp_held -to [get_clocks clk_cfg]

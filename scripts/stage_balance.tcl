@@ -26,8 +26,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "placement estimate, ideal clocks"
 }
 
-set limit 1.667
-set period 8.333
+# The limit is a fifth of the functional clk_dsp period that the constraints set.
+set period [get_property [get_clocks clk_dsp] period]
+set limit [format %.3f [expr {$period / 5.0}]]
 
 # STAGES
 # A stage is a register rank of one pipeline, named stageN_ in the RTL. The playback
