@@ -18,7 +18,7 @@ final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passe
 
 # The checks' own negative cases.
 final-checks-test:
-	python3 -m pytest -q tests/test_final_checks.py tests/test_spares.py
+	python3 -m pytest -q tests/test_final_checks.py tests/test_spares.py tests/test_timing_classes.py
 
 # SPARE CELLS
 # Counts by kind and group, the reach of the groups over the rows, ties, open outputs and
@@ -26,6 +26,7 @@ final-checks-test:
 # flow's setting, and the function's cell count is synthesis's, without buffers and ties.
 SPARE_PLAN := flow/spare_group.tsv
 SPARE_DISTANCE := $(shell sed -n 's/^set spare_distance  *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+SRAM_CLOCK_LEAD := $(shell sed -n 's/^set sram_clock_lead  *{\([0-9.]* [0-9.]*\)}.*/\1/p' flow/settings.tcl)
 SPARE_SPREAD := 40
 spare_check = python3 scripts/spare_check.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) --plan $(SPARE_PLAN) \
     --chains $(2) --function-cells $$(cat $(SYNTH_DIR)/synth_count.txt) --max-distance $(SPARE_DISTANCE) \
@@ -70,8 +71,9 @@ $(FINAL_CHECK_DIR)/clock_%.tsv: $(FINAL_DEF) scripts/clock_arrival.tcl $(SDC) \
 	    PARASITICS=$(call corner_parasitics,$(call run_corner,$*)) CLOCK=clk_dsp CORNER=$(call run_corner,$*) \
 	    MODE=$(call run_mode,$*) OUTPUT=$@ $(TIMING) scripts/clock_arrival.tcl,$(FINAL_CHECK_DIR)/clock_$*.log)
 
-$(FINAL_CHECK_DIR)/clock.passed: $(foreach run,$(CLOCK_RUNS),$(FINAL_CHECK_DIR)/clock_$(run).tsv) scripts/clock_check.py
-	$(call stage,python3 scripts/clock_check.py --report $(FINAL_CHECK_DIR)/clock.rpt \
+$(FINAL_CHECK_DIR)/clock.passed: $(foreach run,$(CLOCK_RUNS),$(FINAL_CHECK_DIR)/clock_$(run).tsv) scripts/clock_check.py flow/settings.tcl
+	@test -n "$(SRAM_CLOCK_LEAD)" || { echo "no sram_clock_lead in flow/settings.tcl"; exit 1; }
+	$(call stage,python3 scripts/clock_check.py --report $(FINAL_CHECK_DIR)/clock.rpt --lead $(SRAM_CLOCK_LEAD) \
 	    $(foreach run,$(CLOCK_RUNS),$(call run_corner,$(run)):$(call run_mode,$(run))=$(FINAL_CHECK_DIR)/clock_$(run).tsv),$(FINAL_CHECK_DIR)/clock.log)
 	@touch $@
 
@@ -151,3 +153,25 @@ final-equivalence-case: $(CASE_NETLIST) $(NETLIST) $(EQUIVALENCE_SCRIPTS)
 	$(call run_check,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CASE_DIR)/equivalence \
 	    $(CASE_DIR)/netlist.v $(SYNTH_DIR)/stages,$(CASE_DIR)/equivalence.log)
 
+
+# FAILING ENDPOINTS BY CLASS
+# Every mode and corner of the final layout, one session each, with the endpoints below
+# SLACK_LIMIT (0 by default) sorted into SRAM reads, paths into SRAM pins, logic by unit,
+# converter ports, resets and clock-gate enables, for the run record. CLASS_DEF and
+# CLASS_SPEF_DIR time another routed layout, such as an earlier release's.
+CLASS_DEF ?= $(FINAL_DEF)
+CLASS_SPEF_DIR ?= $(FINAL_DIR)
+CLASS_DIR ?= $(FINAL_CHECK_DIR)/timing_classes
+SLACK_LIMIT ?= 0.0
+CLASS_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(CLOCK_MODES),$(mode)_$(corner)))
+
+$(CLASS_DIR)/%.tsv: $(CLASS_DEF) scripts/timing_classes.tcl $(SDC)
+	$(call stage,CHECK_DEF=$(CLASS_DEF) CORNER_LIBS="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" \
+	    PARASITICS=$(CLASS_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef MODE=$(firstword $(subst _, ,$*)) \
+	    CORNER=$(lastword $(subst _, ,$*)) SLACK_LIMIT=$(SLACK_LIMIT) OUTPUT=$@ \
+	    $(TIMING) scripts/timing_classes.tcl,$(CLASS_DIR)/$*.log)
+
+.PHONY: timing-classes
+timing-classes: $(foreach run,$(CLASS_RUNS),$(CLASS_DIR)/$(run).tsv) scripts/timing_classes.py
+	python3 scripts/timing_classes.py $(foreach run,$(CLASS_RUNS),$(run)=$(CLASS_DIR)/$(run).tsv) \
+	    --report $(CLASS_DIR)/classes.tsv
