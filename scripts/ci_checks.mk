@@ -44,8 +44,8 @@ $(PLACED_NETLIST): $(PLACE_DB) scripts/write_netlist.tcl
 	$(call stage,INPUT_DB=$(PLACE_DB) OUTPUT_NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl, \
 	    $(CHECK_DIR)/placed_netlist.log)
 
-check-equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
-	$(call run_check,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CHECK_REPORTS)/equivalence \
+check-equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(CLONE_LIST)
+	$(call run_check,CLONE_LIST=$(CLONE_LIST) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(CHECK_REPORTS)/equivalence \
 	    $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages,$(CHECK_REPORTS)/equivalence.log)
 
 # STAGE BALANCE

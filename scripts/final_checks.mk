@@ -18,7 +18,7 @@ final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passe
 
 # The checks' own negative cases.
 final-checks-test:
-	python3 -m pytest -q tests/test_final_checks.py tests/test_spares.py tests/test_timing_classes.py
+	python3 -m pytest -q tests/test_final_checks.py tests/test_spares.py tests/test_timing_classes.py tests/test_merge_clones.py
 
 # SPARE CELLS
 # Counts by kind and group, the reach of the groups over the rows, ties, open outputs and
@@ -134,10 +134,10 @@ $(FINAL_CHECK_DIR)/strict_antenna.passed: $(STRICT_ANTENNA_GDS) scripts/strict_a
 # diodes, against the RTL, guided by the stages of synthesis. Only a full proof within
 # EQUIVALENCE_BUDGET seconds passes. A difference, a run out of time and a refused job all
 # fail, and equivalence.rpt lists every compare point that was not proven.
-EQUIVALENCE_SCRIPTS := $(EQUIVALENCE) tools/equivalence_report.py scripts/remove_ports.py
+EQUIVALENCE_SCRIPTS := $(EQUIVALENCE) tools/equivalence_report.py scripts/remove_ports.py scripts/merge_clones.py
 
-$(FINAL_CHECK_DIR)/equivalence.passed: $(FINAL_NETLIST) $(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPTS)
-	$(call stage,EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(FINAL_CHECK_DIR)/equivalence \
+$(FINAL_CHECK_DIR)/equivalence.passed: $(FINAL_NETLIST) $(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPTS) $(FINAL_CLONE_LIST)
+	$(call stage,CLONE_LIST=$(FINAL_CLONE_LIST) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(EQUIVALENCE) $(FINAL_CHECK_DIR)/equivalence \
 	    $(FINAL_NETLIST) $(SYNTH_DIR)/stages,$(FINAL_CHECK_DIR)/equivalence.log)
 	@touch $@
 
