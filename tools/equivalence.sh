@@ -20,8 +20,18 @@ fail() {
 netlist=$(realpath "$2")
 reference_name=${EQUIVALENCE_REFERENCE:-the RTL}
 
+# Register clones of placement (CLONE_LIST) are merged into their sources first, since the
+# tool finds no partner for a copy in the RTL; scripts/merge_clones.py merges only a clone
+# whose inputs come from its source's nets.
+candidate=$netlist
+if [[ -n ${CLONE_LIST:-} ]]; then
+    python3 scripts/merge_clones.py --clones "$CLONE_LIST" "$netlist" "$work/merged.v" > "$work/merge.log" 2>&1 \
+        || fail "the clones could not be merged: $(tail -1 "$work/merge.log")"
+    candidate=$work/merged.v
+fi
+
 # The scan outputs are taken off both sides, and the scan controls are held at 0 below.
-python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$netlist" "$work/in/net.v" \
+python3 scripts/remove_ports.py --top "$TOP" --port scan_out "$candidate" "$work/in/net.v" \
     || fail "the scan outputs could not be taken off $netlist"
 
 # The stages of synthesis guide the search. They belong to the RTL that was synthesized,
