@@ -44,7 +44,9 @@ set first_stage_pattern {*.metastable*}    ;# synchronizer first stages, never a
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
-set sram_clock_lead {0.2 0.4}              ;# ns before the register mean, at the slow corner
+set sram_clock_lead {0.30 0.53}            ;# ns before the register mean, at the slow corner, routed
+set sram_clock_lead_tree {1P {0.30 0.34 0.38} 2P {0.36 0.39 0.42}} ;# least, aim, most at the tree
+set read_register_lag 0.14                 ;# ns after the register mean, at most, for SRAM read registers
 
 # CLOCK GATES
 set clock_gate_cell sg13g2_slgcp_1
