@@ -57,8 +57,8 @@
       "+test=workload +seed=1 +period_ns=7.143",
       "+test=bringup +seed=1 +period_ns=7.143",
       "+test=registers +seed=1 +period_ns=7.143",
-      "+test=resets +seed=1 +period_ns=7.143",
-      "+test=resets +seed=2 +period_ns=7.143",
+      "+test=resets +seed=1 +period_ns=8.333",
+      "+test=resets +seed=2 +period_ns=8.333",
       "+test=arith +seed=1 +period_ns=7.143",
       "+test=arith +seed=2 +period_ns=7.143",
       "+test=marker +seed=1 +period_ns=7.143",

@@ -162,3 +162,26 @@ def test_bench_on_rtl():
 def test_simulation_missing_source(target):
     output = run_case(target, "missing.sv")
     assert "FAIL" in output
+
+
+# LISTED MISS
+# The locked bench's resets test with clk_dsp at 7.143 ns and clk_cfg at 33.333 ns tells a
+# completed in-flight read from a replay by counting clk_dsp cycles, and at 140 MHz it takes
+# the completion for a replay (design review, SG-09). Sign-off runs it at 8.333 ns. Only that
+# failure is expected: a pass, or a failure of any other kind, fails this test.
+class ListedMiss(Exception):
+    pass
+
+
+@pytest.mark.xfail(strict=True, raises=ListedMiss,
+                   reason="SG-09: the bench's replay window assumes two clk_cfg cycles under about nine clk_dsp cycles")
+def test_resets_at_the_grade_period():
+    reports = CASE_REPORTS / "resets_grade"
+    status, output = make("check-bench", f"CHECK_REPORTS={reports}",
+                          "BENCH_PLUSARGS=+test=resets +seed=1 +period_ns=7.143")
+    log = (reports / "bench.log").read_text()
+    failures = [line for line in log.splitlines() if line.startswith("BENCH FAIL cycle")]
+    if status != 0 and failures and all("replayed: cfg_ack" in line and "of the reset state" in line
+                                        for line in failures):
+        raise ListedMiss(failures[0])
+    assert status == 0, output
