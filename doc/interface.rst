@@ -2,7 +2,8 @@ Interface of drongo_awg
 =======================
 
 drongo_awg is one flat block with two asynchronous clocks. Converter and timing
-ports run on clk_dsp (120 MHz), the register port on clk_cfg (30 MHz). This note
+ports run on clk_dsp (140 MHz from release 3.0, 120 MHz before), the register
+port on clk_cfg (30 MHz). This note
 states what is seen at the ports and registers, cycle by cycle where the bench
 needs it. The specification gives the arithmetic and the pipelines behind it.
 
@@ -25,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - DSP clock, 120 MHz, DAC sample rate
+     - DSP clock, 140 MHz (120 MHz before release 3.0), DAC sample rate
    * - clk_cfg
      - in
      - 1
@@ -406,9 +407,29 @@ period and Tc the clk_cfg period, the edges are counted at the flops:
 
 The old transfer is therefore never executed again when C2 + d_request < U10,
 that is 2Tc + d < 11T, with d = d_clear + d_request and 0.02 ns of clock skew,
-about 5.6 ns. At 120 and 30 MHz this is 66.7 ns against 86.1 ns, a margin of
-19.4 ns: clk_cfg may run as slow as 23.2 MHz (22.6% below 30 MHz), and clk_dsp
-at most 5.17 times as fast as clk_cfg. A faster clk_cfg lowers the request
+about 5.6 ns. Since d does not scale with the clocks, the slowest clk_cfg
+follows the clk_dsp grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dsp
+     - 11T - d
+     - slowest clk_cfg
+     - clk_dsp over clk_cfg, at most
+     - margin at 30 MHz
+   * - 120 MHz (releases 1.0 to 2.1)
+     - 86.1 ns
+     - 23.2 MHz
+     - 5.17
+     - 22.6%
+   * - 140 MHz (release 3.0)
+     - 73.0 ns
+     - 27.41 MHz
+     - 5.11
+     - 8.6%
+
+For any other clk_dsp the bound 2Tc + d < 11T gives the slowest clk_cfg. A faster clk_cfg lowers the request
 sooner, so there is no bound on that side. A second execution would also
 replace read_data before cfg_rdata takes it only beyond 2Tc + d_clear = 13T,
 which never binds first.
@@ -416,8 +437,8 @@ which never binds first.
 A probe testbench (tests/probe/reset_holdoff_tb.sv, make check-reset-holdoff)
 puts a minimum rst_dsp_n at every clk_dsp cycle of a read and of a write,
 followed by the fastest next transfers, and checks every returned value and
-acknowledge. It passes at 30 MHz at four phases, at 33 MHz and at 27 MHz, and
-fails at 15 MHz, as it must. The simulation has no metastability and no
+acknowledge. With clk_dsp at 140 MHz it passes at 30 MHz at four phases, at
+33 MHz and at 27.41 MHz, and fails at 15 MHz, as it must. The simulation has no metastability and no
 delays, so it finds a fault only beyond about Tc = 6T.
 
 The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req

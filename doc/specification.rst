@@ -486,7 +486,7 @@ register's stage is readable from its name (stage1_*, stage3_* and so on). A
 stage's figure is its worst path delay at the slow corner from the launching
 clock pin to the data pin, leaving out paths that start or end at an SRAM pin or
 a port. All such stages of both pipelines must lie within 20% of the period
-(1.667 ns) of each other.
+(1.429 ns at 7.143 ns) of each other.
 
 Clocking
 --------
@@ -502,7 +502,7 @@ are asynchronous, and only the register port crosses between them.
      - shift period
      - uncertainty, setup / hold
    * - clk_dsp
-     - 8.333 ns (120 MHz)
+     - 7.143 ns (140 MHz, section Speed grade)
      - 50 ns
      - 0.25 / 0.05 ns
    * - clk_cfg
@@ -524,7 +524,7 @@ register port are timed against the mean clock arrival at their registers.
 The request and the acknowledge of the register handshake enter two-flop
 synchronizers. The held address, write data and read data are qualified by
 them. Each path into a first synchronizer stage or out of a held word has
-set_max_delay -ignore_clock_latency of one clk_dsp period (8.333 ns) and no hold
+set_max_delay -ignore_clock_latency of one clk_dsp period (7.143 ns) and no hold
 check. A held word is taken on the receiving side two receiving edges after
 its request or acknowledge has been captured, at the earliest, so a word that
 settles within one clk_dsp period is stable when it is taken. The reset pins
@@ -538,9 +538,10 @@ At the slow corner the clk_dsp insertion delay must be at most 2.7 ns and the
 skew at most 0.6 ns, over all clk_dsp sinks, flops and SRAM clock pins
 together. Three budgets lie behind these limits.
 
-DAC output. The DAC data must leave the block within 8.333 - 4.2 - 0.25 =
-3.883 ns of the edge at the clock pin, and the clock's insertion to the DAC
-register is spent inside that time. With the 5% derate:
+DAC output. The DAC data must leave the block within 7.143 - 4.2 - 0.25 =
+2.693 ns of the edge at the clock pin, and the clock's insertion to the DAC
+register is spent inside that time. With the 5% derate, at release 1.0's
+120 MHz (3.883 ns) the budget was:
 
 .. list-table::
    :header-rows: 1
@@ -556,30 +557,34 @@ register is spent inside that time. With the 5% derate:
    * - margin
      - 0.10
 
-The DAC registers therefore sit beside the east pins with only an output buffer
-behind them, and are clocked no later than the register mean.
+At 7.143 ns an insertion of 2.7 ns would not fit: the DAC path needs an
+insertion of at most about 1.8 ns at the slow corner (section Speed grade,
+run r11: +0.247 ns at 1.69 ns). The DAC registers therefore sit beside the east
+pins with only an output buffer behind them, and are clocked no later than the
+register mean.
 
 ADC hold. The ADC's minimum input delay is 0, so an input can change at the
 edge on the clock pin, while the ADC input rank is clocked one insertion delay
 later. Each ADC input needs about the fast-corner insertion delay as hold
 padding, which is about 1.2 ns (estimate, the kit's buffers are about 2.2 times
 faster at the fast corner than at the slow one). At the slow corner that padding
-grows to about 2.6 ns, well inside the 8.333 - 3.8 - 0.25 - 0.35 + 2.5 = 6.4 ns
+grows to about 2.6 ns, well inside the 7.143 - 3.8 - 0.25 - 0.35 + 2.5 = 5.2 ns
 that the input delay, the uncertainty, the setup and an insertion of 2.5 ns
 (estimate) leave. A shorter insertion helps both converter ports. In run
 r09_release the insertion came out at 1.73 ns (slow) and 0.72 ns (fast), so the
 padding is smaller than this estimate, and every port path met setup and hold
 at both corners.
 
-SRAM read. The read register behind a 2P macro has 8.333 - 0.25 - 6.69 x 1.05 -
-0.35 = 0.71 ns at the slow corner, after the macro's clock to output (6.69 ns)
-and the scan flop's setup (0.35 ns). The SRAM clock pins are therefore clocked
-0.2 to 0.4 ns before the register mean, which gives the read 0.9 to 1.1 ns. The
-paths into the macro lose the same time, which they can spare, since the largest
-setup at a macro input is 0.85 ns at the slow corner. The early clock also eases
-their hold, which is up to 1.03 ns at the slow corner and 0.40 ns at the fast one
-(data and mask pins). The offset counts toward the skew limit, so with an offset
-of 0.4 ns no flop may be clocked more than 0.2 ns after the mean.
+SRAM read. At 7.143 ns the read register behind a 2P macro has 7.143 - 0.25 -
+6.61 x 1.05 - 0.32 = -0.37 ns at the slow corner, after the macro's clock to
+output (6.61 ns at a light load) and the scan flop's setup (0.32 ns). The SRAM
+clock pins are therefore clocked 0.30 to 0.53 ns before the register mean on the
+routed layout, and the read registers up to 0.14 ns after it (section Speed
+grade gives the budget of each macro kind). The paths into the macro lose the
+lead, which they can spare, since the largest setup at a macro input is 0.63 ns
+at the slow corner and their worst slack was +0.86 ns at 7.143 ns with release
+2.0's smaller lead. The early clock also eases their hold. The lead and the lag
+count toward the skew limit together.
 
 Floorplan
 ---------
@@ -1043,10 +1048,11 @@ and B_CLK of each capture bank and of the drive memory.
   sg13g2_buf_2 to sg13g2_buf_16 with an sg13g2_buf_16 root and a skew bound
   of 0.4 ns, and is routed on Metal2 to Metal5. The tree builder made 583
   buffers, 483 of them at the leaves (release 1.0: 693 and 585).
-- Each SRAM clock pin hangs on a leaf buffer of its own. Where the pin is
-  clocked less than 0.2 ns before the register mean at the slow corner, that
-  buffer moves up the tree a level at a time, as long as the level above stays
-  within the fanout limit and the pin no more than 0.4 ns before the mean.
+- Each SRAM clock pin hangs on a leaf buffer that drives SRAM clock pins alone,
+  and leads the register mean by 0.30 to 0.53 ns at the slow corner on the
+  routed layout. After the tree is built, that leaf is sized and, where needed,
+  moved onto an earlier net of the ungated tree, and the SRAM read registers
+  get a lagging buffer of their own (section Speed grade).
 - The converter registers get no branch of their own. Every clk_dsp register
   is clocked between 1.436 and 1.589 ns at the slow corner (run r07_release),
   so the DAC budget (section Insertion delay and skew) keeps about 1.25 ns of
@@ -1074,7 +1080,7 @@ report, run r09_release, release 2.0; release 1.1 and 1.0 in brackets):
      - at most 0.6 ns over all sinks
      - 0.137 and 0.467 ns (0.153 and 0.464; 0.075 and 0.379)
    * - SRAM clock pins before the register mean
-     - 0.2 to 0.4 ns
+     - 0.2 to 0.4 ns at release 2.0 (0.30 to 0.53 ns from release 3.0)
      - 0.239 to 0.398 ns (0.204 to 0.393; 0.299 to 0.338)
    * - clk_cfg insertion delay and skew
      - no target
@@ -1485,7 +1491,9 @@ spare cells alone (section Spare cells), and needs a new register, the hardest
 case that the spares were planned for. rtl/, tb/, constraints/ and the flow
 that builds release 2.0 stay as they are, so make still rebuilds release 2.0's
 routed database, and two patches in eco/ give the change to a copy of the RTL
-and the testbench in build/drongo_awg_eco2/src.
+and the testbench in build/drongo_awg_eco2/src. Release 3.0 took the patched
+RTL and testbench into rtl/ and tb/, so this section describes release 2.1 as
+built from its commit (03fdb65), where eco/ and the ECO stage stand.
 
 Register changes
 ~~~~~~~~~~~~~~~~
@@ -1727,6 +1735,258 @@ switch only on register transfers and clipped entries. We expect release
 2.0's 34.37 mW plus about 0.01 mW, and the goal of the ECO's sign-off is at
 most 34.5 mW.
 
+Speed grade: release 3.0
+------------------------
+
+Release 3.0 is release 2.1's function laid out again for clk_dsp at 7.143 ns
+(140 MHz) at the slow corner, in release 1.0's outline, pins and pin order, so
+that it drops into the chip's floorplan unchanged. The RTL is release 2.1's,
+with STATUS[10] in the RTL (section ECO 2), and no function or latency
+changes. Every other figure of this specification stays in ns or cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+   * - clk_dsp, func
+     - 7.143 ns at slow, 1.08 V, 125 C; uncertainty 0.25 / 0.05 ns; 5% derates
+       on cells and nets. The SDC sets the period once (dsp_period), and each
+       bound of one clk_dsp period takes it.
+   * - clk_cfg and shift
+     - 33.333 ns and 50 ns, unchanged
+   * - port budgets
+     - ADC 3.8 ns and DAC 4.2 ns against the pin, tmr 3.3, cfg 13, scan 10
+   * - clk_dsp insertion and skew
+     - at most 2.7 ns, skew at most 0.6 ns over all sinks, SRAM clock pins
+       included
+   * - stage spread
+     - at most a fifth of the period, 1.429 ns
+   * - latencies
+     - marker to DAC 7 cycles, update at most 600 cycles, capture to table at
+       most 14, and every latency at the ports as the locked bench holds them
+   * - outline
+     - release 1.0's die, outline, pins and pin order
+   * - spares, antennas, IR drop
+     - 1% to 3% spares with a 250 um reach, strict antenna ratio at most 180,
+       static drop at most 3%
+   * - power on the workload, typical corner
+     - at most 40.5 mW: release 2.1's 34.38 mW times 140/120, plus 1%
+
+Where 2.0 stood
+~~~~~~~~~~~~~~~
+
+Release 2.0's routed database, timed unchanged at 7.143 ns (run r11), fails
+only at the slow corner in func mode, and only on setup: 77 2P reads (worst
+-0.058 ns), 25 reads of playback table 1 (-0.037 ns) and two filter paths in
+the corrector (-0.028 ns). Hold, recovery, removal, the paths into the macros,
+the converter ports and the clock-gate enables are met at every corner. The
+grade is therefore a matter of the SRAM read paths.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+A read launches at the SRAM clock pin and ends at a read register placed under
+the macro's output pins. The clock to output below is the kit's slow Liberty
+at a clock slew of 0.11 ns and 5 fF of load, the load of one register pin and
+a short wire. The read register is sg13g2_sdfrbpq_1, whose setup behind an
+SRAM output was 0.32 ns in run r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, ns
+     - 1P 512x32 (tables)
+     - 1P 512x16 (target)
+     - 2P 512x32 (banks, drive)
+   * - clock to output
+     - 6.43
+     - 6.30
+     - 6.61
+   * - with the 5% derate
+     - 6.75
+     - 6.62
+     - 6.94
+   * - setup and uncertainty
+     - 0.57
+     - 0.57
+     - 0.57
+   * - path without a lead
+     - 7.32
+     - 7.19
+     - 7.51
+   * - lead needed against the read register
+     - 0.18
+     - 0.05
+     - 0.37
+   * - on-chip variation on the two clock branches, less the reconvergence
+       credit (0.134 - 0.087 ns on run r12's worst 2P read)
+     - 0.05
+     - 0.05
+     - 0.05
+   * - lead over the read register needed
+     - 0.23
+     - 0.10
+     - 0.42
+
+A read sees the SRAM pin's lead over the register mean plus the read
+register's lag behind it. The skew limit of 0.6 ns bounds that sum, since it
+counts from the earliest SRAM pin to the latest register, so both are planned
+together, at the slow corner on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 0.6 ns skew
+     - plan
+   * - SRAM clock pins before the register mean
+     - 0.30 to 0.53 ns (clock check); aimed at 0.39 ns for a 2P macro and
+       0.34 ns for a 1P macro at the tree
+   * - read registers after the mean
+     - at most 0.14 ns at the tree
+   * - every other register, the converter and port registers among them
+     - within 0.08 ns of the mean, as the tree builder balances them
+   * - routing
+     - what is left, about 0.04 ns; routing moved single leads by -0.02 to
+       +0.10 ns in the trials of run r12
+
+With a 2P lead of 0.39 ns and a lag of 0.14 ns a 2P read sees 0.53 ns against
+the 0.42 ns it needs, and the 1P reads see more than they need. The port
+registers sit within 0.1 ns of the mean, inside sign-off's 500 ps, and no
+[[timing.offset]] entry is needed.
+
+The tree builder makes both after the tree is built (flow/cts.tcl), by query
+and without any value typed in for an instance:
+
+- each SRAM clock pin gets a leaf buffer that drives SRAM pins alone, copied
+  from its leaf where that leaf clocks registers too;
+- the leaf is tried on each clock buffer size, and where no size gives the
+  lead, on the nearest nets of the ungated clk_dsp tree that have room under
+  the fanout limit of 8 and are clocked early enough, placed beside that net's
+  driver, so that the long wire hangs on the leaf and not on the registers
+  below that driver;
+- the first place where a size gives a lead in the range of the macro kind,
+  with placement parasitics, is kept, with the size nearest the aim: 0.36 to
+  0.42 ns, aim 0.39, for a 2P macro, and 0.30 to 0.38 ns, aim 0.34, for a 1P
+  macro (flow/settings.tcl); pins that a later move pushed out of range are
+  placed again, in up to three passes;
+- the read registers are found from each macro's output pins, through the
+  buffers and inverters that placement's repair put there; where their leaf
+  clocks other registers too, they get a buffer of their own below it, and
+  the size whose latest read register lags the mean by at most 0.14 ns, and
+  by most, is kept. A leaf that clocks read registers alone is resized the
+  same way.
+
+The lead costs the paths into the macros what it gains the reads. Their worst
+setup slack was +0.86 ns in run r11, at a lead of 0.21 to 0.40 ns, against a
+setup of up to 0.63 ns at the macro inputs, and +1.23 ns at a lead of 0.53 ns
+in a trial (the placement moved), so they can spare it. The early clock eases
+their hold. From the macro to its read register, hold at the fast corner has
+the macro's clock to output (2.3 ns) against a lead under 0.25 ns (+1.95 ns in
+the same trial). The paths that start at a read register lose its lag, up to 0.14 ns,
+which setup repair sees, since the lag is made before it.
+
+Converter ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, slow corner unless named
+     - budget
+     - run r11 (release 2.0 at 7.143 ns)
+   * - DAC output: insertion, clock to output, output buffer and wire, with the
+       derates
+     - 7.143 - 4.2 - 0.25 = 2.693 ns
+     - +0.247 ns at an insertion of 1.69 ns
+   * - ADC setup against the pin
+     - 7.143 - 3.8 - 0.25 plus the insertion, less the setup
+     - +1.537 ns
+   * - ADC hold at the fast corner, against an insertion of 0.72 ns
+     - minimum input delay 0
+     - +0.315 ns
+
+The converter registers stay where release 2.0 had them, beside the east pins,
+the DAC registers with only an output buffer behind them and the ADC rank
+behind the input buffers. The DAC budget of 2.693 ns leaves an insertion of
+about (2.693 - 0.585) / 1.05 = 2.0 ns at most to the DAC registers at the slow
+corner, below the 2.7 ns limit, so the DAC sets the tighter bound. The
+converter registers hang on ordinary leaves of the ungated tree, within the
+register spread, so the DAC keeps its margin only while its register is not
+clocked late.
+
+Stage table
+~~~~~~~~~~~
+
+The budget of each stage is the period less the uncertainty, the launching
+register's clock to output and the capturing register's setup, about 6.2 ns at
+the slow corner. The worst path of each unit at 7.143 ns on release 2.0's
+layout (run r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stages
+     - worst slack at 7.143 ns
+   * - u_phase
+     - input, stage1 (front end)
+     - +0.057
+   * - u_scheduler
+     - stage1
+     - +0.027
+   * - u_playback
+     - stage3, stage4, DAC register
+     - +0.408
+   * - u_capture
+     - ADC rank, bank write
+     - +0.332
+   * - u_corrector
+     - stage1 to stage4, filter taps
+     - -0.028 (filter tap, stage1_error to stage2_sum)
+   * - u_register_bank
+     - execution, read mux
+     - +0.054
+
+Every stage fits: the two filter paths miss by 28 and 14 ps, which setup
+repair aimed at the new period closes, so no RTL change is needed and every
+latency stays. The repair margin stays at 0.85 ns. At 8.333 ns it was chosen so
+that repair reached every path under release 1.2's worst slack. At 7.143 ns it
+makes repair reach every logic path within 0.85 ns of the period, so that no
+logic path comes near the SRAM reads, which repair cannot shorten. The trials
+of run r12 with that margin stayed under the power goal (39.43 mW).
+
+Reset hold-off and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's hold-off after rst_dsp_n holds while 2Tc + d < 11T
+(interface note, section Resets), with T the clk_dsp period, Tc the clk_cfg
+period and d = 5.6 ns of fixed delay. Since d does not scale with T, the ratio
+limit moves with the grade: at 7.143 ns, Tc < (78.57 - 5.6) / 2 = 36.49 ns, so
+clk_cfg may run as slow as 27.41 MHz, and clk_dsp at most 5.108 times as fast
+as clk_cfg. At 140 and 30 MHz the ratio is 4.67, a margin of 8.6% on clk_cfg
+(22.6% at 120 MHz). The probe (make check-reset-holdoff) runs clk_dsp at
+7.143 ns with clk_cfg at 33.333 ns on four phases, at 30.303 ns and at
+36.49 ns. It has no delays, so it finds a fault only beyond about Tc = 6T, and
+the bound itself rests on the derivation.
+
+The two-flop synchronizers resolve for one clk_dsp period less the first
+stage's clock to output and the second stage's setup, about 7.143 - 0.8 - 0.35
+= 6.0 ns at the slow corner. The kit gives no metastability figures, so we
+assume a resolution time constant of 0.1 ns and a window of 0.05 ns, both
+pessimistic for a 130 nm flop at 1.08 V. With the request toggling at most at
+30 MHz into 140 MHz, MTBF = exp(6.0 / 0.1) / (0.05 ns x 140 MHz x 30 MHz) =
+about 5e20 s (estimate). A resolution constant of 0.2 ns would give about
+5e7 s, so the figure rests on that constant.
+
+Power
+~~~~~
+
+The clock tree, registers and SRAMs switch 140/120 times as often and leakage
+stays, so the estimate is 34.38 x 140/120 = 40.11 mW on the workload at the
+typical corner, with the workload run at the grade's period (the bench's
+period_ns). The goal is 40.5 mW, that estimate plus 1%.
+
 Scan
 ----
 
@@ -1763,13 +2023,10 @@ No chain ends on a synchronizer's first stage, because scan_out would then
 carry its possibly metastable output to a port in functional mode. Where a
 chain would end on one, the last other flop of the chain takes the end.
 
-Release 2.1 adds one register that no chain reaches: drive_clipped, the spare
-flop spare_g13_flop_1, whose SCE and SCD stay on their hold net (section ECO
-2). Its clock runs in shift and in capture, and it loads its functional next
-state at every edge, so after a load its value is unknown to the tester. ATPG
-must model it as a non-scan register clocked in shift. Its output reaches
-read_data[10], which is in a chain, only through the STATUS read mux. The
-chains and their lengths are release 2.0's.
+Release 2.1's flag, drive_clipped, was the spare flop spare_g13_flop_1, outside
+the chains and clocked in shift (design review, EC2-02). From release 3.0 it is
+an ordinary register of the RTL, reset by rst_dsp_n and stitched into a clk_dsp
+chain like every other flop.
 
 Verification plan
 -----------------
@@ -1788,6 +2045,13 @@ Bench runs
 The testbench has nine tests, and three of them run with two seeds, which
 makes twelve runs. The last column gives the rows of the design review that
 each covers.
+
+From release 3.0 every run but resets gives clk_dsp the grade's 7.143 ns
+(+period_ns=7.143 in design.json), the workload among them. The two resets
+runs keep 8.333 ns: at 7.143 ns with clk_cfg at 33.333 ns the bench takes the
+completion of a read met by rst_dsp_n for a replay, because it tells them
+apart by counting clk_dsp cycles (design review, SG-09). make ci runs resets at
+7.143 ns as a listed miss that must fail with that message alone.
 
 .. list-table::
    :header-rows: 1
@@ -1882,7 +2146,8 @@ unparsed line or a time-out.
      - RTL and placed netlist in CI, final netlists of both releases at
        sign-off
    * - check-stages
-     - stages of both pipelines within 1.667 ns at the slow corner
+     - stages of both pipelines within a fifth of the period (1.429 ns) at the
+       slow corner
      - placed design in CI, routed design at sign-off
    * - check-floorplan
      - die aspect, core margin, utilization of the function's cells 53% within
@@ -1896,7 +2161,7 @@ unparsed line or a time-out.
      - placed netlist, in CI
    * - final-checks: clock
      - clk_dsp insertion at most 2.7 ns and skew at most 0.6 ns at every corner
-       in both modes, SRAM clock pins 0.2 to 0.4 ns before the register mean
+       in both modes, SRAM clock pins 0.30 to 0.53 ns before the register mean
        at the slow corner
      - routed design with the SPEF of each corner
    * - final-checks: topmetal2

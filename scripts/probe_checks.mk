@@ -13,15 +13,15 @@ define holdoff_run
 	    reset_holdoff_tb,RESET HOLDOFF PASS)
 endef
 
-# Nominal clocks at four phases, then clk_cfg at 33 MHz and at 27.08 MHz, the slowest
-# that the clk_dsp period of 7.143 ns allows (5.17 periods).
+# Nominal clocks at four phases, then clk_cfg at 33 MHz and at 27.41 MHz, the slowest
+# that the bound 2Tc + d < 11T allows at a clk_dsp period of 7.143 ns.
 check-reset-holdoff:
 	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_phase0,33333,0)
 	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_phase1800,33333,1800)
 	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_phase3600,33333,3600)
 	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_phase5400,33333,5400)
 	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_cfg_fast,30303,1500)
-	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_cfg_slow,36928,1500)
+	$(call holdoff_run,$(CHECK_REPORTS)/reset_holdoff_cfg_slow,36490,1500)
 
 # clk_cfg at 15 MHz, where the hold-off is too short and the check must fail.
 check-reset-holdoff-case:

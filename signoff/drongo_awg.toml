@@ -12,9 +12,9 @@ committed = "signoff/drongo_awg.power.toml"
 built = "build/drongo_awg/final/power_sources.toml"
 
 # GOALS
-# Release 2.0 carries release 1.2's function and the spare cells, which add leakage only:
-# the workload's power at the typical corner is to be at most release 1.2's 34.76 mW plus
-# 1%.
+# Release 3.0 runs release 2.1's function at 140 MHz: the workload's power at the typical
+# corner, with the workload at the grade's period, is to be at most release 2.1's 34.38 mW
+# times 140/120, plus 1%.
 [[goal]]
 figure = "power_mw"
-max = 35.2
+max = 40.5
