@@ -15,7 +15,19 @@ $(GATE_MAP): $(GATE_MAP_DEF) scripts/gate_map.py
 
 layout: $(GATE_MAP)
 
-# The picture script's own cases.
+# CLOCK ARRIVAL PICTURE
+# Every register and SRAM clock pin of the final layout in the band of its clk_dsp arrival
+# against the register mean, at the slow corner in func mode, from the clock check's table.
+CLOCK_MAP := $(FINAL_DIR)/clock_arrival.png
+
+.PHONY: clock-map
+clock-map: $(CLOCK_MAP)
+
+$(CLOCK_MAP): $(FINAL_DEF) $(FINAL_CHECK_DIR)/clock_slow_func.tsv scripts/clock_map.py scripts/gate_map.py
+	$(call stage,$(GATE_MAP_PYTHON) scripts/clock_map.py $(FINAL_DEF) --arrivals $(FINAL_CHECK_DIR)/clock_slow_func.tsv \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --output $@,$(basename $@).log)
+
+# The picture scripts' own cases.
 .PHONY: gate-map-test
 gate-map-test:
-	python3 -m pytest -q tests/test_gate_map.py
+	python3 -m pytest -q tests/test_gate_map.py tests/test_clock_map.py
