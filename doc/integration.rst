@@ -7,14 +7,15 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r09_release (release 2.0), which passed the whole sign-off, unless they are
+r13_release (release 3.0), which passed the whole sign-off, unless they are
 marked as an estimate or an assumption. Every release has the outline, macro
 places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
-gates, release 1.2 stopped two unused SRAM reads by an ECO, and release 2.0
-is a new layout of 1.2's function with spare cells; its workload takes 34.4
-mW. Release 2.1 (run r10_release) is release 2.0 with a metal-only ECO from
-its spares, which adds STATUS[10]; its timing and pin figures are those of
-release 2.0 but where section Spare cells says otherwise.
+gates, release 1.2 stopped two unused SRAM reads by an ECO, release 2.0 is a
+new layout of 1.2's function with spare cells, and release 2.1 (run
+r10_release) added STATUS[10] by a metal-only ECO from those spares. Release
+3.0 is release 2.1's function laid out again for clk_dsp at 140 MHz (7.143
+ns), a speed grade of the same block: same outline, pins, pin order and LEF
+pins, and its workload takes 39.8 mW at 140 MHz.
 
 Placement and orientation
 -------------------------
@@ -129,16 +130,24 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-34.4 mW (typical corner, run r09_release; 50.1 mW in release 1.0) the block's
-own drop below the crossings is 0.05% per rail, so the chip's grid may take up
+39.8 mW (typical corner, 140 MHz, run r13_release; 34.4 mW at 120 MHz in
+release 2.0, 50.1 mW in release 1.0) the block's own drop below the crossings
+is 0.05% per rail, so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
 Clocks
 ------
 
-clk_dsp (120 MHz) enters at the south-west corner beside the chip's clock pad.
-clk_cfg (30 MHz) enters beside it, and is asynchronous to clk_dsp.
+clk_dsp (140 MHz from release 3.0, 120 MHz before) enters at the south-west
+corner beside the chip's clock pad. clk_cfg (30 MHz) enters beside it, and is
+asynchronous to clk_dsp.
+
+Release 3.0 is signed off with clk_dsp at 7.143 ns at the slow corner. Any
+longer clk_dsp period keeps every setup check, since the port budgets below
+are in ns from the clock pin or the register mean. Hold, insertion delay and
+skew do not depend on the period. The reset hold-off (section Resets) sets the
+slowest clk_cfg for each clk_dsp.
 
 The converter ports are timed against the clk_dsp pin, not against the
 registers inside. The block takes the converters to be clocked from the same
@@ -149,17 +158,19 @@ no clock tree in front of the block, and match the converter clocks to
 that route. Measured at the pins against the rising edge on clk_dsp:
 
 - dac_data and dac_valid change no earlier than an edge and settle by
-  3.88 ns after it (8.333 - 4.2 - 0.25), which leaves 4.2 ns to the DAC after
-  0.25 ns of clock uncertainty.
+  2.69 ns after it (7.143 - 4.2 - 0.25), which leaves 4.2 ns to the DAC after
+  0.25 ns of clock uncertainty (3.88 ns at 120 MHz).
 - adc_data and adc_valid must be stable from 3.8 ns after an edge until the
   next edge. They may change right at the edge (minimum input delay 0), and
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout it is 1.73 ns at most at the
-slow corner, 1.66 ns on average over the registers (release 1.1: 1.59 and
-1.52 ns; release 1.0: 1.31 and 1.27 ns; the clock gates add a stage to the
-gated branches, and the tree balances the rest to them).
+spent inside these budgets. In the final layout of release 3.0 it is 1.73 ns
+at most at the slow corner, 1.59 ns on average over the registers, and the
+skew over all sinks is 0.56 ns (release 2.0: 1.73, 1.66 and 0.47 ns). The
+SRAM clock pins lead the register mean by 0.36 to 0.42 ns and the SRAM read
+registers lag it by up to 0.14 ns, which widens the SRAM reads at 140 MHz;
+the converter registers sit at the mean.
 
 The timing receiver's inputs (tmr_*) get 3.3 ns of input delay, and the
 register port 13 ns on its inputs and outputs, both against the mean clock
@@ -191,10 +202,10 @@ low and leaves it at the third edge after the pin is sampled high. The resets
 can be asserted alone or together. After rst_dsp_n the block clears its capture
 banks (512 clk_dsp cycles) and plays zeros until software has loaded a table
 and enabled a pulse. The register port waits 8 clk_dsp cycles after rst_dsp_n
-before it forwards a transfer, which holds while clk_dsp runs at most 5.17
-times as fast as clk_cfg (clk_cfg at 23.2 MHz or faster with clk_dsp at 120
-MHz). The interface note, section Resets, gives the derivation and the full
-behaviour.
+before it forwards a transfer, which holds while 2Tc + d < 11T, with T the
+clk_dsp period, Tc the clk_cfg period and d = 5.6 ns. With clk_dsp at 140 MHz
+clk_cfg must run at 27.41 MHz or faster (23.2 MHz at 120 MHz). The interface
+note, section Resets, gives the derivation and the full behaviour.
 
 Scan and test mode
 ------------------
@@ -218,16 +229,15 @@ they follow their functional enables. The chip sees no gate at the pins.
      - 1 bypasses the reset synchronizers, so that the pins drive the resets
        directly
    * - scan_in[6:0], scan_out[6:0]
-     - chains 0 to 6, on clk_dsp, 525 flops in chain 0 and 526 in each other
+     - chains 0 to 6, on clk_dsp, 526 flops in chains 0, 2 and 4 and 527 in
+       each other
    * - scan_in[7], scan_out[7]
      - chain 7, on clk_cfg, 85 flops
 
-From release 2.1 one register is in no chain: drive_clipped (instance
-spare_g13_flop_1, STATUS[10]), a spare flop that the metal-only ECO took. It
-sits on the reset tree of the other clk_dsp registers. Its clock runs in
-shift, and it loads its functional next state at every edge, so after a load
-its value is unknown: ATPG must take it as a non-scan register clocked in
-shift.
+In release 2.1 one register was in no chain: drive_clipped (STATUS[10]), a
+spare flop that the metal-only ECO took. From release 3.0 it is an ordinary
+register of the RTL (u_register_bank.drive_clipped), reset by rst_dsp_n and
+in chain 5 like every other flop.
 
 The shift mode holds scan_en and test_mode at 1 and runs both clocks at
 20 MHz, with 10 ns of input and output delay on the scan ports. The tester holds
@@ -258,11 +268,9 @@ netlist and the GDS, they draw leakage only, and the Liberty models and the
 SDC know nothing of them. A chip-level check that lists unclocked registers or
 unloaded outputs will name them. They are in no scan chain.
 
-Release 2.1 took 11 of them (groups 12, 13 and 16) for STATUS[10] and the ID's
-version, with the base layers unchanged. Its wires changed Metal1 to Metal5
-and Via1 to Via4; TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
-2.0's. The taken flop is clocked from an ungated clk_dsp leaf, so a chip-level
-list of unclocked registers names 59 spare flops from release 2.1.
+Release 2.1 took 11 of them for STATUS[10] by a metal-only ECO. Release 3.0 is
+a new layout with the function in the RTL, so all 570 spares are free again,
+in the same 30 groups.
 
 Views
 -----

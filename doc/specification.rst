@@ -1990,7 +1990,9 @@ period_ns). The goal is 40.5 mW, that estimate plus 1%.
 Scan
 ----
 
-All 3,766 flops are scan flops. There are eight chains, stitched by location
+All 3,771 flops of release 3.0 are scan flops (3,766 of release 2.0, the
+flag drive_clipped and four clones of the filter's error register). There are
+eight chains, stitched by location
 after the first global placement, and each chain holds flops of one clock only.
 The flops of each clock are ordered along a serpentine over bands of ten rows,
 and each clk_dsp chain takes the next stretch of that order, so every chain
@@ -2006,13 +2008,14 @@ stays in one part of the core.
    * - 0 to 6
      - clk_dsp
      - scan_in[6:0], scan_out[6:0]
-     - 525 (chain 0) and 526 (chains 1 to 6)
+     - 526 (chains 0, 2 and 4) and 527 (chains 1, 3, 5 and 6) from release
+       3.0; 525 and 526 before
    * - 7
      - clk_cfg
      - scan_in[7], scan_out[7]
      - 85
 
-A load of the longest chain takes 526 x 50 ns = 26.3 us at 20 MHz. The scan
+A load of the longest chain takes 527 x 50 ns = 26.4 us at 20 MHz. The scan
 ports stand in the RTL, with scan_out tied low there, and the layout flow
 removes the tie cells and wires the chains to the ports. scan_en drives every
 scan flop and the test enable of every clock gate through a buffer tree of four

@@ -158,10 +158,32 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 566,964 (no cell added)
+   * - r11_grade_timing
+     - 8f20ebd
+     - release 2.0's routed database timed at 7.143 ns, every mode and corner:
+       104 failing endpoints, 102 of them SRAM reads
+     - -0.058
+     - -2.810
+     - +0.061
+     - 0
+     - 0
+     - 566,964 (release 2.0)
+   * - r12_sram_lead
+     - 95f53c3
+     - fourteen layouts at 7.143 ns trying SRAM clock leads and read register
+       lag; the kept one (exp_m) passed sign-off's slack, clocks, electrical
+       and power checks
+     - +0.056
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 573,316
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
-r08_release.rst, r09_release.rst, r10_release.rst.
+r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
+r12_sram_lead.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

@@ -2,20 +2,20 @@ name,figure,value
 drongo_awg,bench_dac_gap_cycles,0
 drongo_awg,bench_marker_to_dac_cycles,7
 drongo_awg,bench_update_cycles,532
-drongo_awg,cell_area_um2,566964
+drongo_awg,cell_area_um2,573316
 drongo_awg,core_area_um2,2.22017e+06
 drongo_awg,die_area_um2,2.35567e+06
-drongo_awg,excepted_endpoints,7403
+drongo_awg,excepted_endpoints,7413
 drongo_awg,exceptions,18
-drongo_awg,hold_slack_ns,0.066999
+drongo_awg,hold_slack_ns,0.041475
 drongo_awg,marker_to_dac_spread_cycles,0
-drongo_awg,max_delays_ns,8.333
-drongo_awg,period_ns,8.333
-drongo_awg,power_mw,34.3739
-drongo_awg,setup_slack_ns,1.13211
-drongo_awg,synth_cells,31199
-drongo_awg,timed_endpoints,22384
-drongo_awg,wire_length_um,1.97401e+06
+drongo_awg,max_delays_ns,7.143
+drongo_awg,period_ns,7.143
+drongo_awg,power_mw,39.8263
+drongo_awg,setup_slack_ns,0.056256
+drongo_awg,synth_cells,31660
+drongo_awg,timed_endpoints,22414
+drongo_awg,wire_length_um,1.94067e+06
 drongo_awg_eco2,bench_dac_gap_cycles,0
 drongo_awg_eco2,bench_marker_to_dac_cycles,7
 drongo_awg_eco2,bench_update_cycles,532
