@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+drongo_awg 3.0 is a 140 MHz speed grade of release 2.1. Its layout is signed
+off with clk_dsp at 7.143 ns at the slow corner (1.08 V, 125 C), in release
+1.0's outline, pins and pin order, so it drops into the chip's floorplan in
+place of 2.1. The function is 2.1's in every cycle, and every latency at the
+ports is unchanged. The release record (runs/r13_release.rst) names its commit,
+the sign-off verdict and the checksums of the hand-off views.
+
+For integration:
+
+- The grade: every setup check holds at 7.143 ns, and at any longer clk_dsp
+  period too, since the port budgets are in ns from the clock pin or the
+  register mean. Hold, insertion and skew do not depend on the period. The
+  DAC data settle 2.69 ns after the edge at the clk_dsp pin (7.143 - 4.2 -
+  0.25); the ADC budget is 3.8 ns as before.
+- The clk_cfg floor: the register port's hold-off after rst_dsp_n holds while
+  2Tc + d < 11T, so clk_cfg must run at 27.41 MHz or faster with clk_dsp at
+  140 MHz (23.2 MHz at 120 MHz). At the nominal 30 MHz the margin is 8.6%.
+- Power: 39.83 mW on the workload at the typical corner at 140 MHz (goal at
+  most 40.5 mW, release 2.1's 34.38 mW times 140/120 plus 1%), of it 15.58 mW
+  in the SRAMs and 5.63 mW in the clock tree.
+- Clock: insertion 1.73 ns at most at the slow corner, skew 0.56 ns over all
+  sinks. The SRAM clock pins lead the register mean by 0.36 to 0.42 ns and
+  the SRAM read registers lag it by up to 0.14 ns; the margin of the 2P SRAM
+  reads (+0.056 ns) is the block's worst setup slack.
+- STATUS[10] (drive_clipped) is now in scan chain 5 and reset by rst_dsp_n like
+  every other register, so after a chain load its value is known. The chains
+  are 526 and 527 flops long.
+- The outline, pins, pin order and LEF pins are 1.0's; GDS, netlist, Liberty,
+  SPEF and SDC are new. 31,660 synthesized cells and 570 free spare cells in
+  30 groups.
+
+For software, nothing changes against 2.1: the ID reads version 2, and
+STATUS[10] behaves as described for 2.1 below.
+
+Nothing is pending. The locked bench's resets runs are signed off at 8.333 ns:
+at 7.143 ns the bench takes the completion of a read met by rst_dsp_n for a
+replay (design review, SG-09), and make ci keeps that run as a listed miss.
+
 Release 2.1
 -----------
 

@@ -2,24 +2,23 @@
 
 drongo-awg is the barrier-bucket waveform synthesizer of an LLRF controller ASIC.
 It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
-120 MHz, captures the cavity gap voltage in the same bins, and once per
+140 MHz, captures the cavity gap voltage in the same bins, and once per
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
-SRAM macros: 30,317 synthesized cells, nine of them clock gates, on a die of
+SRAM macros: 31,660 synthesized cells, nine of them clock gates, on a die of
 1941.41 x 1213.38 um, and 30 groups of spare cells (570 spares) for metal-only
-ECOs. Release 2.1 is release 2.0's layout with a metal-only ECO that took 11
-of the spares for a sticky drive-clip flag in STATUS[10].
+ECOs. Release 3.0 is a 140 MHz speed grade of release 2.1's function, laid out
+again in release 1.0's outline and pins, with the SRAM clocks and read
+registers clocked for it.
 
-![final layout of release 2.1, run r10_release](runs/images/r10_release.png)
+![final layout of release 3.0, run r13_release](runs/images/r13_release.png)
 
-**Status: release 2.1, commit 03fdb65, signed off.** `make signoff` from a
-clean checkout of that commit rebuilt release 2.0, applied the ECO and gave SIGNOFF PASS
-for both configurations, signoff/drongo_awg.toml (release 2.0) and
-signoff/drongo_awg_eco2.toml (release 2.1); every project check and view
-reading passed on both layouts, and `signoff run --release` passed for both
-on the same tree (run r10_release). Nothing is pending. doc/release_notes.rst
-says what each release contains, and each release record lists the hand-off
-views with their checksums and what sign-off did not check.
+**Status: release 3.0, signed off at 7.143 ns.** `make signoff` from a clean
+checkout gave SIGNOFF PASS for signoff/drongo_awg.toml, every project check
+and view reading passed, and `signoff run --release` passed on the same tree
+(run r13_release). Nothing is pending. doc/release_notes.rst says what each
+release contains, and each release record lists the hand-off views with their
+checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
@@ -28,45 +27,44 @@ views with their checksums and what sign-off did not check.
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
+| 3.0 | see the status above | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
 
-Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 1.2
+Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 2.1
 need their own commit: their RTL, flow and sign-off configurations are not on
-main any more. Release 2.0 and 2.1 build from the same commit: rtl/, tb/ and
-the flow give release 2.0's layout, and eco/ with flow/eco2.tcl make release
-2.1 on it (build/drongo_awg_eco2).
+main any more. Release 2.0 and 2.1 build from the same commit, 03fdb65: its
+rtl/, tb/ and flow give release 2.0's layout, and its eco/ with flow/eco2.tcl
+make release 2.1 on it (build/drongo_awg_eco2).
 
 ## Targets and results
 
-Each figure comes from run r09_release (runs/r09_release.rst), the layout of
-release 2.0, unless the last column names another run. Release 1.2's figure
-stands in brackets where it differs. Release 2.1 (run r10_release) keeps every
-figure but these: setup slack +1.120 ns at the slow corner (read_data[9]),
-34.38 mW on the workload (goal of its configuration at most 34.5 mW), 30,343
-cells in the patched RTL's synthesis, 11 spares taken and 559 left, and the
-equivalence proof against the patched RTL (1,417 of 1,417 points).
+Each figure comes from run r13_release (runs/r13_release.rst), the layout of
+release 3.0 at 7.143 ns. Release 2.0's figure at 8.333 ns (run r09_release)
+stands in brackets where it differs; the release record compares the two in
+full.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 8.333 ns, setup and hold met | setup slack +1.132 ns, hold slack +0.067 ns (fast) [+0.794, +0.062] | sign-off |
+| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met | setup slack +0.056 ns (a 2P SRAM read), hold slack +0.041 ns (fast) [8.333 ns: +1.132, +0.067] | sign-off |
 | clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
 | DAC gap after fill | 0 cycles | 0 | bench |
 | capture read to table write | at most 14 cycles | 7 | check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.73 ns slow, 1.09 typ, 0.72 fast [1.59 slow] | clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.47 ns slow [0.46] | clock check |
-| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1, 53.3% function cells and macros at placement, spares 0.5% apart; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-floorplan, check-lef-pins |
-| stage balance | spread at most 1.667 ns | 0.526 ns routed [0.789] | check-stages |
-| static IR drop | at most 3% per rail | 0.05% (0.58 mV), fed at the chip strap crossings | sign-off |
+| clk_dsp insertion delay | at most 2.7 ns | 1.73 ns slow, 1.09 typ, 0.74 fast [1.73 slow] | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.56 ns slow [0.47]: SRAM pins 0.36 to 0.42 ns before the register mean, read registers up to 0.14 ns after it | clock check |
+| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.436 ns slow [+1.437 at 8.333 ns] | sign-off, timing classes |
+| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-floorplan, check-lef-pins |
+| stage balance | spread at most a fifth of the period, 1.429 ns | 1.184 ns routed [0.526 of 1.667] | check-stages |
+| static IR drop | at most 3% per rail | 0.07% (0.84 mV), fed at the chip strap crossings [0.05%] | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation; strict run's worst ratio at most 180 of 200 (release 2.0) | 0 in sign-off; strict run 174.7 (Metal4) [198.5]; 108 diodes, all beside input pins, and 30 bridges on 29 nets from the repair on detailed routes | sign-off, strict run |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 174.2 (Metal4) [174.7]; 108 diodes, all beside input pins | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
-| size | about 32,000 cells | 30,317 at TAPS = 13, spares not counted | size |
-| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 570 (1.88%) in 30 groups, with 180 hold cells; worst point 233.1 um from a group's centre (reach 250 um) | spare check |
-| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off | final-checks |
-| clone list | clones keep their source's name, loads listed | no register met the clone rule, none cloned | clone check |
-| power on the workload | at most 35.2 mW at the typical corner (release 1.2 plus 1%) | 34.37 mW [34.76]; spares 0.13 uW of leakage | sign-off |
-| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_dsp at most 5.17 times clk_cfg, 22.6% margin at 120 and 30 MHz (run r08_release) | interface note, check-reset-holdoff |
+| size | about 32,000 cells | 31,660 at TAPS = 13, spares not counted [30,317] | size |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 570 (1.80%) in 30 groups, with 180 hold cells; worst point 233.1 um from a group's centre (reach 250 um) | spare check |
+| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 4 register clones merged into their source first | final-checks |
+| clone list | clones keep their source's name, loads listed | 4 clones of two bits of the filter's error register [none] | clone check |
+| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.83 mW [34.37 at 120 MHz] | sign-off |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz) | interface note, check-reset-holdoff |
 
 ## Repository
 
@@ -116,20 +114,22 @@ Test command, which CI runs:
 
     make ci
 
-It runs the model tests, the sign-off command's lock, design, bench and mutant
-checks of both configurations (release 2.1's on the patched RTL and bench),
-the flow from synthesis through placement with the early sign-off run, and
-the project's CI checks (floorplan and scan targets, the spare cells on the
-placed design, equivalence of the placed netlist, stage balance, latency
-probe, reset state, the reset hold-off probe, bench runs in the four-state
-simulator, the patched bench on release 2.0's RTL, which must fail, and each
-check's bad-input tests, those of the tool check, the spare check, the ECO's
-change list, tap query, clock-leaf query and patch step among them).
+It runs the model tests, the sign-off command's lock, design, bench, mutant
+and coverage checks, the flow from synthesis through placement with the early
+sign-off run, and the project's CI checks (floorplan and scan targets, the
+spare cells on the placed design, equivalence of the placed netlist with its
+register clones merged, stage balance, latency probe, reset state, the reset
+hold-off probe, the STATUS clear probe, bench runs in the four-state
+simulator, the locked bench's resets test at 7.143 ns as a listed miss, and
+each check's bad-input tests, those of the tool check, the spare check, the
+clone merge, the timing classes, the clock picture, the ECO's change list
+and clock-leaf query among them).
 
 `make layout` builds the block to GDS in build/drongo_awg/final/, with the
-layout picture and the spare map, and `make eco-layout` applies release 2.1's
-ECO to it in build/drongo_awg_eco2/final/, with the change list and a picture
-of the taken spares. `make handoff` writes GDS, LEF, Liberty,
+layout picture and the spare map. `make timing-classes` sorts the failing
+(or, with SLACK_LIMIT, the near) endpoints of a routed layout by path class,
+and `make clock-map` draws the clock arrival of every sink. `make handoff`
+writes GDS, LEF, Liberty,
 netlist, SPEF and SDC for chip integration into build/drongo_awg/handoff/, and
 `make signoff` runs all of it, the whole sign-off, the project's checks of the
 final layout (the strict antenna run and the spare check among them) and a
@@ -178,10 +178,22 @@ are:
 - The floorplan check reads the routing-layer settings of the placement
   scripts only.
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
-  clk_dsp runs at most 5.17 times as fast as clk_cfg (clk_cfg down to 23.2 MHz
-  at 120 MHz, interface note, section Resets). The probe of that bound
+  2Tc + d < 11T (clk_cfg down to 27.41 MHz at 140 MHz, 23.2 MHz at 120 MHz,
+  interface note, section Resets). d (5.6 ns) was measured on release 1.1's
+  layout and not again on release 3.0's. The probe of that bound
   (make check-reset-holdoff) is zero-delay and shows a fault only beyond a
   ratio of about 6.
+- The locked bench's resets runs fail with clk_dsp at 7.143 ns: the bench
+  tells a completed in-flight read from a replay by counting clk_dsp cycles,
+  and at 140 and 30 MHz it takes a read that completes once, with the value
+  from before the reset, for a replay (design review, SG-09). Sign-off runs
+  them at 8.333 ns, where they pass, and make ci keeps the 7.143 ns run as a
+  listed miss that must fail with that message alone.
+- Timing margin at 140 MHz is small by construction: the 2P SRAM reads need a
+  0.42 ns lead over their read registers, and the 0.6 ns skew limit leaves
+  about 0.53 ns; setup slack is +0.056 ns (specification, section Speed
+  grade). Routing moved single SRAM leads by up to 0.10 ns from the tree's
+  estimate in run r12.
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
@@ -191,13 +203,12 @@ are:
 - Spares: a change bigger than a group takes cells from neighbouring groups,
   whose wires the ECO must time (design review, SP-02). The groups carry no
   antenna diodes, so a metal-only ECO cures antennas with bridges alone.
-- Release 2.1's flag (STATUS[10]) is outside the scan chains and clocked in
-  shift, so its value after a chain load is unknown (design review, EC2-02),
-  and it may be set at random by an update over drive entries never written
-  since power-up (interface note, Register map). The bench cannot tell from
-  the pins whether a set or a clear wins in the same cycle.
-- The tap query judges the drive overflow on 8,192 patterns, half at the
-  limits, not by proof; the ECO's equivalence proofs are the last guard.
+- STATUS[10] may be set at random by an update over drive entries never
+  written since power-up (interface note, Register map). The locked bench
+  cannot tell from the pins whether a set or a clear of a sticky STATUS bit
+  wins in the same cycle; the STATUS clear probe (make check-status-clear)
+  does, on the RTL only, since it watches internal signals to line the two
+  up.
 - The clock tree's leaf count moved by up to 300 buffers with the placement
   alone in the trials of run r09_release; the leaf slew aim of 0.12 ns is set
   so that it does not rest on the tool's default.
@@ -205,17 +216,14 @@ are:
 ## Sign-off
 
 `make signoff` from a clean checkout runs synthesis, layout, the hand-off
-views, the ECO of release 2.1 on release 2.0's routed database (its own
-synthesis of the patched RTL, layout steps and views in
-build/drongo_awg_eco2), the whole sign-off of signoff/drongo_awg.toml and of
-signoff/drongo_awg_eco2.toml, the project's checks of both final layouts and
-the readings of both sets of views. Both configurations include the locked
-limits. The base one has one goal of its own, at most 35.2 mW on the
-workload; the ECO's has at most 34.5 mW and no cell added, and a [frozen]
-table that holds release 2.0's ports, pins, pin order, outline, clock tree
-(but the new flop's clock pin), base layers and top layers.
-runs/r10_release.rst records that run for release 2.1 and `signoff run
---release` of both configurations on the same tree, with the view checksums
-and what sign-off did not check; runs/r06_release.rst to r09_release.rst do
-the same for releases 1.0 to 2.0. signoff/pending is empty, so there is no
-file, and runs/signoff.csv holds the recorded figures of both configurations.
+views, the whole sign-off of signoff/drongo_awg.toml, the project's checks of
+the final layout, the clock picture, the timing classes and the readings of
+the views. The configuration includes the locked limits, whose clk_dsp period
+of 8.333 ns is the longest allowed; the SDC and design.json set 7.143 ns, and
+sign-off times and runs the workload at that period. Its goals are at most
+40.5 mW on the workload at 140 MHz and the locked die area.
+runs/r13_release.rst records that run for release 3.0 and `signoff run
+--release` on the same tree, with the view checksums and what sign-off did
+not check; runs/r06_release.rst to r10_release.rst do the same for releases
+1.0 to 2.1. signoff/pending is empty, so there is no file, and
+runs/signoff.csv holds the recorded figures.
