@@ -1979,6 +1979,42 @@ pessimistic for a 130 nm flop at 1.08 V. With the request toggling at most at
 about 5e20 s (estimate). A resolution constant of 0.2 ns would give about
 5e7 s, so the figure rests on that constant.
 
+Measured
+~~~~~~~~
+
+On the release layout (run r13_release), at the slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - built
+   * - setup slack, func; hold slack, fast
+     - met
+     - +0.056 ns (the drive memory's read); +0.041 ns
+   * - SRAM clock pins before the register mean
+     - 0.30 to 0.53 ns
+     - 0.358 to 0.423 ns
+   * - read registers after the mean
+     - up to 0.14 ns at the tree
+     - up to 0.141 ns
+   * - skew over all clk_dsp sinks
+     - at most 0.6 ns
+     - 0.564 ns
+   * - 2P, 1P 512x32 and 1P 512x16 reads, worst slack
+     - met
+     - +0.056, +0.131 and +0.373 ns
+   * - DAC output; ADC setup; ADC hold at fast
+     - met
+     - +0.436; +1.377; +0.353 ns
+   * - stage spread
+     - at most 1.429 ns
+     - 1.184 ns
+   * - power on the workload, typical, 140 MHz
+     - at most 40.5 mW
+     - 39.83 mW
+
 Power
 ~~~~~
 

@@ -179,11 +179,21 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 573,316
+   * - r13_release
+     - f6834cc
+     - make signoff and --release from a clean checkout: PASS, release 3.0,
+       the 140 MHz grade
+     - +0.056
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 573,316
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
-r12_sram_lead.rst.
+r12_sram_lead.rst, r13_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

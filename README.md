@@ -13,10 +13,10 @@ registers clocked for it.
 
 ![final layout of release 3.0, run r13_release](runs/images/r13_release.png)
 
-**Status: release 3.0, signed off at 7.143 ns.** `make signoff` from a clean
-checkout gave SIGNOFF PASS for signoff/drongo_awg.toml, every project check
-and view reading passed, and `signoff run --release` passed on the same tree
-(run r13_release). Nothing is pending. doc/release_notes.rst says what each
+**Status: release 3.0, commit f6834cc, signed off at 7.143 ns.** `make
+signoff` from a clean checkout of that commit gave SIGNOFF PASS for
+signoff/drongo_awg.toml, every project check and view reading passed, and
+`signoff run --release` passed on the same tree (run r13_release). Nothing is pending. doc/release_notes.rst says what each
 release contains, and each release record lists the hand-off views with their
 checksums and what sign-off did not check.
 
@@ -27,7 +27,7 @@ checksums and what sign-off did not check.
 | 1.2 | f513bff | ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8 mW | runs/r08_release.rst |
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
-| 3.0 | see the status above | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
+| 3.0 | f6834cc | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 2.1
 need their own commit: their RTL, flow and sign-off configurations are not on
