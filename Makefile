@@ -348,7 +348,8 @@ $(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 # measure: clock insertion and skew, the clone list, TopMetal2 spacing, the scan shift, the
 # strict antenna run, the final netlist's equivalence with its RTL and the spare cells.
 # Then the stage balance on the routed design and the reset state of the final netlist, the
-# clock arrival picture and the failing endpoints by class for the run record. Last, the
+# clock arrival picture, the failing endpoints by class and the hold-off delay for the run
+# record. Last, the
 # hand-off views are read as the chip reads them, against the figures of the sign-off run.
 .PHONY: signoff-base final-checks-base
 
@@ -356,7 +357,7 @@ signoff: check-tools .WAIT synth layout handoff
 	$(MAKE) -j2 -k --no-print-directory signoff-base final-checks-base
 	$(MAKE) check-stages check-reset STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/slow.spef \
 	    RESET_NETLIST=$(FINAL_NETLIST) CHECK_REPORTS=$(BUILD)/final_checks
-	$(MAKE) clock-map timing-classes
+	$(MAKE) clock-map timing-classes holdoff-delay
 	$(MAKE) read-views read-views-test
 
 # Each run's output goes to its log, which is shown once the run ends.

@@ -845,8 +845,9 @@ hold-off probe.
        bound by 0.89 ns. The margin at 30 MHz is 8.6%, not 9.7%.
      - major
      - The interface note gives the slowest clk_cfg for each grade (27.41 MHz
-       at 140 MHz), and the probe runs at 36.49 ns. d was not measured again
-       on the 3.0 layout, and the zero-delay probe cannot see the bound.
+       at 140 MHz), and the probe runs at 36.49 ns. d measured on the 3.0
+       layout is 4.58 ns, under the 5.6 ns that the bound keeps. The
+       zero-delay probe cannot see the bound.
      - make check-reset-holdoff; the derivation in the interface note
    * - SG-05
      - At a resolution constant of 0.2 ns the MTBF is about 5e7 s, not 1e8 s.

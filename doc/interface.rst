@@ -429,7 +429,15 @@ follows the clk_dsp grade:
      - 5.11
      - 8.6%
 
-For any other clk_dsp the bound 2Tc + d < 11T gives the slowest clk_cfg. A faster clk_cfg lowers the request
+For any other clk_dsp the bound 2Tc + d < 11T gives the slowest clk_cfg. On
+release 3.0's routed layout at the slow corner, with the sign-off derates,
+d_clear is 3.83 ns (reset synchronizer to the acknowledge's clear, its clear
+to output and the clk_cfg synchronizer's setup) and d_request 0.71 ns, and the
+clk_dsp flops of the reset synchronizer, the request synchronizer and the
+hold-off counter lie within 0.04 ns of one another, so d is 4.58 ns there
+(make holdoff-delay). The
+table keeps d = 5.6 ns, which is the more cautious; with 4.58 ns clk_cfg could
+go down to 27.03 MHz at 140 MHz. A faster clk_cfg lowers the request
 sooner, so there is no bound on that side. A second execution would also
 replace read_data before cfg_rdata takes it only beyond 2Tc + d_clear = 13T,
 which never binds first.

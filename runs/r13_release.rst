@@ -229,8 +229,14 @@ The notes of the whole sign-off run, check by check, are those of release 2.0
   period. The reset hold-off probe at 7.143 ns counts every execution and
   passes; it is zero-delay and finds a fault only beyond a clk_cfg of about six
   clk_dsp periods, so the 27.41 MHz floor rests on the interface note's
-  derivation, whose d (5.6 ns) was measured on release 1.1's layout and not
-  again.
+  derivation. Its d of 5.6 ns comes from release 1.1's layout; on this layout,
+  at the slow corner with the sign-off derates, d_clear is 3.83 ns and
+  d_request 0.71 ns (make holdoff-delay: OpenSTA with the clear arcs enabled,
+  from the reset synchronizer through the acknowledge's clear to the clk_cfg
+  synchronizer, and from request_level to the clk_dsp synchronizer), plus
+  0.04 ns between the clk_dsp flops concerned: 4.58 ns, so the floor is
+  cautious. It was run on the working tree's layout, the same as the release
+  run's, after the release commit.
 
 Not judged by sign-off: the SRAM lead and read register lag against their
 plan (the project's clock check holds the leads to 0.30 to 0.53 ns and the

@@ -175,3 +175,15 @@ $(CLASS_DIR)/%.tsv: $(CLASS_DEF) scripts/timing_classes.tcl $(SDC)
 timing-classes: $(foreach run,$(CLASS_RUNS),$(CLASS_DIR)/$(run).tsv) scripts/timing_classes.py
 	python3 scripts/timing_classes.py $(foreach run,$(CLASS_RUNS),$(run)=$(CLASS_DIR)/$(run).tsv) \
 	    --report $(CLASS_DIR)/classes.tsv
+
+# HOLD-OFF DELAY
+# The fixed delay d of the reset hold-off bound, measured on the final layout at the slow
+# corner for the interface note; a pin or path that is not found stops it.
+HOLDOFF_DELAY := $(FINAL_CHECK_DIR)/holdoff_delay.txt
+
+.PHONY: holdoff-delay
+holdoff-delay: $(HOLDOFF_DELAY)
+
+$(HOLDOFF_DELAY): $(FINAL_DEF) $(FINAL_DIR)/slow.spef scripts/holdoff_delay.tcl $(SDC)
+	$(call stage,CHECK_DEF=$(FINAL_DEF) CORNER_LIBS="$(CORNER_LIBS_slow)" PARASITICS=$(FINAL_DIR)/slow.spef \
+	    $(TIMING) scripts/holdoff_delay.tcl > $@.log 2>&1 && grep '^FIGURE' $@.log > $@ && cat $@,$(FINAL_CHECK_DIR)/holdoff_delay.log)

@@ -179,8 +179,8 @@ are:
   scripts only.
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
   2Tc + d < 11T (clk_cfg down to 27.41 MHz at 140 MHz, 23.2 MHz at 120 MHz,
-  interface note, section Resets). d (5.6 ns) was measured on release 1.1's
-  layout and not again on release 3.0's. The probe of that bound
+  interface note, section Resets), with d = 5.6 ns from release 1.1's layout;
+  release 3.0's measures 4.58 ns, so the floor is cautious. The probe of that bound
   (make check-reset-holdoff) is zero-delay and shows a fault only beyond a
   ratio of about 6.
 - The locked bench's resets runs fail with clk_dsp at 7.143 ns: the bench
