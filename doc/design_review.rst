@@ -847,7 +847,9 @@ hold-off probe.
      - The interface note gives the slowest clk_cfg for each grade (27.41 MHz
        at 140 MHz), and the probe runs at 36.49 ns. d measured on the 3.0
        layout is 4.58 ns, under the 5.6 ns that the bound keeps. The
-       zero-delay probe cannot see the bound.
+       zero-delay probe cannot see the bound. In release 3.1 the probe's
+       second form models d and the lost cycle, and fails 1 ps beyond the
+       bound, which puts the slowest period at 36.486 ns, not 36.49.
      - make check-reset-holdoff; the derivation in the interface note
    * - SG-05
      - At a resolution constant of 0.2 ns the MTBF is about 5e7 s, not 1e8 s.

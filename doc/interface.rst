@@ -425,7 +425,7 @@ follows the clk_dsp grade:
      - 22.6%
    * - 140 MHz (release 3.0)
      - 73.0 ns
-     - 27.41 MHz
+     - 27.41 MHz (36.486 ns)
      - 5.11
      - 8.6%
 
@@ -445,9 +445,45 @@ which never binds first.
 A probe testbench (tests/probe/reset_holdoff_tb.sv, make check-reset-holdoff)
 puts a minimum rst_dsp_n at every clk_dsp cycle of a read and of a write,
 followed by the fastest next transfers, and checks every returned value and
-acknowledge. With clk_dsp at 140 MHz it passes at 30 MHz at four phases, at
-33 MHz and at 27.41 MHz, and fails at 15 MHz, as it must. The simulation has no metastability and no
-delays, so it finds a fault only beyond about Tc = 6T.
+acknowledge. It runs with clk_dsp at 7.143 ns in two forms.
+
+Without delays, on the whole design, it passes with clk_cfg at 33.333 ns at
+four phases, at 30.303 ns and at 36.486 ns, and fails at 66.667 ns, as it must.
+The pin is then sampled low at four edges and C0 comes before A2, so this form
+finds a fault only beyond about Tc = 6T.
+
+The second form runs the register port, the register bank and both reset
+synchronizers alone, with the two terms of the derivation added. The
+acknowledge reaches the clk_cfg synchronizer d_clear late and the request
+reaches the clk_dsp synchronizer d_request (0.71 ns) late, with the rest of d
+on d_clear. rst_dsp_n falls 5 ps after a clk_dsp edge and rises 5 ps before
+the fourth edge after it, so only three edges sample it low. This is the
+zero-delay image of a minimum reset whose assertion sample resolves late and
+whose release sample resolves early, and it leaves 11T from A2 to U10. Four
+more cases stretch one clk_cfg low phase so that C0 comes 0.5 ps before
+A2 + d_clear. The probe's margin is the time from the request's fall at the
+clk_dsp synchronizer to U10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - slowest passing Tc
+     - margin there
+     - first failing Tc
+   * - 5.6 ns
+     - 36.486 ns
+     - 1.5 ps
+     - 36.487 ns
+   * - 4.58 ns
+     - 36.996 ns
+     - 1.5 ps
+     - 36.997 ns
+
+The probe thus fails where 2Tc + d reaches 11T, as derived. The slowest clk_cfg
+period at 140 MHz is 36.486 ns (27.41 MHz). make ci runs the second form at
+33.333 ns and 36.486 ns with d = 5.6 ns and at 36.996 ns with d = 4.58 ns, and
+checks that it fails at 37.5 ns and at 38.0 ns.
 
 The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req
 high through that reset must still lower it for one cycle before its next

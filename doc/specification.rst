@@ -1962,13 +1962,17 @@ Reset hold-off and synchronizers
 The register port's hold-off after rst_dsp_n holds while 2Tc + d < 11T
 (interface note, section Resets), with T the clk_dsp period, Tc the clk_cfg
 period and d = 5.6 ns of fixed delay. Since d does not scale with T, the ratio
-limit moves with the grade: at 7.143 ns, Tc < (78.57 - 5.6) / 2 = 36.49 ns, so
+limit moves with the grade: at 7.143 ns, Tc < (78.573 - 5.6) / 2 = 36.486 ns, so
 clk_cfg may run as slow as 27.41 MHz, and clk_dsp at most 5.108 times as fast
 as clk_cfg. At 140 and 30 MHz the ratio is 4.67, a margin of 8.6% on clk_cfg
 (22.6% at 120 MHz). The probe (make check-reset-holdoff) runs clk_dsp at
-7.143 ns with clk_cfg at 33.333 ns on four phases, at 30.303 ns and at
-36.49 ns. It has no delays, so it finds a fault only beyond about Tc = 6T, and
-the bound itself rests on the derivation.
+7.143 ns in two forms (interface note, section Resets). Without delays it runs
+the whole design with clk_cfg at 33.333 ns on four phases, at 30.303 ns and at
+36.486 ns, and finds a fault only beyond about Tc = 6T. With d on the handshake,
+a minimum reset that loses a cycle to its synchronizer and the old
+acknowledge's capture placed 0.5 ps before its clear arrives, it passes at the
+bound and fails 1 ps beyond it, for d = 5.6 ns (36.486 ns) and for the
+measured d = 4.58 ns (36.996 ns). The derivation and the probe agree.
 
 The two-flop synchronizers resolve for one clk_dsp period less the first
 stage's clock to output and the second stage's setup, about 7.143 - 0.8 - 0.35

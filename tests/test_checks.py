@@ -136,13 +136,36 @@ def test_reset_holdoff_slow_cfg():
     assert "executions after the reset, expected" in log
 
 
-# A register bank in which the W1C of STATUS wins over a set event in the same cycle.
-def test_mutant_status_clear_wins():
-    (CASE_REPORTS / "mutant_status_clear_wins" / "status_clear.log").unlink(missing_ok=True)
-    run_case("check-status-clear-case", "mutant_status_clear_wins.sv")
-    log = report("mutant_status_clear_wins.sv", "status_clear.log")
-    for bit, name in ((0, "overrun"), (1, "adc_gap"), (10, "drive_clipped")):
-        assert f"FAIL STATUS[{bit}] ({name}) reads 0 after its W1C met its set event" in log
+# With the delay d on the handshake, clk_cfg a few percent slower than 2Tc + d < 11T allows: at
+# the worst phase the old transfer runs once more after the reset.
+@pytest.mark.parametrize("delay_ps, cfg_ps", [(5600, 37500), (4580, 38000)])
+def test_reset_holdoff_delay_beyond_bound(delay_ps, cfg_ps):
+    log_path = CASE_REPORTS / f"reset_holdoff_delay_{delay_ps}" / "reset_holdoff.log"
+    log_path.unlink(missing_ok=True)
+    status, output = make("check-reset-holdoff-delay-case", f"HOLDOFF_CASE_D_PS={delay_ps}",
+                          f"HOLDOFF_CASE_CFG_PS={cfg_ps}")
+    assert status != 0, output
+    log = log_path.read_text()
+    assert f"clk_cfg {cfg_ps} ps" in log and f"d {delay_ps} ps:" in log
+    assert "4 cases at the worst phase" in log
+    assert re.search(r"^FAIL read worst phase, .*: 2 executions after the reset, expected 1$", log, re.M)
+    assert re.search(r"^FAIL write worst phase, .*: read of GAIN returned 00000a5a, expected 00000000 "
+                     r"\(executed after the reset\)$", log, re.M)
+    margin = re.findall(r"^FIGURE holdoff_margin_ps (\S+)$", log, re.M)
+    assert len(margin) == 1 and float(margin[0]) == pytest.approx(11 * 7143 - 2 * cfg_ps - delay_ps + 0.5)
+
+
+# A register bank in which the W1C of STATUS wins over a set event in the same cycle, with
+# clk_cfg at five clk_dsp periods, at 33 MHz and at the slowest for the hold-off.
+@pytest.mark.parametrize("cfg_ps", [35715, 33333, 36486])
+def test_mutant_status_clear_wins(cfg_ps):
+    name = f"status_clear_{cfg_ps}.log"
+    (CASE_REPORTS / "mutant_status_clear_wins" / name).unlink(missing_ok=True)
+    run_case("check-status-clear-case", "mutant_status_clear_wins.sv", f"STATUS_CLEAR_CFG_PS={cfg_ps}")
+    log = report("mutant_status_clear_wins.sv", name)
+    assert f"clk_cfg {cfg_ps} ps" in log
+    for bit, sticky in ((0, "overrun"), (1, "adc_gap"), (10, "drive_clipped")):
+        assert f"FAIL STATUS[{bit}] ({sticky}) reads 0 after its W1C met its set event" in log
 
 
 def test_bench_mutant_097():

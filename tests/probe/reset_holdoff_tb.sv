@@ -11,6 +11,8 @@ module reset_holdoff_tb;
   localparam logic [31:0] GAIN_REWRITE = 32'h0000_0a5a;
   localparam int RESET_CYCLES = 4;       // minimum length of rst_dsp_n
   localparam int WAIT_LIMIT = 2000;      // clk_cfg cycles for one transfer
+  localparam int EDGE_GAP_PS = 5;        // adverse reset: after the edge it misses, before the one it ends at
+  localparam real CAPTURE_LEAD_PS = 0.5; // worst phase: clk_cfg edge ahead of the cleared acknowledge
 
   logic        clk_dsp = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -33,22 +35,52 @@ module reset_holdoff_tb;
   logic [7:0]  scan_in = 8'd0;
   logic [7:0]  scan_out;
 
+  // DELAY MODEL
+  // With +d_ps the slice of the register interface stands in for the design, with d_request
+  // on the request and the rest of d on the acknowledge.
+  int delay_ps = 0;
+  int clear_delay_ps = 0;
+  int request_delay_ps = 0;
+  bit modelled = 1'b0;
+
+`ifdef HOLDOFF_DELAYS
+  localparam bit SLICE = 1'b1;
+
+  register_handshake #(
+    .TAPS(TAPS)
+  ) dut (.*);
+`else
+  localparam bit SLICE = 1'b0;
+
   drongo_awg #(
     .TAPS(TAPS)
   ) dut (.*);
+`endif
 
   // CLOCKS
   // cfg_phase_ps delays the clk_cfg rising edges behind those of clk_dsp at the start. Both
   // periods are whole picoseconds and clk_cfg starts half a picosecond later still, so the
-  // edges of the two clocks never coincide and no outcome rests on the event order.
-  int dsp_ps = 8333;
-  int cfg_ps = 33333;
-  int cfg_phase_ps = 1500;
+  // edges of the two clocks never coincide and no outcome rests on the event order. A case
+  // may move the next clk_cfg rising edge later, which stretches one low phase.
+  int      dsp_ps = 8333;
+  int      cfg_ps = 33333;
+  int      cfg_phase_ps = 1500;
+  realtime dsp_period;
+  realtime cfg_next_rise;
+  realtime cfg_rise_time = 0.0;
 
   initial begin
     void'($value$plusargs("dsp_ps=%d", dsp_ps));
     void'($value$plusargs("cfg_ps=%d", cfg_ps));
     void'($value$plusargs("cfg_phase_ps=%d", cfg_phase_ps));
+    if ($value$plusargs("d_ps=%d", delay_ps)) begin
+      modelled = 1'b1;
+      request_delay_ps = 710;
+      void'($value$plusargs("d_request_ps=%d", request_delay_ps));
+      clear_delay_ps = delay_ps - request_delay_ps;
+    end
+    dsp_period = dsp_ps / 1000.0;
+    cfg_next_rise = (dsp_ps - dsp_ps / 2 + cfg_phase_ps + 0.5) / 1000.0;
     fork
       forever begin
         #((dsp_ps - dsp_ps / 2) / 1000.0);
@@ -56,14 +88,15 @@ module reset_holdoff_tb;
         #((dsp_ps / 2) / 1000.0);
         clk_dsp = 1'b0;
       end
-      begin
-        #((dsp_ps - dsp_ps / 2 + cfg_phase_ps + 0.5) / 1000.0);
-        forever begin
-          clk_cfg = 1'b1;
-          #((cfg_ps / 2) / 1000.0);
-          clk_cfg = 1'b0;
-          #((cfg_ps - cfg_ps / 2) / 1000.0);
+      forever begin
+        while (cfg_next_rise - $realtime > 1.0e-5) begin
+          #(cfg_next_rise - $realtime);
         end
+        cfg_rise_time = $realtime;
+        cfg_next_rise = $realtime + cfg_ps / 1000.0;
+        clk_cfg = 1'b1;
+        #((cfg_ps / 2) / 1000.0);
+        clk_cfg = 1'b0;
       end
     join
   end
@@ -95,26 +128,37 @@ module reset_holdoff_tb;
   end
 
   // RESET BOUNDARY
-  // When the DSP side enters reset, a transfer in flight whose acknowledge is already in
-  // the clk_cfg synchronizer completed before the reset. One whose acknowledge is not
-  // there executes after the reset on the reset state, as do all later transfers.
+  // When the DSP side enters reset, a transfer in flight whose acknowledge the clk_cfg
+  // synchronizer takes before the clear reaches it completed before the reset. One whose
+  // acknowledge is not taken executes after the reset on the reset state, as do all later
+  // transfers.
   bit      armed = 1'b0;
   int      boundary;
   bit      taken_in_flight;
+  realtime reset_time;
+  realtime capture_lead;         // last clk_cfg edge before the clear reached the synchronizer
   realtime finish_time;
   realtime startup_time;
 
   always @(negedge dut.rst_dsp_sync_n) begin
+    bit in_flight;
     if (armed && !reset_seen) begin
       reset_seen = 1'b1;
+      reset_time = $realtime;
       boundary = started;
       taken_in_flight = 1'b0;
-      if (dut.u_register_port.request_level === 1'b1) begin
-        if (dut.u_register_port.u_acknowledge_sync.metastable === 1'b1 ||
+      in_flight = dut.u_register_port.request_level === 1'b1;
+      if (clear_delay_ps > 0) begin
+        #(clear_delay_ps / 1000.0);
+      end
+      capture_lead = $realtime - cfg_rise_time;
+      if (in_flight) begin
+        if (dut.u_register_port.request_level === 1'b0 ||
+            dut.u_register_port.u_acknowledge_sync.metastable === 1'b1 ||
             dut.u_register_port.u_acknowledge_sync.settled === 1'b1) begin
           taken_in_flight = 1'b1;
         end else begin
-          boundary = started - 1;
+          boundary--;
         end
       end
     end
@@ -122,9 +166,9 @@ module reset_holdoff_tb;
 
   // The clk_cfg side lowers the request at its finish edge. The DSP side must sample it
   // low at the edge that completes the startup count, or the transfer runs once more, so
-  // the time between the two is the margin of the hold-off.
+  // the time between the two, less d_request, is the margin of the hold-off.
   always @(posedge clk_cfg) begin
-    if (armed && taken_in_flight && finish_time < 0 && dut.u_register_port.finish === 1'b1) begin
+    if (armed && reset_seen && finish_time < 0 && dut.u_register_port.finish === 1'b1) begin
       finish_time = $realtime;
     end
   end
@@ -176,6 +220,7 @@ module reset_holdoff_tb;
   int          failures = 0;
   int          taken_cases = 0;
   int          replayed_cases = 0;
+  int          worst_cases = 0;
   realtime     margin_min = 1.0e9;
   logic [31:0] unused;
 
@@ -183,10 +228,55 @@ module reset_holdoff_tb;
     return (address == ADDRESS_GAIN) ? "GAIN" : "CENTRE";
   endfunction
 
+  // Pulses rst_dsp_n from just after a clk_dsp edge. Without the delay model the pin is
+  // low for the minimum 4 cycles. With it the pin falls 5 ps after the edge, which misses
+  // it, and rises 5 ps before the fourth edge after it, so only three edges sample it low.
+  // This is the zero-delay image of a minimum reset whose assertion sample resolves late
+  // and whose release sample resolves early.
+  task automatic pulse_reset();
+    if (modelled) begin
+      #(EDGE_GAP_PS / 1000.0);
+      rst_dsp_n = 1'b0;
+      #(RESET_CYCLES * dsp_period - 2 * EDGE_GAP_PS / 1000.0);
+      rst_dsp_n = 1'b1;
+    end else begin
+      rst_dsp_n <= 1'b0;
+      repeat (RESET_CYCLES) @(posedge clk_dsp);
+      rst_dsp_n <= 1'b1;
+    end
+  endtask
+
+  // Worst phase. The first transfer of the case raises busy at one clk_dsp edge and executes
+  // at the next. The reset then clears its acknowledge `cycles` later, at A2, and the
+  // pending clk_cfg edge is moved to CAPTURE_LEAD_PS before A2 + d_clear, so that it is the
+  // first and last edge to take the old acknowledge. The clock allows a smallest `cycles`,
+  // and `later` adds to it.
+  task automatic place_worst_reset(int later, output realtime capture_time, output int cycles);
+    realtime execute_time;
+    realtime lead;
+
+    do begin
+      @(posedge clk_dsp);
+    end while (dut.u_register_bank.transfer_start !== 1'b1);
+    execute_time = $realtime + dsp_period;
+    lead = (clear_delay_ps - CAPTURE_LEAD_PS) / 1000.0;
+    cycles = 1;
+    while (execute_time + cycles * dsp_period + lead < cfg_next_rise) begin
+      cycles++;
+    end
+    cycles += later;
+    capture_time = execute_time + cycles * dsp_period + lead;
+    cfg_next_rise = capture_time;
+
+    // The pin falls after the edge two before A2.
+    #((cycles - 1) * dsp_period);
+    pulse_reset();
+  endtask
+
   // Writes GAIN and CENTRE, starts the sequence and pulses rst_dsp_n at the given clk_dsp
-  // edge after cfg_req rises, then checks each result against the register state that the
-  // interface note gives for its side of the reset.
-  task automatic run_case(string name, input transfer_t steps [], int offset);
+  // edge after cfg_req rises, or at the worst phase, then checks each result against the
+  // register state that the interface note gives for its side of the reset.
+  task automatic run_case(string name, input transfer_t steps [], int offset, bit worst = 1'b0, int later = 0);
     logic [31:0] results [];
     logic [31:0] gain;
     logic [31:0] centre;
@@ -194,6 +284,9 @@ module reset_holdoff_tb;
     int          step_count;
     int          acknowledges_before;
     int          previous_failures;
+    realtime     capture_time;
+    int          cycles;
+    string       place;
 
     step_count = steps.size();
     results = new[step_count];
@@ -216,10 +309,12 @@ module reset_holdoff_tb;
         end
       end
       begin
-        repeat (offset + 1) @(posedge clk_dsp);
-        rst_dsp_n <= 1'b0;
-        repeat (RESET_CYCLES) @(posedge clk_dsp);
-        rst_dsp_n <= 1'b1;
+        if (worst) begin
+          place_worst_reset(later, capture_time, cycles);
+        end else begin
+          repeat (offset + 1) @(posedge clk_dsp);
+          pulse_reset();
+        end
         repeat (16) @(posedge clk_dsp);
       end
     join
@@ -227,15 +322,17 @@ module reset_holdoff_tb;
     armed = 1'b0;
     cases++;
     previous_failures = failures;
+    place = worst ? $sformatf("worst phase, acknowledge cleared %0d cycles after the execution", cycles) :
+                    $sformatf("offset %0d", offset);
 
     if (!reset_seen) begin
       failures++;
-      $display("FAIL %s offset %0d: the DSP side never entered reset", name, offset);
+      $display("FAIL %s %s: the DSP side never entered reset", name, place);
       return;
     end
     if (acknowledges - acknowledges_before != step_count) begin
       failures++;
-      $display("FAIL %s offset %0d: %0d cfg_ack pulses for %0d transfers", name, offset,
+      $display("FAIL %s %s: %0d cfg_ack pulses for %0d transfers", name, place,
                acknowledges - acknowledges_before, step_count);
     end
 
@@ -260,7 +357,7 @@ module reset_holdoff_tb;
       end
       if (results[i] !== expected) begin
         failures++;
-        $display("FAIL %s offset %0d: %s of %s returned %08h, expected %08h (%s)", name, offset,
+        $display("FAIL %s %s: %s of %s returned %08h, expected %08h (%s)", name, place,
                  steps[i].write ? "write" : "read", register_name(steps[i].address), results[i], expected,
                  (i < boundary) ? "completed before the reset" : "executed after the reset");
       end
@@ -269,7 +366,7 @@ module reset_holdoff_tb;
     // Each transfer after the boundary executes once after the reset, and none before it.
     if (executions_after != step_count - boundary) begin
       failures++;
-      $display("FAIL %s offset %0d: %0d executions after the reset, expected %0d", name, offset,
+      $display("FAIL %s %s: %0d executions after the reset, expected %0d", name, place,
                executions_after, step_count - boundary);
     end
 
@@ -277,12 +374,32 @@ module reset_holdoff_tb;
       taken_cases++;
       if (startup_time < 0 || finish_time < 0) begin
         failures++;
-        $display("FAIL %s offset %0d: finish or startup edge not seen", name, offset);
-      end else if (startup_time - finish_time < margin_min) begin
-        margin_min = startup_time - finish_time;
+        $display("FAIL %s %s: finish or startup edge not seen", name, place);
+      end else if (startup_time - finish_time - request_delay_ps / 1000.0 < margin_min) begin
+        margin_min = startup_time - finish_time - request_delay_ps / 1000.0;
       end
     end else if (executions_before > boundary) begin
       replayed_cases++;
+    end
+
+    // The adverse reset leaves 11 clk_dsp cycles from A2 to U10.
+    if (modelled && startup_time >= 0 && (startup_time - reset_time - 11 * dsp_period > 1.0e-5 ||
+                                          startup_time - reset_time - 11 * dsp_period < -1.0e-5)) begin
+      failures++;
+      $display("FAIL %s %s: the hold-off ended %.1f ps after the DSP side entered reset, expected 11 cycles",
+               name, place, (startup_time - reset_time) * 1000.0);
+    end
+    if (worst) begin
+      if (taken_in_flight && capture_lead * 1000.0 - CAPTURE_LEAD_PS < 0.01 &&
+          capture_lead * 1000.0 - CAPTURE_LEAD_PS > -0.01) begin
+        worst_cases++;
+        $display("%s %s: acknowledge taken %.1f ps before its clear arrived, margin %.1f ps", name, place,
+                 capture_lead * 1000.0, (startup_time - finish_time) * 1000.0 - request_delay_ps);
+      end else begin
+        failures++;
+        $display("FAIL %s %s: the clk_cfg edge %.1f ps before the clear did not take the acknowledge", name,
+                 place, capture_lead * 1000.0);
+      end
     end
     if (failures != previous_failures) begin
       $display("  acknowledge %s at the reset, %0d executions before and %0d after it",
@@ -300,6 +417,14 @@ module reset_holdoff_tb;
     repeat (40) @(posedge clk_dsp);
     @(posedge clk_cfg);
     $display("clk_dsp %0d ps, clk_cfg %0d ps, clk_cfg phase %0d ps", dsp_ps, cfg_ps, cfg_phase_ps);
+    if (modelled != SLICE) begin
+      $error("+d_ps and the register_handshake slice go together");
+      $finish;
+    end
+    if (modelled) begin
+      $display("d %0d ps: d_clear %0d ps, d_request %0d ps; rst_dsp_n low for 4 cycles less %0d ps", delay_ps,
+               clear_delay_ps, request_delay_ps, 2 * EDGE_GAP_PS);
+    end
 
     // The offsets span a read without reset, from cfg_req to cfg_ack, and the next
     // transfer up to its own cfg_ack.
@@ -322,11 +447,20 @@ module reset_holdoff_tb;
     for (int offset = 0; offset <= 2 * span + 8; offset++) begin
       run_case("write", sequence_write, offset);
     end
+    if (modelled) begin
+      for (int later = 0; later < 2; later++) begin
+        run_case("read", sequence_read, 0, 1'b1, later);
+        run_case("write", sequence_write, 0, 1'b1, later);
+      end
+    end
 
     $display("%0d cases, %0d with the acknowledge in the clk_cfg synchronizer at the reset, %0d replayed",
              cases, taken_cases, replayed_cases);
+    if (modelled) begin
+      $display("%0d cases at the worst phase", worst_cases);
+    end
     if (margin_min < 1.0e9) begin
-      $display("FIGURE holdoff_margin_ps %0d", int'(margin_min * 1000.0));
+      $display("FIGURE holdoff_margin_ps %.1f", margin_min * 1000.0);
     end
     if (taken_cases == 0 || replayed_cases == 0) begin
       $error("the offsets reached no reset with the acknowledge in the synchronizer, or none with a replay");

@@ -23,8 +23,7 @@ module status_clear_tb;
   localparam int ADC_GAP = 1;
   localparam int DRIVE_CLIPPED = 2;
   localparam int DSP_PS = 7143;
-  localparam int CFG_RATIO = 5;                   // clk_cfg period in clk_dsp periods
-  localparam int CFG_PS = CFG_RATIO * DSP_PS;
+  localparam int CFG_LAG_PS = 2000;               // clk_cfg edge behind clk_dsp at each case
   localparam int TURN = 600;                      // clk_dsp cycles from marker to marker
   localparam int CLIP_BIN = 100;
   localparam int CLIP_TARGET = 1000;
@@ -32,6 +31,7 @@ module status_clear_tb;
   localparam int LOCATE_OFFSET = 4;               // clk_dsp edges before the first stimulus
   localparam int SPREAD = 3;                      // cases each side of the coincidence
   localparam int TRIES = 5;
+  localparam int LOCATE_TRIES = 4;
 
   logic        clk_dsp = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -59,9 +59,14 @@ module status_clear_tb;
   ) dut (.*);
 
   // CLOCKS
-  // clk_cfg runs at exactly five clk_dsp periods, so every clk_cfg edge has the same phase
-  // against clk_dsp. A stimulus moved by one clk_dsp edge then moves by exactly one cycle
-  // against a clear launched at a given clk_cfg edge. The clk_cfg edges trail by 2 ns.
+  // The clk_cfg period is a plusarg in ps, five clk_dsp periods by default. Each case starts
+  // at a clk_cfg edge placed 2 ns behind a clk_dsp edge, by stretching the clk_cfg low phase
+  // before it, so that every case sees the same phase whatever the ratio. A stimulus moved
+  // by one clk_dsp edge then moves by exactly one cycle against a clear launched at a given
+  // clk_cfg edge of the case.
+  int      cfg_ps = 5 * DSP_PS;
+  realtime cfg_next_rise = (DSP_PS - DSP_PS / 2 + CFG_LAG_PS) / 1000.0;
+
   initial begin
     forever begin
       #((DSP_PS - DSP_PS / 2) / 1000.0);
@@ -72,14 +77,27 @@ module status_clear_tb;
   end
 
   initial begin
-    #((DSP_PS - DSP_PS / 2 + 2000) / 1000.0);
+    void'($value$plusargs("cfg_ps=%d", cfg_ps));
     forever begin
+      while (cfg_next_rise - $realtime > 1.0e-5) begin
+        #(cfg_next_rise - $realtime);
+      end
+      cfg_next_rise = $realtime + cfg_ps / 1000.0;
       clk_cfg = 1'b1;
-      #((CFG_PS / 2) / 1000.0);
+      #((cfg_ps / 2) / 1000.0);
       clk_cfg = 1'b0;
-      #((CFG_PS - CFG_PS / 2) / 1000.0);
     end
   end
+
+  // Moves the pending clk_cfg edge later, to the first place CFG_LAG_PS behind a clk_dsp
+  // edge, and waits for it.
+  task automatic align_cfg();
+    longint edge_ps;
+    edge_ps = longint'(cfg_next_rise * 1000.0) - (DSP_PS - DSP_PS / 2) - CFG_LAG_PS;
+    edge_ps = (edge_ps + DSP_PS - 1) / DSP_PS * DSP_PS;
+    cfg_next_rise = (edge_ps + DSP_PS - DSP_PS / 2 + CFG_LAG_PS) / 1000.0;
+    @(posedge clk_cfg);
+  endtask
 
   function automatic string sticky_name(int sticky);
     case (sticky)
@@ -272,7 +290,7 @@ module status_clear_tb;
       clear_cycle[s] = -1;
       coincidence_cycle[s] = -1;
     end
-    @(posedge clk_cfg);
+    align_cfg();
     fork
       begin
         repeat (launch) @(posedge clk_cfg);
@@ -317,34 +335,39 @@ module status_clear_tb;
     end
   endtask
 
-  function automatic int ceil_divide(int value, int divisor);
-    return (value >= 0) ? (value + divisor - 1) / divisor : -((-value) / divisor);
-  endfunction
-
-  // One case finds the distance from the clear to the set event. The clear then moves by
-  // whole clk_cfg periods and the stimulus by the remaining clk_dsp cycles, so that the
-  // middle case of the sweep puts both in one cycle and its neighbours step one cycle
-  // either side.
+  // One case finds the distance from the clear to the set event, and the stimulus then
+  // moves by that many clk_dsp cycles, so that the middle case of the sweep puts both in one
+  // cycle and its neighbours step one cycle either side. Where the stimulus would have to
+  // start before the case, the clear is launched later by enough clk_cfg cycles and located
+  // again, because the clk_dsp cycles in a clk_cfg period vary with the phase.
   task automatic sweep(int sticky);
     int distance;
     bit placed;
-    int shift;
     int launch;
     int offset;
+    int tries;
 
-    run_case(sticky, LOCATE_LAUNCH, LOCATE_OFFSET, distance, placed);
-    if (!placed) begin
+    launch = LOCATE_LAUNCH;
+    tries = 0;
+    do begin
+      run_case(sticky, launch, LOCATE_OFFSET, distance, placed);
+      if (!placed) begin
+        return;
+      end
+      $display("STATUS[%0d] %s: set event %0d cycles after the clear at launch %0d offset %0d",
+               STATUS_BIT[sticky], sticky_name(sticky), distance, launch, LOCATE_OFFSET);
+      offset = LOCATE_OFFSET - distance;
+      if (offset < SPREAD) begin
+        launch += ((SPREAD - offset) * DSP_PS + cfg_ps - 1) / cfg_ps;
+      end
+      tries++;
+    end while (offset < SPREAD && tries < LOCATE_TRIES);
+    if (offset < SPREAD) begin
+      failures++;
+      $display("FAIL STATUS[%0d] %s: no launch of the clear found after the stimulus within %0d tries",
+               STATUS_BIT[sticky], sticky_name(sticky), LOCATE_TRIES);
       return;
     end
-    shift = ceil_divide(distance, CFG_RATIO);
-    launch = LOCATE_LAUNCH + shift;
-    offset = LOCATE_OFFSET + CFG_RATIO * shift - distance;
-    while (launch < 0 || offset < SPREAD) begin
-      launch++;
-      offset += CFG_RATIO;
-    end
-    $display("STATUS[%0d] %s: set event %0d cycles after the clear at launch %0d offset %0d", STATUS_BIT[sticky],
-             sticky_name(sticky), distance, LOCATE_LAUNCH, LOCATE_OFFSET);
     $display("STATUS[%0d] %s: sweep at launch %0d, offsets %0d to %0d", STATUS_BIT[sticky], sticky_name(sticky),
              launch, offset - SPREAD, offset + SPREAD);
 
@@ -363,6 +386,7 @@ module status_clear_tb;
 
   initial begin
     repeat (10) @(posedge clk_cfg);
+    $display("clk_dsp %0d ps, clk_cfg %0d ps", DSP_PS, cfg_ps);
     rst_dsp_n <= 1'b1;
     rst_cfg_n <= 1'b1;
     do begin
