@@ -428,3 +428,29 @@ same cycle seen from the pins, which the bench cannot time (a hand mutant in
 which the clear wins survived it; the same holds for STATUS[1:0]). A mutant
 that lets publish passes set the flag survives the bench too, since a publish
 feeds zero errors and cannot clip; the review's proof covers that term.
+
+Recorded figures of the ECO configuration
+-----------------------------------------
+
+These are the rows that `signoff run signoff/drongo_awg_eco2.toml --record`
+wrote for release 2.1. They left runs/signoff.csv in release 3.1, whose main
+branch no longer holds that configuration::
+
+    name,figure,value
+    drongo_awg_eco2,bench_dac_gap_cycles,0
+    drongo_awg_eco2,bench_marker_to_dac_cycles,7
+    drongo_awg_eco2,bench_update_cycles,532
+    drongo_awg_eco2,cell_area_um2,566964
+    drongo_awg_eco2,core_area_um2,2.22017e+06
+    drongo_awg_eco2,die_area_um2,2.35567e+06
+    drongo_awg_eco2,excepted_endpoints,7405
+    drongo_awg_eco2,exceptions,18
+    drongo_awg_eco2,hold_slack_ns,0.067027
+    drongo_awg_eco2,marker_to_dac_spread_cycles,0
+    drongo_awg_eco2,max_delays_ns,8.333
+    drongo_awg_eco2,period_ns,8.333
+    drongo_awg_eco2,power_mw,34.3804
+    drongo_awg_eco2,setup_slack_ns,1.11956
+    drongo_awg_eco2,synth_cells,31159
+    drongo_awg_eco2,timed_endpoints,22388
+    drongo_awg_eco2,wire_length_um,1.97724e+06
