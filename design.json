@@ -56,9 +56,9 @@
     "plusargs": [
       "+test=workload +seed=1 +period_ns=7.143",
       "+test=bringup +seed=1 +period_ns=7.143",
-      "+test=registers +seed=1 +period_ns=7.143",
-      "+test=resets +seed=1 +period_ns=8.333",
-      "+test=resets +seed=2 +period_ns=8.333",
+      "+test=registers +seed=1 +cfg_period_ns=33.333 +seed2=2 +cfg_period2_ns=36.486 +seed3=2 +cfg_period3_ns=33.333 +seed4=1 +cfg_period4_ns=36.486 +period_ns=7.143",
+      "+test=resets +seed=1 +cfg_period_ns=33.333 +seed2=2 +cfg_period2_ns=36.486 +period_ns=7.143",
+      "+test=resets +seed=2 +cfg_period_ns=33.333 +seed2=1 +cfg_period2_ns=36.486 +period_ns=7.143",
       "+test=arith +seed=1 +period_ns=7.143",
       "+test=arith +seed=2 +period_ns=7.143",
       "+test=marker +seed=1 +period_ns=7.143",

@@ -899,4 +899,7 @@ One more case came from the bench, not the review:
   execution, passes at 140 MHz. No RTL change was made. The resets runs of the
   sign-off bench keep clk_dsp at 8.333 ns (design.json), every other run uses
   7.143 ns, and make ci runs the resets test at 7.143 ns as a listed miss that
-  must fail with this message (tests/test_checks.py).
+  must fail with this message (tests/test_checks.py). Closed in release 3.1:
+  the bench takes the row of each meeting from the edges of both clocks (section
+  Reset bench, release 3.1, below), and both resets runs of sign-off pass at
+  7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns.

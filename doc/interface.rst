@@ -184,6 +184,53 @@ cycles plus 4 clk_dsp cycles when it does not wait for the corrector (cfg_ack
 at the fourth clk_cfg edge after cfg_req is first sampled high, the fifth for a
 memory read, at the 4:1 clock ratio).
 
+Edges of a transfer
+~~~~~~~~~~~~~~~~~~~
+
+Counted at the flops, a transfer that does not wait for a pass takes these
+edges. Each side samples what the other side held before its own edge, so an
+edge of one clock at the same instant as an edge of the other sees the other
+side's old value. The testbench follows every transfer by these edges to tell
+which row of the table of meetings below applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - clock
+     - event
+   * - S
+     - clk_cfg
+     - first edge that samples cfg_req high once the port has sampled it low
+       since its last transfer and its synchronizer shows the DSP side's
+       acknowledge low; the request rises and the transfer's fields are held
+   * - D1, D2
+     - clk_dsp
+     - the first two edges after S carry the request through the synchronizer
+   * - D3
+     - clk_dsp
+     - the DSP side takes the transfer, once its hold-off after rst_dsp_n has
+       ended and its own acknowledge is low
+   * - E (D4)
+     - clk_dsp
+     - the transfer executes and the acknowledge rises; a memory read raises
+       it two edges later, with the word
+   * - K1, K2
+     - clk_cfg
+     - the first two edges after the acknowledge rose carry it through the
+       synchronizer
+   * - K3
+     - clk_cfg
+     - cfg_rdata is loaded, the request falls, and cfg_ack is high in the cycle
+       that ends at the next edge
+   * - third edge after K3
+     - clk_dsp
+     - the DSP side lowers its acknowledge, having seen the request low through
+       its synchronizer
+
+A memory access, or a COMMAND write with the swap or publish bit, that meets a
+pass stays taken at D3 and executes at the first edge after the pass ends.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -356,6 +403,17 @@ Outcomes where requests meet
        enters reset
      - cfg_ack appears and reports the transfer completed before that reset
 
+With A2 the clk_dsp edge after which the DSP side is cleared (section Resets),
+the row of a transfer that rst_dsp_n meets follows from its edges. It was met
+before it executed when E comes after A2. It executed with its acknowledge not
+yet seen when E is at or before A2 and no clk_cfg edge up to A2 has sampled the
+acknowledge. Its acknowledge was already in the synchronizer when such an edge
+has. A transfer whose request rises while the DSP side is in reset is met
+before it executed. A register write met before it executed holds its value
+after the reset, and one that completed before the reset is undone by it. For a
+read, the first gives the value of the reset state and the second the value
+read before the reset.
+
 Resets
 ------
 
@@ -483,7 +541,10 @@ clk_dsp synchronizer to U10.
 The probe thus fails where 2Tc + d reaches 11T, as derived. The slowest clk_cfg
 period at 140 MHz is 36.486 ns (27.41 MHz). make ci runs the second form at
 33.333 ns and 36.486 ns with d = 5.6 ns and at 36.996 ns with d = 4.58 ns, and
-checks that it fails at 37.5 ns and at 38.0 ns.
+checks that it fails at 37.5 ns and at 38.0 ns. The testbench's resets and
+registers runs also use 36.486 ns, with rst_dsp_n in the same worst sampled
+form, and drive the hold-off at its worst phase without delays, where a
+hold-off one cycle shorter fails (specification, section Bench runs).
 
 The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req
 high through that reset must still lower it for one cycle before its next

@@ -2085,16 +2085,51 @@ read whose value it knows, so each run checks the whole datapath as it goes.
 Bench runs
 ~~~~~~~~~~
 
-The testbench has nine tests, and three of them run with two seeds, which
-makes twelve runs. The last column gives the rows of the design review that
-each covers.
+The testbench has nine tests in twelve runs, which is as many as sign-off
+takes. The last column gives the rows of the design review that each covers.
 
-From release 3.0 every run but resets gives clk_dsp the grade's 7.143 ns
-(+period_ns=7.143 in design.json), the workload among them. The two resets
-runs keep 8.333 ns: at 7.143 ns with clk_cfg at 33.333 ns the bench takes the
-completion of a read met by rst_dsp_n for a replay, because it tells them
-apart by counting clk_dsp cycles (design review, SG-09). make ci runs resets at
-7.143 ns as a listed miss that must fail with that message alone.
+From release 3.1 every run gives clk_dsp the grade's 7.143 ns
+(+period_ns=7.143 in design.json). The clk_cfg period is +cfg_period_ns
+(33.333 ns unless given). A run can hold up to four passes of its test, each
+with its own seed and clk_cfg period (+seed2 and +cfg_period2_ns, and so on).
+Between passes both resets are asserted together, the clk_cfg period changes
+while they hold, and the test starts again from its own power-up, so the
+reference model and the memories carry over. The registers run has four
+passes, seeds 1 and 2 each at 33.333 ns and at 36.486 ns, the slowest clk_cfg
+that the interface note allows at 140 MHz. The two resets runs have two passes
+each, seed 1 at 33.333 ns then seed 2 at 36.486 ns, and the other way round.
+
+The bench tells the outcome of a transfer met by a reset from the edges of
+both clocks. It follows the handshake edge by edge from the pins (interface
+note, sections Edges of a transfer and Outcomes where requests meet), with
+each side sampling what the other held before its edge. When rst_dsp_n meets
+a transfer, this gives the row: met before it executed, executed with its
+acknowledge not yet seen, acknowledge already in the clk_cfg synchronizer, or
+cut by rst_cfg_n. Where the note gives the outcome the check is exact. A read
+met before it executed returns the reset state, one whose acknowledge was
+taken returns the value read before the reset. A register write met before it
+executed holds its value, one that completed before the reset reads back as
+reset. Where the note leaves the outcome open, either allowed value passes and
+the bench counts which one came, as executed once or twice, or for a cut
+transfer once or not at all. Edges of the two clocks at one instant, test mode
+and a memory transfer that may wait on a pass leave the row undecided. Any
+outcome that some row allows then passes, and the bench counts these cases.
+
+A minimum rst_dsp_n in the resets runs is driven in its worst sampled form.
+The pin falls 1 ps after a clk_dsp edge and rises 1 ps before the fourth edge
+after it, so three edges sample it low. This is the case in which a real
+synchronizer loses a cycle of a 4-cycle reset, which the hold-off derivation
+counts.
+
+The hold-off is also driven at its worst phase. From the clock periods the
+bench predicts the edges of a write of GAIN, waits until the clk_cfg edge C0
+that samples its acknowledge falls less than 1 ns before a clk_dsp edge (or
+takes the nearest it finds in 60 clk_cfg cycles), and makes that edge A2 with
+a minimum rst_dsp_n in its worst sampled form. It then checks its prediction
+against its edge model, the row (acknowledge taken), and that GAIN reads as
+reset afterwards. With no delays the request is low U10 - C2 = 11T - 2Tc + gap
+before the hold-off ends, 5.6 ns plus the gap at 36.486 ns, so a hold-off one
+cycle shorter fails there.
 
 .. list-table::
    :header-rows: 1
@@ -2113,21 +2148,25 @@ apart by counting clk_dsp cycles (design review, SG-09). make ci runs resets at
        target, taps and settings, publish and swap at a marker, a table loaded
        through the port and swapped in, then a few closed-loop intervals
      - DR-01
-   * - registers (seed 1)
+   * - registers (seeds 1 and 2 at both clk_cfg periods)
      - reset values and read-back of every register, writes above the limits,
        unmapped addresses, commit groups and their pending bits, memory
        accesses, swap and publish waiting on a pass, swap while one is
        pending, publish during an interval (overrun), STATUS clear meeting a
        set event
      - DR-02, DR-12, DR-17
-   * - resets (seeds 1 and 2)
+   * - resets (two runs, seeds 1 and 2 at both clk_cfg periods)
      - rst_cfg_n cutting a read and a write in each cycle of the transfer and
-       a table write waiting on a pass, rst_dsp_n meeting a write in each cycle
-       and one raised during the reset, rst_dsp_n at its minimum length with a
-       write in the first clk_cfg cycle after it, rst_dsp_n during an update
-       pass, both resets together at their minimum length, and each alone and
-       both together in test mode
-     - DR-03, DR-04, DR-13, DR-16, DR-18
+       a table write waiting on a pass, rst_dsp_n meeting a write in each
+       clk_cfg cycle and one raised during the reset, rst_dsp_n at its minimum
+       length with a write in the first clk_cfg cycle after it, rst_dsp_n
+       during an update pass, a minimum rst_dsp_n meeting reads of GAIN and of
+       a drive word and writes of GAIN in each clk_dsp cycle from the request
+       to past cfg_ack (each sweep must reach all three rows of rst_dsp_n),
+       the hold-off at its worst phase, both resets meeting a write in each
+       clk_cfg cycle, both resets together at their minimum length, and each
+       alone and both together in test mode
+     - DR-03, DR-04, DR-13, DR-16, DR-18, SG-04, SG-09, RB-01 to RB-08
    * - arith (seeds 1 and 2)
      - the three update cases of tests/cases against the testbench's model,
        the two playback cases at the pins, extreme table entries, amplitudes,

@@ -117,6 +117,11 @@ module drongo_awg_tb;
   real       dsp_period = 0.0;
   real       cfg_period = 0.0;
   real       cfg_offset = 0.0;
+  int        pass_number = 0;
+  int        pass_total = 1;
+  int        pass_seeds [4] = '{default: 0};
+  real       pass_cfg_periods [4] = '{default: 0.0};
+  realtime   watchdog_deadline = 0.0;
   bit [63:0] random_state = 0;
   bit        clocks_running = 0;
 
@@ -183,10 +188,13 @@ module drongo_awg_tb;
   logic [31:0] held_rdata = 0;
   longint    cfg_cycle = 0;
   int        transfer_cycles_last = 0;
+  int        transfer_dsp_cycles_last = 0;
   int        transfers = 0;
   bit        cfg_release_at_request = 0;
   bit        either_active = 0;
+  bit [11:0] either_address = 0;
   bit [31:0] either_value = 0;
+  int        either_row = 0;
 
   // RESET SAMPLES
   bit [3:0]  dsp_reset_samples = 0;
@@ -383,6 +391,301 @@ module drongo_awg_tb;
         if (cfg_rdata !== held_rdata)
           fail($sformatf("cfg_rdata changed to %h without cfg_ack", cfg_rdata));
       end
+    end
+  end
+
+  // PORT EDGE MODEL
+  // The handshake of the interface note (section Register port, Edges of a transfer), followed
+  // edge by edge from the pins. Each side samples what the other side held before the edge, as
+  // flops do, so that two edges at one instant see each other's old values. Such a tie, or a
+  // memory transfer that may wait on a pass, leaves the row of a meeting undecided.
+  localparam int ROW_NONE = 0;
+  localparam int ROW_BEFORE_EXECUTION = 1;
+  localparam int ROW_ACKNOWLEDGE_OPEN = 2;
+  localparam int ROW_ACKNOWLEDGE_TAKEN = 3;
+  localparam int ROW_CFG_CUT = 4;
+  localparam int ROW_UNDECIDED = 5;
+  localparam int ROWS = 6;
+  localparam int STARTUP_CYCLES = 8;
+
+  string     row_names [ROWS] = '{"no reset", "met before it executed", "executed with its acknowledge not yet seen",
+                                  "acknowledge already in the clk_cfg synchronizer", "cut by rst_cfg_n", "undecided"};
+  int        row_counts [ROWS] = '{default: 0};
+  int        row_once [ROWS] = '{default: 0};       // executions judged at the pins
+  int        row_twice [ROWS] = '{default: 0};
+  int        row_none [ROWS] = '{default: 0};
+  int        meet_rows [ROWS] = '{default: 0};   // rows of one sweep
+
+  bit        edge_sure = 0;
+  int        edge_ties = 0;
+  int        edge_losses = 0;
+
+  // clk_cfg half
+  bit [1:0]  edge_cfg_reset_sync = 0;
+  bit        edge_cfg_reset = 1;
+  bit        edge_running = 0;
+  bit        edge_request = 0;
+  bit        edge_request_old = 0;
+  realtime   edge_request_time = -1.0;
+  bit        edge_seen_low = 0;
+  bit [1:0]  edge_ack_sync = 0;
+  bit        edge_held_write = 0;
+  bit [11:0] edge_held_address = 0;
+  bit [31:0] edge_held_data = 0;
+
+  // clk_dsp half
+  bit [1:0]  edge_dsp_reset_sync = 0;
+  bit        edge_dsp_reset = 1;
+  int        edge_startup = 0;
+  bit [1:0]  edge_request_sync = 0;
+  bit        edge_busy = 0;
+  bit        edge_ack = 0;
+  bit        edge_ack_old = 0;
+  realtime   edge_ack_time = -1.0;
+  int        edge_memory_step = 0;
+  bit        edge_exec_write = 0;
+  bit [11:0] edge_exec_address = 0;
+  bit [31:0] edge_exec_data = 0;
+
+  // the transfer whose request is up, from cfg_req rising to its cfg_ack or its cut
+  bit        meet_open = 0;
+  bit        meet_started = 0;
+  realtime   meet_start_time = -1.0;
+  realtime   meet_execute_time = -1.0;
+  realtime   meet_capture_time = -1.0;
+  int        meet_before = 0;          // executions before the DSP reset that met it
+  int        meet_after = 0;
+  bit        meet_taken = 0;           // acknowledge sampled by the clk_cfg side before that reset
+  realtime   meet_entry_time = -1.0;   // the DSP side's clear
+  bit        meet_classify = 0;
+  int        meet_row = ROW_NONE;
+  bit        meet_tie = 0;
+
+  realtime   dsp_edge_time = -1.0;
+  realtime   dsp_step = 0.0;
+  realtime   cfg_edge_time = -1.0;
+  realtime   cfg_step = 0.0;
+
+  always @(posedge clk_dsp) begin
+    if (dsp_edge_time >= 0.0) dsp_step = $realtime - dsp_edge_time;
+    dsp_edge_time = $realtime;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (cfg_edge_time >= 0.0) cfg_step = $realtime - cfg_edge_time;
+    cfg_edge_time = $realtime;
+  end
+
+  function automatic bit edge_engine_transfer(bit write, bit [11:0] address, bit [31:0] data);
+    return model.is_memory(address) || (write && address == ADDRESS_COMMAND && data[4:3] != 0);
+  endfunction
+
+  function automatic void edge_lose();
+    if (edge_sure) edge_losses++;
+    edge_sure = 0;
+    if (meet_open && meet_row == ROW_NONE) meet_tie = 1;
+  endfunction
+
+  function automatic void edge_note_tie();
+    edge_ties++;
+    if (meet_open && (meet_row == ROW_NONE || meet_classify)) meet_tie = 1;
+  endfunction
+
+  function automatic void edge_set_request(bit value);
+    if (value != edge_request) begin
+      edge_request_old = edge_request;
+      edge_request_time = $realtime;
+      edge_request = value;
+    end
+  endfunction
+
+  function automatic void edge_set_ack(bit value);
+    if (value != edge_ack) begin
+      edge_ack_old = edge_ack;
+      edge_ack_time = $realtime;
+      edge_ack = value;
+    end
+  endfunction
+
+  // A new request raised by the bench.
+  function automatic void meet_begin();
+    meet_open = 1;
+    meet_started = 0;
+    meet_start_time = -1.0;
+    meet_execute_time = -1.0;
+    meet_capture_time = -1.0;
+    meet_before = 0;
+    meet_after = 0;
+    meet_taken = 0;
+    meet_classify = 0;
+    meet_tie = !edge_sure;
+    meet_entry_time = -1.0;
+    meet_row = ROW_NONE;
+    if (edge_dsp_reset || dsp_in_reset) begin
+      meet_row = ROW_BEFORE_EXECUTION;
+      meet_entry_time = $realtime;
+    end
+  endfunction
+
+  // The row of the transfer, once its cfg_ack is seen or its cut has ended.
+  function automatic int meet_end();
+    meet_open = 0;
+    if (meet_classify) meet_decide();
+    if (meet_row != ROW_NONE && meet_row != ROW_CFG_CUT && meet_tie) meet_row = ROW_UNDECIDED;
+    row_counts[meet_row]++;
+    return meet_row;
+  endfunction
+
+  function automatic void meet_decide();
+    meet_classify = 0;
+    if (meet_tie) meet_row = ROW_UNDECIDED;
+    else if (meet_before == 0) meet_row = ROW_BEFORE_EXECUTION;
+    else if (meet_taken) meet_row = ROW_ACKNOWLEDGE_TAKEN;
+    else meet_row = ROW_ACKNOWLEDGE_OPEN;
+  endfunction
+
+  // A transfer that executed before the reset and completed must not execute again. With the
+  // clocks inside the interface note's bound the model never does so, so this is the bench's
+  // own check of its stimulus.
+  function automatic void meet_check_model();
+    if (meet_row == ROW_ACKNOWLEDGE_TAKEN && meet_after != 0)
+      fail($sformatf("bench: at clk_cfg %0.3f ns the hold-off of the interface note does not cover a completed transfer",
+                     cfg_period));
+    if (meet_row == ROW_BEFORE_EXECUTION && meet_after != 1)
+      fail($sformatf("bench: edge model executed a transfer met before it executed %0d times after the reset",
+                     meet_after));
+  endfunction
+
+  // Once the port is quiet, the model is set to the state of a transfer that has just ended.
+  function automatic void edge_resync();
+    edge_cfg_reset_sync = 2'b11;
+    edge_cfg_reset = 0;
+    edge_running = 1;
+    edge_request = 0;
+    edge_request_time = -1.0;
+    edge_seen_low = 0;
+    edge_ack_sync = 2'b11;
+    edge_dsp_reset_sync = 2'b11;
+    edge_dsp_reset = 0;
+    edge_startup = STARTUP_CYCLES;
+    edge_request_sync = 2'b00;
+    edge_busy = 0;
+    edge_ack = 0;
+    edge_ack_time = -1.0;
+    edge_memory_step = 0;
+    edge_sure = 1;
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    bit ack_seen;
+    bit start;
+    bit finish;
+    if (test_mode !== 1'b0) edge_lose();
+    if (!edge_sure && cfg_ack === 1'b1 && test_mode === 1'b0 && !dsp_in_reset && !cfg_in_reset && rst_dsp_n === 1'b1 &&
+        rst_cfg_n === 1'b1 && model.run_length > 16)
+      edge_resync();
+
+    ack_seen = edge_ack;
+    if (edge_ack_time == $realtime) begin
+      ack_seen = edge_ack_old;
+      edge_note_tie();
+    end
+
+    start = !edge_cfg_reset && edge_running && !edge_request && cfg_req === 1'b1 && edge_seen_low && !edge_ack_sync[1];
+    finish = !edge_cfg_reset && edge_request && edge_ack_sync[1];
+    edge_seen_low = (edge_seen_low && !start) || (!edge_request && cfg_req !== 1'b1);
+    edge_ack_sync = {edge_ack_sync[0], ack_seen};
+    if (ack_seen && meet_open && meet_started && (meet_entry_time < 0.0 || meet_entry_time == $realtime)) begin
+      if (!meet_taken) meet_capture_time = $realtime;
+      meet_taken = 1;
+    end
+    if (start) begin
+      edge_held_write = cfg_write === 1'b1;
+      edge_held_address = cfg_addr;
+      edge_held_data = cfg_wdata;
+      if (meet_open && !meet_started) begin
+        meet_started = 1;
+        meet_start_time = $realtime;
+      end
+    end
+    if (!edge_cfg_reset) begin
+      edge_running = 1;
+      edge_set_request(start || (edge_request && !finish));
+    end
+
+    edge_cfg_reset_sync = {edge_cfg_reset_sync[0], rst_cfg_n === 1'b1};
+    if (test_mode === 1'b1 ? rst_cfg_n !== 1'b1 : !edge_cfg_reset_sync[1]) begin
+      if (!edge_cfg_reset && meet_open) meet_row = ROW_CFG_CUT;
+      edge_cfg_reset = 1;
+      edge_running = 0;
+      edge_set_request(0);
+    end else begin
+      edge_cfg_reset = 0;
+    end
+  end
+
+  always @(posedge clk_dsp) begin
+    bit request_seen;
+    bit transfer_start;
+    bit execute;
+    bit memory_read;
+    if (test_mode !== 1'b0) edge_lose();
+    if (meet_classify) meet_decide();
+
+    request_seen = edge_request;
+    if (edge_request_time == $realtime) begin
+      request_seen = edge_request_old;
+      edge_note_tie();
+    end
+
+    if (!edge_dsp_reset) begin
+      if (edge_busy && edge_engine_transfer(edge_exec_write, edge_exec_address, edge_exec_data) &&
+          (model.pass_kind != PASS_NONE || model.cycle - last_marker_cycle < 8))
+        edge_lose();
+      transfer_start = edge_startup == STARTUP_CYCLES && !edge_busy && !edge_ack && edge_memory_step == 0 &&
+                       edge_request_sync[1];
+      execute = edge_busy && edge_request_sync[1];
+      memory_read = model.is_memory(edge_exec_address) && !edge_exec_write;
+      if (execute && meet_open) begin
+        if (meet_entry_time < 0.0) begin
+          meet_before++;
+          meet_execute_time = $realtime;
+        end else begin
+          meet_after++;
+        end
+      end
+      if ((execute && !memory_read) || edge_memory_step == 2) edge_set_ack(1);
+      else if (!edge_request_sync[1] && edge_memory_step == 0) edge_set_ack(0);
+      edge_memory_step = execute && memory_read ? 1 : edge_memory_step == 1 ? 2 : 0;
+      if (transfer_start) begin
+        edge_busy = 1;
+        edge_exec_write = edge_held_write;
+        edge_exec_address = edge_held_address;
+        edge_exec_data = edge_held_data;
+      end else if (execute || !edge_request_sync[1]) begin
+        edge_busy = 0;
+      end
+      if (edge_startup < STARTUP_CYCLES) edge_startup++;
+    end
+    edge_request_sync = {edge_request_sync[0], request_seen};
+
+    edge_dsp_reset_sync = {edge_dsp_reset_sync[0], rst_dsp_n === 1'b1};
+    if (test_mode === 1'b1 ? rst_dsp_n !== 1'b1 : !edge_dsp_reset_sync[1]) begin
+      if (!edge_dsp_reset && meet_open) begin
+        if (meet_entry_time >= 0.0) begin
+          meet_tie = 1;
+        end else begin
+          meet_entry_time = $realtime;
+          if (meet_row == ROW_NONE) meet_classify = 1;
+        end
+      end
+      edge_dsp_reset = 1;
+      edge_busy = 0;
+      edge_set_ack(0);
+      edge_memory_step = 0;
+      edge_startup = 0;
+    end else begin
+      edge_dsp_reset = 0;
     end
   end
 
@@ -749,7 +1052,6 @@ module drongo_awg_tb;
     bit known;
     bit in_pass;
     bit pre_known;
-    bit strict_after_reset;
     bit [31:0] expected;
     bit [31:0] alternative;
     bit [31:0] pre_value;
@@ -757,6 +1059,7 @@ module drongo_awg_tb;
     longint acknowledge_cycle;
     longint pass_end;
     int waited;
+    int row;
     string detail;
 
     guard = write || model.is_memory(address);
@@ -772,8 +1075,7 @@ module drongo_awg_tb;
     cfg_req = 1;
     transfer_open = 1;
     transfer_saw_dsp_reset = dsp_in_reset;
-    // a request raised with the DSP side already in reset can only execute after it
-    strict_after_reset = rst_dsp_n !== 1'b1 || dsp_in_reset;
+    meet_begin();
     acknowledge_allowed = 1;
     request_cycle = model.cycle;
     pre_value = model.read_register(address, pre_known);
@@ -793,7 +1095,10 @@ module drongo_awg_tb;
     rdata = cfg_rdata;
     acknowledge_cycle = model.cycle;
     transfer_cycles_last = waited;
+    transfer_dsp_cycles_last = int'(acknowledge_cycle - request_cycle);
     transfers++;
+    row = meet_end();
+    meet_check_model();
     @(negedge clk_cfg);
     cfg_req = 0;
     transfer_open = 0;
@@ -808,9 +1113,14 @@ module drongo_awg_tb;
         !transfer_saw_dsp_reset && acknowledge_cycle - request_cycle > 64)
       fail($sformatf("the transfer to %03h took %0d clk_dsp cycles", address, acknowledge_cycle - request_cycle));
 
+    // A register write that executed before rst_dsp_n is undone by it. The memories keep what
+    // was written in every row.
     if (write) begin
       if (rdata !== 32'd0) fail($sformatf("cfg_rdata is %h after a write", rdata));
-      model.write_register(address, data, request_cycle, acknowledge_cycle);
+      if (model.is_memory(address) || row == ROW_NONE || row == ROW_BEFORE_EXECUTION)
+        model.write_register(address, data, request_cycle, acknowledge_cycle);
+      else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED || row == ROW_CFG_CUT)
+        either_write(address, data, row);
     end else if (address == ADDRESS_STATUS) begin
       if (!transfer_saw_dsp_reset && (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
                                       !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail)))
@@ -829,18 +1139,61 @@ module drongo_awg_tb;
       model.settle_memory(address, rdata);
     end else begin
       expected = model.read_register(address, known);
-      if (transfer_saw_dsp_reset && !strict_after_reset) begin
+      if (row == ROW_ACKNOWLEDGE_TAKEN) begin
+        if (!pre_known) fail($sformatf("bench: %03h is not known before the reset", address));
+        else if (rdata !== pre_value)
+          fail($sformatf("read of %03h completed before rst_dsp_n (%s) gives %h, expected %h read before the reset",
+                         address, row_names[row], rdata, pre_value));
+        else row_once[row]++;
+      end else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED) begin
         if (known && pre_known && rdata !== expected && rdata !== pre_value)
-          fail($sformatf("read of %03h across a DSP reset gives %h, expected %h or %h", address, rdata, pre_value, expected));
-      end else if (either_active && rdata === either_value) begin
+          fail($sformatf("read of %03h across a DSP reset (%s) gives %h, expected %h before it or %h of the reset state",
+                         address, row_names[row], rdata, pre_value, expected));
+        else count_read(row, rdata, pre_value, expected);
+      end else if (either_active && address == either_address && rdata === either_value) begin
+        either_settle(1);
         model.write_register(address, either_value, model.cycle, model.cycle);
       end else if (known && rdata !== expected) begin
-        fail($sformatf("read of %03h gives %h, expected %h", address, rdata, expected));
+        fail($sformatf("read of %03h gives %h, expected %h%s", address, rdata, expected,
+                       row == ROW_BEFORE_EXECUTION ? " of the reset state, read after rst_dsp_n" : ""));
+      end else if (row == ROW_BEFORE_EXECUTION) begin
+        row_once[row]++;
       end
-      either_active = 0;
+      if (either_active && address == either_address) either_settle(0);
     end
     if (guard) release_guard();
   endtask
+
+  // A register write whose repetition after rst_dsp_n the interface note leaves open, or whose
+  // execution a cut by rst_cfg_n leaves open: the next read of the register takes either value.
+  function automatic void either_write(input bit [11:0] address, input bit [31:0] data, input int row);
+    if (address == ADDRESS_COMMAND || address == ADDRESS_STATUS)
+      fail($sformatf("bench: a write of %03h met by a reset, whose outcome the bench does not follow", address));
+    either_active = 1;
+    either_address = address;
+    either_value = data;
+    either_row = row;
+  endfunction
+
+  // The write executed once more after the DSP reset, or executed at all after a cut.
+  function automatic void either_settle(input bit written);
+    if (!either_active) return;
+    either_active = 0;
+    if (either_row == ROW_CFG_CUT) begin
+      if (written) row_once[either_row]++;
+      else row_none[either_row]++;
+    end else begin
+      if (written) row_twice[either_row]++;
+      else row_once[either_row]++;
+    end
+  endfunction
+
+  function automatic void count_read(input int row, input bit [31:0] rdata, input bit [31:0] earlier,
+                                     input bit [31:0] later);
+    if (earlier == later) return;
+    if (rdata === earlier) row_once[row]++;
+    else if (rdata === later) row_twice[row]++;
+  endfunction
 
   // Transfers are queued and run in order by the driver. Every wait lets the queue drain first.
   function automatic void port_queue(input bit write, input bit [11:0] address, input bit [31:0] data,
@@ -1045,6 +1398,7 @@ module drongo_awg_tb;
     $display("run %s seed %0d: %0d clk_dsp cycles, %0d samples compared (%0d nonzero), %0d transfers (%0d waited on a pass), %0d updates, %0d publishes, %0d swaps, %0d overruns, %0d crossings",
              test_name, seed, model.cycle, dac_compared, dac_nonzero, transfers, waited_transfers, model.updates,
              model.publishes, model.swaps, model.overruns, model.crossings);
+    report_rows();
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", model.errors);
     $finish;
@@ -1354,9 +1708,11 @@ module drongo_awg_tb;
   endfunction
 
   // A transfer raised in cfg cycle 0 and cut by rst_cfg_n from cycle `cut`, then an access
-  // in the first cycle after the reset.
+  // in the first cycle after the reset. With dsp_offset at 0 or above, a minimum rst_dsp_n
+  // starts that many clk_dsp cycles after the request as well.
   task automatic cut_by_cfg_reset(input bit write, input bit [11:0] address, input bit [31:0] data, input int cut,
-                                  input bit hold_request);
+                                  input bit hold_request, input int dsp_offset = -1);
+    int row;
     port_sync();
     marker_hold++;
     wait_dsp(2);
@@ -1366,7 +1722,15 @@ module drongo_awg_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1;
+    meet_begin();
     acknowledge_allowed = 1;
+    if (dsp_offset >= 0)
+      fork
+        begin
+          repeat (dsp_offset) @(negedge clk_dsp);
+          minimum_dsp_reset();
+        end
+      join_none
     for (int i = 0; i < cut; i++) begin
       @(posedge clk_cfg);
       @(negedge clk_cfg);
@@ -1381,10 +1745,16 @@ module drongo_awg_tb;
     end
     @(posedge clk_cfg);
     cfg_release_at_request = 1;
+    while (dsp_in_reset || model.run_length < 8) @(posedge clk_dsp);
+    wait_dsp(12);
 
+    // completed before the cut, or dropped: executed once or not at all
+    row = meet_end();
     if (write) begin
-      either_active = 1;
-      either_value = data;
+      if (row == ROW_CFG_CUT || row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED)
+        either_write(address, data, row);
+      else if (row == ROW_BEFORE_EXECUTION || (row == ROW_NONE && dsp_offset < 0))
+        model.write_register(address, data, model.cycle, model.cycle);
       port_check(address);
       wait_dsp(100);
       port_check(address);
@@ -1399,6 +1769,8 @@ module drongo_awg_tb;
   // negative cut the DSP side is already in reset when the request rises.
   task automatic meet_dsp_reset(input bit [31:0] data, input int cut, input int length);
     int waited;
+    int row;
+    logic [31:0] rdata;
     port_sync();
     marker_hold++;
     wait_dsp(2);
@@ -1414,6 +1786,7 @@ module drongo_awg_tb;
     cfg_addr = ADDRESS_CENTRE;
     cfg_wdata = data;
     cfg_req = 1;
+    meet_begin();
     acknowledge_allowed = 1;
     fork
       begin
@@ -1434,21 +1807,28 @@ module drongo_awg_tb;
         end while (cfg_ack !== 1'b1);
         if (cut < 0 && (dsp_in_reset || model.run_length == 0))
           fail("a transfer raised during rst_dsp_n was acknowledged before the DSP side left reset");
+        row = meet_end();
+        meet_check_model();
         @(negedge clk_cfg);
         cfg_req = 0;
       end
     join
     wait_out_of_reset();
 
-    // executed after the reset, or before it with its acknowledge already on the way
-    if (cut >= 0) begin
-      either_active = 1;
-      either_value = data;
-    end else begin
+    if (cut < 0 && row != ROW_BEFORE_EXECUTION && row != ROW_UNDECIDED)
+      fail("bench: the request was not raised during rst_dsp_n");
+    // Met before it executed: written after the reset. Completed before it: undone by it.
+    if (row == ROW_BEFORE_EXECUTION) begin
       model.write_register(ADDRESS_CENTRE, data, model.cycle, model.cycle);
+      row_once[row]++;
+    end else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED) begin
+      either_write(ADDRESS_CENTRE, data, row);
+    end else begin
+      row_once[row]++;
     end
-    port_check(ADDRESS_CENTRE);
-    port_sync();
+    meet_rows[row]++;
+    port_read(ADDRESS_CENTRE, rdata);
+    written_back(ADDRESS_CENTRE, data, rdata, row, cut);
     marker_hold--;
   endtask
 
@@ -1460,37 +1840,52 @@ module drongo_awg_tb;
     for (int j = 0; j < model.taps; j++) port_check(ADDRESS_TAP + 12'(j));
   endfunction
 
-  // A read met by rst_dsp_n, at its minimum length, from clk_dsp cycle `cut` after its request
-  // on. The DSP side can replay the read only after it has left reset and waited
-  // 8 cycles, so an earlier cfg_ack is the one of the read before the reset and must carry its
-  // data. A later one is the replay on the reset state.
-  task automatic read_meets_dsp_reset(input bit [11:0] address, input int cut, inout int in_flight,
-                                      inout int replayed);
+  // A minimum rst_dsp_n whose two samples both resolve against the design: the pin falls just
+  // after a clk_dsp edge, which still samples it high, and rises just before the fourth edge
+  // after that one, which already samples it high. Only three edges see it low, which is the
+  // case that the hold-off derivation of the interface note counts.
+  localparam realtime PIN_STEP = 0.001;
+
+  task automatic minimum_dsp_reset();
+    @(posedge clk_dsp);
+    #(PIN_STEP);
+    rst_dsp_n = 0;
+    repeat (3) @(posedge clk_dsp);
+    #(dsp_step - PIN_STEP);
+    rst_dsp_n = 1;
+  endtask
+
+  // A transfer met by a minimum rst_dsp_n that falls `cut` clk_dsp cycles after its request. The
+  // edge model gives the row. Met before it executed, it executes once after the reset; with
+  // its acknowledge in the clk_cfg synchronizer, it completed before the reset with the data of
+  // then; in between, a read returns either and a write may take effect again.
+  task automatic transfer_meets_dsp_reset(input bit write, input bit [11:0] address, input bit [31:0] data,
+                                          input int cut);
     logic [31:0] rdata;
     bit [31:0] pre_reset;
     bit [31:0] post_reset;
     bit known;
-    longint acknowledge_cycle;
     int waited;
+    int row;
     port_sync();
     marker_hold++;
     wait_dsp(2);
     while (model.cycle - last_marker_cycle < 64 || model.pass_kind != PASS_NONE) @(posedge clk_dsp);
+    if (!edge_sure) fail("bench: the edge model lost the handshake before a reset test");
     pre_reset = model.read_register(address, known);
     if (!known) fail($sformatf("bench: %03h is not known before the reset", address));
     @(negedge clk_cfg);
-    cfg_write = 0;
+    cfg_write = write;
     cfg_addr = address;
-    cfg_wdata = random32();
+    cfg_wdata = write ? data : random32();
     cfg_req = 1;
+    meet_begin();
     acknowledge_allowed = 1;
     transfer_open = 1;
     fork
       begin
         repeat (cut) @(negedge clk_dsp);
-        rst_dsp_n = 0;
-        repeat (4) @(negedge clk_dsp);
-        rst_dsp_n = 1;
+        minimum_dsp_reset();
       end
       begin
         waited = 0;
@@ -1498,12 +1893,13 @@ module drongo_awg_tb;
           @(posedge clk_cfg);
           waited++;
           if (waited > 400) begin
-            fail($sformatf("no cfg_ack for the read of %03h met by rst_dsp_n", address));
+            fail($sformatf("no cfg_ack for the transfer to %03h met by rst_dsp_n", address));
             finish_run();
           end
         end while (cfg_ack !== 1'b1);
         rdata = cfg_rdata;
-        acknowledge_cycle = model.cycle;
+        row = meet_end();
+        meet_check_model();
         @(negedge clk_cfg);
         cfg_req = 0;
         transfer_open = 0;
@@ -1511,18 +1907,165 @@ module drongo_awg_tb;
     join
     wait_out_of_reset();
     post_reset = model.read_register(address, known);
+    meet_rows[row]++;
 
-    if (acknowledge_cycle < dsp_reset_last + 8) begin
-      if (acknowledge_cycle > dsp_reset_first) in_flight++;
-      if (rdata !== pre_reset)
-        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request: cfg_ack in cycle %0d, %0d cycles before a replay is possible, carries %h, expected %h read before the reset",
-                       address, cut, acknowledge_cycle, dsp_reset_last + 8 - acknowledge_cycle, rdata, pre_reset));
-    end else begin
-      replayed++;
+    if (write) begin
+      if (rdata !== 32'd0) fail($sformatf("cfg_rdata is %h after a write", rdata));
+      if (row == ROW_BEFORE_EXECUTION) model.write_register(address, data, model.cycle, model.cycle);
+      else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED) either_write(address, data, row);
+      if (row == ROW_BEFORE_EXECUTION || row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) row_once[row]++;
+      port_read(address, rdata);
+      written_back(address, data, rdata, row, cut);
+    end else if (row == ROW_BEFORE_EXECUTION) begin
       if (rdata !== post_reset)
-        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request, replayed: cfg_ack in cycle %0d carries %h, expected %h of the reset state",
-                       address, cut, acknowledge_cycle, rdata, post_reset));
+        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request before it executed: cfg_ack carries %h, expected %h of the reset state",
+                       address, cut, rdata, post_reset));
+      else row_once[row]++;
+    end else if (row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) begin
+      if (rdata !== pre_reset)
+        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request, acknowledge already taken: cfg_ack carries %h, expected %h read before the reset",
+                       address, cut, rdata, pre_reset));
+      else row_once[row]++;
+    end else begin
+      if (rdata !== pre_reset && rdata !== post_reset)
+        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request (%s): cfg_ack carries %h, expected %h before the reset or %h of the reset state",
+                       address, cut, row_names[row], rdata, pre_reset, post_reset));
+      else count_read(row, rdata, pre_reset, post_reset);
     end
+    marker_hold--;
+  endtask
+
+  // A register write met by rst_dsp_n, read back once the DSP side has left reset.
+  function automatic void written_back(input bit [11:0] address, input bit [31:0] data, input logic [31:0] rdata,
+                                       input int row, input int cut);
+    if ((row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) && rdata === data)
+      fail($sformatf("a write of %03h completed before rst_dsp_n %0d cycles after its request executed again after it",
+                     address, cut));
+    else if (row == ROW_BEFORE_EXECUTION && rdata !== data)
+      fail($sformatf("a write of %03h met by rst_dsp_n %0d cycles after its request before it executed was dropped, not executed after the reset",
+                     address, cut));
+  endfunction
+
+  // Every cycle of a transfer's handshake, from its request to a little past its cfg_ack, each
+  // met by a minimum rst_dsp_n. Each of the three rows must come up.
+  task automatic sweep_dsp_reset(input bit write, input bit [11:0] address);
+    logic [31:0] rdata;
+    int span;
+    meet_rows = '{default: 0};
+    port_read(address, rdata);
+    span = transfer_dsp_cycles_last + 4;
+    for (int cut = 0; cut <= span; cut++) begin
+      if (!write) port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut));
+      transfer_meets_dsp_reset(write, address, 32'(12'h300 + cut), cut);
+    end
+    $display("%s of %03h met by rst_dsp_n over %0d cycles: %0d before execution, %0d with the acknowledge not yet seen, %0d with it taken, %0d undecided",
+             write ? "writes" : "reads", address, span + 1, meet_rows[ROW_BEFORE_EXECUTION], meet_rows[ROW_ACKNOWLEDGE_OPEN],
+             meet_rows[ROW_ACKNOWLEDGE_TAKEN], meet_rows[ROW_UNDECIDED]);
+    if (meet_rows[ROW_BEFORE_EXECUTION] == 0 || meet_rows[ROW_ACKNOWLEDGE_OPEN] == 0 || meet_rows[ROW_ACKNOWLEDGE_TAKEN] == 0)
+      fail($sformatf("%s of %03h: a row of the interface note was not reached", write ? "writes" : "reads", address));
+  endtask
+
+  // The hold-off at its worst phase. The write's acknowledge is taken by the clk_cfg edge C0 just
+  // before the DSP side's clear at A2, by a minimum rst_dsp_n in its worst sampled form. The
+  // clk_cfg side lowers the request at C0 + 2Tc, and the DSP side must see it low before its
+  // hold-off ends, or it writes GAIN again on the reset state. The edges are predicted from the
+  // clock periods and then compared with the edge model's.
+  localparam realtime WORST_GAP = 1.0;
+
+  function automatic realtime next_edge(input realtime base, input realtime step, input realtime t, output bit tie);
+    realtime edge_time;
+    edge_time = base + step * $floor((t - base) / step);
+    while (edge_time > t + 0.0005) edge_time -= step;
+    while (edge_time <= t + 0.0005) edge_time += step;
+    tie = edge_time - step > t - 0.0005;
+    return edge_time;
+  endfunction
+
+  function automatic bit differs(input realtime a, input realtime b);
+    return a - b > 0.0005 || b - a > 0.0005;
+  endfunction
+
+  task automatic holdoff_worst_phase(input int round);
+    realtime raise;
+    realtime start;
+    realtime execute;
+    realtime capture;
+    realtime clear;
+    realtime gap;
+    realtime best_gap;
+    realtime release_edge;
+    bit tie;
+    bit any_tie;
+    int tries;
+    int row;
+    logic [31:0] rdata;
+    port_sync();
+    marker_hold++;
+    wait_dsp(2);
+    while (model.cycle - last_marker_cycle < 64 || model.pass_kind != PASS_NONE) @(posedge clk_dsp);
+    wait_cfg(6);
+    if (!edge_sure || edge_request || edge_ack || edge_ack_sync != 0 || edge_startup != STARTUP_CYCLES)
+      fail("bench: the edge model is not idle before the hold-off test");
+
+    best_gap = 1.0e9;
+    for (tries = 0; tries < 60; tries++) begin
+      @(negedge clk_cfg);
+      raise = $realtime;
+      start = next_edge(cfg_edge_time, cfg_step, raise, tie);
+      any_tie = tie;
+      execute = next_edge(dsp_edge_time, dsp_step, start, tie) + 3 * dsp_step;
+      any_tie |= tie;
+      capture = next_edge(cfg_edge_time, cfg_step, execute, tie);
+      any_tie |= tie;
+      clear = next_edge(dsp_edge_time, dsp_step, capture, tie);
+      any_tie |= tie;
+      gap = clear - capture;
+      if (!any_tie && gap < best_gap) best_gap = gap;
+      if (!any_tie && (gap < WORST_GAP || (tries >= 40 && gap <= best_gap + 0.0005))) break;
+    end
+
+    cfg_write = 1;
+    cfg_addr = ADDRESS_GAIN;
+    cfg_wdata = 32'h0000_0A50 + 32'(round);
+    cfg_req = 1;
+    meet_begin();
+    acknowledge_allowed = 1;
+    transfer_open = 1;
+    fork
+      begin
+        while ($realtime < clear - 2 * dsp_step - 0.0005) @(posedge clk_dsp);
+        #(PIN_STEP);
+        rst_dsp_n = 0;
+        repeat (3) @(posedge clk_dsp);
+        #(dsp_step - PIN_STEP);
+        rst_dsp_n = 1;
+      end
+      begin
+        do @(posedge clk_cfg); while (cfg_ack !== 1'b1);
+        rdata = cfg_rdata;
+        row = meet_end();
+        meet_check_model();
+        @(negedge clk_cfg);
+        cfg_req = 0;
+        transfer_open = 0;
+      end
+    join
+    wait_out_of_reset();
+
+    if (differs(meet_start_time, start) || differs(meet_execute_time, execute) || differs(meet_capture_time, capture))
+      fail($sformatf("bench: hold-off test predicted start %0.3f, execution %0.3f and capture %0.3f ns; the edge model gives %0.3f, %0.3f and %0.3f ns",
+                     start, execute, capture, meet_start_time, meet_execute_time, meet_capture_time));
+    else if (row != ROW_ACKNOWLEDGE_TAKEN)
+      fail($sformatf("bench: the hold-off test reached the row '%s'", row_names[row]));
+    release_edge = clear + 2 * dsp_step;
+    $display("hold-off at clk_cfg %0.3f ns: acknowledge taken %0.3f ns before the clear, request low %0.3f ns before the hold-off ends (zero delay)",
+             cfg_step, clear - capture, release_edge + 9 * dsp_step - (capture + 2 * cfg_step));
+    if (rdata !== 32'd0) fail($sformatf("cfg_rdata is %h after a write", rdata));
+    row_once[row]++;
+    port_read(ADDRESS_GAIN, rdata);
+    if (rdata !== 32'd0)
+      fail($sformatf("a write of GAIN completed before rst_dsp_n at the hold-off's worst phase executed again after it (GAIN reads %h)",
+                     rdata));
     marker_hold--;
   endtask
 
@@ -1578,7 +2121,6 @@ module drongo_awg_tb;
     int length;
     logic [31:0] rdata;
     int cut_offsets [5] = '{-8, 21, 180, 377, 527};
-    bit [11:0] read_addresses [2] = '{ADDRESS_GAIN, ADDRESS_DRIVE + 12'd77};
     power_up(4, 4);
     wait_clear();
     frequency = 32'((64'd1 << 32) / 64'd600);
@@ -1615,7 +2157,7 @@ module drongo_awg_tb;
 
     // rst_dsp_n alone in mid-traffic, meeting a transfer in each of its cycles
     for (int cut = -1; cut <= length + 1; cut++) begin
-      meet_dsp_reset(32'(cut + 7), cut, cut <= 0 ? 4 : random_between(4, 12));
+      meet_dsp_reset(32'(cut + 7), cut, cut < 0 ? 8 : cut == 0 ? 4 : random_between(4, 12));
       wait_clear();
       reload_if_cut();
       resets_registers();
@@ -1657,26 +2199,30 @@ module drongo_awg_tb;
     turn_jitter = 40;
     wait_markers(3);
 
-    // rst_dsp_n meeting a read in each clk_dsp cycle of its transfer, a register and a memory word
+    // rst_dsp_n meeting a transfer in each clk_dsp cycle of its handshake: reads of a register
+    // and of a memory word, and writes of a register
     port_write(ADDRESS_DRIVE + 12'd77, 32'h0055_AA33);
-    foreach (read_addresses[n]) begin
-      int in_flight;
-      int replayed;
-      in_flight = 0;
-      replayed = 0;
-      for (int cut = 0; cut <= 28; cut++) begin
-        port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut));
-        read_meets_dsp_reset(read_addresses[n], cut, in_flight, replayed);
-      end
-      $display("reads of %03h met by rst_dsp_n: %0d acknowledged on their way into the reset, %0d replayed",
-               read_addresses[n], in_flight, replayed);
-      if (in_flight == 0 || replayed == 0)
-        fail($sformatf("reads of %03h: %0d with the acknowledge on its way, %0d replayed", read_addresses[n],
-                       in_flight, replayed));
-    end
+    sweep_dsp_reset(0, ADDRESS_GAIN);
+    sweep_dsp_reset(0, ADDRESS_DRIVE + 12'd77);
+    sweep_dsp_reset(1, ADDRESS_GAIN);
     wait_clear();
     resets_registers();
     wait_markers(3);
+
+    // the hold-off at its worst phase
+    for (int round = 0; round < 3; round++) holdoff_worst_phase(round);
+    wait_clear();
+    resets_registers();
+    wait_markers(3);
+
+    // both resets meeting a write, rst_cfg_n from each cycle of it
+    for (int cut = 0; cut <= length + 1; cut++) begin
+      cut_by_cfg_reset(1, ADDRESS_GAIN, 32'(200 + cut), cut, cut[0], random_below(4 * length));
+      wait_clear();
+      reload_if_cut();
+      resets_registers();
+      wait_markers(2);
+    end
 
     // test mode: each pin resets its side directly, alone and then both together
     for (int round = 0; round < 2; round++) begin
@@ -2523,15 +3069,30 @@ module drongo_awg_tb;
   endtask
 
   // MAIN
-  initial begin
-    int watchdog_us;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = int'($urandom() % 1000);
-    if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 8.333;
-    cfg_period = 33.333;
+  // A run has up to four passes of its test, each with its own seed and clk_cfg period, given
+  // as +seed and +cfg_period_ns, then +seed2 and +cfg_period2_ns and so on.
+  localparam realtime WATCHDOG_NS = 4000000.0;
+
+  function automatic void seed_pass();
+    seed = pass_seeds[pass_number];
+    cfg_period = pass_cfg_periods[pass_number];
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     if (random_state == 0) random_state = 1;
     void'(random32());
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", pass_seeds[0])) pass_seeds[0] = int'($urandom() % 1000);
+    if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 8.333;
+    if (!$value$plusargs("cfg_period_ns=%f", pass_cfg_periods[0])) pass_cfg_periods[0] = 33.333;
+    for (int n = 2; n <= 4; n++) begin
+      if (!$value$plusargs($sformatf("seed%0d=%%d", n), pass_seeds[pass_total])) break;
+      if (!$value$plusargs($sformatf("cfg_period%0d_ns=%%f", n), pass_cfg_periods[pass_total]))
+        pass_cfg_periods[pass_total] = pass_cfg_periods[0];
+      pass_total++;
+    end
+    seed_pass();
     cfg_offset = real'(random_below(33000)) / 1000.0;
     frequency = 32'((64'd1 << 32) / 64'd600);
     turn_cycles = 600;
@@ -2540,14 +3101,16 @@ module drongo_awg_tb;
     last_marker_cycle = -1000;
     $display("run %s seed %0d, clk_dsp %0.3f ns, clk_cfg %0.3f ns starting at %0.3f ns", test_name, seed,
              dsp_period, cfg_period, cfg_offset);
+    watchdog_deadline = WATCHDOG_NS;
     clocks_running = 1;
 
-    watchdog_us = 4000;
     fork
-      begin
-        #(real'(watchdog_us) * 1000.0);
-        fail($sformatf("watchdog: run %s did not end within %0d us", test_name, watchdog_us));
-        finish_run();
+      forever begin
+        #(10000.0);
+        if ($realtime > watchdog_deadline) begin
+          fail($sformatf("watchdog: run %s did not end a pass within %0d us", test_name, int'(WATCHDOG_NS / 1000.0)));
+          finish_run();
+        end
       end
     join_none
 
@@ -2559,11 +3122,49 @@ module drongo_awg_tb;
     end
   end
 
+  function automatic void report_rows();
+    for (int r = ROW_BEFORE_EXECUTION; r < ROWS; r++)
+      if (row_counts[r] > 0)
+        $display("transfers %s: %0d (judged at the pins: %0d executed once, %0d twice, %0d not at all)", row_names[r],
+                 row_counts[r], row_once[r], row_twice[r], row_none[r]);
+    $display("edge model: %0d edge ties, lost the handshake %0d times", edge_ties, edge_losses);
+  endfunction
+
+  // Both resets are asserted, the clk_cfg period changes while they hold, and the test runs
+  // again from its own power-up.
+  task automatic next_pass(output bit more);
+    more = pass_number + 1 < pass_total;
+    if (!more) return;
+    port_sync();
+    marker_enable = 0;
+    while (marker_hold > 0) @(posedge clk_dsp);
+    wait_dsp(64);
+    $display("pass %0d of run %s seed %0d ends at clk_dsp cycle %0d", pass_number + 1, test_name, seed, model.cycle);
+    report_rows();
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    @(negedge clk_cfg);
+    rst_cfg_n = 0;
+    repeat (6) @(posedge clk_cfg);
+    pass_number++;
+    seed_pass();
+    repeat (6) @(posedge clk_cfg);
+    either_active = 0;
+    cfg_release_at_request = 0;
+    watchdog_deadline = $realtime + WATCHDOG_NS;
+    $display("pass %0d of run %s seed %0d, clk_dsp %0.3f ns, clk_cfg %0.3f ns", pass_number + 1, test_name, seed,
+             dsp_period, cfg_period);
+  endtask
+
   // Each run has its own process, which keeps every one of them small for the compiler.
   initial begin
     wait (clocks_running);
     if (test_name == "workload") begin
-      test_workload();
+      bit more;
+      do begin
+        test_workload();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2571,7 +3172,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "bringup") begin
-      test_bringup();
+      bit more;
+      do begin
+        test_bringup();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2579,7 +3184,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "registers") begin
-      test_registers();
+      bit more;
+      do begin
+        test_registers();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2587,7 +3196,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "resets") begin
-      test_resets();
+      bit more;
+      do begin
+        test_resets();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2595,7 +3208,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "arith") begin
-      test_arith();
+      bit more;
+      do begin
+        test_arith();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2603,7 +3220,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "marker") begin
-      test_marker();
+      bit more;
+      do begin
+        test_marker();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2611,7 +3232,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "overrun") begin
-      test_overrun();
+      bit more;
+      do begin
+        test_overrun();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2619,7 +3244,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "adcgap") begin
-      test_adcgap();
+      bit more;
+      do begin
+        test_adcgap();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end
@@ -2627,7 +3256,11 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     if (test_name == "groups") begin
-      test_groups();
+      bit more;
+      do begin
+        test_groups();
+        next_pass(more);
+      end while (more);
       end_run();
     end
   end

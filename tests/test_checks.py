@@ -187,24 +187,42 @@ def test_simulation_missing_source(target):
     assert "FAIL" in output
 
 
-# LISTED MISS
-# The locked bench's resets test with clk_dsp at 7.143 ns and clk_cfg at 33.333 ns tells a
-# completed in-flight read from a replay by counting clk_dsp cycles, and at 140 MHz it takes
-# the completion for a replay (design review, SG-09). Sign-off runs it at 8.333 ns. Only that
-# failure is expected: a pass, or a failure of any other kind, fails this test.
-class ListedMiss(Exception):
-    pass
+# RESET OUTCOMES
+# Register banks that get a transfer met by rst_dsp_n wrong, each run through the resets test
+# at the grade's clk_dsp period. Each must fail on the check that the interface note's row of
+# the meeting gives.
+RESET_MUTANTS = {
+    "mutant_holdoff_none.sv": ("33.333", r"a write of 007 completed before rst_dsp_n \d+ cycles after its request "
+                                         r"executed again after it"),
+    "mutant_holdoff_acknowledge.sv": ("33.333", r"a write of 007 met by rst_dsp_n \d+ cycles after its request before "
+                                                r"it executed was dropped, not executed after the reset"),
+    "mutant_read_data_reset.sv": ("33.333", r"read of 44d met by rst_dsp_n \d+ cycles after its request, acknowledge "
+                                            r"already taken: cfg_ack carries 00000000, expected 0055aa33"),
+    "mutant_holdoff_seven.sv": ("36.486", r"a write of GAIN completed before rst_dsp_n at the hold-off's worst phase "
+                                          r"executed again after it"),
+}
 
 
-@pytest.mark.xfail(strict=True, raises=ListedMiss,
-                   reason="SG-09: the bench's replay window assumes two clk_cfg cycles under about nine clk_dsp cycles")
-def test_resets_at_the_grade_period():
-    reports = CASE_REPORTS / "resets_grade"
+@pytest.mark.parametrize("case", sorted(RESET_MUTANTS))
+def test_bench_reset_mutant(case):
+    cfg_period, message = RESET_MUTANTS[case]
+    (CASE_REPORTS / Path(case).stem / "bench.log").unlink(missing_ok=True)
+    run_case("check-bench-case", case,
+             f"BENCH_PLUSARGS=+test=resets +seed=1 +cfg_period_ns={cfg_period} +period_ns=7.143")
+    log = report(case, "bench.log")
+    assert f"clk_cfg {float(cfg_period):.3f} ns" in log
+    assert re.search(r"^BENCH FAIL cycle \d+: " + message, log, re.M), log[-3000:]
+
+
+# The resets test at the grade's clocks, and at the slowest clk_cfg that the hold-off allows.
+@pytest.mark.parametrize("cfg_period", ["33.333", "36.486"])
+def test_resets_at_the_grade_period(cfg_period):
+    reports = CASE_REPORTS / f"resets_grade_{cfg_period}"
     status, output = make("check-bench", f"CHECK_REPORTS={reports}",
-                          "BENCH_PLUSARGS=+test=resets +seed=1 +period_ns=7.143")
-    log = (reports / "bench.log").read_text()
-    failures = [line for line in log.splitlines() if line.startswith("BENCH FAIL cycle")]
-    if status != 0 and failures and all("replayed: cfg_ack" in line and "of the reset state" in line
-                                        for line in failures):
-        raise ListedMiss(failures[0])
+                          f"BENCH_PLUSARGS=+test=resets +seed=1 +cfg_period_ns={cfg_period} +period_ns=7.143")
     assert status == 0, output
+    log = (reports / "bench.log").read_text()
+    assert "BENCH PASS" in log
+    for kind in ("reads of 007", "reads of 44d", "writes of 007"):
+        assert re.search(rf"^{kind} met by rst_dsp_n over \d+ cycles: [1-9]", log, re.M), kind
+    assert log.count("hold-off at clk_cfg") == 3
