@@ -903,3 +903,104 @@ One more case came from the bench, not the review:
   the bench takes the row of each meeting from the edges of both clocks (section
   Reset bench, release 3.1, below), and both resets runs of sign-off pass at
   7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns.
+
+Reset bench, release 3.1
+------------------------
+
+Release 3.1 changes the testbench and the probes only: the bench takes the
+outcome of every transfer met by a reset from the edges of both clocks
+(interface note, sections Edges of a transfer and Outcomes where requests
+meet), every run uses clk_dsp at 7.143 ns, and the resets and registers runs
+use clk_cfg at 33.333 ns and at 36.486 ns. A reviewer with no part in the
+change was given the interface note and the bench's diff against release 3.0,
+and worked through the new check a transfer met by rst_dsp_n in each cycle of
+its handshake at both clk_cfg periods, rst_cfg_n alone and both resets
+together, a reset of the minimum length, and the first access after each
+reset. The reviewer ran the resets test on seeds 1 to 8 at both periods in
+the four-state simulator, printed the edges S, E, K1 and A2 of every point of
+the sweeps, and ran the four RTL mutants of tests/cases. It did not run the
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-01
+     - Both resets meeting a write within one clk_dsp cycle: the row of
+       rst_dsp_n was decided at the clk_dsp edge after A2, and a cut by
+       rst_cfg_n in between was overwritten with "met before it executed".
+       The bench then expected the write to land where the design had rightly
+       dropped it. A sweep of every clk_dsp offset failed in 3 of 4 runs; the
+       random offsets of the resets runs had missed the window.
+     - major
+     - A cut keeps its row and stops the pending decision. The interface note
+       says that the cut decides when both resets meet a transfer. A directed
+       case clears the clk_cfg side less than one clk_dsp cycle after the DSP
+       side, one, two and three clk_cfg cycles after a write's start, and
+       fails on the old code with "both resets close together gave the row
+       'met before it executed'".
+     - resets runs (both resets within one clk_dsp cycle)
+   * - RB-02
+     - Ties of the two clocks were flagged only where the changing side ran
+       first. An acknowledge rising at E or cleared at A2 on an edge of
+       clk_cfg at the same instant was never flagged, and in a gate-level run
+       the flops need not follow the RTL's order.
+     - minor
+     - A change of the request or of the acknowledge at an instant where the
+       other clock has an edge is a tie, and leaves the row undecided.
+     - resets runs (edge ties are counted in each log)
+   * - RB-03
+     - The row "executed with its acknowledge not yet seen" came at one or two
+       points of a sweep, so whether a sweep reached all three rows rested on
+       the clock phase. In the mutant runs a shifted timeline missed it.
+     - minor
+     - Each sweep adds a point whose DSP side is cleared at the execution
+       edge itself, placed from the predicted edges, which always falls in
+       that row.
+     - resets runs (sweeps)
+   * - RB-04
+     - The first access after both resets came after the DSP side had left
+       its hold-off, and the test "rst_dsp_n at its minimum length" made a
+       read first, with a reset that four edges sample, where the plan said a
+       write.
+     - minor
+     - After both resets a read is raised in the first clk_cfg cycle after
+       them, the minimum-length test runs once with four and once with three
+       low samples, and the plan names the read and the write.
+     - resets runs
+   * - RB-05
+     - The bench's half periods round to 1 ps, so it runs clk_dsp at 7.144 ns
+       and clk_cfg at 33.334 ns; its zero-delay hold-off margin at 36.486 ns
+       is 11 ps larger than with exact periods.
+     - minor
+     - Stated in the plan (section Bench runs). The bound itself is judged by
+       the probe, which keeps whole picoseconds.
+     - make check-reset-holdoff
+   * - RB-06
+     - Seed 7 with clk_cfg at 36.486 ns failed a correct design: "drive memory
+       written by a pass that is not an update". The bench's model started an
+       update with the old loop delay when a capture group was applied at the
+       marker that ended the interval, where the specification (section
+       Intervals and updates) starts it D + 16 cycles after the marker with
+       the new D, as the RTL does.
+     - minor
+     - The model applies the capture group before it schedules the update.
+       Seed 7 at 36.486 ns passes.
+     - resets runs; the reviewer's seeds 3 to 8
+
+The reviewer found these sound: the row of every point of the sweeps against
+the note's rule, including an execution at A2 itself and memory reads whose
+acknowledge rises two edges later; exact checks where the note gives the
+outcome and no more than the note allows where it does not; the three-sample
+reset as the case the derivation counts; the worst-phase test, with a gap
+under 1 ns in every run and a zero-delay margin of 5.85 to 6.35 ns at
+36.486 ns; test mode and power-up left undecided until the model has seen a
+cfg_ack; and each of the four mutants caught for its own reason (no hold-off
+and read data cleared by the reset in the row "acknowledge already in the
+clk_cfg synchronizer", an acknowledge without execution in the row "met
+before it executed", a hold-off of 7 cycles only at the worst phase at
+36.486 ns, as the note predicts).

@@ -412,7 +412,9 @@ has. A transfer whose request rises while the DSP side is in reset is met
 before it executed. A register write met before it executed holds its value
 after the reset, and one that completed before the reset is undone by it. For a
 read, the first gives the value of the reset state and the second the value
-read before the reset.
+read before the reset. When rst_cfg_n cuts a transfer that rst_dsp_n also
+meets, the cut decides: the transfer executes once or not at all, and no
+cfg_ack comes for it.
 
 Resets
 ------

@@ -2115,6 +2115,11 @@ transfer once or not at all. Edges of the two clocks at one instant, test mode
 and a memory transfer that may wait on a pass leave the row undecided. Any
 outcome that some row allows then passes, and the bench counts these cases.
 
+The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
+at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the
+hold-off bound (make check-reset-holdoff) keeps whole picoseconds and judges
+the bound itself.
+
 A minimum rst_dsp_n in the resets runs is driven in its worst sampled form.
 The pin falls 1 ps after a clk_dsp edge and rises 1 ps before the fourth edge
 after it, so three edges sample it low. This is the case in which a real
@@ -2159,14 +2164,18 @@ cycle shorter fails there.
      - rst_cfg_n cutting a read and a write in each cycle of the transfer and
        a table write waiting on a pass, rst_dsp_n meeting a write in each
        clk_cfg cycle and one raised during the reset, rst_dsp_n at its minimum
-       length with a write in the first clk_cfg cycle after it, rst_dsp_n
-       during an update pass, a minimum rst_dsp_n meeting reads of GAIN and of
-       a drive word and writes of GAIN in each clk_dsp cycle from the request
-       to past cfg_ack (each sweep must reach all three rows of rst_dsp_n),
-       the hold-off at its worst phase, both resets meeting a write in each
-       clk_cfg cycle, both resets together at their minimum length, and each
-       alone and both together in test mode
-     - DR-03, DR-04, DR-13, DR-16, DR-18, SG-04, SG-09, RB-01 to RB-08
+       length (four, then three samples low) with a read and a write in the
+       first clk_cfg cycles after it, rst_dsp_n during an update pass, a
+       minimum rst_dsp_n meeting reads of GAIN and of a drive word and writes
+       of GAIN in each clk_dsp cycle from the request to past cfg_ack and at
+       the execution edge itself (each sweep must reach all three rows of
+       rst_dsp_n), the hold-off at its worst phase, both resets meeting a
+       write in each clk_cfg cycle, both resets within one clk_dsp cycle of
+       each other one, two and three clk_cfg cycles after a write's start,
+       both resets together at their minimum length with a read in the first
+       clk_cfg cycle after them, and each alone and both together in test
+       mode
+     - DR-03, DR-04, DR-13, DR-16, DR-18, SG-04, SG-09, RB-01 to RB-06
    * - arith (seeds 1 and 2)
      - the three update cases of tests/cases against the testbench's model,
        the two playback cases at the pins, extreme table entries, amplitudes,

@@ -638,6 +638,8 @@ package drongo_awg_reference;
     endfunction
 
     function void marker_intervals();
+      bit ended_bank;
+      int ended_k;
       bit ambiguous;
       bit clear0;
       bit clear1;
@@ -657,8 +659,11 @@ package drongo_awg_reference;
             bank_clear_low[interval_bank] = 64'h7fff_ffff_ffff_ffff;
             bank_clear_high[interval_bank] = 64'h7fff_ffff_ffff_ffff;
           end else begin
-            start_update(interval_bank, interval_k);
+            // A capture group applied at this marker gives the update its start delay.
+            ended_bank = interval_bank;
+            ended_k = interval_k;
             start_interval(!interval_bank);
+            start_update(ended_bank, ended_k);
           end
         end
       end else if (loop_enable) begin

@@ -491,11 +491,20 @@ module drongo_awg_tb;
     if (meet_open && (meet_row == ROW_NONE || meet_classify)) meet_tie = 1;
   endfunction
 
+  // An edge of the other clock at this instant may or may not see the change, since flops of
+  // a netlist need not update in the order of the RTL.
+  function automatic bit edge_at(input realtime last, input realtime step);
+    realtime now;
+    now = $realtime;
+    return (now - last < 0.0005 && last - now < 0.0005) || (now - last - step < 0.0005 && last + step - now < 0.0005);
+  endfunction
+
   function automatic void edge_set_request(bit value);
     if (value != edge_request) begin
       edge_request_old = edge_request;
       edge_request_time = $realtime;
       edge_request = value;
+      if (edge_at(dsp_edge_time, dsp_step)) edge_note_tie();
     end
   endfunction
 
@@ -504,6 +513,7 @@ module drongo_awg_tb;
       edge_ack_old = edge_ack;
       edge_ack_time = $realtime;
       edge_ack = value;
+      if (edge_at(cfg_edge_time, cfg_step)) edge_note_tie();
     end
   endfunction
 
@@ -538,6 +548,7 @@ module drongo_awg_tb;
 
   function automatic void meet_decide();
     meet_classify = 0;
+    if (meet_row == ROW_CFG_CUT) return;
     if (meet_tie) meet_row = ROW_UNDECIDED;
     else if (meet_before == 0) meet_row = ROW_BEFORE_EXECUTION;
     else if (meet_taken) meet_row = ROW_ACKNOWLEDGE_TAKEN;
@@ -615,7 +626,10 @@ module drongo_awg_tb;
 
     edge_cfg_reset_sync = {edge_cfg_reset_sync[0], rst_cfg_n === 1'b1};
     if (test_mode === 1'b1 ? rst_cfg_n !== 1'b1 : !edge_cfg_reset_sync[1]) begin
-      if (!edge_cfg_reset && meet_open) meet_row = ROW_CFG_CUT;
+      if (!edge_cfg_reset && meet_open) begin
+        meet_row = ROW_CFG_CUT;
+        meet_classify = 0;
+      end
       edge_cfg_reset = 1;
       edge_running = 0;
       edge_set_request(0);
@@ -1745,8 +1759,6 @@ module drongo_awg_tb;
     end
     @(posedge clk_cfg);
     cfg_release_at_request = 1;
-    while (dsp_in_reset || model.run_length < 8) @(posedge clk_dsp);
-    wait_dsp(12);
 
     // completed before the cut, or dropped: executed once or not at all
     row = meet_end();
@@ -1828,7 +1840,7 @@ module drongo_awg_tb;
     end
     meet_rows[row]++;
     port_read(ADDRESS_CENTRE, rdata);
-    written_back(ADDRESS_CENTRE, data, rdata, row, cut);
+    written_back(ADDRESS_CENTRE, data, rdata, row, $sformatf("%0d clk_cfg cycles after its request", cut));
     marker_hold--;
   endtask
 
@@ -1855,13 +1867,37 @@ module drongo_awg_tb;
     rst_dsp_n = 1;
   endtask
 
+  // The same from the clk_dsp edge at `edge_time`, so that the DSP side is cleared two edges
+  // later.
+  task automatic minimum_dsp_reset_at(input realtime edge_time);
+    while ($realtime < edge_time - 0.0005) @(posedge clk_dsp);
+    #(PIN_STEP);
+    rst_dsp_n = 0;
+    repeat (3) @(posedge clk_dsp);
+    #(dsp_step - PIN_STEP);
+    rst_dsp_n = 1;
+  endtask
+
+  // The clk_dsp edge at which a transfer raised now executes, on an idle port.
+  function automatic realtime predicted_execution(output bit tie);
+    realtime start;
+    bit start_tie;
+    start = next_edge(cfg_edge_time, cfg_step, $realtime, start_tie);
+    return next_edge(dsp_edge_time, dsp_step, start, tie) + 3 * dsp_step;
+  endfunction
+
   // A transfer met by a minimum rst_dsp_n that falls `cut` clk_dsp cycles after its request. The
   // edge model gives the row. Met before it executed, it executes once after the reset; with
   // its acknowledge in the clk_cfg synchronizer, it completed before the reset with the data of
   // then; in between, a read returns either and a write may take effect again.
+  // A negative cut clears the DSP side at the very edge of the execution, which leaves the
+  // acknowledge no time to be seen.
   task automatic transfer_meets_dsp_reset(input bit write, input bit [11:0] address, input bit [31:0] data,
                                           input int cut);
     logic [31:0] rdata;
+    realtime execution;
+    bit tie;
+    string place;
     bit [31:0] pre_reset;
     bit [31:0] post_reset;
     bit known;
@@ -1882,10 +1918,15 @@ module drongo_awg_tb;
     meet_begin();
     acknowledge_allowed = 1;
     transfer_open = 1;
+    execution = predicted_execution(tie);
     fork
       begin
-        repeat (cut) @(negedge clk_dsp);
-        minimum_dsp_reset();
+        if (cut < 0) begin
+          minimum_dsp_reset_at(execution - 2 * dsp_step);
+        end else begin
+          repeat (cut) @(negedge clk_dsp);
+          minimum_dsp_reset();
+        end
       end
       begin
         waited = 0;
@@ -1908,6 +1949,7 @@ module drongo_awg_tb;
     wait_out_of_reset();
     post_reset = model.read_register(address, known);
     meet_rows[row]++;
+    place = cut < 0 ? "at its execution" : $sformatf("%0d cycles after its request", cut);
 
     if (write) begin
       if (rdata !== 32'd0) fail($sformatf("cfg_rdata is %h after a write", rdata));
@@ -1915,21 +1957,21 @@ module drongo_awg_tb;
       else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED) either_write(address, data, row);
       if (row == ROW_BEFORE_EXECUTION || row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) row_once[row]++;
       port_read(address, rdata);
-      written_back(address, data, rdata, row, cut);
+      written_back(address, data, rdata, row, place);
     end else if (row == ROW_BEFORE_EXECUTION) begin
       if (rdata !== post_reset)
-        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request before it executed: cfg_ack carries %h, expected %h of the reset state",
-                       address, cut, rdata, post_reset));
+        fail($sformatf("read of %03h met by rst_dsp_n %s before it executed: cfg_ack carries %h, expected %h of the reset state",
+                       address, place, rdata, post_reset));
       else row_once[row]++;
     end else if (row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) begin
       if (rdata !== pre_reset)
-        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request, acknowledge already taken: cfg_ack carries %h, expected %h read before the reset",
-                       address, cut, rdata, pre_reset));
+        fail($sformatf("read of %03h met by rst_dsp_n %s, acknowledge already taken: cfg_ack carries %h, expected %h read before the reset",
+                       address, place, rdata, pre_reset));
       else row_once[row]++;
     end else begin
       if (rdata !== pre_reset && rdata !== post_reset)
-        fail($sformatf("read of %03h met by rst_dsp_n %0d cycles after its request (%s): cfg_ack carries %h, expected %h before the reset or %h of the reset state",
-                       address, cut, row_names[row], rdata, pre_reset, post_reset));
+        fail($sformatf("read of %03h met by rst_dsp_n %s (%s): cfg_ack carries %h, expected %h before the reset or %h of the reset state",
+                       address, place, row_names[row], rdata, pre_reset, post_reset));
       else count_read(row, rdata, pre_reset, post_reset);
     end
     marker_hold--;
@@ -1937,13 +1979,12 @@ module drongo_awg_tb;
 
   // A register write met by rst_dsp_n, read back once the DSP side has left reset.
   function automatic void written_back(input bit [11:0] address, input bit [31:0] data, input logic [31:0] rdata,
-                                       input int row, input int cut);
+                                       input int row, input string place);
     if ((row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) && rdata === data)
-      fail($sformatf("a write of %03h completed before rst_dsp_n %0d cycles after its request executed again after it",
-                     address, cut));
+      fail($sformatf("a write of %03h completed before rst_dsp_n %s executed again after it", address, place));
     else if (row == ROW_BEFORE_EXECUTION && rdata !== data)
-      fail($sformatf("a write of %03h met by rst_dsp_n %0d cycles after its request before it executed was dropped, not executed after the reset",
-                     address, cut));
+      fail($sformatf("a write of %03h met by rst_dsp_n %s before it executed was dropped, not executed after the reset",
+                     address, place));
   endfunction
 
   // Every cycle of a transfer's handshake, from its request to a little past its cfg_ack, each
@@ -1954,15 +1995,61 @@ module drongo_awg_tb;
     meet_rows = '{default: 0};
     port_read(address, rdata);
     span = transfer_dsp_cycles_last + 4;
-    for (int cut = 0; cut <= span; cut++) begin
-      if (!write) port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut));
-      transfer_meets_dsp_reset(write, address, 32'(12'h300 + cut), cut);
+    for (int cut = -1; cut <= span; cut++) begin
+      if (!write) port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut + 1));
+      transfer_meets_dsp_reset(write, address, 32'(12'h300 + cut + 1), cut);
     end
-    $display("%s of %03h met by rst_dsp_n over %0d cycles: %0d before execution, %0d with the acknowledge not yet seen, %0d with it taken, %0d undecided",
+    $display("%s of %03h met by rst_dsp_n over %0d cycles and at its execution: %0d before execution, %0d with the acknowledge not yet seen, %0d with it taken, %0d undecided",
              write ? "writes" : "reads", address, span + 1, meet_rows[ROW_BEFORE_EXECUTION], meet_rows[ROW_ACKNOWLEDGE_OPEN],
              meet_rows[ROW_ACKNOWLEDGE_TAKEN], meet_rows[ROW_UNDECIDED]);
     if (meet_rows[ROW_BEFORE_EXECUTION] == 0 || meet_rows[ROW_ACKNOWLEDGE_OPEN] == 0 || meet_rows[ROW_ACKNOWLEDGE_TAKEN] == 0)
       fail($sformatf("%s of %03h: a row of the interface note was not reached", write ? "writes" : "reads", address));
+  endtask
+
+  // Both resets within one clk_dsp cycle: the DSP side is cleared at A2, the last clk_dsp edge
+  // before the clk_cfg edge S + n Tc that clears the clk_cfg side, with S the write's start.
+  // The cut decides, so the write executes once or not at all.
+  task automatic both_resets_close(input int n);
+    realtime start;
+    realtime clear;
+    realtime cfg_clear;
+    bit tie;
+    int row;
+    port_sync();
+    marker_hold++;
+    wait_dsp(2);
+    while (model.cycle - last_marker_cycle < 64 || model.pass_kind != PASS_NONE) @(posedge clk_dsp);
+    wait_cfg(6);
+    @(negedge clk_cfg);
+    start = next_edge(cfg_edge_time, cfg_step, $realtime, tie);
+    cfg_clear = start + n * cfg_step;
+    clear = next_edge(dsp_edge_time, dsp_step, cfg_clear - dsp_step - 0.0015, tie);
+
+    cfg_write = 1;
+    cfg_addr = ADDRESS_GAIN;
+    cfg_wdata = 32'h0000_0C00 + 32'(n);
+    cfg_req = 1;
+    meet_begin();
+    acknowledge_allowed = 1;
+    fork
+      minimum_dsp_reset_at(clear - 2 * dsp_step);
+      begin
+        while ($realtime < cfg_clear - 1.5 * cfg_step - 0.0005) @(negedge clk_cfg);
+        rst_cfg_n = 0;
+        cfg_req = 0;
+        repeat (4) @(negedge clk_cfg);
+      end
+    join
+    cfg_release_at_request = 1;
+    row = meet_end();
+    if (differs(meet_entry_time, clear)) fail("bench: the DSP side was not cleared at the predicted edge");
+    if (row != ROW_CFG_CUT) fail($sformatf("bench: both resets close together gave the row '%s'", row_names[row]));
+    either_write(ADDRESS_GAIN, cfg_wdata, row);
+    port_check(ADDRESS_GAIN);
+    port_sync();
+    $display("both resets: clk_cfg side cleared %0.3f ns after the DSP side, %0d clk_cfg cycles after the start, %0d executions before the DSP reset",
+             cfg_clear - clear, n, meet_before);
+    marker_hold--;
   endtask
 
   // The hold-off at its worst phase. The write's acknowledge is taken by the clk_cfg edge C0 just
@@ -2032,14 +2119,7 @@ module drongo_awg_tb;
     acknowledge_allowed = 1;
     transfer_open = 1;
     fork
-      begin
-        while ($realtime < clear - 2 * dsp_step - 0.0005) @(posedge clk_dsp);
-        #(PIN_STEP);
-        rst_dsp_n = 0;
-        repeat (3) @(posedge clk_dsp);
-        #(dsp_step - PIN_STEP);
-        rst_dsp_n = 1;
-      end
+      minimum_dsp_reset_at(clear - 2 * dsp_step);
       begin
         do @(posedge clk_cfg); while (cfg_ack !== 1'b1);
         rdata = cfg_rdata;
@@ -2164,11 +2244,13 @@ module drongo_awg_tb;
       wait_markers(2);
     end
 
-    // rst_dsp_n at its minimum length, and a write in the first clk_cfg cycle after it
+    // rst_dsp_n at its minimum length, four and three samples low, and a read and a write in the
+    // first clk_cfg cycles after it
     for (int round = 0; round < 2; round++) begin
       port_sync();
       while (model.pass_kind != PASS_NONE) @(posedge clk_dsp);
-      pulse_dsp_reset(4);
+      if (round == 0) pulse_dsp_reset(4);
+      else minimum_dsp_reset();
       port_check(ADDRESS_GAIN);
       port_write(ADDRESS_GAIN, 32'(1000 + round));
       port_check(ADDRESS_GAIN);
@@ -2224,6 +2306,14 @@ module drongo_awg_tb;
       wait_markers(2);
     end
 
+    // both resets within one clk_dsp cycle of each other, around the execution of a write
+    for (int n = 1; n <= 3; n++) begin
+      both_resets_close(n);
+      wait_clear();
+      resets_registers();
+      wait_markers(2);
+    end
+
     // test mode: each pin resets its side directly, alone and then both together
     for (int round = 0; round < 2; round++) begin
       port_check(ADDRESS_ID);
@@ -2273,6 +2363,7 @@ module drongo_awg_tb;
           pulse_cfg_reset(4);
         end
       join
+      port_check(ADDRESS_GAIN);
       wait_out_of_reset();
       port_check(ADDRESS_STATUS);
       wait_clear();

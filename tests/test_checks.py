@@ -224,5 +224,5 @@ def test_resets_at_the_grade_period(cfg_period):
     log = (reports / "bench.log").read_text()
     assert "BENCH PASS" in log
     for kind in ("reads of 007", "reads of 44d", "writes of 007"):
-        assert re.search(rf"^{kind} met by rst_dsp_n over \d+ cycles: [1-9]", log, re.M), kind
+        assert re.search(rf"^{kind} met by rst_dsp_n over \d+ cycles and at its execution: [1-9]", log, re.M), kind
     assert log.count("hold-off at clk_cfg") == 3
