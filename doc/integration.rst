@@ -204,8 +204,10 @@ banks (512 clk_dsp cycles) and plays zeros until software has loaded a table
 and enabled a pulse. The register port waits 8 clk_dsp cycles after rst_dsp_n
 before it forwards a transfer, which holds while 2Tc + d < 11T, with T the
 clk_dsp period, Tc the clk_cfg period and d = 5.6 ns. With clk_dsp at 140 MHz
-clk_cfg must run at 27.41 MHz or faster (23.2 MHz at 120 MHz). The interface
-note, section Resets, gives the derivation and the full behaviour.
+clk_cfg must run at 27.41 MHz or faster, a period of at most 36.486 ns
+(23.2 MHz at 120 MHz). The interface note, section Resets, gives the
+derivation and the full behaviour, and its section Outcomes where requests
+meet gives what software sees of a transfer that a reset meets.
 
 Scan and test mode
 ------------------

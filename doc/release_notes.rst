@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+drongo_awg 3.1 is release 3.0's design with a new testbench and new probes.
+The RTL, the constraints, the flow and its settings are 3.0's, and the layout
+rebuilds byte for byte, so every hand-off view of 3.0 stands (checksums in
+runs/r13_release.rst and runs/r14_release.rst) and the chip team changes
+nothing.
+
+What changed in verification:
+
+- The testbench runs every test at the grade's 140 MHz, the reset tests
+  included, with clk_cfg at 33.333 ns and at 36.486 ns, the slowest that the
+  hold-off allows at 140 MHz. It tells the outcome of every transfer met by a
+  reset from the edges of both clocks, and checks it exactly where the
+  interface note gives it (section Outcomes where requests meet).
+- The hold-off probe now models the fixed delay d and the synchronizer's lost
+  cycle, and fails 1 ps beyond the bound 2Tc + d < 11T, so the bound is seen
+  in simulation.
+- The STATUS clear probe runs at the grade's clocks as well.
+
+For integration, one figure is sharper: with clk_dsp at 140 MHz the clk_cfg
+period must be at most 36.486 ns (27.41 MHz), which the interface note now
+gives in ns. At the nominal 30 MHz the margin is 8.6%, as in 3.0.
+
+Nothing is pending.
+
 Release 3.0
 -----------
 
@@ -38,9 +65,10 @@ For integration:
 For software, nothing changes against 2.1: the ID reads version 2, and
 STATUS[10] behaves as described for 2.1 below.
 
-Nothing is pending. The locked bench's resets runs are signed off at 8.333 ns:
-at 7.143 ns the bench takes the completion of a read met by rst_dsp_n for a
-replay (design review, SG-09), and make ci keeps that run as a listed miss.
+Nothing was pending. The locked bench's resets runs were signed off at
+8.333 ns: at 7.143 ns the bench took the completion of a read met by rst_dsp_n
+for a replay (design review, SG-09), and make ci kept that run as a listed
+miss. Release 3.1 closes this.
 
 Release 2.1
 -----------

@@ -2284,7 +2284,17 @@ unparsed line or a time-out.
      - placed DEF in CI, final DEFs of both releases at sign-off
    * - check-bench
      - the workload run of the testbench in the four-state simulator, and the
-       same run failing on mutant 97 (tests/cases/mutant_097_playback.sv)
+       same run failing on mutant 97 (tests/cases/mutant_097_playback.sv); the
+       resets run at 7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns,
+       reaching every row of rst_dsp_n, and the same run failing on four
+       register banks that get a reset meeting wrong (tests/cases/mutant_holdoff_none.sv,
+       mutant_holdoff_acknowledge.sv, mutant_read_data_reset.sv, and
+       mutant_holdoff_seven.sv at 36.486 ns), each on the check of its row
+     - RTL, in CI
+   * - check-reset-holdoff, check-status-clear
+     - the hold-off probe in both forms and the STATUS clear probe at the
+       clocks of section Reset hold-off and synchronizers, each with a case
+       that must fail
      - RTL, in CI
    * - read-views
      - each hand-off view read as the chip reads it: the LEF against the DEF,
@@ -2303,14 +2313,10 @@ unparsed line or a time-out.
        (runs/release_1_0_lef_pins.tsv)
      - hand-off LEF at sign-off
    * - eco-changes
-     - the ECO's DEF against release 2.0's: no cell added, moved, resized or
-       removed, fill included; nets added and rerouted with their lengths,
-       those that the router moved on its own, and the layers changed
-     - final DEFs at sign-off
-   * - eco-bench, eco-bench-case
-     - the patched bench passing on the patched RTL, and failing on release
-       2.0's RTL at the ID read, in the four-state simulator
-     - RTL, in CI
+     - an ECO's DEF against its base (ECO_BASE_DEF): no cell added, moved,
+       resized or removed, fill included; nets added and rerouted with their
+       lengths, those that the router moved on its own, and the layers changed
+     - an ECO's final DEF, when one is made; its cases in eco-test
    * - eco-test
      - the tap query finding every tap in the synthesized netlist and failing
        on a gate whose function changed, the overflow's patterns telling a
@@ -2340,14 +2346,13 @@ The installed ``signoff`` command covers the rest:
 - decks: DRC with the kit's deck and no waiver, and LVS
 - project: the locked limits and the goals above
 
-make ci runs the model's tests, the sign-off command's lock, design, bench and
-mutants checks of both configurations, the flow through placement with its
-constraint checks and the early sign-off run on the placed DEF, the CI checks
-above, and the bad inputs of every project check. make signoff builds
-everything up to GDS and the hand-off views, applies the ECO of release 2.1
-to release 2.0's routed database, runs the whole sign-off of both
-configurations, then the final checks, check-stages and check-reset on both
-final layouts and the readings of both sets of views. The ECO's configuration
-(signoff/drongo_awg_eco2.toml) adds the frozen check against release 2.0's
-final DEF and the goals of section ECO 2. Each target not yet met stands in
-signoff/pending with its figure.
+make ci runs the model's tests, the sign-off command's lock, design, bench,
+coverage and mutants checks, the flow through placement with its constraint
+checks and the early sign-off run on the placed DEF, the CI checks above, and
+the bad inputs of every project check. make signoff builds everything up to
+GDS and the hand-off views, runs the whole sign-off of signoff/drongo_awg.toml,
+then the final checks, check-stages and check-reset on the final layout, the
+clock picture, the timing classes, the hold-off delay and the readings of the
+views. Since release 3.0 the ECO configurations of releases 1.2 and 2.1 are no
+longer on main; each rebuilds from its own commit. Each target not yet met
+stands in signoff/pending with its figure.

@@ -9,16 +9,19 @@ SRAM macros: 31,660 synthesized cells, nine of them clock gates, on a die of
 1941.41 x 1213.38 um, and 30 groups of spare cells (570 spares) for metal-only
 ECOs. Release 3.0 is a 140 MHz speed grade of release 2.1's function, laid out
 again in release 1.0's outline and pins, with the SRAM clocks and read
-registers clocked for it.
+registers clocked for it. Release 3.1 is the same layout, verified with every
+testbench run at 140 MHz: reset outcomes judged from the edges of both clocks,
+and the register port's hold-off bound seen in simulation.
 
-![final layout of release 3.0, run r13_release](runs/images/r13_release.png)
+![final layout of release 3.1, the layout of release 3.0 rebuilt byte for byte, run r14_release](runs/images/r14_release.png)
 
-**Status: release 3.0, commit f6834cc, signed off at 7.143 ns.** `make
-signoff` from a clean checkout of that commit gave SIGNOFF PASS for
-signoff/drongo_awg.toml, every project check and view reading passed, and
-`signoff run --release` passed on the same tree (run r13_release). Nothing is pending. doc/release_notes.rst says what each
-release contains, and each release record lists the hand-off views with their
-checksums and what sign-off did not check.
+**Status: release 3.1, signed off at 7.143 ns.** `make signoff` from a clean
+checkout gave SIGNOFF PASS for signoff/drongo_awg.toml with every bench run at
+7.143 ns, every project check and view reading passed, the final DEF and the
+hand-off views equal release 3.0's byte for byte, and `signoff run --release`
+passed on the same tree (run r14_release). Nothing is pending.
+doc/release_notes.rst says what each release contains, and each release record
+lists the hand-off views with their checksums and what sign-off did not check.
 
 | release | commit | what it is | record |
 |---|---|---|---|
@@ -28,6 +31,7 @@ checksums and what sign-off did not check.
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 | 3.0 | f6834cc | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
+| 3.1 | see the status above | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 2.1
 need their own commit: their RTL, flow and sign-off configurations are not on
@@ -38,7 +42,8 @@ make release 2.1 on it (build/drongo_awg_eco2).
 ## Targets and results
 
 Each figure comes from run r13_release (runs/r13_release.rst), the layout of
-release 3.0 at 7.143 ns. Release 2.0's figure at 8.333 ns (run r09_release)
+release 3.0 at 7.143 ns, which release 3.1 rebuilds byte for byte (run
+r14_release). Release 2.0's figure at 8.333 ns (run r09_release)
 stands in brackets where it differs; the release record compares the two in
 full.
 
@@ -119,9 +124,10 @@ and coverage checks, the flow from synthesis through placement with the early
 sign-off run, and the project's CI checks (floorplan and scan targets, the
 spare cells on the placed design, equivalence of the placed netlist with its
 register clones merged, stage balance, latency probe, reset state, the reset
-hold-off probe, the STATUS clear probe, bench runs in the four-state
-simulator, the locked bench's resets test at 7.143 ns as a listed miss, and
-each check's bad-input tests, those of the tool check, the spare check, the
+hold-off probe in both of its forms, the STATUS clear probe at three clk_cfg
+periods, bench runs in the four-state simulator, the resets test at 7.143 ns
+with clk_cfg at 33.333 ns and at 36.486 ns and four register banks that it
+must fail, and each check's bad-input tests, those of the tool check, the spare check, the
 clone merge, the timing classes, the clock picture, the ECO's change list
 and clock-leaf query among them).
 
@@ -178,17 +184,23 @@ are:
 - The floorplan check reads the routing-layer settings of the placement
   scripts only.
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
-  2Tc + d < 11T (clk_cfg down to 27.41 MHz at 140 MHz, 23.2 MHz at 120 MHz,
-  interface note, section Resets), with d = 5.6 ns from release 1.1's layout;
-  release 3.0's measures 4.58 ns, so the floor is cautious. The probe of that bound
-  (make check-reset-holdoff) is zero-delay and shows a fault only beyond a
-  ratio of about 6.
-- The locked bench's resets runs fail with clk_dsp at 7.143 ns: the bench
-  tells a completed in-flight read from a replay by counting clk_dsp cycles,
-  and at 140 and 30 MHz it takes a read that completes once, with the value
-  from before the reset, for a replay (design review, SG-09). Sign-off runs
-  them at 8.333 ns, where they pass, and make ci keeps the 7.143 ns run as a
-  listed miss that must fail with that message alone.
+  2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
+  23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
+  release 1.1's layout; release 3.0's measures 4.58 ns, so the floor is
+  cautious. The probe's delay form passes at the bound and fails 1 ps beyond
+  it, but it models d and the lost synchronizer cycle rather than simulating
+  the layout, and the testbench, with no delays, shows a hold-off one cycle
+  short only at the worst phase at 36.486 ns.
+- The testbench's clocks toggle every half period rounded to 1 ps, so its
+  runs apply clk_dsp at 7.144 ns and clk_cfg at 33.334 ns (36.486 ns exactly).
+  The bench's edge model leaves a reset meeting undecided where the two
+  clocks have an edge at one instant, in test mode and where a memory
+  transfer may wait on a pass; such a meeting passes with any outcome that
+  some row of the interface note allows, and each run counts them (design
+  review, RB-02).
+- The registers run covers seeds 1 and 2 at both clk_cfg periods in four
+  passes of one run, and the two resets runs two passes each, since sign-off
+  takes at most twelve runs.
 - Timing margin at 140 MHz is small by construction: the 2P SRAM reads need a
   0.42 ns lead over their read registers, and the 0.6 ns skew limit leaves
   about 0.53 ns; setup slack is +0.056 ns (specification, section Speed
@@ -204,11 +216,12 @@ are:
   whose wires the ECO must time (design review, SP-02). The groups carry no
   antenna diodes, so a metal-only ECO cures antennas with bridges alone.
 - STATUS[10] may be set at random by an update over drive entries never
-  written since power-up (interface note, Register map). The locked bench
-  cannot tell from the pins whether a set or a clear of a sticky STATUS bit
-  wins in the same cycle; the STATUS clear probe (make check-status-clear)
-  does, on the RTL only, since it watches internal signals to line the two
-  up.
+  written since power-up (interface note, Register map). The bench cannot tell
+  from the pins whether a set or a clear of a sticky STATUS bit wins in the
+  same cycle; the STATUS clear probe (make check-status-clear) does, with
+  clk_cfg at five clk_dsp periods, at 33.333 ns and at 36.486 ns, on the RTL
+  only, since it watches internal signals to line the two up, and with one
+  coincidence per bit and clock pair.
 - The clock tree's leaf count moved by up to 300 buffers with the placement
   alone in the trials of run r09_release; the leaf slew aim of 0.12 ns is set
   so that it does not rest on the tool's default.
@@ -222,8 +235,8 @@ the views. The configuration includes the locked limits, whose clk_dsp period
 of 8.333 ns is the longest allowed; the SDC and design.json set 7.143 ns, and
 sign-off times and runs the workload at that period. Its goals are at most
 40.5 mW on the workload at 140 MHz and the locked die area.
-runs/r13_release.rst records that run for release 3.0 and `signoff run
+runs/r14_release.rst records that run for release 3.1 and `signoff run
 --release` on the same tree, with the view checksums and what sign-off did
-not check; runs/r06_release.rst to r10_release.rst do the same for releases
-1.0 to 2.1. signoff/pending is empty, so there is no file, and
-runs/signoff.csv holds the recorded figures.
+not check; runs/r06_release.rst to r10_release.rst and r13_release.rst do the
+same for releases 1.0 to 3.0. signoff/pending is empty, so there is no file,
+and runs/signoff.csv holds the recorded figures of drongo_awg.
