@@ -189,11 +189,21 @@ own count. Area is standard-cell area without fill.
      - 0
      - 0
      - 573,316
+   * - r14_release
+     - 671df07
+     - make signoff and --release from a clean checkout: PASS, release 3.1,
+       every bench run at 7.143 ns, the layout of r13 byte for byte
+     - +0.056
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 573,316
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
-r12_sram_lead.rst, r13_release.rst.
+r12_sram_lead.rst, r13_release.rst, r14_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

@@ -15,10 +15,11 @@ and the register port's hold-off bound seen in simulation.
 
 ![final layout of release 3.1, the layout of release 3.0 rebuilt byte for byte, run r14_release](runs/images/r14_release.png)
 
-**Status: release 3.1, signed off at 7.143 ns.** `make signoff` from a clean
-checkout gave SIGNOFF PASS for signoff/drongo_awg.toml with every bench run at
+**Status: release 3.1, commit 671df07, signed off at 7.143 ns.** `make
+signoff` from a clean checkout of that commit gave SIGNOFF PASS for signoff/drongo_awg.toml with every bench run at
 7.143 ns, every project check and view reading passed, the final DEF and the
-hand-off views equal release 3.0's byte for byte, and `signoff run --release`
+hand-off views equal release 3.0's byte for byte (the GDS and SPEF apart from
+their date stamps), and `signoff run --release`
 passed on the same tree (run r14_release). Nothing is pending.
 doc/release_notes.rst says what each release contains, and each release record
 lists the hand-off views with their checksums and what sign-off did not check.
@@ -31,7 +32,7 @@ lists the hand-off views with their checksums and what sign-off did not check.
 | 2.0 | 250c6f3 | new base layout: 1.2's function in the RTL, 570 spare cells, strict antenna ratio at most 180, 34.4 mW | runs/r09_release.rst |
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 | 3.0 | f6834cc | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
-| 3.1 | see the status above | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
+| 3.1 | 671df07 | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 2.1
 need their own commit: their RTL, flow and sign-off configurations are not on
