@@ -184,7 +184,7 @@ clean-flow:
 cts: $(CTS_DB)
 
 $(STAMP_DIR)/cts.sum: STAMP_KIND := layout
-$(STAMP_DIR)/cts.sum: $(PLACE_DB) flow/cts.tcl flow/scan_enable.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/cts.sum: $(PLACE_DB) flow/cts.tcl flow/sram_clocks.tcl flow/scan_enable.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(CTS_DB): $(STAMP_DIR)/cts.sum
 	$(call stage,INPUT_DB=$(PLACE_DB) OUTPUT_DB=$@ REPORT_DIR=$(CTS_DIR) MODE=func $(LAYOUT) flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -204,7 +204,7 @@ $(POST_CTS_DB): $(STAMP_DIR)/post_cts.sum
 global_route: $(GLOBAL_ROUTE_DB)
 
 $(STAMP_DIR)/global_route.sum: STAMP_KIND := layout
-$(STAMP_DIR)/global_route.sum: $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/global_route.sum: $(POST_CTS_DB) flow/global_route.tcl flow/sram_clocks.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(GLOBAL_ROUTE_DB): $(STAMP_DIR)/global_route.sum
 	$(call stage,INPUT_DB=$(POST_CTS_DB) OUTPUT_DB=$@ REPORT_DIR=$(GLOBAL_ROUTE_DIR) $(LAYOUT) flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log)

@@ -26,8 +26,9 @@ set north_west [row_macros $north_west_macros]
 set north_east [row_macros $north_east_macros]
 set south_west [row_macros $south_west_macros]
 set south_east [row_macros $south_east_macros]
+set west_column [row_macros $west_macros]
 
-set placed_macros [concat $north_west $north_east $south_west $south_east]
+set placed_macros [concat $north_west $north_east $south_west $south_east $west_column]
 set block_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

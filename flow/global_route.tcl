@@ -16,8 +16,26 @@ global_route -verbose -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 timing_summary global_route_first
 
+# SRAM CLOCKS
+# The SRAM clock leads and the read register lags came out up to 0.1 ns away from the
+# tree's estimate on placement wires once routed (run r15), which the skew limit and the
+# read paths cannot spare. Both are set again on the global routes, which came within
+# 0.04 ns of the routed leads. A leaf moved to another net keeps its old route until the
+# incremental route ends, so the first round may move leaves and the second, on the new
+# routes, only resizes them.
+set sram_clock_lead_ranges $sram_clock_lead_route
+set scene func_slow
+set sram_clock_wires -global_routing
+foreach sram_clock_moves {1 0} {
+    global_route -start_incremental
+    source [file join [file dirname [info script]] sram_clocks.tcl]
+    if {$sram_clock_moves} {
+        global_route -end_incremental
+    }
+}
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $sram_hold_uncertainty

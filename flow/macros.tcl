@@ -37,6 +37,17 @@ proc place_row {west east edge orientation} {
 
 place_row $north_west $north_east north R0
 place_row $south_west $south_east south MX
+
+# WEST COLUMN
+# Macros of the west column stand on the west core edge over the clock corner, which keeps
+# its rows below their halo, mirrored about x so that their pins face north into the band.
+set y [expr {$core_ly + ($corner_rows + int(ceil(double($macro_halo * $dbu) / $row_height))) * $row_height}]
+foreach inst $west_column {
+    place_macro -macro_name [$inst getName] -exact -orientation MX \
+        -location [list [expr {double($core_lx) / $dbu}] [expr {double($y) / $dbu}]]
+    set y [expr {$y + [[$inst getMaster] getHeight] + int($macro_pin_halo * $dbu) + int($macro_halo * $dbu)}]
+    set y [snap_down [expr {$y + $row_height - 1}] $core_ly $row_height]
+}
 foreach inst $placed_macros {
     $inst setPlacementStatus FIRM
 }

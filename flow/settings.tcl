@@ -3,16 +3,19 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 
 # FLOORPLAN
 set core_utilization 0.53                  ;# cells, scan flops and macros over the core
+set planned_utilization 0.664              ;# the same share in the set outline, as the floorplan reports it
 set die_aspect 1.6                         ;# die width over height
 set core_margin 20.0                       ;# um from die edge to core, rounded up to the site grid
-set core_rows 309                          ;# release 1.0's outline, which the chip's LEF holds; empty to size it
+set core_rows 275                          ;# the compact outline of release 4.0; empty to size it
 set root_space 200.0                       ;# um left free at the south-west corner for the clock root
 
 # MACROS
 set north_west_macros {*u_drive_memory.u_macro}
 set north_east_macros {*u_playback_table*.u_macro}
 set south_west_macros {}
-set south_east_macros {*u_target_memory.u_macro *u_capture_bank*.u_macro}
+set south_east_macros {*u_capture_bank*.u_macro}
+set west_macros {*u_target_memory.u_macro}   ;# on the west core edge, over the clock corner
+set corner_rows 21                         ;# rows of the clock corner under the west macro's halo
 set macro_channel 40.0                     ;# um between macros of a row
 set macro_halo 40.0                        ;# um kept free of cells beside a macro
 set macro_pin_halo 12.0                    ;# um kept free on the pin edge
@@ -21,7 +24,7 @@ set macro_pin_halo 12.0                    ;# um kept free on the pin edge
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_span 40.0                    ;# um of the south edge for clocks and resets
-set pin_plan flow/pin_plan.tsv             ;# the pins of release 1.0; empty to place by region
+set pin_plan flow/pin_plan.tsv             ;# release 3.1's pins, moved into the compact regions; empty to place by region
 
 # PLACEMENT
 set density_margin 0.10                    ;# target density over the cells' share of the free rows
@@ -45,8 +48,10 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
 set sram_clock_lead {0.30 0.53}            ;# ns before the register mean, at the slow corner, routed
-set sram_clock_lead_tree {1P {0.30 0.34 0.38} 2P {0.36 0.39 0.42}} ;# least, aim, most at the tree
+set sram_clock_lead_tree {1P {0.30 0.34 0.38} 2P {0.36 0.39 0.42} write {0.30 0.33 0.36}} ;# least, aim, most at the tree
+set sram_clock_lead_route {1P {0.30 0.34 0.38} 2P {0.34 0.37 0.40} write {0.30 0.33 0.36}} ;# least, aim, most on the global routes
 set read_register_lag 0.14                 ;# ns after the register mean, at most, for SRAM read registers
+set clock_skew_target 0.57                 ;# ns, the skew limit less what routing added after global routes
 
 # CLOCK GATES
 set clock_gate_cell sg13g2_slgcp_1
