@@ -81,6 +81,13 @@ check "die aspect" {
         [format "%.4f:1 (target 1.6 within 1%%, off by %.2f%%), setting %s" $aspect $error_pct $settings::die_aspect]
 }
 
+check "die area" {
+    set die_area [expr {double($die_ux - $die_lx) * ($die_uy - $die_ly) / $dbu / $dbu}]
+    result "die area" [expr {$die_area <= 1885000.0}] \
+        [format "%.0f um2, %s x %s um (target at most 1885000 um2)" $die_area \
+            [um [expr {$die_ux - $die_lx}]] [um [expr {$die_uy - $die_ly}]]]
+}
+
 # Each margin is the least whole number of sites or rows that reaches 20 um.
 check "core margin" {
     set step_x [$site getWidth]
@@ -117,17 +124,19 @@ check "utilization" {
     }
     set core_area [expr {double($core_ux - $core_lx) * ($core_uy - $core_ly)}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    result "utilization" [expr {abs($utilization - 53.0) <= 1.5 && $settings::core_utilization == 0.53}] \
-        [format "%.2f%% (target 53 +-1.5): function cells %.0f um2 and macros %.0f um2 over a core of %.0f um2,\
-            setting %s; spares apart: %d cells, %.0f um2, %.2f%% of the core" \
-            $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
-            [expr {$core_area / $dbu / $dbu}] $settings::core_utilization [llength $spares] \
+    set planned [expr {100.0 * $settings::planned_utilization}]
+    result "utilization" [expr {abs($utilization - $planned) <= 1.5}] \
+        [format "%.2f%% (target the planned %.1f +-1.5): function cells %.0f um2 and macros %.0f um2 over a core\
+            of %.0f um2, setting %s; spares apart: %d cells, %.0f um2, %.2f%% of the core" \
+            $utilization $planned [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
+            [expr {$core_area / $dbu / $dbu}] $settings::planned_utilization [llength $spares] \
             [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $core_area}]]
 }
 
 # MACRO ROWS
 # North row, west to east: drive memory, playback tables 0 and 1, upright. South row:
-# target memory, capture banks 0 and 1, mirrored about x.
+# capture banks 0 and 1, mirrored about x. The target memory stands alone in the west
+# column, also mirrored about x.
 proc find_macro {pattern} {
     set found {}
     foreach inst $::macros {
@@ -141,10 +150,10 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
-set rows_expected {
-    north R0 {*u_drive_memory.u_macro *u_playback_table0.u_macro *u_playback_table1.u_macro}
-    south MX {*u_target_memory.u_macro *u_capture_bank0.u_macro *u_capture_bank1.u_macro}
-}
+set north_patterns {*u_drive_memory.u_macro *u_playback_table0.u_macro *u_playback_table1.u_macro}
+set south_patterns {*u_capture_bank0.u_macro *u_capture_bank1.u_macro}
+set west_patterns {*u_target_memory.u_macro}
+set rows_expected [list north R0 $north_patterns south MX $south_patterns]
 set grid [$tech getManufacturingGrid]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
@@ -180,6 +189,58 @@ foreach {row orientation patterns} $rows_expected {
         result "macro row $row" [expr {![llength $faults]}] \
             [expr {[llength $faults] ? [join $faults "; "] : [join $names ", "]}] $faults
     }
+}
+
+# The west column starts above the clock corner's rows and the halo over them, and keeps
+# the channel from the south row wherever the two share rows.
+check "macro column west" {
+    set faults {}
+    set names {}
+    set corner_top [expr {$core_ly + $settings::corner_rows * $row_height + round($settings::macro_halo * $dbu)}]
+    set channel [expr {round($settings::macro_channel * $dbu)}]
+    set south_lx $core_ux
+    set south_uy $core_ly
+    set south_name ""
+    foreach pattern $south_patterns {
+        set inst [find_macro $pattern]
+        lassign [rect [$inst getBBox]] lx ly ux uy
+        if {$lx < $south_lx} {
+            set south_lx $lx
+            set south_name [$inst getName]
+        }
+        set south_uy [expr {max($south_uy, $uy)}]
+    }
+    set previous_uy $corner_top
+    set column_ly $core_uy
+    set column_ux $core_lx
+    foreach pattern $west_patterns {
+        set inst [find_macro $pattern]
+        lassign [rect [$inst getBBox]] lx ly ux uy
+        lappend names "[$inst getName] [$inst getOrient] ([um $lx], [um $ly])"
+        if {[$inst getOrient] ne "MX"} {
+            lappend faults "[$inst getName] is [$inst getOrient]"
+        }
+        if {$lx != $core_lx} {
+            lappend faults "[$inst getName] is [um [expr {$lx - $core_lx}]] um off the west core edge"
+        }
+        if {$ly < $previous_uy} {
+            lappend faults "[$inst getName] starts [um [expr {$ly - $core_ly}]] um above the south core edge,\
+                under the [um [expr {$previous_uy - $core_ly}]] um of the clock corner's $settings::corner_rows rows\
+                and the halo"
+        }
+        set previous_uy $uy
+        set column_ly [expr {min($column_ly, $ly)}]
+        set column_ux [expr {max($column_ux, $ux)}]
+        if {$ly < $south_uy && $south_lx - $ux < $channel} {
+            lappend faults "[$inst getName] leaves [um [expr {$south_lx - $ux}]] um to $south_name,\
+                short of the $settings::macro_channel um channel"
+        }
+    }
+    set figure [format "%s, bottom %s um above the south core edge (at least %s), %s um to %s" \
+        [join $names ", "] [um [expr {$column_ly - $core_ly}]] [um [expr {$corner_top - $core_ly}]] \
+        [um [expr {$south_lx - $column_ux}]] $south_name]
+    result "macro column west" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [join $faults "; "] : $figure}] $faults
 }
 
 check "macro legality" {
@@ -239,7 +300,7 @@ proc pin_face {inst} {
 check "macro pin faces" {
     set faults {}
     set faces {}
-    foreach {row orientation patterns} $rows_expected {
+    foreach {row orientation patterns} [concat $rows_expected [list west MX $west_patterns]] {
         set wanted [expr {$row eq "north" ? "south" : "north"}]
         foreach pattern $patterns {
             set inst [find_macro $pattern]
@@ -251,7 +312,7 @@ check "macro pin faces" {
         }
     }
     result "macro pin faces" [expr {![llength $faults]}] \
-        [expr {[llength $faults] ? [join $faults "; "] : "north row pins face south, south row pins face north"}] $faults
+        [expr {[llength $faults] ? [join $faults "; "] : "north row pins face south, south row and west column pins face north"}] $faults
 }
 
 check "halos" {
@@ -309,38 +370,67 @@ check "halos" {
 }
 
 # PINS
-# Each port's side comes from its name, and its layer from the side.
-proc pin_side {name} {
-    foreach {pattern side} {
-        clk_* southwest rst_* southwest scan_* southhalf test_mode southhalf
-        adc_* east dac_* east tmr_* north cfg_* west
-    } {
-        if {[string match $pattern $name]} {
-            return $side
-        }
-    }
-    return ""
-}
-
+# Each port's edge and its span along that edge come from its name and the macros. The
+# span is checked at the pin's centre, and the layer follows the edge.
 check "pin sides" {
-    set corner_end $core_ux
-    foreach pattern [lindex $rows_expected 5] {
-        set corner_end [expr {min($corner_end, [[[find_macro $pattern] getBBox] xMin])}]
+    set north_row [lmap pattern $north_patterns {find_macro $pattern}]
+    set south_row [lmap pattern $south_patterns {find_macro $pattern}]
+    set west_column [lmap pattern $west_patterns {find_macro $pattern}]
+    set halo [expr {round($settings::macro_halo * $dbu)}]
+
+    set south_lx $core_ux
+    set south_uy $core_ly
+    foreach inst $south_row {
+        set south_lx [expr {min($south_lx, [[$inst getBBox] xMin])}]
+        set south_uy [expr {max($south_uy, [[$inst getBBox] yMax])}]
     }
+    set north_ly $core_uy
+    foreach inst $north_row {
+        set north_ly [expr {min($north_ly, [[$inst getBBox] yMin])}]
+    }
+    set column_uy $core_ly
+    foreach inst $west_column {
+        set column_uy [expr {max($column_uy, [[$inst getBBox] yMax])}]
+    }
+    set corner_end [expr {$core_lx + round($settings::clock_pin_span * $dbu)}]
+    set gap_lx [[lindex $north_row 0] getBBox]
+    set gap_ux [[lindex $north_row 1] getBBox]
+    set band_low [expr {$south_uy + $halo}]
+    set band_high [expr {$north_ly - $halo}]
+    set band_middle [expr {($band_low + $band_high) / 2}]
+
+    # patterns, edge, span along it, and what the span is
+    set regions [list \
+        {clk_* rst_*} south $core_lx $corner_end "the clock corner" \
+        {scan_* test_mode} south $core_lx $south_lx "the span west of the south row" \
+        {tmr_*} north [$gap_lx xMax] [$gap_ux xMin] "the gap of the north row" \
+        {cfg_*} west [expr {$column_uy + $halo}] $north_ly "the span above the west column's halo" \
+        {dac_*} east $band_middle $band_high "the upper half of the band" \
+        {adc_*} east $band_low $band_middle "the lower half of the band" \
+    ]
+
     set faults {}
     set layer_faults {}
     set counted 0
-    set corner_reach 0
+    set corner_reach $core_lx
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
         }
         set name [$bterm getName]
-        set wanted [pin_side $name]
+        set wanted ""
+        foreach {patterns edge low high label} $regions {
+            foreach pattern $patterns {
+                if {$wanted eq "" && [string match $pattern $name]} {
+                    set wanted [list $edge $low $high $label]
+                }
+            }
+        }
         if {$wanted eq ""} {
             lappend faults "$name has no side target"
             continue
         }
+        lassign $wanted wanted_edge low high label
         set bpins [$bterm getBPins]
         if {![llength $bpins]} {
             lappend faults "$name has no pin shape"
@@ -360,17 +450,14 @@ check "pin sides" {
                 } elseif {$ux == $die_ux} {
                     set edge east
                 }
-                set x [expr {($lx + $ux) / 2}]
-                set pass [switch $wanted {
-                    southwest {expr {$edge eq "south" && $x < $corner_end}}
-                    southhalf {expr {$edge eq "south" && $x < ($die_lx + $die_ux) / 2}}
-                    default {expr {$edge eq $wanted}}
-                }]
-                if {$wanted eq "southwest"} {
-                    set corner_reach [expr {max($corner_reach, $x)}]
-                }
-                if {!$pass} {
+                set along [expr {$wanted_edge in {north south} ? ($lx + $ux) / 2 : ($ly + $uy) / 2}]
+                if {$edge ne $wanted_edge} {
                     lappend faults "$name on the [expr {$edge eq "" ? "inside" : $edge}] edge at ([um $lx], [um $ly])"
+                } elseif {$along < $low || $along > $high} {
+                    lappend faults "$name outside $label on the $edge edge, at [um $along] um ([um $low] to [um $high] um)"
+                }
+                if {[string match clk_* $name] || [string match rst_* $name]} {
+                    set corner_reach [expr {max($corner_reach, $along)}]
                 }
                 set wanted_layer [expr {$edge in {north south} ? "Metal2" : "Metal3"}]
                 if {$layer ne $wanted_layer} {
@@ -380,7 +467,9 @@ check "pin sides" {
         }
         incr counted
     }
-    set figure "$counted ports, clocks and resets up to [um $corner_reach] um of the [um [expr {$corner_end - $die_lx}]] um corner"
+    set figure [format "%d ports in their spans, clocks and resets up to %s um east of the core's west corner\
+        (at most %s), cfg_* from %s to %s um" $counted [um [expr {$corner_reach - $core_lx}]] \
+        $settings::clock_pin_span [um [expr {$column_uy + $halo}]] [um $north_ly]]
     if {[llength $faults]} {
         set figure "[llength $faults] misplaced: [join [lrange $faults 0 2] {; }]"
     }

@@ -187,3 +187,16 @@ holdoff-delay: $(HOLDOFF_DELAY)
 $(HOLDOFF_DELAY): $(FINAL_DEF) $(FINAL_DIR)/slow.spef scripts/holdoff_delay.tcl $(SDC)
 	$(call stage,CHECK_DEF=$(FINAL_DEF) CORNER_LIBS="$(CORNER_LIBS_slow)" PARASITICS=$(FINAL_DIR)/slow.spef \
 	    $(TIMING) scripts/holdoff_delay.tcl > $@.log 2>&1 && grep '^FIGURE' $@.log > $@ && cat $@,$(FINAL_CHECK_DIR)/holdoff_delay.log)
+
+# AREA BUDGET
+# Cells by kind, macros, keep-outs and rows of the final layout, with the demand of the
+# first global route, for the specification's area budget.
+AREA_BUDGET := $(FINAL_DIR)/area_budget.txt
+
+.PHONY: area-budget
+area-budget: $(AREA_BUDGET)
+
+$(AREA_BUDGET): $(FINAL_DEF) $(GLOBAL_ROUTE_DB) scripts/area_budget.py
+	python3 scripts/area_budget.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --route-log $(GLOBAL_ROUTE_DIR)/global_route.log > $@
+	@cat $@

@@ -379,6 +379,12 @@ def um(value, sign=""):
     return f"{value:{sign}.3f}" if value == round(value, 3) else f"{value:{sign}f}"
 
 
+def record_text(value):
+    if not isinstance(value, tuple):
+        return str(value)
+    return " ".join(um(item) if isinstance(item, Decimal) else str(item) for item in value)
+
+
 def shown(shape):
     port, kind, layer, values = shape
     return f"{kind} {layer} " + " ".join(map(um, values)) + (f" (port {port})" if port > 1 else "")
@@ -399,9 +405,7 @@ def compare(reference, macro):
     outline = []
     for key in ("name", "class", "foreign", "size", "origin"):
         if reference[key] != macro[key]:
-            show = lambda value: " ".join(um(item) if isinstance(item, Decimal) else str(item)
-                                          for item in value) if isinstance(value, tuple) else str(value)
-            outline.append(f"{key}: {show(macro[key])}, the reference has {show(reference[key])}")
+            outline.append(f"{key}: {record_text(macro[key])}, the reference has {record_text(reference[key])}")
 
     pins = []
     for name in sorted(set(reference["pins"]) - set(macro["pins"])):
@@ -433,8 +437,265 @@ def outline_figure(macro):
     return f"MACRO {macro['name']}, SIZE {um(width)} BY {um(height)}, ORIGIN {um(x)} {um(y)}"
 
 
+EXACT_SCOPE = [
+    "Compared with the reference, exactly:",
+    "  the macro name, class, FOREIGN, SIZE and ORIGIN",
+    "  every pin's name, direction and use",
+    "  every shape of every pin, supply pins included",
+    "Not compared: antenna figures and obstructions",
+]
+
+
+def compare_exact(reference, macro, lines, results):
+    outline, pins, changed = compare(reference, macro)
+    missing = len(set(reference["pins"]) - set(macro["pins"]))
+    extra = len(set(macro["pins"]) - set(reference["pins"]))
+    for title, faults in (("Outline differences", outline), ("Pin differences", pins)):
+        if faults:
+            lines.append(f"{title}:")
+            lines += [f"  {fault}" for fault in faults]
+            lines.append("")
+    results.append(("outline", not outline, outline_figure(macro)
+                    + (", as in the reference" if not outline else f", the reference has {outline_figure(reference)}")))
+    results.append(("pins", not pins, f"{len(reference['pins'])} in the reference: {missing} missing, "
+                    f"{extra} extra, {len(changed)} changed"))
+
+
+# NEW OUTLINE
+# The outline may change, and with it every position. What must stay is the pin set, the
+# die edge of each signal pin, the order of the signal pins along each edge, and the layer
+# and size of their shapes. Supply pins follow the new grid, so their shapes are only counted.
+
+SUPPLY_USES = ("POWER", "GROUND")
+SIDES = ("west", "north", "east", "south")
+
+ORDER_SCOPE = [
+    "Compared with the reference, for a new outline:",
+    "  the macro name, class and FOREIGN",
+    "  every pin's name, direction and use",
+    "  the die edge of each signal pin, from its shapes on the edge of each file's own outline",
+    "  the order of the signal pins along each edge, by the middle of their shapes on the edge",
+    "  the layers and sizes of each signal pin's shapes",
+    "Not compared:",
+    "  SIZE and ORIGIN, which are shown below",
+    "  the positions of the signal pins along their edge, shown below as spans per edge",
+    "  the shapes of the supply pins, which are only counted",
+    "  antenna figures and obstructions",
+]
+
+
+def bounds(values):
+    xs, ys = values[0::2], values[1::2]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def die_box(macro):
+    width, height = macro["size"]
+    x, y = macro["origin"]
+    return -x, -y, width - x, height - y
+
+
+def edge_place(pin, box):
+    """The die edge that a pin's shapes touch and the middle of their span along it, or None
+    and the reason why the edge cannot be decided."""
+    if not pin["shapes"]:
+        return None, "no shapes"
+    west, south, east, north = box
+    spans = {}
+    for shape in pin["shapes"]:
+        left, bottom, right, top = bounds(shape[3])
+        if left < west or bottom < south or right > east or top > north:
+            return None, f"{shown(shape)} reaches outside the outline"
+        touched = {"west": left == west, "east": right == east, "south": bottom == south, "north": top == north}
+        for side, touches in touched.items():
+            if touches:
+                span = (bottom, top) if side in ("west", "east") else (left, right)
+                spans.setdefault(side, []).append(span)
+    if not spans:
+        return None, "no shape touches the die edge"
+    if len(spans) > 1:
+        return None, "shapes touch the " + " and ".join(side for side in SIDES if side in spans) + " edges"
+    side, ranges = next(iter(spans.items()))
+    low = min(low for low, _ in ranges)
+    high = max(high for _, high in ranges)
+    return side, (low + high) / 2
+
+
+def pin_form(pin):
+    """A pin's shapes taken to the lower left corner of their extent."""
+    if not pin["shapes"]:
+        return ()
+    corners = [bounds(shape[3]) for shape in pin["shapes"]]
+    left = min(corner[0] for corner in corners)
+    bottom = min(corner[1] for corner in corners)
+    return tuple(sorted((port, kind, layer, tuple(value - (bottom if index % 2 else left)
+                                                  for index, value in enumerate(values)))
+                        for port, kind, layer, values in pin["shapes"]))
+
+
+def form_text(form):
+    parts = []
+    for port, kind, layer, values in form:
+        left, bottom, right, top = bounds(values)
+        part = f"{layer} {kind} {um(right - left)} x {um(top - bottom)}"
+        if kind == "polygon":
+            part += f" ({len(values) // 2} vertices)"
+        parts.append(part + (f" (port {port})" if port > 1 else ""))
+    return ", ".join(parts) or "no shapes"
+
+
+def edge_places(macro, names):
+    """Edge and position of each named pin, and the reasons for those that have none."""
+    box = die_box(macro)
+    places, undecided = {}, {}
+    for name in names:
+        side, where = edge_place(macro["pins"][name], box)
+        if side is None:
+            undecided[name] = where
+        else:
+            places[name] = (side, where)
+    return places, undecided
+
+
+def edge_ties(places, side):
+    """Groups of pins that share one position on an edge."""
+    at = {}
+    for name, (edge, where) in places.items():
+        if edge == side:
+            at.setdefault(where, []).append(name)
+    return [(where, sorted(names)) for where, names in sorted(at.items()) if len(names) > 1]
+
+
+def span_text(places, side):
+    positions = [where for edge, where in places.values() if edge == side]
+    if not positions:
+        return "none"
+    return f"{len(positions)} from {um(min(positions))} to {um(max(positions))}"
+
+
+def outline_text(macro):
+    width, height = macro["size"]
+    x, y = macro["origin"]
+    return f"SIZE {um(width)} BY {um(height)}, ORIGIN {um(x)} {um(y)}"
+
+
+def compare_order(reference, macro, lines, results):
+    # Outline
+    identity = []
+    for key in ("name", "class", "foreign"):
+        if reference[key] != macro[key]:
+            identity.append(f"{key}: {record_text(macro[key])}, the reference has {record_text(reference[key])}")
+
+    # Pin set
+    pin_faults = []
+    common = sorted(set(reference["pins"]) & set(macro["pins"]))
+    missing = sorted(set(reference["pins"]) - set(macro["pins"]))
+    extra = sorted(set(macro["pins"]) - set(reference["pins"]))
+    pin_faults += [f"{name}: missing, the reference has it" for name in missing]
+    pin_faults += [f"{name}: extra, not in the reference" for name in extra]
+    changed = set()
+    for name in common:
+        for key in ("direction", "use"):
+            old, new = reference["pins"][name][key], macro["pins"][name][key]
+            if old != new:
+                pin_faults.append(f"{name}: {key} {new}, the reference has {old}")
+                changed.add(name)
+
+    is_supply = lambda pin: pin["use"] in SUPPLY_USES
+    supplies = sorted(name for name in common if is_supply(reference["pins"][name]) or is_supply(macro["pins"][name]))
+    signals = [name for name in common if name not in supplies]
+
+    # Edges
+    reference_places, reference_undecided = edge_places(reference, signals)
+    view_places, view_undecided = edge_places(macro, signals)
+    side_faults = [f"{name}: edge not decided in the reference, {why}" for name, why in reference_undecided.items()]
+    side_faults += [f"{name}: edge not decided in the view, {why}" for name, why in view_undecided.items()]
+    other_edge = 0
+    for name in signals:
+        if name in reference_places and name in view_places:
+            old, new = reference_places[name][0], view_places[name][0]
+            if old != new:
+                side_faults.append(f"{name}: {new} edge, the reference has it on the {old} edge")
+                other_edge += 1
+
+    # Order along each edge
+    order_faults = []
+    tie_count = out_of_order = 0
+    same_edge = [name for name in signals if name in reference_places and name in view_places
+                 and reference_places[name][0] == view_places[name][0]]
+    for side in SIDES:
+        ties = [("reference", where, names) for where, names in edge_ties(reference_places, side)]
+        ties += [("view", where, names) for where, names in edge_ties(view_places, side)]
+        for source, where, names in ties:
+            order_faults.append(f"{side} edge: {', '.join(names)} share position {um(where)} in the {source}, "
+                                "so their order is not decided")
+        tie_count += len(ties)
+        if ties:
+            continue
+        names = [name for name in same_edge if reference_places[name][0] == side]
+        old = sorted(names, key=lambda name: reference_places[name][1])
+        new = sorted(names, key=lambda name: view_places[name][1])
+        for index, (expected, found) in enumerate(zip(old, new), start=1):
+            if expected != found:
+                order_faults.append(f"{side} edge, place {index} of {len(names)}: {found}, "
+                                    f"the reference has {expected}")
+                out_of_order += 1
+
+    # Layers and sizes
+    shape_faults = []
+    moved = set()
+    for name in signals:
+        old, new = reference["pins"][name], macro["pins"][name]
+        if pin_form(old) != pin_form(new):
+            old_text, new_text = form_text(pin_form(old)), form_text(pin_form(new))
+            if old_text == new_text:
+                new_text += ", placed differently within the pin"
+            shape_faults.append(f"{name}: {new_text}, the reference has {old_text}")
+        elif sorted(old["shapes"]) != sorted(new["shapes"]):
+            moved.add(name)
+
+    # Edge table
+    lines.append("Signal pins by edge, at the middle of their shapes on the edge (um):")
+    lines.append(f"  {'edge':<6} {'reference':<28} {'view':<28} {'moved':>5}")
+    for side in SIDES:
+        moved_here = sum(1 for name in moved if name in view_places and view_places[name][0] == side)
+        lines.append(f"  {side:<6} {span_text(reference_places, side):<28} {span_text(view_places, side):<28} "
+                     f"{moved_here:>5}")
+    lines.append("")
+    supply_shapes = lambda table: sum(len(table["pins"][name]["shapes"]) for name in supplies)
+    bare = [name for name in supplies if not macro["pins"][name]["shapes"]]
+    lines.append(f"Supply pins ({', '.join(supplies) or 'none'}): {supply_shapes(macro)} shapes in the view, "
+                 f"{supply_shapes(reference)} in the reference. Their geometry is not compared.")
+    lines.append("")
+
+    for title, faults in (("Outline differences", identity), ("Pin differences", pin_faults),
+                          ("Edge differences", side_faults), ("Order differences", order_faults),
+                          ("Shape differences", shape_faults)):
+        if faults:
+            lines.append(f"{title}:")
+            lines += [f"  {fault}" for fault in faults]
+            lines.append("")
+
+    if not signals:
+        results.append(("signal pins", False, "none in common with the reference, nothing to compare"))
+    results.append(("outline", not identity, f"MACRO {macro['name']}, {outline_text(macro)}, "
+                    f"the reference has {outline_text(reference)}"))
+    results.append(("pins", not pin_faults, f"{len(reference['pins'])} in the reference: {len(missing)} missing, "
+                    f"{len(extra)} extra, {len(changed)} changed"))
+    results.append(("pin edges", not side_faults, f"{len(signals)} signal pins: {other_edge} on another edge, "
+                    f"{len(reference_undecided)} undecided in the reference, {len(view_undecided)} in the view"))
+    results.append(("pin order", not order_faults, f"{len(same_edge)} signal pins on their edge: "
+                    f"{out_of_order} places differ, {tie_count} ties"))
+    results.append(("pin shapes", not shape_faults, f"{len(signals)} signal pins: {len(shape_faults)} with "
+                    f"another layer or size, {len(moved)} moved"))
+    results.append(("supply pins", not bare, f"{len(supplies)} in both, {supply_shapes(macro)} shapes in the view, "
+                    f"{supply_shapes(reference)} in the reference, geometry not compared"
+                    + (f", {', '.join(bare)} without shapes" if bare else "")))
+
+
 def compare_command(args):
-    lines = [f"LEF: {args.lef}", f"reference: {args.reference}", ""]
+    scope = ORDER_SCOPE if args.keep == "order" else EXACT_SCOPE
+    lines = [f"LEF: {args.lef}", f"reference: {args.reference}", ""] + scope + [""]
     results = []
     try:
         reference = read_table(args.reference)
@@ -446,18 +707,10 @@ def compare_command(args):
     else:
         shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values())
         results.append(("lef read", True, f"MACRO {macro['name']}, {len(macro['pins'])} pins, {shapes} shapes"))
-        outline, pins, changed = compare(reference, macro)
-        missing = len(set(reference["pins"]) - set(macro["pins"]))
-        extra = len(set(macro["pins"]) - set(reference["pins"]))
-        for title, faults in (("Outline differences", outline), ("Pin differences", pins)):
-            if faults:
-                lines.append(f"{title}:")
-                lines += [f"  {fault}" for fault in faults]
-                lines.append("")
-        results.append(("outline", not outline, outline_figure(macro)
-                        + (", as in the reference" if not outline else f", the reference has {outline_figure(reference)}")))
-        results.append(("pins", not pins, f"{len(reference['pins'])} in the reference: {missing} missing, "
-                        f"{extra} extra, {len(changed)} changed"))
+        try:
+            (compare_order if args.keep == "order" else compare_exact)(reference, macro, lines, results)
+        except Exception as error:
+            results.append(("comparison", False, f"stopped: {error!r}"))
     lines += [f"{'PASS' if passed else 'FAIL'} {item:<14} {figure}" for item, passed, figure in results]
     text = "\n".join(lines) + "\n"
     if args.report:
@@ -494,6 +747,9 @@ def main():
     check.add_argument("--reference", required=True, type=Path)
     check.add_argument("--macro")
     check.add_argument("--report", type=Path)
+    check.add_argument("--keep", choices=("exact", "order"), default="exact",
+                       help="exact: the outline and every pin shape; order: for a new outline, each signal "
+                            "pin's edge, the order along each edge, and the layer and size of its shapes")
     args = parser.parse_args()
     return write_command(args) if args.command == "write" else compare_command(args)
 

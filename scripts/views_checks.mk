@@ -89,11 +89,12 @@ $(VIEWS_READ_DIR)/lef.txt: FORCE
 	    --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --pin-table $(VIEWS_PIN_TABLE) --report $@, \
 	    $@,$(VIEWS_READ_DIR)/lef.log)
 
-# The chip's LEF holds the pins of release 1.0, so the outline and every pin shape must
-# stay exactly as they were.
+# Releases up to 3.1 kept the outline and pins of release 1.0. Release 4.0 has a smaller
+# outline, so each signal pin must keep its edge, its order along the edge, its layer and
+# its size. Positions along the edge and the supply pins' shapes are reported only.
 $(VIEWS_READ_DIR)/lef_pins.txt: FORCE
 	$(call read_view,python3 scripts/lef_pins.py compare $(VIEW_LEF) --macro $(DESIGN) \
-	    --reference $(LEF_PINS_REFERENCE) --report $@,$@,$(VIEWS_READ_DIR)/lef_pins.log)
+	    --reference $(LEF_PINS_REFERENCE) --keep order --report $@,$@,$(VIEWS_READ_DIR)/lef_pins.log)
 
 # CONSTRAINTS
 # The gate netlist with the constraints and parasitics of each mode and corner, one session

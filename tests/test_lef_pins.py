@@ -1,6 +1,7 @@
 import re
 import subprocess
 import sys
+from decimal import Decimal
 from pathlib import Path
 
 import pytest
@@ -12,8 +13,10 @@ REFERENCE = CASES / "lef_pins_ok.tsv"
 RELEASE_REFERENCE = ROOT / "runs" / "release_1_0_lef_pins.tsv"
 
 
-def compare(lef, reference=REFERENCE, tmp_path=None):
+def compare(lef, reference=REFERENCE, tmp_path=None, keep=None):
     command = [sys.executable, str(SCRIPT), "compare", str(lef), "--reference", str(reference)]
+    if keep:
+        command += ["--keep", keep]
     report = None
     if tmp_path is not None:
         report = tmp_path / "report.txt"
@@ -174,3 +177,302 @@ def test_release_reference_reads_back(tmp_path):
     status, output = compare(lef, RELEASE_REFERENCE)
     assert status == 1, output
     assert "adc_data[0]: Metal3 rect moved by (+0.000, +0.420) um" in output
+
+
+# NEW OUTLINE
+# The case LEF below is lef_pins_ok.lef with the die cut from 40.32 x 30.24 to 36.00 x 26.88
+# um. The west, east and north pins move with their edges, clk stays, and the supply straps
+# are new.
+
+SHRUNK = """\
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO lef_pins_case
+  FOREIGN lef_pins_case 0 0 ;
+  CLASS BLOCK ;
+  SIZE 36.00 BY 26.88 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT  10.08 0 10.28 0.72 ;
+    END
+  END clk
+  PIN data_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 10.08 0.72 10.28 ;
+    END
+  END data_in[0]
+  PIN data_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 10.50 0.72 10.70 ;
+    END
+  END data_in[1]
+  PIN data_out
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  35.28 10.08 36.00 10.28 ;
+    END
+  END data_out
+  PIN ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        POLYGON  18.16 26.88 18.16 25.92 18.56 25.92
+                 18.56 26.12 18.36 26.12 18.36 26.88 ;
+    END
+  END ready
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  4 2 6 24.88 ;
+        RECT  20 2 22 24.88 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  12 2 14 24.88 ;
+        RECT  28 2 30 24.88 ;
+        RECT  32 2 33 24.88 ;
+    END
+  END VSS
+END lef_pins_case
+
+END LIBRARY
+"""
+
+DATA_IN_0 = "        RECT  0 10.08 0.72 10.28 ;"
+DATA_IN_1 = "        RECT  0 10.50 0.72 10.70 ;"
+DATA_OUT = "        RECT  35.28 10.08 36.00 10.28 ;"
+CLK = "        RECT  10.08 0 10.28 0.72 ;"
+
+
+def shrunk_lef(tmp_path, *edits):
+    # Edits apply together, so that two of them can swap lines.
+    text = SHRUNK
+    for index, (old, _) in enumerate(edits):
+        assert text.count(old) == 1, old
+        text = text.replace(old, f"@{index}@")
+    for index, (_, new) in enumerate(edits):
+        text = text.replace(f"@{index}@", new)
+    lef = tmp_path / "shrunk.lef"
+    lef.write_text(text)
+    return lef
+
+
+def test_shrunk_outline_in_order_passes(tmp_path):
+    status, output = compare(shrunk_lef(tmp_path), tmp_path=tmp_path, keep="order")
+    assert status == 0, output
+    assert results(output) == [("PASS", "lef read"), ("PASS", "outline"), ("PASS", "pins"), ("PASS", "pin edges"),
+                               ("PASS", "pin order"), ("PASS", "pin shapes"), ("PASS", "supply pins")]
+    assert ("MACRO lef_pins_case, SIZE 36.000 BY 26.880, ORIGIN 0.000 0.000, "
+            "the reference has SIZE 40.320 BY 30.240, ORIGIN 0.000 0.000") in output
+    assert re.search(r"^  west +2 from 11\.860 to 12\.280 +2 from 10\.180 to 10\.600 +2$", output, re.M)
+    assert re.search(r"^  north +1 from 20\.360 to 20\.360 +1 from 18\.360 to 18\.360 +1$", output, re.M)
+    assert re.search(r"^  east +1 from 11\.860 to 11\.860 +1 from 10\.180 to 10\.180 +1$", output, re.M)
+    assert re.search(r"^  south +1 from 10\.180 to 10\.180 +1 from 10\.180 to 10\.180 +0$", output, re.M)
+    assert "5 signal pins: 0 with another layer or size, 4 moved" in output
+    assert "2 in both, 5 shapes in the view, 4 in the reference, geometry not compared" in output
+    assert "the shapes of the supply pins, which are only counted" in output
+
+    # The exact comparison still holds every shape to the reference.
+    status, output = compare(shrunk_lef(tmp_path), tmp_path=tmp_path)
+    assert status == 1, output
+    assert ("FAIL", "outline") in results(output)
+    assert ("FAIL", "pins") in results(output)
+
+
+def test_swapped_pair_fails(tmp_path):
+    lef = shrunk_lef(tmp_path, (DATA_IN_0, DATA_IN_1), (DATA_IN_1, DATA_IN_0))
+    status, output = compare(lef, tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin order") in results(output)
+    assert ("PASS", "pin edges") in results(output)
+    assert ("PASS", "pin shapes") in results(output)
+    assert "west edge, place 1 of 2: data_in[1], the reference has data_in[0]" in output
+    assert "west edge, place 2 of 2: data_in[0], the reference has data_in[1]" in output
+    assert "5 signal pins on their edge: 2 places differ, 0 ties" in output
+
+
+def test_pin_on_another_edge_fails(tmp_path):
+    lef = shrunk_lef(tmp_path, (DATA_OUT, "        RECT  30.00 26.68 30.72 26.88 ;"))
+    status, output = compare(lef, tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin edges") in results(output)
+    assert ("PASS", "pin shapes") in results(output)
+    assert "data_out: north edge, the reference has it on the east edge" in output
+    assert "5 signal pins: 1 on another edge, 0 undecided in the reference, 0 in the view" in output
+
+
+@pytest.mark.parametrize("edit, fault", [
+    ((DATA_OUT, DATA_OUT + "\n      LAYER Metal4 ;\n" + DATA_OUT),
+     "data_out: Metal3 rect 0.720 x 0.200, Metal4 rect 0.720 x 0.200, the reference has Metal3 rect 0.720 x 0.200"),
+    (("      LAYER Metal3 ;\n" + DATA_OUT, "      LAYER Metal4 ;\n" + DATA_OUT),
+     "data_out: Metal4 rect 0.720 x 0.200, the reference has Metal3 rect 0.720 x 0.200"),
+    ((CLK, "        RECT  10.08 0 10.38 0.72 ;"),
+     "clk: Metal2 rect 0.300 x 0.720, the reference has Metal2 rect 0.200 x 0.720"),
+])
+def test_changed_layer_or_size_fails(tmp_path, edit, fault):
+    status, output = compare(shrunk_lef(tmp_path, edit), tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin shapes") in results(output)
+    assert ("PASS", "pin edges") in results(output)
+    assert ("PASS", "pin order") in results(output)
+    assert fault in output
+
+
+def test_missing_pin_in_new_outline_fails(tmp_path):
+    start = SHRUNK.index("  PIN ready")
+    end = SHRUNK.index("  END ready\n") + len("  END ready\n")
+    status, output = compare(shrunk_lef(tmp_path, (SHRUNK[start:end], "")), tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pins") in results(output)
+    assert "ready: missing, the reference has it" in output
+    assert "7 in the reference: 1 missing, 0 extra, 0 changed" in output
+
+
+@pytest.mark.parametrize("edit, fault", [
+    ((CLK, "        RECT  10.08 0.5 10.28 1.22 ;"), "clk: edge not decided in the view, no shape touches the die edge"),
+    ((CLK, "        RECT  0 0 0.20 0.72 ;"),
+     "clk: edge not decided in the view, shapes touch the west and south edges"),
+    ((CLK, "        RECT  10.08 -0.2 10.28 0.52 ;"),
+     "clk: edge not decided in the view, rect Metal2 10.080 -0.200 10.280 0.520 reaches outside the outline"),
+])
+def test_undecided_edge_fails(tmp_path, edit, fault):
+    status, output = compare(shrunk_lef(tmp_path, edit), tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin edges") in results(output)
+    assert fault in output
+    assert "0 on another edge, 0 undecided in the reference, 1 in the view" in output
+
+
+def test_tie_on_an_edge_fails(tmp_path):
+    status, output = compare(shrunk_lef(tmp_path, (DATA_IN_1, DATA_IN_0)), tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin order") in results(output)
+    assert "west edge: data_in[0], data_in[1] share position 10.180 in the view, so their order is not decided" \
+        in output
+    assert "0 places differ, 1 ties" in output
+
+
+@pytest.mark.parametrize("edit, fault", [
+    (("  SIZE 36.00 BY 26.88 ;\n", ""), "MACRO lef_pins_case has no SIZE"),
+    ((CLK, CLK + "\n        VIA 10.18 0.36 Via1_case ;"), "'VIA 10.18 0.36 Via1_case' in a port of pin clk"),
+    (("    USE SIGNAL ;\n    PORT\n      LAYER Metal2 ;\n" + CLK,
+      "    USE SIGNAL ;\n    PINSHAPE 1 ;\n    PORT\n      LAYER Metal2 ;\n" + CLK), "'PINSHAPE 1' in pin clk"),
+])
+def test_unreadable_new_outline_fails(tmp_path, edit, fault):
+    status, output = compare(shrunk_lef(tmp_path, edit), tmp_path=tmp_path, keep="order")
+    assert status == 1, output
+    assert results(output) == [("FAIL", "lef read")]
+    assert fault in output
+
+
+def test_reference_without_outline_fails(tmp_path):
+    reference = tmp_path / "reference.tsv"
+    reference.write_text("\n".join(line for line in REFERENCE.read_text().splitlines()
+                                   if not line.startswith("size")) + "\n")
+    status, output = compare(shrunk_lef(tmp_path), reference, keep="order")
+    assert status == 1, output
+    assert results(output) == [("FAIL", "lef read")]
+    assert "has no macro, size or origin record" in output
+
+
+# RELEASE 4.0 OUTLINE
+# Release 3.1's pins, which are release 1.0's, on the release 4.0 die: the east and north
+# pins go out to the new edges, the west and north groups slide along their edge, the south
+# group stays, and the grid has new straps.
+
+OLD_WIDTH, OLD_HEIGHT = Decimal("1941.410"), Decimal("1213.380")
+NEW_WIDTH, NEW_HEIGHT = Decimal("1735.775"), Decimal("1084.860")
+
+
+def release_4_table(tmp_path, swap=None):
+    rows = []
+    for row in data_rows(RELEASE_REFERENCE):
+        cells = row.split("\t")
+        if cells[0] == "size":
+            cells[1:] = [f"{NEW_WIDTH:.3f}", f"{NEW_HEIGHT:.3f}"]
+        elif cells[0] == "rect" and cells[1] in ("VDD", "VSS"):
+            continue
+        elif cells[0] == "rect":
+            x1, y1, x2, y2 = map(Decimal, cells[4:])
+            if x2 == OLD_WIDTH:
+                x1, x2 = x1 - OLD_WIDTH + NEW_WIDTH, NEW_WIDTH
+            elif y2 == OLD_HEIGHT:
+                x1, x2 = x1 - Decimal("100.32"), x2 - Decimal("100.32")
+                y1, y2 = y1 - OLD_HEIGHT + NEW_HEIGHT, NEW_HEIGHT
+            elif x1 == 0:
+                y1, y2 = y1 - Decimal("80.64"), y2 - Decimal("80.64")
+            cells[4:] = [f"{value:.3f}" for value in (x1, y1, x2, y2)]
+        rows.append(cells)
+        if cells[0] == "pin" and cells[1] in ("VDD", "VSS"):
+            offset = 40 if cells[1] == "VDD" else 80
+            rows += [["rect", cells[1], "1", "TopMetal1", f"{x + offset}.000", "20.000", f"{x + offset + 4}.000",
+                      "1060.000"] for x in range(0, 1600, 160)]
+    if swap:
+        first, second = (next(cells for cells in rows if cells[0] == "rect" and cells[1] == name) for name in swap)
+        first[4:], second[4:] = second[4:], first[4:]
+    table = tmp_path / "release_4.tsv"
+    table.write_text("\n".join("\t".join(cells) for cells in rows) + "\n")
+    lef = tmp_path / "release_4.lef"
+    lef.write_text(lef_from_table(table))
+    return lef
+
+
+def test_release_4_outline_passes(tmp_path):
+    status, output = compare(release_4_table(tmp_path), RELEASE_REFERENCE, tmp_path=tmp_path, keep="order")
+    assert status == 0, output
+    assert "SIZE 1735.775 BY 1084.860, ORIGIN 0.000 0.000, the reference has SIZE 1941.410 BY 1213.380" in output
+    assert "166 signal pins: 0 with another layer or size, 144 moved" in output
+    assert re.search(r"^  west +79 from 726\.600 to 912\.240 +79 from 645\.960 to 831\.600 +79$", output, re.M)
+    assert re.search(r"^  north +33 from 918\.720 to 1047\.360 +33 from 818\.400 to 947\.040 +33$", output, re.M)
+    assert re.search(r"^  east +32 from 294\.000 to 729\.960 +32 from 294\.000 to 729\.960 +32$", output, re.M)
+    assert re.search(r"^  south +22 from 56\.640 to 192\.000 +22 from 56\.640 to 192\.000 +0$", output, re.M)
+    assert "2 in both, 20 shapes in the view, 48 in the reference, geometry not compared" in output
+
+
+def test_release_4_swapped_pins_fail(tmp_path):
+    lef = release_4_table(tmp_path, swap=("adc_data[0]", "adc_data[1]"))
+    status, output = compare(lef, RELEASE_REFERENCE, keep="order")
+    assert status == 1, output
+    assert ("FAIL", "pin order") in results(output)
+    assert re.search(r"east edge, place \d+ of 32: adc_data\[1\], the reference has adc_data\[0\]", output)
+
+
+def test_views_check_reads_new_outline(tmp_path):
+    # The views' make include runs this comparison on the hand-off LEF.
+    lef = release_4_table(tmp_path)
+    read = tmp_path / "read"
+    command = ["make", "-s", "check-lef-pins", "THREADS=4", f"VIEWS_READ_DIR={read}", f"VIEW_LEF={lef}"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = (read / "lef_pins.txt").read_text()
+    assert "Compared with the reference, for a new outline:" in report
+    assert f"reference: {RELEASE_REFERENCE.relative_to(ROOT)}" in report
+    assert ("PASS", "pin order") in results(report)
+
+    lef.write_text(lef_from_table(tmp_path / "release_4.tsv").replace("SIZE 1735.775", "SIZE 1735.000"))
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
+    assert result.returncode != 0
+    assert ("FAIL", "pin edges") in results((read / "lef_pins.txt").read_text())
