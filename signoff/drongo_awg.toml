@@ -18,3 +18,9 @@ built = "build/drongo_awg/final/power_sources.toml"
 [[goal]]
 figure = "power_mw"
 max = 40.5
+
+# Release 4.0 is release 3.1's function in a compact outline, 20% below the specification's
+# ceiling of 2,356,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 1885000
