@@ -75,7 +75,7 @@ RUN_TIMES := $(BUILD)/run_times.txt
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.tsv flow/scan_swap.tcl flow/pdn.tcl \
     flow/check_macros.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl \
+PLACE_SCRIPTS := flow/place.tcl flow/read_registers.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl \
     flow/spare_group.tsv flow/check_macros.tcl flow/check_supply.tcl
 TIMING_SCRIPTS := flow/scenes.tcl flow/reports.tcl
 

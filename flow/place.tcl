@@ -33,6 +33,7 @@ puts [format "placement: cells fill %.1f%% of the free rows, target density %.2f
 
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 global_placement -timing_driven -density $density
+source [file join [file dirname [info script]] read_registers.tcl]
 
 # CLONES
 source [file join [file dirname [info script]] clone_registers.tcl]

@@ -28,6 +28,7 @@ set pin_plan flow/pin_plan.tsv             ;# release 3.1's pins, moved into the
 
 # PLACEMENT
 set density_margin 0.10                    ;# target density over the cells' share of the free rows
+set read_register_reach 50.0               ;# um from its SRAM pin, at most, for a read register
 
 # SPARE CELLS
 set spare_plan flow/spare_group.tsv        ;# kinds and counts of one group

@@ -14,17 +14,30 @@ proc sram_lead {pin} {
     return [expr {$register_mean - [clock_arrival clk_dsp $pin $scene]}]
 }
 
-# A leaf that drives registers or another macro as well gets a copy of its buffer for this
-# macro's clock pins alone, placed at the pin, so that moving it leaves the other loads where
-# they are. Two macros on one leaf undid each other's lead in every pass (run r15).
+# A leaf that drives any other clock pin as well gets a copy of its buffer for this pin
+# alone, placed at the pin, so that moving it leaves the other loads where they are. Two
+# pins on one leaf undid each other's lead in every pass (run r15, review RC-01).
+# A point just outside the pin band in front of a macro pin, where a cell of the given
+# height can stand. The pin lies on the macro's north or south face.
+proc outside_pin {iterm height} {
+    global dbu macro_pin_halo
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set band [expr {int(($macro_pin_halo + 2.0) * $dbu)}]
+    if {[$box yMin] - [$macro yMin] > [$macro yMax] - [$box yMax]} {
+        return [list $x [expr {[$macro yMax] + $band}]]
+    }
+    return [list $x [expr {[$macro yMin] - $band - $height}]]
+}
+
 proc own_leaf {iterm} {
     global block
     set net [$iterm getNet]
     set leaf [$net getFirstOutput]
-    set macro [$iterm getInst]
     set shared 0
     foreach load [$net getITerms] {
-        if {[$load isOutputSignal] || [$load getInst] eq $macro} {
+        if {[$load isOutputSignal] || $load eq $iterm} {
             continue
         }
         set shared 1
@@ -39,14 +52,9 @@ proc own_leaf {iterm} {
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$leaf_inst findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
-    foreach load [$net getITerms] {
-        if {![$load isOutputSignal] && [$load getInst] eq $macro} {
-            $load disconnect
-            $load connect $copy_net
-        }
-    }
-    set box [$iterm getBBox]
-    $copy setLocation [$box xMin] [expr {[$box yMin] - [[$copy getMaster] getHeight]}]
+    $iterm disconnect
+    $iterm connect $copy_net
+    $copy setLocation {*}[outside_pin $iterm [[$copy getMaster] getHeight]]
     $copy setPlacementStatus PLACED
     return [$copy findITerm X]
 }
@@ -90,9 +98,7 @@ proc try_sizes {leaf_inst net pin best} {
         $leaf_input disconnect
         $leaf_input connect $net
         lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-        set pin_box [[$block findITerm [get_full_name $pin]] getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {[$pin_box yMin] - [[$leaf_inst getMaster] getHeight]}]
+        lassign [outside_pin [$block findITerm [get_full_name $pin]] [[$leaf_inst getMaster] getHeight]] pin_x pin_y
         set locations {}
         foreach share {0.0 0.25 0.5} {
             lappend locations [list [expr {int($driver_x + $share * ($pin_x - $driver_x))}] \
@@ -140,7 +146,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {!$::sram_clock_moves} {
             set shared 0
             foreach load [[$iterm getNet] getITerms] {
-                if {![$load isOutputSignal] && [$load getInst] ne [$iterm getInst]} {
+                if {![$load isOutputSignal] && $load ne $iterm} {
                     set shared 1
                 }
             }
