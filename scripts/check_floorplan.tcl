@@ -369,6 +369,91 @@ check "halos" {
     result "halos" [expr {![llength $faults] && $setting_pass}] $figure $faults
 }
 
+# READ REGISTERS
+# A read register is a flop whose D pin is reached from an SRAM output through buffers
+# and inverters only, as the placement step traces it. Each must lie within
+# read_register_reach of its pin, measured from the pin's centre to the register's origin.
+# Detailed placement may push a register that the placement step put back at the reach,
+# so 20 um is allowed on top of the setting.
+check "read registers" {
+    if {![info exists settings::read_register_reach]} {
+        error "the settings have no read_register_reach"
+    }
+    set allowance 20.0
+    set limit [expr {($settings::read_register_reach + $allowance) * $dbu}]
+    set distances {}
+    set summary {}
+    foreach inst $macros {
+        set readers {}
+        set worst 0.0
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            incr connected
+            lassign [rect [$iterm getBBox]] plx ply pux puy
+            set pin_x [expr {($plx + $pux) / 2.0}]
+            set pin_y [expr {($ply + $puy) / 2.0}]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set queue [list [$iterm getNet]]
+            set seen {}
+            while {[llength $queue]} {
+                set queue [lassign $queue net]
+                if {[dict exists $seen [$net getName]]} {
+                    continue
+                }
+                dict set seen [$net getName] 1
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isOutputSignal]} {
+                        continue
+                    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                        foreach output [[$load getInst] getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend queue [$output getNet]
+                            }
+                        }
+                    } elseif {[[$load getMTerm] getName] eq "D" && [$master isSequential]} {
+                        set reader [$load getInst]
+                        lassign [$reader getLocation] x y
+                        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                        dict set readers [$reader getName] 1
+                        set worst [expr {max($worst, $distance)}]
+                        lappend distances [list [$reader getName] $pin $distance]
+                    }
+                }
+            }
+        }
+        if {!$connected} {
+            lappend summary "[$inst getName] no connected outputs"
+            continue
+        }
+        if {![dict size $readers]} {
+            error "no read register found for the $connected connected outputs of [$inst getName]"
+        }
+        lappend summary "[$inst getName] [dict size $readers] registers, worst [um $worst] um"
+    }
+    if {![llength $distances]} {
+        error "no SRAM output drives a read register"
+    }
+
+    set faults {}
+    foreach entry [lsort -real -decreasing -index 2 $distances] {
+        lassign $entry name pin distance
+        if {$distance <= $limit} {
+            break
+        }
+        lappend faults "$name [um $distance] um from $pin"
+    }
+    set figure [format "at most %s um (reach %s plus %s for legalization): %s" [um $limit] \
+        $settings::read_register_reach $allowance [join $summary ", "]]
+    if {[llength $faults]} {
+        set figure "[llength $faults] beyond [um $limit] um, worst [lindex $faults 0]; $figure"
+    }
+    result "read registers" [expr {![llength $faults]}] $figure [lrange $faults 0 9]
+}
+
 # PINS
 # Each port's edge and its span along that edge come from its name and the macros. The
 # span is checked at the pin's centre, and the layer follows the edge.

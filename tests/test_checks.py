@@ -55,6 +55,9 @@ FLOORPLAN_CASES = {
     "floorplan_chains.tcl": ["FAIL scan chains", "ends on the synchronizer first stage", "chain 6 is missing",
                              "is in 2 chain places", "in chain 7 is clocked from port clk_dsp"],
     "floorplan_chain_line.tcl": ["FAIL scan chains", "could not be checked", "cannot be read"],
+    "floorplan_read_register.tcl": ["FAIL read registers", "1 beyond 70.000 um",
+                                    "300.000 um from u_corrector.u_target_memory.u_macro/A_DOUT[0]",
+                                    "PASS halos"],
 }
 
 
