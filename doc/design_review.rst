@@ -1004,3 +1004,214 @@ and read data cleared by the reset in the row "acknowledge already in the
 clk_cfg synchronizer", an acknowledge without execution in the row "met
 before it executed", a hold-off of 7 cycles only at the worst phase at
 36.486 ns, as the note predicts).
+
+Compact outline, release 4.0
+----------------------------
+
+The plan of release 4.0 (specification, section Compact outline, with the
+sections Floorplan, Macros, Pins, Power grid, Spare cells, Clock tree and
+Speed grade) was reviewed by a reviewer with no part in it, given the
+requirements and the plan. The reviewer read the flow scripts of the outline
+and the clock steps, the constraints, and the logs and reports of the release
+4.0 layout in the build tree (floorplan, placement, tree, global route, route
+and final), with release 3.1's final layout for comparison. The reviewer ran
+the area budget script on both final DEFs, timed the final database in func
+mode at the slow corner on its own SPEF (DAC and ADC ports, and every macro's
+reads and inputs), and measured on the final DEF the macro pins and their
+routes, the distance from every SRAM output pin to its read register, the
+filter's cells and the cell density by 100 um bins, the scan chain order and
+hops, and the TopMetal1 straps against the feed points. The reviewer did not
+run make check-floorplan, make timing-classes, make holdoff-delay, the
+sign-off command or its IR check, the stage balance script, or the typical
+and fast corners of the port paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-01
+     - Port A and port B of one 2P macro share a leaf, because the tree step
+       gives each macro, not each clock pin, a leaf of its own. The step then
+       sets the same buffer to the read range for A_CLK and to the write
+       range for B_CLK in turn, and B_CLK is set last in every pass. The
+       drive memory's A_CLK ends at 0.336 ns at the tree (least 0.36), 0.334
+       ns on the global routes (least 0.34) and 0.339 ns routed, equal to its
+       B_CLK. Its reads set the worst setup slack of the layout, +0.020 ns.
+       Bank 1 shares a leaf the same way (0.331 and 0.332 ns at the tree,
+       both 0.375 ns routed, over the write range's 0.36). Only bank 0 has
+       separate leaves (0.373 and 0.339 ns).
+     - major
+     - Each SRAM clock pin gets a leaf of its own, so that port A takes the
+       read range and port B the write range. The global route stage fails
+       when a port A lead ends outside its range.
+     - the lead lines of the tree and global route logs against the settings'
+       ranges; sign-off setup at the slow corner
+   * - RC-02
+     - The 2P read needs 0.42 ns of lead over its read register (section
+       Speed grade). The plan lowers the least 2P lead on the global routes
+       to 0.34 ns and bounds the read registers' lag from above only (at
+       most 0.14 ns), so nothing in the plan keeps lead plus lag at 0.42 ns.
+       On the final layout the drive memory's read has a lead of 0.339 ns
+       and a lag of about 0.10 ns (1.392 ns early-derated capture clock,
+       against a register mean of 1.366 ns), so +0.020 ns rests on 20 ps. The
+       trials of run r15 ranged from -0.106 to +0.040 ns routed with changes
+       of the clock step only.
+     - major
+     - The plan states a least sum of lead and lag for each macro kind (2P:
+       0.42 ns plus the 0.02 ns that routing moved the leads after global
+       route), and the lag step gives a 2P read register at least that sum
+       less its macro's lead, within the skew limit. At the aim of 0.37 ns
+       and the built lag the skew stays at about 0.54 ns.
+     - sign-off setup at the slow corner; final-checks: clock
+   * - RC-03
+     - Seven of the sixteen read registers of the target memory (bits 0 to 5
+       and 9) are placed in the clock corner under the macro, 252 to 313 um
+       from their A_DOUT pins on its north face, and their wires pass the
+       46.9 um channel. The mean distance is 129.3 um, where the plan gives
+       18.1 um. The target read's worst slack is +0.14 ns (bit 9), against
+       +0.373 ns in release 3.0 (run r13_release). The capture banks (16.6
+       and 17.4 um), the drive memory (20.9 um) and the tables (26.7 and
+       27.9 um) match the plan.
+     - major
+     - The placement keeps the target memory's read registers in its pin
+       band (a region over the rows north of the macro), and the plan's
+       figure is taken from the layout. The floorplan check fails on a read
+       register more than 50 um from its SRAM pin.
+     - make check-floorplan; sign-off setup at the slow corner
+   * - RC-04
+     - The plan judges routing by the average demand (28% of the adjusted
+       tracks planned, 25.4% built). Locally the first global route left 4
+       gcell edges over the adjusted capacity, three of them inside the
+       filter's area (at (396, 490), (547, 598) and (194, 648) um; the
+       u_corrector.u_filter cells lie at x = 74 to 839 um and y = 280 to 711
+       um, 5th to 95th percentile), and its tightest area, (360, 360) to
+       (389, 389) um, is at 97% of what the detailed router can fill
+       (release 3.1: 76%). The west half of the band holds 500 to 714 cells
+       in each 100 um square, the east half 180 to 400. The router finished
+       with no violation, but a change near the filter has no room, and the
+       global route stage passes with overflow on adjusted capacity although
+       its script says it stops on overflow.
+     - minor
+     - The plan gives the tightest area and a limit for it (90%), and the
+       placement lowers the density over the filter, or moves logic east,
+       where the band is half as full. The script's comment says what the
+       stage stops on.
+     - the global route log (tightest area and overflow lines); route DRC
+   * - RC-05
+     - Requirement 7 asks for a starting utilization of 53%. The outline
+       starts at 66.4% (cells with scan flops and macros over the core), and
+       the floorplan check was moved to the new figure, so nothing checks the
+       53% any more. The locked goal is the die ceiling of 2,356,000 um2,
+       which the smaller die meets. The plan does not say that it departs
+       from the requirement. The die is 1,927 um2 (0.1%) under the 1,885,000
+       um2 goal, so a change of one site or margin can pass it.
+     - minor
+     - The plan states the departure from the 53% and its reason, and that
+       the die-area goal binds.
+     - sign-off goal die_area_um2; make check-floorplan
+   * - RC-06
+     - A group holds 19 spare cells and 6 hold cells, so 23 groups hold 437
+       spare cells and 138 hold cells. The plan's 391 and 184 count the 46
+       tiehi and tielo spares as hold cells, and its 1.30% is 1.45% on the
+       basis of section Count (437 of 30,048 function cells). Both lie inside
+       1% to 3%.
+     - minor
+     - Restated on the basis of section Count.
+     - spare check
+   * - RC-07
+     - The band is not 573 um high over the whole drive memory. West of x =
+       297 um the target memory and its pin band reach y = 347 um, which
+       leaves 480 um there. The clock corner's rows are 243.7 um wide for
+       cells, since bank 0's 40 um halo starts at x = 263.84 um, not 283.7.
+     - minor
+     - Corrected.
+     - none (geometry)
+
+The reviewer found these sound on the release 4.0 layout:
+
+- Area: the core of 275 rows of 3,532 sites (1,762,327 um2), 66.4% at the
+  floorplan (513,477 um2 of cells with scan flops and 656,700 um2 of
+  macros), 51.5% of the free rows at the start of placement at a target
+  density of 0.615, and 56.95% of the 0.997 mm2 of free rows with the final
+  cells. 276 rows give a die of 1741.825 x 1088.640 um, 1,896,220 um2, over
+  the goal (the plan's 1,896,226 rounds the width to 0.01 um).
+- Macros: all 1,432 signal pins of the six macros are on Metal2 on their pin
+  faces, every one is on a routed net, and the detailed route and the final
+  check have no violation. The 46.9 um channel lies inside both 40 um halos,
+  so it holds no cells and about 97 tracks on each of Metal2 and Metal4 for
+  the south pins, the clock and reset trunks and the wires of RC-03. The
+  tmr_* gap is 136.3 um, and its 33 pins stand 4.02 um apart at x = 709.44
+  to 838.08 um. The 40 um channels are 40.32 and 40.27 um. The pins moved
+  by -232.26 um (west) and -209.28 um (north) and by nothing elsewhere.
+- Lag and skew: the skew over all sinks is 0.538 ns (longest lead 0.391 ns
+  at table 0 plus 0.147 ns of the latest register). The leads moved by
+  -0.011 to +0.011 ns from the global routes to the routed layout, and the
+  lag from 0.140 to 0.147 ns. With the ranges of the settings the 0.57 ns cap
+  never binds (0.40 + 0.14 = 0.54 ns), so the read registers' 0.14 ns bound
+  sets the lag.
+- DAC output: the worst is +0.636 ns (dac_data[2]: clock 1.38 ns, register
+  0.43 ns, output buffer 0.25 ns, arrival 2.06 ns against 2.693 ns), with
+  the derates of the constraints. ADC setup is +1.34 ns.
+- Scan: no chain ends on a synchronizer's first stage. First stages stand at
+  position 1 of chain 0, 342 of chain 5, and 0 and 59 of chain 7, whose
+  first flop takes scan_in[7]. The chains' wire is 83.6 mm by Manhattan
+  distance (release 3.1: 94.5 mm). The longest hop is 944 um, in chain 6,
+  where a band turns at the east edge.
+- Power grid: 21 VDD and 22 VSS TopMetal1 straps, and 105 and 110 feed
+  points, the same in the committed power file and the one the layout
+  writes. At 33 mA per rail a strap carries about 1.6 mA. The longest
+  unfed end, 177 um of a VSS strap below its feed at y = 200 um, drops
+  about 0.12 mV, and the east rows lie 61.9 um from a VDD strap (59 um in
+  section Power grid), about 10% more rail drop. The drop stays near 1 mV
+  per rail (estimate), far below 36 mV. The IR check itself was not run.
+- Spares: 3 x 7 groups over the band and two pocket groups, the worst point
+  of the rows 224.1 um from a group's centre (spare map of the final
+  layout), inside the 250 um reach.
+
+Outside the cases above, the final layout's worst hold slack at the fast
+corner is +0.034 ns on cfg_rdata[22], against +0.100 ns on the global routes.
+
+What was done with each finding, and the run that covers it:
+
+- RC-01: each SRAM clock pin now gets a leaf of its own, and a copied or moved
+  leaf stands just outside the pin band in front of its pin, where it was put
+  inside a mirrored macro before (flow/sram_clocks.tcl, commit 59b9333; run
+  r15, t13 and t14). On run r16 bank 0's port A and port B end at 0.345 and
+  0.348 ns, bank 1's at 0.421 and 0.361 ns, the drive memory's at 0.333 and
+  0.316 ns. The drive memory's read lead still ends 0.007 ns under the global
+  route range, so the global route stage does not fail on a read lead out of
+  range; the project's clock check holds every routed lead within 0.30 to
+  0.53 ns, and sign-off's setup judges the read. Open as a weakness.
+- RC-02: not fixed. Trial t15 raised the 2P read range to 0.40 to 0.44 ns and
+  lowered the skew target to 0.55 ns; the tree had no net early enough to
+  bring the capture banks into that range, and their reads failed by 0.21 ns.
+  The ranges of t14 stand, the worst read on run r16 is +0.021 ns (a read of
+  capture bank 0), and nothing in the flow holds lead plus lag at a floor. The
+  specification, section Compact outline, Timing, and the README's known
+  limits say so.
+- RC-03: fixed. After global placement a read register more than 50 um from
+  its SRAM pin goes back behind the pin (flow/read_registers.tcl, 7 moved on
+  run r16), and make check-floorplan holds every read register within 70 um
+  of its pin, with a case that fails it (commit 1e967c4). On run r16 the
+  worst distance is 26.9 um for the target memory and 32.6 um over all
+  macros.
+- RC-04: partly. The global route script now says that the route is judged
+  against the real tracks and that a few edges may end one track over the
+  adjusted capacity. Trial t16 lowered the placement's target density from
+  0.62 to 0.57 to spread the west half of the band; it left 53 edges over the
+  adjusted capacity and 4% more wire, so the density stands. The tightest
+  area and the edge count are in the run records. Run r16's first global
+  route leaves 2 edges one track over the adjusted capacity, and the detailed
+  route ends with 0 violations.
+- RC-05: fixed in the specification (section Compact outline), which now says
+  that the 53% is release 3.1's outline and the ceiling of every release, and
+  why release 4.0 starts at 66.4%. The README's targets table gives both.
+- RC-06: fixed in the specification: 437 spares and 138 hold cells in 23
+  groups; the spare check on run r16 counts them as 1.42% of the 30,703
+  function cells that sign-off counts.
+- RC-07: fixed in the specification: the band west of bank 0's halo is 480 um
+  high, and the clock corner has 243.7 um of width for cells.

@@ -7,22 +7,27 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r13_release (release 3.0), which passed the whole sign-off, unless they are
-marked as an estimate or an assumption. Every release has the outline, macro
-places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
+r16_release (release 4.0), which passed the whole sign-off, unless they are
+marked as an estimate or an assumption. Releases 1.0 to 3.1 have the outline,
+macro places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
 gates, release 1.2 stopped two unused SRAM reads by an ECO, release 2.0 is a
 new layout of 1.2's function with spare cells, and release 2.1 (run
 r10_release) added STATUS[10] by a metal-only ECO from those spares. Release
 3.0 is release 2.1's function laid out again for clk_dsp at 140 MHz (7.143
 ns), a speed grade of the same block: same outline, pins, pin order and LEF
-pins, and its workload takes 39.8 mW at 140 MHz.
+pins, and its workload takes 39.8 mW at 140 MHz. Release 3.1 is the same
+layout. Release 4.0 is release 3.1's block in a compact outline, 20% smaller:
+same function, clocks, budgets, pin names, pin edges and pin order, at new pin
+positions, so a chip that used the 3.1 LEF must place it again and move the
+wires at its west, north and east pins.
 
 Placement and orientation
 -------------------------
 
-The die is 1941.41 x 1213.38 um, a 1.6:1 rectangle, with the core of
-1900.80 x 1168.02 um at (20.16, 22.68). The specification, section Floorplan,
-derives it from the synthesized area, and it is fixed at RTL freeze.
+The die of release 4.0 is 1735.775 x 1084.860 um (1,883,073 um2), a 1.6:1
+rectangle, with the core of 1695.36 x 1039.50 um at (20.16, 22.68). The
+specification, section Compact outline, derives it from release 3.1's final
+layout. Releases 1.0 to 3.1 are 1941.41 x 1213.38 um.
 
 The chip places one copy beside the converters of its cavity, with the block's
 south-west corner next to the chip's clock pad, so that clk_dsp reaches its pin
@@ -52,30 +57,31 @@ The signal pins sit on the die edge and are reached from outside the block.
    * - south, at the west corner
      - Metal2
      - clk_dsp, clk_cfg, rst_dsp_n, rst_cfg_n
-     - x = 56.6 to 59.5
+     - x = 56.6 to 59.5 (as in release 3.1)
    * - south, west end
      - Metal2
      - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-     - x = 60.5 to 192.0
+     - x = 60.5 to 192.0 (as in release 3.1)
    * - west
      - Metal3
      - register port: cfg_req, cfg_write, cfg_addr[11:0], cfg_wdata[31:0],
        cfg_ack, cfg_rdata[31:0]
-     - y = 726.6 to 912.2
-   * - north, near the middle
+     - y = 494.3 to 680.0 (release 3.1: 726.6 to 912.2)
+   * - north, in the gap west of the playback tables
      - Metal2
      - timing receiver: tmr_freq[31:0], tmr_marker
-     - x = 918.7 to 1047.4
+     - x = 709.4 to 838.1 (release 3.1: 918.7 to 1047.4), at y = 1084.5
    * - east
      - Metal3
      - converters: adc_data[13:0], adc_valid, dac_data[15:0], dac_valid
-     - y = 294.0 to 730.0
+     - y = 294.0 to 730.0 (as in release 3.1), at x = 1735.4
 
-The pin coordinates stand in the LEF. They are those of release 1.0: the flow
-places every signal pin from a plan read off release 1.0's layout
-(flow/pin_plan.tsv), and make signoff compares the hand-off LEF's outline and
-every pin shape with release 1.0's, so a chip laid out against the 1.0 LEF
-keeps its wiring. Pins
+The pin coordinates stand in the LEF. Each edge keeps release 3.1's pins, in
+the same order and at the same spacing: the flow places them from release
+1.0's plan (flow/pin_plan.tsv), moves the east and north pins out to the new
+die edges, and slides the west and north groups along their edges into the new
+regions. make signoff compares the hand-off LEF with release 3.1's pins: same
+names, layers, shapes, edges and order. Pins
 are two routing tracks apart or more, 0.96 um on Metal2 and 0.84 um on Metal3,
 so the chip's wires to a pin group must fan out from that pitch. Timing takes
 each input to be driven by a cell as strong as sg13g2_buf_4 and each output to
@@ -113,10 +119,10 @@ areas and ratios of the block's own wiring that the abstract writer gives.
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 straps over the core height (y = 22.46 to
-1190.92 um), 4 um wide. VDD and VSS alternate 39.36 um apart, a pair every
-78.72 um, with 24 straps of each net, the first VSS strap centred at
-x = 39.84 um and the first VDD strap at x = 79.2 um. They are the block's
+VDD and VSS are vertical TopMetal1 straps over the core height, 4 um wide.
+VDD and VSS alternate 39.36 um apart, a pair every 78.72 um, with 21 VDD and
+22 VSS straps in release 4.0 (24 of each before), the first VSS strap centred
+at x = 39.84 um and the first VDD strap at x = 79.2 um. They are the block's
 supply pins, and the block has no ring. Below them the block has Metal5 straps
 and the Metal1 rails of its rows (specification, section Power grid). The
 SRAMs' array supply is tied to VDD inside the block.
@@ -125,14 +131,14 @@ The chip feeds the block through its TopMetal2 straps, which run east to
 west across the block, with vias down to each TopMetal1 strap of the same net
 that they cross. The block's IR figure assumes a VDD and VSS pair of chip
 straps every 200 um, so that each TopMetal1 strap is fed at five points or more
-(signoff/drongo_awg.power.toml lists the 264 feed points). That pitch is an
+(signoff/drongo_awg.power.toml lists the 215 feed points of release 4.0). That pitch is an
 assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-39.8 mW (typical corner, 140 MHz, run r13_release; 34.4 mW at 120 MHz in
-release 2.0, 50.1 mW in release 1.0) the block's own drop below the crossings
-is 0.05% per rail, so the chip's grid may take up
+39.52 mW (typical corner, 140 MHz, run r16_release; 39.8 mW in release 3.0,
+34.4 mW at 120 MHz in release 2.0) the block's own drop below the crossings
+is 0.06% per rail (0.66 mV), so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
@@ -165,10 +171,10 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout of release 3.0 it is 1.73 ns
-at most at the slow corner, 1.59 ns on average over the registers, and the
-skew over all sinks is 0.56 ns (release 2.0: 1.73, 1.66 and 0.47 ns). The
-SRAM clock pins lead the register mean by 0.36 to 0.42 ns and the SRAM read
+spent inside these budgets. In the final layout of release 4.0 it is 1.51 ns
+at most at the slow corner, 1.37 ns on average over the registers, and the
+skew over all sinks is 0.54 ns (release 3.0: 1.73, 1.59 and 0.56 ns). The
+SRAM clock pins lead the register mean by 0.34 to 0.39 ns and the SRAM read
 registers lag it by up to 0.14 ns, which widens the SRAM reads at 140 MHz;
 the converter registers sit at the mean.
 
@@ -262,7 +268,7 @@ meeting requests.
 Spare cells
 -----------
 
-From release 2.0 the block carries 30 groups of spare cells for metal-only
+From release 2.0 the block carries groups of spare cells for metal-only
 ECOs (specification, section Spare cells): 570 spares named spare_gNN_KIND_k,
 every input tied low by hold cells spare_gNN_hold_k, outputs open, spare
 flops with their clock tied and their reset held. They appear in the gate
@@ -272,7 +278,8 @@ unloaded outputs will name them. They are in no scan chain.
 
 Release 2.1 took 11 of them for STATUS[10] by a metal-only ECO. Release 3.0 is
 a new layout with the function in the RTL, so all 570 spares are free again,
-in the same 30 groups.
+in the same 30 groups. Release 4.0's smaller band needs 23 groups for the same
+250 um reach: 437 spares and 138 hold cells.
 
 Views
 -----

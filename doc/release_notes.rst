@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+drongo_awg 4.0 is release 3.1's block in a compact outline: 1735.775 x 1084.860
+um (1,883,073 um2), 20% smaller than 3.1's 1941.41 x 1213.38 um. The RTL, the
+function, the testbench, the clocks, modes and constraints, the port budgets
+and the pin names, edges and order are 3.1's, signed off at 7.143 ns. The
+release record (runs/r16_release.rst) names its commit, the sign-off verdict
+and the checksums of the hand-off views.
+
+What changed in the layout:
+
+- The die has 275 rows instead of 309 and starts at 66.4% utilization instead
+  of 53% (specification, section Compact outline). The south row holds the two
+  capture banks, and the target memory stands in a west column over the clock
+  corner, its pins facing the logic band.
+- The SRAM clock leads and read register lags are found again on the new tree,
+  with a leaf for each SRAM clock pin, and set again on the global routes. Read
+  registers that placement put far from their SRAM pins are moved back.
+- 23 groups of spare cells (437 spares) cover the smaller band with the same
+  250 um reach; release 3.1 had 30 groups.
+
+For integration:
+
+- The chip places the block again: the outline is new, and the pins keep their
+  edges and order at new positions. The clock, reset and scan pins on the south
+  edge and the converter pins on the east edge keep their coordinates along
+  the edge; the register port pins on the west edge move down by 232.26 um and
+  the timing receiver pins on the north edge move west by 209.28 um. The east
+  and north pins follow the new die edges.
+- Timing: setup +0.021 ns and hold +0.059 ns, insertion 1.57 ns at most at
+  the slow corner, skew 0.59 ns over all sinks. The DAC data settle 2.69 ns
+  after the edge at the clk_dsp pin, as before.
+- Power: 39.52 mW on the workload at the typical corner at 140 MHz (goal at
+  most 40.5 mW); 21 VDD and 22 VSS TopMetal1 straps at the same pitch, fed at
+  215 crossings with the chip's TopMetal2 straps.
+- The register port's hold-off delay d measures 4.45 ns on this layout, under
+  the 5.6 ns that the interface note's bound assumes, so the slowest clk_cfg
+  stays 36.486 ns at 140 MHz.
+
+Nothing is pending.
+
 Release 3.1
 -----------
 

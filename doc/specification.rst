@@ -589,7 +589,11 @@ count toward the skew limit together.
 Floorplan
 ---------
 
-The outline follows from the cell and macro areas at 53% utilization (cells and
+Release 4.0's outline is the compact one of section Compact outline:
+1735.775 x 1084.860 um, 275 rows, the target memory in a west column over the
+clock corner, and the pins of release 3.1 in the same order. This section
+keeps the derivation of releases 1.0 to 3.1, whose outline follows from the
+cell and macro areas at 53% utilization (cells and
 macros over the core), with a 1.6:1 die and the core 20 um inside it. The
 floorplan script takes the cell area from the synthesized netlist, with every
 flop counted at the size of its scan twin.
@@ -647,8 +651,9 @@ cells).
 Macros
 ~~~~~~
 
-The macros stand in two rows along the north and south edges of the core, with
-their pins toward a logic band between them.
+In releases 1.0 to 3.1 the macros stand in two rows along the north and south
+edges of the core, with their pins toward a logic band between them. Release
+4.0 moves the target memory to a west column (section Compact outline).
 
 .. list-table::
    :header-rows: 1
@@ -703,6 +708,8 @@ of the 168 pins in a trial. The floorplan therefore places each signal pin from
 a plan read off release 1.0's final DEF (flow/pin_plan.tsv, written by
 scripts/pin_plan.py), and make read-views compares the hand-off LEF's outline
 and every pin shape with release 1.0's (runs/release_1_0_lef_pins.tsv).
+Release 4.0 keeps the names, edges and order at new positions (section
+Compact outline), and the comparison holds those.
 
 .. list-table::
    :header-rows: 1
@@ -2027,6 +2034,301 @@ stays, so the estimate is 34.38 x 140/120 = 40.11 mW on the workload at the
 typical corner, with the workload run at the grade's period (the bench's
 period_ns). The goal is 40.5 mW, that estimate plus 1%.
 
+Compact outline: release 4.0
+----------------------------
+
+Release 4.0 is release 3.1's design in a smaller die: the same RTL, function,
+testbench, clocks, modes, constraints, port budgets, pin names, pin edges and
+pin order, for clk_dsp at 7.143 ns. Release 3.1's core was 55% filled, and the
+east half of its logic band was sparsely placed (run r14), so we plan the
+outline from release 3.1's final layout. The goal is a die of at most
+1,885,000 um2, 20% below the ceiling of 2,356,000 um2, at 1.6:1.
+
+The requirements fix the outline at 1.6:1 and 53% utilization of the first
+placement. That is release 3.1's outline, and its 2,356,000 um2 stays the
+ceiling of every release. Release 4.0 departs from the 53% on purpose: at the
+goal's area the same cells and macros fill 66.4% of the core at the
+floorplan, and no outline at 53% can meet the goal.
+
+Area budget
+~~~~~~~~~~~
+
+scripts/area_budget.py (make area-budget) sorts every instance of a final DEF
+by kind. On release 3.1's final layout, which rebuilds release 3.0's byte for
+byte, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area, mm2
+   * - function cells (3,771 flops of 0.240 mm2 among them)
+     - 30,016
+     - 0.490
+   * - clock trees, SRAM leaves, read register lags, 9 clock gates
+     - 661
+     - 0.013
+   * - scan-enable tree
+     - 454
+     - 0.003
+   * - port buffers
+     - 160
+     - 0.001
+   * - hold buffers
+     - 926
+     - 0.013
+   * - repair buffers and inverters
+     - 4,763
+     - 0.033
+   * - input antenna diodes
+     - 108
+     - 0.001
+   * - tie cells
+     - 1,201
+     - 0.009
+   * - spare cells with their hold cells
+     - 750
+     - 0.011
+   * - standard cells, without fill
+     - 39,039
+     - 0.573
+   * - macros (3 x 2P 512x32, 2 x 1P 512x32, 1P 512x16)
+     - 6
+     - 0.657
+   * - macros with their 40 um halos and 12 um pin bands
+     -
+     - 0.750
+
+The first global route of run r13 used 264,231 of 1,275,944 tracks (20.7%;
+Metal2 30.7%, Metal3 25.5%, Metal4 19.6%, Metal5 16.3%), 2,581,062 um of wire,
+with the layer adjustments of section Pins. The logic therefore needs about
+0.57 mm2 of rows and about 0.26 million tracks, and the keep-outs about
+0.75 mm2. A core of 1.76 mm2 leaves about 1.0 mm2 of rows, which the final
+cells fill to 57%, and about 0.95 million adjusted tracks, of which the same
+demand uses about 28%. Neither is near what the rows and tracks hold, so we
+take the largest die at the goal and judge it at placement and global route
+(run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - release 4.0
+   * - rows
+     - 309 (3.78 um)
+     - 275
+   * - core
+     - 1900.80 x 1168.02 um, 3,960 sites
+     - 1695.36 x 1039.50 um, 3,532 sites (0.48 um)
+   * - core margin
+     - 20.16 um (x), 22.68 um (y)
+     - the same; 20.255 um on the east, where the die width rounds to the
+       0.005 um grid
+   * - die
+     - 1941.41 x 1213.38 um, 2,355,668 um2
+     - 1735.775 x 1084.860 um, 1,883,073 um2 (1.6000:1)
+   * - utilization at the floorplan (cells with scan flops, and macros, over
+       the core)
+     - 53.0%
+     - 66.4%
+   * - cells over the free rows at the start of placement
+     - 36%
+     - 51.5% (target density 0.62)
+
+Release 4.0 has 275 rows. 276 rows would give 1,896,226 um2, over the goal.
+flow/settings.tcl holds the row count (core_rows) and the planned utilization,
+which the floorplan check holds within 1.5 points.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+At 1695 um the south row of release 3.1 (a free corner of 200 um, the target
+memory, two capture banks and two 40 um channels, 1,688 um) no longer fits.
+The north row keeps the drive memory and both playback tables (1,559 um). The
+target memory moves to a west column: it is written from the register bank,
+whose cfg_* pins are on the west edge, and read by the corrector, so it stands
+on the west core edge over the clock corner, mirrored so that its pins face
+the band. The kit's macros allow the symmetries X, Y and R90; we use N and FS
+only, so that the macros' Metal4 supply pins stay vertical under the Metal5
+macro straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - users
+     - place, um
+     - orientation, pin face
+     - neighbours
+   * - drive memory (2P)
+     - corrector writes (B) and reads (A)
+     - (20.16, 839.16), north-west
+     - N, south
+     - 136.3 um gap to table 0, over the tmr_* pins and the scheduler
+   * - playback table 0 and 1 (1P)
+     - playback reads, corrector and register bank write
+     - (841.92, 869.40) and (1298.88, 869.40), north-east
+     - N, south
+     - 40.3 um channel between them, table 1 on the east core edge
+   * - capture bank 0 and 1 (2P)
+     - capture reads and writes, corrector reads
+     - (303.84, 22.68) and (1029.60, 22.68), south
+     - FS, north
+     - 40.3 um channel between them, bank 1 on the east core edge
+   * - target memory (1P 512x16)
+     - register bank writes, corrector reads
+     - (20.16, 143.64), west column
+     - FS, north
+     - 46.9 um channel to bank 0; 21 rows of clock corner (79.4 um) under
+       its 40 um halo
+
+Halos stay 40 um on the faces inside the core and 12 um on the pin face. The
+clock corner is 283.7 um wide and 79.4 um high, of which bank 0's halo leaves
+243.7 um for cells: the clock roots, the reset synchronizers, the buffers and
+diodes of the south pins and one spare group. The band between the pin edges
+is 573 um high under the drive memory (y = 254.45 to 827.16 um) and 603 um
+under the tables, against 725 um in release 3.1. West of bank 0's halo
+(x < 297 um) it starts above the target memory's pin band and is 480 um high. The read
+registers stand in the pin bands. Global placement prices a wire by its
+bounding box and sees no macro in the way, so in the first layouts it put
+seven of the target memory's sixteen read registers in the clock corner under
+the macro, 250 to 310 um of routing from their pins (review RC-03). After
+global placement a read register more than 50 um from its pin is moved back
+behind it (flow/read_registers.tcl), and the floorplan check holds every read
+register within 70 um of its pin. On run r16 the worst distances are 18.8 um
+(capture banks), 23.7 um (drive memory), 26.9 um (target memory) and 32.6 um
+(tables), as in release 3.1 (at most 37 um), so the read paths keep release
+3.1's wire.
+
+Pins
+~~~~
+
+flow/pins.tcl places the pins from release 3.1's plan (flow/pin_plan.tsv, read
+off release 1.0's layout). Each edge keeps its pins, their order and their
+spacing. East and north pins move out to the new die edges. The cfg_* group
+slides down the west edge to the middle of the band above the target memory,
+and the tmr_* group slides west to the middle of the gap between the drive
+memory and table 0, in whole routing tracks. The south group (clocks, resets,
+scan) and the east group keep their coordinates, since the clock corner and the
+south row's pin edge did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - release 3.1, um
+     - release 4.0, um
+   * - south, clocks and resets within 40 um of the core corner, then scan
+     - 22
+     - x = 56.64 to 192.00
+     - x = 56.64 to 192.00
+   * - west, cfg_*
+     - 79
+     - y = 726.60 to 912.24
+     - y = 494.34 to 679.98
+   * - north, tmr_*
+     - 33
+     - x = 918.72 to 1047.36
+     - x = 709.44 to 838.08
+   * - east, adc_* low and dac_* high
+     - 32
+     - y = 294.00 to 729.96
+     - y = 294.00 to 729.96
+
+make read-views compares the hand-off LEF with release 3.1's pins (release
+1.0's table): same names, directions, layers and shapes, same edge and the same
+order along it, at new positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid of section Power grid is kept: TopMetal1 straps of 4 um, VDD and VSS
+alternating 39.36 um apart (21 VDD and 22 VSS straps over the new core), Metal5
+core straps of 2 um in pairs every 75.6 um, and Metal5 macro straps every
+15.12 um. The chip's TopMetal2 straps, a pair every 200 um, cross the block's
+TopMetal1 at 105 VDD and 110 VSS points (signoff/drongo_awg.power.toml, written
+by the flow). The block's current is release 3.1's (about 33 mA per rail at
+40 mW), over 43 straps instead of 48, so we expected the drop to stay near release
+3.1's 0.07% (0.84 mV), far below 3% (36 mV). Sign-off's IR check on run r16
+measured 0.66 mV (0.055%) on VDD and 0.63 mV on VSS. The block draws no TopMetal2 shape,
+which the TopMetal2 check (TM2.bR) measures on the GDS as before.
+
+Timing
+~~~~~~
+
+The floorplan changes wires, not logic depth: the read registers keep their
+distance from the pins, and the longest port paths get shorter (the band is
+206 um narrower). The SRAM clock leads and the read register lags are found
+again by query on the new tree. Run r15's trials showed that leads measured
+on placement wires came out 0.03 to 0.10 ns longer once routed, where a small
+leaf drives a long wire, which the skew limit (0.6 ns over all sinks) cannot
+spare. So:
+
+- The tree step (flow/cts.tcl, flow/sram_clocks.tcl) gives each SRAM clock pin
+  a leaf of its own (review RC-01), and tries the sizes on every ungated tree
+  net with room and an early enough driver, nearest first, with the leaf
+  beside the driver or a quarter or half of the way to the pin. Port B of a 2P
+  macro only writes, so it gets a short range of its own.
+- The global route stage measures both again on its own wires, in a round that
+  may move leaves and, after the incremental route, a round that only resizes
+  them (flow/global_route.tcl). The lag is capped so that the longest lead and
+  the latest register stay inside 0.57 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead, ns before the register mean, slow
+     - least
+     - aim
+     - most
+   * - 2P read clock (port A), at the tree / on the global routes
+     - 0.36 / 0.34
+     - 0.39 / 0.37
+     - 0.42 / 0.40
+   * - 1P clock, both stages
+     - 0.30
+     - 0.34
+     - 0.38
+   * - 2P write clock (port B), both stages
+     - 0.30
+     - 0.33
+     - 0.36
+   * - routed, every SRAM clock pin (clock check)
+     - 0.30
+     -
+     - 0.53
+
+The 2P read budget of section Speed grade holds with the new wire: 7.143 ns
+less 0.25 ns of uncertainty, the 2P clock to output (6.94 ns at slow) and the
+read register's setup (0.31 to 0.33 ns) leaves -0.38 ns, which the lead and the
+lag make up. On run r16 the read leads are 0.329 to 0.421 ns, the latest
+register is 0.166 ns after the mean, the skew over all sinks is 0.587 ns and the worst read (a
+capture bank 0 read, lead 0.345 ns) has +0.021 ns. Nothing in the steps holds
+lead plus lag at a floor (review RC-02); the trial that raised the 2P range to
+0.40 to 0.44 ns found no tree net early enough for the capture banks (run
+r15, t15), so the margin is what the routed layout gives and sign-off judges
+it. The DAC output path, from the DAC register to
+its pin on the east edge, keeps its budget of 2.693 ns from the clock pin: on
+run r16 its worst setup slack against the pin is +0.608 ns at the slow corner
+(release 3.0: +0.436 ns), and the ADC inputs have +1.361 ns. The stage table of section Speed grade is kept with
+every latency, and check-stages measures its spread on the routed layout.
+
+Spare cells
+~~~~~~~~~~~
+
+flow/spares.tcl tiles the new band with the fewest groups whose half pitches
+add up to the reach less 20 um, and adds a group for each pocket still
+uncovered. Run r16 has 3 x 7 groups over the band (x = 20 to 1715 um, y = 257
+to 854 um) and two pocket groups, at the clock corner (140, 62 um) and in the
+tmr_* gap (775, 965 um): 23 groups of 575 cells (8,430 um2), that is 437
+spares and 138 hold cells. The spare check counts the spares as 1.42% of the
+30,703 function cells that sign-off counts, inside 1% to 3%, and finds the
+worst point of the rows 224.3 um from a group's centre, inside the 250 um
+reach.
+
 Scan
 ----
 
@@ -2241,10 +2543,12 @@ unparsed line or a time-out.
        slow corner
      - placed design in CI, routed design at sign-off
    * - check-floorplan
-     - die aspect, core margin, utilization of the function's cells 53% within
-       1.5 points (spares stated apart), macro rows, orientation and
-       grid, halos, pin edges and layers, signal layers up to Metal5 and
-       no TopMetal2 in the grid, eight chains with their clocks
+     - die aspect, die area at most 1,885,000 um2, core margin, utilization of
+       the function's cells at the planned 66.4% within 1.5 points (spares
+       stated apart), macro rows and the west column, orientation and grid,
+       halos, every SRAM read register within 70 um of its pin, pin edges,
+       spans and layers, signal layers up to Metal5 and no TopMetal2 in the
+       grid, eight chains with their clocks
      - placed design and flow settings, in CI
    * - check-equivalence
      - the placed netlist with its scan chains equal to the RTL, scan_en at 0
@@ -2309,8 +2613,10 @@ unparsed line or a time-out.
        short of a full proof fails and lists the points left
      - final netlist
    * - read-views: check-lef-pins
-     - the hand-off LEF's outline and every pin shape equal to release 1.0's
-       (runs/release_1_0_lef_pins.tsv)
+     - the hand-off LEF's pins against release 3.1's (release 1.0's table,
+       runs/release_1_0_lef_pins.tsv): same names, directions, layers and
+       shapes, each on the same edge and in the same order along it, at new
+       positions in the new outline
      - hand-off LEF at sign-off
    * - eco-changes
      - an ECO's DEF against its base (ECO_BASE_DEF): no cell added, moved,

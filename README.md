@@ -6,21 +6,21 @@ It plays up to four barrier pulses from a 512-entry table into a 16-bit DAC at
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with six
 SRAM macros: 31,660 synthesized cells, nine of them clock gates, on a die of
-1941.41 x 1213.38 um, and 30 groups of spare cells (570 spares) for metal-only
-ECOs. Release 3.0 is a 140 MHz speed grade of release 2.1's function, laid out
-again in release 1.0's outline and pins, with the SRAM clocks and read
-registers clocked for it. Release 3.1 is the same layout, verified with every
-testbench run at 140 MHz: reset outcomes judged from the edges of both clocks,
-and the register port's hold-off bound seen in simulation.
+1735.775 x 1084.860 um, and 23 groups of spare cells (437 spares) for
+metal-only ECOs. Release 3.0 is a 140 MHz speed grade of release 2.1's
+function, with the SRAM clocks and read registers clocked for it. Release 3.1
+is the same layout, verified with every testbench run at 140 MHz. Release 4.0
+is release 3.1's design in a compact outline, 20% smaller, with the floorplan
+designed again from the data flow: the same function, clocks, constraints,
+port budgets and pin order, and a target memory moved to a west column.
 
-![final layout of release 3.1, the layout of release 3.0 rebuilt byte for byte, run r14_release](runs/images/r14_release.png)
+![final layout of release 4.0, run r16_release](runs/images/r16_release.png)
 
-**Status: release 3.1, commit 671df07, signed off at 7.143 ns.** `make
-signoff` from a clean checkout of that commit gave SIGNOFF PASS for signoff/drongo_awg.toml with every bench run at
-7.143 ns, every project check and view reading passed, the final DEF and the
-hand-off views equal release 3.0's byte for byte (the GDS and SPEF apart from
-their date stamps), and `signoff run --release`
-passed on the same tree (run r14_release). Nothing is pending.
+**Status: release 4.0, signed off at 7.143 ns.** `make signoff` from a clean
+checkout gave SIGNOFF PASS for signoff/drongo_awg.toml on the compact outline
+(die 1,883,073 um2, at most 1,885,000 um2), every project check and view
+reading passed, and `signoff run --release` passed on the same tree (run
+r16_release). Nothing is pending.
 doc/release_notes.rst says what each release contains, and each release record
 lists the hand-off views with their checksums and what sign-off did not check.
 
@@ -33,43 +33,47 @@ lists the hand-off views with their checksums and what sign-off did not check.
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 | 3.0 | f6834cc | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
 | 3.1 | 671df07 | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
+| 4.0 | see status | 3.1's design in a compact outline, target memory in a west column, pins of 3.1 in the same edges and order, 39.5 mW at 140 MHz | runs/r16_release.rst |
 
-Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 2.1
-need their own commit: their RTL, flow and sign-off configurations are not on
-main any more. Release 2.0 and 2.1 build from the same commit, 03fdb65: its
+Die area of each release: 1.0 to 3.1 share release 1.0's outline, 1941.41 x
+1213.38 um (2,355,668 um2); release 4.0 is 1735.775 x 1084.860 um (1,883,073
+um2).
+
+Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 3.1
+need their own commit: their RTL, flow and sign-off configurations (for 3.0
+and 3.1 the outline, pin plan and clock steps) are not on main any more. Release 2.0 and 2.1 build from the same commit, 03fdb65: its
 rtl/, tb/ and flow give release 2.0's layout, and its eco/ with flow/eco2.tcl
 make release 2.1 on it (build/drongo_awg_eco2).
 
 ## Targets and results
 
-Each figure comes from run r13_release (runs/r13_release.rst), the layout of
-release 3.0 at 7.143 ns, which release 3.1 rebuilds byte for byte (run
-r14_release). Release 2.0's figure at 8.333 ns (run r09_release)
-stands in brackets where it differs; the release record compares the two in
-full.
+Each figure comes from run r16_release (runs/r16_release.rst), the layout of
+release 4.0 at 7.143 ns. Release 3.1's figure (run r13_release, which release
+3.1 rebuilds byte for byte) stands in brackets where it differs; the release
+record compares the two in full.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met | setup slack +0.056 ns (a 2P SRAM read), hold slack +0.041 ns (fast) [8.333 ns: +1.132, +0.067] | sign-off |
+| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met | setup slack +0.021 ns (a read of capture bank 0), hold slack +0.059 ns (fast) [+0.056, +0.041] | sign-off |
 | clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
 | DAC gap after fill | 0 cycles | 0 | bench |
 | capture read to table write | at most 14 cycles | 7 | check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.73 ns slow, 1.09 typ, 0.74 fast [1.73 slow] | clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.56 ns slow [0.47]: SRAM pins 0.36 to 0.42 ns before the register mean, read registers up to 0.14 ns after it | clock check |
-| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.436 ns slow [+1.437 at 8.333 ns] | sign-off, timing classes |
-| outline | 1.6:1, 53% at first placement; die at most 2,356,000 um2; pins and outline of release 1.0 | 1.600:1; 2,355,668 um2; LEF pins and outline equal to 1.0's | sign-off, check-floorplan, check-lef-pins |
-| stage balance | spread at most a fifth of the period, 1.429 ns | 1.184 ns routed [0.526 of 1.667] | check-stages |
-| static IR drop | at most 3% per rail | 0.07% (0.84 mV), fed at the chip strap crossings [0.05%] | sign-off |
+| clk_dsp insertion delay | at most 2.7 ns | 1.57 ns slow, 1.00 typ, 0.68 fast [1.73 slow] | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.59 ns slow [0.56]: SRAM read pins 0.33 to 0.42 ns before the register mean, write pins 0.32 to 0.36 ns | clock check |
+| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.608 ns slow [+0.436] | timing classes |
+| outline | 1.6:1; die at most 2,356,000 um2 (the requirements' 53% at first placement is release 3.1's outline); release 4.0's goal at most 1,885,000 um2, planned at 66.4% at the floorplan | 1.600:1; 1,883,073 um2, 66.4% at the floorplan [2,355,668 um2, 53.0%]; LEF pins of 3.1 on the same edges in the same order | sign-off, check-floorplan, check-lef-pins |
+| stage balance | spread at most a fifth of the period, 1.429 ns | 1.14 ns routed [1.184] | check-stages |
+| static IR drop | at most 3% per rail | 0.055% (0.66 mV), fed at the chip strap crossings [0.07%] | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 174.2 (Metal4) [174.7]; 108 diodes, all beside input pins | sign-off, strict run |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 172.1 [174.2]; 108 diodes, all beside input pins | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
 | size | about 32,000 cells | 31,660 at TAPS = 13, spares not counted [30,317] | size |
-| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 570 (1.80%) in 30 groups, with 180 hold cells; worst point 233.1 um from a group's centre (reach 250 um) | spare check |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 224.3 um from a group's centre (reach 250 um) [570 in 30 groups] | spare check |
 | equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 4 register clones merged into their source first | final-checks |
 | clone list | clones keep their source's name, loads listed | 4 clones of two bits of the filter's error register [none] | clone check |
-| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.83 mW [34.37 at 120 MHz] | sign-off |
+| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.52 mW [39.83] | sign-off |
 | reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz) | interface note, check-reset-holdoff |
 
 ## Repository
@@ -135,7 +139,8 @@ and clock-leaf query among them).
 `make layout` builds the block to GDS in build/drongo_awg/final/, with the
 layout picture and the spare map. `make timing-classes` sorts the failing
 (or, with SLACK_LIMIT, the near) endpoints of a routed layout by path class,
-and `make clock-map` draws the clock arrival of every sink. `make handoff`
+and `make clock-map` draws the clock arrival of every sink. `make area-budget`
+sorts the final layout's cells by kind for the specification's area budget. `make handoff`
 writes GDS, LEF, Liberty,
 netlist, SPEF and SDC for chip integration into build/drongo_awg/handoff/, and
 `make signoff` runs all of it, the whole sign-off, the project's checks of the
@@ -187,8 +192,8 @@ are:
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
   2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
   23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
-  release 1.1's layout; release 3.0's measures 4.58 ns, so the floor is
-  cautious. The probe's delay form passes at the bound and fails 1 ps beyond
+  release 1.1's layout; release 3.0's measures 4.58 ns and release 4.0's
+  4.45 ns, so the floor is cautious. The probe's delay form passes at the bound and fails 1 ps beyond
   it, but it models d and the lost synchronizer cycle rather than simulating
   the layout, and the testbench, with no delays, shows a hold-off one cycle
   short only at the worst phase at 36.486 ns.
@@ -204,9 +209,18 @@ are:
   takes at most twelve runs.
 - Timing margin at 140 MHz is small by construction: the 2P SRAM reads need a
   0.42 ns lead over their read registers, and the 0.6 ns skew limit leaves
-  about 0.53 ns; setup slack is +0.056 ns (specification, section Speed
-  grade). Routing moved single SRAM leads by up to 0.10 ns from the tree's
-  estimate in run r12.
+  about 0.53 ns; setup slack is +0.021 ns and the skew 0.59 ns in release 4.0
+  (specification, section Compact outline). The leads and lags are set again
+  on global routes, which came within about 0.02 ns of the routed figures, but
+  nothing holds lead plus lag at a floor (design review, RC-02), and a trial
+  with higher 2P leads found no tree net early enough for the capture banks
+  (run r15, t15). The drive memory's read lead ends at 0.333 ns, 0.007 ns
+  under the global route range, which the project's clock check (0.30 to
+  0.53 ns) allows.
+- The first global route leaves two gcell edges one track over the adjusted
+  capacity of the layer adjustments, with free tracks left; the detailed
+  route ends with no violation. Its tightest gcell, over the west part of the
+  band, is at 88% of what the detailed router can fill (release 3.1: 76%).
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late (DR-16)
   or a clear that meets a sampling edge (DR-18) rests on timing and the
   crossings check, not on simulation.
