@@ -57,24 +57,29 @@ The signal pins sit on the die edge and are reached from outside the block.
    * - south, at the west corner
      - Metal2
      - clk_dsp, clk_cfg, rst_dsp_n, rst_cfg_n
-     - x = 56.6 to 59.5 (as in release 3.1)
+     - x = 56.6 to 59.5
    * - south, west end
      - Metal2
      - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-     - x = 60.5 to 192.0 (as in release 3.1)
+     - x = 60.5 to 192.0
    * - west
      - Metal3
      - register port: cfg_req, cfg_write, cfg_addr[11:0], cfg_wdata[31:0],
        cfg_ack, cfg_rdata[31:0]
-     - y = 494.3 to 680.0 (release 3.1: 726.6 to 912.2)
+     - y = 494.3 to 680.0
    * - north, in the gap west of the playback tables
      - Metal2
      - timing receiver: tmr_freq[31:0], tmr_marker
-     - x = 709.4 to 838.1 (release 3.1: 918.7 to 1047.4), at y = 1084.5
+     - x = 709.4 to 838.1
    * - east
      - Metal3
      - converters: adc_data[13:0], adc_valid, dac_data[15:0], dac_valid
-     - y = 294.0 to 730.0 (as in release 3.1), at x = 1735.4
+     - y = 294.0 to 730.0
+
+The north pins sit at y = 1084.5 um and the east pins at x = 1735.4 um, on
+the new die edges. Release 3.1's spans were x = 56.6 to 192.0 um (south, the
+same), y = 726.6 to 912.2 um (west), x = 918.7 to 1047.4 um (north) and
+y = 294.0 to 730.0 um (east, the same).
 
 The pin coordinates stand in the LEF. Each edge keeps release 3.1's pins, in
 the same order and at the same spacing: the flow places them from release

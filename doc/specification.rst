@@ -2137,7 +2137,8 @@ take the largest die at the goal and judge it at placement and global route
      - 36%
      - 51.5% (target density 0.62)
 
-Release 4.0 has 275 rows. 276 rows would give 1,896,226 um2, over the goal.
+Release 4.0 has 275 rows. 276 rows would give a die of 1741.825 x 1088.640
+um, 1,896,220 um2, over the goal.
 flow/settings.tcl holds the row count (core_rows) and the planned utilization,
 which the floorplan check holds within 1.5 points.
 

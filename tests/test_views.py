@@ -92,7 +92,10 @@ def test_lef_moved_pin(views, tmp_path):
     assert has(lines, "FAIL antenna ")
     assert has(lines, "PASS outline ")
     text = report.read_text()
-    assert "adc_data[0]: LEF shapes differ, LEF only Metal3 (1940.690 298.100)" in text
+    moved = edit_lef((views / "drongo_awg.lef").read_text(), ["move adc_data[0] 0 0.84"]).splitlines()
+    start = moved.index("  PIN adc_data[0]")
+    x1, y1 = next(line.split()[1:3] for line in moved[start:] if line.strip().startswith("RECT"))
+    assert f"adc_data[0]: LEF shapes differ, LEF only Metal3 ({float(x1):.3f} {float(y1):.3f})" in text
     assert "tmr_marker: no ANTENNAGATEAREA, the net reaches ANTENNAGATEAREA" in text
 
 
