@@ -37,7 +37,7 @@ For integration:
 - Power: 39.52 mW on the workload at the typical corner at 140 MHz (goal at
   most 40.5 mW); 21 VDD and 22 VSS TopMetal1 straps at the same pitch, fed at
   215 crossings with the chip's TopMetal2 straps.
-- The register port's hold-off delay d measures 4.45 ns on this layout, under
+- The register port's hold-off delay d measures 4.30 ns on this layout, under
   the 5.6 ns that the interface note's bound assumes, so the slowest clk_cfg
   stays 36.486 ns at 140 MHz.
 

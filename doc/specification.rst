@@ -2315,7 +2315,11 @@ it. The DAC output path, from the DAC register to
 its pin on the east edge, keeps its budget of 2.693 ns from the clock pin: on
 run r16 its worst setup slack against the pin is +0.608 ns at the slow corner
 (release 3.0: +0.436 ns), and the ADC inputs have +1.361 ns. The stage table of section Speed grade is kept with
-every latency, and check-stages measures its spread on the routed layout.
+every latency, and check-stages measures its spread on the routed layout
+(1.14 ns of 1.429 ns on run r16). The register port's hold-off delay d is
+4.30 ns on run r16 (make holdoff-delay), under the 5.6 ns that the interface
+note's bound assumes, so the slowest clk_cfg of 36.486 ns at 140 MHz and the
+bench runs at it stand.
 
 Spare cells
 ~~~~~~~~~~~

@@ -20,6 +20,10 @@ east half of its band.
 
 .. image:: images/r15_t1_placed.png
 
+Trials t2 to t16 kept this floorplan and placement, up to the read register
+move of t13, and differed in the clock steps. The final layout of the kept
+trial, t14, is the picture of run r16.
+
 Placement started at 51.5% of the free rows (target density 0.62), against
 36% in release 3.1. The first global route of t1 ended with no overflow:
 240,561 of 952,103 adjusted tracks (25.3%; Metal2 36.4%, Metal3 33.1%,

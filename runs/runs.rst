@@ -210,11 +210,22 @@ own count. Area is standard-cell area without fill.
      - 0 (2 edges over the adjusted capacity)
      - 0
      - 568,455
+   * - r16_release
+     - 679c359
+     - make signoff and --release from a clean checkout: PASS, release 4.0,
+       the compact outline, die 1,883,073 um2
+     - +0.021
+     - 0
+     - +0.059
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 568,455
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
-r12_sram_lead.rst, r13_release.rst, r14_release.rst, r15_compact_trials.rst.
+r12_sram_lead.rst, r13_release.rst, r14_release.rst, r15_compact_trials.rst,
+r16_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

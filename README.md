@@ -16,11 +16,13 @@ port budgets and pin order, and a target memory moved to a west column.
 
 ![final layout of release 4.0, run r16_release](runs/images/r16_release.png)
 
-**Status: release 4.0, signed off at 7.143 ns.** `make signoff` from a clean
-checkout gave SIGNOFF PASS for signoff/drongo_awg.toml on the compact outline
-(die 1,883,073 um2, at most 1,885,000 um2), every project check and view
-reading passed, and `signoff run --release` passed on the same tree (run
-r16_release). Nothing is pending.
+**Status: release 4.0, commit 679c359, signed off at 7.143 ns.** `make
+signoff` from a clean checkout of that commit gave SIGNOFF PASS for
+signoff/drongo_awg.toml on the compact outline (die 1,883,073 um2, at most
+1,885,000 um2), every project check and view reading passed, and `signoff run
+--release` passed on the same tree (run r16_release). Nothing is pending.
+Review finding RC-02 (no floor on the 2P reads' lead plus lag) stays open as a
+known limit.
 doc/release_notes.rst says what each release contains, and each release record
 lists the hand-off views with their checksums and what sign-off did not check.
 
@@ -33,7 +35,7 @@ lists the hand-off views with their checksums and what sign-off did not check.
 | 2.1 | 03fdb65 | metal-only ECO on 2.0's routed database from 11 spares: STATUS[10] drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to Via4), 34.4 mW | runs/r10_release.rst |
 | 3.0 | f6834cc | 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns with SRAM clock leads and lagged read registers, same outline and pins, 39.8 mW at 140 MHz | runs/r13_release.rst |
 | 3.1 | 671df07 | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
-| 4.0 | see status | 3.1's design in a compact outline, target memory in a west column, pins of 3.1 in the same edges and order, 39.5 mW at 140 MHz | runs/r16_release.rst |
+| 4.0 | 679c359 | 3.1's design in a compact outline, target memory in a west column, pins of 3.1 in the same edges and order, 39.5 mW at 140 MHz | runs/r16_release.rst |
 
 Die area of each release: 1.0 to 3.1 share release 1.0's outline, 1941.41 x
 1213.38 um (2,355,668 um2); release 4.0 is 1735.775 x 1084.860 um (1,883,073
@@ -193,8 +195,8 @@ are:
   2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
   23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
   release 1.1's layout; release 3.0's measures 4.58 ns and release 4.0's
-  4.45 ns, so the floor is cautious. The probe's delay form passes at the bound and fails 1 ps beyond
-  it, but it models d and the lost synchronizer cycle rather than simulating
+  4.30 ns, so the floor is cautious. The probe's delay form passes at the
+  bound and fails 1 ps beyond it, but it models d and the lost synchronizer cycle rather than simulating
   the layout, and the testbench, with no delays, shows a hold-off one cycle
   short only at the worst phase at 36.486 ns.
 - The testbench's clocks toggle every half period rounded to 1 ps, so its
