@@ -57,6 +57,15 @@ GLOBAL_ROUTE_DIR := $(BUILD)/global_route
 GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/global_route.odb
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/route.odb
+ROUTE_DEF := $(ROUTE_DIR)/route.def
+ROUTE_SPEF := $(ROUTE_DIR)/slow.spef
+TUNE_DIR := $(BUILD)/clock_tune
+TUNE_DB := $(TUNE_DIR)/clock_tune.odb
+TUNE_DEF := $(TUNE_DIR)/clock_tune.def
+TUNE_SPEF := $(TUNE_DIR)/slow.spef
+TRIM_DIR := $(BUILD)/clock_trim
+TRIM_DB := $(TRIM_DIR)/clock_trim.odb
+TRIM_DEF := $(TRIM_DIR)/clock_trim.def
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/final.odb
 FINAL_DEF := $(FINAL_DIR)/final.def
@@ -175,7 +184,7 @@ flow-ci: synth floorplan place checks early
 
 clean-flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks $(CTS_DIR) $(POST_CTS_DIR) $(GLOBAL_ROUTE_DIR) \
-	    $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(VIEWS_DIR) $(STAMP_DIR)
+	    $(ROUTE_DIR) $(TUNE_DIR) $(TRIM_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(VIEWS_DIR) $(STAMP_DIR)
 
 .PHONY: cts post_cts global_route route final gds final-image layout handoff signoff
 
@@ -216,8 +225,43 @@ route: $(ROUTE_DB)
 $(STAMP_DIR)/route.sum: STAMP_KIND := layout
 $(STAMP_DIR)/route.sum: $(GLOBAL_ROUTE_DB) flow/route.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
-$(ROUTE_DB): $(STAMP_DIR)/route.sum
-	$(call stage,INPUT_DB=$(GLOBAL_ROUTE_DB) OUTPUT_DB=$@ REPORT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl,$(ROUTE_DIR)/route.log)
+$(ROUTE_DB) $(ROUTE_DEF) &: $(STAMP_DIR)/route.sum
+	$(call stage,INPUT_DB=$(GLOBAL_ROUTE_DB) OUTPUT_DB=$(ROUTE_DB) OUTPUT_DEF=$(ROUTE_DEF) REPORT_DIR=$(ROUTE_DIR) \
+	    $(LAYOUT) flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# CLOCK TUNE
+# The SRAM and read register branches take their sizes on the routed wires, with the slow
+# parasitics that sign-off's extraction gives the routed DEF, and the nets of the changed
+# buffers are routed again. The first pass may add a lag buffer in front of a branch; the
+# second sets the sizes alone, on the extraction of the first pass's wires.
+.PHONY: clock-tune
+clock-tune: $(TRIM_DB)
+
+$(STAMP_DIR)/route_extract.sum: STAMP_KIND := extract
+$(STAMP_DIR)/route_extract.sum: $(ROUTE_DEF) flow/extract.tcl flow/settings.tcl
+
+$(ROUTE_SPEF): $(STAMP_DIR)/route_extract.sum
+	$(call stage,EXTRACT_DEF=$(ROUTE_DEF) EXTRACT_CORNERS=slow $(EXTRACT) flow/extract.tcl,$(ROUTE_DIR)/extract.log)
+
+$(STAMP_DIR)/clock_tune.sum: STAMP_KIND := layout
+$(STAMP_DIR)/clock_tune.sum: $(ROUTE_DB) $(ROUTE_SPEF) flow/clock_tune.tcl flow/sram_clocks.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(TUNE_DB) $(TUNE_DEF) &: $(STAMP_DIR)/clock_tune.sum
+	$(call stage,TUNE_PASS=structure INPUT_DB=$(ROUTE_DB) SPEF=$(ROUTE_SPEF) OUTPUT_DB=$(TUNE_DB) \
+	    OUTPUT_DEF=$(TUNE_DEF) REPORT_DIR=$(TUNE_DIR) $(LAYOUT) flow/clock_tune.tcl,$(TUNE_DIR)/clock_tune.log)
+
+$(STAMP_DIR)/tune_extract.sum: STAMP_KIND := extract
+$(STAMP_DIR)/tune_extract.sum: $(TUNE_DEF) flow/extract.tcl flow/settings.tcl
+
+$(TUNE_SPEF): $(STAMP_DIR)/tune_extract.sum
+	$(call stage,EXTRACT_DEF=$(TUNE_DEF) EXTRACT_CORNERS=slow $(EXTRACT) flow/extract.tcl,$(TUNE_DIR)/extract.log)
+
+$(STAMP_DIR)/clock_trim.sum: STAMP_KIND := layout
+$(STAMP_DIR)/clock_trim.sum: $(TUNE_DB) $(TUNE_SPEF) flow/clock_tune.tcl flow/sram_clocks.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+
+$(TRIM_DB) $(TRIM_DEF) &: $(STAMP_DIR)/clock_trim.sum
+	$(call stage,TUNE_PASS=sizes INPUT_DB=$(TUNE_DB) SPEF=$(TUNE_SPEF) OUTPUT_DB=$(TRIM_DB) \
+	    OUTPUT_DEF=$(TRIM_DEF) REPORT_DIR=$(TRIM_DIR) $(LAYOUT) flow/clock_tune.tcl,$(TRIM_DIR)/clock_trim.log)
 
 # FINAL DATABASE
 # Checks, the final database, DEF and netlist, the parasitics of each corner and the
@@ -228,10 +272,10 @@ final: $(FINAL_DB)
 # (ECO_START_DB), as releases 1.2 and 2.1 did from their commits.
 ifndef ECO_START_DB
 $(STAMP_DIR)/final.sum: STAMP_KIND := layout
-$(STAMP_DIR)/final.sum: $(ROUTE_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
+$(STAMP_DIR)/final.sum: $(TRIM_DB) flow/finish.tcl flow/check_supply.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sum
-	$(call stage,INPUT_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
+	$(call stage,INPUT_DB=$(TRIM_DB) FINAL_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_DIR) $(LAYOUT) flow/finish.tcl,$(FINAL_DIR)/finish.log)
 endif
 
 # PARASITICS
@@ -241,7 +285,7 @@ $(STAMP_DIR)/extract.sum: STAMP_KIND := extract
 $(STAMP_DIR)/extract.sum: $(FINAL_DEF) flow/extract.tcl flow/settings.tcl
 
 $(FINAL_SPEF) &: $(STAMP_DIR)/extract.sum
-	$(call stage,FINAL_DEF=$(FINAL_DEF) $(EXTRACT) flow/extract.tcl,$(FINAL_DIR)/extract.log)
+	$(call stage,EXTRACT_DEF=$(FINAL_DEF) $(EXTRACT) flow/extract.tcl,$(FINAL_DIR)/extract.log)
 
 # FINAL TIMING
 # Every mode and corner on those parasitics.

@@ -32,4 +32,5 @@ if {$violations} {
 }
 check_antennas -report_file $::env(REPORT_DIR)/antenna_margin.rpt
 write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
 

@@ -49,10 +49,13 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
 set sram_clock_lead {0.30 0.53}            ;# ns before the register mean, at the slow corner, routed (clock check)
-# SRAM clock branch (specification, section SRAM clock branch). Floors: the read budget of
-# section Speed grade plus the 0.08 ns setup margin plus the 0.02 ns that routing moved
-# the leads after global route in run r16.
-set sram_read_floor {2P 0.52 1P32 0.33 1P16 0.20} ;# ns, lead plus earliest read register lag
+# SRAM clock branch (specification, sections SRAM clock branch and Skew margin). Floors: the
+# read budget of section Speed grade without its variation term, plus 5% of the uncommon
+# clock delay, the 0.08 ns setup margin and 0.005 ns for the nets that the clock tune
+# routes again.
+set sram_read_floor {2P 0.525 1P32 0.31 1P16 0.19} ;# ns, lead plus earliest read register lag
+set sram_read_variation {2P 0.09 1P32 0.055 1P16 0.07} ;# ns, 5% of uncommon clock delays up to 1.8, 1.1 and 1.4 ns
+set sram_clock_slew {slow 0.07}            ;# ns at the SRAM clock pins, where the read budget takes the clock to output
 set sram_read_allowance 0.02               ;# ns over the floor at the tree and on global routes: twice the size step
 set sram_clock_lead_ranges {2P {0.38 0.42 0.48} 1P32 {0.30 0.34 0.40} 1P16 {0.30 0.34 0.40} write {0.30 0.42 0.48}} ;# least, aim, most; port B shares port A's leaf
 set sram_lead_tolerance 0.01               ;# ns, a lead this near its target fits
@@ -63,7 +66,8 @@ set read_branch_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} ;# its net run
 set sram_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set read_register_lag {0.12 0.135 0.15}    ;# ns after the register mean: least, aim, most, at the top of the tree's spread
 set sram_read_slack_goal 0.08             ;# ns, the sign-off goal, shown beside each read
-set clock_skew_target 0.58                 ;# ns, the skew limit less what routing moved the leads after global routes
+set clock_skew_target 0.62                 ;# ns on global routes, which the clock tune takes down to its target
+set clock_skew_routed_target 0.57          ;# ns, routed, slow corner: 0.03 ns under the limit is kept for a metal-only ECO and for extraction
 
 # CLOCK GATES
 set clock_gate_cell sg13g2_slgcp_1
@@ -89,6 +93,11 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10                      ;# percent below the antenna ratio limits, on the global routes
 set antenna_route_margin 12                ;# percent, on the detailed routes
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# CLOCK TUNE
+set sram_tune_allowance 0.005              ;# ns over the floor that a read aims at on the routed wires
+set clock_skew_tuned_target 0.565          ;# ns over all sinks on the routed wires, before the resized nets move
+set clock_lag_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} ;# in front of a branch buffer whose sizes alone miss
 
 # FINISH
 set final_modes {func shift}

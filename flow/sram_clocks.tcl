@@ -140,8 +140,11 @@ proc scale_wire_capacitance {factor} {
     }
 }
 
+# On the routed layout the stage has read the extracted parasitics, which a size swap keeps.
 proc measure {} {
-    estimate_parasitics $::sram_clock_wires
+    if {$::sram_clock_wires ne "extracted"} {
+        estimate_parasitics $::sram_clock_wires
+    }
 }
 
 proc lead_of {iterm mean} {
@@ -584,6 +587,47 @@ proc resize_sram_branches {readers_by_macro} {
     }
 }
 
+proc pin_slew {iterm} {
+    set pin [sram_pin $iterm]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# The clock path of a sink, as the driver cells from its own net up to the clock port.
+proc clock_drivers {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        lappend drivers $inst
+        set input [$inst findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return $drivers
+}
+
+# A read's two clock paths below the cell where they part: the SRAM pin's and its latest
+# read register's, whose sum the on-chip variation derate takes 5% of.
+proc uncommon_delay {iterm readers mean} {
+    set latest [lindex $readers 0]
+    set latest_lag -1e9
+    foreach reader $readers {
+        set lag [expr {[clock_arrival clk_dsp [clock_pin_of $reader] $::scene] - $mean}]
+        if {$lag > $latest_lag} {
+            set latest $reader
+            set latest_lag $lag
+        }
+    }
+    set register_path [clock_drivers [$latest findITerm CLK]]
+    foreach driver [clock_drivers $iterm] {
+        if {[lsearch -exact $register_path $driver] >= 0} {
+            set part [clock_arrival clk_dsp [get_pins [$driver getName]/X] $::scene]
+            set pin [clock_arrival clk_dsp [sram_pin $iterm] $::scene]
+            return [expr {$pin - $part + $mean + $latest_lag - $part}]
+        }
+    }
+    error "SRAM clock branch: [iterm_name $iterm] and [$latest getName] share no clock buffer"
+}
+
 # READS AGAINST THEIR FLOORS
 # Each read: its pin's lead, its read registers' earliest and latest lag, lead plus earliest
 # lag against the floor; every lead against its kind's range; each write lead against its
@@ -596,7 +640,7 @@ proc sram_read_report {stage readers_by_macro must_hold} {
     set mean [mean [dict values $registers]]
     lassign $::read_register_lag lag_least lag_aim lag_most
     set lines [list "SRAM reads at $stage, $::scene, register mean [format %.3f $mean] ns" \
-        [format "%-44s %-6s %7s %9s %7s %7s %7s %s %7s" pin kind lead range lag_min lag_max sum floor slack]]
+        [format "%-44s %-6s %7s %9s %7s %7s %7s %5s %7s %7s %7s" pin kind lead range lag_min lag_max sum floor slack ocv slew]]
     set faults {}
     set notes {}
     set read_leads {}
@@ -613,19 +657,31 @@ proc sram_read_report {stage readers_by_macro must_hold} {
         if {$lead < $least || $lead > $most} {
             lappend faults [format "%s leads by %.3f ns, outside %.2f to %.2f ns" [iterm_name $iterm] $lead $least $most]
         }
+        # The read budget takes the clock to output at this slew; the tree and the global
+        # routes only show it, the routed wires hold it.
+        set slew [pin_slew $iterm]
+        if {$slew > [dict get $::sram_clock_slew slow]} {
+            set text [format "%s clock slew %.3f ns, over %.2f ns" [iterm_name $iterm] $slew [dict get $::sram_clock_slew slow]]
+            if {$::sram_clock_wires eq "extracted"} {
+                lappend faults $text
+            } else {
+                lappend notes $text
+            }
+        }
         if {$kind eq "write"} {
             if {$lead > [dict get $read_leads $macro] + $::sram_lead_tolerance} {
                 lappend faults [format "%s leads by %.3f ns, past its read pin's %.3f ns" [iterm_name $iterm] $lead \
                     [dict get $read_leads $macro]]
             }
-            lappend lines [format "%-44s %-6s %7.3f %4.2f-%4.2f" [iterm_name $iterm] $kind $lead $least $most]
+            lappend lines [format "%-44s %-6s %7.3f %4.2f-%4.2f %55s %7.3f" [iterm_name $iterm] $kind $lead $least $most "" $slew]
             continue
         }
         set lags [lags_of [dict get $readers_by_macro $macro] $mean]
         set low [tcl::mathfunc::min {*}$lags]
         set high [tcl::mathfunc::max {*}$lags]
-        # The band is the means; the floor and the skew, which it serves, are the faults.
-        if {$low < $lag_least || $high > $lag_most} {
+        # The band is the means; the floor and the skew, which it serves, are the faults. On
+        # the routed wires the clock tune chooses the lags for the skew instead.
+        if {$::sram_clock_wires ne "extracted" && ($low < $lag_least || $high > $lag_most)} {
             lappend notes [format "%s read registers lag %.3f to %.3f ns, outside the band of %.3f to %.3f ns" $macro \
                 $low $high $lag_least $lag_most]
         }
@@ -634,6 +690,12 @@ proc sram_read_report {stage readers_by_macro must_hold} {
         if {$sum < $floor} {
             lappend faults [format "%s read: lead %.3f + earliest lag %.3f = %.3f ns, under the floor of %.2f ns" \
                 [iterm_name $iterm] $lead $low $sum $floor]
+        }
+        # The floor holds 5% of an uncommon delay up to its kind's share (review R42-3).
+        set variation [expr {0.05 * [uncommon_delay $iterm [dict get $readers_by_macro $macro] $mean]}]
+        if {$variation > [dict get $::sram_read_variation $kind] + 1e-4} {
+            lappend faults [format "%s read: on-chip variation %.3f ns on its uncommon clock paths, over the floor's %.3f ns" \
+                [iterm_name $iterm] $variation [dict get $::sram_read_variation $kind]]
         }
         # The read's own setup slack, with the derates and the reconvergence credit of its
         # tap (review R41-6); sign-off judges it, so here it is a note.
@@ -646,15 +708,15 @@ proc sram_read_report {stage readers_by_macro must_hold} {
             lappend notes [format "%s read has %.3f ns of setup slack, under the goal of %.2f ns" $macro $slack \
                 $::sram_read_slack_goal]
         }
-        lappend lines [format "%-44s %-6s %7.3f %4.2f-%4.2f %7.3f %7.3f %7.3f %.2f %7.3f" [iterm_name $iterm] $kind $lead \
-            $least $most $low $high $sum $floor $slack]
+        lappend lines [format "%-44s %-6s %7.3f %4.2f-%4.2f %7.3f %7.3f %7.3f %5.3f %7.3f %7.3f %7.3f" [iterm_name $iterm] \
+            $kind $lead $least $most $low $high $sum $floor $slack $variation $slew]
     }
     set all [concat [dict values $registers] [dict values $macros]]
     set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     if {$skew > $::clock_skew_target} {
         lappend faults [format "skew over all sinks %.3f ns, over the target of %.2f ns" $skew $::clock_skew_target]
     }
-    lappend lines [format "latest register %.3f ns after the mean, skew over all sinks %.3f ns (target %.2f)" \
+    lappend lines [format "latest register %.3f ns after the mean, skew over all sinks %.3f ns (target %.3f)" \
         [expr {[tcl::mathfunc::max {*}[dict values $registers]] - $mean}] $skew $::clock_skew_target]
     foreach note $notes {
         lappend lines "note: $note"
