@@ -1,6 +1,6 @@
 # CLOCK ARRIVAL AT EVERY SINK
 # One corner and one mode a session. Writes the rising-edge arrival of the clock at each
-# register clock pin and each SRAM clock pin.
+# register clock pin and each SRAM clock pin, and the worse of its rise and fall slews.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -31,14 +31,26 @@ report_worst_slack -max -digits 3
 set clock [get_clocks $::env(CLOCK)]
 set output [open $::env(OUTPUT) w]
 puts $output "# corner $::env(CORNER) mode $::env(MODE) parasitics $::env(PARASITICS)"
-puts $output "pin\tkind\tarrival_ns"
+puts $output "pin\tkind\tarrival_ns\tslew_ns"
+
+proc pin_time {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return none
+    }
+    return $value
+}
 
 proc write_sink {pin kind} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        set arrival none
+    set arrival [pin_time $pin arrival_max_rise]
+    set rise [pin_time $pin slew_max_rise]
+    set fall [pin_time $pin slew_max_fall]
+    if {$rise eq "none" || $fall eq "none"} {
+        set slew none
+    } else {
+        set slew [expr {max($rise, $fall)}]
     }
-    puts $::output "[get_full_name $pin]\t$kind\t$arrival"
+    puts $::output "[get_full_name $pin]\t$kind\t$arrival\t$slew"
 }
 
 # Every SRAM register clock pin is listed, clocked or not, so that an SRAM that the clock

@@ -11,38 +11,61 @@ class CheckError(Exception):
     pass
 
 
+def nanoseconds(text):
+    if not re.fullmatch(r"\d+(\.\d+)?", text):
+        raise argparse.ArgumentTypeError(f"unparsed value {text!r}")
+    return float(text)
+
+
+def corner_bound(text):
+    match = re.fullmatch(r"(\w+)=(\d+(\.\d+)?)", text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"unparsed bound {text!r}, not CORNER=NS")
+    return match.group(1), float(match.group(2))
+
+
 # A read register: read=<the SRAM's read clock pin>=<kind of the SRAM>.
 READ_KIND = re.compile(r"read=(\S+)=(2P|1P32|1P16)")
 
 
+NUMBER = re.compile(r"-?\d+(\.\d+)?([eE][-+]?\d+)?")
+
+
 def read_arrivals(path):
     text = Path(path).read_text().splitlines()
-    if len(text) < 2 or not text[0].startswith("# corner ") or text[1] != "pin\tkind\tarrival_ns":
+    if len(text) >= 2 and text[1] == "pin\tkind\tarrival_ns":
+        raise CheckError(f"{path}: no slew_ns column, so the SRAM clock slew is unchecked "
+                         f"(a table written before the column was added; write it again)")
+    if len(text) < 2 or not text[0].startswith("# corner ") or text[1] != "pin\tkind\tarrival_ns\tslew_ns":
         raise CheckError(f"{path}: missing title or header")
     sinks = []
     for number, line in enumerate(text[2:], start=3):
         fields = line.split("\t")
-        if len(fields) != 3 or not (fields[1] in ("flop", "macro") or READ_KIND.fullmatch(fields[1])):
+        if len(fields) != 4 or not (fields[1] in ("flop", "macro") or READ_KIND.fullmatch(fields[1])):
             raise CheckError(f"{path}:{number}: unparsed line: {line}")
-        pin, kind, arrival = fields
+        pin, kind, arrival, slew = fields
         if arrival == "none":
             raise CheckError(f"{path}:{number}: {pin} has no clock arrival")
-        if not re.fullmatch(r"-?\d+(\.\d+)?([eE][-+]?\d+)?", arrival):
+        if not NUMBER.fullmatch(arrival):
             raise CheckError(f"{path}:{number}: unparsed arrival: {line}")
-        sinks.append((pin, kind, float(arrival)))
+        if slew == "none":
+            raise CheckError(f"{path}:{number}: {pin} has no clock slew")
+        if not NUMBER.fullmatch(slew) or float(slew) < 0:
+            raise CheckError(f"{path}:{number}: unparsed slew: {line}")
+        sinks.append((pin, kind, float(arrival), float(slew)))
     return sinks
 
 
 def figures(sinks):
-    flops = [arrival for _, kind, arrival in sinks if kind != "macro"]
-    macros = [(pin, arrival) for pin, kind, arrival in sinks if kind == "macro"]
+    flops = [arrival for _, kind, arrival, _ in sinks if kind != "macro"]
+    macros = [(pin, arrival) for pin, kind, arrival, _ in sinks if kind == "macro"]
     if not flops or not macros:
         raise CheckError(f"{len(flops)} register and {len(macros)} SRAM clock pins: both kinds are needed")
     arrivals = flops + [arrival for _, arrival in macros]
     register_mean = mean(flops)
     leads = [(pin, register_mean - arrival) for pin, arrival in macros]
     reads = {}
-    for _, kind, arrival in sinks:
+    for _, kind, arrival, _ in sinks:
         match = READ_KIND.fullmatch(kind)
         if match:
             entry = reads.setdefault(match.group(1), {"kind": match.group(2), "lags": []})
@@ -58,6 +81,7 @@ def figures(sinks):
         "skew": max(arrivals) - min(arrivals),
         "register_mean": register_mean,
         "leads": leads,
+        "sram_slews": [(pin, slew) for pin, kind, _, slew in sinks if kind == "macro"],
         "latest_sink": max(sinks, key=lambda sink: sink[2])[0],
         "earliest_sink": min(sinks, key=lambda sink: sink[2])[0],
     }
@@ -72,10 +96,19 @@ def main():
     parser.add_argument("--lead", type=float, nargs=2, default=(0.2, 0.4), metavar=("LOW", "HIGH"),
                         help="ns that each SRAM clock pin leads the register mean")
     parser.add_argument("--lead-corner", default="slow", help="corner at which the lead is a limit")
+    parser.add_argument("--skew-target", type=nanoseconds, metavar="NS",
+                        help="routed skew target at the lead corner, under the skew limit")
     parser.add_argument("--read-floor", action="append", default=[], metavar="KIND=NS",
                         help="floor on an SRAM read's lead plus its earliest read register's lag, by SRAM kind, "
                              "at the lead corner")
+    parser.add_argument("--sram-slew", action="append", default=[], type=corner_bound, metavar="CORNER=NS",
+                        help="bound on the clock slew at every SRAM clock pin at that corner, in every mode")
     args = parser.parse_args()
+    slew_bounds = {}
+    for corner, bound in args.sram_slew:
+        if corner in slew_bounds:
+            parser.error(f"two SRAM clock slew bounds for the {corner} corner")
+        slew_bounds[corner] = bound
     floors = {}
     for item in args.read_floor:
         match = re.fullmatch(r"(2P|1P32|1P16)=(\d+(\.\d+)?)", item)
@@ -84,7 +117,11 @@ def main():
         floors[match.group(1)] = float(match.group(2))
 
     lines = [f"clock insertion and skew: limits {args.max_insertion} ns and {args.max_skew} ns at every corner "
-             f"and mode, SRAM lead {args.lead[0]} to {args.lead[1]} ns at the {args.lead_corner} corner",
+             f"and mode, SRAM lead {args.lead[0]} to {args.lead[1]} ns at the {args.lead_corner} corner"
+             + (f", routed skew target {args.skew_target} ns at the {args.lead_corner} corner"
+                if args.skew_target is not None else "")
+             + "".join(f", SRAM clock slew at most {bound} ns at the {corner} corner"
+                       for corner, bound in slew_bounds.items()),
              "arrivals without derate; lead is the register mean minus the SRAM clock pin's arrival", ""]
     faults = []
     results = []
@@ -110,6 +147,10 @@ def main():
         if result["skew"] > args.max_skew:
             faults.append(f"{corner} {mode}: skew {result['skew']:.3f} ns over {args.max_skew} ns "
                           f"({result['earliest_sink']} to {result['latest_sink']})")
+        # Arrivals are given in ps, so the target is held at that resolution.
+        if corner == args.lead_corner and args.skew_target is not None and round(result["skew"], 3) > args.skew_target:
+            faults.append(f"{corner} {mode}: skew {result['skew']:.3f} ns over the routed target of "
+                          f"{args.skew_target} ns ({result['earliest_sink']} to {result['latest_sink']})")
         if corner == args.lead_corner and floors:
             if not result["reads"]:
                 faults.append(f"{corner} {mode}: no read registers listed, so no read can be held to its floor")
@@ -127,6 +168,11 @@ def main():
                     faults.append(f"{corner} {mode}: {pin} read: lead {leads[pin]:.3f} + earliest lag "
                                   f"{min(read['lags']):.3f} = {total:.3f} ns, under the {read['kind']} floor of "
                                   f"{floors[read['kind']]} ns")
+        if corner in slew_bounds:
+            for pin, slew in result["sram_slews"]:
+                if slew > slew_bounds[corner]:
+                    faults.append(f"{corner} {mode}: {pin} clock slew {slew:.4f} ns over the bound of "
+                                  f"{slew_bounds[corner]} ns")
         if corner == args.lead_corner:
             for pin, lead in result["leads"]:
                 if not args.lead[0] <= lead <= args.lead[1]:
@@ -136,6 +182,13 @@ def main():
         faults.append(f"the runs see different sink counts: {sorted(sink_counts)}")
     if not results:
         faults.append("no run could be read")
+    target_runs = [result for result in results if result["corner"] == args.lead_corner]
+    if args.skew_target is not None and not target_runs:
+        faults.append(f"no {args.lead_corner} run was read, so the routed skew target of {args.skew_target} ns "
+                      f"is unchecked")
+    for corner, bound in slew_bounds.items():
+        if not any(result["corner"] == corner for result in results):
+            faults.append(f"no {corner} run was read, so the SRAM clock slew bound of {bound} ns is unchecked")
 
     if results:
         lines.append(f"{'corner':<7}{'mode':<7}{'flops':>6}{'SRAM':>5}{'earliest':>10}{'insertion':>10}"
@@ -158,6 +211,23 @@ def main():
                     faults.append(f"{result['corner']} {result['mode']}: no arrival at {pin}")
             lines.append(row)
         lines.append("")
+    if args.skew_target is not None and target_runs:
+        lines.append(f"Routed skew at the {args.lead_corner} corner against the target and the limit (ns)")
+        lines.append(f"{'corner':<7}{'mode':<7}{'skew':>7}{'target':>8}{'margin':>8}{'limit':>7}{'margin':>8}")
+        for result in target_runs:
+            lines.append(f"{result['corner']:<7}{result['mode']:<7}{result['skew']:>7.3f}{args.skew_target:>8.3f}"
+                         f"{args.skew_target - result['skew']:>+8.3f}{args.max_skew:>7.3f}"
+                         f"{args.max_skew - result['skew']:>+8.3f}")
+        lines.append("")
+    if results:
+        lines.append("SRAM clock pin slew, the worst of each run against its corner's bound (ns)")
+        lines.append(f"{'corner':<7}{'mode':<7}{'slew':>7}{'bound':>7}{'margin':>8}  pin")
+        for result in results:
+            pin, slew = max(result["sram_slews"], key=lambda item: item[1])
+            bound = slew_bounds.get(result["corner"])
+            limit = f"{bound:>7.3f}{bound - slew:>+8.3f}" if bound is not None else f"{'none':>7}{'':>8}"
+            lines.append(f"{result['corner']:<7}{result['mode']:<7}{slew:>7.3f}{limit}  {pin}")
+        lines.append("")
     for result in results:
         if result["corner"] != args.lead_corner or not floors:
             continue
@@ -166,10 +236,15 @@ def main():
         for pin, read in sorted(result["reads"].items()):
             if "total" in read:
                 lines.append(f"{pin:<48}{read['kind']:>6}{len(read['lags']):>6}{read['lead']:>8.3f}"
-                             f"{min(read['lags']):>9.3f}{max(read['lags']):>9.3f}{read['total']:>8.3f}{read['floor']:>7.2f}")
+                             f"{min(read['lags']):>9.3f}{max(read['lags']):>9.3f}{read['total']:>8.3f}{read['floor']:>7.3f}")
         lines.append("")
     lines.extend(f"fault: {fault}" for fault in faults)
-    lines.append("clock insertion and skew: FAIL" if faults else "clock insertion and skew: PASS")
+    verdict = "clock insertion and skew: " + ("FAIL" if faults else "PASS")
+    if args.skew_target is not None:
+        worst = f"{max(result['skew'] for result in target_runs):.3f} ns" if target_runs else "not read"
+        verdict += (f" ({args.lead_corner} skew {worst} against the routed target of {args.skew_target} ns; "
+                    f"limit {args.max_skew} ns)")
+    lines.append(verdict)
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

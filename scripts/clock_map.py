@@ -25,8 +25,8 @@ def read_arrivals(path):
     with open(path) as table:
         lines = [line for line in table if not line.startswith("#")]
     for row in csv.DictReader(lines, delimiter="\t"):
-        if set(row) != {"pin", "kind", "arrival_ns"}:
-            raise MapError(f"{path}: columns {sorted(row)} are not pin, kind, arrival_ns")
+        if not {"pin", "kind", "arrival_ns"} <= set(row) or not set(row) <= {"pin", "kind", "arrival_ns", "slew_ns"}:
+            raise MapError(f"{path}: columns {sorted(row)} are not pin, kind, arrival_ns and slew_ns")
         try:
             arrival = float(row["arrival_ns"])
         except ValueError:

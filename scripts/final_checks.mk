@@ -74,11 +74,21 @@ $(FINAL_CHECK_DIR)/clock_%.tsv: $(FINAL_DEF) scripts/clock_arrival.tcl $(SDC) \
 	    PARASITICS=$(call corner_parasitics,$(call run_corner,$*)) CLOCK=clk_dsp CORNER=$(call run_corner,$*) \
 	    MODE=$(call run_mode,$*) OUTPUT=$@ $(TIMING) scripts/clock_arrival.tcl,$(FINAL_CHECK_DIR)/clock_$*.log)
 
+# The routed skew target is held at the slow corner, where the SRAM lead is held.
+CLOCK_SKEW_ROUTED_TARGET := $(shell sed -n 's/^set clock_skew_routed_target  *\([0-9.]*\) *\(;.*\)*$$/\1/p' flow/settings.tcl)
+# The bound on the SRAM clock pins' slew, by corner, as CORNER=NS.
+SRAM_CLOCK_SLEW := $(shell sed -n 's/^set sram_clock_slew  *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
+    sed 's/\([a-z][a-z]*\) \([0-9][0-9.]*\)/\1=\2/g')
+
 $(FINAL_CHECK_DIR)/clock.passed: $(foreach run,$(CLOCK_RUNS),$(FINAL_CHECK_DIR)/clock_$(run).tsv) scripts/clock_check.py flow/settings.tcl
 	@test -n "$(SRAM_CLOCK_LEAD)" || { echo "no sram_clock_lead in flow/settings.tcl"; exit 1; }
 	@test -n "$(SRAM_READ_FLOOR)" || { echo "no sram_read_floor in flow/settings.tcl"; exit 1; }
+	@test -n "$(CLOCK_SKEW_ROUTED_TARGET)" || { echo "no clock_skew_routed_target in flow/settings.tcl"; exit 1; }
+	@echo "$(SRAM_CLOCK_SLEW)" | grep -Eqx '[a-z]+=[0-9]+(\.[0-9]+)?( [a-z]+=[0-9]+(\.[0-9]+)?)*' || \
+	    { echo "no sram_clock_slew in flow/settings.tcl, or one that does not read as {CORNER NS ...}"; exit 1; }
 	$(call stage,python3 scripts/clock_check.py --report $(FINAL_CHECK_DIR)/clock.rpt --lead $(SRAM_CLOCK_LEAD) \
-	    $(foreach floor,$(SRAM_READ_FLOOR),--read-floor $(floor)) \
+	    $(foreach floor,$(SRAM_READ_FLOOR),--read-floor $(floor)) --skew-target $(CLOCK_SKEW_ROUTED_TARGET) \
+	    $(foreach bound,$(SRAM_CLOCK_SLEW),--sram-slew $(bound)) \
 	    $(foreach run,$(CLOCK_RUNS),$(call run_corner,$(run)):$(call run_mode,$(run))=$(FINAL_CHECK_DIR)/clock_$(run).tsv),$(FINAL_CHECK_DIR)/clock.log)
 	@touch $@
 

@@ -127,6 +127,168 @@ def test_clock_read_floor_is_a_limit_only_at_the_slow_corner(tmp_path):
     assert status == 0, output
 
 
+
+# Routed skew target at the slow corner: 0.565 ns in clock_skew_within_target.tsv and
+# 0.598 ns in clock_skew_near_limit.tsv, against a target of 0.57 ns and the 0.6 ns limit.
+def test_clock_skew_target_passes(tmp_path):
+    within = CASES / "clock_skew_within_target.tsv"
+    status, output = run("clock_check.py", f"slow:func={within}", f"slow:shift={within}",
+                         f"fast:func={CASES / 'clock_good.tsv'}", "--skew-target", "0.57",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+    report = (tmp_path / "clock.rpt").read_text().splitlines()
+    assert report[0].endswith("routed skew target 0.57 ns at the slow corner")
+    assert "slow   func     0.565   0.570  +0.005  0.600  +0.035" in report
+    assert report[-1] == ("clock insertion and skew: PASS "
+                          "(slow skew 0.565 ns against the routed target of 0.57 ns; limit 0.6 ns)")
+
+
+def test_clock_skew_target_fails_under_the_limit(tmp_path):
+    near_limit = CASES / "clock_skew_near_limit.tsv"
+    status, output = run("clock_check.py", f"slow:func={near_limit}", "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+
+    status, output = run("clock_check.py", f"slow:func={near_limit}", "--skew-target", "0.57",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "slow func: skew 0.598 ns over the routed target of 0.57 ns" in output
+    assert "over 0.6 ns" not in output
+    assert "slow   func     0.598   0.570  -0.028  0.600  +0.002" in output
+    assert (tmp_path / "clock.rpt").read_text().rstrip().splitlines()[-1] == (
+        "clock insertion and skew: FAIL (slow skew 0.598 ns against the routed target of 0.57 ns; limit 0.6 ns)")
+
+
+def test_clock_skew_target_is_held_only_at_the_slow_corner(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_good.tsv'}",
+                         f"fast:func={CASES / 'clock_skew_near_limit.tsv'}", "--skew-target", "0.57",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+    assert "PASS (slow skew 0.430 ns against the routed target of 0.57 ns" in output
+
+
+def test_clock_skew_target_fails_without_a_slow_run(tmp_path):
+    status, output = run("clock_check.py", f"fast:func={CASES / 'clock_good.tsv'}", "--skew-target", "0.57",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "no slow run was read, so the routed skew target of 0.57 ns is unchecked" in output
+    assert "FAIL (slow skew not read against the routed target of 0.57 ns" in output
+
+
+# With the setting empty, the option takes the run that follows it as its value.
+@pytest.mark.parametrize("target", [["0.57ns"], ["abc"], [""], ["-0.57"], ["0..57"], []])
+def test_clock_skew_target_fails_unparsed(tmp_path, target):
+    status, output = run("clock_check.py", "--report", tmp_path / "clock.rpt", "--skew-target", *target,
+                         f"slow:func={CASES / 'clock_good.tsv'}")
+    assert status != 0
+    assert "argument --skew-target" in output
+    assert "PASS" not in output
+    assert not (tmp_path / "clock.rpt").exists()
+
+
+# SRAM clock pin slew: 0.040 and 0.043 ns in clock_good.tsv, and 0.075 ns at table 0 in
+# clock_sram_slew_over.tsv, against the 0.07 ns bound at the slow corner.
+def test_clock_sram_slew_passes(tmp_path):
+    good = CASES / "clock_good.tsv"
+    status, output = run("clock_check.py", f"slow:func={good}", f"slow:shift={good}", f"fast:func={good}",
+                         "--sram-slew", "slow=0.07", "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+    report = (tmp_path / "clock.rpt").read_text().splitlines()
+    assert report[0].endswith("SRAM clock slew at most 0.07 ns at the slow corner")
+    assert "slow   func     0.043  0.070  +0.027  u_playback.u_playback_table0.u_macro/A_CLK" in report
+    assert "slow   shift    0.043  0.070  +0.027  u_playback.u_playback_table0.u_macro/A_CLK" in report
+    assert "fast   func     0.043   none          u_playback.u_playback_table0.u_macro/A_CLK" in report
+    assert report[-1] == "clock insertion and skew: PASS"
+
+
+def test_clock_sram_slew_at_its_bound_passes(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_good.tsv'}", "--sram-slew", "slow=0.043",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+
+
+def test_clock_sram_slew_fails_over_its_bound(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_good.tsv'}",
+                         f"slow:shift={CASES / 'clock_sram_slew_over.tsv'}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert ("fault: slow shift: u_playback.u_playback_table0.u_macro/A_CLK clock slew 0.0750 ns over the bound "
+            "of 0.07 ns") in output
+    assert "slow func:" not in output
+    report = (tmp_path / "clock.rpt").read_text().splitlines()
+    assert "slow   shift    0.075  0.070  -0.005  u_playback.u_playback_table0.u_macro/A_CLK" in report
+    assert report[-1] == "clock insertion and skew: FAIL"
+
+
+def test_clock_sram_slew_is_held_only_at_its_corner(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_good.tsv'}",
+                         f"fast:func={CASES / 'clock_sram_slew_over.tsv'}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+
+
+def test_clock_sram_slew_leaves_registers_alone(tmp_path):
+    slow_register = tmp_path / "clock_slow_register.tsv"
+    slow_register.write_text((CASES / "clock_good.tsv").read_text().replace("flop\t2.050\t0.052", "flop\t2.050\t0.090"))
+    status, output = run("clock_check.py", f"slow:func={slow_register}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+
+
+def test_clock_fails_without_a_slew_column(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_good.tsv'}",
+                         f"slow:shift={CASES / 'clock_no_slew_column.tsv'}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "clock_no_slew_column.tsv: no slew_ns column, so the SRAM clock slew is unchecked" in output
+    assert (tmp_path / "clock.rpt").read_text().rstrip().endswith("FAIL")
+
+
+def test_clock_fails_on_an_sram_pin_without_a_slew(tmp_path):
+    no_slew = tmp_path / "clock_no_slew.tsv"
+    no_slew.write_text((CASES / "clock_good.tsv").read_text().replace("macro\t1.930\t0.043", "macro\t1.930\tnone"))
+    status, output = run("clock_check.py", f"slow:func={no_slew}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "u_playback.u_playback_table0.u_macro/A_CLK has no clock slew" in output
+
+
+def test_clock_sram_slew_fails_without_a_run_at_its_corner(tmp_path):
+    status, output = run("clock_check.py", f"fast:func={CASES / 'clock_good.tsv'}", "--sram-slew", "slow=0.07",
+                         "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert "no slow run was read, so the SRAM clock slew bound of 0.07 ns is unchecked" in output
+
+
+# An empty setting leaves the option to take the run that follows it as its value.
+@pytest.mark.parametrize("bound, message", [
+    (["slow"], "unparsed bound 'slow'"),
+    (["slow=0.07ns"], "unparsed bound"),
+    (["slow 0.07"], "unparsed bound"),
+    (["=0.07"], "unparsed bound"),
+    (["slow=-0.07"], "unparsed bound"),
+    (["slow=.07"], "unparsed bound"),
+    ([""], "unparsed bound ''"),
+    ([], "unparsed bound 'slow:func="),
+    (["slow=0.07", "--sram-slew", "slow=0.08"], "two SRAM clock slew bounds for the slow corner"),
+])
+def test_clock_sram_slew_fails_unparsed(tmp_path, bound, message):
+    status, output = run("clock_check.py", "--report", tmp_path / "clock.rpt", "--sram-slew", *bound,
+                         f"slow:func={CASES / 'clock_good.tsv'}")
+    assert status != 0
+    assert message in output
+    assert "PASS" not in output
+    assert not (tmp_path / "clock.rpt").exists()
+
+
+# A floor is written to the ps.
+def test_clock_read_floor_is_printed_to_the_ps(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_reads.tsv'}", "--read-floor", "2P=0.355",
+                         "--read-floor", "1P32=0.265", "--report", tmp_path / "clock.rpt")
+    assert status == 0, output
+    rows = [line for line in (tmp_path / "clock.rpt").read_text().splitlines() if line.startswith("u_capture")]
+    assert rows[-1].endswith("2P     2   0.312    0.048    0.068   0.360  0.355")
+
+
 # TOPMETAL2 SPACING
 
 def write_layout(description, path):
