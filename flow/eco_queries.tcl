@@ -139,9 +139,15 @@ proc register_clock_pin {iterm} {
                   && ![string match sg13g2_slgcp_* [$master getName]]}]
 }
 
+# Instances of the SRAM and read register clock branches (flow/sram_clocks.tcl).
+proc branch_instance {inst} {
+    return [regexp {^(sram|read)_clock_(branch|leaf|trunk|lag)_\d+$} [$inst getName]]
+}
+
 # The nets of a clock port's tree that clock at least one register, with the number of
 # inversions from the port. The walk goes through buffers and inverters alone and stops at
-# a clock gate like at any other cell, so no leaf behind a gate is among them.
+# a clock gate like at any other cell, so no leaf behind a gate is among them. It stops at
+# the branch instances too, since a read register leaf must not take a spare flop.
 proc clock_leaves {clock_port} {
     set port [$::block findBTerm $clock_port]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -155,7 +161,7 @@ proc clock_leaves {clock_port} {
         set registers 0
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {![$iterm isInputSignal]} {
+            if {![$iterm isInputSignal] || [branch_instance [$iterm getInst]]} {
                 continue
             } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
                 set next [expr {$inversions + [regexp {^sg13g2_inv_} $master]}]
@@ -199,6 +205,67 @@ proc ungated_leaf {clock_port place max_fanout} {
         error "ECO: no ungated leaf of $clock_port has fewer than $max_fanout sinks"
     }
     return $best
+}
+
+# KEPT CLOCK SET
+# The nets that the branch instances drive, and the nets of the port's tree above its
+# leaves: the port net and every clock net, through buffers, inverters and clock gates,
+# that clocks no register directly. They and their drivers go under dont_touch before any
+# repair or routing. scripts/eco_report.py --keep-clock-tree checks the same set.
+proc keep_clock_set {clock_port} {
+    set port [$::block findBTerm $clock_port]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "ECO: no clock port $clock_port on a net"
+    }
+    set branches 0
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {[branch_instance $inst]} {
+            lappend kept [output_net $inst]
+            incr branches
+        }
+    }
+    if {!$branches} {
+        error "ECO: no SRAM or read register branch instance"
+    }
+
+    set root [$port getNet]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net ne $root && [$net getSigType] ne "CLOCK"} {
+            error "ECO: net [$net getName] of the $clock_port tree is not a clock net"
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set gate_clock [expr {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {![$iterm isInputSignal] || [branch_instance $inst]} {
+                continue
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || $gate_clock} {
+                lappend queue [output_net $inst]
+            } elseif {[register_clock_pin $iterm]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf || $net eq $root} {
+            lappend kept $net
+        }
+    }
+
+    set drivers 0
+    foreach net [lsort -unique $kept] {
+        $net setDoNotTouch 1
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+            incr drivers
+        }
+    }
+    set count [llength [lsort -unique $kept]]
+    puts "ECO: kept clock set of $clock_port, $count nets ($branches on the branches), $drivers drivers, under dont_touch"
+    return $count
 }
 
 proc new_cell {master_name name} {
@@ -260,20 +327,24 @@ proc place_new {inst location} {
 }
 
 # The spare of a kind (flow/spare_group.tsv) nearest a place that no earlier change has
-# taken. A used spare is one whose output drives a net. The flow holds spare gates and
-# their hold nets under dont_touch, which is cleared on the spare taken and its hold nets,
-# so that its inputs can be moved.
+# taken. A used spare is one whose output drives a net, or one with an input off its own
+# group's hold nets: a flop taken for its clock alone keeps its output open. The flow holds
+# spare gates and their hold nets under dont_touch, which is cleared on the spare taken and
+# its hold nets, so that its inputs can be moved.
 proc nearest_spare {kind place} {
     lassign $place x y
     set best {}
     set best_distance {}
     foreach inst [$::block getInsts] {
-        if {![regexp "^spare_g\\d+_${kind}_\\d+\$" [$inst getName]]} {
+        if {![regexp "^(spare_g\\d+)_${kind}_\\d+\$" [$inst getName] -> group]} {
             continue
         }
         set used 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set used 1
+            } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp "^${group}_low_\\d+\$" [$net getName]])} {
                 set used 1
             }
         }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare an ECO's DEF with its start DEF: cells added, removed, moved and resized, and
-nets that are new, gone or routed differently."""
+nets that are new, gone or routed differently. With --keep-clock-tree, the clock nets that
+a metal-only ECO must leave alone are checked as well."""
 
 import argparse
 import re
@@ -8,6 +9,9 @@ import sys
 from pathlib import Path
 
 FILL = re.compile(r"sg13g2_fill_\d+$")
+BRANCH = re.compile(r"(sram|read)_clock_(branch|leaf|trunk|lag)_\d+$")
+CONNECTION = re.compile(r"\s*\(\s*(\S+)\s+(\S+)\s*(?:\+\s*SYNTHESIZED\s*)?\)")
+TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y"), "sg13g2_slgcp_": ("CLK", "GCLK")}
 LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
           "TopVia2", "TopMetal2"]
 
@@ -69,6 +73,20 @@ def nets(statements):
 
 def is_clock(text):
     return re.search(r"\+ USE CLOCK\b", text) is not None
+
+
+def connections(text):
+    """The (instance, pin) pairs of a net statement; a port is ("PIN", name)."""
+    rest = text.split(None, 2)[2] if len(text.split(None, 2)) == 3 else ""
+    found = []
+    match = CONNECTION.match(rest)
+    while match:
+        found.append((match.group(1), match.group(2)))
+        rest = rest[match.end():]
+        match = CONNECTION.match(rest)
+    if rest.strip()[:1] not in ("+", ";"):
+        raise ReportError(f"unread connections: {text[:120]}")
+    return found
 
 
 # A routed element is a wire, a patch or a via. A via's change counts on its cut layer and
@@ -168,11 +186,101 @@ def compare(start_def, eco_def):
     return result
 
 
+# KEPT CLOCK SET
+# The nets that every SRAM and read register branch instance drives, and the nets of the
+# port's tree above its leaves: the port net and every net, through buffers, inverters and
+# clock gates, that clocks no register directly. A leaf that clocks registers may take a
+# spare flop, so it is left out. The walk stops at the branches, whose nets are kept whole.
+def tree_cell(master):
+    for prefix, pins in TREE_CELLS.items():
+        if master.startswith(prefix):
+            return pins
+    return None
+
+
+def register_clock(cells, instance, pin):
+    return pin == "CLK" and not cells[instance][0].startswith("sg13g2_slgcp_")
+
+
+def kept_clock_set(start_def, port):
+    """Kept net names, each with the reason it is kept."""
+    start = sections(start_def)
+    cells = components(start["COMPONENTS"])
+    statements = nets(start["NETS"])
+    wiring = {name: connections(text) for name, text in statements.items()}
+    pin_nets = {}
+    for name, pins in wiring.items():
+        for instance, pin in pins:
+            if instance != "PIN" and instance not in cells:
+                raise ReportError(f"{start_def}: net {name} reaches {instance}, which is no component")
+            pin_nets[(instance, pin)] = name
+
+    kept = {}
+    branches = sorted(name for name in cells if BRANCH.match(name))
+    if not branches:
+        raise ReportError(f"{start_def}: no SRAM or read register branch instance for the kept clock set")
+    for instance in branches:
+        pins = tree_cell(cells[instance][0])
+        if pins is None or (instance, pins[1]) not in pin_nets:
+            raise ReportError(f"{start_def}: branch instance {instance} ({cells[instance][0]}) drives no net")
+        kept[pin_nets[(instance, pins[1])]] = f"driven by {instance}"
+
+    root = pin_nets.get(("PIN", port))
+    if root is None:
+        raise ReportError(f"{start_def}: no net on port {port}")
+    kept[root] = f"port {port}"
+    queue = [root]
+    seen = {root}
+    while queue:
+        name = queue.pop()
+        if name != root and not is_clock(statements[name]):
+            raise ReportError(f"{start_def}: net {name} of the {port} tree is not marked USE CLOCK")
+        leaf = False
+        for instance, pin in wiring[name]:
+            if instance == "PIN":
+                continue
+            pins = tree_cell(cells[instance][0])
+            if pins and pin == pins[0] and not BRANCH.match(instance):
+                below = pin_nets.get((instance, pins[1]))
+                if below is not None and below not in seen:
+                    seen.add(below)
+                    queue.append(below)
+            elif register_clock(cells, instance, pin):
+                leaf = True
+        if not leaf:
+            kept.setdefault(name, f"{port} tree above the leaves")
+    return kept
+
+
+def kept_changes(start_def, eco_def, kept):
+    """What changed on each kept net, by net name."""
+    start_nets = nets(sections(start_def)["NETS"])
+    eco_nets = nets(sections(eco_def)["NETS"])
+    changes = {}
+    for name in sorted(kept):
+        if name not in eco_nets:
+            changes[name] = "gone"
+            continue
+        before, after = start_nets[name], eco_nets[name]
+        what = []
+        old, new = set(connections(before)), set(connections(after))
+        if old != new:
+            what.append("connections " + " ".join([f"+{i}/{p}" for i, p in sorted(new - old)] +
+                                                  [f"-{i}/{p}" for i, p in sorted(old - new)]))
+        if sorted(route_elements(before)) != sorted(route_elements(after)):
+            layers = changed_layers(before, after)
+            what.append("route on " + " ".join(sorted(layers, key=lambda layer: LAYERS.index(layer)
+                                                      if layer in LAYERS else len(LAYERS))))
+        if what:
+            changes[name] = ", ".join(what)
+    return changes
+
+
 def place(cell, dbu):
     return f"{cell[0]} at ({cell[1] / dbu:.2f}, {cell[2] / dbu:.2f}) {cell[3]}"
 
 
-def write_report(result, path, dbu, touched):
+def write_report(result, path, dbu, touched, kept=None, kept_changed=None):
     lines = ["cells added (fill aside)\t" + str(len(result["added"]))]
     lines += [f"  added\t{name}\t{place(cell, dbu)}" for name, cell in result["added"]]
     lines.append("cells removed (fill aside)\t" + str(len(result["removed"])))
@@ -199,6 +307,11 @@ def write_report(result, path, dbu, touched):
     moved = [name for name in result["nets_rerouted"] if name not in touched]
     lines.append(f"nets moved by the router alone\t{len(moved)}, "
                  f"{sum(1 for name in moved if name in result['clock_nets'])} of them clock nets")
+    if kept is not None:
+        branch = sum(1 for reason in kept.values() if reason.startswith("driven by"))
+        lines.append(f"kept clock nets\t{len(kept)}, {branch} of them on the branches")
+        lines.append(f"kept clock nets changed\t{len(kept_changed)}")
+        lines += [f"  kept net changed\t{name}\t{kept[name]}\t{how}" for name, how in kept_changed.items()]
     text = "\n".join(lines) + "\n"
     Path(path).write_text(text)
     return text
@@ -213,14 +326,23 @@ def main():
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--max-moved", type=int, default=0, help="start cells that may move")
     parser.add_argument("--max-added", type=int, help="cells that may be added; with 0, fill may not change either")
+    parser.add_argument("--keep-clock-tree", metavar="PORT",
+                        help="fail on any change to the SRAM and read register branches or to PORT's tree above its leaves")
     args = parser.parse_args()
+    kept = kept_changed = None
     try:
         touched = set(Path(args.touched).read_text().split()) if args.touched else set()
         result = compare(args.start_def, args.eco_def)
+        if args.keep_clock_tree:
+            kept = kept_clock_set(args.start_def, args.keep_clock_tree)
+            kept_changed = kept_changes(args.start_def, args.eco_def, kept)
     except (OSError, ReportError) as error:
         print(f"ECO REPORT FAIL: {error}")
         return 1
-    print(write_report(result, args.report, args.dbu, touched), end="")
+    print(write_report(result, args.report, args.dbu, touched, kept, kept_changed), end="")
+    if kept_changed:
+        print(f"ECO REPORT FAIL: {len(kept_changed)} kept clock nets changed: {' '.join(kept_changed)}")
+        return 1
     if not result["added"] and not result["nets_rerouted"]:
         print("ECO REPORT FAIL: the two layouts do not differ")
         return 1

@@ -6,6 +6,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 START = ROOT / "tests" / "cases" / "eco_start.def"
+CLOCK_START = ROOT / "tests" / "cases" / "eco_clock_start.def"
 
 
 def report(tmp_path, text):
@@ -82,6 +83,25 @@ def test_missing_clock_port_fails(leaf_cases):
     assert leaf_cases.get("case no_port") == "error ECO: no clock port clk_none on a net", leaf_cases
 
 
+# The read register leaf lies nearest the place with room, so the two cases above also
+# show that no branch leaf is offered.
+def test_kept_clock_set_is_under_dont_touch(leaf_cases):
+    assert leaf_cases.get("case keep") == "7 nets", leaf_cases
+    assert leaf_cases.get("case keep_nets") == "clk_dsp clk_gate_out clk_root read_clock_branch_0_net " \
+        "read_clock_leaf_0_net sram_clock_branch_0_net sram_clock_leaf_0_net", leaf_cases
+    assert leaf_cases.get("case keep_insts") == "gate read_clock_branch_0 read_clock_leaf_0 root " \
+        "sram_clock_branch_0 sram_clock_leaf_0", leaf_cases
+
+
+def test_kept_clock_set_fails_on_an_unmarked_tree_net(leaf_cases):
+    assert leaf_cases.get("case keep_unmarked") == \
+        "error ECO: net clk_gate_out of the clk_dsp tree is not a clock net", leaf_cases
+
+
+def test_kept_clock_set_fails_without_its_port(leaf_cases):
+    assert leaf_cases.get("case keep_no_port") == "error ECO: no clock port clk_none on a net", leaf_cases
+
+
 # LAYERS AND CELLS OF THE CHANGE LIST
 def test_layers_changed_are_listed(tmp_path):
     status, output = report(tmp_path, added_cell(START.read_text()))
@@ -95,3 +115,97 @@ def test_added_cell_fails_a_metal_only_eco(tmp_path):
                              "--report", tmp_path / "changes.txt"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "1 cells added, 0 resized and 1 fill cells changed, where 0 may be added" in result.stdout
+
+
+# KEPT CLOCK SET
+# The case's tree: clknet_0_clk_dsp feeds two buffers, a clock gate on one leaf feeds a
+# buffer through gated_clk, and each leaf taps a branch. Both are kept with the port net
+# and the five branch nets; the leaves are not.
+def kept_report(tmp_path, text, start=CLOCK_START, port="clk_dsp"):
+    eco = tmp_path / "eco.def"
+    eco.write_text(text)
+    result = subprocess.run([sys.executable, ROOT / "scripts" / "eco_report.py", start, eco, "--max-added", "0",
+                             "--keep-clock-tree", port, "--report", tmp_path / "changes.txt"],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def spare_on_leaf(text):
+    text = text.replace("( read_clock_trunk_0 A ) + USE CLOCK", "( read_clock_trunk_0 A ) ( spare_g00_flop_0 CLK ) + USE CLOCK")
+    return text.replace("( 46000 49600 ) ( 50600 * ) ;", "( 46000 49600 ) ( 50600 * )\n      NEW Metal2 ( 50600 49600 ) ( * 57100 )\n"
+                        "      NEW Metal2 ( 50600 57100 ) ( 60700 * ) ;")
+
+
+def test_spare_flop_on_a_tree_leaf_passes(tmp_path):
+    status, output = kept_report(tmp_path, spare_on_leaf(CLOCK_START.read_text()))
+    assert status == 0, output
+    assert "kept clock nets\t8, 5 of them on the branches" in output
+    assert "kept clock nets changed\t0" in output
+    assert "net rerouted\tclknet_1_0_0_clk_dsp\tmoved by the router\tclock\t20.8 -> 38.4 um" in output
+
+
+def test_moved_read_leaf_route_fails(tmp_path):
+    text = spare_on_leaf(CLOCK_START.read_text()).replace("( 124000 42000 ) ( * 49600 )", "( 124400 42000 ) ( * 49600 )")
+    status, output = kept_report(tmp_path, text)
+    assert status != 0
+    assert "kept net changed\tread_clock_leaf_0_net\tdriven by read_clock_leaf_0\troute on Metal2" in output
+    assert "ECO REPORT FAIL: 1 kept clock nets changed: read_clock_leaf_0_net" in output
+
+
+def test_load_on_sram_branch_fails(tmp_path):
+    text = CLOCK_START.read_text().replace("( sram_clock_leaf_0 A ) + USE CLOCK",
+                                           "( sram_clock_leaf_0 A ) ( spare_g00_flop_0 CLK ) + USE CLOCK")
+    status, output = kept_report(tmp_path, text)
+    assert status != 0
+    assert "kept net changed\tsram_clock_branch_0_net\tdriven by sram_clock_branch_0\t" \
+           "connections +spare_g00_flop_0/CLK" in output
+
+
+def test_rerouted_net_above_the_leaves_fails(tmp_path):
+    text = spare_on_leaf(CLOCK_START.read_text()).replace("NEW Metal4 ( 30000 11800 )", "NEW Metal4 ( 31000 11800 )")
+    status, output = kept_report(tmp_path, text)
+    assert status != 0
+    assert "kept net changed\tclknet_0_clk_dsp\tclk_dsp tree above the leaves\troute on Metal4" in output
+
+
+def test_rerouted_net_behind_a_clock_gate_fails(tmp_path):
+    text = spare_on_leaf(CLOCK_START.read_text()).replace("( 64000 129000 ) ( * 136500 )", "( 64400 129000 ) ( * 136500 )")
+    status, output = kept_report(tmp_path, text)
+    assert status != 0 and "kept net changed\tgated_clk\t" in output
+
+
+def test_kept_set_without_branches_fails(tmp_path):
+    start = tmp_path / "start.def"
+    start.write_text(CLOCK_START.read_text().replace("read_clock_", "read_tree_").replace("sram_clock_", "sram_tree_"))
+    status, output = kept_report(tmp_path, spare_on_leaf(start.read_text()), start=start)
+    assert status != 0 and "no SRAM or read register branch instance" in output
+
+
+def test_kept_set_of_a_missing_port_fails(tmp_path):
+    status, output = kept_report(tmp_path, spare_on_leaf(CLOCK_START.read_text()), port="clk_none")
+    assert status != 0 and "no net on port clk_none" in output
+
+
+# SPARE QUERY
+# A spare flop whose clock left its hold net is taken, though its output is still open.
+@pytest.fixture(scope="module")
+def spare_cases():
+    query = subprocess.run(["make", "-s", "--no-print-directory", "--eval", "layout-command: ; @echo $(LAYOUT)",
+                            "layout-command"], cwd=ROOT, capture_output=True, text=True)
+    assert query.returncode == 0 and query.stdout.strip(), query.stdout + query.stderr
+    result = subprocess.run([*query.stdout.split(), "tests/cases/eco_spare_query.tcl"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return dict(line.split(": ", 1) for line in result.stdout.splitlines() if line.startswith("case "))
+
+
+def test_nearest_held_spare_is_taken(spare_cases):
+    assert spare_cases.get("case held") == "spare_g00_flop_0", spare_cases
+
+
+def test_spare_with_its_clock_taken_is_passed_over(spare_cases):
+    assert spare_cases.get("case clock_taken") == "spare_g00_flop_1", spare_cases
+
+
+def test_no_free_spare_fails(spare_cases):
+    assert spare_cases.get("case none_free") == "error ECO: no free spare of kind flop", spare_cases

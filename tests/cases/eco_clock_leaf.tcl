@@ -1,5 +1,6 @@
-# A clock tree with one free leaf and one behind a clock gate, the gated leaf nearest the
-# place that asks for one. Each query prints its leaf or its error.
+# A clock tree with one free leaf, one behind a clock gate and a read register branch, the
+# gated leaf and the branch leaf nearest the place that asks for one. Each query prints its
+# leaf or its error, and the kept clock set its count and the nets under dont_touch.
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] \
     platforms ihp-sg13g2]
 read_lef $platform/lef/sg13g2_tech.lef
@@ -43,6 +44,20 @@ foreach index {0 1} {
     cell sg13g2_sdfrbpq_1 gated_reg$index [expr {50000 + 8000 * $index}] 60000 CLK clk_gated
 }
 
+# BRANCHES
+# A read register leaf with room beside the place, and an SRAM branch whose leaf drives no
+# macro here.
+cell sg13g2_buf_8 read_clock_branch_0 30000 30000 A clk_root X read_clock_branch_0_net
+cell sg13g2_buf_4 read_clock_leaf_0 53000 53000 A read_clock_branch_0_net X read_clock_leaf_0_net
+foreach index {0 1} {
+    cell sg13g2_sdfrbpq_1 read_reg$index [expr {53000 + 8000 * $index}] 56000 CLK read_clock_leaf_0_net
+}
+cell sg13g2_buf_8 sram_clock_branch_0 90000 20000 A clk_root X sram_clock_branch_0_net
+cell sg13g2_buf_4 sram_clock_leaf_0 95000 20000 A sram_clock_branch_0_net X sram_clock_leaf_0_net
+foreach net [$block getNets] {
+    $net setSigType CLOCK
+}
+
 # QUERIES
 foreach {name port max_fanout} {near_gate clk_dsp 8 free_leaf_full clk_dsp 3 no_port clk_none 8} {
     if {[catch {ungated_leaf $port {52000 52000} $max_fanout} leaf]} {
@@ -51,3 +66,19 @@ foreach {name port max_fanout} {near_gate clk_dsp 8 free_leaf_full clk_dsp 3 no_
         puts "case $name: leaf [$leaf getName] with [sink_count $leaf] sinks"
     }
 }
+
+# KEPT CLOCK SET
+[$block findNet clk_gate_out] setSigType SIGNAL
+foreach {name port} {keep_unmarked clk_dsp keep_no_port clk_none} {
+    if {[catch {keep_clock_set $port} count]} {
+        puts "case $name: error $count"
+    } else {
+        puts "case $name: $count nets"
+    }
+}
+[$block findNet clk_gate_out] setSigType CLOCK
+puts "case keep: [keep_clock_set clk_dsp] nets"
+set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+set kept_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+puts "case keep_nets: [lsort $kept_nets]"
+puts "case keep_insts: [lsort $kept_insts]"
