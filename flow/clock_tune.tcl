@@ -16,6 +16,12 @@ set sram_clock_wires extracted
 set sram_reads [sram_readers]
 set sram_read_allowance $sram_tune_allowance
 set clock_skew_target $clock_skew_tuned_target
+# On the routed wires every lead may take the range that the final clock check holds, since
+# the reads' floors and the skew now set the leads (review R42-9).
+lassign $sram_clock_lead lead_least lead_most
+dict for {kind range} $sram_clock_lead_ranges {
+    dict set sram_clock_lead_ranges $kind [list $lead_least [lindex $range 1] $lead_most]
+}
 sram_read_report routed $sram_reads 0
 
 set masters {}
@@ -33,8 +39,9 @@ foreach inst [$block getInsts] {
 # macro, so the forms are chosen together: for each bound on the latest read register, every
 # macro takes the read register form under it that allows the shortest lead. In the
 # structure pass a form may add a lag buffer in front of the branch buffer, which shifts the
-# whole set of delays by about 0.08 to 0.11 ns. Its short net has no extracted wire until the
-# next pass, which keeps the structure and chooses sizes alone.
+# whole set of delays by about 0.08 to 0.11 ns. The net that it joins then falls back to
+# estimated wires, so a lag form is judged on the estimate (review R42-10); the next pass,
+# on a new extraction, keeps the structure and chooses sizes alone.
 set structure [expr {$::env(TUNE_PASS) eq "structure"}]
 
 proc lag_buffer_of {branch} {
@@ -138,14 +145,32 @@ proc sram_forms {macro mean structure} {
     return [lsort -real -index 1 $results]
 }
 
+# The latest register that is not a read register, after the mean.
+proc tree_top {readers_by_macro mean} {
+    set reads {}
+    foreach reader [concat {*}[dict values $readers_by_macro]] {
+        dict set reads [get_full_name [clock_pin_of $reader]] 1
+    }
+    lassign [sink_arrivals clk_dsp $::scene] registers macros
+    set top -1.0
+    dict for {pin time} $registers {
+        if {![dict exists $reads $pin]} {
+            set top [expr {max($top, $time - $mean)}]
+        }
+    }
+    return $top
+}
+
 proc tune_branches {readers_by_macro structure} {
     set mean [register_mean]
+    set top [tree_top $readers_by_macro $mean]
     set choices {}
     set bounds {}
     foreach macro [lsort [dict keys $readers_by_macro]] {
         set readers [dict get $readers_by_macro $macro]
-        set kind [sram_kind [read_iterm_of $macro]]
-        set need [expr {[dict get $::sram_read_floor $kind] + $::sram_read_allowance}]
+        set iterm [read_iterm_of $macro]
+        set kind [sram_kind $iterm]
+        set need [expr {[read_floor $kind [expr {0.05 * [uncommon_delay $iterm $readers $mean]}]] + $::sram_read_allowance}]
         set leads [sram_forms $macro $mean $structure]
         # Each read register form with the shortest lead that brings the read to its need.
         set pairs {}
@@ -184,12 +209,16 @@ proc tune_branches {readers_by_macro structure} {
             set longest [expr {max($longest, [lindex $pick 4])}]
             set latest [expr {max($latest, [lindex $pick 2])}]
         }
+        # The tree's own latest register counts like a read register; among equal skews the
+        # lowest bound wins, which gives the least insertion (review R42-8).
+        set latest [expr {max($latest, $top)}]
         if {[dict size $picks] && ($best eq {} || $longest + $latest < [lindex $best 0] - 1e-4)} {
             set best [list [expr {$longest + $latest}] $picks]
         }
     }
     lassign $best skew picks
-    puts [format "clock tune: forms chosen for a skew of %.3f ns over the SRAM pins and read registers" $skew]
+    puts [format "clock tune: forms chosen for a skew of %.3f ns, the latest register that is not a read at %.3f ns" \
+        $skew $top]
     dict for {macro pick} $picks {
         lassign $pick reader_form low high sram_form lead
         lassign [reader_parts [dict get $readers_by_macro $macro]] branch leaves

@@ -49,12 +49,12 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the Liberty fanout limit binds clock nets too
 set sram_clock_lead {0.30 0.53}            ;# ns before the register mean, at the slow corner, routed (clock check)
-# SRAM clock branch (specification, sections SRAM clock branch and Skew margin). Floors: the
-# read budget of section Speed grade without its variation term, plus 5% of the uncommon
-# clock delay, the 0.08 ns setup margin and 0.005 ns for the nets that the clock tune
-# routes again.
-set sram_read_floor {2P 0.525 1P32 0.31 1P16 0.19} ;# ns, lead plus earliest read register lag
-set sram_read_variation {2P 0.09 1P32 0.055 1P16 0.07} ;# ns, 5% of uncommon clock delays up to 1.8, 1.1 and 1.4 ns
+# SRAM clock branch (specification, sections SRAM clock branch and Skew margin). A read's
+# floor is the lead it needs without variation, plus 5% of its uncommon clock delay, the
+# setup goal and the routing term; each kind's floor holds a share of 0.09, 0.055 and
+# 0.07 ns for the variation, and a read whose own share is larger gets its own floor.
+set sram_read_need {2P 0.35 1P32 0.17 1P16 0.03} ;# ns, clock to output at the slew bound, 5% data derate
+set sram_read_floor {2P 0.525 1P32 0.31 1P16 0.19} ;# ns, lead plus earliest read register lag, routed
 set sram_clock_slew {slow 0.07}            ;# ns at the SRAM clock pins, where the read budget takes the clock to output
 set sram_read_allowance 0.02               ;# ns over the floor at the tree and on global routes: twice the size step
 set sram_clock_lead_ranges {2P {0.38 0.42 0.48} 1P32 {0.30 0.34 0.40} 1P16 {0.30 0.34 0.40} write {0.30 0.42 0.48}} ;# least, aim, most; port B shares port A's leaf
@@ -95,8 +95,9 @@ set antenna_route_margin 12                ;# percent, on the detailed routes
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # CLOCK TUNE
-set sram_tune_allowance 0.005              ;# ns over the floor that a read aims at on the routed wires
-set clock_skew_tuned_target 0.565          ;# ns over all sinks on the routed wires, before the resized nets move
+set sram_tune_routing 0.005                ;# ns that the tune's last routing moved a read, in a floor
+set sram_tune_allowance 0.01               ;# ns over the floor that a read aims at on the routed wires
+set clock_skew_tuned_target 0.56           ;# ns over all sinks on the routed wires, before the resized nets move
 set clock_lag_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} ;# in front of a branch buffer whose sizes alone miss
 
 # FINISH

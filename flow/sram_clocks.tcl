@@ -628,6 +628,13 @@ proc uncommon_delay {iterm readers mean} {
     error "SRAM clock branch: [iterm_name $iterm] and [$latest getName] share no clock buffer"
 }
 
+# The floor of a read with the given variation: its kind's floor, or the lead it needs
+# without variation plus the variation, the setup goal and the routing term, if that is more.
+proc read_floor {kind variation} {
+    set own [expr {[dict get $::sram_read_need $kind] + $variation + $::sram_read_slack_goal + $::sram_tune_routing}]
+    return [expr {max([dict get $::sram_read_floor $kind], $own)}]
+}
+
 # READS AGAINST THEIR FLOORS
 # Each read: its pin's lead, its read registers' earliest and latest lag, lead plus earliest
 # lag against the floor; every lead against its kind's range; each write lead against its
@@ -685,17 +692,14 @@ proc sram_read_report {stage readers_by_macro must_hold} {
             lappend notes [format "%s read registers lag %.3f to %.3f ns, outside the band of %.3f to %.3f ns" $macro \
                 $low $high $lag_least $lag_most]
         }
-        set floor [dict get $::sram_read_floor $kind]
+        # A read's own floor takes 5% of its own uncommon clock delay; the kind's floor holds
+        # a share that covers the uncommon delays of run r18 (review R42-3, R42-4).
+        set variation [expr {0.05 * [uncommon_delay $iterm [dict get $readers_by_macro $macro] $mean]}]
+        set floor [read_floor $kind $variation]
         set sum [expr {$lead + $low}]
         if {$sum < $floor} {
-            lappend faults [format "%s read: lead %.3f + earliest lag %.3f = %.3f ns, under the floor of %.2f ns" \
+            lappend faults [format "%s read: lead %.3f + earliest lag %.3f = %.3f ns, under the floor of %.3f ns" \
                 [iterm_name $iterm] $lead $low $sum $floor]
-        }
-        # The floor holds 5% of an uncommon delay up to its kind's share (review R42-3).
-        set variation [expr {0.05 * [uncommon_delay $iterm [dict get $readers_by_macro $macro] $mean]}]
-        if {$variation > [dict get $::sram_read_variation $kind] + 1e-4} {
-            lappend faults [format "%s read: on-chip variation %.3f ns on its uncommon clock paths, over the floor's %.3f ns" \
-                [iterm_name $iterm] $variation [dict get $::sram_read_variation $kind]]
         }
         # The read's own setup slack, with the derates and the reconvergence credit of its
         # tap (review R41-6); sign-off judges it, so here it is a note.
@@ -714,7 +718,7 @@ proc sram_read_report {stage readers_by_macro must_hold} {
     set all [concat [dict values $registers] [dict values $macros]]
     set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     if {$skew > $::clock_skew_target} {
-        lappend faults [format "skew over all sinks %.3f ns, over the target of %.2f ns" $skew $::clock_skew_target]
+        lappend faults [format "skew over all sinks %.3f ns, over the target of %.3f ns" $skew $::clock_skew_target]
     }
     lappend lines [format "latest register %.3f ns after the mean, skew over all sinks %.3f ns (target %.3f)" \
         [expr {[tcl::mathfunc::max {*}[dict values $registers]] - $mean}] $skew $::clock_skew_target]
