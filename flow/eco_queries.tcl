@@ -144,10 +144,21 @@ proc branch_instance {inst} {
     return [regexp {^(sram|read)_clock_(branch|leaf|trunk|lag)_\d+$} [$inst getName]]
 }
 
+proc clock_input_net {inst} {
+    set pin [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: [$inst getName] has no net on its $pin pin"
+    }
+    return [$iterm getNet]
+}
+
 # The nets of a clock port's tree that clock at least one register, with the number of
 # inversions from the port. The walk goes through buffers and inverters alone and stops at
 # a clock gate like at any other cell, so no leaf behind a gate is among them. It stops at
-# the branch instances too, since a read register leaf must not take a spare flop.
+# the branch instances too, since a read register leaf must not take a spare flop. A net
+# that feeds a branch instance is left out although it clocks registers, because a new
+# load there moves the reads and SRAM pins behind it.
 proc clock_leaves {clock_port} {
     set port [$::block findBTerm $clock_port]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -159,10 +170,13 @@ proc clock_leaves {clock_port} {
         set queue [lassign $queue entry]
         lassign $entry net inversions
         set registers 0
+        set tap 0
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {![$iterm isInputSignal] || [branch_instance [$iterm getInst]]} {
+            if {![$iterm isInputSignal]} {
                 continue
+            } elseif {[branch_instance [$iterm getInst]]} {
+                set tap 1
             } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
                 set next [expr {$inversions + [regexp {^sg13g2_inv_} $master]}]
                 lappend queue [list [output_net [$iterm getInst]] $next]
@@ -170,7 +184,7 @@ proc clock_leaves {clock_port} {
                 set registers 1
             }
         }
-        if {$registers} {
+        if {$registers && !$tap} {
             lappend leaves $entry
         }
     }
@@ -208,10 +222,10 @@ proc ungated_leaf {clock_port place max_fanout} {
 }
 
 # KEPT CLOCK SET
-# The nets that the branch instances drive, and the nets of the port's tree above its
-# leaves: the port net and every clock net, through buffers, inverters and clock gates,
-# that clocks no register directly. They and their drivers go under dont_touch before any
-# repair or routing. scripts/eco_report.py --keep-clock-tree checks the same set.
+# The nets that the branch instances drive or are fed by, and the nets of the port's tree
+# above its leaves: the port net and every clock net, through buffers, inverters and clock
+# gates, that clocks no register directly. They and their drivers go under dont_touch
+# before any repair or routing. scripts/eco_report.py --keep-clock-tree checks the same set.
 proc keep_clock_set {clock_port} {
     set port [$::block findBTerm $clock_port]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -221,7 +235,7 @@ proc keep_clock_set {clock_port} {
     set kept {}
     foreach inst [$::block getInsts] {
         if {[branch_instance $inst]} {
-            lappend kept [output_net $inst]
+            lappend kept [output_net $inst] [clock_input_net $inst]
             incr branches
         }
     }

@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--read-floor", action="append", default=[], metavar="KIND=NS",
                         help="floor on an SRAM read's lead plus its earliest read register's lag, by SRAM kind, "
                              "at the lead corner")
+    parser.add_argument("--floor-allowance", type=nanoseconds, metavar="NS",
+                        help="lowers every read floor by NS")
     parser.add_argument("--sram-slew", action="append", default=[], type=corner_bound, metavar="CORNER=NS",
                         help="bound on the clock slew at every SRAM clock pin at that corner, in every mode")
     args = parser.parse_args()
@@ -115,13 +117,23 @@ def main():
         if not match:
             parser.error(f"unparsed read floor {item}")
         floors[match.group(1)] = float(match.group(2))
+    allowance = args.floor_allowance
+    if allowance is not None:
+        if not floors:
+            parser.error("--floor-allowance without a read floor to lower")
+        if allowance >= min(floors.values()):
+            parser.error(f"floor allowance {allowance} ns not under every read floor ({min(floors.values())} ns)")
+        floors = {kind: round(floor - allowance, 6) for kind, floor in floors.items()}
 
     lines = [f"clock insertion and skew: limits {args.max_insertion} ns and {args.max_skew} ns at every corner "
              f"and mode, SRAM lead {args.lead[0]} to {args.lead[1]} ns at the {args.lead_corner} corner"
              + (f", routed skew target {args.skew_target} ns at the {args.lead_corner} corner"
                 if args.skew_target is not None else "")
              + "".join(f", SRAM clock slew at most {bound} ns at the {corner} corner"
-                       for corner, bound in slew_bounds.items()),
+                       for corner, bound in slew_bounds.items())
+             + (f", read floors lowered by {allowance} ns ("
+                + ", ".join(f"{kind} {floor} ns" for kind, floor in floors.items()) + ")"
+                if allowance is not None else ""),
              "arrivals without derate; lead is the register mean minus the SRAM clock pin's arrival", ""]
     faults = []
     results = []
@@ -154,6 +166,12 @@ def main():
         if corner == args.lead_corner and floors:
             if not result["reads"]:
                 faults.append(f"{corner} {mode}: no read registers listed, so no read can be held to its floor")
+            # Every SRAM is read through A_CLK. Without read registers listed for one of them,
+            # its read would be left out of the floors unnoticed.
+            for pin, _ in result["leads"]:
+                if pin.endswith("/A_CLK") and pin not in result["reads"]:
+                    faults.append(f"{corner} {mode}: no read registers listed for {pin}, so its read is not "
+                                  f"held to a floor")
             leads = dict(result["leads"])
             for pin, read in sorted(result["reads"].items()):
                 if pin not in leads:

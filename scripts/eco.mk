@@ -16,9 +16,10 @@ ECO_TAKEN ?= $(FINAL_DIR)/eco_spares.tsv
 
 # Any cell added, moved, removed or resized fails a metal-only ECO, fill included. Nets
 # that the router moved to make room, clock nets among them, are listed apart.
-# Any change to a net of the SRAM and read register branches, or of the clk_dsp tree above
-# its leaves, fails too, because the SRAM leads and the skew were closed on those wires.
-# A leaf that clocks registers directly may still take a spare flop.
+# Any change to a net of the SRAM and read register branches, to a tree net that feeds
+# one, or to the clk_dsp tree above its leaves, fails too, because the SRAM leads and the
+# skew were closed on those wires. A leaf that clocks registers and feeds no branch may
+# still take a spare flop.
 ECO_KEPT_CLOCK ?= clk_dsp
 
 eco-changes: $(ECO_CHANGES)
@@ -58,6 +59,11 @@ $(error ECO_START_DB is BUILD's own final database, which the trial would write 
 endif
 
 eco-trial: $(FINAL_DB)
+
+# An ECO build's final checks wait for the change list, so that no such build passes
+# without the kept clock set checked against its start layout (ECO_BASE_DEF).
+final-checks: $(ECO_CHANGES)
+$(FINAL_CHECK_DIR)/clock.passed: $(ECO_CHANGES)
 
 $(STAMP_DIR)/eco_trial.sum: STAMP_KIND := layout
 $(STAMP_DIR)/eco_trial.sum: $(ECO_START_DB) $(ECO_TRIAL_SCRIPT) flow/eco_queries.tcl flow/check_supply.tcl \

@@ -187,10 +187,12 @@ def compare(start_def, eco_def):
 
 
 # KEPT CLOCK SET
-# The nets that every SRAM and read register branch instance drives, and the nets of the
-# port's tree above its leaves: the port net and every net, through buffers, inverters and
-# clock gates, that clocks no register directly. A leaf that clocks registers may take a
-# spare flop, so it is left out. The walk stops at the branches, whose nets are kept whole.
+# The nets that every SRAM and read register branch instance drives or is fed by, and the
+# nets of the port's tree above its leaves: the port net and every net, through buffers,
+# inverters and clock gates, that clocks no register directly. A leaf that clocks
+# registers may take a spare flop, so it is left out, unless it also feeds a branch: a new
+# load or wire there moves every read or SRAM pin behind it. The walk stops at the
+# branches, whose nets are kept whole.
 def tree_cell(master):
     for prefix, pins in TREE_CELLS.items():
         if master.startswith(prefix):
@@ -224,6 +226,12 @@ def kept_clock_set(start_def, port):
         if pins is None or (instance, pins[1]) not in pin_nets:
             raise ReportError(f"{start_def}: branch instance {instance} ({cells[instance][0]}) drives no net")
         kept[pin_nets[(instance, pins[1])]] = f"driven by {instance}"
+    for instance in branches:
+        pins = tree_cell(cells[instance][0])
+        tap = pin_nets.get((instance, pins[0]))
+        if tap is None:
+            raise ReportError(f"{start_def}: branch instance {instance} has no net on its {pins[0]} pin")
+        kept.setdefault(tap, f"feeds {instance}")
 
     root = pin_nets.get(("PIN", port))
     if root is None:
@@ -309,7 +317,9 @@ def write_report(result, path, dbu, touched, kept=None, kept_changed=None):
                  f"{sum(1 for name in moved if name in result['clock_nets'])} of them clock nets")
     if kept is not None:
         branch = sum(1 for reason in kept.values() if reason.startswith("driven by"))
-        lines.append(f"kept clock nets\t{len(kept)}, {branch} of them on the branches")
+        taps = sum(1 for reason in kept.values() if reason.startswith("feeds"))
+        lines.append(f"kept clock nets\t{len(kept)}, {branch} of them on the branches and {taps} tree nets "
+                     f"that feed them")
         lines.append(f"kept clock nets changed\t{len(kept_changed)}")
         lines += [f"  kept net changed\t{name}\t{kept[name]}\t{how}" for name, how in kept_changed.items()]
     text = "\n".join(lines) + "\n"
@@ -327,7 +337,8 @@ def main():
     parser.add_argument("--max-moved", type=int, default=0, help="start cells that may move")
     parser.add_argument("--max-added", type=int, help="cells that may be added; with 0, fill may not change either")
     parser.add_argument("--keep-clock-tree", metavar="PORT",
-                        help="fail on any change to the SRAM and read register branches or to PORT's tree above its leaves")
+                        help="fail on any change to the SRAM and read register branches, the nets that feed them, "
+                             "or PORT's tree above its leaves")
     args = parser.parse_args()
     kept = kept_changed = None
     try:

@@ -80,14 +80,30 @@ CLOCK_SKEW_ROUTED_TARGET := $(shell sed -n 's/^set clock_skew_routed_target  *\(
 SRAM_CLOCK_SLEW := $(shell sed -n 's/^set sram_clock_slew  *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
     sed 's/\([a-z][a-z]*\) \([0-9][0-9.]*\)/\1=\2/g')
 
+# A metal-only ECO build (ECO_START_DB) is held to the skew limit alone, because the
+# routed target's 0.03 ns under the limit is kept for that ECO. Its read floors drop the
+# term for what the clock tune's last routing moved a read (sram_tune_routing), since the
+# ECO runs no clock tune.
+SRAM_TUNE_ROUTING := $(shell sed -n 's/^set sram_tune_routing  *\([0-9.]*\) *\(;.*\)*$$/\1/p' flow/settings.tcl)
+ifdef ECO_START_DB
+CLOCK_TARGET_SETTING := sram_tune_routing
+CLOCK_TARGET_VALUE := $(SRAM_TUNE_ROUTING)
+CLOCK_TARGET_OPTION := --floor-allowance
+else
+CLOCK_TARGET_SETTING := clock_skew_routed_target
+CLOCK_TARGET_VALUE := $(CLOCK_SKEW_ROUTED_TARGET)
+CLOCK_TARGET_OPTION := --skew-target
+endif
+
 $(FINAL_CHECK_DIR)/clock.passed: $(foreach run,$(CLOCK_RUNS),$(FINAL_CHECK_DIR)/clock_$(run).tsv) scripts/clock_check.py flow/settings.tcl
 	@test -n "$(SRAM_CLOCK_LEAD)" || { echo "no sram_clock_lead in flow/settings.tcl"; exit 1; }
 	@test -n "$(SRAM_READ_FLOOR)" || { echo "no sram_read_floor in flow/settings.tcl"; exit 1; }
-	@test -n "$(CLOCK_SKEW_ROUTED_TARGET)" || { echo "no clock_skew_routed_target in flow/settings.tcl"; exit 1; }
+	@echo "$(CLOCK_TARGET_VALUE)" | grep -Eqx '[0-9]+(\.[0-9]+)?' || \
+	    { echo "no $(CLOCK_TARGET_SETTING) in flow/settings.tcl, or one that does not read as NS"; exit 1; }
 	@echo "$(SRAM_CLOCK_SLEW)" | grep -Eqx '[a-z]+=[0-9]+(\.[0-9]+)?( [a-z]+=[0-9]+(\.[0-9]+)?)*' || \
 	    { echo "no sram_clock_slew in flow/settings.tcl, or one that does not read as {CORNER NS ...}"; exit 1; }
 	$(call stage,python3 scripts/clock_check.py --report $(FINAL_CHECK_DIR)/clock.rpt --lead $(SRAM_CLOCK_LEAD) \
-	    $(foreach floor,$(SRAM_READ_FLOOR),--read-floor $(floor)) --skew-target $(CLOCK_SKEW_ROUTED_TARGET) \
+	    $(foreach floor,$(SRAM_READ_FLOOR),--read-floor $(floor)) $(CLOCK_TARGET_OPTION) $(CLOCK_TARGET_VALUE) \
 	    $(foreach bound,$(SRAM_CLOCK_SLEW),--sram-slew $(bound)) \
 	    $(foreach run,$(CLOCK_RUNS),$(call run_corner,$(run)):$(call run_mode,$(run))=$(FINAL_CHECK_DIR)/clock_$(run).tsv),$(FINAL_CHECK_DIR)/clock.log)
 	@touch $@

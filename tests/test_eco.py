@@ -70,6 +70,10 @@ def leaf_cases():
     return dict(line.split(": ", 1) for line in result.stdout.splitlines() if line.startswith("case "))
 
 
+def test_leaf_that_feeds_a_branch_is_no_clock_leaf(leaf_cases):
+    assert leaf_cases.get("case leaves") == "clk_free", leaf_cases
+
+
 def test_nearest_leaf_behind_a_gate_is_passed_over(leaf_cases):
     assert leaf_cases.get("case near_gate") == "leaf clk_free with 3 sinks", leaf_cases
 
@@ -83,14 +87,15 @@ def test_missing_clock_port_fails(leaf_cases):
     assert leaf_cases.get("case no_port") == "error ECO: no clock port clk_none on a net", leaf_cases
 
 
-# The read register leaf lies nearest the place with room, so the two cases above also
-# show that no branch leaf is offered.
+# The tap leaf clk_tap and the read register leaf lie nearest the place with room, so the
+# two cases above also show that neither a leaf that feeds a branch nor a branch leaf is
+# offered.
 def test_kept_clock_set_is_under_dont_touch(leaf_cases):
-    assert leaf_cases.get("case keep") == "7 nets", leaf_cases
-    assert leaf_cases.get("case keep_nets") == "clk_dsp clk_gate_out clk_root read_clock_branch_0_net " \
-        "read_clock_leaf_0_net sram_clock_branch_0_net sram_clock_leaf_0_net", leaf_cases
-    assert leaf_cases.get("case keep_insts") == "gate read_clock_branch_0 read_clock_leaf_0 root " \
-        "sram_clock_branch_0 sram_clock_leaf_0", leaf_cases
+    assert leaf_cases.get("case keep") == "9 nets", leaf_cases
+    assert leaf_cases.get("case keep_nets") == "clk_dsp clk_gate_out clk_root clk_tap read_clock_branch_0_net " \
+        "read_clock_leaf_0_net read_clock_trunk_0_net sram_clock_branch_0_net sram_clock_leaf_0_net", leaf_cases
+    assert leaf_cases.get("case keep_insts") == "gate leaf_tap read_clock_branch_0 read_clock_leaf_0 " \
+        "read_clock_trunk_0 root sram_clock_branch_0 sram_clock_leaf_0", leaf_cases
 
 
 def test_kept_clock_set_fails_on_an_unmarked_tree_net(leaf_cases):
@@ -118,9 +123,11 @@ def test_added_cell_fails_a_metal_only_eco(tmp_path):
 
 
 # KEPT CLOCK SET
-# The case's tree: clknet_0_clk_dsp feeds two buffers, a clock gate on one leaf feeds a
-# buffer through gated_clk, and each leaf taps a branch. Both are kept with the port net
-# and the five branch nets; the leaves are not.
+# The case's tree: clknet_0_clk_dsp feeds three buffers, a clock gate on one leaf feeds a
+# buffer through gated_clk, and two leaves tap a branch. Kept are those two nets, the port
+# net, the five branch nets and the two taps (clknet_1_0_0_clk_dsp into read_clock_trunk_0
+# and clknet_1_1_0_clk_dsp into sram_clock_branch_0), though both also clock registers.
+# clknet_1_0_1_clk_dsp clocks registers alone and may take a spare flop.
 def kept_report(tmp_path, text, start=CLOCK_START, port="clk_dsp"):
     eco = tmp_path / "eco.def"
     eco.write_text(text)
@@ -131,17 +138,46 @@ def kept_report(tmp_path, text, start=CLOCK_START, port="clk_dsp"):
 
 
 def spare_on_leaf(text):
+    text = text.replace("( reg3 CLK ) ( reg4 CLK ) + USE CLOCK", "( reg3 CLK ) ( reg4 CLK ) ( spare_g00_flop_0 CLK ) + USE CLOCK")
+    return text.replace("( 46000 87400 ) ( 50600 * ) ;", "( 46000 87400 ) ( 50600 * )\n      NEW Metal2 ( 46000 79800 ) ( * 57100 )\n"
+                        "      NEW Metal2 ( 46000 57100 ) ( 60700 * ) ;")
+
+
+def spare_on_tap(text):
     text = text.replace("( read_clock_trunk_0 A ) + USE CLOCK", "( read_clock_trunk_0 A ) ( spare_g00_flop_0 CLK ) + USE CLOCK")
     return text.replace("( 46000 49600 ) ( 50600 * ) ;", "( 46000 49600 ) ( 50600 * )\n      NEW Metal2 ( 50600 49600 ) ( * 57100 )\n"
                         "      NEW Metal2 ( 50600 57100 ) ( 60700 * ) ;")
 
 
-def test_spare_flop_on_a_tree_leaf_passes(tmp_path):
+def test_spare_flop_on_a_free_leaf_passes(tmp_path):
     status, output = kept_report(tmp_path, spare_on_leaf(CLOCK_START.read_text()))
     assert status == 0, output
-    assert "kept clock nets\t8, 5 of them on the branches" in output
+    assert "kept clock nets\t10, 5 of them on the branches and 2 tree nets that feed them" in output
     assert "kept clock nets changed\t0" in output
+    assert "net rerouted\tclknet_1_0_1_clk_dsp\tmoved by the router\tclock\t20.8 -> 58.2 um" in output
+
+
+def test_spare_flop_on_a_leaf_that_feeds_a_branch_fails(tmp_path):
+    status, output = kept_report(tmp_path, spare_on_tap(CLOCK_START.read_text()))
+    assert status != 0
     assert "net rerouted\tclknet_1_0_0_clk_dsp\tmoved by the router\tclock\t20.8 -> 38.4 um" in output
+    assert "kept net changed\tclknet_1_0_0_clk_dsp\tfeeds read_clock_trunk_0\t" \
+           "connections +spare_g00_flop_0/CLK, route on Metal2" in output
+    assert "ECO REPORT FAIL: 1 kept clock nets changed: clknet_1_0_0_clk_dsp" in output
+
+
+def test_rerouted_sram_branch_tap_fails(tmp_path):
+    text = spare_on_leaf(CLOCK_START.read_text()).replace("( 46000 129000 ) ( 60700 * )", "( 46000 129000 ) ( 60900 * )")
+    status, output = kept_report(tmp_path, text)
+    assert status != 0
+    assert "kept net changed\tclknet_1_1_0_clk_dsp\tfeeds sram_clock_branch_0\troute on Metal2" in output
+
+
+def test_kept_set_fails_on_a_branch_without_its_input(tmp_path):
+    start = tmp_path / "start.def"
+    start.write_text(CLOCK_START.read_text().replace(" ( read_clock_trunk_0 A )", ""))
+    status, output = kept_report(tmp_path, spare_on_leaf(start.read_text()), start=start)
+    assert status != 0 and "branch instance read_clock_trunk_0 has no net on its A pin" in output
 
 
 def test_moved_read_leaf_route_fails(tmp_path):

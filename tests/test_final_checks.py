@@ -127,6 +127,73 @@ def test_clock_read_floor_is_a_limit_only_at_the_slow_corner(tmp_path):
     assert status == 0, output
 
 
+# Table 0's read register is listed as a plain flop in clock_reads_missing.tsv, so only
+# bank 0's read is left, and it passes its floor.
+def test_clock_reads_fail_on_an_sram_without_read_registers(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_reads_missing.tsv'}", "--read-floor", "2P=0.35",
+                         "--read-floor", "1P32=0.25", "--report", tmp_path / "clock.rpt")
+    assert status == 1
+    assert ("fault: slow func: no read registers listed for u_playback.u_playback_table0.u_macro/A_CLK, "
+            "so its read is not held to a floor") in output
+    assert "u_capture.u_capture_bank0.u_macro/B_CLK" not in "".join(
+        line for line in output.splitlines() if line.startswith("fault:"))
+    assert (tmp_path / "clock.rpt").read_text().rstrip().endswith("FAIL")
+
+
+# A metal-only ECO's floors: bank 0 reads 2.421 - 1.900 = 0.521 ns in clock_reads_eco.tsv,
+# against the 2P floor of 0.525 ns less an allowance of 0.005 ns.
+def eco_floor_run(tmp_path, table, *options):
+    return run("clock_check.py", f"slow:func={table}", "--read-floor", "2P=0.525", "--read-floor", "1P32=0.25",
+               *options, "--report", tmp_path / "clock.rpt")
+
+
+def test_clock_floor_allowance_passes(tmp_path):
+    status, output = eco_floor_run(tmp_path, CASES / "clock_reads_eco.tsv", "--floor-allowance", "0.005")
+    assert status == 0, output
+    report = (tmp_path / "clock.rpt").read_text().splitlines()
+    assert report[0].endswith(", read floors lowered by 0.005 ns (2P 0.52 ns, 1P32 0.245 ns)")
+    assert any(line.startswith("u_capture.u_capture_bank0.u_macro/A_CLK") and line.endswith("0.521  0.520")
+               for line in report), report
+    assert report[-1] == "clock insertion and skew: PASS"
+
+
+def test_clock_floor_without_allowance_fails(tmp_path):
+    status, output = eco_floor_run(tmp_path, CASES / "clock_reads_eco.tsv")
+    assert status == 1
+    assert "= 0.521 ns, under the 2P floor of 0.525 ns" in output
+
+
+def test_clock_floor_allowance_fails_under_the_lowered_floor(tmp_path):
+    table = tmp_path / "clock_reads_eco_low.tsv"
+    table.write_text((CASES / "clock_reads_eco.tsv").read_text().replace("A_CLK=2P\t2.421\t", "A_CLK=2P\t2.419\t"))
+    status, output = eco_floor_run(tmp_path, table, "--floor-allowance", "0.005")
+    assert status == 1
+    assert "u_capture.u_capture_bank0.u_macro/A_CLK read: lead" in output
+    assert "= 0.519 ns, under the 2P floor of 0.52 ns" in output
+
+
+# An empty setting leaves the option to take the run that follows it as its value.
+@pytest.mark.parametrize("allowance, message", [
+    (["-0.005"], "unparsed value '-0.005'"),
+    (["0.5 ns"], "unparsed value '0.5 ns'"),
+    ([], "unparsed value 'slow:func="),
+    (["0.25"], "floor allowance 0.25 ns not under every read floor (0.25 ns)"),
+])
+def test_clock_floor_allowance_fails_unparsed(tmp_path, allowance, message):
+    status, output = run("clock_check.py", "--report", tmp_path / "clock.rpt", "--read-floor", "2P=0.525",
+                         "--read-floor", "1P32=0.25", "--floor-allowance", *allowance,
+                         f"slow:func={CASES / 'clock_reads_eco.tsv'}")
+    assert status != 0
+    assert message in output
+    assert not (tmp_path / "clock.rpt").exists()
+
+
+def test_clock_floor_allowance_fails_without_a_floor(tmp_path):
+    status, output = run("clock_check.py", f"slow:func={CASES / 'clock_reads_eco.tsv'}", "--floor-allowance", "0.005",
+                         "--report", tmp_path / "clock.rpt")
+    assert status != 0 and "--floor-allowance without a read floor to lower" in output
+
+
 
 # Routed skew target at the slow corner: 0.565 ns in clock_skew_within_target.tsv and
 # 0.598 ns in clock_skew_near_limit.tsv, against a target of 0.57 ns and the 0.6 ns limit.

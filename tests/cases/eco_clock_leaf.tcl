@@ -1,6 +1,7 @@
-# A clock tree with one free leaf, one behind a clock gate and a read register branch, the
-# gated leaf and the branch leaf nearest the place that asks for one. Each query prints its
-# leaf or its error, and the kept clock set its count and the nets under dont_touch.
+# A clock tree with one free leaf, one behind a clock gate, one that also feeds the read
+# register branch's trunk, and the branches. The gated leaf, the tap leaf and the branch
+# leaf lie nearest the place that asks for one. Each query prints its leaf or its error,
+# and the kept clock set its count and the nets under dont_touch.
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] \
     platforms ihp-sg13g2]
 read_lef $platform/lef/sg13g2_tech.lef
@@ -45,9 +46,12 @@ foreach index {0 1} {
 }
 
 # BRANCHES
-# A read register leaf with room beside the place, and an SRAM branch whose leaf drives no
-# macro here.
-cell sg13g2_buf_8 read_clock_branch_0 30000 30000 A clk_root X read_clock_branch_0_net
+# The read register branch hangs on a trunk fed by a leaf that clocks one flop beside the
+# place, and its own leaf has room there too. The SRAM branch's leaf drives no macro here.
+cell sg13g2_buf_2 leaf_tap 51000 51000 A clk_root X clk_tap
+cell sg13g2_sdfrbpq_1 tap_reg0 51000 58000 CLK clk_tap
+cell sg13g2_buf_16 read_clock_trunk_0 20000 30000 A clk_tap X read_clock_trunk_0_net
+cell sg13g2_buf_8 read_clock_branch_0 30000 30000 A read_clock_trunk_0_net X read_clock_branch_0_net
 cell sg13g2_buf_4 read_clock_leaf_0 53000 53000 A read_clock_branch_0_net X read_clock_leaf_0_net
 foreach index {0 1} {
     cell sg13g2_sdfrbpq_1 read_reg$index [expr {53000 + 8000 * $index}] 56000 CLK read_clock_leaf_0_net
@@ -59,6 +63,7 @@ foreach net [$block getNets] {
 }
 
 # QUERIES
+puts "case leaves: [lsort [lmap entry [clock_leaves clk_dsp] {[lindex $entry 0] getName}]]"
 foreach {name port max_fanout} {near_gate clk_dsp 8 free_leaf_full clk_dsp 3 no_port clk_none 8} {
     if {[catch {ungated_leaf $port {52000 52000} $max_fanout} leaf]} {
         puts "case $name: error $leaf"
