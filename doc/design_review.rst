@@ -1377,3 +1377,168 @@ The findings were closed before the release layout as follows:
 - R41-9: fixed. Port B shares port A's leaf, and on run r18 every write lead
   equals its read lead to 0.001 ns.
 - RC-02 (release 4.0): closed by R41-1, with run r18 as its covering run.
+
+Skew margin, release 4.2
+------------------------
+
+Release 4.1's own review (findings R42-1 to R42-3) read the README, runs r17
+and r18 with their tables, the clock arrival picture and the layout picture
+of run r18, the section above, the outline of flow/sram_clocks.tcl and
+signoff/drongo_awg.toml; it ran no flow, so its figures are the record's.
+The plan of release 4.2 (specification, section Skew margin) was then
+reviewed by a reviewer with no part in it, given the requirements and the
+plan (findings R42-4 to R42-14). That reviewer read the plan, the section
+SRAM clock branch, flow/clock_tune.tcl, flow/sram_clocks.tcl,
+flow/settings.tcl, the Makefile's clock tune rules, flow/extract.tcl,
+flow/eco_queries.tcl, scripts/eco_report.py and scripts/clock_check.py, and
+worked the cases below on run r19's trial c2 and on runs of its own: the
+flow again from the floorplan (r1, with a detailed route seed of 7), the
+route stage with one tie cell beside capture bank 0's read register branch
+buffer moved by 4.8 um (r2, to the final clock check), make eco-trial on
+c2's database (r3), a hold query at the fast corner on c2 and on release
+4.1's layout, and clock check tables with rows retagged. The reviewer did
+not run sign-off, final timing on r2 or r3, power or a second seed, and did
+not compare the uncommon delay with the timer's reconvergence credit read
+by read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R42-1
+     - Release 4.1's routed skew is 0.598 ns against the 0.6 ns limit: its
+       branches are sized on global route estimates and routing moved the
+       read registers 0.02 to 0.04 ns later, beyond the floor's 0.02 ns
+       routing term, so a placement change, a router seed or an ECO near a
+       branch can put the block over its limit.
+     - major
+     - The branches are set again on the routed, extracted wires (clock
+       tune, two passes), for a routed skew of at most 0.57 ns; the final
+       clock check fails above it.
+     - final-checks: clock; release 4.1's layout fails it (0.598 ns)
+   * - R42-2
+     - R41-8 is open: no ECO step keeps the branch nets, and the change
+       report does not fail on a moved branch net.
+     - minor
+     - keep_clock_set and the change report's kept set; make eco-trial.
+     - eco-test; make eco-trial (run r19, e2)
+   * - R42-3
+     - The 2P branches part from their read registers' clock path about
+       0.49 ns after the clock pin, so variation on the uncommon part costs
+       more than the budget's 0.05 ns, and the floor does not follow it.
+     - minor
+     - Each floor takes 5% of the read's own uncommon delay; the kinds'
+       floors hold 0.09, 0.055 and 0.07 ns of it.
+     - the stages' read reports; final-checks: clock
+   * - R42-4
+     - A fixed variation share failed a read with 0.24 ns to spare: the
+       target memory's read showed 0.070 to 0.071 ns of variation against a
+       share of 0.070 ns (c2, r2), with a sum of 0.43 ns against 0.19 ns.
+     - major
+     - Each read is held to the larger of its kind's floor and its own floor
+       from its measured uncommon delay; variation alone is no fault.
+     - trial c3; the tune's read reports
+   * - R42-5
+     - The 0.005 ns allowance and the 0.565 ns tune bound did not cover the
+       last routing: the drive memory's sum went 0.538 to 0.534 ns (c2), bank
+       1's 0.541 to 0.537 ns (r2), and the latest register moved 0.006 ns.
+     - major
+     - The tune aims 0.01 ns over the floor and holds 0.56 ns; the final
+       clock check holds 0.57 ns and the floors.
+     - trial c3 and run r20: final-checks: clock
+   * - R42-6
+     - The 0.03 ns kept for a metal-only ECO did not exist: an ECO build
+       met the same 0.57 ns target and full floors as the release, so an ECO
+       moving the drive memory's read by -0.006 ns failed make signoff with
+       +0.10 ns of slack left.
+     - major
+     - An ECO build's clock check holds the 0.6 ns limit and the floors
+       less the tune's 0.005 ns routing term (--floor-allowance).
+     - tests/test_final_checks.py; trial e2
+   * - R42-7
+     - A tap that also clocks registers was neither kept nor refused:
+       a spare flop on clknet_1_0_0_clk_dsp, which feeds read_clock_trunk_0,
+       rerouted it from 20.8 to 38.4 um and the report passed.
+     - minor
+     - Every net that feeds a branch instance is kept, and clock_leaves
+       never offers one.
+     - tests/test_eco.py
+   * - R42-8
+     - The tune left the tree's own latest register out of its skew, and its
+       ties went to the lowest lags: a 4.8 um move took c2's leads from 0.42
+       to 0.44 ns (lags 0.07 to 0.12 ns) to 0.38 to 0.39 ns (0.15 to 0.16 ns).
+     - minor
+     - The latest register is the bound or the tree's own latest, whichever
+       is later; among equal skews the lowest bound wins (least insertion).
+     - trial c3
+   * - R42-9
+     - Release 4.1's 2P lead range (0.38 to 0.48 ns) stayed a fault in the
+       tune: r2's bank 0 lead ended at 0.380 ns exactly.
+     - minor
+     - On the routed wires every lead takes the final check's range, 0.30 to
+       0.53 ns.
+     - trial c3
+   * - R42-10
+     - A lag form in the structure pass is timed with the net it joins on
+       estimated wires (the timer warns so); c2's bank 0 read branch moved
+       +0.006 ns once extracted.
+     - minor
+     - Stated in the plan; the sizes pass on a new extraction sets the sizes.
+     - trial c3 (structure pass against sizes pass)
+   * - R42-11
+     - The clock check passed a table in which one macro's read registers
+       were retagged as plain flops, holding five reads to their floors.
+     - minor
+     - A read pin with no read register listed fails the check.
+     - tests/test_final_checks.py
+   * - R42-12
+     - The plan stated the hold cost the wrong way round: lower lags ease
+       hold into the read registers and cost hold out of them (fast, shift:
+       into them 0.089 to 0.108 ns on release 4.1, 0.106 to 0.135 ns on c2;
+       out of them 0.200 to 0.253 against 0.178 to 0.241 ns).
+     - minor
+     - Text corrected.
+     - specification, Skew margin, Costs
+   * - R42-13
+     - The tune's skew fault printed the 0.565 ns target as 0.56 ns.
+     - minor
+     - Printed to the picosecond.
+     - trial c3 reports
+   * - R42-14
+     - An ECO build passed make signoff without the kept set's report.
+     - minor
+     - An ECO build's final checks need the change report against
+       ECO_BASE_DEF.
+     - make -n final-checks with ECO_START_DB
+
+Cases the reviewer found sound: the Floors table (the SRAMs' clock to output
+at 0.07 ns and 5 fF is 6.4153, 6.2832 and 6.5891 ns, and every row
+follows), the other corners (skew 0.362 and 0.254 ns at typical and fast on
+c2, fast hold round the read registers at least +0.106 ns), the router seed
+(14 signal nets changed and no clock net, so the tune's result is the
+same), the ECO trial (the kept nets unchanged and the skew and every read
+sum as before), and the report's handling of a via-only change, a renamed
+kept net and a moved driver, read in the code. The one-cell move (r2)
+rerouted 4,445 nets, 164 of them clock nets, and the tune still ended at
+0.545 ns routed.
+
+The findings were closed before the release layout as follows:
+
+- R42-1: fixed. The clock tune sets the branches on the routed wires. On run
+  r20 the routed skew is 0.550 ns at the slow corner (0.549 ns on the tuned
+  wires), and release 4.1's layout fails the new clock check on its
+  0.598 ns.
+- R42-2 and R41-8: closed. The ECO rule of the specification (section Skew
+  margin) with keep_clock_set, the change report's kept set and its cases;
+  make eco-trial on trial c3's routed database (trial e2, run r19) left all
+  208 kept nets unchanged and the skew at 0.550 ns.
+- R42-3 and R41-6: closed. Each read is held to a floor with 5% of its own
+  uncommon delay; on run r20 the 2P reads show 0.086 ns against the kind's share of 0.09 ns, and
+  the target memory 0.070 ns, within its own floor of 0.185 ns against its sum
+  of 0.448 ns.
+- R42-4 to R42-14: fixed as the table says, in commits f0f84bf and 38e17e5,
+  before the release layout.

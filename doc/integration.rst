@@ -7,7 +7,7 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r18_release (release 4.1), which passed the whole sign-off, unless they are
+r20_release (release 4.2), which passed the whole sign-off, unless they are
 marked as an estimate or an assumption. Releases 1.0 to 3.1 have the outline,
 macro places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
 gates, release 1.2 stopped two unused SRAM reads by an ECO, release 2.0 is a
@@ -21,12 +21,14 @@ same function, clocks, budgets, pin names, pin edges and pin order, at new pin
 positions, so a chip that used the 3.1 LEF must place it again and move the
 wires at its west, north and east pins. Release 4.1 is release 4.0's block
 with its SRAM clocks and read register clocks built as branches: the same
-outline, pins and LEF, and new Liberty timing (section Clocks).
+outline, pins and LEF, and new Liberty timing (section Clocks). Release 4.2
+is release 4.1's block with those branches set on their routed wires: the
+same outline, pins and LEF again, and new Liberty timing.
 
 Placement and orientation
 -------------------------
 
-The die of releases 4.0 and 4.1 is 1735.775 x 1084.860 um (1,883,073 um2), a 1.6:1
+The die of releases 4.0 to 4.2 is 1735.775 x 1084.860 um (1,883,073 um2), a 1.6:1
 rectangle, with the core of 1695.36 x 1039.50 um at (20.16, 22.68). The
 specification, section Compact outline, derives it from release 3.1's final
 layout. Releases 1.0 to 3.1 are 1941.41 x 1213.38 um.
@@ -143,9 +145,9 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-39.42 mW (typical corner, 140 MHz, run r18_release; 39.52 mW in release 4.0,
-39.8 mW in release 3.0, 34.4 mW at 120 MHz in release 2.0) the block's own
-drop below the crossings is 0.05% per rail (0.61 mV), so the chip's grid may take up
+39.43 mW (typical corner, 140 MHz, run r20_release; 39.42 mW in release 4.1,
+39.52 mW in release 4.0, 39.8 mW in release 3.0, 34.4 mW at 120 MHz in release
+2.0) the block's own drop below the crossings is 0.06% per rail (0.69 mV), so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
@@ -178,10 +180,10 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout of release 4.1 it is 1.65 ns
-at most at the slow corner, 1.48 ns on average over the registers, and the
-skew over all sinks is 0.598 ns (release 4.0: 1.57, 1.40 and 0.588 ns). The
-SRAM clock pins lead the register mean by 0.33 to 0.43 ns and the SRAM read
+spent inside these budgets. In the final layout of release 4.2 it is 1.63 ns
+at most at the slow corner, 1.46 ns on average over the registers, and the
+skew over all sinks is 0.550 ns (release 4.1: 1.65, 1.48 and 0.598 ns). The
+SRAM clock pins lead the register mean by 0.31 to 0.38 ns and the SRAM read
 registers lag it by 0.13 to 0.17 ns, which widens the SRAM reads at 140 MHz;
 the converter registers sit near the mean. The Liberty views carry these
 arrivals; their port budgets are those of release 4.0.

@@ -498,7 +498,8 @@ hold-off counter lie within 0.04 ns of one another, so d is 4.58 ns there
 (make holdoff-delay). On release 4.0's layout d_clear is 3.36 ns, d_request
 0.86 ns and the spread 0.08 ns, so d is 4.30 ns (run r16); on release 4.1's
 d_clear is 3.72 ns, d_request 1.01 ns and the spread 0.01 ns, so d is 4.74 ns
-(run r18). The
+(run r18); on release 4.2's d_clear is 3.33 ns, d_request 0.93 ns and the
+spread 0.01 ns, so d is 4.27 ns (run r20). The
 table keeps d = 5.6 ns, which is the more cautious; with 4.58 ns clk_cfg could
 go down to 27.03 MHz at 140 MHz. A faster clk_cfg lowers the request
 sooner, so there is no bound on that side. A second execution would also

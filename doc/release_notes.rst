@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 4.2
+-----------
+
+drongo_awg 4.2 is release 4.1's block with its SRAM branches and read
+register branches set on their routed wires: same RTL, function, testbench,
+outline, floorplan, macro places, pins and pin order, power grid, SDC and
+port budgets, signed off at 7.143 ns with setup slack of +0.116 ns (goal at
+least +0.08 ns) and a routed clk_dsp skew of 0.550 ns (release 4.1: 0.598 ns,
+target 0.57 ns, limit 0.6 ns). The release record (runs/r20_release.rst)
+names its commit, the sign-off verdict and the checksums of the hand-off
+views.
+
+What changed in the layout:
+
+- After the detailed route, a clock tune extracts the routed layout at the
+  slow corner and sets the forms of each macro's two branches on those wires
+  (sizes, and a lag buffer where sizes miss), for the least skew with every
+  read at its floor; only the changed buffers' nets are routed again
+  (specification, section Skew margin). Three lag buffers were added.
+- The read floors are derived again with each read's own on-chip variation
+  and the SRAM clock slew that the leaves hold (0.07 ns at most): 0.525 ns
+  (2P), 0.31 ns (1P 512x32) and 0.19 ns (1P 512x16).
+- The final clock check fails a slow-corner skew over 0.57 ns and an SRAM
+  clock slew over 0.07 ns. A metal-only ECO must keep the branch nets, their
+  taps and the tree above its leaves, and the ECO change report fails
+  otherwise.
+
+For integration:
+
+- The LEF is unchanged in outline and pins; the chip keeps 4.1's placement
+  and wiring.
+- The Liberty views change in timing only: the clk_dsp insertion is 1.63 ns
+  at most at the slow corner (4.1: 1.65), the register mean 1.46 ns (1.48),
+  and the skew over all sinks 0.550 ns (0.598). The DAC data settle by
+  2.69 ns after the edge at the clk_dsp pin, as before, with +0.532 ns to
+  spare (+0.525); the ADC inputs have +1.468 ns of setup and +0.335 ns of
+  hold at the fast corner (+1.478, +0.327).
+- Power: 39.43 mW on the workload at the typical corner at 140 MHz (4.1:
+  39.42 mW).
+- The register port's hold-off delay d measures 4.27 ns on this layout (4.1:
+  4.74 ns), under the 5.6 ns of the interface note's bound.
+
+Nothing is pending.
+
 Release 4.1
 -----------
 

@@ -2344,7 +2344,9 @@ SRAM clock branch: release 4.1
 ------------------------------
 
 Release 4.1 is release 4.0 with the SRAM clocks and the read register clocks
-built to a plan, for setup slack of at least +0.08 ns at sign-off. The RTL,
+built to a plan, for setup slack of at least +0.08 ns at sign-off. Release
+4.2 sets the same branches again on their routed wires, with floors derived
+again (section Skew margin). The RTL,
 bench, outline, floorplan, macro placement, pins, power grid, SDC and port
 budgets are release 4.0's. Release 4.0's leads were found by a search over
 existing tree nets (design review R41-1): its reads had +0.021 to +0.048 ns
@@ -2476,6 +2478,9 @@ layout of the stage.
 Tolerances and skew
 ~~~~~~~~~~~~~~~~~~~
 
+Release 4.2 replaces this arithmetic with the window of section Skew margin,
+on the routed wires. What follows is release 4.1's.
+
 The skew over all sinks is the longest lead plus the latest register. With
 every 2P read at its floor plus 0.02 ns, the longest lead is 0.54 ns less the
 smallest earliest lag, and the latest register is the band's top or the
@@ -2578,6 +2583,372 @@ The routed skew leaves 2 ps under the limit: the read registers came out 0.02
 to 0.04 ns later than the global route's estimate (run r17), so the skew grew
 from 0.560 to 0.598 ns once routed, and the reads' sums with it. Run r17
 records the trials that did not give more room.
+
+Skew margin: release 4.2
+------------------------
+
+Release 4.2 is release 4.1 with the SRAM branches and the read register
+branches set once more on their routed, extracted wires, for a routed clk_dsp
+skew of at most 0.57 ns at the slow corner with setup slack of at least
++0.08 ns. The RTL, bench, outline, floorplan, macro placement, pins, power
+grid, SDC and port budgets are release 4.1's. The tree, the taps and the
+trunks are built as in release 4.1; a clock tune after the detailed route
+sets the branches' sizes, and adds a lag buffer where sizes alone miss.
+
+Where 4.1 stood
+~~~~~~~~~~~~~~~
+
+Release 4.1's routed skew was 0.598 ns, from capture bank 1's SRAM clock pin
+(lead 0.427 ns) to a read register of capture bank 0 (0.171 ns after the
+mean). Its branches were sized on the global routes, where the skew was
+0.560 ns, and the reads then moved as below (run r18's global route report
+and final clock check, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lead, global routes / routed
+     - earliest lag, global routes / routed
+     - sum, routed
+   * - capture bank 0
+     - 0.414 / 0.424
+     - 0.130 / 0.167
+     - 0.591
+   * - capture bank 1
+     - 0.420 / 0.427
+     - 0.127 / 0.145
+     - 0.573
+   * - drive memory
+     - 0.422 / 0.427
+     - 0.123 / 0.149
+     - 0.577
+   * - target memory
+     - 0.355 / 0.345
+     - 0.135 / 0.156
+     - 0.501
+   * - playback table 0
+     - 0.338 / 0.330
+     - 0.129 / 0.147
+     - 0.477
+   * - playback table 1
+     - 0.335 / 0.335
+     - 0.119 / 0.134
+     - 0.469
+
+Cause of the drift
+~~~~~~~~~~~~~~~~~~
+
+We read every clock net of run r18's final DEF against its extraction
+(run r19, section Drift). No net detours: the branch nets lie within 0.81
+to 1.05 of the rectilinear spanning tree of their pins, and the register
+tree's median is 0.94, the leaves along the pin faces included. The drift
+comes from the wire model instead. Against the slow SPEF, the layer values
+of the estimate (the platform's RC script, capacitance scaled by 1.12) are
+off by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance, extracted / estimate (fF/um)
+     - resistance, extracted / estimate (ohm/um)
+   * - Metal2
+     - 0.126 / 0.189
+     - 0.45 / 2.54
+   * - Metal3
+     - 0.149 / 0.205
+     - 0.44 / 1.54
+   * - Metal4
+     - 0.121 / 0.186
+     - 0.44 / 0.63
+   * - Metal5
+     - 0.132 / 0.096
+     - 0.44 / 0.68
+
+A via extracts at about 20 ohm against the estimate's 2 ohm. The read
+register branch nets are 320 to 530 um runs, 97 to 99% on Metal5, on a
+sg13g2_buf_4 or _8: they carry 0.040 to 0.068 pF against 0.031 to 0.052 pF
+estimated, and 535 to 651 ohm against 259 to 403 ohm, which is the read
+registers' extra lag (bank 0's branch, 0.068 pF on a _4, moved +0.037 ns).
+The SRAM leaves and branches are short Metal2 and Metal3 nets and the trunks
+mostly Metal4, which extract lighter than estimated, so the SRAM pins gained
+lead. The register mean itself moved 0.023 ns later (1.456 to 1.479 ns), from
+the same mix over the tree.
+
+So the branches must be set on the wires that sign-off extracts. We judged
+the candidates against this cause:
+
+- routing the clock nets first (detailed_route -first_nets, or
+  set_net_routing -max_length, whose nets go first): these keep clock nets
+  from giving way, but the clock nets did not give way, so they leave the
+  drift as it is;
+- a layer range for the branch wires (set_net_routing -layers): keeping
+  the read branches off Metal5 would change which layers are wrong, not
+  the model, and Metal2 and Metal3 are where pin access is crowded;
+- repair_clock_tree on the routed design: it evens out a tree, and with
+  -max_skew on a routed design it also takes back skew made on purpose,
+  which is what the SRAM lead is;
+- the project's own branch step run again on the extracted wires, which
+  measures what sign-off measures: chosen.
+
+Clock tune
+~~~~~~~~~~
+
+After the detailed route, the routed DEF is extracted at the slow corner
+with sign-off's rules and scale (flow/extract.tcl), and the clock tune
+(flow/clock_tune.tcl) reads that SPEF. A size swap keeps a net's extracted
+parasitics, so every trial of a size is timed on the routed wires. The tune
+runs in two passes:
+
+1. Structure pass. For each macro, every form of its read register branch
+   (lag buffer none, sg13g2_buf_2, _4 or _8 in front of the branch buffer;
+   branch buffer _4 to _16; leaves _2 to _16, all alike) is timed for its
+   earliest and latest lag, and every form of its SRAM branch (the same lag
+   buffers, branch and leaf _2 to _16) for its lead. A lead must lie in the
+   final check's range of 0.30 to 0.53 ns, with the pin's clock slew at most
+   0.07 ns. For each read register form, the shortest lead that brings the
+   read to its floor plus 0.01 ns is kept. Then, for each bound on the
+   latest read register, every macro takes the form under the bound with the
+   shortest lead, and the bound with the least longest lead plus latest
+   register wins, where the latest register is the bound or the tree's own
+   latest register, whichever is later. Among equal skews the lowest bound
+   wins, which gives the least insertion. The choice is made twice, for the
+   register mean that the first moved.
+2. The changed buffers are legalized, the fill closes round them, and only
+   the nets of cells that changed are routed again (incremental global
+   route, then the detailed router, which keeps every other wire).
+3. Sizes pass. The DEF is extracted again, and the same choice is made
+   with the lag buffers kept as they stand, sizes alone. The stage fails
+   when a read is under its floor, a lead is out of its range, a pin's slew
+   is over 0.07 ns or the skew over all sinks is over 0.56 ns. The changed
+   nets are routed again, and the final clock check is the next to measure.
+
+A lag buffer moves a branch by 0.08 to 0.11 ns, about the gap between the
+sizes of a read register branch buffer on its long Metal5 net (bank 0: the
+_4 gave 0.168 ns, the _8 0.099 ns, run r19's trial c1a), so the forms with
+and without one cover the lags between. The net that a lag buffer joins
+falls back to estimated wires in the structure pass (the timer has no
+extracted wire to the new pin), so a lag form is judged on the estimate
+there, and the sizes pass, on a new extraction, corrects it (design review,
+R42-10). Taps and trunks stay as the tree stage made them. The tree and
+global route stages keep release 4.1's method and report; the global route
+stage now holds 0.62 ns, the floor plus its 0.02 ns allowance, the lag
+band's 0.03 ns and the coarse steps of the sizes on the global routes, since
+the tune sets the routed skew.
+
+Floors
+~~~~~~
+
+The floors are derived again, for the routed reads at the slow corner. A
+read's own floor is the lead it needs without variation, plus 5% of its
+uncommon clock delay, plus the 0.08 ns of the goal, plus 0.005 ns for what
+the tune's last routing moves (run r19: up to 0.005 ns on a read).
+
+- The lead needed takes the SRAM's clock to output at a clock slew of
+  0.07 ns, which the SRAM leaf holds on the routed wires (the tune and the
+  final clock check fail above it), instead of section Speed grade's
+  0.11 ns. The leaves drive their macro's clock pins alone over a short
+  wire: their slews were 0.034 to 0.066 ns on run r18.
+- The uncommon delay is the SRAM pin's arrival plus the latest read
+  register's, less twice the arrival at the cell where their clock paths
+  part. On run r18 it was 1.66 to 1.68 ns for the 2P reads (part at
+  clkbuf_2_0__f_clk_dsp, 0.509 ns), 0.98 and 1.06 ns for the tables and
+  1.38 ns for the target memory.
+
+Each kind's floor holds a share of variation with room over those delays.
+A read is held to its kind's floor, or to its own where that is higher; the
+tree, global route and tune stages compute each read's own floor and report
+its variation (design review, R42-3, R42-4). The final clock check, which
+has arrivals but no paths, holds the kind's floors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, ns
+     - 1P 512x32 (tables)
+     - 1P 512x16 (target)
+     - 2P 512x32 (banks, drive)
+   * - clock to output at 0.07 ns and 5 fF
+     - 6.415
+     - 6.283
+     - 6.589
+   * - with the 5% derate, plus setup and uncertainty (0.57)
+     - 7.306
+     - 7.167
+     - 7.489
+   * - lead needed without variation
+     - 0.17
+     - 0.03
+     - 0.35
+   * - share of variation in the kind's floor (5% of)
+     - 0.055 (1.1 ns)
+     - 0.07 (1.4 ns)
+     - 0.09 (1.8 ns)
+   * - setup goal
+     - 0.08
+     - 0.08
+     - 0.08
+   * - routing after the tune
+     - 0.005
+     - 0.005
+     - 0.005
+   * - floor on lead plus earliest lag (1P 512x16 rounded up)
+     - 0.31
+     - 0.19
+     - 0.525
+
+Against release 4.1's floors (0.33, 0.20, 0.52 ns) the variation term grew
+from 0.05 to 0.09 ns for the 2P reads and the routing term fell from 0.02 to
+0.005 ns. On run r18 a 2P read's slack was its sum less 0.42 to 0.43 ns, so a
+read at 0.525 ns keeps about +0.10 ns.
+
+Window
+~~~~~~
+
+The skew over all sinks is the longest lead plus the latest register. The
+earliest sink is the 2P SRAM pin with the longest lead, and the latest is a
+read register, or the tree's own latest register where the reads lag less
+(0.091 ns after the mean on run r18). Each 2P read sits at its floor plus
+the tune's allowance plus the step of the lead forms above that, so:
+
+  skew = 0.525 + 0.01 + lead step + (latest register - earliest lag of the
+  macro with the longest lead)
+
+With lead steps of up to about 0.01 ns and the read registers of all macros
+within 0.01 to 0.02 ns of each other, that is 0.545 to 0.565 ns on the tuned
+wires, and the tune fails above 0.56 ns. Its last routing moved the skew by up
+to 0.006 ns (run r19), which the routed target of 0.57 ns covers, and the
+0.03 ns under the 0.6 ns limit is kept for a metal-only ECO and for
+extraction. At the typical and fast corners the skew shrinks with the
+buffers' delays (0.376 and 0.263 ns on run r18), so the slow corner sets it,
+and the final clock check fails a slow-corner skew over 0.57 ns and any
+corner's over 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - skew held
+     - floors held
+   * - global routes
+     - 0.62 ns
+     - kind's or own, plus 0.02 ns aimed
+   * - clock tune, tuned wires
+     - 0.56 ns
+     - kind's or own, plus 0.01 ns aimed
+   * - final clock check, slow corner
+     - 0.57 ns (0.6 ns at every corner)
+     - kind's
+   * - final clock check of a metal-only ECO build
+     - 0.6 ns
+     - kind's less 0.005 ns
+
+ECO rule
+~~~~~~~~
+
+A metal-only ECO keeps the SRAM branches, the read register branches and the
+clk_dsp tree above its leaves: the nets driven by a branch instance, the nets
+that feed one (its tap, even where the tap also clocks registers), the clock
+port's net and every tree net that drives no register clock pin. The ECO
+script calls keep_clock_set (flow/eco_queries.tcl), which puts that set
+under dont_touch, and a spare register takes its clock from an ungated tree
+leaf (ungated_leaf, which offers no branch net and no tap). The ECO change
+report (make eco-changes) compares the routed wires of the set before and
+after and fails on any kept net that is gone, connected differently or routed
+differently. An ECO build's final checks need that report, and its clock
+check holds the 0.6 ns limit and the kind's floors less the tune's 0.005 ns
+routing term, which the ECO's own routing replaces (design review, R42-6).
+make eco-trial shows the rule on a routed layout (run r19, trial e2).
+
+Costs
+~~~~~
+
+- The tune chose lags close to release 4.1's (0.130 to 0.167 ns against
+  0.134 to 0.171 ns) and shorter 2P leads (0.377 to 0.383 ns against 0.424
+  to 0.427 ns), so the skew fell with the leads. The paths into the SRAM
+  inputs gain a little from the shorter leads (worst +1.663 ns, was
+  +1.629 ns), and hold into the SRAM pins at the fast corner is +0.143 ns at
+  worst (was +0.141 ns).
+- The paths that start at a read register lose its lag: worst setup
+  +0.736 ns at the slow corner (release 4.1: +0.807 ns). Lower lags would
+  ease hold into the read registers and cost hold out of them; at the fast
+  corner, into them is +0.086 ns and out of them +0.180 ns (release 4.1:
+  +0.089 and +0.199 ns). No hold repair follows the tune, so its forms are
+  held only by the final timing and sign-off's hold check (design review,
+  R42-12).
+- Scan shift passes through the branches as in release 4.1: in shift mode
+  the worst setup is +2.345 ns at the slow corner and the worst hold
+  +0.050 ns at the fast corner (the flow's final timing), and the scan shift
+  simulation passes through every chain.
+- Power: the branches draw 1.21 mW with their 63 buffers (release 4.1:
+  1.20 mW, 60), and the block 39.43 mW on the workload (39.42 mW).
+- Three lag buffers (read register branch of capture bank 0, SRAM branches of
+  capture bank 1 and the drive memory; sg13g2_buf_2 and _8), 63 branch
+  buffers in all against 60, each in the kept set of an ECO.
+- Insertion, largest, 1.626 ns (release 4.1: 1.649 ns), under 2.7 ns.
+- Legalization moves a few cells beside the resized buffers (6 and 7 in the
+  two passes of the release layout, 40 in trial c2's structure pass), which
+  the router takes with their nets.
+- Two extractions of the routed DEF at the slow corner and two tune passes
+  add about a minute to the layout.
+
+Measured
+~~~~~~~~
+
+On the release layout (run r20_release, the layout of run r19's trial c3), at
+the slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - built
+   * - routed skew over all sinks, slow / typ / fast
+     - at most 0.57 ns at slow, 0.6 ns at each corner
+     - 0.550 / 0.353 / 0.240 ns (release 4.1: 0.598 ns at slow)
+   * - skew on the global routes; routed, before the tune; tuned wires;
+       after the tune's last routing
+     - at most 0.62; none; 0.56; 0.57 ns
+     - 0.578; 0.645; 0.549; 0.550 ns
+   * - 2P reads: lead plus earliest lag, routed; read slack
+     - at least 0.525 ns; at least +0.08 ns
+     - 0.540 to 0.541 ns; +0.116 to +0.135 ns
+   * - 1P reads: lead plus earliest lag, routed
+     - at least 0.31 ns (512x32) and 0.19 ns (512x16)
+     - 0.451 and 0.473 ns; 0.448 ns
+   * - variation, 5% of the uncommon delay, tuned wires
+     - own floor where over the kind's share
+     - 2P 0.086 ns, tables 0.051 and 0.054 ns, target 0.070 ns
+   * - SRAM clock pins before the register mean; their slew
+     - 0.30 to 0.53 ns; at most 0.07 ns
+     - 0.305 to 0.383 ns, port B equal to port A; 0.054 ns at most
+   * - read registers after the mean
+     - chosen by the tune
+     - 0.130 to 0.167 ns
+   * - setup slack over every mode and corner; hold slack
+     - at least +0.08 ns; met
+     - +0.116 ns (a capture bank read); +0.046 ns (sign-off, a clk_cfg port
+       in shift mode at fast)
+   * - insertion, largest
+     - at most 2.7 ns
+     - 1.626 ns
+   * - paths into the SRAM inputs: setup; hold at fast
+     - met
+     - +1.663 ns; +0.143 ns
+   * - worst setup path that is not an SRAM read
+     - met
+     - +0.236 ns (u_scheduler.stage1_amplitude)
+   * - stage spread
+     - at most 1.429 ns
+     - 0.988 ns
+   * - hold-off delay d
+     - under 5.6 ns
+     - 4.27 ns
+   * - power on the workload, typical, 140 MHz
+     - at most 40.5 mW
+     - 39.43 mW
 
 Scan
 ----

@@ -241,12 +241,34 @@ own count. Area is standard-cell area without fill.
      - 0 (3 edges one track over the adjusted capacity in the last pass)
      - 0
      - 566,439
+   * - r19_tune_trials
+     - f0f84bf
+     - trial layouts of the clock tune on release 4.1's outline and
+       placement, the drift read against the extraction, and metal-only ECO
+       trials; the kept one (c3) routed skew 0.550 ns
+     - +0.116
+     - 0
+     - +0.050 (flow)
+     - 0 (30 edges one track over the adjusted capacity in the last pass)
+     - 0
+     - 568,005
+   * - r20_release
+     - release 4.2
+     - make signoff on the working tree: PASS, release 4.2,
+       the clock tune, routed skew 0.550 ns against the 0.57 ns target
+     - +0.116
+     - 0
+     - +0.046
+     - 0 (30 edges one track over the adjusted capacity in the last pass)
+     - 0
+     - 568,005
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
 r12_sram_lead.rst, r13_release.rst, r14_release.rst, r15_compact_trials.rst,
-r16_release.rst, r17_branch_trials.rst, r18_release.rst.
+r16_release.rst, r17_branch_trials.rst, r18_release.rst, r19_tune_trials.rst,
+r20_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

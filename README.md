@@ -15,17 +15,19 @@ designed again from the data flow: the same function, clocks, constraints,
 port budgets and pin order, and a target memory moved to a west column.
 Release 4.1 is release 4.0 with the SRAM clocks and read register clocks built
 as designed branches, so that every SRAM read meets a floor on its clock lead
-plus lag and the block has +0.14 ns of setup slack at 140 MHz.
+plus lag and the block has +0.14 ns of setup slack at 140 MHz. Release 4.2
+sets those branches again on their routed, extracted wires, which takes the
+clk_dsp skew from 0.598 ns to 0.550 ns against the 0.6 ns limit.
 
-![final layout of release 4.1, run r18_release](runs/images/r18_release.png)
+![final layout of release 4.2, run r20_release](runs/images/r20_release.png)
 
-**Status: release 4.1, commit 263157b, signed off at 7.143 ns.** `make
-signoff` from a clean checkout of that commit gave SIGNOFF PASS for
-signoff/drongo_awg.toml with setup slack of +0.140 ns against the goal of at
-least +0.08 ns, on release 4.0's outline, pins and RTL; every project check and
-view reading passed, and `signoff run --release` passed on the same tree (run
-r18_release). Nothing is pending. Review finding RC-02 is closed; the skew over
-all clk_dsp sinks is 0.598 ns, 2 ps under its limit (known limits).
+**Status: release 4.2, signed off at 7.143 ns.** `make signoff` on the tree
+of the release commit gave SIGNOFF PASS for signoff/drongo_awg.toml with
+setup slack of +0.116 ns against the goal of at least +0.08 ns, on release
+4.1's outline, pins and RTL; the routed clk_dsp skew is 0.550 ns against the
+target of 0.57 ns, and every project check and view reading passed (run
+r20_release, which also records the run from a clean checkout). Nothing is
+pending.
 doc/release_notes.rst says what each release contains, and each release record
 lists the hand-off views with their checksums and what sign-off did not check.
 
@@ -40,48 +42,49 @@ lists the hand-off views with their checksums and what sign-off did not check.
 | 3.1 | 671df07 | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
 | 4.0 | 679c359 | 3.1's design in a compact outline, target memory in a west column, pins of 3.1 in the same edges and order, 39.5 mW at 140 MHz | runs/r16_release.rst |
 | 4.1 | 263157b | 4.0's design, outline and pins with designed SRAM clock and read register branches: every read at its floor on lead plus lag, setup slack +0.14 ns, 39.4 mW at 140 MHz | runs/r18_release.rst |
+| 4.2 | this commit | 4.1's design, outline and pins with the branches set on their routed wires: skew 0.550 ns (4.1: 0.598), floors with each read's own variation, branch nets kept by a metal-only ECO, setup slack +0.116 ns, 39.4 mW | runs/r20_release.rst |
 
 Die area of each release: 1.0 to 3.1 share release 1.0's outline, 1941.41 x
-1213.38 um (2,355,668 um2); releases 4.0 and 4.1 are 1735.775 x 1084.860 um
+1213.38 um (2,355,668 um2); releases 4.0 to 4.2 are 1735.775 x 1084.860 um
 (1,883,073 um2).
 
-Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 4.0
+Each release rebuilds from its commit with `make signoff`. Releases 1.0 to 4.1
 need their own commit: their RTL, flow and sign-off configurations (for 3.0
-to 4.0 the clock steps, for 3.0 and 3.1 also the outline and pin plan) are
+to 4.1 the clock steps, for 3.0 and 3.1 also the outline and pin plan) are
 not on main any more. Release 2.0 and 2.1 build from the same commit, 03fdb65: its
 rtl/, tb/ and flow give release 2.0's layout, and its eco/ with flow/eco2.tcl
 make release 2.1 on it (build/drongo_awg_eco2).
 
 ## Targets and results
 
-Each figure comes from run r18_release (runs/r18_release.rst), the layout of
-release 4.1 at 7.143 ns. Release 4.0's figure (run r16_release) stands in
+Each figure comes from run r20_release (runs/r20_release.rst), the layout of
+release 4.2 at 7.143 ns. Release 4.1's figure (run r18_release) stands in
 brackets where it differs; the release record compares the two in full.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; release 4.1's goal: setup slack at least +0.08 ns | setup slack +0.140 ns (a read of capture bank 1), hold slack +0.064 ns (fast) [+0.021, +0.059] | sign-off |
-| SRAM reads | lead plus earliest read register lag at least 0.52 ns (2P), 0.33 ns (1P 512x32), 0.20 ns (1P 512x16) | 0.573 to 0.591 ns (2P), 0.469 and 0.477 ns, 0.501 ns [0.398 to 0.521, 0.337 and 0.439, 0.404] | clock check |
+| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; goal from release 4.1: setup slack at least +0.08 ns | setup slack +0.116 ns (a read of capture bank 0), hold slack +0.046 ns (a clk_cfg port in shift mode, fast) [+0.140, +0.064] | sign-off |
+| SRAM reads | lead plus earliest read register lag at least 0.525 ns (2P), 0.31 ns (1P 512x32), 0.19 ns (1P 512x16), or the read's own floor with 5% of its uncommon clock delay where higher; SRAM clock slew at most 0.07 ns | 0.540 to 0.541 ns (2P), 0.451 and 0.473 ns, 0.448 ns; slew 0.054 ns at most [0.573 to 0.591 against 0.52, 0.469 and 0.477, 0.501] | clock check, clock tune |
 | clk_cfg and shift mode | 33.333 ns, 50 ns | met in every mode and corner | sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | bench |
 | DAC gap after fill | 0 cycles | 0 | bench |
 | capture read to table write | at most 14 cycles | 7 | check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.65 ns slow, 1.06 typ, 0.73 fast [1.57 slow] | clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns | 0.598 ns slow [0.588]: SRAM read pins 0.33 to 0.43 ns before the register mean, each write pin with its read pin's lead; read registers 0.13 to 0.17 ns after it | clock check |
-| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.525 ns slow [+0.608] | timing classes |
+| clk_dsp insertion delay | at most 2.7 ns | 1.63 ns slow, 1.05 typ, 0.72 fast [1.65 slow] | clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns; release 4.2's target at most 0.57 ns routed at slow | 0.550 ns slow, 0.353 typ, 0.240 fast [0.598 slow]: SRAM read pins 0.31 to 0.38 ns before the register mean, each write pin with its read pin's lead; read registers 0.13 to 0.17 ns after it | clock check |
+| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.532 ns slow [+0.525] | timing classes |
 | outline | 1.6:1; die at most 2,356,000 um2 (the requirements' 53% at first placement is release 3.1's outline); release 4.0's goal at most 1,885,000 um2, planned at 66.4% at the floorplan | 1.600:1; 1,883,073 um2, 66.4% at the floorplan; LEF pins of 3.1 on the same edges in the same order | sign-off, check-floorplan, check-lef-pins |
-| stage balance | spread at most a fifth of the period, 1.429 ns | 0.968 ns routed [1.14] | check-stages |
-| static IR drop | at most 3% per rail | 0.051% (0.61 mV), fed at the chip strap crossings [0.055%] | sign-off |
+| stage balance | spread at most a fifth of the period, 1.429 ns | 0.988 ns routed [0.968] | check-stages |
+| static IR drop | at most 3% per rail | 0.057% (0.69 mV), fed at the chip strap crossings [0.051%] | sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off |
-| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 173.4 [172.1]; 108 diodes, all beside input pins | sign-off, strict run |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 172.6 [173.4]; 108 diodes, all beside input pins | sign-off, strict run |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | TopMetal2 check |
 | size | about 32,000 cells | 31,660 at TAPS = 13, spares not counted | size |
-| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 222.9 um from a group's centre (reach 250 um) [224.3 um] | spare check |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 223.8 um from a group's centre (reach 250 um) [222.9 um] | spare check |
 | equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 4 register clones merged into their source first | final-checks |
 | clone list | clones keep their source's name, loads listed | 4 clones of two bits of the filter's error register | clone check |
-| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.42 mW [39.52] | sign-off |
-| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz); d measures 4.74 ns [4.30] | interface note, check-reset-holdoff, holdoff-delay |
+| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.43 mW [39.42] | sign-off |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz); d measures 4.27 ns [4.74] | interface note, check-reset-holdoff, holdoff-delay |
 
 ## Repository
 
@@ -144,7 +147,11 @@ clone merge, the timing classes, the clock picture, the ECO's change list
 and clock-leaf query among them).
 
 `make layout` builds the block to GDS in build/drongo_awg/final/, with the
-layout picture and the spare map. `make timing-classes` sorts the failing
+layout picture and the spare map; its clock tune, after the detailed route,
+sets the SRAM and read register branches on the extracted wires (`make
+clock-tune` stops there). `make eco-trial` with ECO_START_DB runs a
+metal-only trial on a routed database, and `make eco-changes` with
+ECO_BASE_DEF lists what an ECO changed and fails on a kept clock net. `make timing-classes` sorts the failing
 (or, with SLACK_LIMIT, the near) endpoints of a routed layout by path class,
 and `make clock-map` draws the clock arrival of every sink. `make area-budget`
 sorts the final layout's cells by kind for the specification's area budget. `make handoff`
@@ -214,19 +221,28 @@ are:
 - The registers run covers seeds 1 and 2 at both clk_cfg periods in four
   passes of one run, and the two resets runs two passes each, since sign-off
   takes at most twelve runs.
-- Skew at 140 MHz is the tight figure: every 2P read needs 0.52 ns of lead
-  plus lag (its read budget, the 0.08 ns of the setup goal and 0.02 ns of
-  routing), and the 0.6 ns skew limit over all sinks counts the longest lead
-  plus the latest register. Release 4.1's routed skew is 0.598 ns, 2 ps under
-  the limit: the global route stage holds it at 0.58 ns (0.560 ns on run
-  r18), and routing then moved the read registers 0.02 to 0.04 ns later than
-  the estimate (run r17). Setup slack is +0.140 ns and the 2P reads lie 0.053
-  to 0.071 ns above their floor, so a metal-only ECO that reroutes a branch
-  net has that much of the reads and the 2 ps of the skew (design review,
-  R41-8). The 2P SRAM branches part from the read registers' clock paths at
-  about 0.49 ns after the pin, so on-chip variation costs a 2P read more than
-  the read budget's 0.05 ns; a read at its floor would keep about +0.09 ns
-  (R41-6).
+- Skew at 140 MHz is the tight figure: the 0.6 ns limit over all sinks counts
+  the longest SRAM lead plus the latest register, and every 2P read needs
+  0.525 ns of lead plus lag (its read budget at the SRAM leaf's 0.07 ns clock
+  slew, 5% of its uncommon clock delay, the 0.08 ns of the setup goal and
+  0.005 ns of routing after the clock tune). Release 4.2 sets the branches on
+  the routed, extracted wires, since routing moved release 4.1's read
+  registers 0.02 to 0.04 ns later than the global route estimate through the
+  layer values of the wire model (run r19, section Drift). Its routed skew is
+  0.550 ns against the target of 0.57 ns, which keeps 0.03 ns under the limit
+  for a metal-only ECO; an ECO build is held to the limit itself, with the
+  floors less 0.005 ns, and must keep the branch and tap nets (design review,
+  R42-6). The 2P reads lie 0.015 ns above their floor.
+- The clock tune chooses its branch forms on the routed wires of the layout
+  it is given, so a change elsewhere in the layout can give other forms with
+  the same skew: moving one cell by 4.8 um beside capture bank 0 gave leads of
+  0.380 to 0.388 ns instead of 0.42 to 0.44 ns and 0.545 ns of routed skew
+  (run r19). Lag buffers are judged on estimated wires in the first pass and
+  set on extracted ones in the second (R42-10). The final clock check holds
+  each kind's floor; a read's own floor, from its uncommon clock delay, is
+  held by the tune on the wires before its last routing.
+- The worst SRAM clock slew is 0.054 ns against the 0.07 ns that the floors
+  assume; the tune keeps no form over it.
 - The first global route leaves two gcell edges one track over the adjusted
   capacity of the layer adjustments, with free tracks left; the detailed
   route ends with no violation. Its tightest gcell, over the west part of the
@@ -261,10 +277,13 @@ of 8.333 ns is the longest allowed; the SDC and design.json set 7.143 ns, and
 sign-off times and runs the workload at that period. Its goals are the locked
 ones and three of the project's: power at most 40.5 mW on the workload at
 140 MHz (release 3.0), a die of at most 1,885,000 um2 (release 4.0) and setup
-slack of at least +0.08 ns over every mode and corner (release 4.1).
-runs/r18_release.rst records that run for release 4.1 and `signoff run
---release` on the same tree, with the view checksums and what sign-off did
-not check; runs/r06_release.rst to r10_release.rst, r13_release.rst,
-r14_release.rst and r16_release.rst do the same for releases 1.0 to 4.0.
+slack of at least +0.08 ns over every mode and corner (release 4.1). The
+routed skew target of 0.57 ns (release 4.2), the SRAM read floors and the
+SRAM clock slew are the project's clock check's, since sign-off does not
+measure them. runs/r20_release.rst records that run for release 4.2 and
+`signoff run --release` on the same tree, with the view checksums and what
+sign-off did not check; runs/r06_release.rst to r10_release.rst,
+r13_release.rst, r14_release.rst, r16_release.rst and r18_release.rst do the
+same for releases 1.0 to 4.1.
 signoff/pending is empty, so there is no file, and runs/signoff.csv holds the
 recorded figures of drongo_awg.
