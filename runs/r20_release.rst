@@ -257,4 +257,106 @@ runs/signoff.csv, which the release commit holds.
 Release run
 -----------
 
-RELEASERUN
+Release 4.2 is commit d6737b9. A fresh clone of it, with an empty build folder
+and an empty HOME, ran `make signoff` in 33.4 minutes (8 threads a stage,
+make ci of the same commit running beside it for its first 7.0 minutes): the
+tool check, synthesis, layout with the clock tune, hand-off views, the whole
+sign-off beside the final checks, the stage balance and reset state, the
+clock picture, the timing classes, the hold-off delay and the readings of the
+views. The final DEF is the working tree's byte for byte (sha256
+ca2da3ceb46c683a...), so the figures above stand::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+                             (bench 16 of 16, gatesim 24 of 24, goals 8 of 8,
+                             record 19 of 19, drc 3 of 3 in 1,314 s)
+    figures: die_area_um2=1.8831e+06 setup_slack_ns=0.11627 hold_slack_ns=0.046498 power_mw=39.427
+    clock insertion and skew: PASS (slow skew 0.550 ns against the routed target of 0.57 ns; limit 0.6 ns)
+    PASS strict antenna target: worst metal ratio 172.6, target at most 180
+    verdict: EQUIVALENT (exit 0, proven), 1417 compare points
+    PASS stage balance: spread 0.988 ns (limit 1.429 ns)
+    RESET STATE PASS (RTL and final netlist)
+    FIGURE holdoff_d_ns 4.271
+    PASS views 15 of 15, lef, lef_pins, sdc (30 items), liberty, gds
+
+The scan shift, clone, spare and TopMetal2 checks passed as well. The goals
+are the three of signoff/drongo_awg.toml (setup slack at least +0.08 ns, die
+area at most 1,885,000 um2, power at most 40.5 mW) and the five locked ones.
+The LEF, the netlist, the Liberty views and the SDC views have the working
+tree's checksums; the GDS and the SPEF differ from the working tree's only in
+their date stamps (the SPEF compared line by line, the GDS in the date fields
+of its structure records).
+
+`signoff run --release` on the same tree, into a folder of its own, after make
+signoff had ended::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (8.8 min)
+
+Its bars allow nothing open. make ci on a fresh clone of d6737b9 passed in
+7.0 minutes (420 s).
+
+The LEF pin comparison with release 3.1 (make read-views,
+build/drongo_awg/views_read/lef_pins.txt) is release 4.1's::
+
+    PASS pins           168 in the reference: 0 missing, 0 extra, 0 changed
+    PASS pin edges      166 signal pins: 0 on another edge, 0 undecided in the reference, 0 in the view
+    PASS pin order      166 signal pins on their edge: 0 places differ, 0 ties
+    PASS pin shapes     166 signal pins: 0 with another layer or size, 144 moved
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree and
+read by `make read-views`, against the figures of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+   * - drongo_awg.gds
+     - 44,596,664
+     - febfb230bb0dc9a133184dec878f8535ab4d60bb07a30eefe3f35627ee2e1ef6
+   * - drongo_awg.lef
+     - 86,019
+     - 694fb89f225a53635eb7d0e4d80a32fed38cddbbf9858badab5b66d2a6e96e93
+   * - drongo_awg.v
+     - 4,643,972
+     - 7c65e889dd26b6355eb4e522c239f861f5b07b8fbc4d00588af8f7c276d32f8c
+   * - drongo_awg_slow.lib
+     - 554,655
+     - 32bb769d82ca14c870b2f99081745cced48c31e6d17361ecb7044423dccfb087
+   * - drongo_awg_typ.lib
+     - 554,193
+     - ce3478c72f7875193d278c361738fd01ac2f790d6d2fd9ec62269bf61e79fbbf
+   * - drongo_awg_fast.lib
+     - 545,660
+     - e340f39321798c60a2f1d961519395697fc234d8d371df079ca5c2aceea12792
+   * - drongo_awg_slow.spef
+     - 37,145,156
+     - 60898646129e8ff56b594e485ba798fb1e0a6ed30a41889dfc212b9664741b2d
+   * - drongo_awg_typ.spef
+     - 37,145,155
+     - 1cec18e920e205d9482c8de9ac74525b1fbcacd4588d2f5508efe5ad83029402
+   * - drongo_awg_fast.spef
+     - 37,145,156
+     - d2bbfbc49883e8570e715f7166f6332bd8c88cab041ce84a2dc811e75d77e079
+   * - drongo_awg_func_slow.sdc
+     - 92,524
+     - e3a5c90737dc476e02a8a0dc5505a891639a6cecba3f52d486145c933d01b053
+   * - drongo_awg_func_typ.sdc
+     - 92,046
+     - 254557556ab8e690d25b491aa4c27a574721191d2667bcf7f041a0f382a5c514
+   * - drongo_awg_func_fast.sdc
+     - 92,404
+     - ff9a202d8b5b18c93353d435ec3728c884237176fe8615ebecda32b43c73562e
+   * - drongo_awg_shift_slow.sdc
+     - 97,524
+     - a86ceaaa2ac00978bce5def1e98ea79d9bee271951e41d65545aaefcf5816ff8
+   * - drongo_awg_shift_typ.sdc
+     - 97,046
+     - cedd88787b8ba78f9e39549942f5b9782c64962c90cacfb6920033c8ff660b54
+   * - drongo_awg_shift_fast.sdc
+     - 97,404
+     - aca3da7da6211f8ef82f8a2e9d8fa4867a04cba19fbfa1947f59e13c1e23e96f

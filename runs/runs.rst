@@ -253,8 +253,8 @@ own count. Area is standard-cell area without fill.
      - 0
      - 568,005
    * - r20_release
-     - release 4.2
-     - make signoff on the working tree: PASS, release 4.2,
+     - d6737b9
+     - make signoff and --release from a clean checkout: PASS, release 4.2,
        the clock tune, routed skew 0.550 ns against the 0.57 ns target
      - +0.116
      - 0

@@ -21,13 +21,13 @@ clk_dsp skew from 0.598 ns to 0.550 ns against the 0.6 ns limit.
 
 ![final layout of release 4.2, run r20_release](runs/images/r20_release.png)
 
-**Status: release 4.2, signed off at 7.143 ns.** `make signoff` on the tree
-of the release commit gave SIGNOFF PASS for signoff/drongo_awg.toml with
-setup slack of +0.116 ns against the goal of at least +0.08 ns, on release
-4.1's outline, pins and RTL; the routed clk_dsp skew is 0.550 ns against the
-target of 0.57 ns, and every project check and view reading passed (run
-r20_release, which also records the run from a clean checkout). Nothing is
-pending.
+**Status: release 4.2, commit d6737b9, signed off at 7.143 ns.** `make
+signoff` from a clean checkout of that commit gave SIGNOFF PASS for
+signoff/drongo_awg.toml with setup slack of +0.116 ns against the goal of at
+least +0.08 ns, on release 4.1's outline, pins and RTL; the routed clk_dsp
+skew is 0.550 ns against the target of 0.57 ns, every project check and view
+reading passed, and `signoff run --release` passed on the same tree (run
+r20_release). Nothing is pending.
 doc/release_notes.rst says what each release contains, and each release record
 lists the hand-off views with their checksums and what sign-off did not check.
 
@@ -42,7 +42,7 @@ lists the hand-off views with their checksums and what sign-off did not check.
 | 3.1 | 671df07 | 3.0's design and views; testbench and probes at the grade's clocks, reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns at 140 MHz | runs/r14_release.rst |
 | 4.0 | 679c359 | 3.1's design in a compact outline, target memory in a west column, pins of 3.1 in the same edges and order, 39.5 mW at 140 MHz | runs/r16_release.rst |
 | 4.1 | 263157b | 4.0's design, outline and pins with designed SRAM clock and read register branches: every read at its floor on lead plus lag, setup slack +0.14 ns, 39.4 mW at 140 MHz | runs/r18_release.rst |
-| 4.2 | this commit | 4.1's design, outline and pins with the branches set on their routed wires: skew 0.550 ns (4.1: 0.598), floors with each read's own variation, branch nets kept by a metal-only ECO, setup slack +0.116 ns, 39.4 mW | runs/r20_release.rst |
+| 4.2 | d6737b9 | 4.1's design, outline and pins with the branches set on their routed wires: skew 0.550 ns (4.1: 0.598), floors with each read's own variation, branch nets kept by a metal-only ECO, setup slack +0.116 ns, 39.4 mW | runs/r20_release.rst |
 
 Die area of each release: 1.0 to 3.1 share release 1.0's outline, 1941.41 x
 1213.38 um (2,355,668 um2); releases 4.0 to 4.2 are 1735.775 x 1084.860 um
