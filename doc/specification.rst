@@ -2818,7 +2818,10 @@ the tune's allowance plus the step of the lead forms above that, so:
 With lead steps of up to about 0.01 ns and the read registers of all macros
 within 0.01 to 0.02 ns of each other, that is 0.545 to 0.565 ns on the tuned
 wires, and the tune fails above 0.56 ns. Its last routing moved the skew by up
-to 0.006 ns (run r19), which the routed target of 0.57 ns covers, and the
+to 0.006 ns (run r19); on the release layout a read register group whose
+branch the sizes pass resized came out 0.010 ns later while its lead
+shortened, so its sum moved 0.005 ns and the skew 0.001 ns (run r20). The
+routed target of 0.57 ns covers that, and the
 0.03 ns under the 0.6 ns limit is kept for a metal-only ECO and for
 extraction. At the typical and fast corners the skew shrinks with the
 buffers' delays (0.376 and 0.263 ns on run r18), so the slow corner sets it,

@@ -162,6 +162,132 @@ registers, at the fast corner: hold into them +0.086 ns, out of them
 +0.180 ns (4.1: +0.089, +0.199); setup out of them at the slow corner
 +0.736 ns (4.1: +0.807).
 
+Each read register group (the registers on one leaf) at the slow corner, its
+lag after the tune (the sizes pass's forms on the extraction of the structure
+pass's wires, which is what that pass judged) and after the final route (the
+final DEF's extraction), both against the register mean (1.459 ns in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro, leaf
+     - registers
+     - lag tuned (ns)
+     - lag routed (ns)
+     - drift, earliest / latest
+   * - capture bank 0, read_clock_leaf_0
+     - 8
+     - 0.157 to 0.158
+     - 0.166 to 0.167
+     - +0.009 / +0.009
+   * - capture bank 0, read_clock_leaf_1
+     - 8
+     - 0.154 to 0.155
+     - 0.164 to 0.164
+     - +0.010 / +0.009
+   * - capture bank 0, read_clock_leaf_2
+     - 8
+     - 0.156 to 0.156
+     - 0.165 to 0.166
+     - +0.009 / +0.010
+   * - capture bank 0, read_clock_leaf_3
+     - 7
+     - 0.155 to 0.156
+     - 0.165 to 0.166
+     - +0.010 / +0.010
+   * - capture bank 1, read_clock_leaf_4
+     - 8
+     - 0.160 to 0.161
+     - 0.161 to 0.162
+     - +0.001 / +0.001
+   * - capture bank 1, read_clock_leaf_5
+     - 8
+     - 0.159 to 0.160
+     - 0.160 to 0.161
+     - +0.001 / +0.001
+   * - capture bank 1, read_clock_leaf_6
+     - 8
+     - 0.157 to 0.159
+     - 0.159 to 0.160
+     - +0.002 / +0.001
+   * - capture bank 1, read_clock_leaf_7
+     - 7
+     - 0.155 to 0.156
+     - 0.157 to 0.157
+     - +0.002 / +0.001
+   * - drive memory, read_clock_leaf_8
+     - 8
+     - 0.159 to 0.159
+     - 0.159 to 0.160
+     - +0.000 / +0.001
+   * - drive memory, read_clock_leaf_9
+     - 8
+     - 0.161 to 0.162
+     - 0.162 to 0.163
+     - +0.001 / +0.001
+   * - drive memory, read_clock_leaf_10
+     - 8
+     - 0.162 to 0.164
+     - 0.162 to 0.164
+     - +0.000 / +0.000
+   * - target memory, read_clock_leaf_11
+     - 8
+     - 0.130 to 0.131
+     - 0.135 to 0.136
+     - +0.005 / +0.005
+   * - target memory, read_clock_leaf_12
+     - 8
+     - 0.131 to 0.131
+     - 0.133 to 0.133
+     - +0.002 / +0.002
+   * - playback table 0, read_clock_leaf_13
+     - 8
+     - 0.147 to 0.149
+     - 0.147 to 0.149
+     - +0.000 / +0.000
+   * - playback table 0, read_clock_leaf_14
+     - 8
+     - 0.151 to 0.153
+     - 0.151 to 0.153
+     - +0.000 / +0.000
+   * - playback table 0, read_clock_leaf_15
+     - 8
+     - 0.149 to 0.150
+     - 0.149 to 0.150
+     - +0.000 / +0.000
+   * - playback table 0, read_clock_leaf_16
+     - 8
+     - 0.148 to 0.148
+     - 0.148 to 0.148
+     - +0.000 / +0.000
+   * - playback table 1, read_clock_leaf_17
+     - 8
+     - 0.154 to 0.155
+     - 0.154 to 0.155
+     - +0.000 / +0.000
+   * - playback table 1, read_clock_leaf_18
+     - 8
+     - 0.149 to 0.150
+     - 0.149 to 0.150
+     - +0.000 / +0.000
+   * - playback table 1, read_clock_leaf_19
+     - 8
+     - 0.145 to 0.146
+     - 0.145 to 0.146
+     - +0.000 / +0.000
+   * - playback table 1, read_clock_leaf_20
+     - 8
+     - 0.145 to 0.145
+     - 0.145 to 0.145
+     - +0.000 / +0.000
+
+Capture bank 0's groups moved most (+0.009 to +0.010 ns): the sizes pass
+resized its read register branch, whose nets were routed again, and its lead
+moved the other way (0.381 to 0.377 ns), so its sum grew by 0.005 ns. The
+sums of the other reads moved by 0.004 ns or less and the skew by 0.001 ns
+(0.549 to 0.550 ns), inside the floors' 0.005 ns routing term and the 0.01 ns
+between the tune's bound and the target.
+
 Power by part from sign-off's per-instance figures (scripts/power_breakdown.py),
 in mW:
 
