@@ -235,9 +235,10 @@ are:
   R42-6). The 2P reads lie 0.015 ns above their floor.
 - The clock tune chooses its branch forms on the routed wires of the layout
   it is given, so a change elsewhere in the layout can give other forms with
-  the same skew: moving one cell by 4.8 um beside capture bank 0 gave leads of
-  0.380 to 0.388 ns instead of 0.42 to 0.44 ns and 0.545 ns of routed skew
-  (run r19). Lag buffers are judged on estimated wires in the first pass and
+  the same skew: on trial c2, before review R42-8's fix, moving one cell by
+  4.8 um beside capture bank 0 gave leads of 0.380 to 0.388 ns instead of 0.42
+  to 0.44 ns and 0.545 ns of routed skew (run r19); the release's own forms
+  were not tried under such a move. Lag buffers are judged on estimated wires in the first pass and
   set on extracted ones in the second (R42-10). The final clock check holds
   each kind's floor; a read's own floor, from its uncommon clock delay, is
   held by the tune on the wires before its last routing.
