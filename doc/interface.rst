@@ -416,6 +416,38 @@ read before the reset. When rst_cfg_n cuts a transfer that rst_dsp_n also
 meets, the cut decides: the transfer executes once or not at all, and no
 cfg_ack comes for it.
 
+A STATUS read follows the same rows. Its value is STATUS as it stands at the
+edge at which the read executes, so it depends on the side of the reset on
+which that edge falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row of the STATUS read
+     - value returned
+   * - met before it executed
+     - the reset state at its execution after the hold-off: overrun, adc_gap,
+       drive_clipped, update_busy, swap_pending, the three commit pending bits,
+       active_table and interval_running 0, clear_busy 1
+   * - acknowledge already in the clk_cfg synchronizer
+     - every bit as it was at its execution before the reset
+   * - executed with its acknowledge not yet seen
+     - either of the two above, as a whole: the value before the reset, or,
+       if it executes again after the hold-off, the reset state's
+   * - edges at one instant leave the row open
+     - any value that one of the rows above gives
+
+The bits that change during or just after the reset are these. update_busy
+falls at the DSP side's clear, and a pass that was running is cut.
+swap_pending falls at the clear, and no swap follows. clear_busy rises at the
+clear and stays high through the clear of both banks, which ends 512 clk_dsp
+cycles after the DSP side leaves reset, so a read that executes after the
+hold-off shows it high. interval_running falls at the clear and stays low until
+software sets loop_enable again. The sticky bits fall at the clear, and a set
+event in the cycle in which the clear comes is lost with them. A read whose
+execution falls before the clear shows every bit as it stood just before its
+execution edge, so a bit that the same edge changes shows its old value.
+
 Resets
 ------
 

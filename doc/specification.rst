@@ -3041,6 +3041,19 @@ transfer once or not at all. Edges of the two clocks at one instant, test mode
 and a memory transfer that may wait on a pass leave the row undecided. Any
 outcome that some row allows then passes, and the bench counts these cases.
 
+A STATUS read that rst_dsp_n meets is judged by its row in the same way, on
+one side of the reset at a time. Before the reset the bench takes the model's
+STATUS from the request to the DSP side's clear, and after it from the
+hold-off (one cycle inside it) to cfg_ack. A read met before it executed must
+show the after side, one whose acknowledge was taken the before side, and one
+that executed with its acknowledge not yet seen, or whose row is undecided,
+either side. On a side, a bit that holds one value over the window must read
+that value, and a bit that changes in the window or that the model leaves
+unsure there is masked. Each run prints the STATUS reads met by rst_dsp_n by
+row, with the number and bits of the masked ones. A STATUS read that rst_dsp_n
+does not meet keeps the window check of every other STATUS read, from the
+request to cfg_ack.
+
 The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
 at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the
 hold-off bound (make check-reset-holdoff) keeps whole picoseconds and judges
@@ -3092,10 +3105,11 @@ cycle shorter fails there.
        clk_cfg cycle and one raised during the reset, rst_dsp_n at its minimum
        length (four, then three samples low) with a read and a write in the
        first clk_cfg cycles after it, rst_dsp_n during an update pass, a
-       minimum rst_dsp_n meeting reads of GAIN and of a drive word and writes
-       of GAIN in each clk_dsp cycle from the request to past cfg_ack and at
-       the execution edge itself (each sweep must reach all three rows of
-       rst_dsp_n), the hold-off at its worst phase, both resets meeting a
+       minimum rst_dsp_n meeting reads of GAIN, of a drive word and of
+       STATUS and writes of GAIN in each clk_dsp cycle from the request to
+       past cfg_ack and at the execution edge itself (each sweep must reach
+       all three rows of rst_dsp_n; before each STATUS read the loop runs on
+       table 1 with adc_gap set), the hold-off at its worst phase, both resets meeting a
        write in each clk_cfg cycle, both resets within one clk_dsp cycle of
        each other one, two and three clk_cfg cycles after a write's start,
        both resets together at their minimum length with a read in the first

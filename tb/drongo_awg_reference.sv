@@ -494,6 +494,58 @@ package drongo_awg_reference;
       return 1;
     endfunction
 
+    // A STATUS read that rst_dsp_n met is judged on one side of the reset at a time. Over the
+    // window each bit that holds one value and is never unsure must read it; a bit that changes
+    // or is unsure in the window is masked.
+    function bit status_in_window(logic [31:0] value, longint first, longint last, output bit [31:0] masked,
+                                  output string detail);
+      bit [31:0] ones;
+      bit [31:0] zeros;
+      bit [31:0] unsure;
+      bit        x_allowed;
+      masked = 0;
+      if (first < cycle - STATUS_HISTORY + 16) first = cycle - STATUS_HISTORY + 16;
+      if (last > cycle) last = cycle;
+      if (first > last) begin
+        detail = "no cycle in the window";
+        return 0;
+      end
+      if ($isunknown(value & ~(32'd1 << STATUS_DRIVE_CLIPPED))) begin
+        detail = "unknown bits";
+        return 0;
+      end
+      if (value[31:STATUS_BITS] != 0) begin
+        detail = $sformatf("unused bits set in %08h", value);
+        return 0;
+      end
+      ones = 0;
+      zeros = 0;
+      unsure = 0;
+      x_allowed = 0;
+      for (longint c = first; c <= last; c++) begin
+        ones |= status_value_history[c % STATUS_HISTORY];
+        zeros |= ~status_value_history[c % STATUS_HISTORY];
+        unsure |= status_unsure_history[c % STATUS_HISTORY];
+        x_allowed |= status_x_history[c % STATUS_HISTORY];
+      end
+      masked = (unsure | (ones & zeros)) & ((32'd1 << STATUS_BITS) - 1);
+      if ($isunknown(value[STATUS_DRIVE_CLIPPED])) begin
+        if (!x_allowed) begin
+          detail = $sformatf("bit %0d is X where the model knows every drive entry that the passes met",
+                             STATUS_DRIVE_CLIPPED);
+          return 0;
+        end
+        masked[STATUS_DRIVE_CLIPPED] = 1;
+      end
+      for (int b = 0; b < STATUS_BITS; b++)
+        if (!masked[b] && value[b] !== ones[b]) begin
+          detail = $sformatf("bit %0d is %0b, model has %0b over cycles %0d..%0d", b, value[b], ones[b], first, last);
+          return 0;
+        end
+      detail = "";
+      return 1;
+    endfunction
+
     // MARKER QUESTIONS
     function bit bank_clear_at(int bank, longint c, output bit ambiguous);
       ambiguous = c >= bank_clear_low[bank] && c < bank_clear_high[bank];
@@ -742,8 +794,9 @@ package drongo_awg_reference;
           bank_clear_high[b] = clear_done_high;
         end
       // Whether a clear pass also raises update_busy is left open, so that bit is not judged meanwhile.
-      add_window((1 << STATUS_CLEAR_BUSY) | (mask == 2'b11 ? 0 : (1 << STATUS_UPDATE_BUSY)),
-                 start_low - 1, clear_done_high + STATUS_LAG);
+      // The clear after rst_dsp_n is busy from the reset on, so only its end is unsure.
+      if (mask == 2'b11) add_window(1 << STATUS_CLEAR_BUSY, clear_done_low - 1, clear_done_high + STATUS_LAG);
+      else add_window((1 << STATUS_CLEAR_BUSY) | (1 << STATUS_UPDATE_BUSY), start_low - 1, clear_done_high + STATUS_LAG);
     endfunction
 
     function void finish_pass();

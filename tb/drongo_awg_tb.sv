@@ -184,6 +184,8 @@ module drongo_awg_tb;
   // REGISTER PORT STATE
   bit        transfer_open = 0;
   bit        transfer_saw_dsp_reset = 0;
+  longint    transfer_reset_first = -1;   // clk_dsp cycles of the DSP resets that the transfer met
+  longint    transfer_reset_last = -1;
   bit        acknowledge_allowed = 0;
   logic [31:0] held_rdata = 0;
   longint    cfg_cycle = 0;
@@ -317,7 +319,11 @@ module drongo_awg_tb;
     if (dsp_in_reset && dsp_samples > RESET_EDGES) model.checking = 1;
     if (dsp_in_reset && model.cycle != dsp_reset_last + 1) dsp_reset_first = model.cycle;
     if (dsp_in_reset) dsp_reset_last = model.cycle;
-    if (dsp_in_reset && transfer_open) transfer_saw_dsp_reset = 1;
+    if (dsp_in_reset && transfer_open) begin
+      transfer_saw_dsp_reset = 1;
+      if (transfer_reset_first < 0) transfer_reset_first = model.cycle;
+      transfer_reset_last = model.cycle;
+    end
 
     dac_value = $isunknown(dac_data) ? 16'd0 : dac_data;
     dac_history[model.cycle % 64] = dac_valid === 1'b1 ? dac_value : 16'd0;
@@ -415,6 +421,11 @@ module drongo_awg_tb;
   int        row_twice [ROWS] = '{default: 0};
   int        row_none [ROWS] = '{default: 0};
   int        meet_rows [ROWS] = '{default: 0};   // rows of one sweep
+  int        status_met [ROWS] = '{default: 0};   // STATUS reads that rst_dsp_n met
+  int        status_met_before [ROWS] = '{default: 0};
+  int        status_met_after [ROWS] = '{default: 0};
+  int        status_met_masked [ROWS] = '{default: 0};
+  bit [31:0] status_met_masked_bits [ROWS] = '{default: 0};
 
   bit        edge_sure = 0;
   int        edge_ties = 0;
@@ -1087,8 +1098,7 @@ module drongo_awg_tb;
     cfg_addr = address;
     cfg_wdata = write ? data : random32();
     cfg_req = 1;
-    transfer_open = 1;
-    transfer_saw_dsp_reset = dsp_in_reset;
+    transfer_begin();
     meet_begin();
     acknowledge_allowed = 1;
     request_cycle = model.cycle;
@@ -1136,8 +1146,10 @@ module drongo_awg_tb;
       else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED || row == ROW_CFG_CUT)
         either_write(address, data, row);
     end else if (address == ADDRESS_STATUS) begin
-      if (!transfer_saw_dsp_reset && (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
-                                      !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail)))
+      if (transfer_saw_dsp_reset)
+        judge_status_met(rdata, row, request_cycle, acknowledge_cycle, "in traffic");
+      else if (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
+               !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail))
         fail($sformatf("STATUS read %h: %s", rdata, detail));
     end else if (address == ADDRESS_UPDATE_CYCLES) begin
       if ($isunknown(rdata) || rdata[31:16] != 0 || (rdata != 0 && (rdata < 32'(511 + model.taps) || rdata > PASS_LONGEST)))
@@ -1207,6 +1219,61 @@ module drongo_awg_tb;
     if (earlier == later) return;
     if (rdata === earlier) row_once[row]++;
     else if (rdata === later) row_twice[row]++;
+  endfunction
+
+  // A request is up. The DSP resets that it meets are followed until the transfer ends.
+  function automatic void transfer_begin();
+    transfer_open = 1;
+    transfer_saw_dsp_reset = dsp_in_reset;
+    transfer_reset_first = dsp_in_reset ? dsp_reset_first : -1;
+    transfer_reset_last = dsp_in_reset ? dsp_reset_last : -1;
+  endfunction
+
+  // A STATUS read that rst_dsp_n met shows the model's STATUS on one side of the reset: before
+  // it, from the request to the DSP side's clear; after it, from the hold-off to the acknowledge.
+  // The row of the interface note gives the sides that it may show. The after side starts one
+  // cycle inside the hold-off, as the model's reset cycles and the design's may differ by one.
+  function automatic void judge_status_met(input logic [31:0] rdata, input int row, input longint request_cycle,
+                                           input longint acknowledge_cycle, input string place);
+    bit before_allowed;
+    bit after_allowed;
+    bit before_ok;
+    bit after_ok;
+    bit [31:0] before_masked;
+    bit [31:0] after_masked;
+    string before_detail;
+    string after_detail;
+    longint before_last;
+    longint after_first;
+    before_allowed = row != ROW_BEFORE_EXECUTION;
+    after_allowed = row != ROW_ACKNOWLEDGE_TAKEN && row != ROW_NONE;
+    before_last = transfer_reset_first - 1 < acknowledge_cycle ? transfer_reset_first - 1 : acknowledge_cycle;
+    after_first = transfer_reset_last + STARTUP_CYCLES - 1;
+    if (after_first <= request_cycle) after_first = request_cycle + 1;
+    before_ok = 0;
+    after_ok = 0;
+    before_masked = 0;
+    after_masked = 0;
+    before_detail = "not allowed by the row";
+    after_detail = "not allowed by the row";
+    if (before_allowed)
+      before_ok = model.status_in_window(rdata, request_cycle + 1, before_last, before_masked, before_detail);
+    if (after_allowed)
+      after_ok = model.status_in_window(rdata, after_first, acknowledge_cycle, after_masked, after_detail);
+    status_met[row]++;
+    if (!before_ok && !after_ok) begin
+      fail($sformatf("STATUS read met by rst_dsp_n %s (%s) gives %h: before the reset, %s; after it, %s", place,
+                     row_names[row], rdata, before_detail, after_detail));
+      return;
+    end
+    if (before_ok && !after_ok) status_met_before[row]++;
+    if (after_ok && !before_ok) status_met_after[row]++;
+    if ((before_ok && before_masked != 0) || (after_ok && after_masked != 0)) begin
+      status_met_masked[row]++;
+      status_met_masked_bits[row] |= (before_ok ? before_masked : 0) | (after_ok ? after_masked : 0);
+      $display("STATUS read met by rst_dsp_n %s (%s) at cycle %0d: bits %h masked", place, row_names[row], model.cycle,
+               (before_ok ? before_masked : 0) | (after_ok ? after_masked : 0));
+    end
   endfunction
 
   // Transfers are queued and run in order by the driver. Every wait lets the queue drain first.
@@ -1903,13 +1970,18 @@ module drongo_awg_tb;
     bit known;
     int waited;
     int row;
+    longint request_cycle;
+    longint acknowledge_cycle;
+    string detail;
     port_sync();
     marker_hold++;
     wait_dsp(2);
     while (model.cycle - last_marker_cycle < 64 || model.pass_kind != PASS_NONE) @(posedge clk_dsp);
     if (!edge_sure) fail("bench: the edge model lost the handshake before a reset test");
-    pre_reset = model.read_register(address, known);
-    if (!known) fail($sformatf("bench: %03h is not known before the reset", address));
+    if (address != ADDRESS_STATUS) begin
+      pre_reset = model.read_register(address, known);
+      if (!known) fail($sformatf("bench: %03h is not known before the reset", address));
+    end
     @(negedge clk_cfg);
     cfg_write = write;
     cfg_addr = address;
@@ -1917,7 +1989,8 @@ module drongo_awg_tb;
     cfg_req = 1;
     meet_begin();
     acknowledge_allowed = 1;
-    transfer_open = 1;
+    transfer_begin();
+    request_cycle = model.cycle;
     execution = predicted_execution(tie);
     fork
       begin
@@ -1939,6 +2012,7 @@ module drongo_awg_tb;
           end
         end while (cfg_ack !== 1'b1);
         rdata = cfg_rdata;
+        acknowledge_cycle = model.cycle;
         row = meet_end();
         meet_check_model();
         @(negedge clk_cfg);
@@ -1958,6 +2032,12 @@ module drongo_awg_tb;
       if (row == ROW_BEFORE_EXECUTION || row == ROW_ACKNOWLEDGE_TAKEN || row == ROW_NONE) row_once[row]++;
       port_read(address, rdata);
       written_back(address, data, rdata, row, place);
+    end else if (address == ADDRESS_STATUS) begin
+      if (transfer_saw_dsp_reset)
+        judge_status_met(rdata, row, request_cycle, acknowledge_cycle, place);
+      else if (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
+               !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail))
+        fail($sformatf("STATUS read %h: %s", rdata, detail));
     end else if (row == ROW_BEFORE_EXECUTION) begin
       if (rdata !== post_reset)
         fail($sformatf("read of %03h met by rst_dsp_n %s before it executed: cfg_ack carries %h, expected %h of the reset state",
@@ -1988,7 +2068,9 @@ module drongo_awg_tb;
   endfunction
 
   // Every cycle of a transfer's handshake, from its request to a little past its cfg_ack, each
-  // met by a minimum rst_dsp_n. Each of the three rows must come up.
+  // met by a minimum rst_dsp_n. Each of the three rows must come up. Before each STATUS read the
+  // loop runs again on table 1 and one turn of ADC gaps sets adc_gap, so that the reset changes
+  // adc_gap, active_table, clear_busy and interval_running.
   task automatic sweep_dsp_reset(input bit write, input bit [11:0] address);
     logic [31:0] rdata;
     int span;
@@ -1996,7 +2078,17 @@ module drongo_awg_tb;
     port_read(address, rdata);
     span = transfer_dsp_cycles_last + 4;
     for (int cut = -1; cut <= span; cut++) begin
-      if (!write) port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut + 1));
+      if (address == ADDRESS_STATUS) begin
+        wait_clear();
+        resets_registers();
+        wait_markers(2);
+        gap_mode = GAP_AT_CROSSINGS;
+        gap_percent = 100;
+        wait_markers(1);
+        gap_mode = GAP_NONE;
+      end else if (!write) begin
+        port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut + 1));
+      end
       transfer_meets_dsp_reset(write, address, 32'(12'h300 + cut + 1), cut);
     end
     $display("%s of %03h met by rst_dsp_n over %0d cycles and at its execution: %0d before execution, %0d with the acknowledge not yet seen, %0d with it taken, %0d undecided",
@@ -2287,6 +2379,7 @@ module drongo_awg_tb;
     sweep_dsp_reset(0, ADDRESS_GAIN);
     sweep_dsp_reset(0, ADDRESS_DRIVE + 12'd77);
     sweep_dsp_reset(1, ADDRESS_GAIN);
+    sweep_dsp_reset(0, ADDRESS_STATUS);
     wait_clear();
     resets_registers();
     wait_markers(3);
@@ -3218,6 +3311,12 @@ module drongo_awg_tb;
       if (row_counts[r] > 0)
         $display("transfers %s: %0d (judged at the pins: %0d executed once, %0d twice, %0d not at all)", row_names[r],
                  row_counts[r], row_once[r], row_twice[r], row_none[r]);
+    for (int r = 0; r < ROWS; r++)
+      if (status_met[r] > 0)
+        $display("STATUS reads met by rst_dsp_n, %s: %0d (%0d as before the reset, %0d as after it, %0d alike; %0d with masked bits %h)",
+                 row_names[r], status_met[r], status_met_before[r], status_met_after[r],
+                 status_met[r] - status_met_before[r] - status_met_after[r], status_met_masked[r],
+                 status_met_masked_bits[r]);
     $display("edge model: %0d edge ties, lost the handshake %0d times", edge_ties, edge_losses);
   endfunction
 

@@ -218,6 +218,9 @@ RESET_MUTANTS = {
                                             r"already taken: cfg_ack carries 00000000, expected 0055aa33"),
     "mutant_holdoff_seven.sv": ("36.486", r"a write of GAIN completed before rst_dsp_n at the hold-off's worst phase "
                                           r"executed again after it"),
+    "mutant_status_reset_stale.sv": ("33.333", r"STATUS read met by rst_dsp_n \d+ cycles after its request \(met before it "
+                                               r"executed\) gives [0-9a-f]{8}: before the reset, not allowed by the row; "
+                                               r"after it, bit \d+ is 1, model has 0"),
 }
 
 
@@ -241,6 +244,9 @@ def test_resets_at_the_grade_period(cfg_period):
     assert status == 0, output
     log = (reports / "bench.log").read_text()
     assert "BENCH PASS" in log
-    for kind in ("reads of 007", "reads of 44d", "writes of 007"):
+    for kind in ("reads of 007", "reads of 44d", "writes of 007", "reads of 003"):
         assert re.search(rf"^{kind} met by rst_dsp_n over \d+ cycles and at its execution: [1-9]", log, re.M), kind
+    for row in ("met before it executed", "executed with its acknowledge not yet seen",
+                "acknowledge already in the clk_cfg synchronizer"):
+        assert re.search(rf"^STATUS reads met by rst_dsp_n, {row}: [1-9]", log, re.M), row
     assert log.count("hold-off at clk_cfg") == 3
