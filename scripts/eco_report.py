@@ -11,6 +11,8 @@ from pathlib import Path
 FILL = re.compile(r"sg13g2_fill_\d+$")
 BRANCH = re.compile(r"(sram|read)_clock_(branch|leaf|trunk|lag)_\d+$")
 CONNECTION = re.compile(r"\s*\(\s*(\S+)\s+(\S+)\s*(?:\+\s*SYNTHESIZED\s*)?\)")
+ROUTE_POINT = re.compile(r"(?:\b(RECT|VIRTUAL)\s*)?\(([^)]*)\)")
+POINT_FIELDS = re.compile(r"(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?")
 TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y"), "sg13g2_slgcp_": ("CLK", "GCLK")}
 LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
           "TopVia2", "TopMetal2"]
@@ -116,17 +118,26 @@ def element_layers(element):
     return {layer, f"TopVia{number}", f"TopMetal{number}"}
 
 
+# Every point after the first adds its step from the point before, and * repeats that
+# point's coordinate. A via or a patch (RECT) leaves the path where it is, and a VIRTUAL
+# point moves it with no metal between. An extension value only lengthens the wire's end
+# beyond its point, so it is not counted.
 def wire_length(text):
     """Length of a net's wires in DEF units, vias and patches aside."""
     total = 0
     for layer, element in route_elements(text):
-        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", element.split(" RECT ")[0])
-        if len(points) != 2:
-            continue
-        (x0, y0), (x1, y1) = points
-        x1 = x0 if x1 == "*" else x1
-        y1 = y0 if y1 == "*" else y1
-        total += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+        previous = None
+        for match in ROUTE_POINT.finditer(element):
+            if match.group(1) == "RECT":
+                continue
+            point = POINT_FIELDS.fullmatch(match.group(2).strip())
+            if not point or (previous is None and "*" in point.groups()):
+                raise ReportError(f"unread route point ({match.group(2)}) in {element[:120]}")
+            x = previous[0] if point.group(1) == "*" else int(point.group(1))
+            y = previous[1] if point.group(2) == "*" else int(point.group(2))
+            if previous is not None and match.group(1) != "VIRTUAL":
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y)
     return total
 
 

@@ -122,6 +122,26 @@ def test_added_cell_fails_a_metal_only_eco(tmp_path):
     assert "1 cells added, 0 resized and 1 fill cells changed, where 0 may be added" in result.stdout
 
 
+# WIRE LENGTH
+# Net a's new route is 9.0 + 5.0 + 9.0 um on its first path, through the via, and
+# 3.5 + 1.5 um on its last, since the virtual step, the patches and the extension values add
+# no length.
+MANY_POINTS = ("( 12000 4000 ) ( 21000 * 60 ) ( * 9000 ) Via2_YX ( 30000 * 0 )\n"
+               "      NEW Metal2 ( 21000 9000 ) RECT ( -100 45 100 565 )\n"
+               "      NEW Metal3 ( 30000 9000 ) ( * 12500 ) VIRTUAL ( 26000 * ) RECT ( -100 45 100 565 ) ( * 14000 )")
+
+
+def test_route_path_of_many_points_is_measured(tmp_path):
+    status, output = report(tmp_path, START.read_text().replace("( 12000 4000 ) ( 21000 * )", MANY_POINTS))
+    assert status == 0, output
+    assert "net rerouted\ta\tmoved by the router\t9.0 -> 28.0 um" in output
+
+
+def test_route_path_starting_at_a_star_fails(tmp_path):
+    status, output = report(tmp_path, START.read_text().replace("( 12000 4000 ) ( 21000 * )", "( * 4000 ) ( 21000 * )"))
+    assert status != 0 and "ECO REPORT FAIL: unread route point ( * 4000 )" in output
+
+
 # KEPT CLOCK SET
 # The case's tree: clknet_0_clk_dsp feeds three buffers, a clock gate on one leaf feeds a
 # buffer through gated_clk, and two leaves tap a branch. Kept are those two nets, the port
