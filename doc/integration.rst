@@ -183,8 +183,9 @@ The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
 spent inside these budgets. In the final layout of release 4.2 it is 1.63 ns
 at most at the slow corner, 1.46 ns on average over the registers, and the
 skew over all sinks is 0.550 ns (release 4.1: 1.65, 1.48 and 0.598 ns). The
-SRAM clock pins lead the register mean by 0.31 to 0.38 ns and the SRAM read
-registers lag it by 0.13 to 0.17 ns, which widens the SRAM reads at 140 MHz;
+SRAM clock pins lead the register mean by 0.31 to 0.38 ns, each write pin with
+its read pin's lead, and the SRAM read registers lag it by 0.13 to 0.17 ns,
+which widens the SRAM reads at 140 MHz;
 the converter registers sit near the mean. The Liberty views carry these
 arrivals; their port budgets are those of release 4.0.
 
@@ -299,7 +300,7 @@ installed tools only. make layout builds the routed block and its GDS, make
 handoff writes the views below into build/drongo_awg/handoff/, and make
 signoff rebuilds them before judging the layout. The release record lists each
 view's size and checksum and what was read of it. Releases 1.0 to 1.2 rebuild
-from their commits (README, release table).
+from their commits (release notes, section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +411,139 @@ What was not checked
   as above.
 - The fast corner pairs cells at -40 C with SRAMs at -55 C, the nearest view
   that the kit has.
+- No ATPG of the block was run, and the synchronizers' MTBF is an estimate
+  with an assumed resolution constant (specification, section Reset hold-off
+  and synchronizers). Sign-off judges neither (run r20_release).
+
+Known limits
+------------
+
+These were found by the runs or by reading their results, and are left as
+they are. Each figure names the run that gave it.
+
+Kit, sign-off and views:
+
+- The kit's fast SRAM views are at -55 C, and sign-off pairs them with the
+  cells at -40 C.
+- The kit's DRC density rules were not run. The block holds no fill, and
+  density is judged at the chip after fill.
+- The antenna margin acts on the nets that the router reads above 176 after
+  its first detailed route. The second detailed route cures what it changes
+  with bridges and no margin. The strict run fails make signoff above 180
+  (release 4.2: 172.6, run r20_release).
+- Equivalence. Sign-off's register-by-register rtl check leaves 392 of its
+  12,656 compare points (u_corrector.stage3_delta and the logic behind it) on
+  20,000 random cycles (run r18_release; 12,635 before release 3.0). The
+  project's own proof covers that logic: the final netlist is proven equal to
+  the RTL at every output and at every input pin of the SRAM macros and clock
+  gates (1,417 points, run r20_release), with registers matched by function.
+  Both proofs hold scan_en and test_mode at 0, so the scan path rests on the
+  scan shift simulation. The SRAMs are compared at their pins only, and with
+  two clocks neither proof judges glitches on clocks and resets or the
+  crossings, which sign-off's crossings check covers by structure.
+- The LEF abstract closes TopMetal1 over the whole die apart from the supply
+  pins. The Liberty views leave out exceptions given with -through or -to,
+  and the hand-off SDC's port budgets refer to a register clock pin, so it
+  serves the gate netlist only (section Views).
+- The floorplan check reads the routing-layer settings of the placement
+  scripts only.
+
+Clock and timing:
+
+- Skew at 140 MHz is the tight figure. The 0.6 ns limit over all sinks counts
+  the longest SRAM lead plus the latest register, and every 2P read needs
+  0.525 ns of lead plus lag (its read budget at the SRAM leaf's 0.07 ns clock
+  slew, 5% of its uncommon clock delay, the 0.08 ns of the setup goal and
+  0.005 ns of routing after the clock tune). Release 4.2 sets the branches on
+  the routed, extracted wires, since routing moved release 4.1's read
+  registers 0.02 to 0.04 ns later than the global route estimate through the
+  layer values of the wire model (run r19, section Drift). Its routed skew is
+  0.550 ns against the target of 0.57 ns, which keeps 0.03 ns under the limit
+  for a metal-only ECO. An ECO build is held to the limit itself, with the
+  floors less 0.005 ns, and must keep the branch and tap nets (design review,
+  R42-6).
+- The 2P reads lie 0.015 ns above their floor, since the skew pays for every
+  picosecond above it, so setup slack fell from +0.140 ns (release 4.1) to
+  +0.116 ns, 0.036 ns over the goal of +0.08 ns (run r20_release).
+- The floors' 0.005 ns routing term bounds what the tune's last routing moves
+  a read's sum, not a read register group's lag. On the release layout the
+  sizes pass resized capture bank 0's read register branch, and its rerouted
+  nets made the bank's four read register groups 0.009 to 0.010 ns later than
+  the tune had them, while its lead shortened from 0.381 to 0.377 ns. Its sum
+  grew by 0.005 ns and the skew by 0.001 ns (run r20_release, read register
+  groups). After that routing only the sums and the skew are held, by the
+  final clock check.
+- The clock tune chooses its branch forms on the routed wires of the layout
+  it is given, so a change elsewhere in the layout can give other forms with
+  the same skew. On trial c2, before review R42-8's fix, moving one cell by
+  4.8 um beside capture bank 0 gave leads of 0.380 to 0.388 ns instead of
+  0.42 to 0.44 ns and 0.545 ns of routed skew (run r19). The release's own
+  forms were not tried under such a move. Lag buffers are judged on estimated
+  wires in the first pass and set on extracted ones in the second (R42-10).
+- The final clock check has arrivals but no paths, so it holds each kind's
+  floor. A read's own floor, from its uncommon clock delay, is held by the
+  tune on the wires before its last routing (run r20_release, section What
+  sign-off did not check).
+- No hold repair follows the clock tune, so hold on the paths round the
+  retuned branches is judged only by the flow's final timing and by sign-off.
+  At the fast corner hold into the read registers is +0.086 ns and out of
+  them +0.180 ns (release 4.1: +0.089 and +0.199 ns), and the flow's worst
+  hold is +0.050 ns, in shift mode (run r20_release; design review, R42-12).
+- Sign-off's worst hold slack is +0.046 ns (release 4.1: +0.064 ns), on a
+  clk_cfg input in shift mode at the fast corner (cfg_wdata[24] into
+  u_register_port.held_wdata[24]), outside the clock branches. The tree and
+  hold repair stages of this layout ran again with the new floors and placed
+  that path's padding differently (run r20_release). Hold has no goal beyond
+  being met.
+- The worst SRAM clock slew is 0.054 ns against the 0.07 ns that the floors
+  assume (run r20_release). The tune keeps no form over it.
+- The first global route leaves two gcell edges one track over the adjusted
+  capacity of the layer adjustments, with free tracks left, and the detailed
+  route ends with no violation. Its tightest gcell, over the west part of the
+  band, is at 88% of what the detailed router can fill (run r16_release;
+  release 3.1: 76%).
+- The clock tree's leaf count moved by up to 300 buffers with the placement
+  alone in the trials of run r09_release. The leaf slew aim of 0.12 ns is set
+  so that it does not rest on the tool's default.
+
+Resets and verification:
+
+- After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
+  2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
+  23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
+  release 1.1's layout. Release 3.0's layout measures 4.58 ns, release 4.0's
+  4.30 ns, release 4.1's 4.74 ns and release 4.2's 4.27 ns (run
+  r20_release), so the floor is cautious. The probe's delay form passes at
+  the bound and fails 1 ps beyond it, but it models d and the lost
+  synchronizer cycle rather than simulating the layout, and the testbench,
+  with no delays, shows a hold-off one cycle short only at the worst phase
+  at 36.486 ns.
+- The testbench's clocks toggle every half period rounded to 1 ps, so its
+  runs apply clk_dsp at 7.144 ns and clk_cfg at 33.334 ns (36.486 ns
+  exactly). The bench's edge model leaves a reset meeting undecided where the
+  two clocks have an edge at one instant, in test mode and where a memory
+  transfer may wait on a pass. Such a meeting passes with any outcome that
+  some row of the interface note allows, and each run counts them (design
+  review, RB-02).
+- The registers run covers seeds 1 and 2 at both clk_cfg periods in four
+  passes of one run, and the two resets runs two passes each, since sign-off
+  takes at most twelve runs.
+- The bench is zero-delay, so a reset edge that reaches an SRAM pin late
+  (DR-16) or a clear that meets a sampling edge (DR-18) rests on timing and
+  the crossings check, not on simulation.
+- STATUS[10] may be set at random by an update over drive entries never
+  written since power-up (interface note, Register map). The bench cannot
+  tell from the pins whether a set or a clear of a sticky STATUS bit wins in
+  the same cycle. The STATUS clear probe (make check-status-clear) does, with
+  clk_cfg at five clk_dsp periods, at 33.333 ns and at 36.486 ns, on the RTL
+  only, since it watches internal signals to line the two up, and with one
+  coincidence per bit and clock pair.
+
+ECO, spares and power:
+
+- Spares: a change bigger than a group takes cells from neighbouring groups,
+  whose wires the ECO must time (design review, SP-02). The groups carry no
+  antenna diodes, so a metal-only ECO cures antennas with bridges alone.
+- The read rank keeps the last live table word between pulses, and the stage
+  3 adders keep toggling on it: 0.24 mW of the 1.93 mW that release 1.2 saved
+  went back there (run r08_release).

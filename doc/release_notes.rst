@@ -1,6 +1,106 @@
 Release notes
 =============
 
+drongo_awg is the barrier-bucket waveform synthesizer of the LLRF controller,
+one flat IHP SG13G2 block with six SRAM macros, handed to chip integration as
+numbered releases.
+
+Releases
+--------
+
+Each release is a commit of the repository and has a release record in runs/,
+which holds the make signoff run of that commit, `signoff run --release` on
+the same tree, the size and checksum of every hand-off view, and what sign-off
+did not check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it is
+     - record
+   * - 1.0
+     - 4d17b9f
+     - first release, no clock gate, 50.1 mW
+     - r06_release
+   * - 1.1
+     - b94450b
+     - nine clock gates, same function, outline and pins, 36.7 mW
+     - r07_release
+   * - 1.2
+     - f513bff
+     - ECO on 1.1's routed database: the two unused SRAM reads stopped, 34.8
+       mW
+     - r08_release
+   * - 2.0
+     - 250c6f3
+     - new base layout: 1.2's function in the RTL, 570 spare cells, strict
+       antenna ratio at most 180, 34.4 mW
+     - r09_release
+   * - 2.1
+     - 03fdb65
+     - metal-only ECO on 2.0's routed database from 11 spares: STATUS[10]
+       drive_clipped and ID version 2, nine masks (Metal1 to Metal5, Via1 to
+       Via4), 34.4 mW
+     - r10_release
+   * - 3.0
+     - f6834cc
+     - 140 MHz grade: 2.1's function in the RTL, laid out again at 7.143 ns
+       with SRAM clock leads and lagged read registers, same outline and pins,
+       39.8 mW at 140 MHz
+     - r13_release
+   * - 3.1
+     - 671df07
+     - 3.0's design and views; testbench and probes at the grade's clocks,
+       reset outcomes from the edges of both clocks, slowest clk_cfg 36.486 ns
+       at 140 MHz
+     - r14_release
+   * - 4.0
+     - 679c359
+     - 3.1's design in a compact outline, target memory in a west column, pins
+       of 3.1 in the same edges and order, 39.5 mW at 140 MHz
+     - r16_release
+   * - 4.1
+     - 263157b
+     - 4.0's design, outline and pins with designed SRAM clock and read
+       register branches: every read at its floor on lead plus lag, setup
+       slack +0.14 ns, 39.4 mW at 140 MHz
+     - r18_release
+   * - 4.2
+     - d6737b9
+     - 4.1's design, outline and pins with the branches set on their routed
+       wires: skew 0.550 ns (4.1: 0.598), floors with each read's own
+       variation, branch nets kept by a metal-only ECO, setup slack +0.116 ns,
+       39.4 mW
+     - r20_release
+
+Releases 1.0 to 3.1 share release 1.0's outline, 1941.41 x 1213.38 um
+(2,355,668 um2). Releases 4.0 to 4.2 are 1735.775 x 1084.860 um
+(1,883,073 um2).
+
+Each release rebuilds from its commit with `make signoff`. Releases 1.0 to
+4.1 need their own commit, since their RTL, flow and sign-off configurations
+(for 3.0 to 4.1 the clock steps, for 3.0 and 3.1 also the outline and pin
+plan) are no longer on main. Releases 2.0 and 2.1 build from the same commit,
+03fdb65: its rtl/, tb/ and flow give release 2.0's layout, and its eco/ with
+flow/eco2.tcl makes release 2.1 on it (build/drongo_awg_eco2).
+
+The RTL is frozen at commit 73548aa (run records index, section RTL freeze). A
+later RTL change needs a reason from a report, a review finding or a failing
+test:
+
+- Release 1.1 changed it for the clock gates, from release 1.0's power report,
+  and for review finding CG-02 (design review).
+- Release 2.0 changed it for ECO 1 (specification, section ECO 1): the two
+  SRAM enables of release 1.2, taken into rtl/ and tb/ byte for byte as make
+  patched them at f513bff.
+- Release 3.0 changed it for ECO 2 (specification, section ECO 2): STATUS[10]
+  drive_clipped and ID version 2 of release 2.1, taken into rtl/ and tb/ byte
+  for byte as make patched them at 03fdb65 (eco/rtl.patch and eco/tb.patch).
+  The flag is now an ordinary register, reset by rst_dsp_n and stitched into
+  a scan chain.
+
 Release 4.2
 -----------
 

@@ -1,5 +1,5 @@
 # ECO PARTS
-# Releases 2.0 and 2.1 build from their own commit (README, release table): release 3.0
+# Releases 2.0 and 2.1 build from their own commit (release notes, section Releases): release 3.0
 # carries release 2.1's function in the RTL, and no ECO build stands on main. What a later
 # metal-only ECO reuses stays here, run on request with its start layout named:
 # - the change list between the start DEF (ECO_BASE_DEF) and the final DEF;

@@ -27,7 +27,21 @@ $(CLOCK_MAP): $(FINAL_DEF) $(FINAL_CHECK_DIR)/clock_slow_func.tsv scripts/clock_
 	$(call stage,$(GATE_MAP_PYTHON) scripts/clock_map.py $(FINAL_DEF) --arrivals $(FINAL_CHECK_DIR)/clock_slow_func.tsv \
 	    --lef $(TECH_LEF) $(CELL_LEFS) --output $@,$(basename $@).log)
 
+# OUTLINE PICTURE
+# The die of the final layout with its rows, standard cells, SRAM macros and pin groups, a
+# small picture for the README. It reads the final DEF only, after every layout stage.
+OUTLINE_MAP := $(FINAL_DIR)/outline.png
+
+.PHONY: outline-map
+outline-map: $(OUTLINE_MAP)
+
+$(OUTLINE_MAP): $(FINAL_DEF) scripts/outline_map.py scripts/gate_map.py
+	$(call stage,$(GATE_MAP_PYTHON) scripts/outline_map.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --output $@,$(basename $@).log)
+
+layout: $(OUTLINE_MAP)
+
 # The picture scripts' own cases.
 .PHONY: gate-map-test
 gate-map-test:
-	python3 -m pytest -q tests/test_gate_map.py tests/test_clock_map.py
+	python3 -m pytest -q tests/test_gate_map.py tests/test_clock_map.py tests/test_outline_map.py
