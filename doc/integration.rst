@@ -539,6 +539,13 @@ Resets and verification:
   only, since it watches internal signals to line the two up, and with one
   coincidence per bit and clock pair.
 
+- The STATUS sweep of the resets runs sets adc_gap, the commit pending bits,
+  active_table and interval_running before each reset, but not overrun,
+  swap_pending or drive_clipped, so a STATUS read met by rst_dsp_n is not
+  seen to show those three bits cleared (specification, Verification plan;
+  design review, R43-6). Bits that change within the window of one side of
+  the reset are masked there; the resets runs of run r21 masked none.
+
 ECO, spares and power:
 
 - Spares: a change bigger than a group takes cells from neighbouring groups,

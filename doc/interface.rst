@@ -443,7 +443,8 @@ swap_pending falls at the clear, and no swap follows. clear_busy rises at the
 clear and stays high through the clear of both banks, which ends 512 clk_dsp
 cycles after the DSP side leaves reset, so a read that executes after the
 hold-off shows it high. interval_running falls at the clear and stays low until
-software sets loop_enable again. The sticky bits fall at the clear, and a set
+software sets loop_enable again and an interval then starts, at the first
+marker with both banks clear. The sticky bits fall at the clear, and a set
 event in the cycle in which the clear comes is lost with them. A read whose
 execution falls before the clear shows every bit as it stood just before its
 execution edge, so a bit that the same edge changes shows its old value.

@@ -3041,18 +3041,33 @@ transfer once or not at all. Edges of the two clocks at one instant, test mode
 and a memory transfer that may wait on a pass leave the row undecided. Any
 outcome that some row allows then passes, and the bench counts these cases.
 
-A STATUS read that rst_dsp_n meets is judged by its row in the same way, on
-one side of the reset at a time. Before the reset the bench takes the model's
-STATUS from the request to the DSP side's clear, and after it from the
-hold-off (one cycle inside it) to cfg_ack. A read met before it executed must
-show the after side, one whose acknowledge was taken the before side, and one
-that executed with its acknowledge not yet seen, or whose row is undecided,
-either side. On a side, a bit that holds one value over the window must read
-that value, and a bit that changes in the window or that the model leaves
-unsure there is masked. Each run prints the STATUS reads met by rst_dsp_n by
-row, with the number and bits of the masked ones. A STATUS read that rst_dsp_n
-does not meet keeps the window check of every other STATUS read, from the
-request to cfg_ack.
+A STATUS read that rst_dsp_n meets between its request and cfg_ack is judged
+by its row in the same way, on one side of the reset at a time. Before the
+reset the bench takes the model's STATUS from the request to A1, the last edge
+whose value an execution before the clear can take. After it the window runs
+from U11, whose value the first execution after the hold-off takes, to
+cfg_ack. A read met before it executed must show the after side, one whose
+acknowledge was taken the before side, and one that executed with its
+acknowledge not yet seen, or whose row is undecided, either side. On a side, a
+bit that holds one value over the window must read that value, and a bit that
+changes in the window or that the model leaves unsure there is masked. Each
+run prints the STATUS reads met by rst_dsp_n by row, with the number and bits
+of the masked ones. The clear at the reset is exact in the model, so no change
+window of a bit, nor the window of a pass or clear that the reset cuts,
+reaches past it. A STATUS read that rst_dsp_n does not meet keeps the window
+check of every other STATUS read, from the request to cfg_ack.
+
+Masking leaves two edge rules of the interface note to the RTL: a bit changed
+by the execution edge itself, and a set event lost at the clear, are not
+judged on the before side, since such a bit changes within the before window.
+The after side judges the loss. The STATUS sweep sets adc_gap, the three
+commit pending bits, active_table and interval_running before each reset and
+has clear_busy low, but not overrun, update_busy, swap_pending or
+drive_clipped. update_busy is high before the reset for the STATUS read after
+rst_dsp_n cuts an update pass. No run is known to set overrun, swap_pending
+or drive_clipped before a reset that a STATUS read meets, so for those three
+bits the clear by rst_dsp_n is judged only by reads after the reset that find
+them low where the model has them low.
 
 The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
 at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the

@@ -593,6 +593,9 @@ package drongo_awg_reference;
         expect_known = 1;
         expect_data = 0;
         clear_running = 1;
+        // The clear is exact at the edge, so no change or pass window carries into the reset.
+        windows.delete();
+        status_last = status_value();
         record_status();
         return;
       end

@@ -184,6 +184,7 @@ module drongo_awg_tb;
   // REGISTER PORT STATE
   bit        transfer_open = 0;
   bit        transfer_saw_dsp_reset = 0;
+  bit        transfer_waiting = 0;        // from the request to cfg_ack
   longint    transfer_reset_first = -1;   // clk_dsp cycles of the DSP resets that the transfer met
   longint    transfer_reset_last = -1;
   bit        acknowledge_allowed = 0;
@@ -319,8 +320,8 @@ module drongo_awg_tb;
     if (dsp_in_reset && dsp_samples > RESET_EDGES) model.checking = 1;
     if (dsp_in_reset && model.cycle != dsp_reset_last + 1) dsp_reset_first = model.cycle;
     if (dsp_in_reset) dsp_reset_last = model.cycle;
-    if (dsp_in_reset && transfer_open) begin
-      transfer_saw_dsp_reset = 1;
+    if (dsp_in_reset && transfer_open) transfer_saw_dsp_reset = 1;
+    if (dsp_in_reset && transfer_waiting) begin
       if (transfer_reset_first < 0) transfer_reset_first = model.cycle;
       transfer_reset_last = model.cycle;
     end
@@ -551,6 +552,7 @@ module drongo_awg_tb;
   // The row of the transfer, once its cfg_ack is seen or its cut has ended.
   function automatic int meet_end();
     meet_open = 0;
+    transfer_waiting = 0;
     if (meet_classify) meet_decide();
     if (meet_row != ROW_NONE && meet_row != ROW_CFG_CUT && meet_tie) meet_row = ROW_UNDECIDED;
     row_counts[meet_row]++;
@@ -1146,7 +1148,7 @@ module drongo_awg_tb;
       else if (row == ROW_ACKNOWLEDGE_OPEN || row == ROW_UNDECIDED || row == ROW_CFG_CUT)
         either_write(address, data, row);
     end else if (address == ADDRESS_STATUS) begin
-      if (transfer_saw_dsp_reset)
+      if (transfer_reset_first >= 0)
         judge_status_met(rdata, row, request_cycle, acknowledge_cycle, "in traffic");
       else if (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
                !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail))
@@ -1224,15 +1226,16 @@ module drongo_awg_tb;
   // A request is up. The DSP resets that it meets are followed until the transfer ends.
   function automatic void transfer_begin();
     transfer_open = 1;
+    transfer_waiting = 1;
     transfer_saw_dsp_reset = dsp_in_reset;
     transfer_reset_first = dsp_in_reset ? dsp_reset_first : -1;
     transfer_reset_last = dsp_in_reset ? dsp_reset_last : -1;
   endfunction
 
   // A STATUS read that rst_dsp_n met shows the model's STATUS on one side of the reset: before
-  // it, from the request to the DSP side's clear; after it, from the hold-off to the acknowledge.
-  // The row of the interface note gives the sides that it may show. The after side starts one
-  // cycle inside the hold-off, as the model's reset cycles and the design's may differ by one.
+  // it, from the request to A1, the last edge whose value an execution before the clear can
+  // take; after it, from U11, whose value the first execution after the hold-off takes, to the
+  // acknowledge. The row of the interface note gives the sides that it may show.
   function automatic void judge_status_met(input logic [31:0] rdata, input int row, input longint request_cycle,
                                            input longint acknowledge_cycle, input string place);
     bit before_allowed;
@@ -1247,8 +1250,8 @@ module drongo_awg_tb;
     longint after_first;
     before_allowed = row != ROW_BEFORE_EXECUTION;
     after_allowed = row != ROW_ACKNOWLEDGE_TAKEN && row != ROW_NONE;
-    before_last = transfer_reset_first - 1 < acknowledge_cycle ? transfer_reset_first - 1 : acknowledge_cycle;
-    after_first = transfer_reset_last + STARTUP_CYCLES - 1;
+    before_last = transfer_reset_first - 2 < acknowledge_cycle ? transfer_reset_first - 2 : acknowledge_cycle;
+    after_first = transfer_reset_last + STARTUP_CYCLES + 1;
     if (after_first <= request_cycle) after_first = request_cycle + 1;
     before_ok = 0;
     after_ok = 0;
@@ -1262,8 +1265,8 @@ module drongo_awg_tb;
       after_ok = model.status_in_window(rdata, after_first, acknowledge_cycle, after_masked, after_detail);
     status_met[row]++;
     if (!before_ok && !after_ok) begin
-      fail($sformatf("STATUS read met by rst_dsp_n %s (%s) gives %h: before the reset, %s; after it, %s", place,
-                     row_names[row], rdata, before_detail, after_detail));
+      fail($sformatf("STATUS read met by rst_dsp_n %s (%s) gives %h: before the reset, %s; after it, %s (request cycle %0d, acknowledge cycle %0d)",
+                     place, row_names[row], rdata, before_detail, after_detail, request_cycle, acknowledge_cycle));
       return;
     end
     if (before_ok && !after_ok) status_met_before[row]++;
@@ -1271,7 +1274,8 @@ module drongo_awg_tb;
     if ((before_ok && before_masked != 0) || (after_ok && after_masked != 0)) begin
       status_met_masked[row]++;
       status_met_masked_bits[row] |= (before_ok ? before_masked : 0) | (after_ok ? after_masked : 0);
-      $display("STATUS read met by rst_dsp_n %s (%s) at cycle %0d: bits %h masked", place, row_names[row], model.cycle,
+      $display("STATUS read met by rst_dsp_n %s (%s), request cycle %0d, acknowledge cycle %0d: bits %h masked", place,
+               row_names[row], request_cycle, acknowledge_cycle,
                (before_ok ? before_masked : 0) | (after_ok ? after_masked : 0));
     end
   endfunction
@@ -2033,7 +2037,7 @@ module drongo_awg_tb;
       port_read(address, rdata);
       written_back(address, data, rdata, row, place);
     end else if (address == ADDRESS_STATUS) begin
-      if (transfer_saw_dsp_reset)
+      if (transfer_reset_first >= 0)
         judge_status_met(rdata, row, request_cycle, acknowledge_cycle, place);
       else if (!model.status_known(rdata, request_cycle, acknowledge_cycle, detail) ||
                !model.status_matches(rdata, request_cycle, acknowledge_cycle, detail))
@@ -2069,8 +2073,9 @@ module drongo_awg_tb;
 
   // Every cycle of a transfer's handshake, from its request to a little past its cfg_ack, each
   // met by a minimum rst_dsp_n. Each of the three rows must come up. Before each STATUS read the
-  // loop runs again on table 1 and one turn of ADC gaps sets adc_gap, so that the reset changes
-  // adc_gap, active_table, clear_busy and interval_running.
+  // loop runs again on table 1, one turn of ADC gaps sets adc_gap and the three groups are
+  // committed without a marker, so that the reset changes adc_gap, the pending bits,
+  // active_table, clear_busy and interval_running.
   task automatic sweep_dsp_reset(input bit write, input bit [11:0] address);
     logic [31:0] rdata;
     int span;
@@ -2086,6 +2091,7 @@ module drongo_awg_tb;
         gap_percent = 100;
         wait_markers(1);
         gap_mode = GAP_NONE;
+        port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES | COMMAND_COMMIT_FILTER | COMMAND_COMMIT_CAPTURE);
       end else if (!write) begin
         port_write(ADDRESS_GAIN, 32'(12'h5A0 + cut + 1));
       end
@@ -2337,12 +2343,13 @@ module drongo_awg_tb;
     end
 
     // rst_dsp_n at its minimum length, four and three samples low, and a read and a write in the
-    // first clk_cfg cycles after it
-    for (int round = 0; round < 2; round++) begin
+    // first clk_cfg cycles after it; then a read of STATUS first
+    for (int round = 0; round < 4; round++) begin
       port_sync();
       while (model.pass_kind != PASS_NONE) @(posedge clk_dsp);
-      if (round == 0) pulse_dsp_reset(4);
+      if (round[0] == 0) pulse_dsp_reset(4);
       else minimum_dsp_reset();
+      if (round >= 2) port_check(ADDRESS_STATUS);
       port_check(ADDRESS_GAIN);
       port_write(ADDRESS_GAIN, 32'(1000 + round));
       port_check(ADDRESS_GAIN);

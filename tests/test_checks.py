@@ -221,6 +221,8 @@ RESET_MUTANTS = {
     "mutant_status_reset_stale.sv": ("33.333", r"STATUS read met by rst_dsp_n \d+ cycles after its request \(met before it "
                                                r"executed\) gives [0-9a-f]{8}: before the reset, not allowed by the row; "
                                                r"after it, bit \d+ is 1, model has 0"),
+    "mutant_status_holdoff_stale.sv": ("33.333", r"STATUS read [0-9a-f]{8}: bit \d+ is 1, model has 0 over cycles"),
+    "mutant_pending_reset_kept.sv": ("33.333", r"STATUS read met by rst_dsp_n .* after it, bit [456] is 1, model has 0"),
 }
 
 
