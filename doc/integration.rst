@@ -541,9 +541,10 @@ Resets and verification:
 
 - The STATUS sweep of the resets runs sets adc_gap, the commit pending bits,
   active_table and interval_running before each reset, but not overrun,
-  swap_pending or drive_clipped, so a STATUS read met by rst_dsp_n is not
-  seen to show those three bits cleared (specification, Verification plan;
-  design review, R43-6). Bits that change within the window of one side of
+  swap_pending or drive_clipped. Only the read after rst_dsp_n cuts an update
+  pass has update_busy and drive_clipped high before its reset, and no STATUS
+  read met by rst_dsp_n has overrun or swap_pending high before it
+  (specification, Verification plan; design review, R43-6). Bits that change within the window of one side of
   the reset are masked there; the resets runs of run r21 masked none.
 
 ECO, spares and power:

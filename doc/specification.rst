@@ -3063,11 +3063,11 @@ judged on the before side, since such a bit changes within the before window.
 The after side judges the loss. The STATUS sweep sets adc_gap, the three
 commit pending bits, active_table and interval_running before each reset and
 has clear_busy low, but not overrun, update_busy, swap_pending or
-drive_clipped. update_busy is high before the reset for the STATUS read after
-rst_dsp_n cuts an update pass. No run is known to set overrun, swap_pending
-or drive_clipped before a reset that a STATUS read meets, so for those three
-bits the clear by rst_dsp_n is judged only by reads after the reset that find
-them low where the model has them low.
+drive_clipped. update_busy and drive_clipped are high before the reset only
+for the STATUS read after rst_dsp_n cuts an update pass. No run is known to
+set overrun or swap_pending before a reset that a STATUS read meets, so for
+those two bits the clear by rst_dsp_n is judged only by reads after the reset
+that find them low where the model has them low.
 
 The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
 at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the
