@@ -1542,3 +1542,130 @@ The findings were closed before the release layout as follows:
   of 0.448 ns.
 - R42-4 to R42-14: fixed as the table says, in commits f0f84bf and 38e17e5,
   before the release layout.
+
+Bench and hand-off documents, release 4.3
+-----------------------------------------
+
+Release 4.2's own review (findings R43-1 to R43-3) read the README, run r20
+with its tables, the section above, the clock arrival and layout pictures of
+r20, scripts/eco_report.py and the bench's reset checks. It compared tb/ with
+the locked bench and rtl/ and constraints/ with release 4.1, and ran no flow.
+The bench change for R43-1 (commit 5d776c4) was then reviewed by a reviewer
+with no part in it, given the interface note and the bench diff (findings
+R43-4 to R43-10). That reviewer worked the cases below with probe copies of
+the bench and probe register banks, on resets runs 4 and 5 at both clk_cfg
+periods: a STATUS read met by a minimum rst_dsp_n in each clk_dsp cycle of its
+handshake with every read logged, a monitor comparing the design's reset
+cycles with the model's at every edge, a STATUS read raised during and cut by
+both resets, STATUS reads in the first clk_cfg cycles after rst_dsp_n, and a
+sticky bit set at A0, A1 and A2. A transfer met by two DSP resets and the
+interface note's text were read, not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R43-1
+     - The bench skipped every STATUS read whose transfer saw a DSP reset, so
+       a read met before it executed could return a sticky bit or
+       active_table from before the reset, and no document said so.
+     - minor
+     - Each such read is judged by its row on one side of the reset, bits
+       that change in the side's window masked and counted; a STATUS sweep
+       in the resets test; the interface note gives the outcome per row and
+       bit.
+     - mutant_status_reset_stale (release 4.2's bench passes all twelve
+       runs, the new one fails both resets runs); run r21
+   * - R43-2
+     - The ECO change report's wire_length() skipped every route path of
+       more than two points.
+     - minor
+     - Every point of a path is read.
+     - tests/test_eco.py (a four-point path is 28.0 um; the old code gave
+       0.0); run r21 (trial e2's report unchanged, as no path of the
+       layouts has more than two points)
+   * - R43-3
+     - The README was 21,148 characters with a 2.2 MB picture, and the
+       release history and known limits crowded out status, targets and
+       how to build and test.
+     - minor
+     - README of about 12,000 characters with a 30 KB picture from the new
+       picture step; releases in the release notes, known limits in the
+       integration notes.
+     - tests/test_outline_map.py; run r21
+   * - R43-4
+     - A STATUS read raised in the first cycles after rst_dsp_n counts as not
+       met, and the model's 8-cycle change window from the reset masked
+       adc_gap, active_table, clear_busy and interval_running (0x382): a
+       register bank returning STATUS from before the reset for a read seen
+       late in the hold-off passed run 5 and pass 1 of run 4.
+     - major
+     - The model's clear at a reset is exact: every change and pass window
+       is dropped at it. Two rounds after a minimum reset read STATUS first.
+     - mutant_status_holdoff_stale (both resets runs fail); run r21
+   * - R43-5
+     - The window of an update pass that the reset cut masked update_busy
+       and swap_pending after the reset (read after the cut at offset 377).
+     - minor
+     - As R43-4.
+     - run r21 (no masked read in the resets runs)
+   * - R43-6
+     - The STATUS sweep set none of bits 0 and 2 to 6 before the reset: a
+       register bank keeping set commit pending bits through rst_dsp_n
+       passed all twelve runs.
+     - major
+     - Each sweep point commits the three groups before its reset.
+     - mutant_pending_reset_kept (release 4.2's bench passes all twelve
+       runs, the new one fails both resets runs); overrun and swap_pending
+       stay unset before such a reset (integration notes, Known limits)
+   * - R43-7
+     - A bit changed by the execution edge itself, or a set event lost at
+       the clear, changes within the before window and is masked, so those
+       edge rules of the note are not judged on the before side.
+     - note
+     - Stated in the Verification plan; the after side judges the loss.
+     - specification, Verification plan
+   * - R43-8
+     - The before window took the model's state after A2, which the design
+       has cleared, and the after window started two cycles before U11; the
+       stated reason (reset cycles one apart) did not show in any run.
+     - minor
+     - Before: to A1. After: from U11.
+     - run r21
+   * - R43-9
+     - Reset cycles were recorded until half a clk_cfg cycle after cfg_ack,
+       which counted reads under a "no reset" row and could have moved the
+       after window past cfg_ack; messages gave the judging cycle.
+     - minor
+     - Resets are followed from the request to cfg_ack; messages give the
+       request and acknowledge cycles.
+     - run r21 (no read under the row "no reset")
+   * - R43-10
+     - The note's interval_running sentence left out that an interval
+       starts only at a marker with both banks clear.
+     - note
+     - Text corrected.
+     - interface note, Outcomes where requests meet
+
+Cases the reviewer found sound: the rows of the sweep by cut (at 33.333 ns
+cut -1 acknowledge not yet seen, 0 to 3 met before it executed, 4 and 5 not
+yet seen, 6 to 19 acknowledge taken, 20 after cfg_ack; at 36.486 ns shifted
+by about one cut), with no bit masked and every single wrong bit caught; the
+design's reset cycles equal to the model's at every edge over whole resets
+runs; a STATUS read raised during both resets (met before it executed, the
+stale value rejected, six offsets at both periods); a STATUS read cut by both
+resets, which gets no cfg_ack and leaves nothing to judge; a sticky bit set
+at A0 shows in a read at A1, one set at A1 shows its old value, an event at
+A2 is lost and the bit reads 0 after the reset; the narrowed clear_busy
+window of the clear after a reset, which starts where the design drops the
+bit; and the rest of the note's new text against register_bank.sv,
+capture.sv and corrector.sv. No STATUS read of the real bench is met by both
+resets, and cut_by_cfg_reset does not judge a read that completes before its
+cut; both were so before this change.
+
+The findings were closed before the release run: R43-1 in commit 5d776c4,
+R43-2 in 2b061b9, R43-3 in b2db368, R43-4 to R43-10 in 7b6dc69 and 2e77776.
