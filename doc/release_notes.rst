@@ -74,9 +74,15 @@ did not check.
        variation, branch nets kept by a metal-only ECO, setup slack +0.116 ns,
        39.4 mW
      - r20_release
+   * - 4.3
+     - see the README
+     - 4.2's layout byte for byte and its views' checksums; testbench judges
+       STATUS reads met by rst_dsp_n by their row, ECO change report reads
+       every route point, short README with a small outline picture
+     - r21_release
 
 Releases 1.0 to 3.1 share release 1.0's outline, 1941.41 x 1213.38 um
-(2,355,668 um2). Releases 4.0 to 4.2 are 1735.775 x 1084.860 um
+(2,355,668 um2). Releases 4.0 to 4.3 are 1735.775 x 1084.860 um
 (1,883,073 um2).
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to
@@ -100,6 +106,41 @@ test:
   for byte as make patched them at 03fdb65 (eco/rtl.patch and eco/tb.patch).
   The flag is now an ordinary register, reset by rst_dsp_n and stitched into
   a scan chain.
+
+Release 4.3
+-----------
+
+drongo_awg 4.3 is release 4.2's block with a stronger testbench, a fixed ECO
+change report and shorter hand-off documents. The RTL, constraints, flow,
+settings, floorplan and pins are release 4.2's, the layout rebuilds byte for
+byte (final DEF sha256 ca2da3ceb46c683a...), and every hand-off view has
+release 4.2's checksum, as the release record (runs/r21_release.rst) shows.
+Every figure of release 4.2 stands: setup slack +0.116 ns, hold +0.046 ns,
+skew 0.550 ns, 39.43 mW.
+
+What changed:
+
+- The testbench judges every STATUS read that rst_dsp_n meets by its row of
+  the interface note (section Outcomes where requests meet), on one side of
+  the reset at a time, where it skipped such reads before. The resets test
+  sweeps a minimum rst_dsp_n over every clk_dsp cycle of a STATUS read, with
+  adc_gap, the commit pending bits, active_table and interval_running set
+  before each reset, and reads STATUS first after two minimum resets. The
+  model's clear at a reset is now exact. No run was removed and no check
+  narrowed, and the workload run is unchanged, so the power figure stands.
+  Three register-bank mutants that release 4.2's bench passes, or catches in
+  one run by chance, fail the new one and run in make ci.
+- The interface note gives the STATUS outcome in each row, bit by bit where
+  a bit changes during or just after the reset.
+- The ECO change report measures every point of a route path (design review,
+  R43-2). No layout of the project holds a path of more than two points, so
+  no report changes.
+- The README is short and opens with a 30 KB outline picture (make
+  outline-map). The release table is above, and the known limits are in the
+  integration notes, section Known limits.
+
+For integration: nothing changes. The LEF, netlist, Liberty, SDC, SPEF and GDS
+are release 4.2's.
 
 Release 4.2
 -----------

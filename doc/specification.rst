@@ -3245,10 +3245,13 @@ unparsed line or a time-out.
      - the workload run of the testbench in the four-state simulator, and the
        same run failing on mutant 97 (tests/cases/mutant_097_playback.sv); the
        resets run at 7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns,
-       reaching every row of rst_dsp_n, and the same run failing on four
-       register banks that get a reset meeting wrong (tests/cases/mutant_holdoff_none.sv,
-       mutant_holdoff_acknowledge.sv, mutant_read_data_reset.sv, and
-       mutant_holdoff_seven.sv at 36.486 ns), each on the check of its row
+       reaching every row of rst_dsp_n for reads of GAIN, of a drive word and
+       of STATUS, and the same run failing on seven register banks that get a
+       reset meeting wrong (tests/cases/mutant_holdoff_none.sv,
+       mutant_holdoff_acknowledge.sv, mutant_read_data_reset.sv,
+       mutant_status_reset_stale.sv, mutant_status_holdoff_stale.sv,
+       mutant_pending_reset_kept.sv, and mutant_holdoff_seven.sv at
+       36.486 ns), each on the check of its row
      - RTL, in CI
    * - check-reset-holdoff, check-status-clear
      - the hold-off probe in both forms and the STATUS clear probe at the

@@ -262,13 +262,24 @@ own count. Area is standard-cell area without fill.
      - 0 (30 edges one track over the adjusted capacity in the last pass)
      - 0
      - 568,005
+   * - r21_release
+     - see the README
+     - make signoff and --release from a clean checkout of release 4.3:
+       release 4.2's layout byte for byte, bench judging STATUS reads met by
+       rst_dsp_n, ECO change report on every route point
+     - +0.116
+     - 0
+     - +0.046
+     - 0 (as r20)
+     - 0
+     - 568,005
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
 r12_sram_lead.rst, r13_release.rst, r14_release.rst, r15_compact_trials.rst,
 r16_release.rst, r17_branch_trials.rst, r18_release.rst, r19_tune_trials.rst,
-r20_release.rst.
+r20_release.rst, r21_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

@@ -9,25 +9,27 @@ six SRAM macros: 31,660 synthesized cells, nine of them clock gates, on a die
 of 1735.775 x 1084.860 um, and 23 groups of spare cells (437 spares) for
 metal-only ECOs.
 
-![Die of release 4.2 with its rows, standard cells, six SRAM macros and pin groups](doc/images/outline.png)
+![Die of releases 4.2 and 4.3 with its rows, standard cells, six SRAM macros and pin groups](doc/images/outline.png)
 
-Release 4.2's final layout (run r20_release), drawn from its final DEF by
-`make outline-map` (scripts/outline_map.py).
+The final layout of releases 4.2 and 4.3 (one layout, byte for byte, run
+r20_release), drawn from its final DEF by `make outline-map`
+(scripts/outline_map.py).
 
 ## Status
 
 | release | commit | record | run | state |
 |---|---|---|---|---|
+| 4.3 | the commit that adds run r21_release | | r21_release | release 4.2's layout with the bench, ECO change report and documents of release 4.3; signed off once run r21 records its clean-checkout run |
 | 4.2 | d6737b9 | b3b120a | r20_release | signed off at 7.143 ns (140 MHz) |
-| 4.3 | set by its release commit | | | in preparation on main, with release 4.2's layout byte for byte |
 
 `make signoff` from a clean checkout of d6737b9 gave SIGNOFF PASS for
 signoff/drongo_awg.toml, every project check and view reading passed, and
 `signoff run --release` passed on the same tree (run r20_release). Setup slack
 is +0.116 ns against the goal of +0.08 ns, and the routed clk_dsp skew is
-0.550 ns against the target of 0.57 ns, on release 4.1's outline, pins and
-RTL. Nothing is pending, so signoff/pending does not exist; runs/signoff.csv
-holds the recorded figures of drongo_awg. The
+0.550 ns against the target of 0.57 ns. Release 4.3 changes the testbench, the ECO change report and the
+documents only (release notes, section Release 4.3). Nothing is pending, so
+signoff/pending does not exist; runs/signoff.csv holds the recorded figures of
+drongo_awg. The
 [release notes, section Releases](doc/release_notes.rst#releases) list every
 release from 1.0 with its commit and record, and each record gives the
 hand-off views' checksums and what sign-off did not check. The
@@ -89,7 +91,7 @@ targets, the spare cells on the placed design, equivalence of the placed
 netlist with its register clones merged, stage balance, latency probe, reset
 state, the reset hold-off probe in both of its forms, the STATUS clear probe
 at three clk_cfg periods, bench runs in the four-state simulator, the resets
-test at 7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns and four register
+test at 7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns and seven register
 banks that it must fail, and every check's bad-input tests (those of the tool
 check, the spare check, the clone merge, the timing classes, the pictures, the
 ECO's change list and clock-leaf query among them).
