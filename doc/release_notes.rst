@@ -75,7 +75,7 @@ did not check.
        39.4 mW
      - r20_release
    * - 4.3
-     - see the README
+     - 4d813a3
      - 4.2's layout byte for byte and its views' checksums; testbench judges
        STATUS reads met by rst_dsp_n by their row, ECO change report reads
        every route point, short README with a small outline picture

@@ -273,13 +273,146 @@ command, and links to the release notes and the known limits.
 Release run
 -----------
 
-To be recorded by the release run of release 4.3's commit.
+Release 4.3 is commit 4d813a3. A fresh clone of it, with an empty build folder
+and an empty HOME, ran `make signoff` in 35.4 minutes (8 threads a stage, make
+ci of the same commit running beside it for its first 8.0 minutes): the tool
+check, synthesis, layout with the clock tune and the outline picture, hand-off
+views, the whole sign-off beside the final checks, the stage balance and
+reset state, the clock picture, the timing classes, the hold-off delay and the
+readings of the views. The final DEF is release 4.2's byte for byte (sha256
+ca2da3ceb46c683a...), and the outline picture that it drew is the committed
+doc/images/outline.png byte for byte::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+    figures: die_area_um2=1.8831e+06 setup_slack_ns=0.11627 hold_slack_ns=0.046498 power_mw=39.427
+    clock insertion and skew: PASS (slow skew 0.550 ns against the routed target of 0.57 ns; limit 0.6 ns)
+    PASS strict antenna target: worst metal ratio 172.6, target at most 180
+    verdict: EQUIVALENT (exit 0, proven)
+    compare points: 1417 in the reference (1417 counted by the run)
+    PASS stage balance: spread 0.988 ns (limit 1.429 ns)
+    RESET STATE PASS (RTL and final netlist)
+    FIGURE holdoff_d_ns 4.271
+    PASS views 15 of 15, lef_pins 7 items, liberty 9 items, gds 6 items
+
+The goals (8 of 8) and the record (19 of 19) passed, so every recorded figure
+is release 4.2's. The scan shift, clone, spare and TopMetal2 checks passed as
+well. Sign-off's checks, by the time at which each ended within the run (they
+run side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ended after (s)
+   * - bench (16 of 16)
+     - 63
+   * - crossings (7 of 7)
+     - 92
+   * - coverage (3 of 3)
+     - 143
+   * - clocks, constrained, sdc, exceptions
+     - 198
+   * - mutants (2 of 2)
+     - 296
+   * - routing (6 of 6)
+     - 328
+   * - equiv (6 of 6)
+     - 345
+   * - gatesim (24 of 24)
+     - 395
+   * - power (4 of 4)
+     - 396
+   * - ir (2 of 2)
+     - 510
+   * - lvs (12 of 12)
+     - 557
+   * - rtl (7 of 7)
+     - 589
+   * - drc (3 of 3)
+     - 1,394
+
+`signoff run --release` on the same tree, into a folder of its own, after make
+signoff had ended::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (9.4 min)
+
+Its bars allow nothing open.
+
+make ci on a fresh clone of 4d813a3 passed in 8.0 minutes (482 s), beside the
+make signoff run; on a fresh clone of b2db368, before the review fixes, it
+passed in 7.4 minutes alone.
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree and
+read by `make read-views`. The LEF, the netlist, the three Liberty views and
+the six SDC views have release 4.2's checksums (run r20_release). The three
+SPEF files equal release 4.2's views in the working tree (run r20) in every
+line but their ``*DATE`` line, and the GDS equals them once the dates of its
+library and 531 structure records are set to zero (sha256 1f59c8b78548c1cd...
+for both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+   * - drongo_awg.gds
+     - 44,596,664
+     - 95a20121685e042bfb71f647461c7ff8b311d6fc2ecbbebf43ed11a25b0ab46a
+   * - drongo_awg.lef
+     - 86,019
+     - 694fb89f225a53635eb7d0e4d80a32fed38cddbbf9858badab5b66d2a6e96e93
+   * - drongo_awg.v
+     - 4,643,972
+     - 7c65e889dd26b6355eb4e522c239f861f5b07b8fbc4d00588af8f7c276d32f8c
+   * - drongo_awg_slow.lib
+     - 554,655
+     - 32bb769d82ca14c870b2f99081745cced48c31e6d17361ecb7044423dccfb087
+   * - drongo_awg_typ.lib
+     - 554,193
+     - ce3478c72f7875193d278c361738fd01ac2f790d6d2fd9ec62269bf61e79fbbf
+   * - drongo_awg_fast.lib
+     - 545,660
+     - e340f39321798c60a2f1d961519395697fc234d8d371df079ca5c2aceea12792
+   * - drongo_awg_slow.spef
+     - 37,145,156
+     - f5a507f34cc676062a06d27337b9ddd84fc541524491bd16a576addf8af1bd88
+   * - drongo_awg_typ.spef
+     - 37,145,155
+     - e0ec503874951526f2cd4179997d40898294786fcb6e23de9e9bb5f3ee8ee588
+   * - drongo_awg_fast.spef
+     - 37,145,156
+     - 6a5b5f8305a1bc9bcc3b851553a3ee420418ccad1b4a140e69664a7893f1bd54
+   * - drongo_awg_func_slow.sdc
+     - 92,524
+     - e3a5c90737dc476e02a8a0dc5505a891639a6cecba3f52d486145c933d01b053
+   * - drongo_awg_func_typ.sdc
+     - 92,046
+     - 254557556ab8e690d25b491aa4c27a574721191d2667bcf7f041a0f382a5c514
+   * - drongo_awg_func_fast.sdc
+     - 92,404
+     - ff9a202d8b5b18c93353d435ec3728c884237176fe8615ebecda32b43c73562e
+   * - drongo_awg_shift_slow.sdc
+     - 97,524
+     - a86ceaaa2ac00978bce5def1e98ea79d9bee271951e41d65545aaefcf5816ff8
+   * - drongo_awg_shift_typ.sdc
+     - 97,046
+     - cedd88787b8ba78f9e39549942f5b9782c64962c90cacfb6920033c8ff660b54
+   * - drongo_awg_shift_fast.sdc
+     - 97,404
+     - aca3da7da6211f8ef82f8a2e9d8fa4867a04cba19fbfa1947f59e13c1e23e96f
 
 What was not checked
 --------------------
 
 - No flow input changed, so the layout was not laid out again on the working
-  tree; the clean-checkout make signoff of the release run rebuilds it.
+  tree; the clean-checkout make signoff of the release run rebuilt it.
+- Release 4.2 was not rebuilt from its own commit in this run; its
+  clean-checkout sign-off is the one in run r20.
 - The before side of a STATUS read met by rst_dsp_n masks a bit that the
   execution edge changes and a set event lost at the clear (R43-7).
 - overrun and swap_pending are high before no reset that a STATUS read meets

@@ -263,7 +263,7 @@ own count. Area is standard-cell area without fill.
      - 0
      - 568,005
    * - r21_release
-     - see the README
+     - 4d813a3
      - make signoff and --release from a clean checkout of release 4.3:
        release 4.2's layout byte for byte, bench judging STATUS reads met by
        rst_dsp_n, ECO change report on every route point

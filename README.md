@@ -11,23 +11,26 @@ metal-only ECOs.
 
 ![Die of releases 4.2 and 4.3 with its rows, standard cells, six SRAM macros and pin groups](doc/images/outline.png)
 
-The final layout of releases 4.2 and 4.3 (one layout, byte for byte, run
-r20_release), drawn from its final DEF by `make outline-map`
+The final layout of releases 4.2 and 4.3 (one layout, byte for byte, runs
+r20_release and r21_release), drawn from its final DEF by `make outline-map`
 (scripts/outline_map.py).
 
 ## Status
 
 | release | commit | record | run | state |
 |---|---|---|---|---|
-| 4.3 | the commit that adds run r21_release | | r21_release | release 4.2's layout with the bench, ECO change report and documents of release 4.3; signed off once run r21 records its clean-checkout run |
+| 4.3 | 4d813a3 | the commit after it | r21_release | signed off at 7.143 ns (140 MHz), release 4.2's layout and views |
 | 4.2 | d6737b9 | b3b120a | r20_release | signed off at 7.143 ns (140 MHz) |
 
-`make signoff` from a clean checkout of d6737b9 gave SIGNOFF PASS for
+`make signoff` from a clean checkout of 4d813a3 gave SIGNOFF PASS for
 signoff/drongo_awg.toml, every project check and view reading passed, and
-`signoff run --release` passed on the same tree (run r20_release). Setup slack
-is +0.116 ns against the goal of +0.08 ns, and the routed clk_dsp skew is
-0.550 ns against the target of 0.57 ns. Release 4.3 changes the testbench, the ECO change report and the
-documents only (release notes, section Release 4.3). Nothing is pending, so
+`signoff run --release` passed on the same tree (run r21_release). Release 4.3
+changes the testbench, the ECO change report and the documents only (release
+notes, section Release 4.3): its final DEF and hand-off views are release
+4.2's (the GDS and SPEF apart from their date stamps), so every figure of run
+r20_release stands. Setup slack is +0.116 ns
+against the goal of +0.08 ns, and the routed clk_dsp skew is 0.550 ns against
+the target of 0.57 ns. Nothing is pending, so
 signoff/pending does not exist; runs/signoff.csv holds the recorded figures of
 drongo_awg. The
 [release notes, section Releases](doc/release_notes.rst#releases) list every
@@ -39,6 +42,7 @@ list what is left as it is.
 ## Targets and results
 
 Every figure is from run r20_release, the layout of release 4.2 at 7.143 ns,
+which release 4.3 keeps (run r21_release gave the same recorded figures),
 unless the source names another run. Release 4.1's figure (run r18_release)
 stands in brackets where it differs; the r20 record compares the two in full.
 
@@ -83,7 +87,7 @@ With the tools below installed, this is the test command, which CI runs:
 
     make ci
 
-It took 7.0 minutes on a fresh clone of d6737b9 (run r20_release). It runs the
+It took 8.0 minutes on a fresh clone of 4d813a3 (run r21_release). It runs the
 tool check, the model tests, the sign-off command's lock, design, bench,
 mutant and coverage checks, the flow from synthesis through placement with
 the early sign-off run, and the project's CI checks: floorplan and scan
@@ -102,9 +106,9 @@ rebuilds the block from a clean checkout and judges it: synthesis, layout, the
 hand-off views, the whole sign-off beside the project's checks of the final
 layout (the strict antenna run and the spare check among them), then the stage
 balance, the reset state, the clock picture, the timing classes, the hold-off
-delay and a reading of each hand-off view. It took 33.4 minutes with 8 threads
-a stage, and `signoff run --release` on the same tree 8.8 minutes (run
-r20_release).
+delay and a reading of each hand-off view. It took 35.4 minutes with 8 threads
+a stage, and `signoff run --release` on the same tree 9.4 minutes (run
+r21_release).
 
 | make target | what it does |
 |---|---|
