@@ -89,16 +89,11 @@ With the tools below installed, this is the test command, which CI runs:
 
 It took 8.0 minutes on a fresh clone of 4d813a3 (run r21_release). It runs the
 tool check, the model tests, the sign-off command's lock, design, bench,
-mutant and coverage checks, the flow from synthesis through placement with
-the early sign-off run, and the project's CI checks: floorplan and scan
-targets, the spare cells on the placed design, equivalence of the placed
-netlist with its register clones merged, stage balance, latency probe, reset
-state, the reset hold-off probe in both of its forms, the STATUS clear probe
-at three clk_cfg periods, bench runs in the four-state simulator, the resets
-test at 7.143 ns with clk_cfg at 33.333 ns and at 36.486 ns and seven register
-banks that it must fail, and every check's bad-input tests (those of the tool
-check, the spare check, the clone merge, the timing classes, the pictures, the
-ECO's change list and clock-leaf query among them).
+mutant and coverage checks, the flow through placement with the early
+sign-off run, and the project's CI checks: floorplan, scan, spares,
+equivalence of the placed netlist, stage balance, the latency, reset state,
+hold-off and STATUS clear probes, the resets test at both clk_cfg periods with
+seven register banks that it must fail, and every check's bad-input tests.
 
     make signoff
 
