@@ -132,6 +132,10 @@ module corrector #(
   assign publish_pending_next = publish_request | (publish_pending & !begin_publish);
   assign pass_running_next = begin_pass | (pass_running & !table_write_last);
 
+  // A pass's swap is requested in the cycle in which table_write_last ends
+  // the pass, so the scheduler marks it pending at the same edge at which
+  // engine_busy falls: no marker and no STATUS read finds the pass ended
+  // without its swap pending.
   // A marker of pin cycle c is seen in cycle c + 1. start_count then runs
   // out in cycle c + D + 14, so the first update read reaches the bank at
   // the edge that ends cycle c + D + 16.
@@ -153,7 +157,7 @@ module corrector #(
       pass_running <= pass_running_next;
       engine_busy <= update_waiting_next | publish_pending_next | pass_running_next;
       filter_applied <= filter_take;
-      swap_request <= table_write_last;
+      swap_request <= table_final;
       if (update_request) begin
         start_count <= 6'(next_delay) + 6'd12;
         read_bank <= interval_bank;
