@@ -581,6 +581,17 @@ package drongo_awg_reference;
       return pass_kind != PASS_NONE && low >= pass_busy_from + 4 && high < pass_end_low;
     endfunction
 
+    // The testbench may settle the end of a pass from the cycle c of its last table write, as
+    // the SRAM enables show it. A marker in cycle c then finds the pass ended with its swap
+    // pending, and one in cycle c - 1 finds it running.
+    function void pass_seen_ending(longint c);
+      if (pass_kind == PASS_NONE || c < pass_end_low || c > pass_end_high || c <= cycle)
+        fail($sformatf("bench: a pass seen ending in cycle %0d, where the model allows %0d..%0d", c, pass_end_low,
+                       pass_end_high));
+      pass_end_low = c;
+      pass_end_high = c;
+    endfunction
+
     // CLK_DSP EDGE
     function void dsp_edge(bit in_reset, bit marker, bit [31:0] frequency, bit [13:0] adc_data, bit adc_valid);
       sample_slot slot;

@@ -117,6 +117,7 @@ module drongo_awg_tb;
   real       dsp_period = 0.0;
   real       cfg_period = 0.0;
   real       cfg_offset = 0.0;
+  real       cfg_low_stretch = 0.0;       // added to the next low phase of clk_cfg
   int        pass_number = 0;
   int        pass_total = 1;
   int        pass_seeds [4] = '{default: 0};
@@ -136,6 +137,7 @@ module drongo_awg_tb;
   longint    marker_due = 0;
   longint    last_marker_cycle = 0;
   int        marker_count = 0;
+  longint    marker_cycles [$];           // markers placed by cycle, in order
 
   localparam int ADC_RANDOM = 0;
   localparam int ADC_LOOP = 1;
@@ -254,7 +256,10 @@ module drongo_awg_tb;
   initial begin
     wait (clocks_running);
     #(cfg_offset);
-    forever #(cfg_period / 2.0) clk_cfg = !clk_cfg;
+    forever begin
+      #(cfg_period / 2.0 + (clk_cfg ? 0.0 : cfg_low_stretch));
+      clk_cfg = !clk_cfg;
+    end
   end
 
   // DSP INPUTS
@@ -279,6 +284,14 @@ module drongo_awg_tb;
       if (turn_queue.size() > 0) length = turn_queue.pop_front();
       else length = turn_cycles + (turn_jitter > 0 ? random_between(-turn_jitter, turn_jitter) : 0);
       marker_due = next + length;
+    end
+    while (marker_cycles.size() > 0 && marker_cycles[0] < next) begin
+      fail($sformatf("bench: a marker for cycle %0d was placed after that cycle", marker_cycles[0]));
+      void'(marker_cycles.pop_front());
+    end
+    if (marker_cycles.size() > 0 && marker_cycles[0] == next) begin
+      void'(marker_cycles.pop_front());
+      fire = 1;
     end
     tmr_marker <= fire;
     tmr_freq <= frequency;
@@ -2923,6 +2936,7 @@ module drongo_awg_tb;
       if (model.same_bank_repeats[d] == 0 || model.other_bank_repeats[d] == 0)
         fail($sformatf("no repeat of a bin at distance %0d in one bank and across banks", d));
     short_turns();
+    pass_end_swaps();
   endtask
 
   // Turns of 600.4 cycles on average, with markers 600, 601, 600, 601 and 600 cycles apart. A
@@ -2991,6 +3005,192 @@ module drongo_awg_tb;
       $display("turns of 600.4 cycles at k = %0d: pulse bin 62 corrected %0d times, bin 63 %0d times in %0d updates",
                k, int'(end_words[0] - start_words[0]) / 1500, int'(end_words[1] - start_words[1]) / 1500, updates);
     end
+  endtask
+
+  // SWAPS AT THE END OF A PUBLISH
+  // A publish whose swap was already pending before its pass started (COMMAND = 0x18, or 0x08
+  // then 0x10) or was not (0x10 alone), with a marker in the cycle before, at or after the
+  // pass's last table write W and one marker in every turn after it. Each case runs seven
+  // times, with its STATUS read executing at each edge from W - 3 to W + 3.
+  localparam int END_TURN = 8;             // cycles per turn, one table entry per cycle
+  localparam int END_FORMS = 3;
+  localparam realtime STRETCH_MOST = 3.0;  // keeps a stretched clk_cfg cycle under 36.486 ns
+
+  string     end_form_names [END_FORMS] = '{"COMMAND = 0x18", "COMMAND = 0x08 then 0x10", "COMMAND = 0x10"};
+  int        end_cases = 0;
+  int        end_stretched = 0;
+  longint    table_entry_first = -1;       // cycles of the latest writes of table entries 0 and 511
+  longint    table_entry_last = -1;
+
+  // W is the cycle of a pass's last table write. The SRAM enable check holds a pass to entries
+  // 0 to 511 at 512 edges in a row, so W comes 511 cycles after the write of entry 0, which is
+  // seen in time to place a marker at W - 1. The write of entry 511 is then checked against it.
+  always @(negedge clk_dsp) begin
+    for (int m = sram_watch::PLAYBACK_TABLE0; m <= sram_watch::PLAYBACK_TABLE1; m++)
+      if (sram_watch::write[m] && !dsp_in_reset) begin
+        if (sram_watch::write_address[m] == 9'd0) table_entry_first = model.cycle;
+        if (sram_watch::write_address[m] == 9'd511) table_entry_last = model.cycle;
+      end
+  end
+
+  function automatic string from_end(input int offset);
+    if (offset == 0) return "W";
+    return offset > 0 ? $sformatf("W+%0d", offset) : $sformatf("W-%0d", -offset);
+  endfunction
+
+  // On an idle port a transfer raised at a clk_cfg fall executes at the fourth clk_dsp edge
+  // after the next clk_cfg rise S. S is placed half a clk_dsp period before the first of those
+  // edges, away from any tie. Rises on one clk_cfg grid reach only some of the edges around W,
+  // so the low phases of a few clk_cfg cycles before S are stretched to move it there.
+  task automatic status_read_at(input longint target, output logic [31:0] status);
+    realtime first_edge;
+    realtime start;
+    realtime shift;
+    int stretches;
+    first_edge = dsp_edge_time + (target - 3 - model.cycle) * dsp_step;
+    start = first_edge - dsp_step / 2.0;
+    @(posedge clk_cfg);
+    shift = start - $realtime - cfg_step * $floor((start - $realtime) / cfg_step);
+    stretches = int'($ceil(shift / STRETCH_MOST));
+    if ((start - $realtime) / cfg_step < stretches + 4) begin
+      fail($sformatf("bench: too little time to place a STATUS read at cycle %0d", target));
+      return;
+    end
+    if (stretches > 0) end_stretched++;
+    for (int s = 0; s < stretches; s++) begin
+      cfg_low_stretch = shift / stretches;
+      @(posedge clk_cfg);
+    end
+    cfg_low_stretch = 0.0;
+    while ($realtime < start - 1.5 * cfg_period) @(posedge clk_cfg);
+    port_check(ADDRESS_STATUS);
+    port_sync();
+    status = request_rdata;
+    // stretched phases are rounded to the time step, so S is only near its place
+    if (meet_start_time - start > dsp_step / 4.0 || start - meet_start_time > dsp_step / 4.0 ||
+        differs(meet_execute_time, first_edge + 3 * dsp_step))
+      fail($sformatf("bench: a STATUS read placed at %0.3f ns for cycle %0d started at %0.3f ns and executed at %0.3f ns",
+                     start, target, meet_start_time, meet_execute_time));
+  endtask
+
+  // The table that plays in each of four turns from `first_marker`, by the turn's samples on
+  // dac_data: N for the published value, S for the stale one and ? for anything else.
+  task automatic watch_turns(input longint first_marker, input int value, input int stale, output string played);
+    bit published;
+    bit old;
+    played = "";
+    for (int j = 0; j < 4; j++) begin
+      published = 1;
+      old = 1;
+      for (longint c = first_marker + j * END_TURN + 7; c < first_marker + (j + 1) * END_TURN + 7; c++) begin
+        // at a clk_dsp fall dac_data holds the output of the cycle that ends at the next edge
+        while (model.cycle + 1 < c) @(negedge clk_dsp);
+        if (dac_data !== 16'(value)) published = 0;
+        if (dac_data !== 16'(stale)) old = 0;
+      end
+      played = {played, published ? "N" : old ? "S" : "?"};
+    end
+  endtask
+
+  // The stale value and the active table are taken as the case before left them at the pins,
+  // so that each case is judged on its own.
+  task automatic pass_end_case(input int form, input int offset, input int read, input int value, inout int stale);
+    longint last;
+    longint first_marker;
+    longint exchange;
+    longint read_at;
+    bit playing;
+    bit busy;
+    bit pending;
+    bit active;
+    logic [31:0] status;
+    string played;
+    string expected;
+    string name;
+
+    port_read(ADDRESS_STATUS, status);
+    playing = status[STATUS_ACTIVE_TABLE];
+    if (status[STATUS_SWAP_PENDING] !== 1'b0)
+      fail($sformatf("a swap is pending before a publish at the end of a pass (STATUS %h)", status));
+    for (int i = 0; i < END_TURN; i++) port_write(ADDRESS_DRIVE + 12'(i), 32'(value) << 8);
+    if (form == 1) port_write(ADDRESS_COMMAND, COMMAND_SWAP);
+    port_sync();
+    table_entry_first = -1;
+    port_write(ADDRESS_COMMAND, form == 0 ? COMMAND_SWAP | COMMAND_PUBLISH : COMMAND_PUBLISH);
+    port_sync();
+
+    // W from the SRAM watch, which the model then takes as the end of its pass
+    do @(negedge clk_dsp); while (table_entry_first < 0);
+    last = table_entry_first + 511;
+    model.pass_seen_ending(last);
+    first_marker = last + offset;
+    for (int j = 0; j < 4; j++) marker_cycles.push_back(first_marker + j * END_TURN);
+    read_at = last + read;
+    fork
+      status_read_at(read_at, status);
+      watch_turns(first_marker, value, stale, played);
+    join
+    if (table_entry_last != last)
+      fail($sformatf("bench: the pass wrote table entry 0 in cycle %0d and entry 511 in cycle %0d", table_entry_first,
+                     table_entry_last));
+
+    // one exchange, at the first marker from W on
+    name = $sformatf("publish by %s, first marker in cycle %s", end_form_names[form], from_end(offset));
+    expected = offset < 0 ? "SNNN" : "NNNN";
+    if (played != expected)
+      fail($sformatf("%s: the turns of markers 0 to 3 play %s, expected %s (N the published table, S the stale one)",
+                     name, played, expected));
+
+    // A read shows STATUS as it stood before its execution edge. update_busy falls at edge W,
+    // and the pass's swap is marked pending at the same edge, so no read before the exchange
+    // shows both low.
+    exchange = first_marker + (offset < 0 ? END_TURN : 0) + 1;
+    busy = read_at <= last;
+    pending = (form != 2 || read_at > last) && read_at <= exchange;
+    active = read_at > exchange ? !playing : playing;
+    if (!status[STATUS_UPDATE_BUSY] && !status[STATUS_SWAP_PENDING] && read_at <= exchange)
+      fail($sformatf("STATUS read executed at %s after a %s shows update_busy 0 and swap_pending 0 before the tables exchanged (%h)",
+                     from_end(read), name, status));
+    else if (status[STATUS_UPDATE_BUSY] !== busy || status[STATUS_SWAP_PENDING] !== pending ||
+             status[STATUS_ACTIVE_TABLE] !== active)
+      fail($sformatf("STATUS read executed at %s after a %s: update_busy %b, swap_pending %b, active_table %b, expected %b, %b, %b",
+                     from_end(read), name, status[STATUS_UPDATE_BUSY], status[STATUS_SWAP_PENDING],
+                     status[STATUS_ACTIVE_TABLE], busy, pending, active));
+    stale = played[3] == "N" ? value : played[3] == "S" ? stale : -1;
+    end_cases++;
+  endtask
+
+  task automatic pass_end_swaps();
+    int value;
+    int stale;
+    marker_enable = 0;
+    wait_pass();
+    wait_clear();
+    frequency = 32'h0080_0000;
+
+    // both tables at 1000, and pulse 0 over the whole table from position 0
+    for (int i = 0; i < 512; i++) port_write(ADDRESS_DRIVE + 12'(i), 32'd1000 << 8);
+    set_pulse(0, 32'd0, 32'd0, 0, 512, 32'h8000, 1, 0);
+    for (int p = 1; p < 4; p++) port_write(ADDRESS_PULSE + 12'(8 * p + 4), 0);
+    port_write(ADDRESS_COMMAND, COMMAND_COMMIT_PULSES);
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) publish();
+      port_sync();
+      marker_cycles.push_back(model.cycle + 20);
+      wait_dsp(40);
+    end
+
+    // Each case publishes a value of its own on the entries that a turn plays, so it differs
+    // from the table of the case before.
+    stale = 1000;
+    for (int form = 0; form < END_FORMS; form++)
+      for (int offset = -1; offset <= 1; offset++)
+        for (int read = -3; read <= 3; read++) begin
+          value = 1280 + 4 * end_cases;
+          pass_end_case(form, offset, read, value, stale);
+        end
+    $display("publishes at the end of a pass: %0d cases, %0d with clk_cfg cycles stretched to place the STATUS read",
+             end_cases, end_stretched);
   endtask
 
   // OVERRUN

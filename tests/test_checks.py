@@ -237,6 +237,31 @@ def test_bench_reset_mutant(case):
     assert re.search(r"^BENCH FAIL cycle \d+: " + message, log, re.M), log[-3000:]
 
 
+# PASS END
+# A corrector that marks a pass's swap pending one edge after the pass has ended, run through
+# the marker test. With a swap already pending, in either command form, a marker at the pass's
+# last table write must give one exchange, and after a publish alone a STATUS read one edge
+# later must not find the pass ended with no swap pending.
+PASS_END_MUTANTS = {
+    "mutant_pass_end_swap.sv": [
+        r"publish by COMMAND = 0x18, first marker in cycle W: the turns of markers 0 to 3 play NSSS, expected NNNN",
+        r"publish by COMMAND = 0x08 then 0x10, first marker in cycle W: the turns of markers 0 to 3 play NSSS, "
+        r"expected NNNN",
+        r"STATUS read executed at W\+1 after a publish by COMMAND = 0x10, first marker in cycle W\S* shows "
+        r"update_busy 0 and swap_pending 0 before the tables exchanged",
+    ],
+}
+
+
+@pytest.mark.parametrize("case", sorted(PASS_END_MUTANTS))
+def test_bench_pass_end_mutant(case):
+    (CASE_REPORTS / Path(case).stem / "bench.log").unlink(missing_ok=True)
+    run_case("check-bench-case", case, "BENCH_PLUSARGS=+test=marker +seed=1 +period_ns=7.143")
+    log = report(case, "bench.log")
+    for message in PASS_END_MUTANTS[case]:
+        assert re.search(r"^BENCH FAIL cycle \d+: " + message, log, re.M), message
+
+
 # The resets test at the grade's clocks, and at the slowest clk_cfg that the hold-off allows.
 @pytest.mark.parametrize("cfg_period", ["33.333", "36.486"])
 def test_resets_at_the_grade_period(cfg_period):
