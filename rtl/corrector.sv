@@ -118,6 +118,7 @@ module corrector #(
   logic       begin_publish;
   logic       begin_pass;
   logic       filter_take;
+  logic       table_final;
   logic       table_write_last;
   logic       update_waiting_next;
   logic       publish_pending_next;
@@ -435,7 +436,6 @@ module corrector #(
 
   // Entry i pairs sample i with sample i + 1, so it is written one cycle
   // after sample i; entry 511 takes the first sample, kept from the start.
-  logic        table_final;
   logic [15:0] first_sample;
   logic [15:0] previous_sample;
 

@@ -8,8 +8,8 @@ module reset_synchronizer (
 
   logic synchronized_n;
 
-  // The pin is sampled like data, so the domain's asynchronous clears only
-  // change right after a clock edge and SRAM pins stay timed.
+  // The pin is sampled like data, so the domain's asynchronous clears start
+  // at a clock edge and their paths into the SRAM pins can be timed.
   synchronizer #(
     .WIDTH(1)
   ) u_synchronizer (
