@@ -1,8 +1,8 @@
 # FINAL CHECKS
 # The targets of the specification that sign-off does not measure, on the routed block:
 # clock insertion and skew, TopMetal2 spacing, a scan shift through every chain, the
-# clone list, the strict antenna run and the equivalence of the final netlist with the
-# RTL. Each writes its report to
+# clone list, the strict antenna run, the equivalence of the final netlist with the RTL,
+# the spare cells and the reset clears into the SRAM pins. Each writes its report to
 # build/drongo_awg/final_checks/ and a .passed stamp, so that a failed check leaves its
 # report behind. make -k final-checks runs them all.
 FINAL_CLONE_LIST ?= $(CLONE_LIST)
@@ -14,7 +14,7 @@ FINAL_CHECK_DIR ?= $(BUILD)/final_checks
 final-checks: $(FINAL_CHECK_DIR)/clock.passed $(FINAL_CHECK_DIR)/topmetal2.passed \
     $(FINAL_CHECK_DIR)/scan_shift.passed $(FINAL_CHECK_DIR)/clones.passed \
     $(FINAL_CHECK_DIR)/strict_antenna.passed $(FINAL_CHECK_DIR)/equivalence.passed \
-    $(FINAL_CHECK_DIR)/spares.passed
+    $(FINAL_CHECK_DIR)/spares.passed $(FINAL_CHECK_DIR)/reset_clear.passed
 
 # The checks' own negative cases.
 final-checks-test:
@@ -208,16 +208,39 @@ timing-classes: $(foreach run,$(CLASS_RUNS),$(CLASS_DIR)/$(run).tsv) scripts/tim
 	    --report $(CLASS_DIR)/classes.tsv
 
 # HOLD-OFF DELAY
-# The fixed delay d of the reset hold-off bound, measured on the final layout at the slow
-# corner for the interface note; a pin or path that is not found stops it.
+# The fixed delay d of the reset hold-off bound 2Tc + d < 11T, measured on the final layout
+# at the slow corner; a pin or path that is not found stops it. The slowest clk_cfg of the
+# interface note (section Resets) is derived with d = 5.6 ns, so a larger d fails.
 HOLDOFF_DELAY := $(FINAL_CHECK_DIR)/holdoff_delay.txt
+HOLDOFF_D_LIMIT := 5.6
 
 .PHONY: holdoff-delay
-holdoff-delay: $(HOLDOFF_DELAY)
+holdoff-delay: $(FINAL_CHECK_DIR)/holdoff_delay.passed
 
 $(HOLDOFF_DELAY): $(FINAL_DEF) $(FINAL_DIR)/slow.spef scripts/holdoff_delay.tcl $(SDC)
 	$(call stage,CHECK_DEF=$(FINAL_DEF) CORNER_LIBS="$(CORNER_LIBS_slow)" PARASITICS=$(FINAL_DIR)/slow.spef \
 	    $(TIMING) scripts/holdoff_delay.tcl > $@.log 2>&1 && grep '^FIGURE' $@.log > $@ && cat $@,$(FINAL_CHECK_DIR)/holdoff_delay.log)
+
+$(FINAL_CHECK_DIR)/holdoff_delay.passed: $(HOLDOFF_DELAY) scripts/holdoff_check.py
+	python3 scripts/holdoff_check.py $(HOLDOFF_DELAY) --limit $(HOLDOFF_D_LIMIT) | tee $(FINAL_CHECK_DIR)/holdoff_check.txt
+	@touch $@
+
+# RESET CLEARS INTO THE SRAM PINS
+# The paths from the reset synchronizers through a register's asynchronous clear or preset
+# into the SRAM address, data and enable pins, in func mode, for setup at the slow corner
+# and for hold at the fast corner. Sign-off leaves the clear and preset arcs out.
+$(FINAL_CHECK_DIR)/reset_clear_slow.tsv: DELAY := max
+$(FINAL_CHECK_DIR)/reset_clear_fast.tsv: DELAY := min
+
+$(FINAL_CHECK_DIR)/reset_clear_%.tsv: $(FINAL_DEF) $(FINAL_DIR)/%.spef scripts/reset_clear_timing.tcl $(SDC)
+	$(call stage,CHECK_DEF=$(FINAL_DEF) CORNER_LIBS="$(CORNER_LIBS_$*)" PARASITICS=$(FINAL_DIR)/$*.spef CORNER=$* \
+	    DELAY=$(DELAY) OUTPUT=$@ $(TIMING) scripts/reset_clear_timing.tcl,$(FINAL_CHECK_DIR)/reset_clear_$*.log)
+
+$(FINAL_CHECK_DIR)/reset_clear.passed: $(FINAL_CHECK_DIR)/reset_clear_slow.tsv $(FINAL_CHECK_DIR)/reset_clear_fast.tsv \
+        scripts/reset_clear_check.py
+	python3 scripts/reset_clear_check.py --setup $(FINAL_CHECK_DIR)/reset_clear_slow.tsv \
+	    --hold $(FINAL_CHECK_DIR)/reset_clear_fast.tsv --report $(FINAL_CHECK_DIR)/reset_clear.txt
+	@touch $@
 
 # AREA BUDGET
 # Cells by kind, macros, keep-outs and rows of the final layout, with the demand of the

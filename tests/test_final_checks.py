@@ -565,3 +565,102 @@ def test_final_equivalence_without_a_netlist(tmp_path):
     assert result.returncode == 1
     assert "FAIL equivalence: no netlist" in result.stdout
     assert "no netlist" in (tmp_path / "work.rpt").read_text()
+
+
+# HOLD-OFF DELAY
+
+def test_holdoff_delay_passes_under_its_limit():
+    status, output = run("holdoff_check.py", CASES / "holdoff_delay_good.txt", "--limit", "5.6")
+    assert status == 0, output
+    assert "HOLDOFF DELAY PASS: d 4.270 ns" in output
+
+
+def test_holdoff_delay_fails_over_its_limit():
+    status, output = run("holdoff_check.py", CASES / "holdoff_delay_over.txt", "--limit", "5.6")
+    assert status == 1
+    assert "HOLDOFF DELAY FAIL: d 7.270 ns" in output
+
+
+@pytest.mark.parametrize("edit, message", [
+    (lambda text: text.replace("FIGURE d_request_ns 0.930\n", ""), "no d_request_ns"),
+    (lambda text: text.replace("4.270", "4.370"), "is not its parts' sum"),
+    (lambda text: text.replace("0.930", "n/a"), "unparsed line 'FIGURE d_request_ns n/a'"),
+    (lambda text: text + "FIGURE holdoff_d_ns 4.270\n", "unparsed line"),
+    (lambda text: "", "no d_clear_ns"),
+])
+def test_holdoff_delay_fails_on_a_bad_report(tmp_path, edit, message):
+    figures = tmp_path / "holdoff_delay.txt"
+    figures.write_text(edit((CASES / "holdoff_delay_good.txt").read_text()))
+    status, output = run("holdoff_check.py", figures, "--limit", "5.6")
+    assert status == 1
+    assert message in output
+
+
+def test_holdoff_delay_fails_without_its_report(tmp_path):
+    status, output = run("holdoff_check.py", tmp_path / "absent.txt", "--limit", "5.6")
+    assert status == 1
+    assert "No such file" in output
+
+
+# RESET CLEARS INTO THE SRAM PINS
+
+def reset_clear(tmp_path, setup, hold):
+    return run("reset_clear_check.py", "--setup", setup, "--hold", hold, "--report", tmp_path / "reset_clear.txt")
+
+
+def test_reset_clear_passes_on_positive_slack(tmp_path):
+    status, output = reset_clear(tmp_path, CASES / "reset_clear_slow_good.tsv", CASES / "reset_clear_fast_good.tsv")
+    assert status == 0, output
+    assert "setup (slow): 6 SRAM pins reached, worst +0.025 ns" in output
+    assert "RESET CLEAR CHECK PASS" in (tmp_path / "reset_clear.txt").read_text()
+
+
+def test_reset_clear_fails_on_release_4_3(tmp_path):
+    status, output = reset_clear(tmp_path, CASES / "reset_clear_slow_release_4_3.tsv",
+                                 CASES / "reset_clear_fast_good.tsv")
+    assert status == 1
+    assert ("setup at slow: -0.509 ns at u_playback.u_playback_table1.u_macro/A_WEN from "
+            "u_reset_dsp.u_synchronizer.settled$_DFF_P_/Q through u_corrector.engine_busy$_DFF_PP0_/RESET_B") in output
+    assert "RESET CLEAR CHECK FAIL" in output
+
+
+def test_reset_clear_fails_on_negative_hold(tmp_path):
+    lines = (CASES / "reset_clear_fast_good.tsv").read_text().splitlines()
+    lines[3] = "-0.0010" + lines[3][lines[3].index("\t"):]
+    hold = tmp_path / "fast.tsv"
+    hold.write_text("\n".join(lines) + "\n")
+    status, output = reset_clear(tmp_path, CASES / "reset_clear_slow_good.tsv", hold)
+    assert status == 1
+    assert "hold at fast: -0.001 ns at " in output
+
+
+@pytest.mark.parametrize("edit, message", [
+    (lambda lines: [lines[0].replace("corner slow", "corner typ")] + lines[1:], "corner typ, slow expected"),
+    (lambda lines: [lines[0].replace("delay max", "delay min")] + lines[1:], "delay min, max expected"),
+    (lambda lines: ["# report"] + lines[1:], "unreadable header"),
+    (lambda lines: [lines[0], "slack\tendpoint"] + lines[2:], "unreadable columns"),
+    (lambda lines: lines[:2], "no SRAM pin is reached through a clear or preset"),
+    (lambda lines: lines[:1], "no header"),
+    (lambda lines: lines + ["n/a\tu_x.u_macro/A_MEN\tu_y/Q\tu_z/RESET_B"], "unparsed slack 'n/a'"),
+    (lambda lines: lines + ["0.5\tu_x.u_macro/A_MEN\tu_y/Q\t"], "unparsed line"),
+    (lambda lines: lines + ["0.5\tu_x.u_macro/A_MEN\tu_y/Q"], "unparsed line"),
+    (lambda lines: lines + ["0.5\tu_corrector.stage4_write/D\tu_y/Q\tu_z/RESET_B"], "is no SRAM input pin"),
+])
+def test_reset_clear_fails_on_a_bad_table(tmp_path, edit, message):
+    setup = tmp_path / "slow.tsv"
+    setup.write_text("\n".join(edit((CASES / "reset_clear_slow_good.tsv").read_text().splitlines())) + "\n")
+    status, output = reset_clear(tmp_path, setup, CASES / "reset_clear_fast_good.tsv")
+    assert status == 1
+    assert message in output
+
+
+def test_reset_clear_fails_with_the_corners_swapped(tmp_path):
+    status, output = reset_clear(tmp_path, CASES / "reset_clear_fast_good.tsv", CASES / "reset_clear_slow_good.tsv")
+    assert status == 1
+    assert "delay min, max expected" in output
+
+
+def test_reset_clear_fails_without_its_table(tmp_path):
+    status, output = reset_clear(tmp_path, tmp_path / "absent.tsv", CASES / "reset_clear_fast_good.tsv")
+    assert status == 1
+    assert "No such file" in output
