@@ -219,7 +219,8 @@ Where part of a case is not run, the row says so.
        assertion at the SRAM pins.
      - serious
      - Both resets are synchronized on assertion as well as on release, so SRAM
-       pins change only at clock edges and all paths into them are timed.
+       pins change on paths from clock edges, which the layout's repair and
+       the reset clear check time with the clear arcs.
        Flops that feed SRAM pins carry no reset where an enable that the reset
        clears qualifies them.
      - bench run resets (rst_dsp_n at its minimum length at five points of

@@ -161,8 +161,9 @@ asynchronous to clk_dsp.
 Release 3.0 is signed off with clk_dsp at 7.143 ns at the slow corner. Any
 longer clk_dsp period keeps every setup check, since the port budgets below
 are in ns from the clock pin or the register mean. Hold, insertion delay and
-skew do not depend on the period. The reset hold-off (section Resets) sets the
-slowest clk_cfg for each clk_dsp.
+skew do not depend on the period. The reset hold-off sets the slowest clk_cfg
+for each clk_dsp, and clk_cfg runs at most at half the clk_dsp frequency
+(section Resets).
 
 The converter ports are timed against the clk_dsp pin, not against the
 registers inside. The block takes the converters to be clocked from the same
@@ -222,9 +223,12 @@ and enabled a pulse. The register port waits 8 clk_dsp cycles after rst_dsp_n
 before it forwards a transfer, which holds while 2Tc + d < 11T, with T the
 clk_dsp period, Tc the clk_cfg period and d = 5.6 ns. With clk_dsp at 140 MHz
 clk_cfg must run at 27.41 MHz or faster, a period of at most 36.486 ns
-(23.2 MHz at 120 MHz). The interface note, section Resets, gives the
-derivation and the full behaviour, and its section Outcomes where requests
-meet gives what software sees of a transfer that a reset meets.
+(23.2 MHz at 120 MHz). clk_cfg runs at most at half the clk_dsp frequency (a
+period of at least 14.286 ns at 140 MHz), because the acknowledge of a memory
+read that a minimum rst_cfg_n cuts could otherwise complete the next transfer
+in its place. The interface note, section Resets, gives the derivation and the
+full behaviour, and its section Outcomes where requests meet gives what
+software sees of a transfer that a reset meets.
 
 Scan and test mode
 ------------------
@@ -271,10 +275,10 @@ Register port
 The register port is a request and acknowledge interface on clk_cfg with a
 12-bit word address and 32-bit data. The master holds cfg_req and the transfer
 until a one-cycle cfg_ack, and lowers cfg_req for at least one cycle before the
-next transfer. An access to a table, the drive or the target can wait up to one
-corrector pass (about 5 us) for its acknowledge. The interface note, section
-Register port, gives the protocol, the register map and the outcome of
-meeting requests.
+next transfer. An access to a table, the drive or the target can wait up to two
+corrector passes (about 9 us at 140 MHz) for its acknowledge. The interface
+note, section Register port, gives the protocol, the register map and the
+outcome of meeting requests.
 
 Spare cells
 -----------

@@ -155,9 +155,9 @@ ADC
 
 The ADC sample of cycle a is x(a) = adc_data(a), sign-extended, when
 adc_valid(a) = 1. When adc_valid(a) = 0, x(a) is the last valid sample (0 if
-there has been none since reset). The sample is paired with the DAC sample of
-cycle a - D, where D is the active loop delay. See the specification for the
-bin-crossing rule.
+there has been none since reset). The sample is paired with the DAC sample on
+dac_data in cycle a - D, where D is the active loop delay. See the
+specification for the bin-crossing rule.
 
 Register port
 -------------
@@ -203,7 +203,8 @@ which row of the table of meetings below applies.
      - clk_cfg
      - first edge that samples cfg_req high once the port has sampled it low
        since its last transfer and its synchronizer shows the DSP side's
-       acknowledge low; the request rises and the transfer's fields are held
+       acknowledge low, and after rst_cfg_n no earlier than R4 (section
+       Resets); the request rises and the transfer's fields are held
    * - D1, D2
      - clk_dsp
      - the first two edges after S carry the request through the synchronizer
@@ -229,7 +230,8 @@ which row of the table of meetings below applies.
        its synchronizer
 
 A memory access, or a COMMAND write with the swap or publish bit, that meets a
-pass stays taken at D3 and executes at the first edge after the pass ends.
+pass stays taken at D3 and executes at the first edge after update_busy falls,
+W + 1 for a pass whose last table write is at edge W (section Memories).
 
 Register map
 ~~~~~~~~~~~~
@@ -268,11 +270,14 @@ value reaches the datapath only when its group is committed (see Commit groups).
    * - 0x004
      - UPDATE_CYCLES
      - R
-     - [15:0] length of the last update or publish pass in clk_dsp cycles
+     - [15:0] length of the last update or publish pass in clk_dsp cycles: the
+       cycles from the pass's first memory read to its last table write,
+       519 + TAPS for every update and publish (a publish, which reads no bank
+       or target, is counted from the edge of an update's first read)
    * - 0x005
      - INTERVAL
      - RW, capture group
-     - [3:0] k, averaging over 2^k turns; a write above 8 stores 8
+     - [3:0] k, averaging over 2^k turns; a k above 8 stores 8
    * - 0x006
      - LOOP_DELAY
      - RW, capture group
@@ -324,14 +329,15 @@ value reaches the datapath only when its group is committed (see Commit groups).
 
 Unused bits of a register read 0. Reads of the setting registers return the
 shadow value. STATUS bits [1:0] and [10] are cleared by writing 1, and a set
-event in the same cycle wins. drive_clipped is set when an update pass clips a
-drive entry at the 24-bit limit of the drive accumulator, where the drive no
-longer follows the correction. A publish pass never sets it. The drive memory
-is not cleared by reset, so an update pass over entries that were never
-written since power-up may set it at random; software writes the drive
-entries that it uses, or clears the bit after the first update. Software tells
-a release 2.1 block, whose STATUS[10] has this meaning, from an earlier one by
-the ID's version.
+event in the same cycle wins. overrun is set at edge m + 2 for the marker of
+cycle m, adc_gap two edges after the ADC cycle of its crossing. drive_clipped
+is set when an update pass clips a drive entry at the 24-bit limit of the drive
+accumulator, where the drive no longer follows the correction. A publish pass
+never sets it. The drive memory is not cleared by reset, so an update pass over
+entries that were never written since power-up may set it at random; software
+writes the drive entries that it uses, or clears the bit after the first
+update. Software tells a release 2.1 block, whose STATUS[10] has this meaning,
+from an earlier one by the ID's version.
 
 Commit groups
 ~~~~~~~~~~~~~
@@ -341,10 +347,18 @@ shadows are copied to the datapath at the group's next latch point, and the
 pending bit then clears:
 
 - pulse group (POSITION, INCREMENT, WINDOW, AMPLITUDE, PULSE_CONTROL): at the
-  next tmr_marker;
-- filter group (TAP, GAIN, CENTRE): at the start of the next update or publish
-  pass;
-- capture group (INTERVAL, LOOP_DELAY): at the start of the next interval.
+  first marker that sees the commit;
+- filter group (TAP, GAIN, CENTRE): at the edge at which the next update or
+  publish pass starts, two edges before an update's first memory read;
+- capture group (INTERVAL, LOOP_DELAY): at the marker that starts the next
+  interval, if it sees the commit.
+
+Which marker sees a commit follows the marker rule (section Outcomes where
+requests meet). An update for the marker of cycle m takes the filter group at
+edge m + D + 14, with the D in force after that marker, so a filter commit that
+executes at edge m + D + 14 or m + D + 15 waits for the next pass. A publish
+that executes at edge E while no pass runs or waits starts at edge E + 1, so a
+COMMAND write that commits the filter group and publishes takes the new group.
 
 A POSITION is loaded only if it was written since the last pulse commit took
 effect. Pulses whose POSITION was not written keep stepping from where they
@@ -356,12 +370,41 @@ Memories
 
 TABLE, DRIVE and TARGET are reached through the register port only while no
 update or publish pass runs. A transfer to one of them, and a COMMAND write with
-the swap or publish bit, waits on the DSP side until the pass ends, and then
-executes. cfg_ack is delayed by that wait, which is at most one pass (about 600
-clk_dsp cycles). SRAM contents survive both resets and are random at power-up.
+the swap or publish bit, waits on the DSP side until update_busy falls, and then
+executes. cfg_ack is delayed by that wait, which is at most two passes (about
+1,200 clk_dsp cycles). Two passes are met when a COMMAND publish executes at
+edge m + 1 after an interval-ending marker of cycle m. It is acknowledged at
+once and its pass runs right after that marker's update, so a TABLE, DRIVE or
+TARGET access after it waits for both passes, about 1,100 clk_dsp cycles. The
+same happens when a publish that waited for a pass executes at its end (edge
+W + 1) while the marker of cycle W starts an update. SRAM contents survive both
+resets and are random at power-up.
 
 Outcomes where requests meet
 ----------------------------
+
+A marker of cycle m decides on the state that a STATUS read executing at edge
+m + 1 returns. Its own effects reach update_busy, interval_running,
+swap_pending and active_table at edge m + 1, so a read at m + 2 shows them. The
+commit pending bits that it takes clear, and overrun is set, at edge m + 2. For
+a request that executes at edge E this gives:
+
+- A pulse or capture commit, a swap command or a publish with E at or before m
+  is seen by the marker, and one with E at m + 1 or later is not.
+- A publish at edge m runs first, so an interval that the marker ends is an
+  overrun. A publish at m + 1 runs after that marker's update (section
+  Memories).
+- A pass ends at the edge W of its last table write, and its swap is marked
+  pending at the same edge. A read at W returns update_busy 1, and where no
+  publish waits behind the pass, one at W + 1 returns update_busy 0 with
+  swap_pending 1. A marker of cycle W therefore finds the pass ended with its
+  swap pending and exchanges the tables. A marker of cycle W - 1 finds the pass
+  running, so there is no exchange and the swap waits for the first marker
+  after the pass ends. A STATUS read never returns update_busy 0 and
+  swap_pending 0 together between the end of a pass and its exchange.
+- After the clear that follows an overrun or a disable, an interval starts from
+  the marker of the first cycle in which a read returns clear_busy 0. After
+  rst_dsp_n it can start one cycle earlier (see below).
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +412,8 @@ Outcomes where requests meet
    * - meeting
      - outcome
    * - port access to TABLE, DRIVE or TARGET during an update or publish pass
-     - waits until the pass ends, then executes on the memory as the pass left it
+     - waits until update_busy falls (section Memories), then executes on the
+       memory as the pass left it
    * - port write to TABLE in the cycle of a swap
      - the write lands in the table that is idle when it executes; the order is free
    * - port read of TABLE after a swap
@@ -379,7 +423,8 @@ Outcomes where requests meet
    * - commit written twice before its latch point
      - one commit, with the shadows as they are at the latch point
    * - swap command while a swap is pending
-     - one swap at the next marker
+     - one swap at the next marker that sees the command; a command at edge
+       m + 1 after a marker of cycle m that exchanges is a second swap
    * - swap or publish command during a pass
      - waits until the pass ends (as a memory access)
    * - publish while an interval runs
@@ -388,6 +433,7 @@ Outcomes where requests meet
      - the tables exchange at that marker; its sample uses the new table
    * - marker while a swap is pending and a pass runs
      - no exchange; the swap waits for the first marker after the pass ends
+       (the marker of cycle W at the earliest)
    * - two crossings of one bin in flight in the capture pipeline
      - both samples are added; the read takes the newest sum in flight
    * - STATUS W1C in the cycle that sets the bit
@@ -438,16 +484,18 @@ which that edge falls:
      - any value that one of the rows above gives
 
 The bits that change during or just after the reset are these. update_busy
-falls at the DSP side's clear, and a pass that was running is cut.
-swap_pending falls at the clear, and no swap follows. clear_busy rises at the
-clear and stays high through the clear of both banks, which ends 512 clk_dsp
-cycles after the DSP side leaves reset, so a read that executes after the
-hold-off shows it high. interval_running falls at the clear and stays low until
-software sets loop_enable again and an interval then starts, at the first
-marker with both banks clear. The sticky bits fall at the clear, and a set
-event in the cycle in which the clear comes is lost with them. A read whose
-execution falls before the clear shows every bit as it stood just before its
-execution edge, so a bit that the same edge changes shows its old value.
+falls at the DSP side's clear, and a pass that was running is cut. swap_pending
+falls at the clear, and no swap follows. clear_busy rises at the clear and
+stays high through the clear of both banks. With U3 the clk_dsp edge at which
+the DSP side leaves reset (section Resets), a read returns clear_busy 1 through
+edge U3 + 511, so a read that executes after the hold-off shows it high.
+interval_running falls at the clear and stays low until software sets
+loop_enable again and an interval then starts, at the first marker with both
+banks clear, which can already be the marker of cycle U3 + 511. The sticky bits
+fall at the clear, and a set event in the cycle in which the clear comes is
+lost with them. A read whose execution falls before the clear shows every bit
+as it stood just before its execution edge, so a bit that the same edge changes
+shows its old value.
 
 Resets
 ------
@@ -468,11 +516,12 @@ Resets
    * - rst_cfg_n
      - 4 clk_cfg cycles
      - the clk_cfg half of the handshake, cfg_ack, cfg_rdata
-     - every clk_dsp register; the DSP keeps playing, capturing and correcting
+     - every clk_dsp register; the DSP keeps playing, capturing and correcting;
+       the acknowledge synchronizer keeps sampling
 
 Both resets are synchronized in their own domain on assertion and on release,
-so every register in a domain, and every SRAM pin, changes only at a clock edge
-of that domain. The DSP side enters reset at the third clk_dsp edge after
+so every register in a domain, and every SRAM pin, changes on a timed path from
+a clock edge of that domain. The DSP side enters reset at the third clk_dsp edge after
 rst_dsp_n is sampled low and leaves it at the third edge after it is sampled
 high, counting the sampling edge as the first. The clk_cfg side does the same
 with clk_cfg. With test_mode = 1 the synchronizers are bypassed and the pins
@@ -522,22 +571,31 @@ follows the clk_dsp grade:
      - 5.11
      - 8.6%
 
-For any other clk_dsp the bound 2Tc + d < 11T gives the slowest clk_cfg. On
-release 3.0's routed layout at the slow corner, with the sign-off derates,
-d_clear is 3.83 ns (reset synchronizer to the acknowledge's clear, its clear
-to output and the clk_cfg synchronizer's setup) and d_request 0.71 ns, and the
-clk_dsp flops of the reset synchronizer, the request synchronizer and the
-hold-off counter lie within 0.04 ns of one another, so d is 4.58 ns there
-(make holdoff-delay). On release 4.0's layout d_clear is 3.36 ns, d_request
-0.86 ns and the spread 0.08 ns, so d is 4.30 ns (run r16); on release 4.1's
-d_clear is 3.72 ns, d_request 1.01 ns and the spread 0.01 ns, so d is 4.74 ns
-(run r18); on release 4.2's d_clear is 3.33 ns, d_request 0.93 ns and the
-spread 0.01 ns, so d is 4.27 ns (run r20). The
-table keeps d = 5.6 ns, which is the more cautious; with 4.58 ns clk_cfg could
-go down to 27.03 MHz at 140 MHz. A faster clk_cfg lowers the request
-sooner, so there is no bound on that side. A second execution would also
-replace read_data before cfg_rdata takes it only beyond 2Tc + d_clear = 13T,
-which never binds first.
+For any other clk_dsp the bound 2Tc + d < 11T gives the slowest clk_cfg. d is
+measured on the routed layout at the slow corner, with the sign-off derates,
+by make holdoff-delay: d_clear from the reset synchronizer through the
+acknowledge's clear and its clear to output to the clk_cfg synchronizer's
+setup, d_request, and the spread of the clk_dsp arrivals at the reset
+synchronizer, the request synchronizer and the hold-off counter. make signoff
+fails when d is over 5.6 ns. On release 4.4's layout d_clear is 2.98 ns,
+d_request 0.78 ns and the spread 0.06 ns, so d is 3.82 ns (run r22). The
+table keeps d = 5.6 ns, which is the more cautious. With release 3.0's
+d = 4.58 ns, the figure of the probe below, clk_cfg could go down to
+27.03 MHz at 140 MHz. A faster clk_cfg lowers the request sooner, so the
+hold-off sets no bound on that side. A second execution would
+also replace read_data before cfg_rdata takes it only beyond
+2Tc + d_clear = 13T, which never binds first.
+
+clk_cfg runs at most at half the clk_dsp frequency (a period of at least
+14.286 ns at 140 MHz, 16.667 ns at 120 MHz). This limit comes from rst_cfg_n.
+A memory read raises its acknowledge two clk_dsp edges after it executes. With
+a faster clk_cfg, a rst_cfg_n of the minimum 4 clk_cfg cycles that cuts such a
+read lets its acknowledge reach the port after the port has left reset and
+raised its next request. That transfer is then completed by the old
+acknowledge and never executed, and each following one by its predecessor's,
+so a write is lost and the reads shift by one, each returning the data of the
+transfer before it. The argument for the held words in the specification,
+section Clocking, also needs a bound on clk_cfg, which this one covers.
 
 A probe testbench (tests/probe/reset_holdoff_tb.sv, make check-reset-holdoff)
 puts a minimum rst_dsp_n at every clk_dsp cycle of a read and of a write,
@@ -587,7 +645,11 @@ hold-off one cycle shorter fails (specification, section Bench runs).
 
 The register port watches cfg_req through rst_cfg_n. A master that holds cfg_req
 high through that reset must still lower it for one cycle before its next
-transfer is taken.
+transfer is taken. With R1 the first clk_cfg edge that samples rst_cfg_n high,
+the clk_cfg side leaves reset at R3, and the port's running flop, set at R3,
+gates the start. After rst_cfg_n the port takes its first request at the
+fourth clk_cfg edge after the pin is sampled high (R4), at the earliest, so a
+request held high from R2 is taken at R4.
 
 While the DSP side is in reset, ADC samples are ignored, dac_valid is low, and
 no transfer executes. A pass cut by rst_dsp_n leaves the drive memory and the
@@ -600,4 +662,4 @@ committed.
 
 After rst_cfg_n the port accepts a new request only once the DSP side has
 released any transfer that was in flight, which it does within a few clk_dsp
-cycles of seeing the request fall.
+cycles of seeing the request fall. This rests on the clk_cfg limit above.

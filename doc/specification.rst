@@ -67,17 +67,19 @@ Otherwise::
 
 The sample appears on dac_data in cycle c + 7.
 
-At a marker (tmr_marker(c) = 1), before the sample of cycle c is formed:
+At a marker (tmr_marker(c) = 1), before the sample of cycle c is formed, these
+steps are taken on the state that a STATUS read executing at edge c + 1
+returns (interface note, section Outcomes where requests meet):
 
 1. If the pulse group is pending, every active pulse setting takes its shadow.
    pos_p takes its shadow if POSITION p was written since the last pulse commit,
    and otherwise steps as in 2.
 2. Every other pos_p steps: pos_p = pos_p + increment_p (the increment active
    after step 1).
-3. If a swap is pending and no update or publish pass runs, the active and idle
-   tables exchange. "A pass runs" is STATUS.update_busy as it stands in the
-   marker cycle. It rises in the cycle after an interval-ending marker, so a
-   swap left pending by the previous update still happens at that marker.
+3. If a swap is pending and no update or publish pass runs (STATUS.update_busy
+   is 0), the active and idle tables exchange. An interval-ending marker raises
+   update_busy only after it has decided, at edge c + 1, so a swap left pending
+   by the previous update still happens at that marker.
 
 The table select, the pulse settings and the capture tag travel with each
 sample through the pipeline, so a commit or a swap takes effect on exactly the
@@ -90,7 +92,7 @@ Each DAC sample carries a tag: its table address, a capture flag
 (tag_capture = an interval is running, and the winning pulse is live with its
 capture flag set) and the accumulating bank of its interval. With D the active
 loop delay, the ADC sample x(a) of cycle a is paired with the tag of the DAC
-sample of cycle a - D.
+sample on dac_data in cycle a - D.
 
 A crossing happens in cycle a when tag_capture(a - D) = 1 and either
 tag_capture(a - D - 1) = 0 or address(a - D) differs from address(a - D - 1).
@@ -137,44 +139,65 @@ the centre c::
 The update reads the bank once per bin in the order (c - TAPS + 1 + t) mod 512,
 t = 0..511, clears each word behind its read, and feeds the first TAPS - 1
 errors again from flops for the wrap-around: 511 + TAPS feed cycles. It writes
-the drive memory and all 512 entries of the idle table, and then marks a swap
-pending, so the new table takes over at the first marker after the update.
-Capture read to table write is at most 14 cycles, and the whole update, from its
-first memory read to its last table write, fits in 600 cycles with the start
-delay at D = 31 and TAPS = 16. STATUS.update_busy is high from the
-interval-ending marker to the last table write. UPDATE_CYCLES holds the length
-of the last pass.
+the drive memory and all 512 entries of the idle table. The pass ends at the
+edge W of its last table write, at which the swap is marked pending and
+update_busy falls (unless a publish waits behind the pass). The new table takes
+over at the first marker that finds the pass ended, the marker of cycle W at
+the earliest (interface note, section Outcomes where requests meet). Capture
+read to table write is at most 14 cycles, and the whole update, from its first
+memory read to its last table write, fits in 600 cycles with the start delay at
+D = 31 and TAPS = 16.
+STATUS.update_busy rises at edge m + 1 for the interval-ending marker of cycle
+m and falls at W. UPDATE_CYCLES holds the length of the last pass, the cycles
+from the pass's first memory read to its last table write, 519 + TAPS for
+every update and publish (a publish, which reads no bank or target, is counted
+from the edge at which an update makes its first read).
 
 A publish command runs the same pass with every error forced to 0. It reads no
 bank, leaves the drive memory unchanged, writes the idle table from the drive,
-and marks a swap pending. Both passes apply a pending filter group at their
-start.
+and marks a swap pending as an update does. A publish that executes at edge E
+while no pass runs or waits shows in update_busy from a read at E + 1 and
+starts at edge E + 1. It then keeps an update's timing, with edge E + 3 in
+place of the first bank read, and lasts as long as an update. Both passes apply
+a pending filter group at the edge at which they start, two edges before an
+update's first memory read.
 
 Overrun. A marker that ends an interval while a pass runs sets STATUS.overrun.
 Capture stops (no interval starts at that marker) and no update is made for
 the interval that has just ended. Its bank is cleared in a pass of its own once
-the running pass ends, and the next interval starts at the first marker after
-both banks are clear. A pending swap waits for the first marker after the pass.
+the running pass ends. The clear starts D + 16 cycles after the ending marker,
+or 3 cycles after the end of a pass that runs or waits then, and lasts 512
+cycles. The next interval starts from the marker of the first cycle in which a
+STATUS read returns clear_busy 0. A pending swap waits for the first marker
+after the pass.
 
-A capture group applied at a marker that also ends an interval takes effect
-for the new interval at once. The update of the completed interval then starts
-D + 16 cycles after the marker with the new D, and the completed interval's last
-D samples are paired with the new D, so a changed D can pair a few of them twice
-or not at all. LOOP_DELAY is therefore meant to be committed while no interval
-runs.
+A capture group applied at a marker that also ends an interval takes effect for
+the new interval at once. The update of the completed interval then starts
+D + 16 cycles after the marker with the new D and the completed interval's k,
+and the completed interval's last D samples are paired with the new D, so a
+changed D can pair a few of them twice or not at all. LOOP_DELAY is therefore
+meant to be committed while no interval runs.
 
-Clearing CONTROL.loop_enable ends the running interval at the next marker
-without an update, and its bank is cleared as after an overrun. After rst_dsp_n
-both banks are cleared at once (512 cycles).
+A marker at which CONTROL.loop_enable is 0 ends the running interval without an
+update, and its bank is cleared as after an overrun. A 0 and then a 1 written
+between two markers therefore end nothing. After rst_dsp_n both banks are
+cleared at once (512 cycles), and a read returns clear_busy 1 through edge
+U3 + 511, U3 being the clk_dsp edge at which the DSP side leaves reset. The
+first interval can already start at the marker of cycle U3 + 511.
 
 Resets
 ------
 
 The interface note gives what each reset clears and its minimum length. Each
-reset is synchronized on assertion as well as on release, so that SRAM address,
-data and enable pins change only at clock edges and every path into them is
-timed. Flops that feed SRAM pins have no reset of their own where their value
-is qualified by an enable that the reset clears.
+reset is synchronized on assertion as well as on release, so every clear starts
+at a clock edge and every path from it into the SRAM address, data and enable
+pins is timed. Static timing leaves out the arcs from a register's clear or
+preset to its output by default, so the layout's repair stages time these paths
+with the arcs, and a final check (make final-checks, reset clear check) fails
+on negative setup slack at the slow corner or hold slack at the fast corner at
+any SRAM pin on a path through a clear or preset. Flops that feed SRAM pins
+have no reset of their own where their value is qualified by an enable that the
+reset clears.
 
 Units
 -----
@@ -325,9 +348,15 @@ Connections between units
 
 All are clk_dsp signals, registered at their source unless marked
 combinational. port_strobe, publish_request and the register bank's
-swap_request are combinational (the execute cycle qualified by engine_busy low),
-so that none can land in the cycle in which an interval-ending marker raises
-engine_busy. rst_n is the synchronized DSP reset.
+swap_request are combinational (the execute cycle qualified by engine_busy
+low), so a memory access never meets a pass. Each of them can still fall in
+the cycle in which the corrector sees an interval-ending marker, since
+engine_busy rises only at its end. A memory access there comes well before the
+update's first read, and a swap_request is marked pending after the marker has
+decided. A publish_request there sets publish_pending, and begin_publish waits
+until no update waits and no pass runs, so the publish pass follows the
+update and engine_busy stays high through both. rst_n is the synchronized DSP
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -524,12 +553,14 @@ register port are timed against the mean clock arrival at their registers.
 The request and the acknowledge of the register handshake enter two-flop
 synchronizers. The held address, write data and read data are qualified by
 them. Each path into a first synchronizer stage or out of a held word has
-set_max_delay -ignore_clock_latency of one clk_dsp period (7.143 ns) and no hold
-check. A held word is taken on the receiving side two receiving edges after
-its request or acknowledge has been captured, at the earliest, so a word that
-settles within one clk_dsp period is stable when it is taken. The reset pins
-carry the same bound into their synchronizers. There is no clock group and no
-blanket false path.
+set_max_delay -ignore_clock_latency of one clk_dsp period (7.143 ns) and no
+hold check. A held word is taken on the receiving side two receiving edges
+after its request or acknowledge has been captured, at the earliest, so a word
+that settles within one clk_dsp period is stable when it is taken. On the
+clk_cfg side this needs two clk_cfg periods to span a clk_dsp period, which the
+limit of clk_cfg to half the clk_dsp frequency covers (interface note, section
+Resets). The reset pins carry the same bound into their synchronizers. There is
+no clock group and no blanket false path.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1972,17 +2003,19 @@ Reset hold-off and synchronizers
 The register port's hold-off after rst_dsp_n holds while 2Tc + d < 11T
 (interface note, section Resets), with T the clk_dsp period, Tc the clk_cfg
 period and d = 5.6 ns of fixed delay. Since d does not scale with T, the ratio
-limit moves with the grade: at 7.143 ns, Tc < (78.573 - 5.6) / 2 = 36.486 ns, so
-clk_cfg may run as slow as 27.41 MHz, and clk_dsp at most 5.108 times as fast
-as clk_cfg. At 140 and 30 MHz the ratio is 4.67, a margin of 8.6% on clk_cfg
-(22.6% at 120 MHz). The probe (make check-reset-holdoff) runs clk_dsp at
-7.143 ns in two forms (interface note, section Resets). Without delays it runs
-the whole design with clk_cfg at 33.333 ns on four phases, at 30.303 ns and at
-36.486 ns, and finds a fault only beyond about Tc = 6T. With d on the handshake,
-a minimum reset that loses a cycle to its synchronizer and the old
-acknowledge's capture placed 0.5 ps before its clear arrives, it passes at the
-bound and fails 1 ps beyond it, for d = 5.6 ns (36.486 ns) and for the
-measured d = 4.58 ns (36.996 ns). The derivation and the probe agree.
+limit moves with the grade: at 7.143 ns, Tc < (78.573 - 5.6) / 2 = 36.486 ns,
+so clk_cfg may run as slow as 27.41 MHz, and clk_dsp at most 5.108 times as
+fast as clk_cfg. At the other end clk_cfg runs at most at half the clk_dsp
+frequency (interface note, section Resets). At 140 and 30 MHz the ratio is
+4.67, a margin of 8.6% on clk_cfg (22.6% at 120 MHz). The probe
+(make check-reset-holdoff) runs clk_dsp at 7.143 ns in two forms (interface
+note, section Resets). Without delays it runs the whole design with clk_cfg at
+33.333 ns on four phases, at 30.303 ns and at 36.486 ns, and finds a fault only
+beyond about Tc = 6T. With d on the handshake, a minimum reset that loses a
+cycle to its synchronizer and the old acknowledge's capture placed 0.5 ps
+before its clear arrives, it passes at the bound and fails 1 ps beyond it, for
+d = 5.6 ns (36.486 ns) and for the measured d = 4.58 ns (36.996 ns). The
+derivation and the probe agree.
 
 The two-flop synchronizers resolve for one clk_dsp period less the first
 stage's clock to output and the second stage's setup, about 7.143 - 0.8 - 0.35
@@ -3069,6 +3102,23 @@ set overrun or swap_pending before a reset that a STATUS read meets, so for
 those two bits the clear by rst_dsp_n is judged only by reads after the reset
 that find them low where the model has them low.
 
+The marker run ends with 63 publishes timed against the end of their own pass.
+The bench takes W, the cycle of the pass's last table write, from the SRAM
+enables as the write of entry 0 plus 511, checks the write of entry 511
+against it, and lets the reference model end its pass there. For a publish by
+COMMAND = 0x18, by 0x08 then 0x10, and by 0x10 alone, a marker in cycle W - 1,
+W or W + 1, followed by one per 8-cycle turn, must give exactly one exchange
+on dac_data: at the next marker for W - 1, and at that marker for W and W + 1.
+A STATUS read at each edge from W - 3 to W + 3 must never show update_busy and
+swap_pending both low before the exchange, and its update_busy, swap_pending
+and active_table must match exact values. One clk_cfg grid reaches only some
+of those edges, so the bench lengthens the low phase of up to twelve clk_cfg
+cycles before the read, each by at most 3 ns, which keeps every clk_cfg cycle
+under 36.486 ns. The model's pass end then comes from the design's own SRAM
+writes, so the marker rule at W is judged by the test's own expectations. The
+test covers publish passes only, at 7.143 ns and 33.333 ns, and not an update
+pass that ends with a swap pending.
+
 The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
 at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the
 hold-off bound (make check-reset-holdoff) keeps whole picoseconds and judges
@@ -3139,9 +3189,11 @@ cycle shorter fails there.
      - DR-14
    * - marker (seeds 1 and 2)
      - realignment at turns of random length with windows across the turn
-       start, swaps at a marker, positive and negative increments, and a
+       start, swaps at a marker, positive and negative increments, a
        captured pulse stepped back at each marker so that bins are read again
-       2 to 12 cycles after their crossing, in one bank and across banks
+       2 to 12 cycles after their crossing, in one bank and across banks, and
+       publishes with a marker and a STATUS read around the pass's last
+       table write
      - DR-05, DR-06, DR-15
    * - overrun (seed 1)
      - markers closer than an update, STATUS.overrun set and cleared, k = 1
@@ -3214,6 +3266,18 @@ unparsed line or a time-out.
        register's lag at least its floor (2P 0.52, 1P 512x32 0.33, 1P 512x16
        0.20 ns) at the slow corner (from release 4.1)
      - routed design with the SPEF of each corner
+   * - final-checks: reset clear
+     - every SRAM input pin reached through a register's asynchronous clear or
+       preset, with the clear and preset arcs on, in func mode: no negative
+       setup slack at the slow corner and no negative hold slack at the fast
+       corner (from release 4.4)
+     - routed design with the slow and fast SPEF
+   * - holdoff-delay
+     - the hold-off delay d (d_clear, d_request and the spread of the
+       counting flops) at the slow corner at most 5.6 ns, the d with which
+       the interface note derives the slowest clk_cfg (judged from release
+       4.4)
+     - routed design with the slow SPEF, at sign-off
    * - final-checks: topmetal2
      - no TopMetal2 shape in the block, and 5 um between TopMetal2 lines where
        one is wider than 5 um and they run side by side for over 50 um (the
@@ -3251,7 +3315,9 @@ unparsed line or a time-out.
        mutant_holdoff_acknowledge.sv, mutant_read_data_reset.sv,
        mutant_status_reset_stale.sv, mutant_status_holdoff_stale.sv,
        mutant_pending_reset_kept.sv, and mutant_holdoff_seven.sv at
-       36.486 ns), each on the check of its row
+       36.486 ns), each on the check of its row; the marker run failing on a
+       corrector that marks a pass's swap pending one edge after the pass ends
+       (tests/cases/mutant_pass_end_swap.sv)
      - RTL, in CI
    * - check-reset-holdoff, check-status-clear
      - the hold-off probe in both forms and the STATUS clear probe at the
