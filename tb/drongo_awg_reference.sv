@@ -220,6 +220,8 @@ package drongo_awg_reference;
     bit        pass_computed = 0;
     bit        clear_after_pass = 0;
     bit        clear_after_bank = 0;
+    longint    pass_seen_end = -1;         // end of the last pass, as the bench saw it
+    longint    swap_command_edge = -1;     // execution edge of a swap command waiting on that pass
     bit        clear_running = 0;
     longint    clear_start_low = 0;
     longint    clear_start_high = 0;
@@ -323,6 +325,8 @@ package drongo_awg_reference;
       pass_kind = PASS_NONE;
       pass_computed = 0;
       clear_after_pass = 0;
+      pass_seen_end = -1;
+      swap_command_edge = -1;
       clear_running = 0;
       reset_clear_pending = 1;
       for (int b = 0; b < 2; b++) begin
@@ -590,6 +594,27 @@ package drongo_awg_reference;
                        pass_end_high));
       pass_end_low = c;
       pass_end_high = c;
+      pass_seen_end = c;
+    endfunction
+
+    // Whether update_busy is known after this cycle's edge, for a transfer that waits on it. It
+    // is known during a pass whose end the bench has settled and after that pass while nothing
+    // else can raise it: no interval runs, the loop is off and no bank clear runs.
+    function bit engine_known(output bit busy);
+      busy = pass_kind != PASS_NONE;
+      if (pass_seen_end < 0) return 0;
+      if (busy) return pass_end_low == pass_end_high && cycle >= pass_busy_from + 4;
+      return !interval_running && !loop_enable && !clear_running;
+    endfunction
+
+    // A swap command raised during a pass whose end W is settled executes at edge W + 1, so
+    // its swap is marked pending there and not at its acknowledge.
+    function void swap_command_waits();
+      if (pass_kind == PASS_NONE || pass_end_low != pass_end_high)
+        fail("bench: a swap command waits on a pass whose end is not settled");
+      else if (swap_command_edge >= 0)
+        fail("bench: a second swap command waits on the same pass");
+      swap_command_edge = pass_end_high + 1;
     endfunction
 
     // CLK_DSP EDGE
@@ -622,6 +647,7 @@ package drongo_awg_reference;
       if (pass_kind == PASS_UPDATE && !pass_computed && cycle >= pass_start) compute_pass();
       if (pass_kind != PASS_NONE && cycle >= pass_end_high) finish_pass();
       if (clear_running && cycle >= clear_done_high) clear_running = 0;
+      if (cycle == swap_command_edge) swap_pending = 1;
 
       // marker and phase
       if (marker) apply_marker();
@@ -760,6 +786,7 @@ package drongo_awg_reference;
 
     function void start_update(bit bank, int k);
       pass_kind = PASS_UPDATE;
+      pass_seen_end = -1;
       pass_busy_from = cycle;
       pass_start = cycle + loop_delay + 16;
       pass_end_low = pass_start + 509 + taps;
@@ -781,6 +808,7 @@ package drongo_awg_reference;
         finish_pass();
       end
       pass_kind = PASS_PUBLISH;
+      pass_seen_end = -1;
       pass_busy_from = acknowledge;
       pass_end_low = earliest + PUBLISH_SHORTEST;
       pass_end_high = acknowledge + PASS_LONGEST + 4;
@@ -1068,7 +1096,14 @@ package drongo_awg_reference;
             if (data[0]) pulse_pending = 1;
             if (data[1]) filter_pending = 1;
             if (data[2]) capture_pending = 1;
-            if (data[3]) swap_pending = 1;
+            if (data[3] && swap_command_edge < 0) begin
+              swap_pending = 1;
+            end else if (data[3]) begin
+              if (acknowledge <= swap_command_edge)
+                fail($sformatf("a swap command that waits on a pass is acknowledged in cycle %0d, by its execution edge %0d",
+                               acknowledge, swap_command_edge));
+              swap_command_edge = -1;
+            end
             if (data[4]) start_publish(request, acknowledge);
           end
           default: ;

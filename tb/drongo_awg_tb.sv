@@ -194,6 +194,8 @@ module drongo_awg_tb;
   longint    cfg_cycle = 0;
   int        transfer_cycles_last = 0;
   int        transfer_dsp_cycles_last = 0;
+  longint    acknowledge_cycle_last = 0;
+  realtime   cfg_ack_rise_time = -1.0;
   int        transfers = 0;
   bit        cfg_release_at_request = 0;
   bit        either_active = 0;
@@ -464,6 +466,8 @@ module drongo_awg_tb;
   int        edge_startup = 0;
   bit [1:0]  edge_request_sync = 0;
   bit        edge_busy = 0;
+  bit        edge_engine_known = 0;    // update_busy before the next edge, where the model knows it
+  bit        edge_engine_busy = 0;
   bit        edge_ack = 0;
   bit        edge_ack_old = 0;
   realtime   edge_ack_time = -1.0;
@@ -478,6 +482,7 @@ module drongo_awg_tb;
   realtime   meet_start_time = -1.0;
   realtime   meet_execute_time = -1.0;
   realtime   meet_capture_time = -1.0;
+  realtime   meet_finish_time = -1.0;  // the clk_cfg edge that raises cfg_ack
   int        meet_before = 0;          // executions before the DSP reset that met it
   int        meet_after = 0;
   bit        meet_taken = 0;           // acknowledge sampled by the clk_cfg side before that reset
@@ -490,6 +495,7 @@ module drongo_awg_tb;
   realtime   dsp_step = 0.0;
   realtime   cfg_edge_time = -1.0;
   realtime   cfg_step = 0.0;
+  realtime   cfg_step_longest = 0.0;
 
   always @(posedge clk_dsp) begin
     if (dsp_edge_time >= 0.0) dsp_step = $realtime - dsp_edge_time;
@@ -499,7 +505,13 @@ module drongo_awg_tb;
   always @(posedge clk_cfg) begin
     if (cfg_edge_time >= 0.0) cfg_step = $realtime - cfg_edge_time;
     cfg_edge_time = $realtime;
+    if (cfg_step > cfg_step_longest) cfg_step_longest = cfg_step;
   end
+
+  always @(posedge cfg_ack) cfg_ack_rise_time = $realtime;
+
+  // Taken between edges, so that the next clk_dsp edge sees the model as it stood after this one.
+  always @(negedge clk_dsp) edge_engine_known = model.engine_known(edge_engine_busy);
 
   function automatic bit edge_engine_transfer(bit write, bit [11:0] address, bit [31:0] data);
     return model.is_memory(address) || (write && address == ADDRESS_COMMAND && data[4:3] != 0);
@@ -549,6 +561,7 @@ module drongo_awg_tb;
     meet_start_time = -1.0;
     meet_execute_time = -1.0;
     meet_capture_time = -1.0;
+    meet_finish_time = -1.0;
     meet_before = 0;
     meet_after = 0;
     meet_taken = 0;
@@ -632,6 +645,7 @@ module drongo_awg_tb;
     finish = !edge_cfg_reset && edge_request && edge_ack_sync[1];
     edge_seen_low = (edge_seen_low && !start) || (!edge_request && cfg_req !== 1'b1);
     edge_ack_sync = {edge_ack_sync[0], ack_seen};
+    if (finish && meet_open) meet_finish_time = $realtime;
     if (ack_seen && meet_open && meet_started && (meet_entry_time < 0.0 || meet_entry_time == $realtime)) begin
       if (!meet_taken) meet_capture_time = $realtime;
       meet_taken = 1;
@@ -669,6 +683,7 @@ module drongo_awg_tb;
     bit transfer_start;
     bit execute;
     bit memory_read;
+    bit engine_hold;
     if (test_mode !== 1'b0) edge_lose();
     if (meet_classify) meet_decide();
 
@@ -679,12 +694,15 @@ module drongo_awg_tb;
     end
 
     if (!edge_dsp_reset) begin
-      if (edge_busy && edge_engine_transfer(edge_exec_write, edge_exec_address, edge_exec_data) &&
-          (model.pass_kind != PASS_NONE || model.cycle - last_marker_cycle < 8))
-        edge_lose();
+      // a transfer that waits on update_busy is followed only where the model knows that bit
+      engine_hold = 0;
+      if (edge_busy && edge_engine_transfer(edge_exec_write, edge_exec_address, edge_exec_data)) begin
+        if (edge_engine_known) engine_hold = edge_engine_busy;
+        else if (model.pass_kind != PASS_NONE || model.cycle - last_marker_cycle < 8) edge_lose();
+      end
       transfer_start = edge_startup == STARTUP_CYCLES && !edge_busy && !edge_ack && edge_memory_step == 0 &&
                        edge_request_sync[1];
-      execute = edge_busy && edge_request_sync[1];
+      execute = edge_busy && edge_request_sync[1] && !engine_hold;
       memory_read = model.is_memory(edge_exec_address) && !edge_exec_write;
       if (execute && meet_open) begin
         if (meet_entry_time < 0.0) begin
@@ -1121,6 +1139,8 @@ module drongo_awg_tb;
     in_pass = model.pass_kind != PASS_NONE && request_cycle >= model.pass_busy_from + 4 &&
               request_cycle + 24 < model.pass_end_low;
     pass_end = model.pass_end_low;
+    if (in_pass && write && address == ADDRESS_COMMAND && data[3] && model.pass_seen_end >= 0)
+      model.swap_command_waits();
 
     waited = 0;
     do begin
@@ -1133,6 +1153,7 @@ module drongo_awg_tb;
     end while (cfg_ack !== 1'b1);
     rdata = cfg_rdata;
     acknowledge_cycle = model.cycle;
+    acknowledge_cycle_last = acknowledge_cycle;
     transfer_cycles_last = waited;
     transfer_dsp_cycles_last = int'(acknowledge_cycle - request_cycle);
     transfers++;
@@ -3011,15 +3032,26 @@ module drongo_awg_tb;
   // A publish whose swap was already pending before its pass started (COMMAND = 0x18, or 0x08
   // then 0x10) or was not (0x10 alone), with a marker in the cycle before, at or after the
   // pass's last table write W and one marker in every turn after it. Each case runs seven
-  // times, with its STATUS read executing at each edge from W - 3 to W + 3.
-  localparam int END_TURN = 8;             // cycles per turn, one table entry per cycle
-  localparam int END_FORMS = 3;
-  localparam realtime STRETCH_MOST = 3.0;  // keeps a stretched clk_cfg cycle under 36.486 ns
+  // times, with its STATUS read executing at each edge from W - 3 to W + 3. In the last two
+  // forms a swap command written during the pass waits and executes at W + 1. It holds the
+  // port over W, so each of those cases has one STATUS read, between the first marker and a
+  // second one END_GAP cycles later.
+  localparam int END_TURN = 8;               // cycles per turn, one table entry per cycle
+  localparam int END_FORMS = 5;
+  localparam int END_WAITING_FORM = 3;       // first form with a swap command during the pass
+  localparam int END_GAP = 256;
+  localparam int END_READ_LATE = 192;
+  localparam realtime CFG_SLOWEST = 36.486;  // the interface note's slowest clk_cfg at 140 MHz
+  localparam realtime STRETCH_MARGIN = 0.05; // covers the rounding of each half period to 1 ps
 
-  string     end_form_names [END_FORMS] = '{"COMMAND = 0x18", "COMMAND = 0x08 then 0x10", "COMMAND = 0x10"};
+  string     end_form_names [END_FORMS] = '{"COMMAND = 0x18", "COMMAND = 0x08 then 0x10", "COMMAND = 0x10",
+                                            "COMMAND = 0x10 then 0x08 during the pass",
+                                            "COMMAND = 0x18 then 0x08 during the pass"};
   int        end_cases = 0;
   int        end_stretched = 0;
-  longint    table_entry_first = -1;       // cycles of the latest writes of table entries 0 and 511
+  int        end_stretches_most = 0;
+  realtime   end_stretch_most = 0.0;         // longest stretch allowed for one low phase
+  longint    table_entry_first = -1;         // cycles of the latest writes of table entries 0 and 511
   longint    table_entry_last = -1;
 
   // W is the cycle of a pass's last table write. The SRAM enable check holds a pass to entries
@@ -3033,7 +3065,7 @@ module drongo_awg_tb;
       end
   end
 
-  function automatic string from_end(input int offset);
+  function automatic string from_end(input longint offset);
     if (offset == 0) return "W";
     return offset > 0 ? $sformatf("W+%0d", offset) : $sformatf("W-%0d", -offset);
   endfunction
@@ -3051,12 +3083,14 @@ module drongo_awg_tb;
     start = first_edge - dsp_step / 2.0;
     @(posedge clk_cfg);
     shift = start - $realtime - cfg_step * $floor((start - $realtime) / cfg_step);
-    stretches = int'($ceil(shift / STRETCH_MOST));
+    stretches = int'($ceil(shift / end_stretch_most));
     if ((start - $realtime) / cfg_step < stretches + 4) begin
-      fail($sformatf("bench: too little time to place a STATUS read at cycle %0d", target));
+      fail($sformatf("bench: too little time to place a STATUS read at cycle %0d with %0d clk_cfg cycles stretched",
+                     target, stretches));
       return;
     end
     if (stretches > 0) end_stretched++;
+    if (stretches > end_stretches_most) end_stretches_most = stretches;
     for (int s = 0; s < stretches; s++) begin
       cfg_low_stretch = shift / stretches;
       @(posedge clk_cfg);
@@ -3073,16 +3107,16 @@ module drongo_awg_tb;
                      start, target, meet_start_time, meet_execute_time));
   endtask
 
-  // The table that plays in each of four turns from `first_marker`, by the turn's samples on
+  // The table that plays in the turn of each marker, by the first END_TURN samples on
   // dac_data: N for the published value, S for the stale one and ? for anything else.
-  task automatic watch_turns(input longint first_marker, input int value, input int stale, output string played);
+  task automatic watch_turns(input longint markers [4], input int value, input int stale, output string played);
     bit published;
     bit old;
     played = "";
     for (int j = 0; j < 4; j++) begin
       published = 1;
       old = 1;
-      for (longint c = first_marker + j * END_TURN + 7; c < first_marker + (j + 1) * END_TURN + 7; c++) begin
+      for (longint c = markers[j] + 7; c < markers[j] + END_TURN + 7; c++) begin
         // at a clk_dsp fall dac_data holds the output of the cycle that ends at the next edge
         while (model.cycle + 1 < c) @(negedge clk_dsp);
         if (dac_data !== 16'(value)) published = 0;
@@ -3092,12 +3126,37 @@ module drongo_awg_tb;
     end
   endtask
 
+  // The swap command written during the pass must be acknowledged after it could execute at
+  // W + 1, and its cfg_ack must rise at the clk_cfg edge that the edge model gives for that
+  // execution. A tie on the way allows the edge before.
+  task automatic swap_command_waited(input longint last, input string name);
+    realtime execute_edge;
+    port_sync();
+    @(negedge clk_dsp);
+    execute_edge = dsp_edge_time + (last + 1 - model.cycle) * dsp_step;
+    if (acknowledge_cycle_last <= last + 1)
+      fail($sformatf("%s: the swap command was acknowledged in cycle %s, so it did not wait for the pass", name,
+                     from_end(acknowledge_cycle_last - last)));
+    else if (!edge_sure || meet_finish_time < 0.0)
+      fail($sformatf("bench: %s: the edge model lost the handshake of the swap command", name));
+    else if (differs(meet_execute_time, execute_edge))
+      fail($sformatf("bench: %s: the edge model executes the swap command at %0.3f ns, not at edge W+1 (%0.3f ns)", name,
+                     meet_execute_time, execute_edge));
+    else if (cfg_ack_rise_time - meet_finish_time > cfg_step / 2.0 ||
+             meet_finish_time - cfg_ack_rise_time > (meet_tie ? cfg_step : 0.0) + 0.0005)
+      fail($sformatf("%s: cfg_ack of the swap command rose at %0.3f ns, where an execution at W+1 raises it at %0.3f ns",
+                     name, cfg_ack_rise_time, meet_finish_time));
+  endtask
+
   // The stale value and the active table are taken as the case before left them at the pins,
   // so that each case is judged on its own.
   task automatic pass_end_case(input int form, input int offset, input int read, input int value, inout int stale);
+    bit waiting;
+    bit second;
     longint last;
-    longint first_marker;
+    longint markers [4];
     longint exchange;
+    longint final_exchange;
     longint read_at;
     bit playing;
     bit busy;
@@ -3108,6 +3167,7 @@ module drongo_awg_tb;
     string expected;
     string name;
 
+    waiting = form >= END_WAITING_FORM;
     port_read(ADDRESS_STATUS, status);
     playing = status[STATUS_ACTIVE_TABLE];
     if (status[STATUS_SWAP_PENDING] !== 1'b0)
@@ -3116,27 +3176,36 @@ module drongo_awg_tb;
     if (form == 1) port_write(ADDRESS_COMMAND, COMMAND_SWAP);
     port_sync();
     table_entry_first = -1;
-    port_write(ADDRESS_COMMAND, form == 0 ? COMMAND_SWAP | COMMAND_PUBLISH : COMMAND_PUBLISH);
+    port_write(ADDRESS_COMMAND, form == 0 || form == 4 ? COMMAND_SWAP | COMMAND_PUBLISH : COMMAND_PUBLISH);
     port_sync();
 
     // W from the SRAM watch, which the model then takes as the end of its pass
     do @(negedge clk_dsp); while (table_entry_first < 0);
     last = table_entry_first + 511;
     model.pass_seen_ending(last);
-    first_marker = last + offset;
-    for (int j = 0; j < 4; j++) marker_cycles.push_back(first_marker + j * END_TURN);
-    read_at = last + read;
+    markers[0] = last + offset;
+    markers[1] = markers[0] + (waiting ? END_GAP : END_TURN);
+    markers[2] = markers[1] + END_TURN;
+    markers[3] = markers[2] + END_TURN;
+    for (int j = 0; j < 4; j++) marker_cycles.push_back(markers[j]);
+    read_at = waiting ? markers[0] + END_READ_LATE : last + read;
+    name = $sformatf("publish by %s, first marker in cycle %s", end_form_names[form], from_end(offset));
+    if (waiting) port_write(ADDRESS_COMMAND, COMMAND_SWAP);
     fork
-      status_read_at(read_at, status);
-      watch_turns(first_marker, value, stale, played);
+      begin
+        if (waiting) swap_command_waited(last, name);
+        status_read_at(read_at, status);
+      end
+      watch_turns(markers, value, stale, played);
     join
     if (table_entry_last != last)
       fail($sformatf("bench: the pass wrote table entry 0 in cycle %0d and entry 511 in cycle %0d", table_entry_first,
                      table_entry_last));
 
-    // one exchange, at the first marker from W on
-    name = $sformatf("publish by %s, first marker in cycle %s", end_form_names[form], from_end(offset));
-    expected = offset < 0 ? "SNNN" : "NNNN";
+    // One exchange, at the first marker from W on. A swap command that executes at W + 1 is a
+    // second swap after a marker of cycle W, and merges with the pass's swap otherwise.
+    second = waiting && offset == 0;
+    expected = offset < 0 ? "SNNN" : second ? "NSSS" : "NNNN";
     if (played != expected)
       fail($sformatf("%s: the turns of markers 0 to 3 play %s, expected %s (N the published table, S the stale one)",
                      name, played, expected));
@@ -3144,17 +3213,19 @@ module drongo_awg_tb;
     // A read shows STATUS as it stood before its execution edge. update_busy falls at edge W,
     // and the pass's swap is marked pending at the same edge, so no read before the exchange
     // shows both low.
-    exchange = first_marker + (offset < 0 ? END_TURN : 0) + 1;
+    exchange = markers[offset < 0 ? 1 : 0] + 1;
+    final_exchange = second ? markers[1] + 1 : exchange;
     busy = read_at <= last;
-    pending = (form != 2 || read_at > last) && read_at <= exchange;
-    active = read_at > exchange ? !playing : playing;
-    if (!status[STATUS_UPDATE_BUSY] && !status[STATUS_SWAP_PENDING] && read_at <= exchange)
+    pending = (((form != 2 && form != 3) || read_at > last) && read_at <= exchange) ||
+              (second && read_at > exchange && read_at <= final_exchange);
+    active = playing ^ (read_at > exchange) ^ (second && read_at > final_exchange);
+    if (!status[STATUS_UPDATE_BUSY] && !status[STATUS_SWAP_PENDING] && read_at <= final_exchange)
       fail($sformatf("STATUS read executed at %s after a %s shows update_busy 0 and swap_pending 0 before the tables exchanged (%h)",
-                     from_end(read), name, status));
+                     from_end(read_at - last), name, status));
     else if (status[STATUS_UPDATE_BUSY] !== busy || status[STATUS_SWAP_PENDING] !== pending ||
              status[STATUS_ACTIVE_TABLE] !== active)
       fail($sformatf("STATUS read executed at %s after a %s: update_busy %b, swap_pending %b, active_table %b, expected %b, %b, %b",
-                     from_end(read), name, status[STATUS_UPDATE_BUSY], status[STATUS_SWAP_PENDING],
+                     from_end(read_at - last), name, status[STATUS_UPDATE_BUSY], status[STATUS_SWAP_PENDING],
                      status[STATUS_ACTIVE_TABLE], busy, pending, active));
     stale = played[3] == "N" ? value : played[3] == "S" ? stale : -1;
     end_cases++;
@@ -3163,10 +3234,21 @@ module drongo_awg_tb;
   task automatic pass_end_swaps();
     int value;
     int stale;
+    longint first_cycle;
     marker_enable = 0;
     wait_pass();
     wait_clear();
+    first_cycle = model.cycle;
     frequency = 32'h0080_0000;
+
+    // The STATUS reads lengthen clk_cfg cycles, which must stay within the interface note's range.
+    end_stretch_most = CFG_SLOWEST - cfg_period - STRETCH_MARGIN;
+    if (end_stretch_most <= 0.0) begin
+      fail($sformatf("bench: clk_cfg at %0.3f ns leaves no room under the slowest clk_cfg of %0.3f ns to place the STATUS reads at the end of a publish",
+                     cfg_period, CFG_SLOWEST));
+      return;
+    end
+    cfg_step_longest = 0.0;
 
     // both tables at 1000, and pulse 0 over the whole table from position 0
     for (int i = 0; i < 512; i++) port_write(ADDRESS_DRIVE + 12'(i), 32'd1000 << 8);
@@ -3185,12 +3267,15 @@ module drongo_awg_tb;
     stale = 1000;
     for (int form = 0; form < END_FORMS; form++)
       for (int offset = -1; offset <= 1; offset++)
-        for (int read = -3; read <= 3; read++) begin
+        for (int read = -3; read <= (form < END_WAITING_FORM ? 3 : -3); read++) begin
           value = 1280 + 4 * end_cases;
           pass_end_case(form, offset, read, value, stale);
         end
-    $display("publishes at the end of a pass: %0d cases, %0d with clk_cfg cycles stretched to place the STATUS read",
-             end_cases, end_stretched);
+    if (cfg_step_longest > CFG_SLOWEST + 0.0005)
+      fail($sformatf("bench: a clk_cfg cycle of %0.3f ns at the end of a publish, over the slowest clk_cfg of %0.3f ns",
+                     cfg_step_longest, CFG_SLOWEST));
+    $display("publishes at the end of a pass: %0d cases over %0d clk_dsp cycles, %0d with clk_cfg cycles stretched to place the STATUS read (at most %0d, each by at most %0.3f ns, longest clk_cfg cycle %0.3f ns)",
+             end_cases, model.cycle - first_cycle, end_stretched, end_stretches_most, end_stretch_most, cfg_step_longest);
   endtask
 
   // OVERRUN

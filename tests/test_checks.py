@@ -241,7 +241,11 @@ def test_bench_reset_mutant(case):
 # A corrector that marks a pass's swap pending one edge after the pass has ended, run through
 # the marker test. With a swap already pending, in either command form, a marker at the pass's
 # last table write must give one exchange, and after a publish alone a STATUS read one edge
-# later must not find the pass ended with no swap pending.
+# later must not find the pass ended with no swap pending. On that corrector a swap command
+# written during a publish alone merges with the pass's swap, where the marker at W must
+# exchange the tables and the command exchange them back. Two register banks execute that
+# command at the wrong edge: one at once, before the pass ends, and one at W + 2, which a
+# marker of cycle W + 1 misses.
 PASS_END_MUTANTS = {
     "mutant_pass_end_swap.sv": [
         r"publish by COMMAND = 0x18, first marker in cycle W: the turns of markers 0 to 3 play NSSS, expected NNNN",
@@ -249,6 +253,20 @@ PASS_END_MUTANTS = {
         r"expected NNNN",
         r"STATUS read executed at W\+1 after a publish by COMMAND = 0x10, first marker in cycle W\S* shows "
         r"update_busy 0 and swap_pending 0 before the tables exchanged",
+        r"publish by COMMAND = 0x10 then 0x08 during the pass, first marker in cycle W: the turns of markers 0 to 3 "
+        r"play SNNN, expected NSSS",
+    ],
+    "mutant_swap_command_no_wait.sv": [
+        r"publish by COMMAND = 0x10 then 0x08 during the pass, first marker in cycle W: the swap command was "
+        r"acknowledged in cycle W-\d+, so it did not wait for the pass",
+        r"publish by COMMAND = 0x10 then 0x08 during the pass, first marker in cycle W: the turns of markers 0 to 3 "
+        r"play NNNN, expected NSSS",
+    ],
+    "mutant_swap_command_late.sv": [
+        r"publish by COMMAND = 0x10 then 0x08 during the pass, first marker in cycle W\+1: the turns of markers 0 to 3 "
+        r"play NSSS, expected NNNN",
+        r"STATUS read executed at W\+193 after a publish by COMMAND = 0x18 then 0x08 during the pass, first marker in "
+        r"cycle W\+1: update_busy 0, swap_pending 1",
     ],
 }
 
@@ -260,6 +278,19 @@ def test_bench_pass_end_mutant(case):
     log = report(case, "bench.log")
     for message in PASS_END_MUTANTS[case]:
         assert re.search(r"^BENCH FAIL cycle \d+: " + message, log, re.M), message
+
+
+# The marker run's STATUS reads at the end of a publish stretch clk_cfg cycles, which leaves no
+# room at the slowest clk_cfg.
+def test_marker_at_the_slowest_clk_cfg():
+    reports = CASE_REPORTS / "marker_slowest_clk_cfg"
+    (reports / "bench.log").unlink(missing_ok=True)
+    status, output = make("check-bench", f"CHECK_REPORTS={reports}",
+                          "BENCH_PLUSARGS=+test=marker +seed=1 +cfg_period_ns=36.486 +period_ns=7.143")
+    assert status != 0, output
+    log = (reports / "bench.log").read_text()
+    assert re.search(r"^BENCH FAIL cycle \d+: bench: clk_cfg at 36.486 ns leaves no room under the slowest clk_cfg",
+                     log, re.M)
 
 
 # The resets test at the grade's clocks, and at the slowest clk_cfg that the hold-off allows.
