@@ -26,42 +26,43 @@ proc define_scenes {modes corners} {
 # RESET CLEARS
 # Timing leaves out the arcs from a register's clear or preset to its output by default,
 # so a reset clear that switches an SRAM address, data or enable pin in mid-cycle would go
-# unrepaired. The arcs are timed here, in func mode and only into the SRAM pins and the
-# clock-gate enables. The clears into the other registers' pins and into the ports stay
-# untimed, as they are in sign-off. Such a path exists only in the cycle in which the
-# synchronized reset asserts. A register that it reaches is either cleared by the same
-# reset and ignores its D pin while the reset is asserted, or has no reset and may take any
-# value at that edge, as it may at power-up; the reset state check shows that no output
-# depends on such a value after rst_dsp_n. Only an SRAM entry keeps what one edge writes.
+# unrepaired. The arcs are timed here in func mode. The clears into the pins of the
+# clk_dsp registers and into the ports stay untimed, as they are in sign-off. Such a path
+# exists only in the cycle in which the synchronized rst_dsp_n asserts. A clk_dsp register
+# that it reaches is either cleared by the same reset and ignores its D pin while the reset
+# is asserted, or has no reset and may take any value at that edge, as it may at power-up;
+# those that hold a value across the reset (read_data, the exec words) load only through a
+# clock gate, whose enable stays timed, and the reset state check shows that no output
+# depends on such a value after rst_dsp_n. The SRAM pins, the clock-gate enables and the
+# clk_cfg registers keep the clear paths timed. In shift mode the reset pins are held
+# inactive, so every clear path stays untimed there.
 proc time_reset_clears {} {
     set ::sta_preset_clear_arcs_enabled 1
     set async_pins [all_registers -async_pins]
     foreach pin $async_pins {
         set async([get_full_name $pin]) 1
     }
-    set ends [all_outputs]
-    set sram_pins {}
-    foreach cell [all_registers -cells] {
-        set macro [[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            set lib_pin [lindex [get_lib_pins -quiet [get_property $cell ref_name]/[get_property $pin lib_pin_name]] 0]
-            if {$lib_pin eq "" || [get_property $lib_pin is_register_clock] || [info exists async([get_full_name $pin])]} {
-                continue
-            }
-            if {$macro} {
-                lappend sram_pins $pin
-            } else {
+    foreach mode $::scene_modes {
+        set_mode $mode
+        set ends [all_outputs]
+        if {$mode eq "func"} {
+            set cells [all_registers -cells -clock clk_dsp]
+        } else {
+            set cells [all_registers -cells]
+        }
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                set lib_pin [lindex [get_lib_pins -quiet [get_property $cell ref_name]/[get_property $pin lib_pin_name]] 0]
+                if {$lib_pin eq "" || [get_property $lib_pin is_register_clock] || [info exists async([get_full_name $pin])]} {
+                    continue
+                }
+                if {$mode eq "func" && [[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+                    continue
+                }
                 lappend ends $pin
             }
         }
-    }
-    foreach mode $::scene_modes {
-        set_mode $mode
-        if {$mode eq "func"} {
-            set_false_path -through $async_pins -to $ends
-        } else {
-            set_false_path -through $async_pins -to [concat $ends $sram_pins]
-        }
+        set_false_path -through $async_pins -to $ends
     }
 }
 
