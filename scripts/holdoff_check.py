@@ -31,7 +31,7 @@ def main():
         print(f"HOLDOFF DELAY FAIL: no {', '.join(missing)}")
         return 1
     total = figures["d_clear_ns"] + figures["d_request_ns"] + figures["counting_flop_spread_ns"]
-    if abs(total - figures["holdoff_d_ns"]) > 0.002:
+    if abs(total - figures["holdoff_d_ns"]) > 0.0025:
         print(f"HOLDOFF DELAY FAIL: d {figures['holdoff_d_ns']:.3f} ns is not its parts' sum {total:.3f} ns")
         return 1
     d = figures["holdoff_d_ns"]

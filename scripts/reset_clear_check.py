@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Judge the paths from the reset clears into the SRAM pins: no negative slack."""
+"""Judge the paths from the reset clears into the SRAM pins and clock-gate enables: no negative slack."""
 
 import argparse
+import math
 import re
 import sys
 
-HEADER = re.compile(r"^# mode func corner (\w+) delay (max|min) sram_pins (\d+) async_pins (\d+)$")
+HEADER = re.compile(r"^# mode func corner (\w+) delay (max|min) end_pins (\d+) async_pins (\d+) driven (\d+)$")
 COLUMNS = "slack_ns\tendpoint\tstartpoint\tthrough"
-PIN_KIND = re.compile(r"([AB])_(ADDR|DIN|BM|MEN|WEN|REN|DLY|BIST_\w+?)(\[\d+\])?$")
+PIN_KIND = re.compile(r"/(?:[AB]_(ADDR|DIN|BM|MEN|WEN|REN|DLY|BIST_\w+?)(?:\[\d+\])?|(GATE|SCE))$")
 
 
 class CheckError(Exception):
@@ -39,12 +40,16 @@ def read_table(path, delay, corner):
             slack = float(fields[0])
         except ValueError:
             raise CheckError(f"{path}:{number}: unparsed slack '{fields[0]}'")
+        if not math.isfinite(slack):
+            raise CheckError(f"{path}:{number}: slack '{fields[0]}' is not a number of ns")
         kind = PIN_KIND.search(fields[1])
         if not kind:
-            raise CheckError(f"{path}:{number}: '{fields[1]}' is no SRAM input pin")
-        rows.append((slack, fields[1], fields[2], fields[3], kind.group(2)))
+            raise CheckError(f"{path}:{number}: '{fields[1]}' is no SRAM input or clock-gate pin")
+        if any(row[1] == fields[1] for row in rows):
+            raise CheckError(f"{path}:{number}: '{fields[1]}' twice")
+        rows.append((slack, fields[1], fields[2], fields[3], kind.group(1) or kind.group(2)))
     if not rows:
-        raise CheckError(f"{path}: no SRAM pin is reached through a clear or preset")
+        raise CheckError(f"{path}: no pin is reached through a clear or preset")
     return header.group(1), rows
 
 
@@ -59,7 +64,9 @@ def judge(tables):
                 kinds[kind] = (slack, end, start, through)
             if slack < 0:
                 failures.append(f"{check} at {corner}: {slack:+.3f} ns at {end} from {start} through {through}")
-        lines.append(f"{check} ({corner}): {len(rows)} SRAM pins reached, worst {min(r[0] for r in rows):+.3f} ns")
+        sram = sum(1 for row in rows if row[4] not in ("GATE", "SCE"))
+        lines.append(f"{check} ({corner}): {sram} SRAM pins and {len(rows) - sram} clock-gate pins reached, "
+                     f"worst {min(r[0] for r in rows):+.3f} ns")
         for kind in sorted(kinds):
             slack, end, start, through = kinds[kind]
             lines.append(f"  {kind:8s} {slack:+.3f} ns  {end}  through {through}")
@@ -77,6 +84,12 @@ def main():
                   "hold": read_table(arguments.hold, "min", "fast")}
     except CheckError as error:
         print(f"RESET CLEAR CHECK FAIL: {error}")
+        return 1
+    setup_ends = {row[1] for row in tables["setup"][1]}
+    hold_ends = {row[1] for row in tables["hold"][1]}
+    if setup_ends != hold_ends:
+        apart = sorted(setup_ends ^ hold_ends)
+        print(f"RESET CLEAR CHECK FAIL: {len(apart)} pins are in one table only, first {apart[0]}")
         return 1
     lines, failures = judge(tables)
     verdict = "RESET CLEAR CHECK FAIL" if failures else "RESET CLEAR CHECK PASS"

@@ -596,6 +596,14 @@ def test_holdoff_delay_fails_on_a_bad_report(tmp_path, edit, message):
     assert message in output
 
 
+@pytest.mark.parametrize("d_clear, d, status", [("4.660", "5.600", 0), ("4.661", "5.601", 1)])
+def test_holdoff_delay_limit_is_inclusive(tmp_path, d_clear, d, status):
+    figures = tmp_path / "holdoff_delay.txt"
+    figures.write_text((CASES / "holdoff_delay_good.txt").read_text().replace("3.330", d_clear).replace("4.270", d))
+    result, output = run("holdoff_check.py", figures, "--limit", "5.6")
+    assert result == status, output
+
+
 def test_holdoff_delay_fails_without_its_report(tmp_path):
     status, output = run("holdoff_check.py", tmp_path / "absent.txt", "--limit", "5.6")
     assert status == 1
@@ -611,16 +619,17 @@ def reset_clear(tmp_path, setup, hold):
 def test_reset_clear_passes_on_positive_slack(tmp_path):
     status, output = reset_clear(tmp_path, CASES / "reset_clear_slow_good.tsv", CASES / "reset_clear_fast_good.tsv")
     assert status == 0, output
-    assert "setup (slow): 6 SRAM pins reached, worst +0.025 ns" in output
+    assert "setup (slow): 4 SRAM pins and 2 clock-gate pins reached, worst +0.713 ns" in output
     assert "RESET CLEAR CHECK PASS" in (tmp_path / "reset_clear.txt").read_text()
 
 
 def test_reset_clear_fails_on_release_4_3(tmp_path):
     status, output = reset_clear(tmp_path, CASES / "reset_clear_slow_release_4_3.tsv",
-                                 CASES / "reset_clear_fast_good.tsv")
+                                 CASES / "reset_clear_fast_release_4_3.tsv")
     assert status == 1
-    assert ("setup at slow: -0.509 ns at u_playback.u_playback_table1.u_macro/A_WEN from "
+    assert ("setup at slow: -0.979 ns at u_corrector.u_drive_memory.u_macro/B_MEN from "
             "u_reset_dsp.u_synchronizer.settled$_DFF_P_/Q through u_corrector.engine_busy$_DFF_PP0_/RESET_B") in output
+    assert "setup at slow: -0.346 ns at u_register_bank.u_pulse_gate.u_cell/GATE" in output
     assert "RESET CLEAR CHECK FAIL" in output
 
 
@@ -639,12 +648,17 @@ def test_reset_clear_fails_on_negative_hold(tmp_path):
     (lambda lines: [lines[0].replace("delay max", "delay min")] + lines[1:], "delay min, max expected"),
     (lambda lines: ["# report"] + lines[1:], "unreadable header"),
     (lambda lines: [lines[0], "slack\tendpoint"] + lines[2:], "unreadable columns"),
-    (lambda lines: lines[:2], "no SRAM pin is reached through a clear or preset"),
+    (lambda lines: lines[:2], "no pin is reached through a clear or preset"),
     (lambda lines: lines[:1], "no header"),
     (lambda lines: lines + ["n/a\tu_x.u_macro/A_MEN\tu_y/Q\tu_z/RESET_B"], "unparsed slack 'n/a'"),
     (lambda lines: lines + ["0.5\tu_x.u_macro/A_MEN\tu_y/Q\t"], "unparsed line"),
     (lambda lines: lines + ["0.5\tu_x.u_macro/A_MEN\tu_y/Q"], "unparsed line"),
-    (lambda lines: lines + ["0.5\tu_corrector.stage4_write/D\tu_y/Q\tu_z/RESET_B"], "is no SRAM input pin"),
+    (lambda lines: lines + ["0.5\tu_corrector.stage4_write/D\tu_y/Q\tu_z/RESET_B"], "is no SRAM input or clock-gate pin"),
+    (lambda lines: lines + ["nan\tu_x.u_macro/A_MEN\tu_y/Q\tu_z/RESET_B"], "slack 'nan' is not a number of ns"),
+    (lambda lines: lines + ["inf\tu_x.u_macro/A_MEN\tu_y/Q\tu_z/RESET_B"], "slack 'inf' is not a number of ns"),
+    (lambda lines: lines + [lines[2]], "twice"),
+    (lambda lines: lines[:-1], "pins are in one table only"),
+    (lambda lines: [lines[0].replace(" driven 3461", "")] + lines[1:], "unreadable header"),
 ])
 def test_reset_clear_fails_on_a_bad_table(tmp_path, edit, message):
     setup = tmp_path / "slow.tsv"
@@ -652,6 +666,17 @@ def test_reset_clear_fails_on_a_bad_table(tmp_path, edit, message):
     status, output = reset_clear(tmp_path, setup, CASES / "reset_clear_fast_good.tsv")
     assert status == 1
     assert message in output
+
+
+def test_reset_clear_fails_on_a_clock_gate_enable(tmp_path):
+    lines = (CASES / "reset_clear_slow_good.tsv").read_text().splitlines()
+    gate = next(number for number, line in enumerate(lines) if "/GATE\t" in line)
+    lines[gate] = "-0.0200" + lines[gate][lines[gate].index("\t"):]
+    setup = tmp_path / "slow.tsv"
+    setup.write_text("\n".join(lines) + "\n")
+    status, output = reset_clear(tmp_path, setup, CASES / "reset_clear_fast_good.tsv")
+    assert status == 1
+    assert "setup at slow: -0.020 ns at u_corrector.u_filter.u_tap_gate.u_cell/GATE" in output
 
 
 def test_reset_clear_fails_with_the_corners_swapped(tmp_path):
