@@ -1670,3 +1670,152 @@ cut; both were so before this change.
 
 The findings were closed before the release run: R43-1 in commit 5d776c4,
 R43-2 in 2b061b9, R43-3 in b2db368, R43-4 to R43-10 in 7b6dc69 and 2e77776.
+
+Pass end, reset clears and hold-off delay, release 4.4
+------------------------------------------------------
+
+Findings R44-1 to R44-3 were made on release 4.3: a swap seen twice where a
+pass ended with a swap already pending, and two checks weaker than the
+documents claimed. R44-4 gathers fifteen statements of the interface note,
+the specification and the integration notes that left a reader to guess.
+The change for them (commits 8ff6c27 to 29632e3) was then reviewed by a
+reviewer with no part in it (findings R44-5 to R44-11), who ran the marker run
+on the RTL and on the committed mutant and on a mutant of its own that marks
+the swap one edge early, walked the netlist of trial t1 forward from every
+register with a driven clear, and timed t1 with the clear arcs on before and
+after the flow's false path (recovery and removal at the clears, the
+clock-gate enables). The RTL, the bench and model changes, the scripts, the
+tests and the interface note were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R44-1
+     - A pass ended (engine_busy fell) one edge before the scheduler marked
+       its swap. With a swap already pending when a pass ends (COMMAND 0x18,
+       0x08 then 0x10, or a publish queued behind an update), a marker in
+       the pass's last table-write cycle W took that swap to the new table,
+       and the pass's own swap was then marked again, so the next marker
+       exchanged the tables back and the stale table played on. A STATUS
+       read at W + 1 returned update_busy 0 and swap_pending 0 before the
+       exchange.
+     - major
+     - swap_request is registered from table_final, so swap_pending rises at
+       the edge at which engine_busy falls. The interface note states what a
+       marker of cycle W and of W - 1 does.
+     - marker run, publishes at the end of a pass; mutant_pass_end_swap
+       (release 4.3's corrector, fails both forms and the STATUS reads); run
+       r22
+   * - R44-2
+     - Timing left out the arcs from a register's clear to its output, so
+       the paths from the reset synchronizer through a clear into the SRAM
+       pins were timed by nothing. With the arcs on, release 4.3's layout
+       misses at nine SRAM pins and two clock-gate enables at the slow
+       corner, worst -0.979 ns at the drive memory's port B enable through
+       the clear of engine_busy; hold has +1.042 ns.
+     - major
+     - The repair stages time these paths (flow/scenes.tcl), and a final
+       check holds every SRAM pin and clock-gate enable on such a path to
+       non-negative setup slack at the slow corner and hold slack at the
+       fast corner.
+     - reset clear check (release 4.3's layout fails it); run r22
+   * - R44-3
+     - make holdoff-delay printed d and compared it with nothing, so a
+       layout with d over the 5.6 ns of the interface note's derivation
+       would have passed make signoff.
+     - minor
+     - make holdoff-delay fails when d is over 5.6 ns, or a figure is
+       missing or not the sum of its parts.
+     - tests/test_final_checks.py; run r22
+   * - R44-4
+     - The documents left open or misstated: the first request after
+       rst_cfg_n, the cycle in which a marker decides, the fastest clk_cfg,
+       the memory wait of two passes, the interval start after a clear, the
+       ADC pairing, what UPDATE_CYCLES counts, the filter group's latch
+       edge, the publish timing, the clear after an overrun, the set edges
+       of overrun and adc_gap, the acknowledge synchronizer through
+       rst_cfg_n, INTERVAL above 8, the capture group's k and loop_enable.
+     - minor
+     - Each stated in the sentence or table where it is looked for.
+     - interface note, specification and integration notes (commit
+       29632e3)
+   * - R44-5
+     - The reset clear check left out the clock-gate enables, on which the
+       flow's reason for leaving the clears into the clk_dsp registers
+       untimed rests: read_data has no reset and holds its value across
+       rst_dsp_n behind its clock gate. On trial t1 a clear reaches nine
+       enables.
+     - minor
+     - The check takes every clock-gate input with the SRAM pins.
+     - tests/test_final_checks.py (a negative enable fails; release 4.3's
+       layout fails at -0.346 ns on the pulse group's enable); run r22
+   * - R44-6
+     - The reset clear judge took any non-empty table: a cut-down table
+       passed, a slack of nan or inf passed, and nothing compared the
+       setup and hold tables.
+     - minor
+     - The timing script walks the cone of every driven clear and fails on
+       a reached pin without a timed path; the judge rejects non-finite
+       slacks, repeated pins and tables on different pins.
+     - tests/test_final_checks.py; run r22 (189 pins in both tables, the
+       walked cone equal to the timed pins)
+   * - R44-7
+     - A swap command that waits behind a pass executes at W + 1. After a
+       marker of cycle W that exchanges the tables it is a second swap, so
+       the stale table plays after the next marker; before the fix it merged
+       with the pass's swap. The note's rule gives this, but no bench run
+       reached it.
+     - minor
+     - Six cases of the marker run write a swap command during a publish
+       pass and judge the three marker cycles; the interface note states
+       the outcome for software.
+     - mutant_swap_command_no_wait, mutant_swap_command_late; run r22
+   * - R44-8
+     - The written reason for the flow's false path covered rst_dsp_n only.
+       It also left out the clears of rst_cfg_n into the register port,
+       whose request_seen_low has no reset, and shift mode had no reason.
+     - note
+     - The clk_cfg registers keep the clear paths timed; the shift mode
+       reason is stated (flow/scenes.tcl).
+     - trial t2 and run r22 (clk_cfg clears +16.8 ns on t1)
+   * - R44-9
+     - The clk_cfg stretch of the pass-end reads was fixed at 3.0 ns, so a
+       marker run with a slower clk_cfg could leave the interface note's
+       range without failing.
+     - note
+     - The stretch is derived from the run's period, the longest cycle is
+       checked, and a run with no room fails.
+     - test_marker_at_the_slowest_clk_cfg
+   * - R44-10
+     - The hold-off judge had no boundary case, and its 0.002 ns tolerance
+       on d against its three rounded parts sat at the worst rounding.
+     - note
+     - Cases at 5.600 ns (passes) and 5.601 ns (fails); 0.0025 ns.
+     - tests/test_final_checks.py
+
+Cases the reviewer found sound: at the pass end, the swap mark, the load of
+update_cycles and the clear of bank_dirty by updated_bank all fall at W, and
+clear_ready, overrun_event, interval_next_running and the scheduler's swap_now
+all read the registered engine_busy, so they agree with the swap; a publish
+waiting behind the pass begins at W + 1 with engine_busy held high, so no
+marker can exchange between the passes; the register bank's swap command
+cannot share the corrector's request cycle, since it needs engine_busy low;
+the earliest exchange after the fix is at edge W + 1 and the earliest read of
+the new table at W + 2, as the old design already allowed with a swap
+pending, so the write-to-read relation is unchanged. The marker run fails a
+mutant that marks the swap one edge early (W - 1) through the STATUS reads
+at W. On trial t1, every asynchronous pin is RESET_B of a scan flop (359 of
+them tied), there is no preset, the walked cone from the driven clears
+reaches exactly the 180 SRAM pins that the check lists, the flow's false path
+leaves the worst slack (+0.134 ns) and the recovery and removal checks at the
+clears as they were, and the clock-gate enables stay timed (worst +0.92 ns).
+
+The findings were closed before the release run: R44-1 in commit 8ff6c27
+with its test in fd292dd, R44-2 in 08478f6, e89e715, f0631a9 and 516ab7d,
+R44-3 in e89e715, R44-4 in 29632e3, R44-5 and R44-6 in 516ab7d, R44-7 in
+9f90f0b, R44-8 in f0631a9, R44-9 in 9f90f0b and R44-10 in 516ab7d.

@@ -230,6 +230,16 @@ in its place. The interface note, section Resets, gives the derivation and the
 full behaviour, and its section Outcomes where requests meet gives what
 software sees of a transfer that a reset meets.
 
+A reset clear switches SRAM address, data and enable pins one reset-tree
+delay after the clk_dsp edge at which the synchronized reset asserts. These
+paths run through a register's clear-to-output arc, which static timing
+leaves out by default. The layout times them, and make signoff fails on
+negative setup slack at the slow corner or hold slack at the fast corner at
+any SRAM pin or clock-gate enable on such a path (specification, section
+Resets). A chip-level timing run with the clear arcs on also sees the clears
+into the clk_dsp registers and the ports, which need no timing for the
+reason given there.
+
 Scan and test mode
 ------------------
 
@@ -515,9 +525,8 @@ Resets and verification:
 - After rst_dsp_n the register port waits 8 clk_dsp cycles, which holds while
   2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
   23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
-  release 1.1's layout. Release 3.0's layout measures 4.58 ns, release 4.0's
-  4.30 ns, release 4.1's 4.74 ns and release 4.2's 4.27 ns (run
-  r20_release), so the floor is cautious. The probe's delay form passes at
+  release 1.1's layout. make signoff fails when d is over 5.6 ns, and release
+  4.4's layout measures 3.82 ns (run r22_release). The probe's delay form passes at
   the bound and fails 1 ps beyond it, but it models d and the lost
   synchronizer cycle rather than simulating the layout, and the testbench,
   with no delays, shows a hold-off one cycle short only at the worst phase
@@ -533,8 +542,14 @@ Resets and verification:
   passes of one run, and the two resets runs two passes each, since sign-off
   takes at most twelve runs.
 - The bench is zero-delay, so a reset edge that reaches an SRAM pin late
-  (DR-16) or a clear that meets a sampling edge (DR-18) rests on timing and
-  the crossings check, not on simulation.
+  (DR-16) or a clear that meets a sampling edge (DR-18) rests on timing (the
+  reset clear check, from release 4.4) and the crossings check, not on
+  simulation.
+- The marker run's publishes at the end of a pass take the pass end from the
+  design's own SRAM writes, so the marker rule at W is judged by the test's
+  own expectations, and they cover publish passes only: no run ends an update
+  pass with a swap pending and a marker at its last table write (design
+  review, R44-1).
 - STATUS[10] may be set at random by an update over drive entries never
   written since power-up (interface note, Register map). The bench cannot
   tell from the pins whether a set or a clear of a sticky STATUS bit wins in

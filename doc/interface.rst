@@ -426,7 +426,10 @@ a request that executes at edge E this gives:
      - one swap at the next marker that sees the command; a command at edge
        m + 1 after a marker of cycle m that exchanges is a second swap
    * - swap or publish command during a pass
-     - waits until the pass ends (as a memory access)
+     - waits until the pass ends (as a memory access) and executes at W + 1;
+       a swap command merges with the pass's swap unless the marker of cycle
+       W exchanged the tables, after which it is a second exchange. A
+       publish marks its own swap, so software does not command one as well
    * - publish while an interval runs
      - the pass runs; an interval that ends during it is an overrun
    * - marker while a swap is pending and no pass runs

@@ -195,9 +195,15 @@ pins is timed. Static timing leaves out the arcs from a register's clear or
 preset to its output by default, so the layout's repair stages time these paths
 with the arcs, and a final check (make final-checks, reset clear check) fails
 on negative setup slack at the slow corner or hold slack at the fast corner at
-any SRAM pin on a path through a clear or preset. Flops that feed SRAM pins
-have no reset of their own where their value is qualified by an enable that the
-reset clears.
+any SRAM pin on a path through a clear or preset. The clears into the other
+registers and into the ports stay untimed, as they are in sign-off. Such a path
+exists only at the edge at which the synchronized reset asserts, and a register
+that it reaches is either cleared by the same reset, so it ignores its D pin
+while the reset is asserted, or has no reset and may take any value there, as
+at power-up (the reset state check shows that no output depends on such a
+value after rst_dsp_n). Only an SRAM entry keeps what one edge writes. The
+clock-gate enables stay timed. Flops that feed SRAM pins have no reset of their
+own where their value is qualified by an enable that the reset clears.
 
 Units
 -----
@@ -3102,7 +3108,7 @@ set overrun or swap_pending before a reset that a STATUS read meets, so for
 those two bits the clear by rst_dsp_n is judged only by reads after the reset
 that find them low where the model has them low.
 
-The marker run ends with 63 publishes timed against the end of their own pass.
+The marker run ends with 69 publishes timed against the end of their own pass.
 The bench takes W, the cycle of the pass's last table write, from the SRAM
 enables as the write of entry 0 plus 511, checks the write of entry 511
 against it, and lets the reference model end its pass there. For a publish by
@@ -3111,13 +3117,26 @@ W or W + 1, followed by one per 8-cycle turn, must give exactly one exchange
 on dac_data: at the next marker for W - 1, and at that marker for W and W + 1.
 A STATUS read at each edge from W - 3 to W + 3 must never show update_busy and
 swap_pending both low before the exchange, and its update_busy, swap_pending
-and active_table must match exact values. One clk_cfg grid reaches only some
-of those edges, so the bench lengthens the low phase of up to twelve clk_cfg
-cycles before the read, each by at most 3 ns, which keeps every clk_cfg cycle
-under 36.486 ns. The model's pass end then comes from the design's own SRAM
-writes, so the marker rule at W is judged by the test's own expectations. The
-test covers publish passes only, at 7.143 ns and 33.333 ns, and not an update
-pass that ends with a swap pending.
+and active_table must match exact values.
+
+In six more cases a publish by 0x10 or 0x18 is followed by a swap command
+(0x08) written during the pass. The command must wait, execute at W + 1 and
+be acknowledged after that, with its cfg_ack at the clk_cfg edge that the
+edge model gives for that execution. A marker at W - 1 then gives one
+exchange at the next marker. A marker at W exchanges the tables and the next
+marker exchanges them back, because the command is a second swap. A marker at
+W + 1 sees the command and gives one exchange. The command holds the port over
+W, so each of these cases has one STATUS read, between the two exchanges, with
+exact values.
+
+One clk_cfg grid reaches only some of the edges that the reads need, so the
+bench lengthens the low phase of a few clk_cfg cycles before each read (at
+most 10 in seeds 1 and 2), each by at most 36.486 ns less the run's clk_cfg
+period less 0.05 ns, and checks that no clk_cfg cycle exceeds 36.486 ns. A
+run whose clk_cfg period leaves no room fails. The model's pass end comes
+from the design's own SRAM writes, so the marker rule at W is judged by the
+test's own expectations. The test covers publish passes only, at 7.143 ns and
+33.333 ns, and not an update pass that ends with a swap pending.
 
 The bench's clocks toggle every half period rounded to 1 ps, so clk_dsp runs
 at 7.144 ns and clk_cfg at 33.334 ns and at 36.486 ns. The probe of the
@@ -3317,7 +3336,10 @@ unparsed line or a time-out.
        mutant_pending_reset_kept.sv, and mutant_holdoff_seven.sv at
        36.486 ns), each on the check of its row; the marker run failing on a
        corrector that marks a pass's swap pending one edge after the pass ends
-       (tests/cases/mutant_pass_end_swap.sv)
+       (tests/cases/mutant_pass_end_swap.sv), on two register banks that
+       execute a swap command written during a pass at once or at W + 2
+       (mutant_swap_command_no_wait.sv, mutant_swap_command_late.sv), and at
+       clk_cfg 36.486 ns, where it leaves no room to place its STATUS reads
      - RTL, in CI
    * - check-reset-holdoff, check-status-clear
      - the hold-off probe in both forms and the STATUS clear probe at the
