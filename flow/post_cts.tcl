@@ -7,6 +7,16 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 timing_summary tree
 
+# SPARES
+# The spare groups keep their places from here on. This stage and the next legalize again
+# around the buffers that their repairs add, which moved single spares by up to 23 um and
+# spread a group past the spare check's 40 um.
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # SETUP AND LIMITS
 repair_design
 repair_timing -setup -setup_margin $setup_margin
