@@ -86,9 +86,11 @@ Releases 1.0 to 3.1 share release 1.0's outline, 1941.41 x 1213.38 um
 (1,883,073 um2).
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to
-4.1 need their own commit, since their RTL, flow and sign-off configurations
+4.3 need their own commit, since their RTL, flow and sign-off configurations
 (for 3.0 to 4.1 the clock steps, for 3.0 and 3.1 also the outline and pin
-plan) are no longer on main. Releases 2.0 and 2.1 build from the same commit,
+plan, for 4.2 and 4.3 the corrector and the repair stages' timing of the
+reset clears) are no longer on main. Releases 4.2 and 4.3 give one layout
+from 4d813a3. Releases 2.0 and 2.1 build from the same commit,
 03fdb65: its rtl/, tb/ and flow give release 2.0's layout, and its eco/ with
 flow/eco2.tcl makes release 2.1 on it (build/drongo_awg_eco2).
 
@@ -106,6 +108,9 @@ test:
   for byte as make patched them at 03fdb65 (eco/rtl.patch and eco/tb.patch).
   The flag is now an ordinary register, reset by rst_dsp_n and stitched into
   a scan chain.
+- Release 4.4 changed it for review finding R44-1 (design review): the
+  corrector requests a pass's swap from table_final, so the swap is marked
+  pending at the edge at which the pass ends.
 
 Release 4.3
 -----------

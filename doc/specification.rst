@@ -1038,7 +1038,11 @@ an input that is not on a hold net of its group, an output that is connected,
 a spare in a scan chain, a hold net with more than 8 loads, a group whose
 cells lie more than 40 um from its centre, or a count outside 1% to 3% of the
 function's cells. A group's cells are placed about 22 um from its centre at
-most, and legalization moves them up to about 10 um further.
+most, and the placement stage's legalization moves them up to about 10 um
+further. The spares are fixed once the clock tree is built, because the
+repair stages after it legalize again around the buffers that they add and
+moved single spares by up to 23 um, which spread a group to 40 um (trial t2,
+run r22).
 
 On an ECO layout the check reads the ECO's list of taken spares
 (eco_spares.tsv: instance, kind, group and the net that its output drives). It
