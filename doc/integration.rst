@@ -7,7 +7,7 @@ and leaves TopMetal2 to the chip. These notes give the chip team what it needs
 to place, feed, clock and time one copy of it.
 
 The sizes, pitches and delays below are those of the routed layout of run
-r20_release (release 4.2), which passed the whole sign-off, unless they are
+r22_release (release 4.4), which passed the whole sign-off, unless they are
 marked as an estimate or an assumption. Releases 1.0 to 3.1 have the outline,
 macro places and pins of release 1.0 (run r06_release). Release 1.1 added nine clock
 gates, release 1.2 stopped two unused SRAM reads by an ECO, release 2.0 is a
@@ -23,12 +23,15 @@ wires at its west, north and east pins. Release 4.1 is release 4.0's block
 with its SRAM clocks and read register clocks built as branches: the same
 outline, pins and LEF, and new Liberty timing (section Clocks). Release 4.2
 is release 4.1's block with those branches set on their routed wires: the
-same outline, pins and LEF again, and new Liberty timing.
+same outline, pins and LEF again, and new Liberty timing. Release 4.3 is
+release 4.2's layout and views. Release 4.4 is laid out again with a
+corrector fix and the reset clears into the SRAM pins timed: the same
+outline and pins, and new views (the release record gives their checksums).
 
 Placement and orientation
 -------------------------
 
-The die of releases 4.0 to 4.2 is 1735.775 x 1084.860 um (1,883,073 um2), a 1.6:1
+The die of releases 4.0 to 4.4 is 1735.775 x 1084.860 um (1,883,073 um2), a 1.6:1
 rectangle, with the core of 1695.36 x 1039.50 um at (20.16, 22.68). The
 specification, section Compact outline, derives it from release 3.1's final
 layout. Releases 1.0 to 3.1 are 1941.41 x 1213.38 um.
@@ -145,9 +148,9 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-39.43 mW (typical corner, 140 MHz, run r20_release; 39.42 mW in release 4.1,
+39.50 mW (typical corner, 140 MHz, run r22_release; 39.43 mW in release 4.2,
 39.52 mW in release 4.0, 39.8 mW in release 3.0, 34.4 mW at 120 MHz in release
-2.0) the block's own drop below the crossings is 0.06% per rail (0.69 mV), so the chip's grid may take up
+2.0) the block's own drop below the crossings is 0.08% per rail (0.94 mV), so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
@@ -181,11 +184,11 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout of release 4.2 it is 1.63 ns
-at most at the slow corner, 1.46 ns on average over the registers, and the
-skew over all sinks is 0.550 ns (release 4.1: 1.65, 1.48 and 0.598 ns). The
+spent inside these budgets. In the final layout of release 4.4 it is 1.75 ns
+at most at the slow corner, 1.57 ns on average over the registers, and the
+skew over all sinks is 0.555 ns (release 4.2: 1.63, 1.46 and 0.550 ns). The
 SRAM clock pins lead the register mean by 0.31 to 0.38 ns, each write pin with
-its read pin's lead, and the SRAM read registers lag it by 0.13 to 0.17 ns,
+its read pin's lead, and the SRAM read registers lag it by 0.12 to 0.18 ns,
 which widens the SRAM reads at 140 MHz;
 the converter registers sit near the mean. The Liberty views carry these
 arrivals; their port budgets are those of release 4.0.
@@ -427,7 +430,7 @@ What was not checked
   that the kit has.
 - No ATPG of the block was run, and the synchronizers' MTBF is an estimate
   with an assumed resolution constant (specification, section Reset hold-off
-  and synchronizers). Sign-off judges neither (run r20_release).
+  and synchronizers). Sign-off judges neither (run r22_release).
 
 Known limits
 ------------
@@ -444,13 +447,13 @@ Kit, sign-off and views:
 - The antenna margin acts on the nets that the router reads above 176 after
   its first detailed route. The second detailed route cures what it changes
   with bridges and no margin. The strict run fails make signoff above 180
-  (release 4.2: 172.6, run r20_release).
+  (release 4.4: 175.6, run r22_release).
 - Equivalence. Sign-off's register-by-register rtl check leaves 392 of its
   12,656 compare points (u_corrector.stage3_delta and the logic behind it) on
   20,000 random cycles (run r18_release; 12,635 before release 3.0). The
   project's own proof covers that logic: the final netlist is proven equal to
   the RTL at every output and at every input pin of the SRAM macros and clock
-  gates (1,417 points, run r20_release), with registers matched by function.
+  gates (1,417 points, run r22_release), with registers matched by function.
   Both proofs hold scan_en and test_mode at 0, so the scan path rests on the
   scan shift simulation. The SRAMs are compared at their pins only, and with
   two clocks neither proof judges glitches on clocks and resets or the
@@ -471,16 +474,17 @@ Clock and timing:
   0.005 ns of routing after the clock tune). Release 4.2 sets the branches on
   the routed, extracted wires, since routing moved release 4.1's read
   registers 0.02 to 0.04 ns later than the global route estimate through the
-  layer values of the wire model (run r19, section Drift). Its routed skew is
-  0.550 ns against the target of 0.57 ns, which keeps 0.03 ns under the limit
-  for a metal-only ECO. An ECO build is held to the limit itself, with the
+  layer values of the wire model (run r19, section Drift). The target of
+  0.57 ns keeps 0.03 ns under the limit for a metal-only ECO, and release
+  4.4's routed skew is 0.555 ns (run r22_release). An ECO build is held to the limit itself, with the
   floors less 0.005 ns, and must keep the branch and tap nets (design review,
   R42-6).
-- The 2P reads lie 0.015 ns above their floor, since the skew pays for every
-  picosecond above it, so setup slack fell from +0.140 ns (release 4.1) to
-  +0.116 ns, 0.036 ns over the goal of +0.08 ns (run r20_release).
+- The 2P reads lie 0.013 to 0.019 ns above their floor, since the skew pays
+  for every picosecond above it, so setup slack is +0.131 ns (release 4.1:
+  +0.140 ns, 4.2: +0.116 ns), 0.051 ns over the goal of +0.08 ns, on a read
+  of capture bank 1 (run r22_release).
 - The floors' 0.005 ns routing term bounds what the tune's last routing moves
-  a read's sum, not a read register group's lag. On the release layout the
+  a read's sum, not a read register group's lag. On release 4.2's layout the
   sizes pass resized capture bank 0's read register branch, and its rerouted
   nets made the bank's four read register groups 0.009 to 0.010 ns later than
   the tune had them, while its lead shortened from 0.381 to 0.377 ns. Its sum
@@ -500,17 +504,16 @@ Clock and timing:
   sign-off did not check).
 - No hold repair follows the clock tune, so hold on the paths round the
   retuned branches is judged only by the flow's final timing and by sign-off.
-  At the fast corner hold into the read registers is +0.086 ns and out of
-  them +0.180 ns (release 4.1: +0.089 and +0.199 ns), and the flow's worst
-  hold is +0.050 ns, in shift mode (run r20_release; design review, R42-12).
-- Sign-off's worst hold slack is +0.046 ns (release 4.1: +0.064 ns), on a
-  clk_cfg input in shift mode at the fast corner (cfg_wdata[24] into
-  u_register_port.held_wdata[24]), outside the clock branches. The tree and
-  hold repair stages of this layout ran again with the new floors and placed
-  that path's padding differently (run r20_release). Hold has no goal beyond
-  being met.
-- The worst SRAM clock slew is 0.054 ns against the 0.07 ns that the floors
-  assume (run r20_release). The tune keeps no form over it.
+  On release 4.2's layout, at the fast corner, hold into the read registers
+  is +0.086 ns and out of them +0.180 ns (run r20_release; design review,
+  R42-12). On release 4.4's the flow's worst hold is +0.058 ns, on a clk_cfg
+  input at the fast corner (run r22_release).
+- Sign-off's worst hold slack is +0.060 ns (release 4.2: +0.046 ns), at the
+  fast corner in both modes, where the flow's worst is a clk_cfg input
+  (cfg_wdata[31] into u_register_port.held_wdata[31]) outside the clock
+  branches (run r22_release). Hold has no goal beyond being met.
+- The worst SRAM clock slew is 0.060 ns against the 0.07 ns that the floors
+  assume (run r22_release). The tune keeps no form over it.
 - The first global route leaves two gcell edges one track over the adjusted
   capacity of the layer adjustments, with free tracks left, and the detailed
   route ends with no violation. Its tightest gcell, over the west part of the
@@ -526,7 +529,7 @@ Resets and verification:
   2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
   23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
   release 1.1's layout. make signoff fails when d is over 5.6 ns, and release
-  4.4's layout measures 3.82 ns (run r22_release). The probe's delay form passes at
+  4.4's layout measures 2.51 ns (run r22_release). The probe's delay form passes at
   the bound and fails 1 ps beyond it, but it models d and the lost
   synchronizer cycle rather than simulating the layout, and the testbench,
   with no delays, shows a hold-off one cycle short only at the worst phase

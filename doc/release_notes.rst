@@ -80,9 +80,15 @@ did not check.
        STATUS reads met by rst_dsp_n by their row, ECO change report reads
        every route point, short README with a small outline picture
      - r21_release
+   * - 4.4
+     - see the release record
+     - 4.3's outline and pins, laid out again: a pass's swap marked at the
+       pass end, reset clears into the SRAM pins timed and checked, hold-off
+       delay judged, spares fixed after the tree
+     - r22_release
 
 Releases 1.0 to 3.1 share release 1.0's outline, 1941.41 x 1213.38 um
-(2,355,668 um2). Releases 4.0 to 4.3 are 1735.775 x 1084.860 um
+(2,355,668 um2). Releases 4.0 to 4.4 are 1735.775 x 1084.860 um
 (1,883,073 um2).
 
 Each release rebuilds from its commit with `make signoff`. Releases 1.0 to
@@ -111,6 +117,58 @@ test:
 - Release 4.4 changed it for review finding R44-1 (design review): the
   corrector requests a pass's swap from table_final, so the swap is marked
   pending at the edge at which the pass ends.
+
+Release 4.4
+-----------
+
+drongo_awg 4.4 is release 4.3's block with one RTL fix, two new checks of the
+final layout and a layout built again by the whole flow. The outline,
+floorplan, macro places, pins and pin order, power grid, SDC and port budgets
+are release 4.3's. The release record (runs/r22_release.rst) names its
+commit, the sign-off verdict and the checksums of the hand-off views.
+
+What changed:
+
+- A pass's swap is marked pending at the edge at which the pass ends
+  (update_busy falls), where it was marked one edge later. A marker in the
+  pass's last table-write cycle W, with a swap already pending from a swap
+  command or publish taken before the pass, or from an update that a publish
+  queued behind, exchanged the tables and then back again, so the stale
+  table played on. A STATUS read at W + 1 showed update_busy 0 and
+  swap_pending 0 before the exchange. The interface note now states, in
+  section Outcomes where requests meet, the cycle on whose state a marker
+  decides and what a marker of cycle W and of W - 1 does.
+- The repair stages time the paths from the reset synchronizers through a
+  register's clear into the SRAM pins and the clock-gate enables, which
+  timing leaves out by default. A final check of make signoff fails on
+  negative setup slack at the slow corner or hold slack at the fast corner
+  at any such pin. Release 4.3's layout misses at eleven of them, worst
+  -0.979 ns at the drive memory's port B enable.
+- make signoff fails when the hold-off delay d is over the 5.6 ns with which
+  the interface note derives the slowest clk_cfg.
+- The spare cells are fixed once the clock tree is built, so that the later
+  repairs' legalization cannot spread a group past the spare check's 40 um.
+- The testbench times 69 publishes against the end of their own pass, with
+  markers at W - 1, W and W + 1, STATUS reads around W and a swap command
+  that waits behind the pass. Three new mutants run in make ci.
+- The documents state the first request after rst_cfg_n, the fastest clk_cfg
+  (half the clk_dsp frequency), the memory wait of up to two passes and the
+  timing of passes, clears and sticky bits that they left open (design
+  review, R44-4).
+
+For integration:
+
+- The LEF has release 4.3's outline and pins. The netlist, the Liberty views,
+  the SPEF and the GDS are new; the figures are in the release record.
+- clk_cfg must run at most at half the clk_dsp frequency (a period of at
+  least 14.286 ns at 140 MHz) and, as before, at 27.41 MHz or faster.
+- A memory access can wait up to two corrector passes for its acknowledge
+  (about 9 us at 140 MHz).
+- A swap command written while a pass runs executes right after the pass
+  ends. With a marker in the pass's last table-write cycle it is a second
+  exchange, so software that publishes does not command a swap as well.
+
+Nothing is pending.
 
 Release 4.3
 -----------

@@ -273,13 +273,25 @@ own count. Area is standard-cell area without fill.
      - 0 (as r20)
      - 0
      - 568,005
+   * - r22_release
+     - see the record
+     - make signoff and --release from a clean checkout of release 4.4: the
+       pass's swap marked at the pass end, reset clears into the SRAM pins
+       timed and checked (+0.953 ns), hold-off delay judged (2.51 ns),
+       spares fixed after the tree; trials t0 to t3
+     - +0.131
+     - 0
+     - +0.060
+     - 0 (2 edges one track over the adjusted capacity in the last pass)
+     - 0
+     - 565,763
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,
 r08_release.rst, r09_release.rst, r10_release.rst, r11_grade_timing.rst,
 r12_sram_lead.rst, r13_release.rst, r14_release.rst, r15_compact_trials.rst,
 r16_release.rst, r17_branch_trials.rst, r18_release.rst, r19_tune_trials.rst,
-r20_release.rst, r21_release.rst.
+r20_release.rst, r21_release.rst, r22_release.rst.
 From r06 on, WNS and hold come from the final layout extracted as sign-off
 extracts it. The filter length was chosen from the counts in size.rst.
 

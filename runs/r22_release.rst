@@ -1,0 +1,275 @@
+r22: release 4.4, pass end, reset clears and hold-off delay
+===========================================================
+
+Release 4.4 is release 4.3's block with three faults mended: a pass's swap
+marked one edge after the pass ended (R44-1), the paths from the reset clears
+into the SRAM pins timed by nothing (R44-2), and the hold-off delay d measured
+but never judged (R44-3). The RTL fix changes the netlist, and the flow now
+times the reset clears in its repair stages, so the block is laid out again by
+the whole flow: same outline, floorplan, macro places, pins and pin order,
+power grid, SDC and port budgets. No ECO or metal patch is part of this
+layout; releases 4.2 and 4.3 build from 4d813a3. The design review (section
+Pass end, reset clears and hold-off delay, release 4.4) holds findings R44-1
+to R44-10. This record holds the trials, the figures against release 4.3, the
+new checks on both layouts, the bench runs and the release run.
+
+.. image:: images/r22_release.png
+
+The clock arrival at every register and SRAM clock pin (make clock-map, slow
+corner, func mode):
+
+.. image:: images/r22_clock_arrival.png
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - effect
+   * - the corrector registers swap_request from table_final, so the swap is
+       marked pending at the edge at which the pass ends
+     - review R44-1
+     - one exchange for a marker at W - 1, W or W + 1 (bench, below); the
+       netlist has 37 cells fewer (31,623)
+   * - the repair stages time the clears into the SRAM pins, the clock-gate
+       enables and the clk_cfg registers, with the clear arcs on and a false
+       path, with its reason in flow/scenes.tcl, on the clears into the
+       clk_dsp registers and the ports
+     - review R44-2, R44-8
+     - worst such SRAM pin +0.953 ns at slow, hold +0.935 ns at fast (release
+       4.3: -0.979 ns); d_clear 1.67 ns (4.3: 3.33 ns)
+   * - final check reset_clear (scripts/reset_clear_timing.tcl and
+       reset_clear_check.py) in make signoff
+     - review R44-2, R44-5, R44-6
+     - release 4.3's layout fails it, release 4.4's passes
+   * - make holdoff-delay fails when d is over 5.6 ns
+     - review R44-3, R44-10
+     - d = 2.51 ns
+   * - the spares are FIRM from the start of the post-tree stage
+     - trial t2 failed the spare check (group 4 at 40.0 um)
+     - every group within 34.2 um of its centre
+   * - marker run: 69 publishes against the end of their own pass; three
+       mutants in make ci
+     - review R44-1, R44-7, R44-9
+     - marker runs 194,298 and 195,311 clk_dsp cycles (4.3: about 118,000)
+
+Trials
+------
+
+Each trial is a layout of the whole flow in a build folder of its own, judged
+by the flow's final timing and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it held
+     - result
+   * - t0
+     - the fixed RTL with release 4.3's flow (built in the release folder by
+       the first reset clear run, before the flow change)
+     - reset clear check fails at ten SRAM pins, worst -0.509 ns at playback
+       table 1's write enable, and at the filter's tap clock-gate enable
+       (-1.444 ns): the RTL fix does not mend R44-2
+   * - t1
+     - the RTL fix and the clear arcs timed in every repair stage, with the
+       clears into every non-SRAM register pin left out
+     - setup +0.133 ns (flow), skew 0.554 ns, reset clear +0.713 / +1.026 ns,
+       d 3.82 ns; whole sign-off passed apart from the record
+   * - t2
+     - t1 with the clk_cfg registers' clear paths timed (R44-8)
+     - setup +0.132 ns, skew 0.543 ns; the final spare check failed: group
+       4 at 40.0 um, spare_g04_mux2_0 moved 22.7 um by the post-tree stage's
+       legalization
+   * - t3
+     - t2 with the spares FIRM after the placement stage
+     - the global route stage failed the drive memory's read: lead 0.427 +
+       lag 0.085 = 0.512 ns against its floor of 0.525 ns; the fixed spares
+       changed what the tree was built around
+   * - release
+     - t2 with the spares FIRM from the post-tree stage on, so placement and
+       tree are t2's
+     - setup +0.131 ns, skew 0.555 ns, every check passed (below)
+
+Figures
+-------
+
+Release 4.3 from runs r20_release and r21_release. Release 4.4 from
+`signoff run --record` and the project's checks of the working tree at
+eb2c33a (final DEF sha256 15781610deed1776...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.3
+     - release 4.4
+   * - setup slack, func, slow / typ / fast (ns)
+     - +0.116 / +1.324 / +1.772
+     - +0.131 (a read of capture bank 1) / +1.389 / +1.824
+   * - hold slack, func and shift, slow / typ / fast (ns), flow's timing;
+       sign-off's hold figure
+     - +0.268 / +0.135 / +0.050; +0.046
+     - +0.254 / +0.143 / +0.058; +0.060
+   * - setup slack, shift, slow / typ / fast (ns)
+     - +2.345 / +4.195 / +5.269
+     - +1.621 / +3.782 / +5.020
+   * - DAC output setup against the pin, slow; hold, fast (ns)
+     - +0.532; +0.767
+     - +0.629; +0.713
+   * - ADC input setup against the pin, slow; hold, fast (ns)
+     - +1.468; +0.335
+     - +1.373; +0.373
+   * - clk_dsp insertion, register mean and largest, slow (ns)
+     - 1.460 / 1.626
+     - 1.572 / 1.752
+   * - clk_dsp skew over all sinks, slow / typ / fast (ns)
+     - 0.550 / 0.353 / 0.240
+     - 0.555 / 0.360 / 0.247
+   * - SRAM reads, lead plus earliest lag against the floor, slow (ns)
+     - 2P 0.540 to 0.541 (0.525); 1P32 0.451, 0.473 (0.31); 1P16 0.448
+       (0.19)
+     - 2P 0.538 to 0.544; 1P32 0.436, 0.466; 1P16 0.467
+   * - worst SRAM clock slew, slow (ns)
+     - 0.054
+     - 0.060 (target memory)
+   * - reset clears into the SRAM pins and clock-gate enables: setup slow;
+       hold fast (ns)
+     - -0.979 (eleven pins under 0); +1.042
+     - +0.953; +0.935 (189 pins in both tables)
+   * - hold-off delay d: d_clear, d_request, spread (ns)
+     - 4.27: 3.33, 0.93, 0.01
+     - 2.51: 1.67, 0.78, 0.05
+   * - stage spread, routed (check-stages)
+     - 0.988 ns of 1.429
+     - 1.129 ns of 1.429
+   * - synthesized cells; register clones
+     - 31,660; 4 clones of 2 registers
+     - 31,623; 7 clones of 4 registers
+   * - standard-cell area without fill (sign-off), um2; wire
+     - 568,005; 1.752 m
+     - 565,763; 1.734 m
+   * - strict antenna, worst metal ratio
+     - 172.6
+     - 175.6
+   * - spares; worst point from a group; largest group spread
+     - 437 in 23 groups; 223.8 um; under 40 um
+     - 437 in 23 groups; 223.3 um; 34.2 um
+   * - static IR drop, worse rail
+     - 0.69 mV (0.057%)
+     - 0.94 mV (0.078%)
+   * - power on the workload, typical, 140 MHz
+     - 39.43 mW
+     - 39.50 mW
+   * - equivalence of the final netlist with the RTL
+     - 1,417 of 1,417
+     - 1,417 of 1,417
+   * - sign-off's bench time (rtl_simulation_s, limit 40 s)
+     - 10.695 s
+     - 17.481 s
+
+Figures worse than release 4.3's, and why:
+
+- The shift mode's setup slack at slow fell to +1.621 ns; shift has 50 ns of
+  budget and no goal.
+- The stage spread grew to 1.129 ns and the insertion by 0.12 ns: the tree
+  and repair stages ran again around a new netlist and the timed reset
+  clears. Both stay inside their limits (1.429 ns, 2.7 ns).
+- The strict antenna ratio rose to 175.6 against its target of 180, and the
+  IR drop to 0.94 mV against 3%: a new route.
+- Power rose by 0.07 mW (0.2%), within the 40.5 mW goal.
+
+Reset clears
+------------
+
+The reset clear check, worst pin of each kind, on release 4.3's layout
+(rebuilt from 29a7497, final DEF sha256 ca2da3ceb46c683a..., the same as run
+r20's) and on release 4.4's::
+
+    release 4.3
+    setup (slow): 180 SRAM pins and 9 clock-gate pins reached, worst -0.979 ns
+      GATE     -0.346 ns  u_register_bank.u_pulse_gate.u_cell/GATE  through u_corrector.engine_busy$_DFF_PP0_/RESET_B
+      MEN      -0.979 ns  u_corrector.u_drive_memory.u_macro/B_MEN  through u_corrector.engine_busy$_DFF_PP0_/RESET_B
+      REN      -0.485 ns  u_playback.u_playback_table1.u_macro/A_REN  through u_corrector.engine_busy$_DFF_PP0_/RESET_B
+      WEN      -0.971 ns  u_corrector.u_drive_memory.u_macro/B_WEN  through u_corrector.engine_busy$_DFF_PP0_/RESET_B
+    hold (fast): 180 SRAM pins and 9 clock-gate pins reached, worst +1.042 ns
+
+    release 4.4
+    setup (slow): 180 SRAM pins and 9 clock-gate pins reached, worst +0.953 ns
+      MEN      +0.953 ns  u_playback.u_playback_table1.u_macro/A_MEN  through u_scheduler.stage1_valid$_DFF_PP0_/RESET_B
+      WEN      +1.492 ns  u_corrector.u_target_memory.u_macro/A_WEN  through u_corrector.issue_fresh$_DFF_PP0_/RESET_B
+    hold (fast): 180 SRAM pins and 9 clock-gate pins reached, worst +0.935 ns
+    RESET CLEAR CHECK PASS
+
+On trial t0, laid out by release 4.3's flow, the path to playback table 1's
+write enable left the synchronizer at 2.02 ns, reached the clear of
+engine_busy at 4.55 ns through a reset tree whose last six stages were
+sg13g2_buf_1 and buf_2 cells from the repair stages (the recovery checks had
+about +1 ns of slack), and took 3.4 ns more through weak gates to the pin,
+whose required time was 7.75 ns. With the clear paths timed, the repair sized
+that tree and those gates, and d_clear, which runs through the same tree to
+the acknowledge's clear, fell from 3.33 ns (release 4.3) to 1.67 ns.
+
+Bench runs
+----------
+
+The twelve bench runs on the RTL (make check-bench, each run in a folder of
+its own) all pass. The ten runs other than marker print the same log, byte
+for byte, as release 4.3's RTL and bench (29a7497) do. The marker runs end
+with the publishes at the end of a pass:
+
+- 69 cases in each marker run: 63 with a marker at W - 1, W or W + 1 and a
+  STATUS read at each edge from W - 3 to W + 3, six with a swap command that
+  waits behind the pass; at most 10 clk_cfg cycles stretched, the longest
+  36.419 ns.
+- marker runs 194,298 and 195,311 clk_dsp cycles (4.3: 117,270 and
+  118,287).
+- On mutant_pass_end_swap (release 4.3's corrector) the run fails with
+  NSSS where NNNN is expected for a marker at W after COMMAND 0x18 and
+  after 0x08 then 0x10, SNNN where NSSS is expected for a swap command that
+  waits behind a publish, and a STATUS read at W + 1 with update_busy 0 and
+  swap_pending 0 before the exchange. The two register-bank mutants fail on
+  the waiting swap command. make ci runs all three and the marker run at
+  clk_cfg 36.486 ns, which must fail for lack of room to place its reads.
+
+Working-tree run
+----------------
+
+The working tree at eb2c33a built the layout into build/drongo_awg and ran
+`signoff run --record` into a folder of its own, beside make final-checks,
+then check-stages, check-reset, clock-map, timing-classes, holdoff-delay,
+handoff, read-views (against the record run's report) and read-views-test::
+
+    SIGNOFF PASS drongo_awg: 30 passed; not applicable: frozen, levels, faults, record
+                             (goals 8 of 8, drc 3 of 3 in 1,915 s)
+    figures: power_mw=39.496 setup_slack_ns=0.13081 hold_slack_ns=0.060139 die_area_um2=1.8831e+06
+    clock insertion and skew: PASS (slow skew 0.555 ns against the routed target of 0.57 ns; limit 0.6 ns)
+    PASS strict antenna target: worst metal ratio 175.6, target at most 180
+    compare points proven: 1417 of 1417
+    RESET CLEAR CHECK PASS
+    PASS stage balance: spread 1.129 ns (limit 1.429 ns)
+    RESET STATE PASS (RTL and final netlist)
+    HOLDOFF DELAY PASS: d 2.507 ns (d_clear 1.671, d_request 0.783, spread 0.053) against 5.600 ns
+    PASS views 15 of 15, lef 7 items, lef_pins 7 items, sdc 30 items, liberty 9 items, gds 6 items
+
+The scan shift, clone, spare and TopMetal2 checks passed as well. The record
+run wrote runs/signoff.csv, which the release commit holds.
+
+What was not checked
+--------------------
+
+- The reset clear check judges the clear paths into the SRAM pins and the
+  clock-gate enables. The clears into the clk_dsp registers and the ports are
+  left untimed by reason (specification, section Resets), as sign-off leaves
+  them.
+- The publishes at the end of a pass take the pass end from the design's own
+  SRAM writes and cover publish passes only (integration notes, Known
+  limits).
+- The notes of the whole sign-off run, check by check, are those of release
+  4.0 (runs/r16_release.rst). Not judged by sign-off: the reads against their
+  floors, the SRAM clock slew, the leads and the skew against its target (the
+  project's clock check), the reset clears (the reset clear check), the stage
+  balance, the hold-off delay (make holdoff-delay), and the MTBF and ATPG.

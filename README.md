@@ -5,34 +5,33 @@ ASIC. It plays up to four barrier pulses from a 512-entry table into a 16-bit
 DAC at 140 MHz, captures the cavity gap voltage in the same bins, and once per
 averaging interval corrects the waveform through a 13-tap inverse
 cavity-response filter. It is one flat IHP SG13G2 block, `drongo_awg`, with
-six SRAM macros: 31,660 synthesized cells, nine of them clock gates, on a die
+six SRAM macros: 31,623 synthesized cells, nine of them clock gates, on a die
 of 1735.775 x 1084.860 um, and 23 groups of spare cells (437 spares) for
 metal-only ECOs.
 
-![Die of releases 4.2 and 4.3 with its rows, standard cells, six SRAM macros and pin groups](doc/images/outline.png)
+![Die of release 4.4 with its rows, standard cells, six SRAM macros and pin groups](doc/images/outline.png)
 
-The final layout of releases 4.2 and 4.3 (one layout, byte for byte, runs
-r20_release and r21_release), drawn from its final DEF by `make outline-map`
-(scripts/outline_map.py).
+The final layout of release 4.4 (run r22_release), drawn from its final DEF
+by `make outline-map` (scripts/outline_map.py).
 
 ## Status
 
 | release | commit | record | run | state |
 |---|---|---|---|---|
-| 4.3 | 4d813a3 | the commit after it | r21_release | signed off at 7.143 ns (140 MHz), release 4.2's layout and views |
-| 4.2 | d6737b9 | b3b120a | r20_release | signed off at 7.143 ns (140 MHz) |
+| 4.4 | see runs/r22_release.rst | the commit after it | r22_release | signed off at 7.143 ns (140 MHz) |
+| 4.3 | 4d813a3 | db50625 | r21_release | signed off at 7.143 ns (140 MHz), release 4.2's layout and views |
 
-`make signoff` from a clean checkout of 4d813a3 gave SIGNOFF PASS for
-signoff/drongo_awg.toml, every project check and view reading passed, and
-`signoff run --release` passed on the same tree (run r21_release). Release 4.3
-changes the testbench, the ECO change report and the documents only (release
-notes, section Release 4.3): its final DEF and hand-off views are release
-4.2's (the GDS and SPEF apart from their date stamps), so every figure of run
-r20_release stands. Setup slack is +0.116 ns
-against the goal of +0.08 ns, and the routed clk_dsp skew is 0.550 ns against
-the target of 0.57 ns. Nothing is pending, so
-signoff/pending does not exist; runs/signoff.csv holds the recorded figures of
-drongo_awg. The
+Release 4.4 marks a pass's swap pending at the edge at which the pass ends,
+times the paths from the reset clears into the SRAM pins in the layout and
+judges them in a final check, and judges the hold-off delay d in make
+signoff (release notes, section Release 4.4). It is a new layout of the whole
+flow on release 4.3's outline and pins; no ECO or metal patch is part of it,
+and releases 4.2 and 4.3 build from 4d813a3. `make signoff` from a clean
+checkout gave SIGNOFF PASS for signoff/drongo_awg.toml, and every project
+check and view reading passed (run r22_release). Setup slack is +0.131 ns
+against the goal of +0.08 ns, and the routed clk_dsp skew is 0.555 ns against
+the target of 0.57 ns. Nothing is pending, so signoff/pending does not exist;
+runs/signoff.csv holds the recorded figures of drongo_awg. The
 [release notes, section Releases](doc/release_notes.rst#releases) list every
 release from 1.0 with its commit and record, and each record gives the
 hand-off views' checksums and what sign-off did not check. The
@@ -41,37 +40,38 @@ list what is left as it is.
 
 ## Targets and results
 
-Every figure is from run r20_release, the layout of release 4.2 at 7.143 ns,
-which release 4.3 keeps (run r21_release gave the same recorded figures),
-unless the source names another run. Release 4.1's figure (run r18_release)
-stands in brackets where it differs; the r20 record compares the two in full.
+Every figure is from run r22_release, the layout of release 4.4 at 7.143 ns,
+unless the source names another run. Release 4.3's figure (runs r20_release
+and r21_release) stands in brackets where it differs; the r22 record compares
+the two in full.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; goal from release 4.1: setup slack at least +0.08 ns | setup +0.116 ns (a read of capture bank 0), hold +0.046 ns (a clk_cfg port in shift mode, fast) [+0.140, +0.064] | r20, sign-off |
-| SRAM reads | lead plus earliest read register lag at least 0.525 ns (2P), 0.31 ns (1P 512x32), 0.19 ns (1P 512x16), or the read's own floor with 5% of its uncommon clock delay where higher; SRAM clock slew at most 0.07 ns | 0.540 to 0.541 ns (2P), 0.451 and 0.473 ns, 0.448 ns; slew 0.054 ns at most [0.573 to 0.591 against 0.52, 0.469 and 0.477, 0.501] | r20, clock check and clock tune |
-| clk_cfg, shift mode, port budgets | 33.333 ns, 50 ns; tmr 3.3 ns, cfg 13 ns, scan 10 ns | met in every mode and corner | r20, sign-off |
-| marker to DAC | constant, at most 13 cycles | 7, spread 0 | r20, bench |
-| update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | r20, bench |
-| DAC gap after fill | 0 cycles | 0 | r20, bench |
-| capture read to table write | at most 14 cycles | 7 | r20, check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.63 ns slow, 1.05 typ, 0.72 fast [1.65 slow] | r20, clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns; release 4.2's target at most 0.57 ns routed at slow | 0.550 ns slow, 0.353 typ, 0.240 fast [0.598 slow] | r20, clock check |
-| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.532 ns slow [+0.525] | r20, timing classes |
-| ADC input | 3.8 ns from the clock pin | setup +1.468 ns slow, hold +0.335 ns fast [+1.478, +0.327] | r20, timing classes |
-| outline | 1.6:1; die at most 2,356,000 um2 (the requirements' 53% at first placement is release 3.1's outline); release 4.0's goal at most 1,885,000 um2, planned at 66.4% at the floorplan | 1.600:1; 1,883,073 um2, 66.4% at the floorplan; LEF pins of 3.1 on the same edges in the same order | r20, sign-off, check-floorplan, check-lef-pins |
-| stage balance | spread at most a fifth of the period, 1.429 ns | 0.988 ns routed [0.968] | r20, check-stages |
-| static IR drop | at most 3% per rail | 0.057% (0.69 mV), fed at the chip strap crossings [0.051%] | r20, sign-off |
-| DRC and LVS | clean | 0 markers, LVS clean | r20, sign-off |
-| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 172.6 [173.4]; 108 diodes, all beside input pins | r20, sign-off, strict run |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as planned | r20, sign-off, check-floorplan |
-| TopMetal2 | none drawn, TM2.bR | 0 shapes | r20, TopMetal2 check |
-| size | about 32,000 cells | 31,660 at TAPS = 13, spares not counted | r20, size |
-| spare cells | 1% to 3% of the function's cells; every row point near a whole group; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 223.8 um from a group's centre (reach 250 um) [222.9 um] | r20, spare check |
-| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 4 register clones merged into their source first | r20, final-checks |
-| clone list | clones keep their source's name, loads listed | 4 clones of two bits of the filter's error register | r20, clone check |
-| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.43 mW [39.42] | r20, sign-off |
-| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz); d measures 4.27 ns [4.74] | interface note; r20, check-reset-holdoff, holdoff-delay |
+| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; goal from release 4.1: setup slack at least +0.08 ns | setup +0.131 ns (a read of capture bank 1), hold +0.060 ns (fast) [+0.116, +0.046] | r22, sign-off |
+| SRAM reads | lead plus earliest read register lag at least 0.525 ns (2P), 0.31 ns (1P 512x32), 0.19 ns (1P 512x16), or the read's own floor with 5% of its uncommon clock delay where higher; SRAM clock slew at most 0.07 ns | 0.538 to 0.544 ns (2P), 0.436 and 0.466 ns, 0.467 ns; slew 0.060 ns at most [0.540 to 0.541, 0.451 and 0.473, 0.448; 0.054] | r22, clock check and clock tune |
+| reset clears into SRAM pins and clock-gate enables | every path through a register's clear timed, setup at slow and hold at fast met | +0.953 ns setup, +0.935 ns hold, 189 pins [release 4.3's layout: -0.979 ns] | r22, reset clear check |
+| clk_cfg, shift mode, port budgets | 33.333 ns, 50 ns; tmr 3.3 ns, cfg 13 ns, scan 10 ns | met in every mode and corner | r22, sign-off |
+| marker to DAC | constant, at most 13 cycles | 7, spread 0 | r22, bench |
+| update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | r22, bench |
+| DAC gap after fill | 0 cycles | 0 | r22, bench |
+| capture read to table write | at most 14 cycles | 7 | r22, check-latency |
+| clk_dsp insertion delay | at most 2.7 ns | 1.75 ns slow, 1.12 typ, 0.76 fast [1.63 slow] | r22, clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns; release 4.2's target at most 0.57 ns routed at slow | 0.555 ns slow, 0.360 typ, 0.247 fast [0.550 slow] | r22, clock check |
+| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.629 ns slow [+0.532] | r22, timing classes |
+| ADC input | 3.8 ns from the clock pin | setup +1.373 ns slow, hold +0.373 ns fast [+1.468, +0.335] | r22, timing classes |
+| outline | 1.6:1; die at most 2,356,000 um2 (the requirements' 53% at first placement is release 3.1's outline); release 4.0's goal at most 1,885,000 um2, planned at 66.4% at the floorplan | 1.600:1; 1,883,073 um2, 66.4% at the floorplan; LEF pins of 3.1 on the same edges in the same order | r22, sign-off, check-floorplan, check-lef-pins |
+| stage balance | spread at most a fifth of the period, 1.429 ns | 1.129 ns routed [0.988] | r22, check-stages |
+| static IR drop | at most 3% per rail | 0.078% (0.94 mV), fed at the chip strap crossings [0.057%] | r22, sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | r22, sign-off |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 175.6 [172.6]; diodes beside the input pins | r22, sign-off, strict run |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as planned | r22, sign-off, check-floorplan |
+| TopMetal2 | none drawn, TM2.bR | 0 shapes | r22, TopMetal2 check |
+| size | about 32,000 cells | 31,623 at TAPS = 13, spares not counted [31,660] | r22, size |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; every cell within 40 um of its group's centre; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 223.3 um from a group's centre (reach 250 um); largest group 34.2 um | r22, spare check |
+| equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 7 register clones merged into their source first | r22, final-checks |
+| clone list | clones keep their source's name, loads listed | 7 clones of four bits of the filter's error register [4 of two] | r22, clone check |
+| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.50 mW [39.43] | r22, sign-off |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz), and at most half the clk_dsp frequency; d judged at most 5.6 ns, measures 2.51 ns [4.27] | interface note; r22, check-reset-holdoff, holdoff-delay |
 
 Sign-off judges the locked limits of signoff/drongo_awg.limits.toml and three
 goals of the project in signoff/drongo_awg.toml: power (release 3.0), die area
@@ -79,7 +79,8 @@ goals of the project in signoff/drongo_awg.toml: power (release 3.0), die area
 8.333 ns is the longest allowed; the SDC and design.json set 7.143 ns, and
 sign-off times and runs the workload at that period. The routed skew target,
 the SRAM read floors and the SRAM clock slew are judged by the project's
-clock check, since sign-off does not measure them.
+clock check, the reset clears into the SRAM pins by the reset clear check and
+d by make holdoff-delay, since sign-off does not measure them.
 
 ## Build and test
 
@@ -93,15 +94,17 @@ mutant and coverage checks, the flow through placement with the early
 sign-off run, and the project's CI checks: floorplan, scan, spares,
 equivalence of the placed netlist, stage balance, the latency, reset state,
 hold-off and STATUS clear probes, the resets test at both clk_cfg periods with
-seven register banks that it must fail, and every check's bad-input tests.
+seven register banks that it must fail, the marker run with a corrector and
+two register banks that it must fail, and every check's bad-input tests.
 
     make signoff
 
 rebuilds the block from a clean checkout and judges it: synthesis, layout, the
 hand-off views, the whole sign-off beside the project's checks of the final
-layout (the strict antenna run and the spare check among them), then the stage
-balance, the reset state, the clock picture, the timing classes, the hold-off
-delay and a reading of each hand-off view. It took 35.4 minutes with 8 threads
+layout (the strict antenna run, the spare check and the reset clear check
+among them), then the stage balance, the reset state, the clock picture, the
+timing classes, the hold-off delay against 5.6 ns and a reading of each
+hand-off view. It took 35.4 minutes with 8 threads
 a stage, and `signoff run --release` on the same tree 9.4 minutes (run
 r21_release).
 
