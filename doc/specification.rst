@@ -523,6 +523,13 @@ clock pin to the data pin, leaving out paths that start or end at an SRAM pin or
 a port. All such stages of both pipelines must lie within 20% of the period
 (1.429 ns at 7.143 ns) of each other.
 
+make ci judges the placed design with ideal clocks and placement wires, and
+make signoff the routed one. The placement stage repairs setup on the placed
+wires after its design repair, so that the ranks enter the tree stage
+balanced. Without it the placement of release 4.4's netlist left one tap of
+the filter's second stage 0.45 ns behind the others and the placed spread at
+1.56 ns (run r22).
+
 Clocking
 --------
 

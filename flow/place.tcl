@@ -48,9 +48,14 @@ source [file join [file dirname [info script]] spares.tcl]
 write_db [file join [file dirname $::env(OUTPUT_DB)] global_place.odb]
 
 # REPAIR
+# Setup is repaired on the placed wires as well, with ideal clocks, so that the register
+# ranks of each pipeline enter the tree stage balanced. Without it the placement alone left
+# one tap of the filter's second stage 0.45 ns behind the others and the stage spread at
+# 1.56 ns against its limit of 1.429 ns.
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 global_connect
 
 # DETAILED PLACEMENT
