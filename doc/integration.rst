@@ -148,9 +148,9 @@ assumption of ours, not a figure of the chip.
 
 The requirement allows 3% of static drop per rail from the chip's supply to
 the cells, shared between the chip's grid and the block. At the workload's
-39.50 mW (typical corner, 140 MHz, run r22_release; 39.43 mW in release 4.2,
+39.56 mW (typical corner, 140 MHz, run r22_release; 39.43 mW in release 4.2,
 39.52 mW in release 4.0, 39.8 mW in release 3.0, 34.4 mW at 120 MHz in release
-2.0) the block's own drop below the crossings is 0.08% per rail (0.94 mV), so the chip's grid may take up
+2.0) the block's own drop below the crossings is 0.05% per rail (0.61 mV), so the chip's grid may take up
 to 2.9% from its pads to the crossings. A strap fed at one end only would add about 0.7%
 (estimate), which still leaves the chip 2.2%.
 
@@ -184,11 +184,11 @@ that route. Measured at the pins against the rising edge on clk_dsp:
   the block adds the hold padding inside.
 
 The block's clk_dsp insertion delay, at most 2.7 ns at the slow corner, is
-spent inside these budgets. In the final layout of release 4.4 it is 1.75 ns
-at most at the slow corner, 1.57 ns on average over the registers, and the
-skew over all sinks is 0.555 ns (release 4.2: 1.63, 1.46 and 0.550 ns). The
-SRAM clock pins lead the register mean by 0.31 to 0.38 ns, each write pin with
-its read pin's lead, and the SRAM read registers lag it by 0.12 to 0.18 ns,
+spent inside these budgets. In the final layout of release 4.4 it is 1.59 ns
+at most at the slow corner, 1.45 ns on average over the registers, and the
+skew over all sinks is 0.547 ns (release 4.2: 1.63, 1.46 and 0.550 ns). The
+SRAM clock pins lead the register mean by 0.31 to 0.41 ns, each write pin with
+its read pin's lead, and the SRAM read registers lag it by 0.11 to 0.13 ns,
 which widens the SRAM reads at 140 MHz;
 the converter registers sit near the mean. The Liberty views carry these
 arrivals; their port budgets are those of release 4.0.
@@ -447,7 +447,7 @@ Kit, sign-off and views:
 - The antenna margin acts on the nets that the router reads above 176 after
   its first detailed route. The second detailed route cures what it changes
   with bridges and no margin. The strict run fails make signoff above 180
-  (release 4.4: 175.6, run r22_release).
+  (release 4.4: 175.0, run r22_release).
 - Equivalence. Sign-off's register-by-register rtl check leaves 392 of its
   12,656 compare points (u_corrector.stage3_delta and the logic behind it) on
   20,000 random cycles (run r18_release; 12,635 before release 3.0). The
@@ -476,12 +476,12 @@ Clock and timing:
   registers 0.02 to 0.04 ns later than the global route estimate through the
   layer values of the wire model (run r19, section Drift). The target of
   0.57 ns keeps 0.03 ns under the limit for a metal-only ECO, and release
-  4.4's routed skew is 0.555 ns (run r22_release). An ECO build is held to the limit itself, with the
+  4.4's routed skew is 0.547 ns (run r22_release). An ECO build is held to the limit itself, with the
   floors less 0.005 ns, and must keep the branch and tap nets (design review,
   R42-6).
-- The 2P reads lie 0.013 to 0.019 ns above their floor, since the skew pays
-  for every picosecond above it, so setup slack is +0.131 ns (release 4.1:
-  +0.140 ns, 4.2: +0.116 ns), 0.051 ns over the goal of +0.08 ns, on a read
+- The 2P reads lie 0.011 to 0.015 ns above their floor, since the skew pays
+  for every picosecond above it, so setup slack is +0.120 ns (release 4.1:
+  +0.140 ns, 4.2: +0.116 ns), 0.040 ns over the goal of +0.08 ns, on a read
   of capture bank 1 (run r22_release).
 - The floors' 0.005 ns routing term bounds what the tune's last routing moves
   a read's sum, not a read register group's lag. On release 4.2's layout the
@@ -506,13 +506,13 @@ Clock and timing:
   retuned branches is judged only by the flow's final timing and by sign-off.
   On release 4.2's layout, at the fast corner, hold into the read registers
   is +0.086 ns and out of them +0.180 ns (run r20_release; design review,
-  R42-12). On release 4.4's the flow's worst hold is +0.058 ns, on a clk_cfg
-  input at the fast corner (run r22_release).
-- Sign-off's worst hold slack is +0.060 ns (release 4.2: +0.046 ns), at the
-  fast corner in both modes, where the flow's worst is a clk_cfg input
-  (cfg_wdata[31] into u_register_port.held_wdata[31]) outside the clock
-  branches (run r22_release). Hold has no goal beyond being met.
-- The worst SRAM clock slew is 0.060 ns against the 0.07 ns that the floors
+  R42-12). On release 4.4's the flow's worst hold is +0.071 ns, on a clk_cfg
+  output at the fast corner (run r22_release).
+- Sign-off's worst hold slack is +0.069 ns (release 4.2: +0.046 ns), at the
+  fast corner in both modes, where the flow's worst is a clk_cfg output
+  (u_register_port.cfg_rdata[22] to its pin) outside the clock branches (run
+  r22_release). Hold has no goal beyond being met.
+- The worst SRAM clock slew is 0.063 ns against the 0.07 ns that the floors
   assume (run r22_release). The tune keeps no form over it.
 - The first global route leaves two gcell edges one track over the adjusted
   capacity of the layer adjustments, with free tracks left, and the detailed
@@ -529,7 +529,7 @@ Resets and verification:
   2Tc + d < 11T (clk_cfg period at most 36.486 ns, 27.41 MHz, at 140 MHz;
   23.2 MHz at 120 MHz; interface note, section Resets), with d = 5.6 ns from
   release 1.1's layout. make signoff fails when d is over 5.6 ns, and release
-  4.4's layout measures 2.51 ns (run r22_release). The probe's delay form passes at
+  4.4's layout measures 2.61 ns (run r22_release). The probe's delay form passes at
   the bound and fails 1 ps beyond it, but it models d and the lost
   synchronizer cycle rather than simulating the layout, and the testbench,
   with no delays, shows a hold-off one cycle short only at the worst phase

@@ -581,7 +581,7 @@ acknowledge's clear and its clear to output to the clk_cfg synchronizer's
 setup, d_request, and the spread of the clk_dsp arrivals at the reset
 synchronizer, the request synchronizer and the hold-off counter. make signoff
 fails when d is over 5.6 ns. On release 4.4's layout d_clear is 1.67 ns,
-d_request 0.78 ns and the spread 0.05 ns, so d is 2.51 ns (run r22). The
+d_request 0.81 ns and the spread 0.13 ns, so d is 2.61 ns (run r22). The
 table keeps d = 5.6 ns, which is the more cautious. With release 3.0's
 d = 4.58 ns, the figure of the probe below, clk_cfg could go down to
 27.03 MHz at 140 MHz. A faster clk_cfg lowers the request sooner, so the

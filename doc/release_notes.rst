@@ -148,6 +148,9 @@ What changed:
   the interface note derives the slowest clk_cfg.
 - The spare cells are fixed once the clock tree is built, so that the later
   repairs' legalization cannot spread a group past the spare check's 40 um.
+- The placement stage repairs setup on the placed wires, so that the placed
+  stage spread of the new netlist stays under its limit (1.375 ns against
+  1.429 ns).
 - The testbench times 69 publishes against the end of their own pass, with
   markers at W - 1, W and W + 1, STATUS reads around W and a swap command
   that waits behind the pass. Three new mutants run in make ci.

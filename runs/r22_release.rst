@@ -39,7 +39,7 @@ What changed
        path, with its reason in flow/scenes.tcl, on the clears into the
        clk_dsp registers and the ports
      - review R44-2, R44-8
-     - worst such SRAM pin +0.953 ns at slow, hold +0.935 ns at fast (release
+     - worst such SRAM pin +0.921 ns at slow, hold +0.896 ns at fast (release
        4.3: -0.979 ns); d_clear 1.67 ns (4.3: 3.33 ns)
    * - final check reset_clear (scripts/reset_clear_timing.tcl and
        reset_clear_check.py) in make signoff
@@ -47,10 +47,15 @@ What changed
      - release 4.3's layout fails it, release 4.4's passes
    * - make holdoff-delay fails when d is over 5.6 ns
      - review R44-3, R44-10
-     - d = 2.51 ns
+     - d = 2.61 ns
    * - the spares are FIRM from the start of the post-tree stage
      - trial t2 failed the spare check (group 4 at 40.0 um)
-     - every group within 34.2 um of its centre
+     - every group within 32.4 um of its centre
+   * - setup repaired in the placement stage (repair_timing -setup, ideal
+       clocks)
+     - make ci failed the first release commit at the placed stage balance
+       (1.56 ns)
+     - placed spread 1.375 ns, routed 0.963 ns
    * - marker run: 69 publishes against the end of their own pass; three
        mutants in make ci
      - review R44-1, R44-7, R44-9
@@ -89,17 +94,23 @@ by the flow's final timing and the project's checks.
      - the global route stage failed the drive memory's read: lead 0.427 +
        lag 0.085 = 0.512 ns against its floor of 0.525 ns; the fixed spares
        changed what the tree was built around
-   * - release
+   * - t2b
      - t2 with the spares FIRM from the post-tree stage on, so placement and
        tree are t2's
-     - setup +0.131 ns, skew 0.555 ns, every check passed (below)
+     - setup +0.131 ns, skew 0.555 ns; whole sign-off and every final check
+       passed, but make ci failed on a clean clone at the placed stage
+       balance: 1.56 ns against 1.429 ns (below)
+   * - t4, the release
+     - t2b with setup repaired in the placement stage
+     - placed stage spread 1.375 ns, routed 0.963 ns; setup +0.120 ns,
+       skew 0.547 ns; every check passed (below)
 
 Figures
 -------
 
 Release 4.3 from runs r20_release and r21_release. Release 4.4 from
 `signoff run --record` and the project's checks of the working tree at
-eb2c33a (final DEF sha256 15781610deed1776...).
+f595a31 (final DEF sha256 387937839c106592...).
 
 .. list-table::
    :header-rows: 1
@@ -109,78 +120,78 @@ eb2c33a (final DEF sha256 15781610deed1776...).
      - release 4.4
    * - setup slack, func, slow / typ / fast (ns)
      - +0.116 / +1.324 / +1.772
-     - +0.131 (a read of capture bank 1) / +1.389 / +1.824
+     - +0.120 (a read of capture bank 1) / +1.328 / +1.789
    * - hold slack, func and shift, slow / typ / fast (ns), flow's timing;
        sign-off's hold figure
      - +0.268 / +0.135 / +0.050; +0.046
-     - +0.254 / +0.143 / +0.058; +0.060
+     - +0.319 / +0.172 / +0.071; +0.069
    * - setup slack, shift, slow / typ / fast (ns)
      - +2.345 / +4.195 / +5.269
-     - +1.621 / +3.782 / +5.020
+     - +1.494 / +3.697 / +4.974
    * - DAC output setup against the pin, slow; hold, fast (ns)
      - +0.532; +0.767
-     - +0.629; +0.713
+     - +0.532; +0.733
    * - ADC input setup against the pin, slow; hold, fast (ns)
      - +1.468; +0.335
-     - +1.373; +0.373
+     - +1.388; +0.389
    * - clk_dsp insertion, register mean and largest, slow (ns)
      - 1.460 / 1.626
-     - 1.572 / 1.752
+     - 1.454 / 1.587
    * - clk_dsp skew over all sinks, slow / typ / fast (ns)
      - 0.550 / 0.353 / 0.240
-     - 0.555 / 0.360 / 0.247
+     - 0.547 / 0.352 / 0.246
    * - SRAM reads, lead plus earliest lag against the floor, slow (ns)
      - 2P 0.540 to 0.541 (0.525); 1P32 0.451, 0.473 (0.31); 1P16 0.448
        (0.19)
-     - 2P 0.538 to 0.544; 1P32 0.436, 0.466; 1P16 0.467
+     - 2P 0.536 to 0.540; 1P32 0.435, 0.448; 1P16 0.416
    * - worst SRAM clock slew, slow (ns)
      - 0.054
-     - 0.060 (target memory)
+     - 0.063 (capture bank 1)
    * - reset clears into the SRAM pins and clock-gate enables: setup slow;
        hold fast (ns)
      - -0.979 (eleven pins under 0); +1.042
-     - +0.953; +0.935 (189 pins in both tables)
+     - +0.921; +0.896 (189 pins in both tables)
    * - hold-off delay d: d_clear, d_request, spread (ns)
      - 4.27: 3.33, 0.93, 0.01
-     - 2.51: 1.67, 0.78, 0.05
+     - 2.61: 1.67, 0.81, 0.13
    * - stage spread, routed (check-stages)
      - 0.988 ns of 1.429
-     - 1.129 ns of 1.429
+     - 0.963 ns of 1.429 (placed 1.375; 4.3: 1.122)
    * - synthesized cells; register clones
      - 31,660; 4 clones of 2 registers
      - 31,623; 7 clones of 4 registers
    * - standard-cell area without fill (sign-off), um2; wire
      - 568,005; 1.752 m
-     - 565,763; 1.734 m
+     - 566,407; 1.759 m
    * - strict antenna, worst metal ratio
      - 172.6
-     - 175.6
+     - 175.0
    * - spares; worst point from a group; largest group spread
      - 437 in 23 groups; 223.8 um; under 40 um
-     - 437 in 23 groups; 223.3 um; 34.2 um
+     - 437 in 23 groups; 222.0 um; 32.4 um
    * - static IR drop, worse rail
      - 0.69 mV (0.057%)
-     - 0.94 mV (0.078%)
+     - 0.61 mV (0.051%)
    * - power on the workload, typical, 140 MHz
      - 39.43 mW
-     - 39.50 mW
+     - 39.56 mW
    * - equivalence of the final netlist with the RTL
      - 1,417 of 1,417
      - 1,417 of 1,417
    * - sign-off's bench time (rtl_simulation_s, limit 40 s)
      - 10.695 s
-     - 17.481 s
+     - 16.467 s
 
 Figures worse than release 4.3's, and why:
 
-- The shift mode's setup slack at slow fell to +1.621 ns; shift has 50 ns of
+- The shift mode's setup slack at slow fell to +1.494 ns; shift has 50 ns of
   budget and no goal.
-- The stage spread grew to 1.129 ns and the insertion by 0.12 ns: the tree
-  and repair stages ran again around a new netlist and the timed reset
-  clears. Both stay inside their limits (1.429 ns, 2.7 ns).
-- The strict antenna ratio rose to 175.6 against its target of 180, and the
-  IR drop to 0.94 mV against 3%: a new route.
-- Power rose by 0.07 mW (0.2%), within the 40.5 mW goal.
+- The strict antenna ratio rose to 175.0 against its target of 180: a new
+  route.
+- Power rose by 0.13 mW (0.3%), within the 40.5 mW goal, and the wire by
+  0.4%: the placement stage's setup repair and a new route.
+- The placed stage spread is 1.375 ns, 0.054 ns under its limit (release
+  4.3's placement: 1.122 ns); the routed spread is lower than 4.3's.
 
 Reset clears
 ------------
@@ -198,10 +209,11 @@ r20's) and on release 4.4's::
     hold (fast): 180 SRAM pins and 9 clock-gate pins reached, worst +1.042 ns
 
     release 4.4
-    setup (slow): 180 SRAM pins and 9 clock-gate pins reached, worst +0.953 ns
-      MEN      +0.953 ns  u_playback.u_playback_table1.u_macro/A_MEN  through u_scheduler.stage1_valid$_DFF_PP0_/RESET_B
-      WEN      +1.492 ns  u_corrector.u_target_memory.u_macro/A_WEN  through u_corrector.issue_fresh$_DFF_PP0_/RESET_B
-    hold (fast): 180 SRAM pins and 9 clock-gate pins reached, worst +0.935 ns
+    setup (slow): 180 SRAM pins and 9 clock-gate pins reached, worst +0.921 ns
+      DIN      +0.921 ns  u_playback.u_playback_table0.u_macro/A_DIN[24]  through u_corrector.table_write_enable$_DFF_PP0_/RESET_B
+      MEN      +1.120 ns  u_capture.u_capture_bank0.u_macro/B_MEN  through u_capture.bank_write_enable[0]$_DFF_PP0_/RESET_B
+      WEN      +1.124 ns  u_capture.u_capture_bank0.u_macro/B_WEN  through u_capture.bank_write_enable[0]$_DFF_PP0_/RESET_B
+    hold (fast): 180 SRAM pins and 9 clock-gate pins reached, worst +0.896 ns
     RESET CLEAR CHECK PASS
 
 On trial t0, laid out by release 4.3's flow, the path to playback table 1's
@@ -212,6 +224,26 @@ about +1 ns of slack), and took 3.4 ns more through weak gates to the pin,
 whose required time was 7.75 ns. With the clear paths timed, the repair sized
 that tree and those gates, and d_clear, which runs through the same tree to
 the acknowledge's clear, fell from 3.33 ns (release 4.3) to 1.67 ns.
+
+Placed stage balance
+--------------------
+
+make ci on a clean clone of the first release commit (9795788, layout t2b)
+failed at check-stages on the placed design, which it times with ideal clocks
+and placement wires::
+
+    corrector  stage2        415      7.133  u_corrector.u_filter.stage1_error[1]$_DFF_PP0_/Q -> u_corrector.u_filter.gen_tap[6].stage2_sum[31]$_DFF_PP0_/D
+    playback   stage5         28      5.572  u_playback.stage4_rows[4][2]$_DFF_PP0_/Q -> u_playback.stage5_dac_data[0]$_DFF_PP0_/D
+    FAIL stage balance: spread 1.56 ns (limit 1.429 ns)
+
+Release 4.3's placement gives 1.122 ns (stage2 at 6.679 ns). The new
+netlist's placement left gen_tap[6] 0.45 ns behind the other taps, through
+two long wires on sg13g2_a21oi_1 drivers (0.70 and 0.76 ns of slew) that only
+the post-tree repair sized. The routed spread of t2b was 1.129 ns. The
+placement stage now repairs setup after its design repair, with ideal clocks
+(trial t4): stage2 at 6.947 ns, placed spread 1.375 ns, routed 0.963 ns. That
+repair stops at -0.342 ns, on paths into and out of the SRAMs that need the
+SRAM clock lead of the tree stage.
 
 Bench runs
 ----------
@@ -238,25 +270,28 @@ with the publishes at the end of a pass:
 Working-tree run
 ----------------
 
-The working tree at eb2c33a built the layout into build/drongo_awg and ran
-`signoff run --record` into a folder of its own, beside make final-checks,
-then check-stages, check-reset, clock-map, timing-classes, holdoff-delay,
-handoff, read-views (against the record run's report) and read-views-test::
+The working tree at f595a31 built the layout into build/drongo_awg (the same
+final DEF as trial t4) and ran `signoff run --record` into a folder of its
+own, beside make final-checks, then check-stages, check-reset, clock-map,
+timing-classes, holdoff-delay, handoff and read-views (against the record
+run's report)::
 
     SIGNOFF PASS drongo_awg: 30 passed; not applicable: frozen, levels, faults, record
-                             (goals 8 of 8, drc 3 of 3 in 1,915 s)
-    figures: power_mw=39.496 setup_slack_ns=0.13081 hold_slack_ns=0.060139 die_area_um2=1.8831e+06
-    clock insertion and skew: PASS (slow skew 0.555 ns against the routed target of 0.57 ns; limit 0.6 ns)
-    PASS strict antenna target: worst metal ratio 175.6, target at most 180
+                             (goals 8 of 8, drc 3 of 3 in 1,892 s)
+    figures: power_mw=39.562 setup_slack_ns=0.12015 hold_slack_ns=0.069258 die_area_um2=1.8831e+06
+    clock insertion and skew: PASS (slow skew 0.547 ns against the routed target of 0.57 ns; limit 0.6 ns)
+    PASS strict antenna target: worst metal ratio 175.0, target at most 180
     compare points proven: 1417 of 1417
     RESET CLEAR CHECK PASS
-    PASS stage balance: spread 1.129 ns (limit 1.429 ns)
+    PASS stage balance: spread 0.963 ns (limit 1.429 ns)
     RESET STATE PASS (RTL and final netlist)
-    HOLDOFF DELAY PASS: d 2.507 ns (d_clear 1.671, d_request 0.783, spread 0.053) against 5.600 ns
+    HOLDOFF DELAY PASS: d 2.605 ns (d_clear 1.670, d_request 0.805, spread 0.130) against 5.600 ns
     PASS views 15 of 15, lef 7 items, lef_pins 7 items, sdc 30 items, liberty 9 items, gds 6 items
 
 The scan shift, clone, spare and TopMetal2 checks passed as well. The record
-run wrote runs/signoff.csv, which the release commit holds.
+run wrote runs/signoff.csv, which the release commit holds. The same steps on
+t2b at eb2c33a had passed as well (setup +0.131 ns, skew 0.555 ns, reset
+clears +0.953 ns), before make ci found the placed stage spread.
 
 What was not checked
 --------------------

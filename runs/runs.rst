@@ -277,14 +277,15 @@ own count. Area is standard-cell area without fill.
      - see the record
      - make signoff and --release from a clean checkout of release 4.4: the
        pass's swap marked at the pass end, reset clears into the SRAM pins
-       timed and checked (+0.953 ns), hold-off delay judged (2.51 ns),
-       spares fixed after the tree; trials t0 to t3
-     - +0.131
+       timed and checked (+0.921 ns), hold-off delay judged (2.61 ns),
+       spares fixed after the tree, setup repaired at placement; trials t0
+       to t4
+     - +0.120
      - 0
-     - +0.060
+     - +0.069
      - 0 (2 edges one track over the adjusted capacity in the last pass)
      - 0
-     - 565,763
+     - 566,407
 
 Records: r01_trial_placement.rst, r02_grid_walls.rst, r03_port_buffers.rst,
 r04_first_final.rst, r05_clean_signoff.rst, r06_release.rst, r07_release.rst,

@@ -28,8 +28,8 @@ signoff (release notes, section Release 4.4). It is a new layout of the whole
 flow on release 4.3's outline and pins; no ECO or metal patch is part of it,
 and releases 4.2 and 4.3 build from 4d813a3. `make signoff` from a clean
 checkout gave SIGNOFF PASS for signoff/drongo_awg.toml, and every project
-check and view reading passed (run r22_release). Setup slack is +0.131 ns
-against the goal of +0.08 ns, and the routed clk_dsp skew is 0.555 ns against
+check and view reading passed (run r22_release). Setup slack is +0.120 ns
+against the goal of +0.08 ns, and the routed clk_dsp skew is 0.547 ns against
 the target of 0.57 ns. Nothing is pending, so signoff/pending does not exist;
 runs/signoff.csv holds the recorded figures of drongo_awg. The
 [release notes, section Releases](doc/release_notes.rst#releases) list every
@@ -47,31 +47,31 @@ the two in full.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; goal from release 4.1: setup slack at least +0.08 ns | setup +0.131 ns (a read of capture bank 1), hold +0.060 ns (fast) [+0.116, +0.046] | r22, sign-off |
-| SRAM reads | lead plus earliest read register lag at least 0.525 ns (2P), 0.31 ns (1P 512x32), 0.19 ns (1P 512x16), or the read's own floor with 5% of its uncommon clock delay where higher; SRAM clock slew at most 0.07 ns | 0.538 to 0.544 ns (2P), 0.436 and 0.466 ns, 0.467 ns; slew 0.060 ns at most [0.540 to 0.541, 0.451 and 0.473, 0.448; 0.054] | r22, clock check and clock tune |
-| reset clears into SRAM pins and clock-gate enables | every path through a register's clear timed, setup at slow and hold at fast met | +0.953 ns setup, +0.935 ns hold, 189 pins [release 4.3's layout: -0.979 ns] | r22, reset clear check |
+| clk_dsp at slow, 1.08 V, 125 C | 7.143 ns (140 MHz), setup and hold met; goal from release 4.1: setup slack at least +0.08 ns | setup +0.120 ns (a read of capture bank 1), hold +0.069 ns (fast) [+0.116, +0.046] | r22, sign-off |
+| SRAM reads | lead plus earliest read register lag at least 0.525 ns (2P), 0.31 ns (1P 512x32), 0.19 ns (1P 512x16), or the read's own floor with 5% of its uncommon clock delay where higher; SRAM clock slew at most 0.07 ns | 0.536 to 0.540 ns (2P), 0.435 and 0.448 ns, 0.416 ns; slew 0.063 ns at most [0.540 to 0.541, 0.451 and 0.473, 0.448; 0.054] | r22, clock check and clock tune |
+| reset clears into SRAM pins and clock-gate enables | every path through a register's clear timed, setup at slow and hold at fast met | +0.921 ns setup, +0.896 ns hold, 189 pins [release 4.3's layout: -0.979 ns] | r22, reset clear check |
 | clk_cfg, shift mode, port budgets | 33.333 ns, 50 ns; tmr 3.3 ns, cfg 13 ns, scan 10 ns | met in every mode and corner | r22, sign-off |
 | marker to DAC | constant, at most 13 cycles | 7, spread 0 | r22, bench |
 | update length at 200 kHz | at most 600 cycles | 532 cycles, plus a 47-cycle start at D = 31 | r22, bench |
 | DAC gap after fill | 0 cycles | 0 | r22, bench |
 | capture read to table write | at most 14 cycles | 7 | r22, check-latency |
-| clk_dsp insertion delay | at most 2.7 ns | 1.75 ns slow, 1.12 typ, 0.76 fast [1.63 slow] | r22, clock check |
-| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns; release 4.2's target at most 0.57 ns routed at slow | 0.555 ns slow, 0.360 typ, 0.247 fast [0.550 slow] | r22, clock check |
-| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.629 ns slow [+0.532] | r22, timing classes |
-| ADC input | 3.8 ns from the clock pin | setup +1.373 ns slow, hold +0.373 ns fast [+1.468, +0.335] | r22, timing classes |
+| clk_dsp insertion delay | at most 2.7 ns | 1.59 ns slow, 1.01 typ, 0.69 fast [1.63 slow] | r22, clock check |
+| clk_dsp skew, flops and SRAM clock pins | at most 0.6 ns; release 4.2's target at most 0.57 ns routed at slow | 0.547 ns slow, 0.352 typ, 0.246 fast [0.550 slow] | r22, clock check |
+| DAC output at 7.143 ns | 2.693 ns from the clock pin | +0.532 ns slow | r22, timing classes |
+| ADC input | 3.8 ns from the clock pin | setup +1.388 ns slow, hold +0.389 ns fast [+1.468, +0.335] | r22, timing classes |
 | outline | 1.6:1; die at most 2,356,000 um2 (the requirements' 53% at first placement is release 3.1's outline); release 4.0's goal at most 1,885,000 um2, planned at 66.4% at the floorplan | 1.600:1; 1,883,073 um2, 66.4% at the floorplan; LEF pins of 3.1 on the same edges in the same order | r22, sign-off, check-floorplan, check-lef-pins |
-| stage balance | spread at most a fifth of the period, 1.429 ns | 1.129 ns routed [0.988] | r22, check-stages |
-| static IR drop | at most 3% per rail | 0.078% (0.94 mV), fed at the chip strap crossings [0.057%] | r22, sign-off |
+| stage balance | spread at most a fifth of the period, 1.429 ns | 0.963 ns routed, 1.375 ns placed [0.988 routed] | r22, check-stages |
+| static IR drop | at most 3% per rail | 0.051% (0.61 mV), fed at the chip strap crossings [0.057%] | r22, sign-off |
 | DRC and LVS | clean | 0 markers, LVS clean | r22, sign-off |
-| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 175.6 [172.6]; diodes beside the input pins | r22, sign-off, strict run |
+| antennas | no violation; strict run's worst ratio at most 180 of 200 | 0 in sign-off; strict run 175.0 [172.6]; diodes beside the input pins | r22, sign-off, strict run |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as planned | r22, sign-off, check-floorplan |
 | TopMetal2 | none drawn, TM2.bR | 0 shapes | r22, TopMetal2 check |
 | size | about 32,000 cells | 31,623 at TAPS = 13, spares not counted [31,660] | r22, size |
-| spare cells | 1% to 3% of the function's cells; every row point near a whole group; every cell within 40 um of its group's centre; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 223.3 um from a group's centre (reach 250 um); largest group 34.2 um | r22, spare check |
+| spare cells | 1% to 3% of the function's cells; every row point near a whole group; every cell within 40 um of its group's centre; inputs tied, outputs open, no chain | 437 (1.42%) in 23 groups, with 138 hold cells; worst point 222.0 um from a group's centre (reach 250 um); largest group 32.4 um | r22, spare check |
 | equivalence | final netlist equal to the RTL | proven at all 1,417 compare points, scan held off, the 7 register clones merged into their source first | r22, final-checks |
 | clone list | clones keep their source's name, loads listed | 7 clones of four bits of the filter's error register [4 of two] | r22, clone check |
-| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.50 mW [39.43] | r22, sign-off |
-| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz), and at most half the clk_dsp frequency; d judged at most 5.6 ns, measures 2.51 ns [4.27] | interface note; r22, check-reset-holdoff, holdoff-delay |
+| power on the workload | at most 40.5 mW at the typical corner, at 140 MHz (release 2.1 times 140/120, plus 1%) | 39.56 mW [39.43] | r22, sign-off |
+| reset hold-off | a transfer acknowledged before rst_dsp_n never executed again | bound 2 Tc + d < 11 T with d = 5.6 ns: clk_cfg at 27.41 MHz or faster at 140 MHz, 8.6% margin at 30 MHz (23.2 MHz and 22.6% at 120 MHz), and at most half the clk_dsp frequency; d judged at most 5.6 ns, measures 2.61 ns [4.27] | interface note; r22, check-reset-holdoff, holdoff-delay |
 
 Sign-off judges the locked limits of signoff/drongo_awg.limits.toml and three
 goals of the project in signoff/drongo_awg.toml: power (release 3.0), die area
