@@ -81,7 +81,7 @@ did not check.
        every route point, short README with a small outline picture
      - r21_release
    * - 4.4
-     - see the release record
+     - 2a12769
      - 4.3's outline and pins, laid out again: a pass's swap marked at the
        pass end, reset clears into the SRAM pins timed and checked, hold-off
        delay judged, spares fixed after the tree

@@ -293,6 +293,108 @@ run wrote runs/signoff.csv, which the release commit holds. The same steps on
 t2b at eb2c33a had passed as well (setup +0.131 ns, skew 0.555 ns, reset
 clears +0.953 ns), before make ci found the placed stage spread.
 
+Release run
+-----------
+
+Release 4.4 is commit 2a12769. A fresh clone of it, with an empty build folder
+and an empty HOME, ran `make signoff` in 53.1 minutes (8 threads a stage, make
+ci of the same commit beside it for its first 10.4 minutes, and `signoff run
+--release` beside it from the 14th minute): the tool check, synthesis, layout
+with the clock tune and the pictures, hand-off views, the whole sign-off beside
+the final checks, the stage balance and reset state, the clock picture, the
+timing classes, the hold-off delay and the readings of the views. The final
+DEF is the working tree's byte for byte (sha256 387937839c106592...), so the
+figures above stand::
+
+    PASS tools: 18 commands, and the Python modules in python3, /opt/eda/bin/python3 and KLayout
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults
+                             (goals 8 of 8, record 19 of 19, drc 3 of 3 in 2,329 s)
+    figures: power_mw=39.562 setup_slack_ns=0.12015 hold_slack_ns=0.069258 die_area_um2=1.8831e+06
+    clock insertion and skew: PASS (slow skew 0.547 ns against the routed target of 0.57 ns; limit 0.6 ns)
+    PASS strict antenna target: worst metal ratio 175.0, target at most 180
+    compare points proven: 1417 of 1417
+    RESET CLEAR CHECK PASS
+    PASS stage balance: spread 0.963 ns (limit 1.429 ns)
+    RESET STATE PASS (RTL and final netlist)
+    HOLDOFF DELAY PASS: d 2.605 ns (d_clear 1.670, d_request 0.805, spread 0.130) against 5.600 ns
+    PASS views 15 of 15, lef 7 items, lef_pins 7 items, sdc 30 items, liberty 9 items, gds 6 items
+
+The goals (8 of 8) and the record (19 of 19) passed, so every figure of the
+working-tree run stands. The scan shift, clone, spare and TopMetal2 checks
+passed as well. The pictures of this record and the README's outline picture
+are the ones this run drew.
+
+`signoff run --release` on the same tree, into a folder of its own::
+
+    SIGNOFF PASS drongo_awg: 31 passed; not applicable: frozen, levels, faults        (16.1 min, beside make signoff)
+
+Its bars allow nothing open.
+
+make ci on a fresh clone of 2a12769 passed in 10.4 minutes (624 s), beside
+the make signoff run; on a fresh clone of f595a31 it passed in 10.4 minutes
+(621 s) beside the working tree's sign-off, and on 9795788 it failed at the
+placed stage balance (section Placed stage balance).
+
+Hand-off views
+--------------
+
+Written by `make handoff` into build/drongo_awg/handoff/ of the clean tree and
+read by `make read-views`. The LEF, netlist, Liberty and SDC views have the
+working tree's checksums; the GDS and SPEF differ from them in their date
+stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256
+   * - drongo_awg.gds
+     - 45,062,770
+     - c76c5b03e446b538b90c7a7c3b255b71e9116f001e9be5776c0822b7a1e6e738
+   * - drongo_awg.lef
+     - 86,782
+     - edc75ede62603f5b7a5cc3455d370cc76d16c89ad9a2a84e6967f192ca679e5c
+   * - drongo_awg.v
+     - 4,663,032
+     - 956c9797fe8ec8a51e53418b7dc43d6c9c06635eaa3fe4f6e68ddd13ba654411
+   * - drongo_awg_slow.lib
+     - 548,899
+     - 1268626d9e2625bfaa4a467bdd610670af0c7788db1a9cd6d0843702c76f1c8e
+   * - drongo_awg_typ.lib
+     - 554,507
+     - 79dc61d00b47466904d2c9f0f7ad028ae968bc4353a60bd8d70e9bdd2ffbc5d8
+   * - drongo_awg_fast.lib
+     - 551,549
+     - 03166214506f16ec5e6afe7ec6c3fb2078377492b99afa877824e20073152f31
+   * - drongo_awg_slow.spef
+     - 37,523,950
+     - cd55e4c5e49685dfb156bf563fcd7f36cc2fc45da46db62afe568e43ef6364f2
+   * - drongo_awg_typ.spef
+     - 37,523,949
+     - b14dff86352f1afad4817a62c6a8438ef2d020f9766c62a190ee8eb8e1b1d760
+   * - drongo_awg_fast.spef
+     - 37,523,950
+     - 0cd45ca5f6c439b0592ba69c69afd5259865ddcbe07feca32f75e49297346319
+   * - drongo_awg_func_slow.sdc
+     - 92,310
+     - 59c8a881f04350caa1ba90422bc04ed3d1cc438c674e93314c7d1faead8e926f
+   * - drongo_awg_func_typ.sdc
+     - 93,550
+     - a9c059ae8ac804ee65650006a1859634906ecf5ddc7e337dc9f162a2b02628f9
+   * - drongo_awg_func_fast.sdc
+     - 92,430
+     - 4006f49d77c2bb59f933ca31bb1f76d629efeb08709869b3c9b4327e759dbab6
+   * - drongo_awg_shift_slow.sdc
+     - 97,310
+     - 7180e21c65c8a168426b9b260e1701dfbaa714362168a5e54c54552a40d8c4e4
+   * - drongo_awg_shift_typ.sdc
+     - 98,550
+     - b3f58e1f42df7593386b4db47ec8e019833961c747d28c0f3a686b53c3b3cd21
+   * - drongo_awg_shift_fast.sdc
+     - 97,430
+     - eb86e975fb9cca48f82c99af0d204f7e94feb1731a0cb4bea9e071db28fa6337
+
 What was not checked
 --------------------
 

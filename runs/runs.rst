@@ -274,7 +274,7 @@ own count. Area is standard-cell area without fill.
      - 0
      - 568,005
    * - r22_release
-     - see the record
+     - 2a12769
      - make signoff and --release from a clean checkout of release 4.4: the
        pass's swap marked at the pass end, reset clears into the SRAM pins
        timed and checked (+0.921 ns), hold-off delay judged (2.61 ns),

@@ -18,7 +18,7 @@ by `make outline-map` (scripts/outline_map.py).
 
 | release | commit | record | run | state |
 |---|---|---|---|---|
-| 4.4 | see runs/r22_release.rst | the commit after it | r22_release | signed off at 7.143 ns (140 MHz) |
+| 4.4 | 2a12769 | the commit after it | r22_release | signed off at 7.143 ns (140 MHz) |
 | 4.3 | 4d813a3 | db50625 | r21_release | signed off at 7.143 ns (140 MHz), release 4.2's layout and views |
 
 Release 4.4 marks a pass's swap pending at the edge at which the pass ends,
@@ -88,7 +88,8 @@ With the tools below installed, this is the test command, which CI runs:
 
     make ci
 
-It took 8.0 minutes on a fresh clone of 4d813a3 (run r21_release). It runs the
+It took 10.4 minutes on a fresh clone of 2a12769, beside make signoff (run
+r22_release). It runs the
 tool check, the model tests, the sign-off command's lock, design, bench,
 mutant and coverage checks, the flow through placement with the early
 sign-off run, and the project's CI checks: floorplan, scan, spares,
@@ -104,9 +105,9 @@ hand-off views, the whole sign-off beside the project's checks of the final
 layout (the strict antenna run, the spare check and the reset clear check
 among them), then the stage balance, the reset state, the clock picture, the
 timing classes, the hold-off delay against 5.6 ns and a reading of each
-hand-off view. It took 35.4 minutes with 8 threads
-a stage, and `signoff run --release` on the same tree 9.4 minutes (run
-r21_release).
+hand-off view. It took 53.1 minutes with 8 threads a stage, with make ci and
+`signoff run --release` (16.1 minutes) beside it on the same machine (run
+r22_release).
 
 | make target | what it does |
 |---|---|
